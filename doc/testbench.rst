@@ -1,78 +1,149 @@
 Testbench
 =========
 
-The testbench ``idetx_tb`` drives every port of ``idetx`` and checks what comes out against a reference model written from the interface specification. It consists of the module in ``tb/idetx_tb.sv`` (clocks, drivers, monitors and the tests) and the package in ``tb/idetx_tb_pkg.sv`` (the reference model and the scoreboard). Each run is chosen by a plusarg and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+The testbench ``idetx_tb`` drives every port of ``idetx`` and judges what comes out against a reference model written from the interface specification. The module in ``tb/idetx_tb.sv`` holds the clocks, the drivers, the monitors and the runs. The package in ``tb/idetx_tb_pkg.sv`` holds the reference model of the core, the scoreboard and a model of the ring node's registers. Each run is chosen by a plusarg and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+
+Drivers change the inputs at the falling edge of their clock, and the monitors judge at the falling edge what the rising edge before it produced. Every TLP carries a serial number in header DW 2, so each TLP that leaves on ``cph_`` is matched to the TLP that entered. The bench reads ``NUM_STREAMS`` from the ``ID`` register, so the same bench serves any stream count.
 
 Running it
 ----------
 
-You run one test in the simulator with ``make sim TEST=NAME`` (and ``SEED=N`` for the random runs), which takes a few seconds. Sign-off's bench check builds the bench in Verilator and runs all twelve with ``make bench``; the build takes about 11 minutes and each run a few seconds. ``make bench-mutants`` adds the mutant check.
+You run one test in the four-state simulator with ``make sim TEST=NAME``, and a random run with ``make sim TEST=random SEED=N``. The command lines are in ``tools/sim.mk``. ``make bench`` runs sign-off's design and bench checks, which build the bench in Verilator and run all twelve runs. ``make bench-mutants`` adds the mutant check.
 
-The clock ``clk`` runs at the period given by ``+period_ns`` (0.909 ns), and ``ring_clk`` at 5 ns with a phase that follows the seed. Every run has a watchdog, waits for the reset before judging any output, and reads ``NUM_STREAMS`` from the ``ID`` register, so the same bench serves any stream count.
+.. list-table::
+   :header-rows: 1
+
+   * - plusarg
+     - meaning
+   * - ``+test=NAME``
+     - the run, one of the names below
+   * - ``+seed=N``
+     - seed of the traffic and of the ``ring_clk`` phase (default 1)
+   * - ``+period_ns=P``
+     - ``clk`` period (default 0.909); ``ring_clk`` always runs at 5 ns
+   * - ``+debug``
+     - one line for every TLP that leaves, with its M bit and counter
+
+A run takes between 0.1 and 1.8 s in the sign-off build, about 6 s for all twelve. Every run has a watchdog of 400,000 ``clk`` cycles. Both resets are held at time zero, and no output is judged before the reset has acted, so a run may start from any state.
 
 What the scoreboard checks
 --------------------------
 
-At every edge the scoreboard checks:
+These checks are active in every run:
 
-* ``tl_ready``: a bit is high only with room, never falls inside a TLP or without a transfer of its sub-stream, is low during a core reset, and rises within 6 cycles of its sub-stream emptying.
-* The egress format of every beat: prefix fields, 3 or 4 DW header, payload alignment, PCRC value, MAC slot in the same beat or spilled, ``cph_last_dw``, zeros after the last DW, ``cph_mac_dw``, ``cph_stream``, ``cph_substream`` and ``cph_counter``.
-* The holding rules of the ``cph_`` outputs while ``cph_ready`` or ``cph_valid`` is low, and the constant sideband over a TLP.
-* Order within each sub-stream, the posted-order rule with RO allowed for completions only, and discards of disabled, out-of-range and exhausted streams.
-* Credit use against every limit in force, modulo the width that each scale gives, with infinite fields and nothing sent before ``fc_init``.
-* Groups: nothing leaves inside an open group, groups never exceed their level, and a group never closes early while its next TLP was queued with credit.
-* Invocation counter values, their advance, restart on enable, the load exception and exhaustion.
-* Ring answers: status codes, read data, forwarded packets and the register reset values.
+* A ``tl_ready`` bit never falls without a transfer of its sub-stream, stays high inside a TLP, is low from the fourth edge after ``rst_n`` is sampled low until E3, and does not stay low more than 6 cycles while its sub-stream holds nothing.
+* Every TLP that leaves has the egress format of the interface, with its prefix, header, payload, PCRC and MAC slot, ``cph_last_dw``, zeros after the last DW, ``cph_mac``, ``cph_mac_dw``, ``cph_stream`` and ``cph_substream``, and a sideband that is constant over the TLP.
+* The ``cph_`` outputs hold while ``cph_ready`` or ``cph_valid`` is low, and ``cph_valid`` never falls without a transfer.
+* Order within each sub-stream, the posted-order rule with RO honoured on completions only, and the discards of disabled, out-of-range and exhausted streams, at ingress or at the head.
+* Each TLP fits a limit in force while it waited, modulo the width that the scale gives, unless the field is infinite, and nothing of a type leaves before its ``fc_init``. Updates from the edge that samples ``rst_n`` low until E3 are ignored.
+* Nothing leaves inside an open group, a group never exceeds its level, every group is closed once its queue is empty, and a group never closes early while the next TLP of its stream is known to be present with infinite credit.
+* Each group carries the counter value that the model expects, which covers the advance, the restart at 1 on an enable, a loaded value used once, and exhaustion at the top value.
+* Every ring packet that leaves is forwarded or answered as the interface says, with its status, data and register value. ``ring_out_valid`` is low from the second edge after ``ring_rst_n`` is sampled low until E3.
+* A ``CORE_STATUS`` bit must be set when a discard is known to have happened before the snapshot was asked for, and may be set only when a discard may have happened.
 
-Each TLP carries a serial number in header DW 2, so every egress TLP is matched to the TLP that was sent.
+Where the interface leaves the exact cycle of an event open, the scoreboard accepts every outcome the interface allows. A stream whose settings are on their way may use the old or the new settings for a new group, and TLPs of a stream that is being disabled may leave or be discarded.
 
 Runs
 ----
 
 .. list-table::
    :header-rows: 1
+   :widths: 14 58 14
 
    * - run
-     - what it covers
+     - what it drives and checks beyond the scoreboard
      - review cases
    * - ``test=workload``
-     - backlogged traffic on several streams and all sub-streams, with one stream of one-beat posted TLPs at level 8, every group kept to its level; prints ``window_cycles``, ``egress_beats`` and ``macs``
+     - Backlogged traffic on four streams and all sub-streams, with one stream of one-beat posted TLPs at level 8 and every group kept to its level. It prints ``FIGURE window_cycles``, ``FIGURE egress_beats`` and ``FIGURE macs`` for a window of 3,000 cycles and fails on a group closed early.
      - R4, R5
    * - ``test=latency``
-     - TLPs of every kind sent one at a time into an idle block; prints ``empty_queue_latency_cycles``
+     - TLPs of every kind and of several lengths, each sent into an idle block with credit. It prints ``FIGURE empty_queue_latency_cycles`` and fails above 12 edges.
      - R14
    * - ``test=ordering``
-     - posted, non-posted and completion mixes with posted credit withheld, RO on requests and completions, round robin under continuous posted traffic
+     - RO on requests and completions while a posted write waits for credit, random mixes with posted credit withheld and returned, and a wait of at most 90 edges for requests and completions behind continuous posted traffic. Model cases C2, C3, C4, C6 and C7.
      - R3, S3
    * - ``test=credits``
-     - non-posted and completion requests starved while over 300 posted TLPs pass, credit returned with posted traffic idle, wrap at every scale, infinite limits, ``fc_init`` gating each type
+     - ``fc_init`` of each type in turn, requests and completions starved while 320 posted writes pass and then released with posted traffic idle, zero limits in ``fc_init``, the consumed counts wrapped at every scale for each type, and limits above the narrowest widths. Model cases C1, C5, C8 and C9.
      - R2, R6
    * - ``test=backpressure``
-     - non-posted credit withheld with the non-posted queue and rows full while posted and completion traffic flows, two-beat requests started while ready is high, cipher back-pressure and pauses inside TLPs
+     - Non-posted credit withheld until the header queue is full of requests, and again until the payload rows are full, with two-beat requests paused between their beats while their bit is high. Posted and completion TLPs must keep entering and leaving, the non-posted bit must not rise while nothing can leave, and it must rise within 6 cycles of the first request leaving. Then the cipher takes 10 to 90% of the beats while the transaction layer pauses inside TLPs.
      - R1, S1
    * - ``test=aggregation``
-     - levels 1, 2, 4 and 8 on every sub-stream, PCRC on and off, levels changed under traffic, groups closed for credit
+     - Every stream with different levels on each sub-stream, PCRC on and off, in two passes, with the levels of four streams changed while their groups are queued. Closing TLPs are sized so that the MAC slot starts at every DW from 0 to 13 and also spills into one more beat. A group must close at exactly the last TLP that has credit.
      - R5
    * - ``test=ring``
-     - register reads and writes, forwarding, status codes, snapshots, counter loads near the top value, exhaustion, discards of disabled streams, sticky bits
+     - Reads of every register, writes to read-only registers, unknown addresses and stream registers from ``NUM_STREAMS`` on, forwarded packets, 12 writes on consecutive edges against the queue of 8, load values refused behind a queued load, snapshots and their status 3, a snapshot taken while the counter crosses bit 32, loads near the top value, exhaustion on every stream, a load of an enabled stream, a load and an enable in both orders, ``CONTROL``, and discards at ingress and at the head without credit.
      - S2, S4
    * - ``test=core_reset``
-     - core reset alone in mid-traffic at 32 cycles, nothing sent before ``fc_init``, streams disabled with ``core_reset_seen`` set, configuration sent again, no counter value reused, queued entries gone, a transfer tried in the first cycle after the reset
+     - A 32-cycle core reset in mid-traffic with a TLP offered through it and credit updates inside it and at E2 and E3. Nothing may leave before the ``fc_init`` of its type, ``STATUS.busy`` must show the stream registers being sent again, every enable reads 0 and ``core_reset_seen`` reads 1. Counters restart at 1 on the next enable. TLPs queued behind withheld credit must not leave after a reset, also with a reset inside TLPs and cipher stalls. Counter reads answer status 1 in the middle of a long reset.
      - R7, R8
    * - ``test=ring_reset``
-     - ring reset alone in mid-traffic at 8 cycles, traffic kept flowing, the ring silent during the reset, packets just after it
+     - Three 8-cycle ring resets in mid-traffic with a request on every ring edge around each, one of them with writes queued. TLPs must keep leaving during the reset, ``STATUS.busy`` must show the reset values being sent, every register reads 0, and the core discards IDE TLPs once the reset values have arrived.
      - R7
    * - ``test=reset_sweep``
-     - both resets together from a random start, and each reset swept over every cycle of a ring-to-core transfer
+     - Both resets at their minimum length, up to 30 cycles apart, from four random states of traffic, credit and cipher. Then a ``STREAM_CFG`` write with other settings is sent while stream 0 carries traffic, and the core reset is asserted at each ``clk`` cycle of that transfer and the ring reset at each ``ring_clk`` cycle. Every TLP must carry the old or the new settings whole, the register must read as the interface says, and the stream must work again after the next write.
      - R7, R8
-   * - ``test=random +seed=1``, ``+seed=2``
-     - random mixes of traffic, credit, ring accesses and resets, all rules checked
+   * - ``test=random +seed=1`` and ``+seed=2``
+     - 24,000 cycles of random events under random traffic on every stream: settings changed under traffic, credit starved and returned, counters driven to exhaustion, core and ring resets, register accesses, requests held without credit, new credit scales, and sticky-bit checks.
      -
+
+The cases R9 to R13 of the design review are covered by the flow and its checks, not by the testbench.
+
+Protocol model cases
+--------------------
+
+The counterexample cases of the protocol models are directed cases at the end of two runs. The bench sweeps the spacing of the colliding events as each case asks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - run
+     - what is judged
+   * - C1
+     - ``test=credits``
+     - one IDE read waits without header credit while 300 one-beat writes leave, then leaves on one credit
+   * - C2
+     - ``test=ordering``
+     - a completion with RO is passed by at most 16 writes that arrived after it was queued
+   * - C3
+     - ``test=ordering``
+     - a read with RO to the address of a write held for credit stays behind it
+   * - C4
+     - ``test=ordering``
+     - the writes that leave after a disable, swept over 11 offsets, are whole groups from the start of the queue
+   * - C5
+     - ``test=credits``
+     - after a core reset, 8 queued one-beat writes leave on 8 consecutive cycles as one group
+   * - C6
+     - ``test=ordering``
+     - a completion 1 to 4 cycles behind a write leaves within 12 cycles of its ingress
+   * - C7
+     - ``test=ordering``
+     - posted credit returned 0 to 3 cycles after a completion with RO passed a held write, with no hang
+   * - C8
+     - ``test=credits``
+     - after an ``fc_init`` of one header credit, at most one more write leaves than arrived before it
+   * - C9
+     - ``test=credits``
+     - two ``fc_init`` updates on consecutive cycles: the first write closes its group, the second waits
+
+Assumptions
+-----------
+
+The interface does not bound the time a write takes to reach the core. The bench assumes it takes more than one ``ring_clk`` cycle, so that 12 writes on consecutive edges find the queue full, a load value written behind a queued load is refused, and a counter read on the edge after ``CNT_SELECT`` answers status 3. It also assumes that ``STATUS.busy`` is set within 10 ``ring_clk`` cycles after a reset ends and that the room of a TLP is free when its last beat has left.
 
 Not checked
 -----------
 
-* Scan shift and ``test_mode`` operation: the own check ``scan-shift`` covers the chains on the netlist, and no run drives ``test_mode`` high.
-* The exact cycle on which ``tl_ready`` rises; only the 6-cycle bound is judged.
-* Timing of the ``fc_`` updates relative to a pick beyond credit safety; the model checks that no TLP exceeds any limit in force while it waited.
-* The protocol model's counterexample cases C1 to C9 have not each been written as a directed case. Some of their situations occur in the ordering, credit and random runs, but no run is known to reach each one.
+* The queue depths, which the interface does not give. The bench does not judge when ``tl_ready`` must fall.
+* Scan shift and test mode. ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0, and ``scan_out`` is not judged because it is a chain output on the netlist.
+* Closes of a group where the next TLP may not yet be present, where credit is finite, or while the stream's settings are on their way.
+* The exact pick edge around an ``fc_init``. C8 leaves unjudged the writes that arrived in the few edges before it.
+* Whether an ``fc_init`` under stalled picks holds an open group. Both outcomes are accepted.
+* ``ring_out_valid`` at the first two edges after ``ring_rst_n`` is sampled low.
+* ``STATUS.core_in_reset`` near the edges of a core reset, and ``core_reset_seen`` after both resets together.
+* ``CORE_STATUS`` after a core reset, until ``CONTROL`` clears it.
+* The status of ``CNT_SELECT`` or ``CNT_LOAD`` naming a bad counter while the queue is full (2 and 3 are both accepted).
+* Counter loads and stream register writes around a core reset.
+* Transaction-layer traffic that breaks the interface rules.
