@@ -21,6 +21,7 @@ help:
 	@echo "make route          the flow through detailed routing; cts and grt stop earlier"
 	@echo "make final          the final database and DEF, extracted timing of both modes, stage summary"
 	@echo "make gds            the GDS of the final layout"
+	@echo "make views          hand-off views in build/views: abstract, netlists, timing models, SPEF, GDS, SDC"
 	@echo "make power-sources  the supply feed points of signoff/idetx.toml, from the final DEF"
 	@echo "make model          protocol models (outside CI)"
 	@echo "make signoff        every level from a clean checkout to GDS, then sign-off"

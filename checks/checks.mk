@@ -30,7 +30,7 @@ CELL_MODELS = $(LIBERTY_CELLS) sim/models/ICGx1_ASAP7_75t_R.sv rtl/models/fakere
 TT_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
 	$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*)))
 
-OWN_CHECKS := vt-mix gds-layers scan-shift reset-x l-utilization pin-edges grid-tracks
+OWN_CHECKS := vt-mix gds-layers scan-shift reset-x l-utilization pin-edges grid-tracks abstract
 
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
 
@@ -112,6 +112,12 @@ pin-edges:
 grid-tracks:
 	$(call floorplan_target,grid-tracks,grid-M6 grid-M7)
 
+# Outline, open notch and pin edges of the hand-off abstract
+ABSTRACT_LEF ?= $(VIEWS_DIR)/$(DESIGN).lef
+
+abstract: $(ABSTRACT_LEF)
+	@$(PYTHON) scripts/check_abstract.py $(ABSTRACT_LEF)
+
 # Each check must fail on its bad input, with the line that tests/cases/NAME_bad/expected gives.
 # $(call expect_fail,CHECK,INPUT,OVERRIDES)
 define expect_fail
@@ -129,6 +135,9 @@ endef
 
 vt-mix-bad:
 	$(call expect_fail,vt-mix,tests/cases/vt_mix_bad/placed.def,CHECK_DEF=tests/cases/vt_mix_bad/placed.def)
+
+abstract-bad:
+	$(call expect_fail,abstract,tests/cases/abstract_bad/idetx.lef,ABSTRACT_LEF=tests/cases/abstract_bad/idetx.lef)
 
 BAD_GDS = $(CHECKS_DIR)/bad/m8_strap.gds
 

@@ -41,6 +41,7 @@ You need the installed `signoff` command, which is the project's sign-off, and t
 | `make place` | synthesis and the flow through placement on the seven-layer stack |
 | `make check-floorplan` | the floorplan and scan targets on the placed design |
 | `make gds` | the flow through the clock tree and routing to GDS |
+| `make views` | the hand-off views in `build/views`: abstract, netlists, timing models, SPEF, GDS and constraints |
 | `make own-checks` | the project's own checks of the targets that sign-off does not measure |
 | `make model` | the Murphi protocol models (outside CI) |
 
