@@ -30,6 +30,7 @@ LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 VTS := LVT RVT SLVT
 SS_LIBS := $(foreach vt,$(VTS),$(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 FF_LIBS := $(filter-out %_250407.lib.gz,$(foreach vt,$(VTS),$(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_FF_nldm_*.lib*))))
+TT_LIBS := $(foreach vt,$(VTS),$(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*)))
 MACRO_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib
 TECH_LEF := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(TECH_LEF) $(foreach vt,L R SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -75,7 +76,7 @@ FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/outline.tcl flow/sca
 	flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_SCRIPTS := flow/scan_stitch.tcl flow/place_checks.tcl flow/stage_figures.tcl
 
-.PHONY: synth floorplan place cts grt route final gds power-sources check-floorplan check-floorplan-final check-floorplan-bad eqcheck FORCE
+.PHONY: synth floorplan place cts grt route final gds views power-sources check-floorplan check-floorplan-final check-floorplan-bad eqcheck FORCE
 FORCE:
 
 synth: $(NETLIST)
@@ -190,6 +191,50 @@ $(FLOW_DIR)/final.png: $(FINAL_DEF) flow/save_image.tcl
 # GDS by KLayout from the final DEF
 $(FINAL_GDS): $(FINAL_DEF)
 	$(ORFS) do-gds
+
+# Hand-off views: abstract, netlists, a timing model for each corner, parasitics, GDS and constraints
+VIEWS_DIR := build/views
+VIEWS_SDC := constraints/idetx_views.sdc
+FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
+FINAL_SPEF := $(FLOW_RESULTS)/6_final.spef
+VIEWS_LIBS_ss := $(SS_LIBS) $(MACRO_LIBS)
+VIEWS_LIBS_tt := $(TT_LIBS) $(MACRO_LIBS)
+VIEWS_LIBS_ff := $(FF_LIBS) $(MACRO_LIBS)
+VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef .v _lvs.v _ss.lib _tt.lib _ff.lib .spef .gds) \
+	$(VIEWS_DIR)/$(notdir $(FUNC_SDC)) $(VIEWS_DIR)/$(notdir $(SHIFT_SDC))
+
+views: $(VIEWS)
+
+$(FINAL_ODB) $(FINAL_SPEF): $(FINAL_DEF)
+
+# Abstract and netlists in one session; the abstract is checked as it is written
+$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_lvs.v &: $(FINAL_ODB) scripts/write_views.tcl scripts/check_abstract.py
+	@mkdir -p $(VIEWS_DIR) $(FLOW_LOGS)
+	VIEW=abstract VIEWS_DIR=$(VIEWS_DIR) FINAL_ODB=$(FINAL_ODB) \
+		$(LAYPNR) -no_splash -threads $(NUM_CORES) -exit scripts/write_views.tcl > $(FLOW_LOGS)/views_abstract.log 2>&1 \
+		|| { tail -20 $(FLOW_LOGS)/views_abstract.log; exit 1; }
+	grep '^write_views' $(FLOW_LOGS)/views_abstract.log
+	$(PYTHON) scripts/check_abstract.py $(VIEWS_DIR)/$(DESIGN).lef || { rm -f $(VIEWS_DIR)/$(DESIGN).lef; exit 1; }
+
+# Each corner's timing model in a session of its own, from the views constraints
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(FINAL_ODB) $(FINAL_SPEF) $(VIEWS_SDC) $(FUNC_SDC) scripts/write_views.tcl
+	@mkdir -p $(VIEWS_DIR) $(FLOW_LOGS)
+	VIEW=$* VIEWS_DIR=$(VIEWS_DIR) FINAL_ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) VIEWS_SDC=$(VIEWS_SDC) LIB_FILES='$(VIEWS_LIBS_$*)' \
+		$(LAYPNR) -no_splash -threads $(NUM_CORES) -exit scripts/write_views.tcl > $(FLOW_LOGS)/views_$*.log 2>&1 \
+		|| { tail -20 $(FLOW_LOGS)/views_$*.log; exit 1; }
+	grep '^write_views' $(FLOW_LOGS)/views_$*.log
+
+$(VIEWS_DIR)/$(DESIGN).spef: $(FINAL_SPEF)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
 
 # Supply feed points for the sign-off's drop check, from the final DEF
 power-sources: $(FINAL_DEF)
