@@ -1,7 +1,7 @@
 Testbench
 =========
 
-The testbench ``idetx_tb`` drives every port of ``idetx`` and judges what comes out against a reference model written from the interface specification. The module in ``tb/idetx_tb.sv`` holds the clocks, the drivers, the monitors and the runs. The package in ``tb/idetx_tb_pkg.sv`` holds the reference model of the core, the scoreboard and a model of the ring node's registers. Each run is chosen by a plusarg and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+The testbench ``idetx_tb`` drives every port of ``idetx`` and judges what comes out against a reference model written from the interface specification. The module in ``tb/idetx_tb.sv`` holds the clocks, the drivers and the monitors. The runs and the timed tasks they share are methods of the class ``test_steps``, which is declared inside the module and drives its signals directly. The package in ``tb/idetx_tb_pkg.sv`` holds the reference model of the core, the scoreboard and a model of the ring node's registers. Each run is chosen by a plusarg and ends with ``BENCH PASS`` or ``BENCH FAIL``.
 
 Drivers change the inputs at the falling edge of their clock, and the monitors judge at the falling edge what the rising edge before it produced. Every TLP carries a serial number in header DW 2, so each TLP that leaves on ``cph_`` is matched to the TLP that entered. The bench reads ``NUM_STREAMS`` from the ``ID`` register, so the same bench serves any stream count.
 
@@ -23,6 +23,8 @@ You run one test in the four-state simulator with ``make sim TEST=NAME``, and a 
      - ``clk`` period (default 0.909); ``ring_clk`` always runs at 5 ns
    * - ``+debug``
      - one line for every TLP that leaves, with its M bit and counter
+
+Sign-off builds the bench in about 25 s at ``make -j 4`` (6 s to verilate and 17 s to compile the C++). Keep every new timed task in ``test_steps``. Verilator copies the body of a module-level task into each of its callers, and with the runs at module level the same build took 26 s to verilate and about 9 minutes to compile.
 
 A run takes between 0.1 and 1.8 s in the sign-off build, about 6 s for all twelve. Every run has a watchdog of 400,000 ``clk`` cycles. Both resets are held at time zero, and no output is judged before the reset has acted, so a run may start from any state.
 
