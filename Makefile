@@ -11,10 +11,10 @@ include tools/tools.mk
 include tools/sim.mk
 include checks/checks.mk
 
-.PHONY: help ci bench bench-mutants early model macro-views signoff clean
+.PHONY: help ci bench function-checks early model macro-views signoff clean
 
 help:
-	@echo "make ci             checks of every landing: sources, bench, mutants, flow to placement, equivalence, early sign-off"
+	@echo "make ci             checks of every landing: sources, bench, mutants, coverage, flow to placement, equivalence, early sign-off"
 	@echo "make bench          sign-off's design and bench checks on the RTL"
 	@echo "make sim TEST=name  one testbench run in the simulator"
 	@echo "make place          synthesis and the flow through global placement"
@@ -39,8 +39,8 @@ macro-views: $(MACRO_VIEW)
 bench: $(MACRO_VIEW)
 	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
-bench-mutants: $(MACRO_VIEW)
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/mutants
+function-checks: $(MACRO_VIEW)
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
 
 # Judge constraints and taps on the placed design
 early: place $(MACRO_VIEW)
@@ -49,7 +49,7 @@ early: place $(MACRO_VIEW)
 model:
 	$(MAKE) -C model
 
-LANDING_CHECKS := test-stack test-stack-bad check-floorplan-bad bench-mutants place check-floorplan equivalence early
+LANDING_CHECKS := test-stack test-stack-bad check-floorplan-bad function-checks place check-floorplan equivalence early
 
 ci:
 	bash scripts/landing_checks.sh $(LANDING_CHECKS)

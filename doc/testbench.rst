@@ -8,7 +8,7 @@ Drivers change the inputs at the falling edge of their clock, and the monitors j
 Running it
 ----------
 
-You run one test in the four-state simulator with ``make sim TEST=NAME``, and a random run with ``make sim TEST=random SEED=N``. The command lines are in ``tools/sim.mk``. ``make bench`` runs sign-off's design and bench checks, which build the bench in Verilator and run all twelve runs. ``make bench-mutants`` adds the mutant check.
+You run one test in the four-state simulator with ``make sim TEST=NAME``, and a random run with ``make sim TEST=random SEED=N``. The command lines are in ``tools/sim.mk``. ``make bench`` runs sign-off's design and bench checks, which build the bench in Verilator and run all twelve runs. ``make function-checks`` adds the mutant and coverage checks, as every landing does.
 
 .. list-table::
    :header-rows: 1
