@@ -40,6 +40,8 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export UTILIZATION_TARGET = 0.52
 export PLACED_AREA_GROWTH = 1.22
+# Side of the L, fixed at RTL freeze
+export FROZEN_SIDE = 208.98
 export MACRO_CHANNEL = 15.12
 export MACRO_ROW_HALO = 0.54
 export TAP_DISTANCE = 25

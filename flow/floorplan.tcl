@@ -49,6 +49,16 @@ set quantum [expr {2 * $row_height}]
 set side [expr {sqrt(4.0 * $l_area / 3.0)}]
 set side [expr {ceil($side / $quantum - 1e-9) * $quantum}]
 
+# Hold the side at its RTL freeze value, so that later netlists keep the outline
+if {[info exists ::env(FROZEN_SIDE)] && $::env(FROZEN_SIDE) ne ""} {
+    set derived_side $side
+    set side $::env(FROZEN_SIDE)
+    set rows [expr {$side / $quantum}]
+    if {abs($rows - round($rows)) > 1e-6} {
+        utl::error FLW 902 [format "frozen S = %.3f um is not a multiple of two rows (%.2f um)" $side $quantum]
+    }
+}
+
 # Side that the macro arrangement needs
 set macro [$db findMaster fakeregfile_128x64]
 set macro_width [expr {[$macro getWidth] / double($dbu)}]
@@ -66,6 +76,9 @@ puts [format "  placed cells           %10.1f um2 (growth %.2f)" [expr {$logic_a
 puts [format "  macros                 %10.1f um2 (%d)" $macro_area $macro_count]
 puts [format "  L area at %.0f%%          %10.1f um2" [expr {100 * $utilization}] $l_area]
 puts [format "  side S                 %10.2f um" $side]
+if {[info exists derived_side]} {
+    puts [format "  side at %.0f%% now        %10.2f um (S frozen)" [expr {100 * $utilization}] $derived_side]
+}
 puts [format "  side for the macros    %10.2f um (south row %.2f, north row %.2f)" $side_needed $side_for_south $side_for_north]
 
 if {$side < $side_needed} {
