@@ -58,6 +58,7 @@ Each reset is synchronized in its own clock by three flops. Call E1 the first ri
 * Core reset. ``rst_n`` must be held low for at least 32 ``clk`` cycles while both clocks run. ``tl_ready`` falls within four ``clk`` edges of ``rst_n`` being sampled low, and stays low until E4. A TLP that was accepted before the reset took effect is lost, with everything queued. ``cph_valid`` is low from the fourth edge after ``rst_n`` is sampled low until the first beat after the reset. Credit updates are ignored until E4, and no TLP of a type leaves before an ``fc_init`` update of that type has been sampled after the reset. Every stream comes out of a core reset disabled. The ring node sees the core reset, clears every stream enable in its registers, sets ``STATUS.core_reset_seen`` and sends every stream register to the core again.
 * Ring reset. ``ring_rst_n`` must be held low for at least 8 ``ring_clk`` cycles. While the ring logic is in reset, ``ring_out_valid`` is low and ring packets are neither consumed nor forwarded. The core keeps its configuration and keeps sending TLPs. After the ring reset the ring node sends its reset values (every stream disabled) to the core.
 * The two resets may be asserted together or in any order. Each must meet its own minimum length.
+* Test mode. With ``test_mode`` high and ``scan_en`` low, the three flops are bypassed and each reset input acts on its own domain directly. The logic of a domain is in reset at every rising edge of its clock at which its reset input is low, so ``tl_ready`` and ``cph_valid``, or ``ring_out_valid``, are low after each such edge. The logic handles its inputs from E1 on. Everything else is as in functional operation, the minimum lengths included. ``test_mode`` may change only while both reset inputs are high and at least three edges of each clock have passed since its E1, and such a change resets nothing.
 
 Transaction layer (``tl_``)
 ---------------------------

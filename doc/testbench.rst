@@ -41,6 +41,7 @@ These checks are active in every run:
 * Nothing leaves inside an open group, a group never exceeds its level, every group is closed once its queue is empty, and a group never closes early while the next TLP of its stream is known to be present with infinite credit.
 * Each group carries the counter value that the model expects, which covers the advance, the restart at 1 on an enable, a loaded value used once, and exhaustion at the top value.
 * Every ring packet that leaves is forwarded or answered as the interface says, with its status, data and register value. ``ring_out_valid`` is low from the second edge after ``ring_rst_n`` is sampled low until E3.
+* With ``test_mode`` high, ``tl_ready``, ``cph_valid`` and ``ring_out_valid`` are low from the edge that samples their reset low, and E1 is the first edge that is judged as out of reset.
 * A ``CORE_STATUS`` bit must be set when a discard is known to have happened before the snapshot was asked for, and may be set only when a discard may have happened.
 
 Where the interface leaves the exact cycle of an event open, the scoreboard accepts every outcome the interface allows. A stream whose settings are on their way may use the old or the new settings for a new group, and TLPs of a stream that is being disabled may leave or be discarded.
@@ -74,13 +75,13 @@ Runs
      - Every stream with different levels on each sub-stream, PCRC on and off, in two passes, with the levels of four streams changed while their groups are queued. Closing TLPs are sized so that the MAC slot starts at every DW from 0 to 13 and also spills into one more beat. A group must close at exactly the last TLP that has credit.
      - R5
    * - ``test=ring``
-     - Reads of every register, writes to read-only registers, unknown addresses and stream registers from ``NUM_STREAMS`` on, forwarded packets, 12 writes on consecutive edges against the queue of 8, load values refused behind a queued load, snapshots and their status 3, a snapshot taken while the counter crosses bit 32, loads near the top value, exhaustion on every stream, a load of an enabled stream, a load and an enable in both orders, ``CONTROL``, and discards at ingress and at the head without credit.
+     - Reads of every register, writes to read-only registers, unknown addresses and stream registers from ``NUM_STREAMS`` on, forwarded packets, 12 writes on consecutive edges against the queue of 8, load values refused behind a queued load, snapshots and their status 3, a snapshot taken while the counter crosses bit 32, loads near the top value, exhaustion on every stream, a load of an enabled stream, a load and an enable in both orders, ``CONTROL``, and discards at ingress and at the head without credit. Last, every counter of every stream is loaded with a value 1 to 3 below the top value and held through 2,000 cycles of non-IDE TLPs, snapshots and new ``CNT_LOAD_LO`` and ``CNT_LOAD_HI`` values before its stream is enabled. Each counter must read its load after the enable, its groups must carry the loaded value up to the top value, and one more TLP must be discarded as exhausted, so that ``CORE_STATUS`` shows both bits of every stream.
      - S2, S4
    * - ``test=core_reset``
      - A 32-cycle core reset in mid-traffic with a TLP offered through it and credit updates inside it and at E2 and E3. Nothing may leave before the ``fc_init`` of its type, ``STATUS.busy`` must show the stream registers being sent again, every enable reads 0 and ``core_reset_seen`` reads 1. Counters restart at 1 on the next enable. TLPs queued behind withheld credit must not leave after a reset, also with a reset inside TLPs and cipher stalls. Counter reads answer status 1 in the middle of a long reset.
      - R7, R8
    * - ``test=ring_reset``
-     - Three 8-cycle ring resets in mid-traffic with a request on every ring edge around each, one of them with writes queued. TLPs must keep leaving during the reset, ``STATUS.busy`` must show the reset values being sent, every register reads 0, and the core discards IDE TLPs once the reset values have arrived.
+     - Three 8-cycle ring resets in mid-traffic with a request on every ring edge around each, one of them with writes queued. TLPs must keep leaving during the reset, ``STATUS.busy`` must show the reset values being sent, every register reads 0, and the core discards IDE TLPs once the reset values have arrived. Then ``test_mode`` is raised with ``scan_en`` low. The registers and the traffic must carry on, a ring reset must answer a read of ``ID`` at its E1, and a core reset must take the ``fc_init`` updates sent at E1, E2 and E3 and the TLP held through it by E8. After ``test_mode`` falls, nothing may reset, and a read at E1 of the next ring reset must not be answered.
      - R7
    * - ``test=reset_sweep``
      - Both resets at their minimum length, up to 30 cycles apart, from four random states of traffic, credit and cipher. Then a ``STREAM_CFG`` write with other settings is sent while stream 0 carries traffic, and the core reset is asserted at each ``clk`` cycle of that transfer and the ring reset at each ``ring_clk`` cycle. Every TLP must carry the old or the new settings whole, the register must read as the interface says, and the stream must work again after the next write.
@@ -139,7 +140,7 @@ Not checked
 -----------
 
 * The queue depths, which the interface does not give. The bench does not judge when ``tl_ready`` must fall.
-* Scan shift and test mode. ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0, and ``scan_out`` is not judged because it is a chain output on the netlist.
+* Scan shift. ``scan_en`` and ``scan_in`` are held at 0, and ``scan_out`` is not judged because it is a chain output on the netlist. ``test_mode`` is 0 outside the test mode case of ``test=ring_reset``.
 * Closes of a group where the next TLP may not yet be present, where credit is finite, or while the stream's settings are on their way.
 * The exact pick edge around an ``fc_init``. C8 leaves unjudged the writes that arrived in the few edges before it.
 * Whether an ``fc_init`` under stalled picks holds an open group. Both outcomes are accepted.
@@ -149,3 +150,6 @@ Not checked
 * The status of ``CNT_SELECT`` or ``CNT_LOAD`` naming a bad counter while the queue is full (2 and 3 are both accepted).
 * Counter loads and stream register writes around a core reset.
 * Transaction-layer traffic that breaks the interface rules.
+* The ``at_top`` flag of a counter after a core reset. The flag is read only for picks of an enabled stream, and every stream leaves the reset disabled. The next enable sets it to ``loaded`` and ``at_top``, where the reset has cleared ``loaded``, and a load sets it from the loaded value, so no port shows what the reset left in it.
+* The data flag that the classifier keeps for the beats after the first. A TLP without data is one beat, so every later beat belongs to a TLP with data and the flag is always 1 where it is used. No legal traffic shows a fault in it.
+* Runs of the RTL from an all-ones state. The RTL's assertions are active from the first edge, and the framer's FIFO assertion fails at time 0, before the reset has acted. Sign-off starts the netlists, which carry no assertions, from all ones and from three random states.
