@@ -229,6 +229,27 @@ Size
 
 ``NUM_STREAMS`` is the parameter that moves the size most (4 to 10, 8 planned). It is set to the value whose placed count comes nearest 48,000. The first placements at 4, 6, 8 and 10 streams gave 55,021, 56,955, 59,807 and 61,982 placed cells before the clock tree, so it is set to 4, and the planned size is corrected to about 55,000 placed cells before the tree and hold buffers. The units that exceed their estimates are the classifier (18,700 against 9,000, mostly the per-entry metadata in flops and its 128-to-1 fetch multiplexers) and the framer (18,600 against 12,000, mostly five 512-bit pipeline stages with their stall multiplexers and the PCRC). The run record of the stream sweep has the counts by unit.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 6db72fb, the last commit that changed ``rtl/``. The freeze follows the whole sign-off run of commit 2b866de, which rebuilt the design from a clean checkout to GDS with this RTL and in which every check of the sign-off command passed except the run record, which had no recorded row yet. No test, report or review called for another RTL change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at freeze
+     - value
+   * - side S of the L
+     - 208.98 um, fixed in the flow from now on
+   * - L area
+     - 32,754 um2
+   * - utilization of the L, placed cells and macros after routing
+     - 51.0% (10,539 um2 of cells, 6,180 um2 of macros)
+   * - starting utilization that gives S
+     - 52%
+
+From the freeze on, a change to ``rtl/`` needs a reason from a report, a review or a failing test, and the commit that makes it gives that reason. The outline stays at S = 208.98 um unless such a change no longer fits it.
+
 Scan and clock gating
 ---------------------
 

@@ -86,3 +86,23 @@ Each row is one run of the flow. Figures are at SS with ideal clocks until the c
      - 0
      - 63,852
      - Pin access and static drop
+   * - whole sign-off, clean checkout
+     - 2b866de
+     - GDS, every sign-off check
+     - +30.5
+     - 0
+     - +2.0
+     - 9
+     - 0
+     - 63,852
+     - Whole sign-off from a clean checkout
+   * - whole sign-off, recording
+     - 88bc233
+     - every sign-off check on the layout of 2b866de
+     - +30.5
+     - 0
+     - +2.0
+     - 9
+     - 0
+     - 63,852
+     - Whole sign-off from a clean checkout

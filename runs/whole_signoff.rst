@@ -1,0 +1,88 @@
+Whole sign-off from a clean checkout
+====================================
+
+``make signoff`` ran once in a fresh clone of commit 2b866de with an empty ``HOME``. It built the seven-layer stack, synthesized the RTL, ran the flow to GDS at four threads, then ran every check of the sign-off command at ``-j 8`` in both modes (``func`` and ``shift``) at SS, TT and FF, and then the project's own checks. The whole run took 66 minutes, of which the flow took about 4 and the sign-off command 62. The largest process used 11.6 GB.
+
+The layout came out the same as the one of commit 8ed00a6: 63,852 placed cells, 10,372 um2 of cells and the same slack, so the flow repeats exactly at four threads.
+
+Sign-off passed 27 checks and failed one. The run record (``record``) had nothing to compare with, because ``runs/signoff.csv`` did not exist yet. Lock was not applicable in the clone, since no locked copy of the limits stood beside it. The short report is in ``excerpts/signoff_2b866de.txt``::
+
+   PASS  slack        36 of 36 items passed, 1344 s
+   PASS  clocks       16 of 16 items passed, 2791 s
+   PASS  ir           2 of 2 items passed, 3463 s
+   PASS  drc          3 of 3 items passed, 3635 s
+   PASS  mutants      2 of 2 items passed, 3716 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for idetx: run once with --record, and commit it
+   SIGNOFF FAIL idetx (not signed off): 27 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The own checks all passed::
+
+   PASS vt-mix: SLVT 3.0% of 63852 logic cells (limit 32%)
+   PASS gds-layers: 0 shapes above M7, 771882 shapes on 43 layers
+   PASS scan-shift: 16 chains, 13344 flops flushed in 1864 cycles
+   PASS reset-x: 6 runs from an unknown state, every control output known after each reset
+   PASS l-utilization: 51.0% of the L (10539 um2 cells, 6180 um2 macros, 32754 um2), 1.0% left of the 52% for the tree and hold buffers
+   PASS pin-edges: west 651, east-facing 344, north-facing 256, south 204
+   PASS grid-tracks: 28.7% of the M6 tracks in the L; 28.3% of the M7 tracks in the L
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first routed layout (7540bff)
+     - this run (2b866de)
+   * - setup slack, func, SS / TT / FF
+     - +26.3 ps at SS
+     - +30.5 / +180.1 / +242.8 ps
+   * - hold slack, func, FF / TT / SS
+     - +11.3 ps at FF
+     - +2.0 / +20.8 / +29.2 ps
+   * - setup slack, shift, SS
+     - +180.9 ps
+     - +105.1 ps
+   * - clock skew, port skew, clock slew
+     - 24.9, 9.7, 35.6 ps
+     - 24.2, 8.5, 29.5 ps
+   * - power at the workload, IR drop
+     - 197.7 mW, 15.2% VDD
+     - 68.2 mW, 2.67% worst rail
+   * - crossings
+     - failed, 1,220 unlisted
+     - 161, all listed
+   * - DRC, LVS, router violations
+     - 0, pass, 0
+     - 0, pass, 0
+   * - coverage, lines and branches
+     - not run
+     - 99.2%, 99.2%
+   * - mutants, all and control
+     - not run
+     - 28 of 30, 17 of 20
+   * - gate-level bench
+     - not run
+     - 24 of 24 items, on the synthesized and the final netlist
+
+What the checks left out or estimated, as their notes say:
+
+* DRC ran the deck on 89 of the die's 441 windows. 107,008 markers lie in 14 rules that stock blocks break too, and are not judged.
+* The kit has no LVS deck, so LVS traced the GDS's metal and vias to the cells' pins and extracted no device. The register files are black boxes taken as their LEF pins.
+* The RTL comparison is not a full proof: 1,170 of 43,911 compare points (the framer's ``align_fold`` registers) rest on 20,000 random cycles.
+* Paths through the register files, power and IR drop are estimates, because the register file has only a typical timing view.
+* Equivalence and the RTL comparison hold ``scan_en`` and ``test_mode`` at 0.
+* Five mutants survived: the ring reset synchronizer's pin polarity, seen only in test mode (7), the counters' top flag after a core reset (12 and 110), the load flag of a counter (96) and the data flag of a TLP's later beats (103).
+
+Hold at FF has 2.0 ps of margin, on the write data of the non-posted header queue (``u_classify.cls_hdr[27]`` into ``u_hdrq.u_hdr_np_0``). It meets the limit and is thin for a block that is timed again at the top.
+
+Recording run
+-------------
+
+A second whole run (``signoff run signoff/idetx.toml -j 8 --record``) judged the same layout from the working checkout at commit 88bc233, with the restructured bench and the lock in place. It took 14 minutes, because the bench now builds in 25 s. It wrote the 18 recorded figures to ``runs/signoff.csv``, and the lock check passed. Every other check passed again except the gate-level bench::
+
+   FAIL  gatesim      22 of 24 items passed, 840 s
+           fail synth/test=random,seed=1: fails from seed1: BENCH FAIL, after: ERROR edge 5073: CORE_STATUS dropped 0000001000, expected at least 0000001010 and at most 0000001010
+   SIGNOFF FAIL idetx (not signed off): 27 passed; failed: gatesim; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The same failure came from the RTL built as the bench, started from the same random state (``+verilator+rand+reset+2 +verilator+seed+1``), so the netlists were not at fault. The random start changes the bench's traffic. In the new sequence a TLP of the disabled stream 1 was discarded at edge 5040, after the ``CNT_SELECT`` write that asked for the snapshot had been sent at edge 5008. The interface takes the snapshot of ``CORE_STATUS`` when that write reaches the core, so the design was right to leave the bit clear. The bench read the bits that must be set after the access instead of before it. It now takes them before ``CNT_SELECT`` is sent. With that fix the twelve runs passed on the RTL from three random starts each, and sign-off's gate-level check passed 24 of 24 items on both netlists (``--only design,bench,gatesim``, commit aab013b).
+
+What followed: the bench was restructured so that Verilator builds it in 25 s instead of 9 minutes, coverage joined the landing checks, RTL freeze was declared at this RTL with S = 208.98 um, and new bench cases caught three of the five surviving mutants (29 of 30 and 19 of 20).

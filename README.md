@@ -4,30 +4,31 @@ IDETX is the IDE transmit TLP engine of a PCIe Gen5 x16 root port. It takes TLPs
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed design at 4 streams (layout of commit 8ed00a6): payload macros at the southwest corner, posted and non-posted header queues on the north edge, the completion header queue on the south edge, and the notch for the cipher partition at the northeast.
+The picture is the routed design at 4 streams (layout of commit 8ed00a6, which the clean build of 2b866de repeats exactly): payload macros at the southwest corner, posted and non-posted header queues on the north edge, the completion header queue on the south edge, and the notch for the cipher partition at the northeast.
 
 ## Status
 
-The design is **not signed off**. It has been routed to GDS on the seven-layer stack. Sign-off's logic, timing, layout and deck groups ran once on the first routed layout (run record "First sign-off of the routed design"), where crossings and IR drop failed. The layout of commit 8ed00a6 passes sign-off's timing, electrical, placement, grid, macro, routing, power and drop checks (run record "Pin access, static drop and the final floorplan check"); crossings, DRC and LVS have not been run on it, nor has a whole sign-off run. Every figure below names its run.
+RTL is frozen at commit 6db72fb, with the side of the L fixed at S = 208.98 um (see the plan, section RTL freeze). `make signoff` ran from a clean checkout of commit 2b866de, to GDS and through every check of the sign-off command in both modes at SS, TT and FF, and the project's own checks (run record "Whole sign-off from a clean checkout"). Every sign-off check passed except the run record, which had no recorded row yet, and every own check passed. A second whole run from the working checkout wrote the recorded figures to `runs/signoff.csv` and found a race in the bench's `CORE_STATUS` check from a random start at gate level; the bench is fixed and the gate-level check passes (commit aab013b). The design is **not yet signed off**: no whole run has given SIGNOFF PASS.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, setup | 909 ps | +30.5 ps | sign-off slack check, pin access and drop, 8ed00a6 |
-| hold at SS and FF | 0 ps | +2.0 ps (FF) | sign-off slack check, pin access and drop, 8ed00a6 |
-| ring clock | 5 ns | met (within the setup figure above) | partial sign-off, commit 7540bff |
-| scan shift at 100 MHz | 10 ns | setup +180.9 ps, hold +11.6 ps | partial sign-off, commit 7540bff |
-| throughput | egress beats + MACs >= window cycles | 3002 + 639 - 3002 = +639 beats | bench `test=workload`, commit f98c44d |
-| empty-queue latency | 12 cycles | 10 cycles | bench `test=latency`, commit f98c44d |
-| placed cells | 48,000 planned | 55,914 before the clock tree, 63,687 routed (gap reported in the plan) | timing fix, commit e74c5be; partial sign-off, 7540bff |
-| SLVT share | at most 32% | 2.2% of 63,687 routed cells | own check vt-mix, commit 7540bff |
-| utilization of the L | 52% at RTL freeze | 50.5% routed, with hold buffers | first route, commit 7540bff |
-| grid tracks on M6 and M7 | at most 30% each | 28.7% and 28.3% | own check grid-tracks, pin access and drop, 8ed00a6 |
-| shapes above M7 | none | none of 740,507 shapes in the GDS | own check gds-layers, commit 7540bff |
-| static IR drop | 3% per rail | 2.62% VDD, 2.67% VSS at 68.2 mW | sign-off ir check, pin access and drop, 8ed00a6 |
-| DRC, LVS | clean | 0 judged markers, LVS pass | partial sign-off, commit 7540bff (not yet run on 8ed00a6) |
-| routing | clean | 0 router violations, 0 opens, 0 shorts | sign-off routing check, pin access and drop, 8ed00a6 |
-| pin edges | as the plan | pass | floorplan check |
-| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30 and 17 of 20 caught | landing checks, commit f98c44d |
+| core clock at SS, setup | 909 ps | +30.5 ps | whole sign-off, 2b866de |
+| hold at SS and FF | 0 ps | +2.0 ps (FF), +29.2 ps (SS) | whole sign-off, 2b866de |
+| ring clock | 5 ns | met (within the setup figure above) | whole sign-off, 2b866de |
+| scan shift at 100 MHz | 10 ns | setup +105.1 ps, hold +2.0 ps | whole sign-off, 2b866de |
+| throughput | egress beats + MACs >= window cycles | 3002 + 639 - 3002 = +639 beats | whole sign-off bench check, 2b866de |
+| empty-queue latency | 12 cycles | 10 cycles | whole sign-off bench check, 2b866de |
+| placed cells | 48,000 planned | 63,852 routed, 48,755 logic cells (gap reported in the plan) | whole sign-off, 2b866de |
+| SLVT share | at most 32% | 3.0% of 63,852 cells | own check vt-mix, 2b866de |
+| utilization of the L | 52% at RTL freeze | 51.0% routed, with hold buffers, at S = 208.98 um | own check l-utilization, 2b866de |
+| grid tracks on M6 and M7 | at most 30% each | 28.7% and 28.3% | own check grid-tracks, 2b866de |
+| shapes above M7 | none | none of 771,882 shapes in the GDS | own check gds-layers, 2b866de |
+| static IR drop | 3% per rail | 2.67% worst rail (18.7 mV) at 68.2 mW | sign-off ir check, 2b866de |
+| DRC, LVS | clean | 0 judged markers, LVS pass | whole sign-off, 2b866de |
+| routing | clean | 0 router violations, 0 opens, 0 shorts | whole sign-off, 2b866de |
+| pin edges | as the plan | pass | own check pin-edges, 2b866de |
+| coverage | 90% of lines and branches | 99.2% and 99.2% | whole sign-off, 2b866de |
+| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30 and 17 of 20 caught (29 and 19 with the bench of aab013b, mutant check alone) | whole sign-off, 2b866de |
 
 ## Using it
 
@@ -53,12 +54,14 @@ The test command is `make ci`.
 - `doc/interface.rst`: ports, registers and every rule seen from outside.
 - `doc/units.rst`: module boundaries.
 - `doc/design_review.rst`: the review findings and the test for each.
+- `doc/testbench.rst`: the testbench, its runs and what it does not check.
+- `doc/protocol_model.rst`: the protocol models and their counterexample cases.
 - `runs/runs.rst`: the table of runs, with a record of each run that decided something.
 - `flow/README.rst`, `tools/README.rst`, `constraints/README.rst`: the flow, the tools and the constraints.
 
 ## Open items
 
-- Hold at FF has 2.0 ps of margin into the header macros' write data.
-- Crossings, DRC and LVS have not been judged on the layout of 8ed00a6, and no whole sign-off run has been made.
-- Gate-level bench and coverage have not run; the bench takes about 11 minutes to build in Verilator, which sign-off's mutant and gate-level checks repeat.
-- The placed size is 55,914 cells at 4 streams against 48,000 planned; the classifier and the framer are over their estimates (see the plan, section Size).
+- Hold at FF has 2.0 ps of margin, into the write data of the non-posted header queue. It meets the limit and is thin for timing at the top.
+- Two mutants survive (the counters' top flag after a core reset, the data flag of later beats); no legal traffic reaches either (see the testbench guide).
+- DRC covered 89 of the die's 441 windows, LVS traced metal only (the kit has no LVS deck), and paths through the register files, power and IR drop rest on the kit's typical-only register file view, so they are estimates.
+- The placed size is 63,852 cells at 4 streams against 48,000 planned; the classifier and the framer are over their estimates (see the plan, section Size).
