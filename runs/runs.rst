@@ -106,3 +106,13 @@ Each row is one run of the flow. Figures are at SS with ideal clocks until the c
      - 0
      - 63,852
      - Whole sign-off from a clean checkout
+   * - whole sign-off, clean checkout, SIGNOFF PASS
+     - e771f7b
+     - GDS, every sign-off check
+     - +30.5
+     - 0
+     - +2.0
+     - 9
+     - 0
+     - 63,852
+     - Whole sign-off from a clean checkout

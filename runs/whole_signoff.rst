@@ -85,4 +85,16 @@ A second whole run (``signoff run signoff/idetx.toml -j 8 --record``) judged the
 
 The same failure came from the RTL built as the bench, started from the same random state (``+verilator+rand+reset+2 +verilator+seed+1``), so the netlists were not at fault. The random start changes the bench's traffic. In the new sequence a TLP of the disabled stream 1 was discarded at edge 5040, after the ``CNT_SELECT`` write that asked for the snapshot had been sent at edge 5008. The interface takes the snapshot of ``CORE_STATUS`` when that write reaches the core, so the design was right to leave the bit clear. The bench read the bits that must be set after the access instead of before it. It now takes them before ``CNT_SELECT`` is sent. With that fix the twelve runs passed on the RTL from three random starts each, and sign-off's gate-level check passed 24 of 24 items on both netlists (``--only design,bench,gatesim``, commit aab013b).
 
+Sign-off pass
+-------------
+
+``make signoff`` then ran again from a fresh clone of commit e771f7b, this time inside the project's own folder so that the lock was compared. The flow gave the same layout, and the run took 24 minutes (11.0 GB at most). Every check passed, the run record among them::
+
+   PASS  gatesim      24 of 24 items passed, 739 s
+   PASS  mutants      2 of 2 items passed, 1095 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS idetx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The own checks passed, eight of eight with the abstract check. The short report is in ``excerpts/signoff_e771f7b.txt``. The mutant check caught 29 of 30 over all modules and 18 of 20 in control logic. Mutant 107 (the arbiter's test for two header credits in ``next_credit``) survived here, although the mutant check of aab013b alone had caught it. Its earlier catch probably came from the ``CORE_STATUS`` race rather than a check of group closes with finite credit, which the bench does not judge. Mutants 12 and 103 survive for the reasons in the testbench guide. The not-applicable checks have nothing to judge: no frozen configuration, no antenna rules in the kit, no rebuilt view, no hardened block inside, and no project fault listed.
+
 What followed: the bench was restructured so that Verilator builds it in 25 s instead of 9 minutes, coverage joined the landing checks, RTL freeze was declared at this RTL with S = 208.98 um, and new bench cases caught three of the five surviving mutants (29 of 30 and 19 of 20).

@@ -8,27 +8,27 @@ The picture is the routed design at 4 streams (layout of commit 8ed00a6, which t
 
 ## Status
 
-RTL is frozen at commit 6db72fb, with the side of the L fixed at S = 208.98 um (see the plan, section RTL freeze). `make signoff` ran from a clean checkout of commit 2b866de, to GDS and through every check of the sign-off command in both modes at SS, TT and FF, and the project's own checks (run record "Whole sign-off from a clean checkout"). Every sign-off check passed except the run record, which had no recorded row yet, and every own check passed. A second whole run from the working checkout wrote the recorded figures to `runs/signoff.csv` and found a race in the bench's `CORE_STATUS` check from a random start at gate level; the bench is fixed and the gate-level check passes (commit aab013b). The design is **not yet signed off**: no whole run has given SIGNOFF PASS.
+RTL is frozen at commit 6db72fb, with the side of the L fixed at S = 208.98 um (see the plan, section RTL freeze). The design is **signed off** at commit e771f7b: `make signoff` from a clean checkout rebuilt it to GDS, the sign-off command gave SIGNOFF PASS over every check in both modes at SS, TT and FF (lock and run record included), and the project's eight own checks passed (run record "Whole sign-off from a clean checkout", excerpt `runs/excerpts/signoff_e771f7b.txt`). Figures below come from that run unless a row says otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, setup | 909 ps | +30.5 ps | whole sign-off, 2b866de |
-| hold at SS and FF | 0 ps | +2.0 ps (FF), +29.2 ps (SS) | whole sign-off, 2b866de |
-| ring clock | 5 ns | met (within the setup figure above) | whole sign-off, 2b866de |
-| scan shift at 100 MHz | 10 ns | setup +105.1 ps, hold +2.0 ps | whole sign-off, 2b866de |
-| throughput | egress beats + MACs >= window cycles | 3002 + 639 - 3002 = +639 beats | whole sign-off bench check, 2b866de |
-| empty-queue latency | 12 cycles | 10 cycles | whole sign-off bench check, 2b866de |
-| placed cells | 48,000 planned | 63,852 routed, 48,755 logic cells (gap reported in the plan) | whole sign-off, 2b866de |
-| SLVT share | at most 32% | 3.0% of 63,852 cells | own check vt-mix, 2b866de |
-| utilization of the L | 52% at RTL freeze | 51.0% routed, with hold buffers, at S = 208.98 um | own check l-utilization, 2b866de |
-| grid tracks on M6 and M7 | at most 30% each | 28.7% and 28.3% | own check grid-tracks, 2b866de |
-| shapes above M7 | none | none of 771,882 shapes in the GDS | own check gds-layers, 2b866de |
-| static IR drop | 3% per rail | 2.67% worst rail (18.7 mV) at 68.2 mW | sign-off ir check, 2b866de |
-| DRC, LVS | clean | 0 judged markers, LVS pass | whole sign-off, 2b866de |
-| routing | clean | 0 router violations, 0 opens, 0 shorts | whole sign-off, 2b866de |
-| pin edges | as the plan | pass | own check pin-edges, 2b866de |
-| coverage | 90% of lines and branches | 99.2% and 99.2% | whole sign-off, 2b866de |
-| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30 and 17 of 20 caught (29 and 19 with the bench of aab013b, mutant check alone) | whole sign-off, 2b866de |
+| core clock at SS, setup | 909 ps | +30.5 ps | whole sign-off, e771f7b |
+| hold at SS and FF | 0 ps | +2.0 ps (FF), +29.2 ps (SS) | whole sign-off, e771f7b |
+| ring clock | 5 ns | met (within the setup figure above) | whole sign-off, e771f7b |
+| scan shift at 100 MHz | 10 ns | setup +105.1 ps, hold +2.0 ps | whole sign-off, e771f7b |
+| throughput | egress beats + MACs >= window cycles | 3002 + 639 - 3002 = +639 beats | whole sign-off bench check, e771f7b |
+| empty-queue latency | 12 cycles | 10 cycles | whole sign-off bench check, e771f7b |
+| placed cells | 48,000 planned | 63,852 routed, 48,755 logic cells (gap reported in the plan) | whole sign-off, e771f7b |
+| SLVT share | at most 32% | 3.0% of 63,852 cells | own check vt-mix, e771f7b |
+| utilization of the L | 52% at RTL freeze | 51.0% routed, with hold buffers, at S = 208.98 um | own check l-utilization, e771f7b |
+| grid tracks on M6 and M7 | at most 30% each | 28.7% and 28.3% | own check grid-tracks, e771f7b |
+| shapes above M7 | none | none of 771,882 shapes in the GDS | own check gds-layers, e771f7b |
+| static IR drop | 3% per rail | 2.67% worst rail (18.7 mV) at 68.2 mW | sign-off ir check, e771f7b |
+| DRC, LVS | clean | 0 judged markers, LVS pass | whole sign-off, e771f7b |
+| routing | clean | 0 router violations, 0 opens, 0 shorts | whole sign-off, e771f7b |
+| pin edges | as the plan | pass | own check pin-edges, e771f7b |
+| coverage | 90% of lines and branches | 99.2% and 99.2% | whole sign-off, e771f7b |
+| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 18 of 20 caught | whole sign-off, e771f7b |
 
 ## Using it
 
@@ -62,6 +62,6 @@ The test command is `make ci`.
 ## Open items
 
 - Hold at FF has 2.0 ps of margin, into the write data of the non-posted header queue. It meets the limit and is thin for timing at the top.
-- Two mutants survive (the counters' top flag after a core reset, the data flag of later beats); no legal traffic reaches either (see the testbench guide).
+- Three mutants survive: the counters' top flag after a core reset and the data flag of later beats, which no legal traffic reaches (see the testbench guide), and the arbiter's two-credit test for a group's next TLP, since the bench does not judge group closes under finite credit.
 - DRC covered 89 of the die's 441 windows, LVS traced metal only (the kit has no LVS deck), and paths through the register files, power and IR drop rest on the kit's typical-only register file view, so they are estimates.
 - The placed size is 63,852 cells at 4 streams against 48,000 planned; the classifier and the framer are over their estimates (see the plan, section Size).
