@@ -55,8 +55,9 @@ ci:
 	bash scripts/landing_checks.sh $(LANDING_CHECKS)
 
 # Every level from the sources to GDS, then the sign-off command and the own checks
+# (SIGNOFF_FLAGS=--record writes runs/signoff.csv anew)
 signoff: gds $(MACRO_VIEW)
-	signoff run $(CONFIG) -j 8 --out $(SIGNOFF_OUT)/idetx; status=$$?; \
+	signoff run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/idetx; status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

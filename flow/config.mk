@@ -61,7 +61,7 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 22
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_setup.tcl
