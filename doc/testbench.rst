@@ -72,7 +72,7 @@ Runs
      - Non-posted credit withheld until the header queue is full of requests, and again until the payload rows are full, with two-beat requests paused between their beats while their bit is high. Posted and completion TLPs must keep entering and leaving, the non-posted bit must not rise while nothing can leave, and it must rise within 6 cycles of the first request leaving. Then the cipher takes 10 to 90% of the beats while the transaction layer pauses inside TLPs.
      - R1, S1
    * - ``test=aggregation``
-     - Every stream with different levels on each sub-stream, PCRC on and off, in two passes, with the levels of four streams changed while their groups are queued. Closing TLPs are sized so that the MAC slot starts at every DW from 0 to 13 and also spills into one more beat. A group must close at exactly the last TLP that has credit.
+     - Every stream with different levels on each sub-stream, PCRC on and off, in two passes, with the levels of four streams changed while their groups are queued. Closing TLPs are sized so that the MAC slot starts at every DW from 0 to 13 and also spills into one more beat. Last, each sub-stream in turn gets a finite data limit and a finite header limit, at header scale 3 for posted, 2 for non-posted and 1 for completion TLPs. 24 one-beat TLPs of one stream at level 8 are queued while the type has no header credit, and then 124 header credits are given, which they never use up. They must leave as three groups of eight with M on every eighth TLP only. Eight more TLPs given three credits must close their group at exactly the third, and the five left must close only at the last.
      - R5
    * - ``test=ring``
      - Reads of every register, writes to read-only registers, unknown addresses and stream registers from ``NUM_STREAMS`` on, forwarded packets, 12 writes on consecutive edges against the queue of 8, load values refused behind a queued load, snapshots and their status 3, a snapshot taken while the counter crosses bit 32, loads near the top value, exhaustion on every stream, a load of an enabled stream, a load and an enable in both orders, ``CONTROL``, and discards at ingress and at the head without credit. Last, every counter of every stream is loaded with a value 1 to 3 below the top value and held through 2,000 cycles of non-IDE TLPs, snapshots and new ``CNT_LOAD_LO`` and ``CNT_LOAD_HI`` values before its stream is enabled. Each counter must read its load after the enable, its groups must carry the loaded value up to the top value, and one more TLP must be discarded as exhausted, so that ``CORE_STATUS`` shows both bits of every stream.
@@ -141,7 +141,7 @@ Not checked
 
 * The queue depths, which the interface does not give. The bench does not judge when ``tl_ready`` must fall.
 * Scan shift. ``scan_en`` and ``scan_in`` are held at 0, and ``scan_out`` is not judged because it is a chain output on the netlist. ``test_mode`` is 0 outside the test mode case of ``test=ring_reset``.
-* Closes of a group where the next TLP may not yet be present, where credit is finite, or while the stream's settings are on their way.
+* Closes of a group where the next TLP may not yet be present, or while the stream's settings are on their way. Under finite credit, closes are judged only in the directed cases at the end of ``test=aggregation``.
 * The exact pick edge around an ``fc_init``. C8 leaves unjudged the writes that arrived in the few edges before it.
 * Whether an ``fc_init`` under stalled picks holds an open group. Both outcomes are accepted.
 * ``ring_out_valid`` at the first two edges after ``ring_rst_n`` is sampled low.
