@@ -248,6 +248,8 @@ The RTL is frozen at commit 6db72fb, the last commit that changed ``rtl/``. The 
    * - starting utilization that gives S
      - 52%
 
+The hold margin was raised after the freeze (commit d24396d), and the routed cells and macros now take 51.8% of the L.
+
 From the freeze on, a change to ``rtl/`` needs a reason from a report, a review or a failing test, and the commit that makes it gives that reason. The outline stays at S = 208.98 um unless such a change no longer fits it.
 
 Scan and clock gating

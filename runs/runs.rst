@@ -116,3 +116,13 @@ Each row is one run of the flow. Figures are at SS with ideal clocks until the c
      - 0
      - 63,852
      - Whole sign-off from a clean checkout
+   * - hold margin 22 ps, recording, SIGNOFF PASS
+     - d24396d
+     - GDS, every sign-off check
+     - +22.1
+     - 0
+     - +8.6
+     - 3
+     - 0
+     - 67,410
+     - Whole sign-off from a clean checkout

@@ -97,4 +97,47 @@ Sign-off pass
 
 The own checks passed, eight of eight with the abstract check. The short report is in ``excerpts/signoff_e771f7b.txt``. The mutant check caught 29 of 30 over all modules and 18 of 20 in control logic. Mutant 107 (the arbiter's test for two header credits in ``next_credit``) survived here, although the mutant check of aab013b alone had caught it. Its earlier catch probably came from the ``CORE_STATUS`` race rather than a check of group closes with finite credit, which the bench does not judge. Mutants 12 and 103 survive for the reasons in the testbench guide. The not-applicable checks have nothing to judge: no frozen configuration, no antenna rules in the kit, no rebuilt view, no hardened block inside, and no project fault listed.
 
+Hold margin
+-----------
+
+The hold slack of 2.0 ps at FF met the limit, but a block's hold reads 4 to 6 ps worse when the top times it flat. The flow's final timing read 7.8 ps on the same layout, so routing and sign-off's extraction take about 6 ps of the flow's figure. ``HOLD_SLACK_MARGIN`` went from 15 to 22 ps (commit d24396d), and ``make signoff SIGNOFF_FLAGS=--record`` ran from a fresh clone of that commit. It passed every check and wrote the new figures to ``runs/signoff.csv`` (``excerpts/signoff_d24396d.txt``)::
+
+   PASS  slack        36 of 36 items passed, 394 s
+   PASS  gatesim      24 of 24 items passed, 890 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS idetx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - margin 15 ps (e771f7b)
+     - margin 22 ps (d24396d)
+   * - hold slack at FF, worst path
+     - +2.0 ps, into ``u_hdrq.u_hdr_np_0`` write data
+     - +8.6 ps, ``u_classify.cls_data[237]`` into ``u_payload.u_bank_p_3`` write data
+   * - hold slack at SS
+     - +29.2 ps
+     - +42.4 ps
+   * - setup slack at SS, func and shift
+     - +30.5 ps, +105.1 ps
+     - +22.1 ps, +154.7 ps
+   * - placed cells, cell area
+     - 63,852, 10,372 um2
+     - 67,410, 10,628 um2
+   * - utilization of the L
+     - 51.0%
+     - 51.8%
+   * - SLVT share
+     - 3.0%
+     - 1.0%
+   * - IR drop, worst rail, at the workload's power
+     - 2.67%, 68.2 mW
+     - 2.67%, 68.2 mW
+   * - clock skew, port skew, clock slew
+     - 24.2, 8.5, 29.5 ps
+     - 27.0, 9.3, 30.7 ps
+
+The 3,558 new cells are hold buffers. They leave 0.2% of the 52% for later changes, which is little room for an ECO that adds cells.
+
 What followed: the bench was restructured so that Verilator builds it in 25 s instead of 9 minutes, coverage joined the landing checks, RTL freeze was declared at this RTL with S = 208.98 um, and new bench cases caught three of the five surviving mutants (29 of 30 and 19 of 20).

@@ -4,31 +4,31 @@ IDETX is the IDE transmit TLP engine of a PCIe Gen5 x16 root port. It takes TLPs
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed design at 4 streams (layout of commit 8ed00a6, which the clean build of 2b866de repeats exactly): payload macros at the southwest corner, posted and non-posted header queues on the north edge, the completion header queue on the south edge, and the notch for the cipher partition at the northeast.
+The picture is the routed design at 4 streams (layout of commit d24396d): payload macros at the southwest corner, posted and non-posted header queues on the north edge, the completion header queue on the south edge, and the notch for the cipher partition at the northeast.
 
 ## Status
 
-RTL is frozen at commit 6db72fb, with the side of the L fixed at S = 208.98 um (see the plan, section RTL freeze). The design is **signed off** at commit e771f7b: `make signoff` from a clean checkout rebuilt it to GDS, the sign-off command gave SIGNOFF PASS over every check in both modes at SS, TT and FF (lock and run record included), and the project's eight own checks passed (run record "Whole sign-off from a clean checkout", excerpt `runs/excerpts/signoff_e771f7b.txt`). Figures below come from that run unless a row says otherwise.
+RTL is frozen at commit 6db72fb, with the side of the L fixed at S = 208.98 um (see the plan, section RTL freeze). The design is **signed off**: `make signoff` from a clean checkout rebuilt it to GDS, the sign-off command gave SIGNOFF PASS over every check in both modes at SS, TT and FF, and the project's eight own checks passed. The first such pass was commit e771f7b. Commit d24396d raised the hold margin and passed again while it wrote the run record `runs/signoff.csv` (run record "Whole sign-off from a clean checkout", excerpt `runs/excerpts/signoff_d24396d.txt`). The figures below come from that run of d24396d unless a row says otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, setup | 909 ps | +30.5 ps | whole sign-off, e771f7b |
-| hold at SS and FF | 0 ps | +2.0 ps (FF), +29.2 ps (SS) | whole sign-off, e771f7b |
-| ring clock | 5 ns | met (within the setup figure above) | whole sign-off, e771f7b |
-| scan shift at 100 MHz | 10 ns | setup +105.1 ps, hold +2.0 ps | whole sign-off, e771f7b |
-| throughput | egress beats + MACs >= window cycles | 3002 + 639 - 3002 = +639 beats | whole sign-off bench check, e771f7b |
-| empty-queue latency | 12 cycles | 10 cycles | whole sign-off bench check, e771f7b |
-| placed cells | 48,000 planned | 63,852 routed, 48,755 logic cells (gap reported in the plan) | whole sign-off, e771f7b |
-| SLVT share | at most 32% | 3.0% of 63,852 cells | own check vt-mix, e771f7b |
-| utilization of the L | 52% at RTL freeze | 51.0% routed, with hold buffers, at S = 208.98 um | own check l-utilization, e771f7b |
-| grid tracks on M6 and M7 | at most 30% each | 28.7% and 28.3% | own check grid-tracks, e771f7b |
-| shapes above M7 | none | none of 771,882 shapes in the GDS | own check gds-layers, e771f7b |
-| static IR drop | 3% per rail | 2.67% worst rail (18.7 mV) at 68.2 mW | sign-off ir check, e771f7b |
-| DRC, LVS | clean | 0 judged markers, LVS pass | whole sign-off, e771f7b |
-| routing | clean | 0 router violations, 0 opens, 0 shorts | whole sign-off, e771f7b |
-| pin edges | as the plan | pass | own check pin-edges, e771f7b |
-| coverage | 90% of lines and branches | 99.2% and 99.2% | whole sign-off, e771f7b |
-| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 18 of 20 caught | whole sign-off, e771f7b |
+| core clock at SS, setup | 909 ps | +22.1 ps | whole sign-off, d24396d |
+| hold at SS and FF | 0 ps | +8.6 ps (FF), +42.4 ps (SS) | whole sign-off, d24396d |
+| ring clock | 5 ns | met (within the setup figure above) | whole sign-off, d24396d |
+| scan shift at 100 MHz | 10 ns | setup +154.7 ps, hold +8.6 ps | whole sign-off, d24396d |
+| throughput | egress beats + MACs >= window cycles | 3002 + 639 - 3002 = +639 beats | whole sign-off bench check, d24396d |
+| empty-queue latency | 12 cycles | 10 cycles | whole sign-off bench check, d24396d |
+| placed cells | 48,000 planned | 67,410 routed, 48,755 logic cells (gap reported in the plan) | whole sign-off, d24396d |
+| SLVT share | at most 32% | 1.0% of 67,410 cells | own check vt-mix, d24396d |
+| utilization of the L | 52% at RTL freeze | 51.8% routed, with hold buffers, at S = 208.98 um | own check l-utilization, d24396d |
+| grid tracks on M6 and M7 | at most 30% each | 28.7% and 28.3% | own check grid-tracks, d24396d |
+| shapes above M7 | none | none of 788,635 shapes in the GDS | own check gds-layers, d24396d |
+| static IR drop | 3% per rail | 2.67% worst rail (18.7 mV) at 68.2 mW | sign-off ir check, d24396d |
+| DRC, LVS | clean | 0 judged markers, LVS pass | whole sign-off, d24396d |
+| routing | clean | 0 router violations, 0 opens, 0 shorts | whole sign-off, d24396d |
+| pin edges | as the plan | pass | own check pin-edges, d24396d |
+| coverage | 90% of lines and branches | 99.2% and 99.2% | whole sign-off, d24396d |
+| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 18 of 20 caught (19 of 20 with the bench of 87701a4, mutant check alone) | whole sign-off, d24396d |
 
 ## Using it
 
@@ -61,7 +61,7 @@ The test command is `make ci`.
 
 ## Open items
 
-- Hold at FF has 2.0 ps of margin, into the write data of the non-posted header queue. It meets the limit and is thin for timing at the top.
-- Three mutants survive: the counters' top flag after a core reset and the data flag of later beats, which no legal traffic reaches (see the testbench guide), and the arbiter's two-credit test for a group's next TLP, since the bench does not judge group closes under finite credit.
+- The hold buffers leave 0.2% of the L's 52% for later changes, which is little room for an ECO that adds cells.
+- Two mutants survive: the counters' top flag after a core reset and the data flag of later beats, which no legal traffic reaches (see the testbench guide). The scoreboard judges group closes under finite credit only in directed cases.
 - DRC covered 89 of the die's 441 windows, LVS traced metal only (the kit has no LVS deck), and paths through the register files, power and IR drop rest on the kit's typical-only register file view, so they are estimates.
-- The placed size is 63,852 cells at 4 streams against 48,000 planned; the classifier and the framer are over their estimates (see the plan, section Size).
+- The placed size is 67,410 cells at 4 streams against 48,000 planned; the classifier and the framer are over their estimates (see the plan, section Size).
