@@ -126,3 +126,13 @@ Each row is one run of the flow. Figures are at SS with ideal clocks until the c
      - 0
      - 67,410
      - Whole sign-off from a clean checkout
+   * - final, clean checkout, SIGNOFF PASS
+     - f84656b
+     - GDS, every sign-off check
+     - +22.1
+     - 0
+     - +8.6
+     - 3
+     - 0
+     - 67,410
+     - Whole sign-off from a clean checkout

@@ -140,4 +140,15 @@ The hold slack of 2.0 ps at FF met the limit, but a block's hold reads 4 to 6 ps
 
 The 3,558 new cells are hold buffers. They leave 0.2% of the 52% for later changes, which is little room for an ECO that adds cells.
 
-What followed: the bench was restructured so that Verilator builds it in 25 s instead of 9 minutes, coverage joined the landing checks, RTL freeze was declared at this RTL with S = 208.98 um, and new bench cases caught three of the five surviving mutants (29 of 30 and 19 of 20).
+Final run
+---------
+
+With the recorded figures and the bench case for mutant 107 committed, ``make signoff`` ran once more from a fresh clone of commit f84656b. It took 23 minutes and gave the same layout and figures as the run of d24396d. Every check passed, the run record compared against ``runs/signoff.csv``, and the eight own checks passed (``excerpts/signoff_f84656b.txt``)::
+
+   PASS  mutants      2 of 2 items passed, 1097 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS idetx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The mutant check caught 29 of 30 over all modules and 19 of 20 in control logic. Mutants 12 and 103 survive, and no legal traffic reaches either.
+
+What followed: the bench was restructured so that Verilator builds it in 25 s instead of 9 minutes, coverage joined the landing checks, RTL freeze was declared at this RTL with S = 208.98 um, new bench cases caught three of the five surviving mutants and then mutant 107, the hold margin was raised to 22 ps, and the last clean run passed sign-off with the run record compared.

@@ -8,27 +8,27 @@ The picture is the routed design at 4 streams (layout of commit d24396d): payloa
 
 ## Status
 
-RTL is frozen at commit 6db72fb, with the side of the L fixed at S = 208.98 um (see the plan, section RTL freeze). The design is **signed off**: `make signoff` from a clean checkout rebuilt it to GDS, the sign-off command gave SIGNOFF PASS over every check in both modes at SS, TT and FF, and the project's eight own checks passed. The first such pass was commit e771f7b. Commit d24396d raised the hold margin and passed again while it wrote the run record `runs/signoff.csv` (run record "Whole sign-off from a clean checkout", excerpt `runs/excerpts/signoff_d24396d.txt`). The figures below come from that run of d24396d unless a row says otherwise.
+RTL is frozen at commit 6db72fb, with the side of the L fixed at S = 208.98 um (see the plan, section RTL freeze). The design is **signed off**: `make signoff` from a clean checkout rebuilt it to GDS, the sign-off command gave SIGNOFF PASS over every check in both modes at SS, TT and FF, and the project's eight own checks passed. The latest such run is of commit f84656b, with the run record compared (run record "Whole sign-off from a clean checkout", excerpt `runs/excerpts/signoff_f84656b.txt`). The first pass was commit e771f7b, and commit d24396d raised the hold margin and wrote the run record `runs/signoff.csv`. The figures below come from the run of f84656b, whose layout is the same as that of d24396d.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, setup | 909 ps | +22.1 ps | whole sign-off, d24396d |
-| hold at SS and FF | 0 ps | +8.6 ps (FF), +42.4 ps (SS) | whole sign-off, d24396d |
-| ring clock | 5 ns | met (within the setup figure above) | whole sign-off, d24396d |
-| scan shift at 100 MHz | 10 ns | setup +154.7 ps, hold +8.6 ps | whole sign-off, d24396d |
-| throughput | egress beats + MACs >= window cycles | 3002 + 639 - 3002 = +639 beats | whole sign-off bench check, d24396d |
-| empty-queue latency | 12 cycles | 10 cycles | whole sign-off bench check, d24396d |
-| placed cells | 48,000 planned | 67,410 routed, 48,755 logic cells (gap reported in the plan) | whole sign-off, d24396d |
-| SLVT share | at most 32% | 1.0% of 67,410 cells | own check vt-mix, d24396d |
-| utilization of the L | 52% at RTL freeze | 51.8% routed, with hold buffers, at S = 208.98 um | own check l-utilization, d24396d |
-| grid tracks on M6 and M7 | at most 30% each | 28.7% and 28.3% | own check grid-tracks, d24396d |
-| shapes above M7 | none | none of 788,635 shapes in the GDS | own check gds-layers, d24396d |
-| static IR drop | 3% per rail | 2.67% worst rail (18.7 mV) at 68.2 mW | sign-off ir check, d24396d |
-| DRC, LVS | clean | 0 judged markers, LVS pass | whole sign-off, d24396d |
-| routing | clean | 0 router violations, 0 opens, 0 shorts | whole sign-off, d24396d |
-| pin edges | as the plan | pass | own check pin-edges, d24396d |
-| coverage | 90% of lines and branches | 99.2% and 99.2% | whole sign-off, d24396d |
-| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 18 of 20 caught (19 of 20 with the bench of 87701a4, mutant check alone) | whole sign-off, d24396d |
+| core clock at SS, setup | 909 ps | +22.1 ps | whole sign-off, f84656b |
+| hold at SS and FF | 0 ps | +8.6 ps (FF), +42.4 ps (SS) | whole sign-off, f84656b |
+| ring clock | 5 ns | met (within the setup figure above) | whole sign-off, f84656b |
+| scan shift at 100 MHz | 10 ns | setup +154.7 ps, hold +8.6 ps | whole sign-off, f84656b |
+| throughput | egress beats + MACs >= window cycles | 3002 + 639 - 3002 = +639 beats | whole sign-off bench check, f84656b |
+| empty-queue latency | 12 cycles | 10 cycles | whole sign-off bench check, f84656b |
+| placed cells | 48,000 planned | 67,410 routed, 48,755 logic cells (gap reported in the plan) | whole sign-off, f84656b |
+| SLVT share | at most 32% | 1.0% of 67,410 cells | own check vt-mix, f84656b |
+| utilization of the L | 52% at RTL freeze | 51.8% routed, with hold buffers, at S = 208.98 um | own check l-utilization, f84656b |
+| grid tracks on M6 and M7 | at most 30% each | 28.7% and 28.3% | own check grid-tracks, f84656b |
+| shapes above M7 | none | none of 788,635 shapes in the GDS | own check gds-layers, f84656b |
+| static IR drop | 3% per rail | 2.67% worst rail (18.7 mV) at 68.2 mW | sign-off ir check, f84656b |
+| DRC, LVS | clean | 0 judged markers, LVS pass | whole sign-off, f84656b |
+| routing | clean | 0 router violations, 0 opens, 0 shorts | whole sign-off, f84656b |
+| pin edges | as the plan | pass | own check pin-edges, f84656b |
+| coverage | 90% of lines and branches | 99.2% and 99.2% | whole sign-off, f84656b |
+| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 19 of 20 caught | whole sign-off, f84656b |
 
 ## Using it
 
