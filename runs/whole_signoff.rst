@@ -151,4 +151,9 @@ With the recorded figures and the bench case for mutant 107 committed, ``make si
 
 The mutant check caught 29 of 30 over all modules and 19 of 20 in control logic. Mutants 12 and 103 survive, and no legal traffic reaches either.
 
+DRC on other windows
+--------------------
+
+Sign-off's DRC runs the deck on 89 of the die's 441 windows. Two more runs of the check alone on the layout of f84656b drew other windows (``--only drc --seed 2`` and ``--seed 3``, 14 minutes each at ``-j 4``). Both passed with no judged marker, and 108,975 and 109,028 markers lay in the 14 rules that stock blocks break too. The report does not list the windows, so how far the three draws overlap is not known.
+
 What followed: the bench was restructured so that Verilator builds it in 25 s instead of 9 minutes, coverage joined the landing checks, RTL freeze was declared at this RTL with S = 208.98 um, new bench cases caught three of the five surviving mutants and then mutant 107, the hold margin was raised to 22 ps, and the last clean run passed sign-off with the run record compared.

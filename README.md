@@ -63,5 +63,5 @@ The test command is `make ci`.
 
 - The hold buffers leave 0.2% of the L's 52% for later changes, which is little room for an ECO that adds cells.
 - Two mutants survive: the counters' top flag after a core reset and the data flag of later beats, which no legal traffic reaches (see the testbench guide). The scoreboard judges group closes under finite credit only in directed cases.
-- DRC covered 89 of the die's 441 windows, LVS traced metal only (the kit has no LVS deck), and paths through the register files, power and IR drop rest on the kit's typical-only register file view, so they are estimates.
+- DRC covers 89 of the die's 441 windows a run; two more draws (seeds 2 and 3) also passed, with their overlap unknown. LVS traced metal only (the kit has no LVS deck), and paths through the register files, power and IR drop rest on the kit's typical-only register file view, so they are estimates.
 - The placed size is 67,410 cells at 4 streams against 48,000 planned; the classifier and the framer are over their estimates (see the plan, section Size).
