@@ -5,7 +5,7 @@ Whole sign-off from a clean checkout
 
 The layout came out the same as the one of commit 8ed00a6: 63,852 placed cells, 10,372 um2 of cells and the same slack, so the flow repeats exactly at four threads.
 
-Sign-off passed 27 checks and failed one. The run record (``record``) had nothing to compare with, because ``runs/signoff.csv`` did not exist yet. Lock was not applicable in the clone, since no locked copy of the limits stood beside it. The short report is in ``excerpts/signoff_2b866de.txt``::
+Sign-off passed 27 checks and failed one. The run record (``record``) had nothing to compare with, because ``runs/signoff.csv`` did not exist yet. Lock was not applicable in the clone, since no locked copy of the limits stood beside it, and its line is left out of the excerpt. The short report is in ``excerpts/signoff_2b866de.txt``::
 
    PASS  slack        36 of 36 items passed, 1344 s
    PASS  clocks       16 of 16 items passed, 2791 s
