@@ -38,7 +38,7 @@ reason = "scan chains are stitched after the first global placement"
 
 # Supply feed points on the M7 straps, 40 um apart for each rail and
 # 20 um between the rails. Written by scripts/power_sources.py from
-# /var/cache/idetx-flow3b/build/flow/results/6_final.def; run make power-sources after the grid changes.
+# build/flow/results/6_final.def; run make power-sources after the grid changes.
 [power]
 sources.VDD = [["M7", 39.998, 20.000], ["M7", 79.996, 20.000], ["M7", 119.994, 20.000], ["M7", 159.992, 20.000], ["M7", 199.990, 20.000], ["M7", 39.998, 60.000], ["M7", 79.996, 60.000], ["M7", 119.994, 60.000], ["M7", 159.992, 60.000], ["M7", 199.990, 60.000], ["M7", 39.998, 100.000], ["M7", 79.996, 100.000], ["M7", 119.994, 100.000], ["M7", 159.992, 100.000], ["M7", 199.990, 100.000], ["M7", 39.998, 140.000], ["M7", 79.996, 140.000], ["M7", 39.998, 180.000], ["M7", 79.996, 180.000]]
 sources.VSS = [["M7", 19.999, 40.000], ["M7", 59.997, 40.000], ["M7", 99.995, 40.000], ["M7", 139.993, 40.000], ["M7", 179.991, 40.000], ["M7", 19.999, 80.000], ["M7", 59.997, 80.000], ["M7", 99.995, 80.000], ["M7", 139.993, 80.000], ["M7", 179.991, 80.000], ["M7", 19.999, 120.000], ["M7", 59.997, 120.000], ["M7", 99.995, 120.000], ["M7", 19.999, 160.000], ["M7", 59.997, 160.000], ["M7", 99.995, 160.000], ["M7", 19.999, 200.000], ["M7", 59.997, 200.000], ["M7", 99.995, 200.000]]
