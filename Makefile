@@ -11,7 +11,7 @@ include tools/tools.mk
 include tools/sim.mk
 include checks/checks.mk
 
-.PHONY: help ci bench function-checks early model macro-views signoff clean
+.PHONY: help ci bench function-checks early model macro-views signoff integration-figures clean
 
 help:
 	@echo "make ci             checks of every landing: sources, bench, mutants, coverage, flow to placement, equivalence, early sign-off"
@@ -23,6 +23,7 @@ help:
 	@echo "make gds            the GDS of the final layout"
 	@echo "make views          hand-off views in build/views: abstract, netlists, timing models, SPEF, GDS, SDC"
 	@echo "make power-sources  the supply feed points of signoff/idetx.toml, from the final DEF"
+	@echo "make integration-figures  clock insertion, skew and port loads at SS, TT and FF in build/integration"
 	@echo "make model          protocol models (outside CI)"
 	@echo "make signoff        every level from a clean checkout to GDS, then sign-off"
 
@@ -60,6 +61,30 @@ signoff: gds $(MACRO_VIEW)
 	signoff run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/idetx; status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# Clock figures for chip integration, one corner a session, from the final
+# layout of this build or of INTEGRATION_BUILD
+INTEGRATION_BUILD ?= build
+INTEGRATION_DIR := build/integration
+INTEGRATION_LEF_DIR = $(INTEGRATION_BUILD)/platform/asap7_m7/lef
+INTEGRATION_LEFS = $(INTEGRATION_LEF_DIR)/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(INTEGRATION_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(INTEGRATION_LEF_DIR)/fakeregfile_128x64.lef
+INTEGRATION_CORNERS := ss tt ff
+
+integration-figures: $(foreach corner,$(INTEGRATION_CORNERS),$(INTEGRATION_DIR)/clock_$(corner).txt)
+	cat $^ > $(INTEGRATION_DIR)/clock_figures.txt
+	cat $(INTEGRATION_DIR)/clock_figures.txt
+
+$(INTEGRATION_DIR)/clock_%.txt: scripts/integration_figures.tcl FORCE
+	@mkdir -p $(@D)
+	@rm -f $@ $(INTEGRATION_DIR)/clock_figures.txt
+	@echo "integration-figures: $* corner of $(INTEGRATION_BUILD), log in $(INTEGRATION_DIR)/clock_$*.log"
+	@set -o pipefail; CORNER=$* REPORT=$@ LEF_FILES='$(INTEGRATION_LEFS)' LIB_FILES='$(VIEWS_LIBS_$*)' \
+		DEF=$(INTEGRATION_BUILD)/flow/results/6_final.def SPEF=$(INTEGRATION_BUILD)/flow/results/6_final.spef SDC=$(FUNC_SDC) \
+		$(OPENROAD) -no_splash -threads $(NUM_CORES) -exit scripts/integration_figures.tcl 2>&1 \
+		| tee $(INTEGRATION_DIR)/clock_$*.log | grep --line-buffered -E '^(integration_figures|\[ERROR|Error)'
+	@test -s $@
 
 clean:
 	rm -rf build/*
