@@ -35,7 +35,7 @@ The bounding box is a square of side S = 208.98 um with its origin at the southw
      - yes
      - vertical straps with the feed points, on 28.3% of the tracks
 
-The abstract blocks M1 to M7 over the whole L. The stack ends at M7, so the top has no layer left above the block, and no net of the top may cross the L. Route around it or through the notch. The notch is free for the cipher partition, but the block's own metal reaches 0.1 um into it along both inner edges (the rail along the notch's south edge and the wires to the inner-edge pins). The abstract's obstructions therefore end at x = 104.59 um and y = 104.59 um, and the cipher partition must stand at least 0.1 um off both inner edges plus the spacing rule of the layer. The obstructions also reach 23 nm past the south and north edges of the box (y = -0.023 um and 209.003 um), which a block abutting those edges must keep clear.
+The abstract blocks M1 to M7 over the whole L. The stack ends at M7, so the top has no layer left above the block, and no net of the top may cross the L. Route around it or through the notch. The notch is free for the cipher partition, but the block's own metal reaches up to 77 nm into it along both inner edges (the rail along the notch's south edge and the wires to the inner-edge pins). The abstract's obstructions therefore take the first 0.1 um of the notch and end at x = 104.59 um and y = 104.59 um, and the cipher partition must stand at least 0.1 um off both inner edges plus the spacing rule of the layer. The obstructions also reach 23 nm past the south and north edges of the box (y = -0.023 um and 209.003 um), which a block abutting those edges must keep clear.
 
 Pins
 ----
