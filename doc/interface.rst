@@ -121,15 +121,48 @@ A beat transfers at a rising edge of ``clk`` where ``tl_valid`` is high and the 
 
 A TLP with data (Fmt bit 1 set) carries Length DW of payload, 1 to 128 DW (512 bytes at most), in ceil(Length/16) beats. A TLP without data is one beat, whose ``tl_data`` is ignored. DWs of the last beat beyond Length are ignored too. The first beat carries ``tl_sop`` and the last ``tl_eop``. The transaction layer must keep to these rules; the block's behaviour otherwise is not defined.
 
-The ``tl_ready`` bits come straight from flops and follow these rules:
+The ``tl_ready`` bits come straight from flops and follow these rules, with room counted as `Queue room`_ gives it:
 
-* A bit is high only when its sub-stream has room for one TLP of maximum size (a header entry and 8 payload rows) that is not reserved for another TLP.
-* When a beat with ``tl_sop`` transfers, room for a whole TLP of maximum size is reserved for it, and the bit of its sub-stream stays high until its ``tl_eop`` beat has transferred. A bit never falls without a transfer of its sub-stream, except through a core reset.
-* A bit rises within 6 cycles of room becoming free.
+* A bit is high only when the next TLP of its sub-stream will fit whole, whatever its length.
+* When a beat with ``tl_sop`` transfers, the bit of its sub-stream stays high until its ``tl_eop`` beat has transferred. A bit never falls without a transfer of its sub-stream, except through a core reset.
+* A bit is high after every edge at which its sub-stream has room and also had room at the edge before. A bit therefore rises at most one edge after room is freed.
 
 Because each sub-stream has its own bit, posted TLPs keep entering while non-posted TLPs wait for credit with their queue full.
 
 An IDE TLP whose stream index is ``NUM_STREAMS`` or more, or whose stream is disabled when its first beat transfers, is accepted and discarded with its payload, and sets the stream's ``dropped`` bit (stream indices above the range set no bit). A non-IDE TLP is never discarded.
+
+Queue room
+~~~~~~~~~~
+
+Each sub-stream has its own header queue and its own payload rows. A header entry holds one header and a payload row holds one beat of payload (512 bits).
+
+.. list-table::
+   :header-rows: 1
+
+   * - sub-stream
+     - header entries
+     - payload rows
+     - room for a TLP of maximum size while
+   * - posted
+     - 128
+     - 128, bank P
+     - at most 127 entries and 120 rows are taken
+   * - non-posted
+     - 128
+     - 16, rows 0 to 15 of bank NC
+     - at most 127 entries and 8 rows are taken
+   * - completion
+     - 128
+     - 112, rows 16 to 127 of bank NC
+     - at most 127 entries and 104 rows are taken
+
+A TLP of maximum size takes one header entry and 8 rows (512 bytes of payload). A sub-stream has room at an edge when the entries and rows that its TLPs take after that edge are within the last column. A TLP takes room from the edge at which its ``tl_sop`` beat transfers:
+
+* Up to and including the edge at which its ``tl_eop`` beat transfers, it takes one entry and 8 rows, whatever its length.
+* After that edge it takes one entry and one row for each beat that carries payload. A TLP without data takes one entry and no row, and a TLP discarded at ingress takes nothing.
+* Its entry is freed at the edge at which the arbiter picks it, whether it is sent or discarded at the head of its queue. Each row is freed at the edge at which the framer reads it. The framer steps over the rows of a TLP discarded at the head in pick order without reading them, and frees them in the same way.
+
+The ports do not show these edges, but each comes before a transfer on ``cph_`` that they do show. The room of a TLP that is sent is free at the latest at the edge at which its last beat transfers on ``cph_``. The room of a TLP discarded at the head is free at the latest at the edge at which the last beat of a later TLP of its sub-stream transfers. For a posted TLP, the last beat of a later non-posted TLP, or of a later completion without RO, also bounds it. Room counted with these bounds is never more than the block has, so a bit is also high after every edge at which that count shows room at that edge and the one before.
 
 Link credits (``fc_``)
 ----------------------
