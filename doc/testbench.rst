@@ -33,7 +33,8 @@ What the scoreboard checks
 
 These checks are active in every run:
 
-* A ``tl_ready`` bit never falls without a transfer of its sub-stream, stays high inside a TLP, is low from the fourth edge after ``rst_n`` is sampled low until E3, and does not stay low more than 6 cycles while its sub-stream holds nothing.
+* A ``tl_ready`` bit never falls without a transfer of its sub-stream, stays high inside a TLP, and is low from the fourth edge after ``rst_n`` is sampled low until E3.
+* A ``tl_ready`` bit is high after every edge at which its sub-stream has room for a TLP of maximum size and also had room at the edge before, with room counted as the interface page gives it under Queue room. The scoreboard takes room at the transfers on ``tl_`` and frees it only at the bounds on ``cph_``: the last beat of the TLP itself, or for a discard at the head the last beat of a later TLP that must follow it. It counts no room in the cycle in which a core reset starts.
 * Every TLP that leaves has the egress format of the interface, with its prefix, header, payload, PCRC and MAC slot, ``cph_last_dw``, zeros after the last DW, ``cph_mac``, ``cph_mac_dw``, ``cph_stream`` and ``cph_substream``, and a sideband that is constant over the TLP.
 * The ``cph_`` outputs hold while ``cph_ready`` or ``cph_valid`` is low, and ``cph_valid`` never falls without a transfer.
 * Order within each sub-stream, the posted-order rule with RO honoured on completions only, and the discards of disabled, out-of-range and exhausted streams, at ingress or at the head.
@@ -57,7 +58,7 @@ Runs
      - what it drives and checks beyond the scoreboard
      - review cases
    * - ``test=workload``
-     - Backlogged traffic on four streams and all sub-streams, with one stream of one-beat posted TLPs at level 8 and every group kept to its level. It prints ``FIGURE window_cycles``, ``FIGURE egress_beats`` and ``FIGURE macs`` for a window of 3,000 cycles and fails on a group closed early.
+     - Backlogged traffic on four streams and all sub-streams, with one stream of one-beat posted TLPs at level 8 and every group kept to its level. It prints ``FIGURE window_cycles``, ``FIGURE egress_beats`` and ``FIGURE macs`` for a window of 3,000 cycles and fails on a group closed early. The posted queue runs full, and the run prints how often each ``tl_ready`` bit was judged with room.
      - R4, R5
    * - ``test=latency``
      - TLPs of every kind and of several lengths, each sent into an idle block with credit. It prints ``FIGURE empty_queue_latency_cycles`` and fails above 12 edges.
@@ -69,7 +70,7 @@ Runs
      - ``fc_init`` of each type in turn, requests and completions starved while 320 posted writes pass and then released with posted traffic idle, zero limits in ``fc_init``, the consumed counts wrapped at every scale for each type, and limits above the narrowest widths. Model cases C1, C5, C8 and C9.
      - R2, R6
    * - ``test=backpressure``
-     - Non-posted credit withheld until the header queue is full of requests, and again until the payload rows are full, with two-beat requests paused between their beats while their bit is high. Posted and completion TLPs must keep entering and leaving, the non-posted bit must not rise while nothing can leave, and it must rise within 6 cycles of the first request leaving. Then the cipher takes 10 to 90% of the beats while the transaction layer pauses inside TLPs.
+     - Non-posted credit withheld until the header queue is full of requests, and again until the payload rows are full, with two-beat requests paused between their beats while their bit is high. Posted and completion TLPs must keep entering and leaving, the non-posted bit must not rise while nothing can leave, and the scoreboard must judge it with room after the requests leave. Then the cipher takes 10 to 90% of the beats while the transaction layer pauses inside TLPs. The run prints, for each bit, the edges judged with room and how many of them came right after room returned.
      - R1, S1
    * - ``test=aggregation``
      - Every stream with different levels on each sub-stream, PCRC on and off, in two passes, with the levels of four streams changed while their groups are queued. Closing TLPs are sized so that the MAC slot starts at every DW from 0 to 13 and also spills into one more beat. Last, each sub-stream in turn gets a finite data limit and a finite header limit, at header scale 3 for posted, 2 for non-posted and 1 for completion TLPs. 24 one-beat TLPs of one stream at level 8 are queued while the type has no header credit, and then 124 header credits are given, which they never use up. They must leave as three groups of eight with M on every eighth TLP only. Eight more TLPs given three credits must close their group at exactly the third, and the five left must close only at the last.
@@ -134,12 +135,13 @@ The counterexample cases of the protocol models are directed cases at the end of
 Assumptions
 -----------
 
-The interface does not bound the time a write takes to reach the core. The bench assumes it takes more than one ``ring_clk`` cycle, so that 12 writes on consecutive edges find the queue full, a load value written behind a queued load is refused, and a counter read on the edge after ``CNT_SELECT`` answers status 3. It also assumes that ``STATUS.busy`` is set within 10 ``ring_clk`` cycles after a reset ends and that the room of a TLP is free when its last beat has left.
+The interface does not bound the time a write takes to reach the core. The bench assumes it takes more than one ``ring_clk`` cycle, so that 12 writes on consecutive edges find the queue full, a load value written behind a queued load is refused, and a counter read on the edge after ``CNT_SELECT`` answers status 3. It also assumes that ``STATUS.busy`` is set within 10 ``ring_clk`` cycles after a reset ends.
 
 Not checked
 -----------
 
-* The queue depths, which the interface does not give. The bench does not judge when ``tl_ready`` must fall.
+* The edges at which the block frees room, which no port shows. The scoreboard frees room at the later transfer on ``cph_``, and the last row of a TLP is read at least five edges before its last beat leaves, so a bit that rises up to five edges late after such a read is not seen.
+* That a bit is high only when the next TLP will fit. An overflow would show only as wrong data at the egress.
 * Scan shift. ``scan_en`` and ``scan_in`` are held at 0, and ``scan_out`` is not judged because it is a chain output on the netlist. ``test_mode`` is 0 outside the test mode case of ``test=ring_reset``.
 * Closes of a group where the next TLP may not yet be present, or while the stream's settings are on their way. Under finite credit, closes are judged only in the directed cases at the end of ``test=aggregation``.
 * The exact pick edge around an ``fc_init``. C8 leaves unjudged the writes that arrived in the few edges before it.
