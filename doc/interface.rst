@@ -55,7 +55,7 @@ Clocks and resets
 
 Each reset is synchronized in its own clock by three flops. Call E1 the first rising edge of a clock at which its reset input is sampled high. The logic of that domain leaves reset after E3 and handles its inputs from E4 on.
 
-* Core reset. ``rst_n`` must be held low for at least 32 ``clk`` cycles while both clocks run. ``tl_ready`` falls within four ``clk`` edges of ``rst_n`` being sampled low, and stays low until E4. A TLP that was accepted before the reset took effect is lost, with everything queued. ``cph_valid`` is low from the fourth edge after ``rst_n`` is sampled low until the first beat after the reset. Credit updates are ignored until E4, and no TLP of a type leaves before an ``fc_init`` update of that type has been sampled after the reset. Every stream comes out of a core reset disabled. The ring node sees the core reset, clears every stream enable in its registers, sets ``STATUS.core_reset_seen`` and sends every stream register to the core again.
+* Core reset. ``rst_n`` must be held low for at least 32 ``clk`` cycles while both clocks run. ``tl_ready`` falls within four ``clk`` edges of ``rst_n`` being sampled low, and stays low until E4. A TLP that was accepted before the reset took effect is lost, with everything queued. ``cph_valid`` is low from the fourth edge after ``rst_n`` is sampled low until the first beat after the reset. Credit updates are ignored until E4, and no TLP of a type leaves before an ``fc_init`` update of that type has been sampled after the reset. Every stream comes out of a core reset disabled, every invocation counter returns to 1 and forgets its load, and the core's sticky bits (``dropped`` and ``exhausted``) are cleared. The ring node sees the core reset, clears every stream enable in its registers, sets ``STATUS.core_reset_seen`` and sends every stream register to the core again (see Register ring for the edge at which it acts).
 * Ring reset. ``ring_rst_n`` must be held low for at least 8 ``ring_clk`` cycles. While the ring logic is in reset, ``ring_out_valid`` is low and ring packets are neither consumed nor forwarded. The core keeps its configuration and keeps sending TLPs. After the ring reset the ring node sends its reset values (every stream disabled) to the core.
 * The two resets may be asserted together or in any order. Each must meet its own minimum length.
 * Test mode. With ``test_mode`` high and ``scan_en`` low, the three flops are bypassed and each reset input acts on its own domain directly. The logic of a domain is in reset at every rising edge of its clock at which its reset input is low, so ``tl_ready`` and ``cph_valid``, or ``ring_out_valid``, are low after each such edge. The logic handles its inputs from E1 on. Everything else is as in functional operation, the minimum lengths included. ``test_mode`` may change only while both reset inputs are high and at least three edges of each clock have passed since its E1, and such a change resets nothing.
@@ -309,6 +309,7 @@ Invocation counters
 Each stream has one 64-bit invocation counter for each sub-stream. Every TLP of a group carries the counter's value in ``cph_counter``, and the counter advances by one after the group's last TLP is picked.
 
 * Enabling a stream sets its three counters to 1. A counter loaded through ``CNT_LOAD`` since the stream was last disabled starts from its loaded value instead, once. The next disable clears that exception.
+* A core reset returns every counter to 1 and forgets its load, so a snapshot taken after it reads 1 until the counter is loaded or advances.
 * A load is taken only while the core's active setting of the stream is disabled. A load of an enabled stream is ignored, and so is a load that arrives while a disable waits behind an open group.
 * A load and an advance of one counter at the same edge: the load wins.
 * A group that uses the value 64'hFFFF_FFFF_FFFF_FFFF is the last one of that counter. The counter is then exhausted: it keeps its value, and later TLPs of that stream and sub-stream are discarded and set the stream's ``dropped`` and ``exhausted`` bits, until the stream is enabled again.
@@ -360,7 +361,7 @@ Register ring (``ring_``)
    * - 31:0
      - data
 
-``ring_out_valid`` is low from the second ``ring_clk`` edge after ``ring_rst_n`` is sampled low until E3 of that reset. At every ``ring_clk`` edge outside reset, ``ring_out_valid`` and ``ring_out_data`` take ``ring_in_valid`` and ``ring_in_data``. A valid request (response bit clear) whose node ID is ``NODE_ID`` is answered instead: it leaves with the response bit set and a status, and a read returns the register in the data field while a write returns its data unchanged. A write with a status other than 0 has no effect, and a read with a status other than 0 returns data 0. A write to a read-only register has no effect and answers status 0.
+The ``ring_clk`` edge that samples ``ring_rst_n`` low still forwards or answers its packet as usual, but the reset then clears whatever a write there has set. ``ring_out_valid`` is low from the next edge until E3 of that reset. At every ``ring_clk`` edge outside reset, ``ring_out_valid`` and ``ring_out_data`` take ``ring_in_valid`` and ``ring_in_data``. A valid request (response bit clear) whose node ID is ``NODE_ID`` is answered instead: it leaves with the response bit set and a status, and a read returns the register in the data field while a write returns its data unchanged. A write with a status other than 0 has no effect, and a read with a status other than 0 returns data 0. A write to a read-only register has no effect and answers status 0.
 
 .. list-table::
    :header-rows: 1
@@ -414,11 +415,20 @@ Register ring (``ring_``)
      - R/W
      - 0 ``enable``, 1 ``pcrc_enable``, 3:2 posted level, 5:4 non-posted level, 7:6 completion level (0 to 3 for 1, 2, 4, 8 TLPs), 8 key set (K), 23:16 Stream ID
 
-Every register resets to 0 with the ring reset. ``STATUS.core_reset_seen`` is set by a core reset that the ring node sees while it is out of reset, so after both resets together it may read either value until software clears it. Unused bits read 0 and ignore writes. An address not listed, or a stream register at or above ``NUM_STREAMS``, answers status 2.
+Every register resets to 0 with the ring reset. Unused bits read 0 and ignore writes. An address not listed, or a stream register at or above ``NUM_STREAMS``, answers status 2.
 
-Reads of ``CNT_LO``, ``CNT_HI`` and ``CORE_STATUS`` answer status 1 while the core is in reset, and status 3 (data 0) from a ``CNT_SELECT`` write until the snapshot has arrived. A snapshot is one consistent copy of the 64-bit counter, taken between two advances.
+Reads of ``CNT_LO``, ``CNT_HI`` and ``CORE_STATUS`` answer status 1 while ``STATUS.core_in_reset`` reads 1, and otherwise status 3 (data 0) from a ``CNT_SELECT`` write until the snapshot has arrived. A snapshot is one consistent copy of the 64-bit counter, taken between two advances. A ring reset clears the snapshot and ``CORE_STATUS``, and a snapshot on its way is lost.
 
-Writes that the core must see (``STREAM_CFG``, ``CNT_SELECT``, ``CNT_LOAD``, ``CONTROL`` with bit 0 set) wait in a queue of 8 and are sent to the core one at a time, in the order written. ``STATUS.busy`` is set while any is pending. Such a write that finds the queue full answers status 3 and has no effect, and so does a write of ``CNT_LOAD_LO`` or ``CNT_LOAD_HI`` while a load waits in the queue. ``CNT_SELECT`` or ``CNT_LOAD`` naming a stream at or above ``NUM_STREAMS``, or sub-stream 3, answers status 2. A core reset empties the queue, so writes queued before it are lost, except that every stream register is sent again. A stream's new settings take effect in the core at the stream's next group boundary, never inside a group. A write that repeats a register's value is still sent.
+Writes that the core must see (``STREAM_CFG``, ``CNT_SELECT``, ``CNT_LOAD``, ``CONTROL`` with bit 0 set) wait in a queue of 8 and are sent to the core one at a time, in the order written. ``STATUS.busy`` is set while any is pending. Such a write that finds the queue full answers status 3 and has no effect, and so does a write of ``CNT_LOAD_LO`` or ``CNT_LOAD_HI`` while a load waits in the queue. ``CNT_SELECT`` or ``CNT_LOAD`` naming a stream at or above ``NUM_STREAMS``, or sub-stream 3, answers status 2. A stream's new settings take effect in the core at the stream's next group boundary, never inside a group. A write that repeats a register's value is still sent.
+
+The ring node and a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core logic is in reset from the ``clk`` edge that samples ``rst_n`` low until E3 of that reset (in test mode, while ``rst_n`` is low). The ring node samples this state through two ``ring_clk`` flops, so ``STATUS.core_in_reset`` shows the state at the second ``ring_clk`` edge before the edge that answers the read. A change that meets a ``ring_clk`` edge may be seen at that edge or one edge later.
+
+The ring node acts on a core reset at the first edge where ``core_in_reset`` would read 1, if its own logic is out of reset then. At that edge it clears every stream enable in its registers, empties the write queue, the write taken at that edge included, sets ``STATUS.core_reset_seen`` and queues every stream register to be sent with its enable clear. So a ``CNT_LOAD`` or ``CONTROL`` write taken up to that edge is lost, and a load that had already reached the core is undone by the reset. Writes taken after that edge wait while the core is in reset and are sent after the stream registers, so a stream register write keeps its enable and a ``CNT_LOAD`` is taken by the core. A ``CNT_SELECT`` whose snapshot has not arrived by that edge is sent again after the stream registers, so the snapshot then holds the counter as the reset left it, with ``CORE_STATUS`` of after the reset.
+
+In functional operation, a core reset that is still in progress at E2 of a ring reset is acted on at E4 of the ring reset, when the ring logic handles its inputs again. After both resets together, ``core_reset_seen`` therefore reads 1 when E3 of the core reset comes after E2 of the ring reset, and 0 when it comes before, until software clears it.
 
 When two requests meet
 ----------------------
@@ -445,8 +455,12 @@ When two requests meet
    * - ``tl_`` TLP of a stream that is being enabled
      - judged on the enable that the core holds when the first beat transfers
    * - core reset during a ring transfer
-     - the transfer is dropped, and every stream register is sent again after the reset
+     - the transfer is dropped and every stream register is sent again after the reset, so a counter that was being loaded reads 1
+   * - write taken while the ring node sees the core in reset
+     - sent after the stream registers once the core is out of reset
+   * - ``CNT_SELECT`` pending when the ring node sees a core reset
+     - sent again after the reset, so the snapshot holds the counter after the reset
    * - ring reset during a ring transfer
-     - the core keeps the last complete transfer
+     - the core keeps the last complete transfer, so a counter that was being loaded holds its earlier value or the whole load, and a snapshot on its way is lost
    * - posted TLP and the release of a waiting request at one pick
      - the request may leave at the next pick
