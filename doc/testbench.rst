@@ -26,7 +26,7 @@ You run one test in the four-state simulator with ``make sim TEST=NAME``, and a 
 
 Sign-off builds the bench in about 25 s at ``make -j 4`` (6 s to verilate and 17 s to compile the C++). Keep every new timed task in ``test_steps``. Verilator copies the body of a module-level task into each of its callers, and with the runs at module level the same build took 26 s to verilate and about 9 minutes to compile.
 
-A run takes between 0.1 and 1.8 s in the sign-off build, about 6 s for all twelve. Every run has a watchdog of 400,000 ``clk`` cycles. Both resets are held at time zero, and no output is judged before the reset has acted, so a run may start from any state.
+In ``make bench`` on commit 6dd3ccf a run took between 0.25 and 5.2 s in the sign-off build, and all twelve took 8.2 s. The longest is ``test=reset_sweep`` with 271,746 ``clk`` cycles. Every run has a watchdog of 400,000 ``clk`` cycles. Both resets are held at time zero, and no output is judged before the reset has acted, so a run may start from any state.
 
 What the scoreboard checks
 --------------------------
@@ -40,9 +40,10 @@ These checks are active in every run:
 * Each TLP fits a limit in force while it waited, modulo the width that the scale gives, unless the field is infinite, and nothing of a type leaves before its ``fc_init``. Updates from the edge that samples ``rst_n`` low until E3 are ignored.
 * Nothing leaves inside an open group, a group never exceeds its level, every group is closed once its queue is empty, and a group never closes early while the next TLP of its stream is known to be present with infinite credit.
 * Each group carries the counter value that the model expects, which covers the advance, the restart at 1 on an enable, a loaded value used once, and exhaustion at the top value.
-* Every ring packet that leaves is forwarded or answered as the interface says, with its status, data and register value. ``ring_out_valid`` is low from the second edge after ``ring_rst_n`` is sampled low until E3.
+* Every ring packet that leaves is forwarded or answered as the interface says, with its status, data and register value. The edge that samples ``ring_rst_n`` low forwards or answers its packet as usual, and ``ring_out_valid`` is low from the next edge until E3.
+* The bench notes at every ``ring_clk`` edge whether the core logic was in reset. ``STATUS.core_in_reset`` and the status 1 of snapshot reads must show that level two edges before the answer. The stream enables, the write queue, a pending snapshot and ``STATUS.core_reset_seen`` must change as the interface says at the edge where the ring node takes a core reset, also after both resets together. A ring edge that meets a change of the core reset within 50 ps may see either level.
 * With ``test_mode`` high, ``tl_ready``, ``cph_valid`` and ``ring_out_valid`` are low from the edge that samples their reset low, and E1 is the first edge that is judged as out of reset.
-* A ``CORE_STATUS`` bit must be set when a discard is known to have happened before the snapshot was asked for, and may be set only when a discard may have happened.
+* A ``CORE_STATUS`` bit must be set when a discard is known to have happened before the snapshot was asked for, and may be set only when a discard may have happened since the last core reset or ``CONTROL`` write.
 
 Where the interface leaves the exact cycle of an event open, the scoreboard accepts every outcome the interface allows. A stream whose settings are on their way may use the old or the new settings for a new group, and TLPs of a stream that is being disabled may leave or be discarded.
 
@@ -84,13 +85,79 @@ Runs
      - Three 8-cycle ring resets in mid-traffic with a request on every ring edge around each, one of them with writes queued. TLPs must keep leaving during the reset, ``STATUS.busy`` must show the reset values being sent, every register reads 0, and the core discards IDE TLPs once the reset values have arrived. Then ``test_mode`` is raised with ``scan_en`` low. The registers and the traffic must carry on, a ring reset must answer a read of ``ID`` at its E1, and a core reset must take the ``fc_init`` updates sent at E1, E2 and E3 and the TLP held through it by E8. After ``test_mode`` falls, nothing may reset, and a read at E1 of the next ring reset must not be answered.
      - R7
    * - ``test=reset_sweep``
-     - Both resets at their minimum length, up to 30 cycles apart, from four random states of traffic, credit and cipher. Then a ``STREAM_CFG`` write with other settings is sent while stream 0 carries traffic, and the core reset is asserted at each ``clk`` cycle of that transfer and the ring reset at each ``ring_clk`` cycle. Every TLP must carry the old or the new settings whole, the register must read as the interface says, and the stream must work again after the next write.
+     - Both resets at their minimum length, up to 30 cycles apart, from four random states of traffic, credit and cipher. Then a ``STREAM_CFG`` write, a ``CNT_LOAD`` and a ``CNT_SELECT`` are each crossed by the resets at every cycle of their transfer, as the reset sweep below describes. Last, the core reset follows the ring reset by 0 to 32 cycles, and the counters of stream 1 must start from their last loads on the next enable.
      - R7, R8
    * - ``test=random +seed=1`` and ``+seed=2``
      - 24,000 cycles of random events under random traffic on every stream: settings changed under traffic, credit starved and returned, counters driven to exhaustion, core and ring resets, register accesses, requests held without credit, new credit scales, and sticky-bit checks.
      -
 
 The cases R9 to R13 of the design review are covered by the flow and its checks, not by the testbench.
+
+Reset sweep
+-----------
+
+Each case of ``test=reset_sweep`` writes one register on a ring edge of its own and places the resets at a fixed offset from that edge, one offset a case. The bench first measures how many ``ring_clk`` cycles a stream register write keeps ``STATUS.busy`` set (9 with seed 1). The core reset is then swept over six ``clk`` cycles for each of those ring cycles and six more, the ring reset over each ring cycle and two more, and both resets together start within one ring cycle of each other. Every reset has its minimum length. ``STATUS`` is read on every free ring edge until the ring node has seen the whole core reset, and in the snapshot cases ``CNT_LO`` too, so their status and ``core_in_reset`` are judged throughout.
+
+The ``STREAM_CFG`` cases run while stream 0 carries traffic. Every TLP must carry the old or the new settings whole, and the register must read as the interface says. A write that the ring node takes after it has seen the core reset must reach the core with its enable, and the stream must work again after the next write.
+
+The counter cases run with every stream disabled and use the three counters of stream 1 in turn. Before each case the bench discards an IDE TLP of stream 1, so that its ``dropped`` bit is set. After each case a new load and a new snapshot must read whole, with the ``CORE_STATUS`` that the model expects.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 20 8 42
+
+   * - write
+     - reset
+     - offsets
+     - cases
+     - outcome that must follow
+   * - ``STREAM_CFG``
+     - core
+     - -40 to 60 ``clk`` cycles
+     - 101
+     - the new settings, with the enable clear unless the write came after the ring node took the reset (31 cases)
+   * - ``STREAM_CFG``
+     - ring
+     - 1 to 12 ``ring_clk`` edges
+     - 12
+     - the old or the new settings whole, then the reset values
+   * - ``CNT_LOAD``
+     - core
+     - -40 to 60 ``clk`` cycles
+     - 101
+     - the counter reads 1, or the load when written after the ring node took the reset (68 and 33 cases)
+   * - ``CNT_LOAD``
+     - ring
+     - 0 to 11 ``ring_clk`` edges
+     - 12
+     - the earlier value or the whole load (2 and 10 cases)
+   * - ``CNT_LOAD``
+     - both
+     - 0 to 60 ``clk`` cycles
+     - 61
+     - the counter reads 1
+   * - ``CNT_SELECT``
+     - core
+     - 0 to 60 ``clk`` cycles
+     - 61
+     - the loaded value with the ``dropped`` bit, or 1 with ``CORE_STATUS`` 0 when the snapshot was taken again (33 and 28 cases)
+   * - ``CNT_SELECT``
+     - ring
+     - 0 to 11 ``ring_clk`` edges
+     - 12
+     - the snapshot and ``CORE_STATUS`` read 0
+   * - ``CNT_SELECT``
+     - both
+     - 0 to 60 ``clk`` cycles
+     - 61
+     - the snapshot and ``CORE_STATUS`` read 0
+   * - none
+     - both
+     - core 0 to 32 ``clk`` cycles after the ring
+     - 33
+     - ``core_reset_seen`` as E3 of the core reset falls before or after E2 of the ring reset (21 and 12 cases)
+
+A core offset counts ``clk`` cycles from the ``ring_clk`` edge before the one that takes the write, and a negative offset asserts the core reset first and sends the write that many cycles later. Both resets together start at a core offset, with the ring reset from the next ``ring_clk`` edge. A ring offset counts edges from the one that takes the write to the one that samples ``ring_rst_n`` low, so at 0 one edge does both. The counts of outcomes are those of ``make bench`` on commit 6dd3ccf.
 
 Protocol model cases
 --------------------
@@ -144,11 +211,8 @@ Not checked
 * Closes of a group where the next TLP may not yet be present, or while the stream's settings are on their way. Under finite credit, closes are judged only in the directed cases at the end of ``test=aggregation``.
 * The exact pick edge around an ``fc_init``. C8 leaves unjudged the writes that arrived in the few edges before it.
 * Whether an ``fc_init`` under stalled picks holds an open group. Both outcomes are accepted.
-* ``ring_out_valid`` at the first two edges after ``ring_rst_n`` is sampled low.
-* ``STATUS.core_in_reset`` near the edges of a core reset, and ``core_reset_seen`` after both resets together.
-* ``CORE_STATUS`` after a core reset, until ``CONTROL`` clears it.
 * The status of ``CNT_SELECT`` or ``CNT_LOAD`` naming a bad counter while the queue is full (2 and 3 are both accepted).
-* Counter loads and stream register writes around a core reset.
+* ``CONTROL`` writes and stream register writes crossed by both resets together, and loads and snapshots of an enabled stream crossed by a reset. The sweeps cross one write at a time, with ``test_mode`` low.
 * Transaction-layer traffic that breaks the interface rules.
 * The ``at_top`` flag of a counter after a core reset. The flag is read only for picks of an enabled stream, and every stream leaves the reset disabled. The next enable sets it to ``loaded`` and ``at_top``, where the reset has cleared ``loaded``, and a load sets it from the loaded value, so no port shows what the reset left in it.
 * The data flag that the classifier keeps for the beats after the first. A TLP without data is one beat, so every later beat belongs to a TLP with data and the flag is always 1 where it is used. No legal traffic shows a fault in it.
