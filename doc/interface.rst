@@ -361,7 +361,7 @@ Register ring (``ring_``)
    * - 31:0
      - data
 
-The ``ring_clk`` edge that samples ``ring_rst_n`` low still forwards or answers its packet as usual, but the reset then clears whatever a write there has set. ``ring_out_valid`` is low from the next edge until E3 of that reset. At every ``ring_clk`` edge outside reset, ``ring_out_valid`` and ``ring_out_data`` take ``ring_in_valid`` and ``ring_in_data``. A valid request (response bit clear) whose node ID is ``NODE_ID`` is answered instead: it leaves with the response bit set and a status, and a read returns the register in the data field while a write returns its data unchanged. A write with a status other than 0 has no effect, and a read with a status other than 0 returns data 0. A write to a read-only register has no effect and answers status 0.
+In functional operation, the ``ring_clk`` edge that samples ``ring_rst_n`` low still forwards or answers its packet as usual, but the reset then clears whatever a write there has set. ``ring_out_valid`` is low from the next edge until E3 of that reset. At every ``ring_clk`` edge outside reset, ``ring_out_valid`` and ``ring_out_data`` take ``ring_in_valid`` and ``ring_in_data``. A valid request (response bit clear) whose node ID is ``NODE_ID`` is answered instead: it leaves with the response bit set and a status, and a read returns the register in the data field while a write returns its data unchanged. A write with a status other than 0 has no effect, and a read with a status other than 0 returns data 0. A write to a read-only register has no effect and answers status 0.
 
 .. list-table::
    :header-rows: 1
