@@ -40,7 +40,7 @@ These checks are active in every run:
 * Each TLP fits a limit in force while it waited, modulo the width that the scale gives, unless the field is infinite, and nothing of a type leaves before its ``fc_init``. Updates from the edge that samples ``rst_n`` low until E3 are ignored.
 * Nothing leaves inside an open group, a group never exceeds its level, every group is closed once its queue is empty, and a group never closes early while the next TLP of its stream is known to be present with infinite credit.
 * Each group carries the counter value that the model expects, which covers the advance, the restart at 1 on an enable, a loaded value used once, and exhaustion at the top value.
-* Every ring packet that leaves is forwarded or answered as the interface says, with its status, data and register value. The edge that samples ``ring_rst_n`` low forwards or answers its packet as usual, and ``ring_out_valid`` is low from the next edge until E3.
+* Every ring packet that leaves is forwarded or answered as the interface says, with its status, data and register value. Outside test mode, the edge that samples ``ring_rst_n`` low forwards or answers its packet as usual, and ``ring_out_valid`` is low from the next edge until E3.
 * The bench notes at every ``ring_clk`` edge whether the core logic was in reset. ``STATUS.core_in_reset`` and the status 1 of snapshot reads must show that level two edges before the answer. The stream enables, the write queue, a pending snapshot and ``STATUS.core_reset_seen`` must change as the interface says at the edge where the ring node takes a core reset, also after both resets together. A ring edge that meets a change of the core reset within 50 ps may see either level.
 * With ``test_mode`` high, ``tl_ready``, ``cph_valid`` and ``ring_out_valid`` are low from the edge that samples their reset low, and E1 is the first edge that is judged as out of reset.
 * A ``CORE_STATUS`` bit must be set when a discard is known to have happened before the snapshot was asked for, and may be set only when a discard may have happened since the last core reset or ``CONTROL`` write.
