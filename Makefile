@@ -10,6 +10,7 @@ include stack/stack.mk
 include tools/tools.mk
 include tools/sim.mk
 include checks/checks.mk
+include scripts/layout_records.mk
 
 .PHONY: help ci bench function-checks early model macro-views signoff clean
 
@@ -23,6 +24,7 @@ help:
 	@echo "make gds            the GDS of the final layout"
 	@echo "make views          hand-off views in build/views: abstract, netlists, timing models, SPEF, GDS, SDC"
 	@echo "make power-sources  the supply feed points of signoff/idetx.toml, from the final DEF"
+	@echo "make worst-paths    worst setup and hold paths of the final layout, BUILD=folder for another build"
 	@echo "make model          protocol models (outside CI)"
 	@echo "make signoff        every level from a clean checkout to GDS, then sign-off"
 
