@@ -1,8 +1,8 @@
-# Worst paths of a build's final layout
+# Worst paths and pictures of a build's final layout
 
-# The libraries, LEF names and tool commands come from the tool include
-ifndef CELL_LEFS
-$(error scripts/layout_records.mk must be included after tools/tools.mk)
+# The libraries, LEF names and tool commands come from the tool and check includes
+ifndef KLAYOUT_PYTHON
+$(error scripts/layout_records.mk must be included after checks/checks.mk)
 endif
 
 BUILD ?= build
@@ -11,7 +11,7 @@ BUILD_REPORTS = $(BUILD)/flow/reports
 BUILD_LEFS = $(addprefix $(BUILD)/platform/asap7_m7/lef/,$(notdir $(CELL_LEFS)))
 LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD)
 
-.PHONY: worst-paths worst-paths-bad
+.PHONY: worst-paths worst-paths-bad pictures pictures-bad
 
 # Stop on the first input that is missing
 # $(call need_inputs,TARGET,FILES)
@@ -58,3 +58,30 @@ worst-paths-bad:
 	if [ $$status -ne 0 ] && grep -qE -f tests/cases/worst_paths_bad/expected $(FLOW_DIR)/worst_paths_bad.log; then \
 		echo "worst-paths-bad: PASS (the record failed)"; \
 	else echo "worst-paths-bad: FAIL (exit $$status)"; exit 1; fi
+
+LAYOUT_PICTURE ?= doc/layout.png
+PICTURE_LEFS ?= $(BUILD_LEFS)
+
+pictures:
+	$(call need_inputs,pictures,$(BUILD_RESULTS)/6_final.def $(PICTURE_LEFS))
+	@$(KLAYOUT_PYTHON) scripts/layout_picture.py --def $(BUILD_RESULTS)/6_final.def --lef $(PICTURE_LEFS) \
+		--commit $(LAYOUT_COMMIT) --output $(LAYOUT_PICTURE)
+
+# A DEF without components must stop the picture. The kit's own LEFs
+# stand in for the build's, so that the case runs before any flow.
+PICTURES_BAD_LOG = $(FLOW_DIR)/pictures_bad.log
+
+pictures-bad:
+	@mkdir -p $(FLOW_DIR) && rm -f $(PICTURES_BAD_LOG)
+	@echo "pictures-bad: drawing tests/cases/pictures_bad/6_final.def, expecting FAIL"
+	@failed=0; \
+	for script in layout_picture; do \
+		status=0; $(KLAYOUT_PYTHON) scripts/$$script.py --def tests/cases/pictures_bad/6_final.def \
+			--lef $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,$(notdir $(CELL_LEFS))) --commit bad \
+			--output $(FLOW_DIR)/$${script}_bad.png >> $(PICTURES_BAD_LOG) 2>&1 || status=$$?; \
+		[ $$status -ne 0 ] || failed=1; \
+	done; \
+	cat $(PICTURES_BAD_LOG); \
+	while read -r pattern; do grep -qE "$$pattern" $(PICTURES_BAD_LOG) || failed=1; done < tests/cases/pictures_bad/expected; \
+	if [ $$failed -eq 0 ]; then echo "pictures-bad: PASS (the picture failed)"; \
+	else echo "pictures-bad: FAIL (the picture was drawn, or failed for another reason)"; exit 1; fi

@@ -4,7 +4,7 @@ IDETX is the IDE transmit TLP engine of a PCIe Gen5 x16 root port. It takes TLPs
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed design at 4 streams (layout of commit d24396d): payload macros at the southwest corner, posted and non-posted header queues on the north edge, the completion header queue on the south edge, and the notch for the cipher partition at the northeast.
+The picture is the routed design at 4 streams (layout of commit f84656b), drawn by `make pictures`. Cells are coloured by unit, and the 22 register files are outlined: payload banks at the southwest corner, posted and non-posted header queues on the north edge and the completion header queue on the south edge. The pins stand on their edges by interface, and the notch for the cipher partition is at the northeast.
 
 ## Status
 
@@ -43,6 +43,8 @@ You need the installed `signoff` command, which is the project's sign-off, and t
 | `make check-floorplan` | the floorplan and scan targets on the placed design |
 | `make gds` | the flow through the clock tree and routing to GDS |
 | `make views` | the hand-off views in `build/views`: abstract, netlists, timing models, SPEF, GDS and constraints |
+| `make worst-paths` | the worst setup and hold paths of the final layout in `build/worst_paths`; `BUILD=folder` times another build |
+| `make pictures` | `doc/layout.png` from the final layout; `BUILD=folder` draws another build |
 | `make own-checks` | the project's own checks of the targets that sign-off does not measure |
 | `make model` | the Murphi protocol models (outside CI) |
 
