@@ -25,7 +25,7 @@ help:
 	@echo "make views          hand-off views in build/views: abstract, netlists, timing models, SPEF, GDS, SDC"
 	@echo "make power-sources  the supply feed points of signoff/idetx.toml, from the final DEF"
 	@echo "make worst-paths    worst setup and hold paths of the final layout, BUILD=folder for another build"
-	@echo "make pictures       doc/layout.png from the final DEF of BUILD"
+	@echo "make pictures       doc/layout.png and runs/routing_density.png from the final DEF of BUILD"
 	@echo "make model          protocol models (outside CI)"
 	@echo "make signoff        every level from a clean checkout to GDS, then sign-off"
 

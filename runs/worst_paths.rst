@@ -104,4 +104,52 @@ Cross-check
 
 Every endpoint that the flow's ``final_*`` reports also list has the same slack there within 0.8 ps, except ``align_fold[59]``: 13.21 ps in ``final_func_setup.rpt`` against 25.19 ps here. The difference lies in one cell, ``u_framer._20203_`` (OA331x1), which takes 132.8 ps in the flow's report and 121.0 ps here at the same input slew and load. So the flow's worst func setup path is the PCRC one (13.2 ps), and this record's is the credit loop (15.5 ps). The worst shift setup is 127.6 ps here and 126.3 ps in the flow, and the worst hold at FF 10.63 ps here and 10.59 ps in the flow. Sign-off of f84656b gave 22.1 ps of setup slack on ``data_available[0][15]`` and 8.6 ps of hold on ``u_bank_p_3``, the same endpoints as here.
 
-Not checked: only 200 endpoints of each path group were reported, the TT corner was not timed, and none of the changes above was tried at 866 ps. The stage names come from rules in ``scripts/worst_paths.py`` and were checked by hand only for the paths in this record.
+Routing density
+---------------
+
+``make pictures BUILD=/var/cache/idetx-clean3-build LAYOUT_COMMIT=f84656b`` drew the same layout's signal routing density, ``routing_density.png``. In each 2 um tile it divides the length of routed signal wire on a layer by the length of that layer's tracks, so the supply grid is not counted. The grid takes another 28.7% of the M6 tracks and 28.3% of the M7 tracks (own check ``grid-tracks``).
+
+.. image:: routing_density.png
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - tracks taken over the L
+     - fullest tile
+     - tiles over 90%
+   * - M2
+     - horizontal
+     - 8.7%
+     - 50%
+     - 0
+   * - M3
+     - vertical
+     - 16.3%
+     - 73%
+     - 0
+   * - M4
+     - horizontal
+     - 18.2%
+     - 78%
+     - 0
+   * - M5
+     - vertical
+     - 18.6%
+     - 89%
+     - 0
+   * - M6
+     - horizontal
+     - 19.1%
+     - 93%
+     - 2
+   * - M7
+     - vertical
+     - 9.8%
+     - 82%
+     - 0
+
+M6 is the busiest layer over the payload block, because it is the only horizontal layer that can cross the macros, whose obstructions cover M1 to M4. Its two tiles over 90% lie over the payload block and just above it. M4 is densest in the band just south of the notch, and its fullest tiles stand at the notch's inner corner, where the framer's logic reaches the ``cph_*`` pins. The wire read from the DEF comes to 623,818 um, as sign-off measured (6.2382e+05 um), and to 97,962 um on M6 and 50,324 um on M7, as the router's log gives.
+
+Not checked: only 200 endpoints of each path group were reported, the TT corner was not timed, and none of the changes above was tried at 866 ps. The density counts wire length only, not vias or the tracks that pins and blockages take. The stage names come from rules in ``scripts/worst_paths.py`` and were checked by hand only for the paths in this record.

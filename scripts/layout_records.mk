@@ -60,22 +60,25 @@ worst-paths-bad:
 	else echo "worst-paths-bad: FAIL (exit $$status)"; exit 1; fi
 
 LAYOUT_PICTURE ?= doc/layout.png
+DENSITY_PICTURE ?= runs/routing_density.png
 PICTURE_LEFS ?= $(BUILD_LEFS)
 
 pictures:
 	$(call need_inputs,pictures,$(BUILD_RESULTS)/6_final.def $(PICTURE_LEFS))
 	@$(KLAYOUT_PYTHON) scripts/layout_picture.py --def $(BUILD_RESULTS)/6_final.def --lef $(PICTURE_LEFS) \
 		--commit $(LAYOUT_COMMIT) --output $(LAYOUT_PICTURE)
+	@$(KLAYOUT_PYTHON) scripts/routing_density.py --def $(BUILD_RESULTS)/6_final.def --lef $(PICTURE_LEFS) \
+		--commit $(LAYOUT_COMMIT) --output $(DENSITY_PICTURE)
 
-# A DEF without components must stop the picture. The kit's own LEFs
+# A DEF without components or nets must stop both pictures. The kit's own LEFs
 # stand in for the build's, so that the case runs before any flow.
 PICTURES_BAD_LOG = $(FLOW_DIR)/pictures_bad.log
 
 pictures-bad:
 	@mkdir -p $(FLOW_DIR) && rm -f $(PICTURES_BAD_LOG)
-	@echo "pictures-bad: drawing tests/cases/pictures_bad/6_final.def, expecting FAIL"
+	@echo "pictures-bad: drawing tests/cases/pictures_bad/6_final.def, expecting FAIL from both pictures"
 	@failed=0; \
-	for script in layout_picture; do \
+	for script in layout_picture routing_density; do \
 		status=0; $(KLAYOUT_PYTHON) scripts/$$script.py --def tests/cases/pictures_bad/6_final.def \
 			--lef $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,$(notdir $(CELL_LEFS))) --commit bad \
 			--output $(FLOW_DIR)/$${script}_bad.png >> $(PICTURES_BAD_LOG) 2>&1 || status=$$?; \
@@ -83,5 +86,5 @@ pictures-bad:
 	done; \
 	cat $(PICTURES_BAD_LOG); \
 	while read -r pattern; do grep -qE "$$pattern" $(PICTURES_BAD_LOG) || failed=1; done < tests/cases/pictures_bad/expected; \
-	if [ $$failed -eq 0 ]; then echo "pictures-bad: PASS (the picture failed)"; \
-	else echo "pictures-bad: FAIL (the picture was drawn, or failed for another reason)"; exit 1; fi
+	if [ $$failed -eq 0 ]; then echo "pictures-bad: PASS (both pictures failed)"; \
+	else echo "pictures-bad: FAIL (a picture was drawn, or failed for another reason)"; exit 1; fi

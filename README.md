@@ -44,7 +44,7 @@ You need the installed `signoff` command, which is the project's sign-off, and t
 | `make gds` | the flow through the clock tree and routing to GDS |
 | `make views` | the hand-off views in `build/views`: abstract, netlists, timing models, SPEF, GDS and constraints |
 | `make worst-paths` | the worst setup and hold paths of the final layout in `build/worst_paths`; `BUILD=folder` times another build |
-| `make pictures` | `doc/layout.png` from the final layout; `BUILD=folder` draws another build |
+| `make pictures` | `doc/layout.png` and `runs/routing_density.png` from the final layout; `BUILD=folder` draws another build |
 | `make own-checks` | the project's own checks of the targets that sign-off does not measure |
 | `make model` | the Murphi protocol models (outside CI) |
 
