@@ -14,7 +14,6 @@ UNIT_STAGES = [
     ("u_framer", r"align_fold|crc_|pcrc", "PCRC"),
     ("u_framer", r"egress|skid", "egress register"),
     ("u_framer", r"align_|data_", "framer alignment"),
-    ("u_arbiter", r"u_icg", "stream clock gate enable"),
     ("u_arbiter", r"data_available|data_consumed|hdr_available|hdr_consumed|credit", "arbiter credit loop"),
     ("u_arbiter", r"", "arbiter pick loop"),
     ("u_payload", r"", "bank mux"),
@@ -151,6 +150,8 @@ def stage_of(check, parts, setup):
             return f"port {end.split('[')[0]} output budget"
         if -skew - parts["crpr"] > 0.25 * parts["data"]:
             return "clock tree (capture early)"
+        if ".u_icg/" in end:
+            return f"clock gate enable, from {unit_stage(dominant, start)}"
         return unit_stage(dominant, end)
     if parts["end_cell"] == REGISTER_FILE:
         return "register file write hold"
