@@ -88,7 +88,7 @@ def main():
     if not notches:
         print("layout-picture: FAIL no placement blockage at the die's northeast corner", file=sys.stderr)
         return 1
-    nx, ny = notches[0][0] / dbu, notches[0][1] / dbu
+    notch_x, notch_y = notches[0][0] / dbu, notches[0][1] / dbu
 
     canvas = Canvas()
     core = canvas.layer(0xF2F2F2)
@@ -102,15 +102,15 @@ def main():
     words = canvas.layer(0x000000)
 
     # Draw the L and the notch
-    corner_points = [(x0, y0), (x1, y0), (x1, ny), (nx, ny), (nx, y1), (x0, y1)]
+    corner_points = [(x0, y0), (x1, y0), (x1, notch_y), (notch_x, notch_y), (notch_x, y1), (x0, y1)]
     canvas.polygon(core, corner_points)
-    for offset in range(0, round(2 * (x1 - nx)), 4):
-        start = (nx + max(0, offset - (y1 - ny)), ny + min(offset, y1 - ny))
-        end = (nx + min(offset, x1 - nx), ny + max(0, offset - (x1 - nx)))
+    for offset in range(0, round(2 * (x1 - notch_x)), 4):
+        start = (notch_x + max(0, offset - (y1 - notch_y)), notch_y + min(offset, y1 - notch_y))
+        end = (notch_x + min(offset, x1 - notch_x), notch_y + max(0, offset - (x1 - notch_x)))
         canvas.path(notch_layer, [start, end], 0.25)
     canvas.polygon(outline, corner_points)
-    canvas.text(words, "notch", (nx + x1) / 2, (ny + y1) / 2 + 5, 5.0, align="center")
-    canvas.text(words, "cipher partition", (nx + x1) / 2, (ny + y1) / 2 - 3, 4.0, align="center")
+    canvas.text(words, "notch", (notch_x + x1) / 2, (notch_y + y1) / 2 + 5, 5.0, align="center")
+    canvas.text(words, "cipher partition", (notch_x + x1) / 2, (notch_y + y1) / 2 - 3, 4.0, align="center")
 
     # Draw the cells by unit, and the macros
     counts = {}
@@ -145,10 +145,10 @@ def main():
             mark = (x0 - reach, by0, x0, by1)
         elif abs(cy - y0) < 0.5:
             mark = (bx0, y0 - reach, bx1, y0)
-        elif abs(cx - nx) < 0.5 and cy > ny:
-            mark = (nx, by0, nx + reach, by1)
-        elif abs(cy - ny) < 0.5 and cx > nx:
-            mark = (bx0, ny, bx1, ny + reach)
+        elif abs(cx - notch_x) < 0.5 and cy > notch_y:
+            mark = (notch_x, by0, notch_x + reach, by1)
+        elif abs(cy - notch_y) < 0.5 and cx > notch_x:
+            mark = (bx0, notch_y, bx1, notch_y + reach)
         elif abs(cx - x1) < 0.5:
             mark = (x1, by0, x1 + reach, by1)
         else:
