@@ -1,7 +1,7 @@
 Worst paths of the signed-off layout
 ====================================
 
-The signed-off layout (build of commit f84656b, the same layout as d24396d) was timed with ``make worst-paths BUILD=/var/cache/idetx-clean3-build`` from commit 0d15b04. The three OpenROAD sessions (func setup at SS, shift setup at SS, func hold at FF) read the final DEF and SPEF and took 3.5 minutes at four threads. Each list below takes one path per endpoint bus, so no two rows are bits of one bus, and the register files of a unit count once per input bus. The stage is the part of the path that takes most of its delay, named from the RTL unit and the endpoint register.
+The signed-off layout (build of commit f84656b, the same layout as d24396d) was timed with ``make worst-paths BUILD=/var/cache/idetx-clean3-build`` from commit 53731c9. The three OpenROAD sessions (func setup at SS, shift setup at SS, func hold at FF) read the final DEF and SPEF and took 3.5 minutes at four threads. Each list below takes one path per endpoint bus, so no two rows are bits of one bus, and the register files of a unit count once per input bus. The stage is the part of the path that takes most of its delay, named from the RTL unit and the endpoint register.
 
 Some lines of ``build/worst_paths/worst_paths.txt``::
 
@@ -31,7 +31,7 @@ At 866 ps every path loses 43 ps, so all five func paths below would miss. In th
      - ``u_arbiter.head_cost[0][2]``
      - ``u_arbiter.data_available[0][15]``
      - 15.5
-     - arbiter credit loop: the 16-bit credit sum, 20 of 26 stages a ripple carry (about 550 ps)
+     - arbiter credit loop: the 16-bit credit sum, 18 of its 26 cells a ripple carry (about 490 ps)
      - Write the credit sums as a prefix adder (four carry levels in place of sixteen) in a module that synthesis keeps, since it rebuilt the carry-select form as a ripple.
    * - func
      - ``u_arbiter.fc_init_q``
@@ -49,13 +49,13 @@ At 866 ps every path loses 43 ps, so all five func paths below would miss. In th
      - ``u_framer.data_beat[182]``
      - ``u_framer.align_fold[59]``
      - 25.2
-     - PCRC: the beat register through two inverters (148 ps) into the alignment multiplexer (121 ps at 107 ps slew), six XOR levels of the quarter fold
+     - PCRC: the beat register through two inverters (148 ps) into the alignment multiplexer (121 ps at 107 ps slew), seven XOR levels of the quarter fold
      - Fold in eight 64-bit parts, which left this edge 91 ps at placement for 700 to 860 more cells (run record "Placement timing fix"). Duplicating ``data_beat`` alone removes only the two inverters of this start point.
    * - func
      - ``u_classify...g_head_reg[1].stored_length[1]``
      - ``u_arbiter.g_stream[1].u_active_gate.u_icg``
      - 26.6
-     - clock gate enable: the pick and the group state into the stream's configuration gate, whose clock arrives 113 ps before the flops' and which needs 48 ps of setup
+     - clock gate enable, from the arbiter pick loop: the pick and the group state into the stream's configuration gate, whose clock arrives 113 ps before the flops' and which needs 48 ps of setup
      - Load the 17 active configuration registers of each stream with an enable on the ungated clock, so the path ends at flops with their own clock and setup.
    * - shift
      - ``rst_n``
