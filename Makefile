@@ -10,6 +10,7 @@ include stack/stack.mk
 include tools/tools.mk
 include tools/sim.mk
 include checks/checks.mk
+include scripts/layout_records.mk
 
 .PHONY: help ci bench function-checks early model macro-views signoff integration-figures clean
 
@@ -24,6 +25,8 @@ help:
 	@echo "make views          hand-off views in build/views: abstract, netlists, timing models, SPEF, GDS, SDC"
 	@echo "make power-sources  the supply feed points of signoff/idetx.toml, from the final DEF"
 	@echo "make integration-figures  clock insertion, skew and port loads at SS, TT and FF in build/integration"
+	@echo "make worst-paths    worst setup and hold paths of the final layout, BUILD=folder for another build"
+	@echo "make pictures       doc/layout.png and runs/routing_density.png from the final DEF of BUILD"
 	@echo "make model          protocol models (outside CI)"
 	@echo "make signoff        every level from a clean checkout to GDS, then sign-off"
 
