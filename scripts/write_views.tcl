@@ -4,6 +4,57 @@ set view $::env(VIEW)
 set views_dir $::env(VIEWS_DIR)
 file mkdir $views_dir
 
+# Write a mode's constraints with the port delays resolved on the built tree,
+# at the two corners of the flow's final timing, so that each budget counts
+# from the same register as there
+if {$view in {func shift}} {
+    define_corners slow fast
+    foreach library $::env(SLOW_LIB_FILES) {
+        read_liberty -corner slow $library
+    }
+    foreach library $::env(FAST_LIB_FILES) {
+        read_liberty -corner fast $library
+    }
+    read_db $::env(FINAL_ODB)
+    set design [[ord::get_db_block] getName]
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(SPEF)
+    }
+    set ::clock_tree_built 1
+    read_sdc $::env(MODE_SDC)
+    set sdc $views_dir/${design}_$view.sdc
+    write_sdc -no_timestamp $sdc.written
+
+    # Join the written commands, leave out the writer's comments, and keep each
+    # command once. Drop the library of the port drivers, which is a slow-corner
+    # library and would not be found at the other corners.
+    set channel [open $sdc.written r]
+    set lines [split [read -nonewline $channel] \n]
+    close $channel
+    file delete $sdc.written
+    set commands {}
+    set command ""
+    foreach line $lines {
+        append command $line
+        if {[string index $line end] eq "\\"} {
+            append command \n
+            continue
+        }
+        if {![string match "#*" $command]} {
+            regsub {^set_driving_cell -library \S+ } $command {set_driving_cell } command
+            dict set commands $command 1
+        }
+        set command ""
+    }
+    set channel [open $sdc w]
+    set title [dict get {func "functional mode" shift "scan shift mode"} $view]
+    puts $channel "# [string toupper $design] $title, resolved on the final layout"
+    puts $channel [join [dict keys $commands] \n]
+    close $channel
+    puts "write_views: $sdc, [dict size $commands] commands"
+    exit
+}
+
 # Read the corner's libraries ahead of the database
 if {$view ne "abstract"} {
     foreach library $::env(LIB_FILES) {
