@@ -200,8 +200,8 @@ FINAL_SPEF := $(FLOW_RESULTS)/6_final.spef
 VIEWS_LIBS_ss := $(SS_LIBS) $(MACRO_LIBS)
 VIEWS_LIBS_tt := $(TT_LIBS) $(MACRO_LIBS)
 VIEWS_LIBS_ff := $(FF_LIBS) $(MACRO_LIBS)
-VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef .v _lvs.v _ss.lib _tt.lib _ff.lib .spef .gds) \
-	$(VIEWS_DIR)/$(notdir $(FUNC_SDC)) $(VIEWS_DIR)/$(notdir $(SHIFT_SDC))
+VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef .v _lvs.v _ss.lib _tt.lib _ff.lib _ss.spef _tt.spef _ff.spef .gds \
+	_func.sdc _shift.sdc)
 
 views: $(VIEWS)
 
@@ -224,7 +224,8 @@ $(VIEWS_DIR)/$(DESIGN)_%.lib: $(FINAL_ODB) $(FINAL_SPEF) $(VIEWS_SDC) $(FUNC_SDC
 		|| { tail -20 $(FLOW_LOGS)/views_$*.log; exit 1; }
 	grep '^write_views' $(FLOW_LOGS)/views_$*.log
 
-$(VIEWS_DIR)/$(DESIGN).spef: $(FINAL_SPEF)
+# The kit has one extraction rule set, so every corner takes the same parasitics
+$(VIEWS_DIR)/$(DESIGN)_%.spef: $(FINAL_SPEF)
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -232,9 +233,14 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# Each mode's constraints standing alone, resolved on the final layout in a session of its own
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(FINAL_ODB) $(FINAL_SPEF) constraints/$(DESIGN)_%.sdc scripts/write_views.tcl
+	@mkdir -p $(VIEWS_DIR) $(FLOW_LOGS)
+	VIEW=$* VIEWS_DIR=$(VIEWS_DIR) FINAL_ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) MODE_SDC=constraints/$(DESIGN)_$*.sdc \
+		SLOW_LIB_FILES='$(VIEWS_LIBS_ss)' FAST_LIB_FILES='$(VIEWS_LIBS_ff)' \
+		$(LAYPNR) -no_splash -threads $(NUM_CORES) -exit scripts/write_views.tcl > $(FLOW_LOGS)/views_$*.log 2>&1 \
+		|| { tail -20 $(FLOW_LOGS)/views_$*.log; exit 1; }
+	grep '^write_views' $(FLOW_LOGS)/views_$*.log
 
 # Supply feed points for the sign-off's drop check, from the final DEF
 power-sources: $(FINAL_DEF)
