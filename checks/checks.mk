@@ -170,3 +170,34 @@ pin-edges-bad:
 
 grid-tracks-bad:
 	$(call expect_fail,grid-tracks,tests/cases/grid_tracks_bad/placed.def,CHECK_DEF=tests/cases/grid_tracks_bad/placed.def)
+
+# Read-back of the hand-off views as an integrator reads them. It judges the
+# files as they stand, so run make views first.
+CHECK_VIEWS_DIR ?= $(VIEWS_DIR)
+CHECK_VIEWS_ARGS = --design $(DESIGN) --libs-ss '$(VIEWS_LIBS_ss)' --libs-tt '$(VIEWS_LIBS_tt)' --libs-ff '$(VIEWS_LIBS_ff)' \
+	--timeout $(CHECK_TIMEOUT)
+
+.PHONY: check-views check-views-bad
+
+check-views:
+	@mkdir -p $(CHECKS_DIR)/views_readback
+	@$(KLAYOUT_PYTHON) scripts/check_views.py $(CHECK_VIEWS_DIR) $(CHECK_VIEWS_ARGS) --logs $(CHECKS_DIR)/views_readback
+
+# The read-back must fail on a damaged copy of the views, with every line of
+# tests/cases/views_bad/expected
+BAD_VIEWS_DIR = $(CHECKS_DIR)/bad/views
+
+check-views-bad:
+	@rm -rf $(BAD_VIEWS_DIR) && mkdir -p $(BAD_VIEWS_DIR)
+	@$(PYTHON) tests/cases/views_bad/damage_views.py $(VIEWS_DIR) $(BAD_VIEWS_DIR) $(DESIGN)
+	@echo "check-views-bad: reading back $(BAD_VIEWS_DIR), expecting FAIL"
+	@status=0; $(CHECKS_MAKE) check-views CHECK_VIEWS_DIR=$(BAD_VIEWS_DIR) CHECKS_DIR=$(CHECKS_DIR)/bad \
+		> $(CHECKS_DIR)/bad/check-views-bad.log 2>&1 || status=$$?; \
+	grep -v '^make' $(CHECKS_DIR)/bad/check-views-bad.log; \
+	unmatched=$$(grep -vE '^\s*$$' tests/cases/views_bad/expected | while read -r pattern; do \
+		grep -qE -e "$$pattern" $(CHECKS_DIR)/bad/check-views-bad.log || echo "$$pattern"; done); \
+	if [ $$status -ne 0 ] && [ -z "$$unmatched" ]; then \
+		echo "PASS check-views-bad: the read-back failed on the damaged views"; \
+	else \
+		echo "FAIL check-views-bad: exit $$status, no line matches: $$unmatched"; exit 1; \
+	fi
