@@ -22,9 +22,10 @@ help:
 	@echo "make final          the final database and DEF, extracted timing of both modes, stage summary"
 	@echo "make gds            the GDS of the final layout"
 	@echo "make views          hand-off views in build/views: abstract, netlists, timing models, SPEF, GDS, SDC"
+	@echo "make check-views    read-back of the hand-off views; check-views-bad must see it fail"
 	@echo "make power-sources  the supply feed points of signoff/idetx.toml, from the final DEF"
 	@echo "make model          protocol models (outside CI)"
-	@echo "make signoff        every level from a clean checkout to GDS, then sign-off"
+	@echo "make signoff        every level from a clean checkout to GDS, then sign-off, own checks, views and read-back"
 
 # Register file view for sign-off, without the internal power that the specification replaces
 MACRO_VIEW := build/views/fakeregfile_128x64.lib
@@ -54,11 +55,14 @@ LANDING_CHECKS := test-stack test-stack-bad check-floorplan-bad function-checks 
 ci:
 	bash scripts/landing_checks.sh $(LANDING_CHECKS)
 
-# Every level from the sources to GDS, then the sign-off command and the own checks
-# (SIGNOFF_FLAGS=--record writes runs/signoff.csv anew)
+# Every level from the sources to GDS, then the sign-off command, the own checks,
+# the hand-off views and their read-back (SIGNOFF_FLAGS=--record writes
+# runs/signoff.csv anew). Each step runs after a failure of the one before.
 signoff: gds $(MACRO_VIEW)
 	signoff run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/idetx; status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; \
 	exit $$status
 
 clean:
