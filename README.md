@@ -43,6 +43,7 @@ You need the installed `signoff` command, which is the project's sign-off, and t
 | `make check-floorplan` | the floorplan and scan targets on the placed design |
 | `make gds` | the flow through the clock tree and routing to GDS |
 | `make views` | the hand-off views in `build/views`: abstract, netlists, timing models, SPEF, GDS and constraints |
+| `make check-views` | the read-back of the hand-off views, as an integrator reads them |
 | `make own-checks` | the project's own checks of the targets that sign-off does not measure |
 | `make model` | the Murphi protocol models (outside CI) |
 
@@ -64,4 +65,5 @@ The test command is `make ci`.
 - The hold buffers leave 0.2% of the L's 52% for later changes, which is little room for an ECO that adds cells.
 - Two mutants survive: the counters' top flag after a core reset and the data flag of later beats, which no legal traffic reaches (see the testbench guide). The scoreboard judges group closes under finite credit only in directed cases.
 - DRC covers 89 of the die's 441 windows a run; two more draws (seeds 2 and 3) also passed, with their overlap unknown. LVS traced metal only (the kit has no LVS deck), and paths through the register files, power and IR drop rest on the kit's typical-only register file view, so they are estimates.
+- The layout reaches up to 23 nm past the south and north edges of the abstract's outline (grid straps on M5, and the cells and rails of the edge rows), so the read-back of the hand-off views fails its GDS check and `make signoff` fails with it (see the flow guide, section Hand-off views).
 - The placed size is 67,410 cells at 4 streams against 48,000 planned; the classifier and the framer are over their estimates (see the plan, section Size).
