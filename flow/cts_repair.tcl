@@ -80,6 +80,9 @@ dict for {macro_name iterms} $macro_pins {
     incr index
 }
 puts "Clock tree: $index register files hung on the clk tree beside [llength $leaves] leaf nets"
+
+# Order the scan chains by the built tree before hold repair sees them
+source [file join [file dirname [info script]] scan_order.tcl]
 detailed_placement
 
 # Read the constraints again, so that the port budgets count from the mean
