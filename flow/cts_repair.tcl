@@ -40,9 +40,14 @@ if {[llength $leaves] == 0} {
     utl::error FLW 971 "No leaf of the clk tree drives flops"
 }
 
-# Hang each register file on the tree beside the leaf buffer nearest its clock
-# pins: a copy of that buffer on the same input net, placed at the pins, so that
-# the macro is clocked with the flops around it
+# Hang the register files on the clk tree three buffers above the leaf buffer
+# nearest each macro's clock pins. A feed, a copy of the buffer at that level
+# beside it on its input net, drives one copy at the clock pins of each macro
+# that taps there. The register file's hold time of 55 ps (derated) is far above
+# a flop's, so its clock must arrive ahead of the flops that write it, and the
+# write paths have the setup slack to spare. One feed a tap keeps the long wires
+# to the macros off the tree, where they would slow every flop on the branch.
+set macro_clock_levels 3
 set macro_pins {}
 foreach entry $::macro_clock_pins {
     lassign $entry iterm net_name
@@ -51,7 +56,7 @@ foreach entry $::macro_clock_pins {
     }
     dict lappend macro_pins [[$iterm getInst] getName] $iterm
 }
-set index 0
+set taps {}
 dict for {macro_name iterms} $macro_pins {
     set box [[lindex $iterms 0] getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -66,20 +71,53 @@ dict for {macro_name iterms} $macro_pins {
             set best $distance
         }
     }
-    set master [$nearest getMaster]
-    set buffer [odb::dbInst_create $block $master "macro_clock_buffer_$index"]
-    set net [odb::dbNet_create $block "macro_clock_$index"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-    [$buffer findITerm Y] connect $net
-    foreach iterm $iterms {
-        $iterm connect $net
+    set tap $nearest
+    for {set level 0} {$level < $macro_clock_levels} {incr level} {
+        set parent NULL
+        foreach iterm [[[$tap findITerm A] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set parent [$iterm getInst]
+            }
+        }
+        if {$parent eq "NULL" || ![regexp {^BUF} [[$parent getMaster] getName]]} {
+            utl::error FLW 973 "The clk tree has no buffer $macro_clock_levels levels above [$nearest getName]"
+        }
+        set tap $parent
     }
-    $buffer setLocation [expr {$pin_x - [$master getWidth] / 2}] $pin_y
-    $buffer setPlacementStatus PLACED
-    incr index
+    dict lappend taps [$tap getName] [list $macro_name $pin_x $pin_y]
 }
-puts "Clock tree: $index register files hung on the clk tree beside [llength $leaves] leaf nets"
+
+# Place one feed a tap point and one driver a register file
+set index 0
+set feeds 0
+dict for {tap_name macros} $taps {
+    set tap [$block findInst $tap_name]
+    set master [$tap getMaster]
+    set feed [odb::dbInst_create $block $master "macro_clock_feed_$feeds"]
+    set feed_net [odb::dbNet_create $block "macro_clock_feed_$feeds"]
+    $feed_net setSigType CLOCK
+    [$feed findITerm A] connect [[$tap findITerm A] getNet]
+    [$feed findITerm Y] connect $feed_net
+    $feed setLocation {*}[$tap getLocation]
+    $feed setPlacementStatus PLACED
+    incr feeds
+
+    foreach macro $macros {
+        lassign $macro macro_name pin_x pin_y
+        set buffer [odb::dbInst_create $block $master "macro_clock_buffer_$index"]
+        set net [odb::dbNet_create $block "macro_clock_$index"]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $feed_net
+        [$buffer findITerm Y] connect $net
+        foreach iterm [dict get $macro_pins $macro_name] {
+            $iterm connect $net
+        }
+        $buffer setLocation [expr {$pin_x - [$master getWidth] / 2}] $pin_y
+        $buffer setPlacementStatus PLACED
+        incr index
+    }
+}
+puts "Clock tree: $index register files hung on the clk tree through $feeds feeds, $macro_clock_levels levels above the nearest of [llength $leaves] leaf nets"
 
 # Order the scan chains by the built tree before hold repair sees them
 source [file join [file dirname [info script]] scan_order.tcl]
