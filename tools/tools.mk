@@ -76,7 +76,8 @@ FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/outline.tcl flow/sca
 	flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_SCRIPTS := flow/scan_stitch.tcl flow/place_checks.tcl flow/stage_figures.tcl
 
-.PHONY: synth floorplan place cts grt route final gds views power-sources check-floorplan check-floorplan-final check-floorplan-bad eqcheck FORCE
+.PHONY: synth floorplan place cts grt route final gds views power-sources check-floorplan check-floorplan-final check-floorplan-bad \
+	hold-buffers hold-buffers-bad eqcheck FORCE
 FORCE:
 
 synth: $(NETLIST)
@@ -133,7 +134,7 @@ $(FLOW_DIR)/placed.png: $(FLOW_RESULTS)/3_place.def flow/save_image.tcl
 CTS_ARGS := -sink_clustering_enable -repair_clock_nets \
 	-buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
 	-root_buf BUFx24_ASAP7_75t_L -max_slew 45 -max_skew 30
-CTS_SCRIPTS := flow/cts_prepare.tcl flow/cts_repair.tcl
+CTS_SCRIPTS := flow/cts_prepare.tcl flow/cts_repair.tcl flow/scan_order.tcl
 GRT_SCRIPTS := flow/global_route_setup.tcl flow/global_route_checks.tcl
 ROUTE_SCRIPTS := flow/detail_route_checks.tcl flow/fill_checks.tcl
 FINAL_SCRIPTS := flow/final_timing.tcl scripts/stage_summary.py
@@ -257,6 +258,28 @@ check-floorplan-bad: $(PLATFORM_TARGET)
 	grep -E '^(PASS|FAIL)' $(FLOW_DIR)/check_floorplan_bad.log; \
 	if [ $$status -eq 1 ] && grep -q '^FAIL (' $(FLOW_DIR)/check_floorplan_bad.log; then echo "check-floorplan-bad: PASS (the check failed)"; \
 	else echo "check-floorplan-bad: FAIL (the check exited $$status)"; exit 1; fi
+
+# Hold buffers of the final layout by class, read in laypnr from its database
+HOLD_LAYOUT ?= $(FINAL_ODB)
+HOLD_REPORT ?= $(FLOW_DIR)/reports/hold_buffers.txt
+
+hold-buffers: $(HOLD_LAYOUT)
+	@mkdir -p $(FLOW_LOGS) $(dir $(HOLD_REPORT))
+	@echo "hold-buffers: counting in $(HOLD_LAYOUT)"
+	@LAYOUT=$(HOLD_LAYOUT) REPORT=$(HOLD_REPORT) $(LAYPNR) -no_splash -exit scripts/hold_buffers.tcl \
+		> $(FLOW_LOGS)/hold_buffers.log 2>&1 || { tail -5 $(FLOW_LOGS)/hold_buffers.log; exit 1; }
+	@cat $(HOLD_REPORT)
+
+# The count must stop on a hold buffer that reaches no endpoint
+hold-buffers-bad: $(PLATFORM_TARGET)
+	@echo "hold-buffers-bad: counting in tests/cases/hold_buffers_bad/layout.def, expecting an error"
+	@mkdir -p $(FLOW_DIR)
+	@status=0; LEFS='$(CELL_LEFS)' LAYOUT=tests/cases/hold_buffers_bad/layout.def REPORT=$(FLOW_DIR)/hold_buffers_bad.txt \
+		$(OPENROAD) -no_splash -exit scripts/hold_buffers.tcl > $(FLOW_DIR)/hold_buffers_bad.log 2>&1 || status=$$?; \
+	grep 'hold_buffers: ERROR' $(FLOW_DIR)/hold_buffers_bad.log; \
+	if [ $$status -eq 1 ] && grep -q 'hold_buffers: ERROR hold2 reaches no' $(FLOW_DIR)/hold_buffers_bad.log; then \
+		echo "hold-buffers-bad: PASS (the count stopped)"; \
+	else echo "hold-buffers-bad: FAIL (the count exited $$status)"; exit 1; fi
 
 # Equivalence of the placed netlist with the RTL. eqcheck refuses paths through a
 # link, as build is, and inputs in its own folder: it runs in the real folder with
