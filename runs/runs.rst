@@ -136,3 +136,13 @@ Each row is one run of the flow. Figures are at SS with ideal clocks until the c
      - 0
      - 67,410
      - Whole sign-off from a clean checkout
+   * - hold repair by class, chains in clock tree order, register files clocked three levels up
+     - 2b85995
+     - GDS, sign-off slack and electrical groups
+     - +30.9
+     - 0
+     - +17.7
+     - 7
+     - 0
+     - 61,269
+     - Hold repair by class
