@@ -192,6 +192,6 @@ The "after" figures come from the flow of commit 2b85995. The shift setup figure
 What was run
 ------------
 
-On the final layout: ``signoff run signoff/idetx.toml --only slack,electrical --out build/signoff/slack`` (PASS, 36 of 36 and 13 of 13 items, 3 minutes), ``make check-floorplan`` on the placed DEF and ``make check-floorplan-final`` (both PASS, 16 chains), the own checks ``l-utilization``, ``vt-mix`` (SLVT 2.3%) and ``scan-shift`` (16 chains, 13,344 flops flushed), ``make hold-buffers`` and ``make hold-buffers-bad``. The flow's final DRV reports are empty.
+On the final layout: ``signoff run signoff/idetx.toml --only slack,electrical --out build/signoff/slack`` (PASS, 36 of 36 and 13 of 13 items, 3 minutes), the same with ``--only clocks --out build/signoff/clocks``, because the feeds change the tree (PASS, 16 of 16 items, 13 minutes: latency 367.5 ps at SS, skew 25.6 ps, port register skew 11.2 ps, clock slew 33.2 ps at TT), ``make check-floorplan`` on the placed DEF and ``make check-floorplan-final`` (both PASS, 16 chains), the own checks ``l-utilization``, ``vt-mix`` (SLVT 2.3%) and ``scan-shift`` (16 chains, 13,344 flops flushed), ``make hold-buffers`` and ``make hold-buffers-bad``. The flow's final DRV reports are empty.
 
-Not run: the rest of sign-off, among it the clock checks (latency, skew, port register skew, clock slew at TT), which the feeds change, and DRC, LVS, drop and the bench. The equivalence check of the routed netlist and the other own checks were not run, and the hand-off views were not written again.
+Not run: the rest of sign-off, among it DRC, LVS, drop and the bench, the equivalence check of the routed netlist, the own checks ``reset-x`` and ``abstract``, and the hand-off views. The own checks ``gds-layers``, ``pin-edges`` and ``grid-tracks`` passed.
