@@ -287,23 +287,48 @@ hold-buffers-bad: $(PLATFORM_TARGET)
 		echo "hold-buffers-bad: PASS (the count stopped)"; \
 	else echo "hold-buffers-bad: FAIL (the count exited $$status)"; exit 1; fi
 
-# Equivalence of the placed netlist with the RTL. eqcheck refuses paths through a
-# link, as build is, and inputs in its own folder: it runs in the real folder with
-# its inputs one level below.
+# Equivalence of a netlist with the RTL. eqcheck refuses paths through a link, as
+# build is, and inputs in its own folder: it runs in the real folder with its
+# inputs one level below. $(call run_eqcheck,NETLIST,FOLDER,EDIT) takes the
+# scan outputs off the netlist and applies EDIT, a filter, to it.
 EQ_DIR = $(shell realpath -m $(FLOW_DIR)/../eqcheck)
+EQ_FINAL_DIR = $(shell realpath -m $(FLOW_DIR)/../eqcheck_final)
+EQ_FINAL_BAD_DIR = $(shell realpath -m $(FLOW_DIR)/../eqcheck_final_bad)
 EQ_LIBS := $(SS_LIBS) $(MACRO_LIBS)
 
-eqcheck: $(FLOW_RESULTS)/3_place.def
-	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+define run_eqcheck
+	rm -rf $(2) && mkdir -p $(2)/in
 	$(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
 		$(addprefix -I ,$(DESIGN_INCLUDES)) $(addprefix -D ,$(DESIGN_DEFINES)) \
-		--findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(DESIGN_FILES) > $(EQ_DIR)/ref.log 2>&1
-	tclsh tools/remove_ports.tcl scan_out < $(FLOW_RESULTS)/3_place.v > $(EQ_DIR)/in/net.v
-	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+		--findings $(2)/in/findings.txt -o $(2)/in/ref.v $(DESIGN_FILES) > $(2)/ref.log 2>&1
+	set -o pipefail; tclsh tools/remove_ports.tcl scan_out < $(1) | $(3) > $(2)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(2)/in/stages
 	@# An x, undriven net or full_case of the RTL may take any value in the netlist
-	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/findings.txt; then golden_x=dont_care; else golden_x=free; fi; \
-		{ printenv EQ_JOB; echo "golden_x: $$golden_x"; } > $(EQ_DIR)/job.yaml
-	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
+	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(2)/in/findings.txt; then golden_x=dont_care; else golden_x=free; fi; \
+		{ printenv EQ_JOB; echo "golden_x: $$golden_x"; } > $(2)/job.yaml
+	cd $(2) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
+endef
+
+eqcheck: $(FLOW_RESULTS)/3_place.def
+	$(call run_eqcheck,$(FLOW_RESULTS)/3_place.v,$(EQ_DIR),cat)
+
+# The routed netlist against the RTL, as make signoff runs it
+eqcheck-final: $(FLOW_RESULTS)/6_final.def
+	$(call run_eqcheck,$(FLOW_RESULTS)/6_final.v,$(EQ_FINAL_DIR),cat)
+
+# The same on a copy whose cph_valid output buffer is an inverter: eqcheck must
+# answer NOT-EQUIVALENT
+EQ_BAD_EDIT := sed -E '/^ BUFx2_ASAP7_75t_R output[0-9]+ \(\.A\(net[0-9]+\),$$/{N;s/^ BUFx2_ASAP7_75t_R (.*\.Y\(cph_valid\)\);)$$/ INVx2_ASAP7_75t_R \1/}'
+
+eqcheck-final-bad: $(FLOW_RESULTS)/6_final.def
+	@status=0; $(MAKE) --no-print-directory eqcheck-final-run-bad > $(FLOW_DIR)/eqcheck_final_bad.log 2>&1 || status=$$?; \
+	tail -3 $(FLOW_DIR)/eqcheck_final_bad.log; \
+	if ! grep -B1 -F '.Y(cph_valid));' $(EQ_FINAL_BAD_DIR)/in/net.v | grep -q '^ INVx2_ASAP7_75t_R'; then echo "equivalence-final-bad: FAIL (the netlist was not edited)"; exit 1; fi; \
+	if [ $$status -ne 0 ] && grep -q 'Verdict: NOT-EQUIVALENT' $(EQ_FINAL_BAD_DIR)/eqcheck.log; then echo "equivalence-final-bad: PASS (the check failed)"; \
+	else echo "equivalence-final-bad: FAIL (the check exited $$status)"; exit 1; fi
+
+eqcheck-final-run-bad:
+	$(call run_eqcheck,$(FLOW_RESULTS)/6_final.v,$(EQ_FINAL_BAD_DIR),$(EQ_BAD_EDIT))
 
 define EQ_JOB
 input_paths:
@@ -327,6 +352,8 @@ report_json: 'report.json'
 endef
 export EQ_JOB
 
-# Tool-neutral name for the equivalence check
-.PHONY: equivalence
+# Tool-neutral names for the equivalence checks
+.PHONY: equivalence equivalence-final equivalence-final-bad eqcheck-final eqcheck-final-bad eqcheck-final-run-bad
 equivalence: eqcheck
+equivalence-final: eqcheck-final
+equivalence-final-bad: eqcheck-final-bad
