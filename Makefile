@@ -60,11 +60,12 @@ ci:
 	bash scripts/landing_checks.sh $(LANDING_CHECKS)
 
 # Every level from the sources to GDS, then the sign-off command, the own checks,
-# the hand-off views and their read-back (SIGNOFF_FLAGS=--record writes
+# the equivalence of the routed netlist, the hand-off views and their read-back (SIGNOFF_FLAGS=--record writes
 # runs/signoff.csv anew). Each step runs after a failure of the one before.
 signoff: gds $(MACRO_VIEW)
 	signoff run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/idetx; status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory equivalence-final || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	exit $$status
