@@ -59,9 +59,12 @@ LANDING_CHECKS := test-stack test-stack-bad check-floorplan-bad hold-buffers-bad
 ci:
 	bash scripts/landing_checks.sh $(LANDING_CHECKS)
 
-# Every level from the sources to GDS, then the sign-off command, the own checks,
-# the equivalence of the routed netlist, the hand-off views and their read-back (SIGNOFF_FLAGS=--record writes
-# runs/signoff.csv anew). Each step runs after a failure of the one before.
+# Every level from the sources to GDS, then the sign-off command with the release
+# bars, the own checks, the equivalence of the routed netlist, the hand-off views
+# and their read-back. SIGNOFF_FLAGS="--release --record" writes runs/signoff.csv
+# anew. Each step runs after a failure of the one before.
+SIGNOFF_FLAGS ?= --release
+
 signoff: gds $(MACRO_VIEW)
 	signoff run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/idetx; status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
