@@ -471,8 +471,8 @@ When two requests meet
 
    * - case
      - outcome
-   * - credit update and pick of the same type at one edge            the
-     - pick is judged on the old limit; the update counts from the edge after it is applied
+   * - credit update and pick of the same type at one edge
+     - the pick is judged on the old limit; the update counts from the edge after it is applied
    * - ``fc_init`` applied at the edge of a pick
      - the pick's cost is counted in the new consumed count
    * - ``STREAM_CFG`` write while the stream has an open group
