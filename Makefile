@@ -61,8 +61,8 @@ ci:
 
 # Every level from the sources to GDS, then the sign-off command with the release
 # bars, the own checks, the equivalence of the routed netlist, the hand-off views
-# and their read-back. SIGNOFF_FLAGS="--release --record" writes runs/signoff.csv
-# anew. Each step runs after a failure of the one before.
+# and their read-back. SIGNOFF_FLAGS=--record writes runs/signoff.csv anew, in a
+# run without the release bars. Each step runs after a failure of the one before.
 SIGNOFF_FLAGS ?= --release
 
 signoff: gds $(MACRO_VIEW)

@@ -17,6 +17,6 @@ The verdict was SIGNOFF PASS. The report of this run was compared with that of t
 * Faults marked for the release only would run. The configuration lists no fault, so the check is not applicable.
 * The kit-specific extra rule decks of a release apply to IHP only, so ASAP7's DRC is the same as in an ordinary run (89 of the die's 441 windows).
 
-There was nothing to fix. ``make signoff`` now passes ``--release`` to the sign-off command by default (``SIGNOFF_FLAGS``), so every later whole run is judged by the release bars. To write the run record anew, give ``SIGNOFF_FLAGS="--release --record"``.
+There was nothing to fix. ``make signoff`` now passes ``--release`` to the sign-off command by default (``SIGNOFF_FLAGS``), so every later whole run is judged by the release bars. To write the run record anew, give ``SIGNOFF_FLAGS=--record``: the command refuses to record in a release run, which only compares.
 
 The excerpt is in ``excerpts/release_f84656b.txt``.
