@@ -209,6 +209,8 @@ Not checked
 
 * The edges at which the block frees room, which no port shows. The scoreboard frees room at the later transfer on ``cph_``, and the last row of a TLP is read at least five edges before its last beat leaves, so a bit that rises up to five edges late after such a read is not seen.
 * That a bit is high only when the next TLP will fit. An overflow would show only as wrong data at the egress.
+* The room rule at the non-posted and completion limits in ``test=workload``, where only the posted queue fills. Those limits are reached in ``test=backpressure``.
+* Room held by a TLP discarded at the head with no later TLP of its sub-stream, or by a TLP of a stream whose settings are on their way. The scoreboard counts it as held, which is safe but judges fewer edges.
 * Scan shift. ``scan_en`` and ``scan_in`` are held at 0, and ``scan_out`` is not judged because it is a chain output on the netlist. ``test_mode`` is 0 outside the test mode case of ``test=ring_reset``.
 * Closes of a group where the next TLP may not yet be present, or while the stream's settings are on their way. Under finite credit, closes are judged only in the directed cases at the end of ``test=aggregation``.
 * The exact pick edge around an ``fc_init``. C8 leaves unjudged the writes that arrived in the few edges before it.
