@@ -30,7 +30,7 @@ CELL_MODELS = $(LIBERTY_CELLS) sim/models/ICGx1_ASAP7_75t_R.sv rtl/models/fakere
 TT_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
 	$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*)))
 
-OWN_CHECKS := vt-mix gds-layers scan-shift reset-x l-utilization pin-edges grid-tracks abstract
+OWN_CHECKS := vt-mix gds-layers outline scan-shift reset-x l-utilization pin-edges grid-tracks abstract
 
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
 
@@ -52,6 +52,12 @@ vt-mix:
 # Layers of the final GDS
 gds-layers:
 	@$(KLAYOUT_PYTHON) checks/gds_layers.py $(FINAL_GDS) --lyt $(LAYER_MAP)
+
+# Shapes of the final GDS outside the L, judged against the frozen side
+OUTLINE_SIDE = $(shell sed -n 's/^export FROZEN_SIDE *= *//p' flow/config.mk)
+
+outline:
+	@$(KLAYOUT_PYTHON) checks/outline.py $(FINAL_GDS) --side '$(OUTLINE_SIDE)' --lyt $(LAYER_MAP)
 
 # Scan shift through every chain of the placed or final netlist
 $(LIBERTY_CELLS): $(TT_LIBS)
@@ -145,6 +151,13 @@ gds-layers-bad:
 	@mkdir -p $(CHECKS_DIR)/bad
 	@$(KLAYOUT_PYTHON) tests/cases/gds_layers_bad/make_gds.py $(BAD_GDS)
 	$(call expect_fail,gds-layers,$(BAD_GDS),FINAL_GDS=$(BAD_GDS))
+
+BAD_OUTLINE_GDS = $(CHECKS_DIR)/bad/outside_l.gds
+
+outline-bad:
+	@mkdir -p $(CHECKS_DIR)/bad
+	@$(KLAYOUT_PYTHON) tests/cases/outline_bad/make_gds.py $(BAD_OUTLINE_GDS) $(OUTLINE_SIDE)
+	$(call expect_fail,outline,$(BAD_OUTLINE_GDS),FINAL_GDS=$(BAD_OUTLINE_GDS))
 
 BAD_NETLIST = $(CHECKS_DIR)/bad/broken_chain.v
 
