@@ -118,7 +118,48 @@ proc output_net {block inst} {
     return $net
 }
 
+# Delete a net that drives nothing, with its drivers, then in turn each input net
+# of those drivers that is left driving nothing. Synthesis ties scan_out low
+# through a buffer for each port, and the floorplan gives each buffer a tie cell
+# of its own, so the tie cell stands one cell behind the port.
+proc remove_dangling {net} {
+    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]] > 0} {
+        return 0
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            return 0
+        }
+        set inst [$iterm getInst]
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [$output getNet] ne $net} {
+                return 0
+            }
+        }
+        lappend drivers $inst
+    }
+    set inputs {}
+    foreach inst $drivers {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+    }
+    set removed [llength $drivers]
+    foreach inst $drivers {
+        odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+    foreach input [lsort -unique $inputs] {
+        incr removed [remove_dangling $input]
+    }
+    return $removed
+}
+
 # Stitch: scan_in, SI to QN of the previous flop, scan_out
+set tie_cells 0
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 puts $report [format "%-6s %-9s %6s  %-40s %s" chain clock flops first last]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -131,25 +172,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set net [output_net $block $inst]
     }
 
-    # Take scan_out off its tie cell
+    # Take scan_out off its tie cell and whatever stood between them
     set port [$block findBTerm "scan_out\[$chain\]"]
     set tie_net [$port getNet]
     $port disconnect
     $port connect $net
-    if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
-        set loads 0
-        foreach iterm [$tie_net getITerms] {
-            if {![$iterm isOutputSignal]} {
-                incr loads
-            }
-        }
-        if {$loads == 0} {
-            foreach iterm [$tie_net getITerms] {
-                odb::dbInst_destroy [$iterm getInst]
-            }
-            odb::dbNet_destroy $tie_net
-        }
-    }
+    incr tie_cells [remove_dangling $tie_net]
 
     set clock [expr {$chain == $chain_count - 1 ? "ring_clk" : "clk"}]
     puts $report [format "%-6d %-9s %6d  %-40s %s" $chain $clock [llength $flops] \
@@ -157,6 +185,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 close $report
 puts "Scan: [llength $core_flops] clk flops in $core_chains chains, [llength [lindex $chains end]] ring_clk flops in one"
+puts "Scan: $tie_cells cells that tied scan_out removed"
 
 # Buffer tree for scan_en: leaves at the centre of each run of 24 enable pins in
 # serpentine order, branches above them, all dont_touch so that placement keeps them
