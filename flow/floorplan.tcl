@@ -85,5 +85,7 @@ if {$side < $side_needed} {
     utl::error FLW 901 [format "S = %.2f um at %.0f%% is under the %.2f um that the macro arrangement needs; rearrange the macros" $side [expr {100 * $utilization}] $side_needed]
 }
 
+# Stand the rows one row inside the south and north edges. Rows on the die edge
+# put half of each rail and the cells' gate and cut shapes outside the die.
 set ::env(DIE_AREA) "0 0 $side $side"
-set ::env(CORE_AREA) "0 0 $side $side"
+set ::env(CORE_AREA) [format "0 %.3f %.3f %.3f" $row_height $side [expr {$side - $row_height}]]

@@ -1,12 +1,12 @@
 # Macro placement
 
 # Share these with the procedures below, also where the flow sources this file inside a procedure
-global block tech dbu grid core right_offset track_sets
+global block tech dbu grid die right_offset track_sets
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
+set die [$block getDieArea]
 set side [expr {[[$block getDieArea] xMax] / double($dbu)}]
 foreach lib [[ord::get_db] getLibs] {
     set site [$lib findSite $::env(PLACE_SITE)]
@@ -154,29 +154,32 @@ proc snap_axis {start way targets axis} {
 }
 
 # Place one macro at the nearest corner where its pins meet the tracks, without
-# leaving the core. Note that on the north edge this leaves a gap under one
-# track pitch, since S follows the netlist and not the tracks.
+# leaving the die. The macros stand on the die edges, outside the rows, which
+# stop one row short of the south and north edges. Note that on the north edge
+# this leaves a gap under one track pitch, since S follows the netlist and not
+# the tracks.
 proc place_on_tracks {inst orient x y x_way y_way} {
-    global dbu core
+    global dbu die
     set master [$inst getMaster]
     set targets [pin_targets $master $orient]
     set corner {}
     foreach axis {x y} start [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]] \
         way [list $x_way $y_way] size [list [$master getWidth] [$master getHeight]] \
-        low [list [$core xMin] [$core yMin]] high [list [$core xMax] [$core yMax]] {
+        low [list [$die xMin] [$die yMin]] high [list [$die xMax] [$die yMax]] {
         set position [snap_axis $start $way [dict get $targets $axis] $axis]
         if {$position eq "" || $position < $low || $position + $size > $high} {
             set other [expr {$way eq "up" ? "down" : "up"}]
             set position [snap_axis $start $other [dict get $targets $axis] $axis]
         }
         if {$position eq "" || $position < $low || $position + $size > $high} {
-            utl::error FLW 924 "No $axis near [expr {$start / double($dbu)}] puts the pins of [$inst getName] on tracks inside the core"
+            utl::error FLW 924 "No $axis near [expr {$start / double($dbu)}] puts the pins of [$inst getName] on tracks inside the die"
         }
         lappend corner $position
     }
     lassign $corner x_dbu y_dbu
-    place_macro -macro_name [$inst getName] -location [list [expr {$x_dbu / double($dbu)}] [expr {$y_dbu / double($dbu)}]] \
-        -orientation $orient -exact
+    # Set the corner in the database: place_macro refuses a macro outside the core
+    $inst setOrient $orient
+    $inst setLocation $x_dbu $y_dbu
     $inst setPlacementStatus FIRM
     set box [$inst getBBox]
     if {[$box xMin] != $x_dbu || [$box yMin] != $y_dbu} {
@@ -223,7 +226,7 @@ proc place_pair {left right x y y_way} {
     place_on_tracks $right R0 [expr {$x + $right_offset}] $y up $y_way
 }
 
-# Payload block: column c holds pair c on the core edge and pair c+4 above it,
+# Payload block: column c holds pair c on the die edge and pair c+4 above it,
 # from the first row clear of the lower pair
 puts "Macros on tracks (lower left corner, um)"
 set upper_row [snap_up $height $row_height]

@@ -11,10 +11,11 @@ puts [format "Notch from (%.3f, %.3f) to (%.3f, %.3f) um" \
     [expr {$notch_x / double($dbu)}] [expr {$notch_y / double($dbu)}] \
     [expr {$side / double($dbu)}] [expr {$side / double($dbu)}]]
 
-# Cut the rows of the northeast quarter back to its west edge
+# Cut the rows of the northeast quarter back to its west edge, and the row below
+# it too: that row's rail on the notch's south edge would stand half inside the notch
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMin] < $notch_y || [$box xMax] <= $notch_x} {
+    if {[$box yMax] < $notch_y || [$box xMax] <= $notch_x} {
         continue
     }
     set site [$row getSite]
@@ -34,16 +35,24 @@ foreach row [$block getRows] {
 # Block placement over the notch
 odb::dbBlockage_create $block $notch_x $notch_y $side $side
 
-# Block routing over the notch on every metal and cut layer. The blockage stands
-# 0.1 um inside the notch, so that the supply rail along its south edge survives
-# and the pins on both inner edges keep their clearance to it.
-set inset [expr {round(0.1 * $dbu)}]
+# Block routing over the notch on every metal and cut layer, from one spacing
+# inside the notch's edges. The router keeps that spacing from a blockage, so a
+# wire edge can reach the notch edge but never pass it, and the pins on both
+# inner edges, which end on it, keep a legal space to the blockage (the kit's
+# end-of-line space equals the minimum spacing). The blockage is taken at the
+# layer's minimum width, or the router would ask the wide-metal spacing of its
+# real size.
 set blocked_layers {}
 foreach layer [$tech getLayers] {
     if {[$layer getType] ni {ROUTING CUT}} {
         continue
     }
-    odb::dbObstruction_create $block $layer [expr {$notch_x + $inset}] [expr {$notch_y + $inset}] $side $side
-    lappend blocked_layers [$layer getName]
+    set space [$layer getSpacing]
+    set obstruction [odb::dbObstruction_create $block $layer \
+        [expr {$notch_x + $space}] [expr {$notch_y + $space}] $side $side]
+    if {[$layer getType] eq "ROUTING"} {
+        $obstruction setEffectiveWidth [$layer getWidth]
+    }
+    lappend blocked_layers [format "%s %.3f" [$layer getName] [expr {$space / double($dbu)}]]
 }
-puts "Routing blocked over the notch on [join $blocked_layers { }]"
+puts "Routing blocked over the notch from one spacing inside its edges (um): [join $blocked_layers {, }]"

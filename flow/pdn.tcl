@@ -61,14 +61,18 @@ if {$m5_offset eq ""} {
 }
 puts "M5 pairs from x = $m5_offset um"
 
+# Count the M6 offsets from the die's south edge. pdngen counts them from the
+# core, which starts one row up, and the feed points must stay on the straps.
+set core_bottom [expr {[[[ord::get_db_block] getCoreArea] yMin] / double($dbu)}]
+
 # Core grid
 define_pdn_grid -name core -voltage_domains CORE -pins M7 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
-add_pdn_stripe -grid core -layer M6 -width $strap_width -pitch $pair_pitch -offset [expr {$pair_pitch / 2}]
-add_pdn_stripe -grid core -layer M6 -width $strap_width -pitch $feed_pitch -offset [expr {$feed_pitch / 2 - $flank_distance}] -nets VDD
-add_pdn_stripe -grid core -layer M6 -width $strap_width -pitch $feed_pitch -offset [expr {$feed_pitch / 2 + $flank_distance}] -nets VDD
+add_pdn_stripe -grid core -layer M6 -width $strap_width -pitch $pair_pitch -offset [expr {$pair_pitch / 2 - $core_bottom}]
+add_pdn_stripe -grid core -layer M6 -width $strap_width -pitch $feed_pitch -offset [expr {$feed_pitch / 2 - $flank_distance - $core_bottom}] -nets VDD
+add_pdn_stripe -grid core -layer M6 -width $strap_width -pitch $feed_pitch -offset [expr {$feed_pitch / 2 + $flank_distance - $core_bottom}] -nets VDD
 add_pdn_stripe -grid core -layer M7 -width $strap_width -pitch $pair_pitch -offset $pair_pitch
 add_pdn_stripe -grid core -layer M7 -width $strap_width -pitch $feed_pitch -offset [expr {$feed_pitch / 2 - $flank_distance}] -nets VSS
 add_pdn_stripe -grid core -layer M7 -width $strap_width -pitch $feed_pitch -offset [expr {$feed_pitch / 2 + $flank_distance}] -nets VSS

@@ -49,9 +49,7 @@ side = width
 notch = side / 2
 report("size", width == height, f"{width} x {height} um, notch from ({notch}, {notch})")
 
-# Obstructions: the L on every layer, nothing beyond the 0.1 um strip that the
-# block keeps inside the notch for its edge rail and pin wires
-strip = 0.1
+# Obstructions: the L on every layer and nothing in the notch
 obstructions = {}
 obs_start = text.find("\n  OBS")
 obs_body = text[obs_start:text.index("\nEND ", obs_start)] if obs_start >= 0 else ""
@@ -59,9 +57,10 @@ for layer, *box in rects(obs_body):
     obstructions.setdefault(layer, []).append(box)
 l_boxes = [(0, 0, side, notch), (0, notch, notch, side)]
 l_area = 0.75 * side * side
-open_area = (notch + strip, notch + strip, side, side)
+open_area = (notch, notch, side, side)
 uncovered = []
 intruding = []
+outside = []
 for layer, boxes in obstructions.items():
     clipped = [(max(b[0], 0), max(b[1], 0), min(b[2], side), min(b[3], side)) for b in boxes]
     inside_l = union_area(clipped) + l_area - union_area(clipped + l_boxes)
@@ -70,9 +69,12 @@ for layer, boxes in obstructions.items():
     for b in boxes:
         if b[2] > open_area[0] + 1e-6 and b[3] > open_area[1] + 1e-6:
             intruding.append(f"{layer} {b}")
+        if min(b) < -1e-6 or max(b) > side + 1e-6:
+            outside.append(f"{layer} {b}")
 count = sum(len(boxes) for boxes in obstructions.values())
 report("obs-l", obstructions and not uncovered, f"{count} rectangles on {len(obstructions)} layers; L not covered on: {uncovered}")
-report("obs-notch", not intruding, f"obstructions inside the notch beyond {strip} um: {intruding[:4]}")
+report("obs-notch", not intruding, f"obstructions inside the notch: {intruding[:4]}")
+report("obs-die", not outside, f"obstructions beyond the die: {outside[:4]}")
 
 # Pins by interface: edge and layer
 expected = [

@@ -86,16 +86,25 @@ report utilization [expr {$utilization <= $target + 0.005 && $utilization >= $ta
 
 # Notch: no cell, row, pin or supply wire; placement and routing blocked
 report notch-cells [expr {[llength $in_notch] == 0}] "[llength $in_notch] instances in the notch [lrange $in_notch 0 4]"
+# A row's rails are centred on its edges, so a row may not end on the notch's
+# south edge or on the die's south and north edges either
 set rows_in_notch 0
+set rows_on_edge 0
+set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
 set shortest_row 1e9
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[in_notch $box]} {
+    if {[$box xMax] > $notch && [$box yMax] >= $notch} {
         incr rows_in_notch
+    }
+    if {[um [$box yMin]] < $row_height - 1e-6 || [um [expr {$side - [$box yMax]}]] < $row_height - 1e-6} {
+        incr rows_on_edge
     }
     set shortest_row [expr {min($shortest_row, [um [$box dx]])}]
 }
-report notch-rows [expr {$rows_in_notch == 0}] "$rows_in_notch rows reach into the notch"
+report notch-rows [expr {$rows_in_notch == 0}] "$rows_in_notch rows reach into the notch or end on its south edge"
+report edge-rows [expr {$rows_on_edge == 0}] [format "%d rows closer than one row (%.2f um) to the south or north edge" \
+    $rows_on_edge $row_height]
 set placement_blocked 0
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
@@ -112,8 +121,8 @@ foreach layer [$tech getLayers] {
     set covered 0
     foreach obstruction [$block getObstructions] {
         set box [$obstruction getBBox]
-        if {[$box getTechLayer] eq $layer && [um [expr {[$box xMin] - $notch}]] <= 0.1 && [um [expr {[$box yMin] - $notch}]] <= 0.1
-            && [$box xMax] >= $side && [$box yMax] >= $side} {
+        if {[$box getTechLayer] eq $layer && [$box xMin] - $notch <= [$layer getSpacing]
+            && [$box yMin] - $notch <= [$layer getSpacing] && [$box xMax] >= $side && [$box yMax] >= $side} {
             set covered 1
         }
     }
@@ -124,7 +133,6 @@ foreach layer [$tech getLayers] {
 
 # Walk the routed wires: a wire enters the notch only with a point or via in it.
 # The final DEF carries no routing obstructions, so a routed layout is judged by its wires.
-set inset [expr {round(0.1 * $dbu)}]
 set routed_nets 0
 set nets_in_notch {}
 set decoder [odb::dbWireDecoder]
@@ -140,7 +148,7 @@ foreach net [$block getNets] {
             continue
         }
         lassign [$decoder getPoint] x y
-        if {$x > $notch + $inset && $y > $notch + $inset && $x < $side && $y < $side} {
+        if {$x > $notch && $y > $notch && $x < $side && $y < $side} {
             lappend nets_in_notch [$net getName]
             break
         }
@@ -150,23 +158,21 @@ if {$routed_nets > 0} {
     report notch-route [expr {[llength $nets_in_notch] == 0}] \
         "$routed_nets routed nets, [llength $nets_in_notch] with a wire or via in the notch [lrange $nets_in_notch 0 4]"
 } else {
-    report notch-route [expr {[llength $open_layers] == 0}] "routing blocked over the notch on every metal; open: $open_layers"
+    report notch-route [expr {[llength $open_layers] == 0}] "routing blocked over the notch within one spacing of its edges on every metal; open: $open_layers"
 }
 set wires_in_notch 0
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
         foreach wire [$swire getWires] {
-            if {[$wire xMax] > $notch + 200 && [$wire yMax] > $notch + 200 && [$wire xMin] < $side && [$wire yMin] < $side
-                && [$wire xMin] > $notch && [$wire yMin] > $notch} {
+            if {[$wire xMax] > $notch && [$wire yMax] > $notch && [$wire xMin] < $side && [$wire yMin] < $side} {
                 incr wires_in_notch
             }
         }
     }
 }
-report notch-grid [expr {$wires_in_notch == 0}] "$wires_in_notch supply shapes in the notch"
+report notch-grid [expr {$wires_in_notch == 0}] "$wires_in_notch supply shapes reach into the notch"
 
-# Macros: R0 or MY, on the grid, flush with the core edge or stacked on a macro that is
-set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+# Macros: R0 or MY, on the grid, flush with the die edge or stacked on a macro that is
 set grid [expr {[$tech getManufacturingGrid] > 0 ? [$tech getManufacturingGrid] : 1}]
 
 # Track pitch of a layer along one axis, the widest step where several patterns interleave
@@ -203,7 +209,7 @@ proc pin_layers {inst} {
     return $layers
 }
 
-# Gap from a macro to the core edge that it is flush with, or "" when it is on no edge.
+# Gap from a macro to the die edge that it is flush with, or "" when it is on no edge.
 # A macro may stand off an edge by less than one track of its pin layer, where the
 # tracks do not meet the die edge.
 proc macro_edge_gap {inst} {
@@ -300,7 +306,7 @@ foreach inst $macros {
 report macro-orient [expr {[llength $bad_orient] == 0}] "[llength $macros] macros, not R0 or MY: $bad_orient"
 report macro-grid [expr {[llength $off_grid] == 0}] "off the manufacturing grid: $off_grid"
 report macro-tracks [expr {[llength $off_tracks] == 0}] "pins off the tracks of their layer: [lrange $off_tracks 0 3]"
-report macro-edge [expr {[llength $loose] == 0}] [format "largest gap to the edge %.3f um; neither flush with the core edge nor stacked: %s" \
+report macro-edge [expr {[llength $loose] == 0}] [format "largest gap to the edge %.3f um; neither flush with the die edge nor stacked: %s" \
     [um $largest_gap] $loose]
 
 # Channels: a pin edge faces 14 um at least; pinless edges abut or keep 14 um too

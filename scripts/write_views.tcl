@@ -42,20 +42,9 @@ if {$notch eq ""} {
     error "write_views: no placement blockage at the northeast corner of the die"
 }
 
-# Take the open part of the notch from the routing obstructions over it. They
-# stand 0.1 um inside, where the rail along the notch's south edge and the wires
-# to the pins on both inner edges reach past the L.
-set open_x [$notch xMin]
-set open_y [$notch yMin]
-foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
-        set open_x [expr {max($open_x, [$box xMin])}]
-        set open_y [expr {max($open_y, [$box yMin])}]
-    }
-}
-set open_x [expr {$open_x / double($dbu)}]
-set open_y [expr {$open_y / double($dbu)}]
+# Open the whole notch: the block's own metal stops at its edges
+set open_x [expr {[$notch xMin] / double($dbu)}]
+set open_y [expr {[$notch yMin] / double($dbu)}]
 set side_x [expr {[$die xMax] / double($dbu)}]
 set side_y [expr {[$die yMax] / double($dbu)}]
 
