@@ -146,3 +146,13 @@ Each row is one run of the flow. Figures are at SS with ideal clocks until the c
      - 0
      - 61,269
      - Hold repair by class
+   * - outline containment, rows one row inside the die, notch blocked from one spacing in, no idle tie cells
+     - 7e83d7c
+     - GDS, sign-off slack, electrical, placement and routing groups
+     - +60.7
+     - 0
+     - +14.7
+     - 33
+     - 0
+     - 61,469
+     - Outline containment
