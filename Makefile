@@ -49,7 +49,7 @@ early: place $(MACRO_VIEW)
 model:
 	$(MAKE) -C model
 
-LANDING_CHECKS := test-stack test-stack-bad check-floorplan-bad hold-buffers-bad function-checks place check-floorplan equivalence early
+LANDING_CHECKS := test-stack test-stack-bad check-floorplan-bad hold-buffers-bad outline-bad function-checks place check-floorplan equivalence early
 
 ci:
 	bash scripts/landing_checks.sh $(LANDING_CHECKS)
