@@ -11,8 +11,8 @@ puts [format "Notch from (%.3f, %.3f) to (%.3f, %.3f) um" \
     [expr {$notch_x / double($dbu)}] [expr {$notch_y / double($dbu)}] \
     [expr {$side / double($dbu)}] [expr {$side / double($dbu)}]]
 
-# Cut the rows of the northeast quarter back to its west edge, and the row below
-# it too: that row's rail on the notch's south edge would stand half inside the notch
+# Cut the rows of the north half back to the notch's west edge, and the row
+# below the notch too, whose rail on the notch's south edge would stand half inside
 foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box yMax] < $notch_y || [$box xMax] <= $notch_x} {
@@ -35,13 +35,11 @@ foreach row [$block getRows] {
 # Block placement over the notch
 odb::dbBlockage_create $block $notch_x $notch_y $side $side
 
-# Block routing over the notch on every metal and cut layer, from one spacing
-# inside the notch's edges. The router keeps that spacing from a blockage, so a
-# wire edge can reach the notch edge but never pass it, and the pins on both
-# inner edges, which end on it, keep a legal space to the blockage (the kit's
-# end-of-line space equals the minimum spacing). The blockage is taken at the
-# layer's minimum width, or the router would ask the wide-metal spacing of its
-# real size.
+# Block routing over the notch on every metal and cut layer from one spacing
+# inside its edges. The router keeps that spacing from a blockage, so no wire
+# passes the notch edge, and the pins that end on the edge keep a legal space.
+# The blockage is read at the layer's minimum width, or the router would ask
+# the wide-metal spacing of its real size.
 set blocked_layers {}
 foreach layer [$tech getLayers] {
     if {[$layer getType] ni {ROUTING CUT}} {
