@@ -123,7 +123,7 @@ With the rails swapped, pdngen now leaves out seven via arrays of 12 cuts betwee
 What was run
 ------------
 
-Every run used four threads. ``make stack test-stack test-stack-bad``, then ``make floorplan`` and ``make final gds`` twice from the floorplan (two minutes each), the first with the blockage on the notch edge. The netlist was the synthesis of 14ceaab, whose inputs differed from this build only by the folder's path. ``make outline`` on the GDS of 14ceaab (FAIL) and of 7e83d7c (PASS), ``make outline-bad`` (the check failed on its bad input), ``make check-floorplan``, ``make check-floorplan-final`` and ``make check-floorplan-bad``, ``make own-checks`` (nine passed), ``make own-checks-bad`` (nine passed), the own checks on the files of 14ceaab, ``make hold-buffers`` and ``make hold-buffers-bad``, ``make power-sources`` (no change), ``make equivalence`` on the placed netlist (equivalent) and, on the final layout, ``signoff run signoff/idetx.toml --only slack,electrical,placement,routing --out build/signoff/partial`` (PASS in all four groups, 7 minutes, ``excerpts/partial_signoff_7e83d7c.txt``):
+Every run used four threads. ``make stack test-stack test-stack-bad``, then ``make floorplan`` and ``make final gds`` twice from the floorplan (two minutes each), the first with the blockage on the notch edge. The netlist was the synthesis of 14ceaab, whose inputs differed from this build only by the folder's path. A third run, of commit 563012f, which shortens comments of ``outline.tcl``, wrote the same final DEF byte for byte. ``make outline`` on the GDS of 14ceaab (FAIL) and of 7e83d7c (PASS), ``make outline-bad`` (the check failed on its bad input), ``make check-floorplan``, ``make check-floorplan-final`` and ``make check-floorplan-bad``, ``make own-checks`` (nine passed), ``make own-checks-bad`` (nine passed), the own checks on the files of 14ceaab, ``make hold-buffers`` and ``make hold-buffers-bad``, ``make power-sources`` (no change), ``make equivalence`` on the placed netlist (equivalent) and, on the final layout, ``signoff run signoff/idetx.toml --only slack,electrical,placement,routing --out build/signoff/partial`` (PASS in all four groups, 7 minutes, ``excerpts/partial_signoff_7e83d7c.txt``):
 
 ::
 
