@@ -34,7 +34,7 @@ The core was the whole die, so the first and last rows ran along the south and n
 
 The row just below the notch ran the full width of the die. Its upper rail, its V1 cuts and its cells' shapes stood 9 nm and 5 to 22 nm into the notch. The routing blockage over the notch started 0.1 um inside it, so the router used that band for wires and vias to the pins on the inner edges (up to 77 nm on M2 and 72 nm on M3), and the grid's straps, which stop at the blockage, reached 28 nm (M7) to 41 nm (M6) into it.
 
-The box on GDS layer 26 covers the whole notch. It is the notch's placement blockage: the kit's KLayout technology writes placement blockages on a layer of their own, which its layer map does not name, and the GDS merge gave it the first free layer number.
+The box on GDS layer 26 covers the whole notch. It is the notch's placement blockage: the kit's KLayout technology writes placement blockages on a layer of their own, which its layer map does not name, and the GDS merge wrote it as GDS layer 26.
 
 Synthesis ties each ``scan_out`` port low through a BUFx2 from one TIELOx1, and the floorplan's tie repair gives each buffer a tie cell of its own. When stitching moved a port to the last flop of its chain, it deleted the net that the port left and the buffer on it, but not the tie cell behind the buffer.
 
