@@ -177,12 +177,6 @@ set technology [file join $output KLayout]
 set lyt [regsub {<base-path>[^<]*</base-path>} $lyt "<base-path>$technology/</base-path>"]
 set lyt [regsub {<lef-files>[^<]*</lef-files>} $lyt "<lef-files>[file join $output lef asap7_tech_1x_201209.lef]</lef-files>"]
 
-# Keep placement blockages out of the GDS. The kit's technology draws them on a
-# layer of their own that its layer map does not name, so the notch's blockage
-# came out as a drawn box on the first free GDS layer.
-set lyt [regsub {<produce-placement-blockages>true</produce-placement-blockages>} $lyt \
-    {<produce-placement-blockages>false</produce-placement-blockages>}]
-
 # Write the copy beside the old one, then swap it in
 set staging $output.new
 file delete -force $staging

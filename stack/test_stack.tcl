@@ -394,8 +394,6 @@ proc run_checks {} {
     set copy [file normalize $platform]
     check "lyt base path" [expr {[file normalize $base] eq [file join $copy KLayout] && [file exists [file join $base asap7.lyp]]}] $base
     check "lyt LEF" [expr {[file normalize $lyt_lef] eq [file join $copy lef $tech_name]}] $lyt_lef
-    set blockages [expr {[regexp {<produce-placement-blockages>([^<]*)<} $lyt -> value] ? $value : "unset"}]
-    check "lyt placement blockages" [expr {$blockages eq "false"}] "produced: $blockages"
 
     # Check that every kit file is in the copy
     puts "test_stack: platform copy"
