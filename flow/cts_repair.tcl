@@ -94,7 +94,7 @@ dict for {tap_name macros} $taps {
     set tap [$block findInst $tap_name]
     set master [$tap getMaster]
     set feed [odb::dbInst_create $block $master "macro_clock_feed_$feeds"]
-    set feed_net [odb::dbNet_create $block "macro_clock_feed_$feeds"]
+    set feed_net [odb::dbNet_create $block "macro_clock_tap_$feeds"]
     $feed_net setSigType CLOCK
     [$feed findITerm A] connect [[$tap findITerm A] getNet]
     [$feed findITerm Y] connect $feed_net

@@ -49,7 +49,7 @@ Fix
 
    Routing blocked over the notch from one spacing inside its edges (um): V0 0.018, M1 0.018, V1 0.018, M2 0.018, V2 0.018, M3 0.018, V3 0.000, M4 0.024, V4 0.000, M5 0.024, V5 0.000, M6 0.032, V6 0.000, M7 0.032
 
-``stack/make_stack.tcl`` turns placement blockages off in the reduced stack's copy of the KLayout technology, and ``stack/test_stack.tcl`` checks it. ``scan_stitch.tcl`` now follows a net that drives nothing back through its drivers and deletes each net and cell that is left driving nothing:
+The GDS merge now reads a copy of the stack's KLayout technology with placement blockages turned off. A first version turned them off in the stack's own copy, but the stack script changes nothing but the two top metal layers, so the copy is made for the GDS merge alone. ``scan_stitch.tcl`` now follows a net that drives nothing back through its drivers and deletes each net and cell that is left driving nothing:
 
 ::
 
