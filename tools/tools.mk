@@ -189,9 +189,18 @@ $(FLOW_DIR)/final.png: $(FINAL_DEF) flow/save_image.tcl
 	QT_QPA_PLATFORM=offscreen LEFS='$(CELL_LEFS)' DEF=$< IMAGE=$@ IMAGE_WIDTH=800 \
 		$(OPENROAD) -no_splash -gui -exit flow/save_image.tcl > $(FLOW_LOGS)/final_png.log 2>&1
 
-# GDS by KLayout from the final DEF
-$(FINAL_GDS): $(FINAL_DEF)
-	$(ORFS) do-gds
+# GDS by KLayout from the final DEF. The merge reads a copy of the stack's KLayout
+# technology with placement blockages turned off: the kit's technology draws them
+# on a layer that its layer map does not name, which put a box over the notch.
+GDS_TECH := $(FLOW_DIR)/gds/asap7.lyt
+
+$(GDS_TECH): $(FLOW_PLATFORM)/KLayout/asap7.lyt
+	mkdir -p $(@D)
+	sed 's|<produce-placement-blockages>true</produce-placement-blockages>|<produce-placement-blockages>false</produce-placement-blockages>|' $< > $@
+	grep -q '<produce-placement-blockages>false</produce-placement-blockages>' $@
+
+$(FINAL_GDS): $(FINAL_DEF) $(GDS_TECH)
+	$(ORFS) KLAYOUT_TECH_FILE=$(abspath $(GDS_TECH)) do-gds
 
 # Hand-off views: abstract, netlists, a timing model for each corner, parasitics, GDS and constraints
 VIEWS_DIR := build/views
