@@ -4,7 +4,7 @@ IDETX is the IDE transmit TLP engine of a PCIe Gen5 x16 root port. It takes TLPs
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed design at 4 streams (layout of commit f84656b), drawn by `make pictures`. Cells are coloured by unit, and the 22 register files are outlined: payload banks at the southwest corner, posted and non-posted header queues on the north edge and the completion header queue on the south edge. The pins stand on their edges by interface, and the notch for the cipher partition is at the northeast.
+The picture is the routed design at 4 streams (layout of commit 16339fa), drawn by `make pictures`. Cells are coloured by unit, and the 22 register files are outlined: payload banks at the southwest corner, posted and non-posted header queues on the north edge and the completion header queue on the south edge. The pins stand on their edges by interface, and the notch for the cipher partition is at the northeast.
 
 ## Status
 
