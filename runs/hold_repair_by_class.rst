@@ -195,3 +195,8 @@ What was run
 On the final layout: ``signoff run signoff/idetx.toml --only slack,electrical --out build/signoff/slack`` (PASS, 36 of 36 and 13 of 13 items, 3 minutes), the same with ``--only clocks --out build/signoff/clocks``, because the feeds change the tree (PASS, 16 of 16 items, 13 minutes: latency 367.5 ps at SS, skew 25.6 ps, port register skew 11.2 ps, clock slew 33.2 ps at TT), ``make check-floorplan`` on the placed DEF and ``make check-floorplan-final`` (both PASS, 16 chains), the own checks ``l-utilization``, ``vt-mix`` (SLVT 2.3%) and ``scan-shift`` (16 chains, 13,344 flops flushed), ``make hold-buffers`` and ``make hold-buffers-bad``. The flow's final DRV reports are empty.
 
 Not run: the rest of sign-off, among it DRC, LVS, drop and the bench, the equivalence check of the routed netlist, the own checks ``reset-x`` and ``abstract``, and the hand-off views. The own checks ``gds-layers``, ``pin-edges`` and ``grid-tracks`` passed.
+
+Layout of 16339fa
+-----------------
+
+The outline change (run record "Outline containment") moved every row, so the layout was placed and repaired again. ``make hold-buffers HOLD_LAYOUT=/var/cache/idetx-wt-outline/flow/results/6_final.odb`` counts 4,686 hold buffers on the layout of 16339fa (380.28 um2, 7.6% of its 61,469 cells): 1,415 on scan links, 12 after scan input ports, 776 on register file write data, 5 on register file addresses, 564 between flops, 1,880 after input ports and 34 shared by several classes. Against the 4,457 of the "after" column, write data and flop to flop paths took more and input ports fewer, within the spread seen between placements, and the scan links stayed near the count that the clock tree order left.
