@@ -1,22 +1,22 @@
-Worst paths of the signed-off layout
+Worst paths of the layout of 16339fa
 ====================================
 
-The signed-off layout (build of commit f84656b, the same layout as d24396d) was timed with ``make worst-paths BUILD=/var/cache/idetx-clean3-build`` from commit 53731c9. The three OpenROAD sessions (func setup at SS, shift setup at SS, func hold at FF) read the final DEF and SPEF and took 3.5 minutes at four threads. Each list below takes one path per endpoint bus, so no two rows are bits of one bus, and the register files of a unit count once per input bus. The stage is the part of the path that takes most of its delay, named from the RTL unit and the endpoint register.
+The layout of commit 16339fa has its scan chains ordered by the clock tree, its register files clocked higher in the tree and every shape inside the L (run records "Hold repair by class" and "Outline containment"). Its build, made by the flow of 16339fa at four threads, was timed with ``make worst-paths BUILD=/var/cache/idetx-wt-outline`` from commit 16339fa. The three OpenROAD sessions (func setup at SS, shift setup at SS, func hold at FF) read the final DEF and SPEF and took 3.3 minutes at four threads. Each list below takes one path per endpoint bus, so no two rows are bits of one bus, and the register files of a unit count once per input bus. The stage is the part of the path that takes most of its delay, named from the RTL unit and the endpoint register. The record of the signed-off layout of f84656b, whose worst paths had 15.5 ps of setup at ``u_arbiter.data_available`` and 10.6 ps of hold at a register file write input, is in the history of this file.
 
 Some lines of ``build/worst_paths/worst_paths.txt``::
 
    func, setup at SS: 575 endpoints timed
-   1. 15.52 ps  u_arbiter.head_cost[0][2] -> u_arbiter.data_available[0][15]
-      stage: arbiter credit loop, flow report 15.15 ps
-      clock 389 to 338 ps (skew -51, CRPR 45), data 830 ps through 26 cells (u_arbiter 100%), setup 30 ps
-   Worst slack 15.52 ps here, 13.21 ps in .../flow/reports/final_func_setup.rpt (+2.31 ps)
-   Worst slack 127.60 ps here, 126.34 ps in .../flow/reports/final_shift_setup.rpt (+1.26 ps)
-   Worst slack 10.63 ps here, 10.59 ps in .../flow/reports/final_func_hold.rpt (+0.04 ps)
+   1. 52.31 ps  u_classify.g_queue[1].g_head_reg[1].stored_length[0] -> u_arbiter.g_stream[1].u_active_gate.u_icg
+      stage: clock gate enable, from arbiter pick loop, flow report 51.62 ps
+      clock 364 to 251 ps (skew -113, CRPR 19), data 674 ps through 21 cells (u_arbiter 72%, u_classify 20%, repair buffers 7%), setup 61 ps
+   Worst slack 52.31 ps here, 51.62 ps in .../flow/reports/final_func_setup.rpt (+0.69 ps)
+   Worst slack 245.80 ps here, 246.53 ps in .../flow/reports/final_shift_setup.rpt (-0.73 ps)
+   Worst slack 15.74 ps here, 14.64 ps in .../flow/reports/final_func_hold.rpt (+1.10 ps)
 
 Setup
 -----
 
-At 866 ps every path loses 43 ps, so all five func paths below would miss. In this layout 77 endpoints have less than 43 ps of slack, 44 of them bits of ``align_fold``.
+At 866 ps every path loses 43 ps. No endpoint of this layout has less than 52.3 ps, so all five func paths below would still meet, with 9.3 to 26.8 ps left. Six endpoints have less than 60 ps: the configuration gates of the four streams and two bits of ``align_fold``. Repair at a new period moves these figures by tens of ps (the outline change alone took the flow's worst setup from 20.5 ps to 51.6 ps), so the changes below are those you would make to keep a margin at 866 ps.
 
 .. list-table::
    :header-rows: 1
@@ -28,48 +28,48 @@ At 866 ps every path loses 43 ps, so all five func paths below would miss. In th
      - dominant stage
      - change for 866 ps
    * - func
-     - ``u_arbiter.head_cost[0][2]``
-     - ``u_arbiter.data_available[0][15]``
-     - 15.5
-     - arbiter credit loop: the 16-bit credit sum, 18 of its 26 cells a ripple carry (about 490 ps)
-     - Write the credit sums as a prefix adder (four carry levels in place of sixteen) in a module that synthesis keeps, since it rebuilt the carry-select form as a ripple.
-   * - func
-     - ``u_arbiter.fc_init_q``
-     - ``u_arbiter.credit_fit[0]``
-     - 18.3
-     - arbiter credit loop: ``fc_init_q`` through two repair buffers (78 ps) into the operand select of all three queues, then a 16-bit compare
-     - Duplicate ``fc_init_q`` for each queue, compare each candidate operand with the cost in parallel and select the compare result, not the operand, by the initial update.
-   * - func
-     - ``u_counters.fresh[7]``
-     - ``u_counters.at_top[11]``
-     - 24.2
-     - counter update: ``fresh`` through repair buffers (78 ps), the one-hot select of the advancing counter, the 64-bit increment and its AND
-     - Compute each counter's top from its own register (stored value equal to 2^64 - 2), so the select and the increment leave the path; this costs twelve 64-bit compares.
-   * - func
-     - ``u_framer.data_beat[182]``
-     - ``u_framer.align_fold[59]``
-     - 25.2
-     - PCRC: the beat register through two inverters (148 ps) into the alignment multiplexer (121 ps at 107 ps slew), seven XOR levels of the quarter fold
-     - Fold in eight 64-bit parts, which left this edge 91 ps at placement for 700 to 860 more cells (run record "Placement timing fix"). Duplicating ``data_beat`` alone removes only the two inverters of this start point.
-   * - func
-     - ``u_classify...g_head_reg[1].stored_length[1]``
+     - ``u_classify...g_head_reg[1].stored_length[0]``
      - ``u_arbiter.g_stream[1].u_active_gate.u_icg``
-     - 26.6
-     - clock gate enable, from the arbiter pick loop: the pick and the group state into the stream's configuration gate, whose clock arrives 113 ps before the flops' and which needs 48 ps of setup
+     - 52.3
+     - clock gate enable, from the arbiter pick loop: the head length through the credit compare (a four-cell carry chain) and the pick into the stream's configuration gate, whose clock arrives 113 ps before the flops' and which needs 61 ps of setup with the uncertainty, against 32 ps at a flop
      - Load the 17 active configuration registers of each stream with an enable on the ungated clock, so the path ends at flops with their own clock and setup.
+   * - func
+     - ``u_framer.data_fold_shift[45]``
+     - ``u_framer.align_fold[86]``
+     - 52.5
+     - PCRC: the select of the fold input multiplexer, whose output net carries 24 fF, through an INVx1 (67 ps at 108 ps slew), the multiplexer (102 ps), an inverter into the fold (50 ps) and seven XOR levels of the quarter fold (375 ps)
+     - Keep one copy of ``data_fold_shift`` for each byte of a DW, which shortens the first inverter stage. For more, fold in eight 64-bit parts, which left this edge 91 ps at placement for 700 to 860 more cells (run record "Placement timing fix").
+   * - func
+     - ``u_classify.hdr_fetched[1][3]``
+     - ``u_classify.g_queue[1].g_wait.head_wait_reg[2]``
+     - 60.0
+     - queue manager entries: the fetch row through two hold buffers (59 ps), then the row decode and its repair buffers toward the 128 entries (258 ps, up to 22 fF at 108 ps slew), then the select of the fetched entry's wait flag and row and the compares with the cleared and posted head rows (431 ps)
+     - Clear each entry's wait flag in the entry itself, as ``entry_wait`` is set there, so the fetch selects a finished flag and the two 7-bit compares leave the path, at the cost of those compares in each of the 128 entries. Keep a copy of the fetch row for the select, so that the hold buffers, which every branch of the counter bit now passes, stay off it.
+   * - func
+     - ``tl_hdr[26]``
+     - ``u_classify.tl_ready[0]``
+     - 67.2
+     - port ``tl_*`` input budget: the input buffer (58 ps) and the sub-stream decode of the header's type field into the next ``tl_ready`` (260 ps through 10 cells), behind the 410 ps budget
+     - None. The budget is fixed in ps and stays 410 ps at 866 ps, so 24 ps would be left.
+   * - func
+     - ``u_classify.hdr_fetched[1][3]``
+     - ``u_classify.g_queue[1].stream[2][2]``
+     - 69.8
+     - classify register: the same fetch row, hold buffers and repair buffers as the row above, then the select of the fetched entry's stream
+     - The copy of the fetch row of the row above.
    * - shift
      - ``rst_n``
-     - ``u_classify.pay_row[1][1]``
-     - 127.6
-     - reset bound of one clk period, 47% of it in repair buffers
-     - None. If the bound follows the period to 866 ps, about 85 ps are left.
+     - ``u_framer.pay_read[15]``
+     - 245.8
+     - reset bound of one clk period, 54% of it in repair buffers
+     - None. If the bound follows the period to 866 ps, about 200 ps are left.
 
-The first row of the shift mode is its worst path overall. Its worst clocked paths have 7578 ps (``clk``) and 7803 ps (``ring_clk``) at the 10 ns shift clock.
+The first row of the shift mode is its worst path overall. Its worst clocked paths have 7566 ps (``clk``, ``u_framer.queued[0][177]``) and 7747 ps (``ring_clk``, ``scan_out[15]``) at the 10 ns shift clock. The credit loop, worst in the layout of f84656b, now has 74.5 ps at ``u_arbiter.data_available[0][15]``.
 
 Hold at FF
 ----------
 
-Hold does not depend on the period, so none of these paths needs a change for 866 ps. The setup changes above must not shorten them, because hold repair to 22 ps left only 10.6 to 19.9 ps after routing.
+Hold does not depend on the period, so none of these paths needs a change for 866 ps. The setup changes above must not shorten them, because hold repair to 22 ps left only 15.7 to 17.2 ps after routing.
 
 .. list-table::
    :header-rows: 1
@@ -78,36 +78,39 @@ Hold does not depend on the period, so none of these paths needs a change for 86
      - end
      - slack (ps)
      - dominant stage
-   * - ``u_classify.cls_data[237]``
-     - ``u_payload.u_bank_p_3.u_ram``
-     - 10.6
-     - register file write: the macro's 55 ps hold check, and its clock 48 ps after the launching flop's
-   * - ``fc_data[2]``
-     - ``u_arbiter.fc_data_q[2]``
+   * - ``tl_data[455]``
+     - ``u_classify.in_data[455]``
+     - 15.7
+     - port ``tl_*``: minimum input delay 0 at the mean clock arrival, one input buffer and one hold buffer, with the capture clock about 30 ps later
+   * - ``fc_hdr[7]``
+     - ``u_arbiter.fc_hdr_q[7]``
+     - 16.6
+     - port ``fc_*``: as ``tl_data``
+   * - ``u_classify.cls_data[265]``
+     - ``u_payload.u_bank_nc_4.u_ram``
+     - 16.7
+     - register file write: the macro's 55 ps hold check, passed by one hold buffer and one inverter. Its clock arrives 18 ps after the launching flop's, of which 17 ps are common path.
+   * - ``fc_data[14]``
+     - ``u_arbiter.fc_data_q[14]``
+     - 16.8
+     - port ``fc_*``: as ``tl_data``
+   * - ``tl_hdr[6]``
+     - ``u_classify.in_hdr[6]``
      - 17.2
-     - port ``fc_*``: minimum input delay 0 at the mean clock arrival, one input buffer and one hold buffer
-   * - ``tl_hdr[4]``
-     - ``u_classify.in_hdr[4]``
-     - 19.2
-     - port ``tl_*``: as ``fc_data``
-   * - ``u_classify...g_wait_entry[87].entry_wait``
-     - ``u_classify...g_entry[89].g_row.entry_row[0]``
-     - 19.3
-     - queue manager entries: a two-cell path, with the capture clock 25 ps late
-   * - ``u_arbiter.data_available[1][4]``
-     - ``u_arbiter.hdr_consumed[1][0]``
-     - 19.9
-     - arbiter credit loop: a two-cell path, with the capture clock 27 ps late
+     - port ``tl_*``: as ``tl_data``
 
 Cross-check
 -----------
 
-Every endpoint that the flow's ``final_*`` reports also list has the same slack there within 0.8 ps, except ``align_fold[59]``: 13.21 ps in ``final_func_setup.rpt`` against 25.19 ps here. The difference lies in one cell, ``u_framer._20203_`` (OA331x1), which takes 132.8 ps in the flow's report and 121.0 ps here at the same input slew and load. So the flow's worst func setup path is the PCRC one (13.2 ps), and this record's is the credit loop (15.5 ps). The worst shift setup is 127.6 ps here and 126.3 ps in the flow, and the worst hold at FF 10.63 ps here and 10.59 ps in the flow. Sign-off of f84656b gave 22.1 ps of setup slack on ``data_available[0][15]`` and 8.6 ps of hold on ``u_bank_p_3``, the same endpoints as here.
+The flow's ``final_*`` reports list 30 func setup, 30 shift setup and 20 hold endpoints. Every ``clk`` endpoint among them that this record also timed has the same slack here within 0.9 ps (func setup), 0.8 ps (shift setup) and 3.0 ps (hold). The ``ring_clk`` and scan output paths, with slacks of several ns, differ by up to 11.2 ps and 37.5 ps. The worst func setup and hold paths are the same endpoints in both. Nine endpoints of the flow's lists are missing from this session's 200 worst of their group, so this session times them higher. The cause was not traced.
+
+* In shift, the first flops of chains 11 to 14 and the ports ``scan_out[8]`` and ``scan_out[11]``. The flow gives the path from ``scan_in[12]`` 7441 ps, and this session's worst ``clk`` path has 7566 ps.
+* In hold, three ``ring_clk`` endpoints, ``u_ring.ring_out_data[53]`` at 21.5 ps in the flow among them. This session's 200 worst ``ring_clk`` hold pins reach 26.6 ps.
 
 Routing density
 ---------------
 
-``make pictures BUILD=/var/cache/idetx-clean3-build LAYOUT_COMMIT=f84656b`` drew the same layout's signal routing density, ``routing_density.png``. In each 2 um tile it divides the length of routed signal wire on a layer by the length of that layer's tracks, so the supply grid is not counted. The grid takes another 28.7% of the M6 tracks and 28.3% of the M7 tracks (own check ``grid-tracks``).
+``make pictures BUILD=/var/cache/idetx-wt-outline LAYOUT_COMMIT=16339fa`` drew the same layout's signal routing density, ``routing_density.png``. In each 2 um tile it divides the length of routed signal wire on a layer by the length of that layer's tracks, so the supply grid is not counted. The grid takes another 28.7% of the M6 tracks and 28.2% of the M7 tracks (run record "Outline containment").
 
 .. image:: routing_density.png
 
@@ -121,35 +124,35 @@ Routing density
      - tiles over 90%
    * - M2
      - horizontal
-     - 8.7%
-     - 50%
+     - 8.8%
+     - 49%
      - 0
    * - M3
      - vertical
      - 16.3%
-     - 73%
+     - 77%
      - 0
    * - M4
      - horizontal
-     - 18.2%
-     - 78%
+     - 18.9%
+     - 81%
      - 0
    * - M5
      - vertical
      - 18.6%
-     - 89%
+     - 90%
      - 0
    * - M6
      - horizontal
-     - 19.1%
-     - 93%
-     - 2
+     - 19.2%
+     - 92%
+     - 7
    * - M7
      - vertical
      - 9.8%
-     - 82%
+     - 87%
      - 0
 
-M6 is the busiest layer over the payload block, because it is the only horizontal layer that can cross the macros, whose obstructions cover M1 to M4. Its two tiles over 90% lie over the payload block and just above it. M4 is densest in the band just south of the notch, and its fullest tiles stand at the notch's inner corner, where the framer's logic reaches the ``cph_*`` pins. The wire read from the DEF comes to 623,818 um, as sign-off measured (6.2382e+05 um), and to 97,962 um on M6 and 50,324 um on M7, as the router's log gives.
+M6 is the busiest layer over the payload block, because it is the only horizontal layer that can cross the macros, whose obstructions cover M1 to M4. Its seven tiles over 90% all lie over the payload block, between x = 56 and 102 um and up to its north edge. M4 is densest in the band just south of the notch, and its fullest tile stands 12 um below the notch's inner corner, where the framer's logic reaches the ``cph_*`` pins. The wire read from the DEF comes to 628,706 um, and to 98,212 um on M6 and 50,282 um on M7, as the router's log gives.
 
-Not checked: only 200 endpoints of each path group were reported, the TT corner was not timed, and none of the changes above was tried at 866 ps. The density counts wire length only, not vias or the tracks that pins and blockages take. The stage names come from rules in ``scripts/worst_paths.py`` and were checked by hand only for the paths in this record.
+Not checked: only 200 endpoints of each path group were reported, the TT corner was not timed, and none of the changes above was tried at 866 ps. Sign-off has not yet timed this layout in full. The density counts wire length only, not vias or the tracks that pins and blockages take. The stage names come from rules in ``scripts/worst_paths.py`` and were checked by hand only for the paths in this record.
