@@ -3,14 +3,14 @@ IDETX integration
 
 ``idetx`` is one hardened block of the root port, built on ASAP7 with M8 and M9 removed. Its outline is an L, and the AES-GCM cipher partition is placed in the notch, so the two blocks meet along the notch's two inner edges, where the 512-bit egress leaves. You place and connect it from the hand-off views that ``make views`` writes (see the layout guide, section Hand-off views): the abstract ``idetx.lef``, the netlists, a timing model for each of SS, TT and FF, the SPEF, the GDS and the constraints of both modes.
 
-The figures on this page come from commit f84656b, whose layout is the signed-off one. They come either from its whole sign-off (run record "Whole sign-off from a clean checkout", section Final run) or from the build of that commit: its abstract, its flow reports, or ``make integration-figures`` on it. Each table names its source.
+The figures of the layout on this page come from the layout of commit 16339fa: its abstract, its flow reports, its own checks, or ``make integration-figures`` on its build. That layout has not been signed off as a whole yet. The sign-off figures (slack at sign-off, the clock check, power and static drop) still come from the whole sign-off of f84656b (run record "Whole sign-off from a clean checkout", section Final run), whose layout is the one before the outline change, and each of them says so. Each table names its source.
 
 Outline and layers
 ------------------
 
 The bounding box is a square of side S = 208.98 um with its origin at the southwest corner. The notch is the northeast quarter, from (104.49, 104.49) to (208.98, 208.98) um, and the L covers 32,754 um2.
 
-.. list-table:: Layers over the L (grid tracks from the own check ``grid-tracks``, whole sign-off of f84656b)
+.. list-table:: Layers over the L (grid tracks from the own check ``grid-tracks`` on the build of 16339fa)
    :header-rows: 1
 
    * - layer
@@ -33,16 +33,18 @@ The bounding box is a square of side S = 208.98 um with its origin at the southw
      - horizontal straps on 28.7% of the tracks
    * - M7
      - yes
-     - vertical straps with the feed points, on 28.3% of the tracks
+     - vertical straps with the feed points, on 28.2% of the tracks
 
-The abstract blocks M1 to M7 over the whole L. The stack ends at M7, so the top has no layer left above the block, and no net of the top may cross the L. Route around it or through the notch. The notch is free for the cipher partition, but the block's own metal reaches up to 77 nm into it along both inner edges (the rail along the notch's south edge and the wires to the inner-edge pins). The abstract's obstructions therefore take the first 0.1 um of the notch and end at x = 104.59 um and y = 104.59 um, and the cipher partition must stand at least 0.1 um off both inner edges plus the spacing rule of the layer. The obstructions also reach 23 nm past the south and north edges of the box (y = -0.023 um and 209.003 um), which a block abutting those edges must keep clear.
+The abstract blocks M1 to M7 over the L exactly, with two rectangles on each layer, and leaves the whole notch open. The stack ends at M7, so the top has no layer left above the block, and no net of the top may cross the L. Route around it or through the notch.
+
+No shape of the block lies outside the L (own check ``outline`` on the GDS of the build of 16339fa). The core, and with it the rows, starts one row (0.27 um) inside the south and north edges. The rows of the north half and the row just below the notch end at x = 104.49 um, and the routing blockage over the notch starts one spacing of its layer inside the notch (see the flow guide, section Outline). The pins on the inner edges, and the wires to them, end on the notch edge. The register files stand on the south and north edges (the north header row within 0.036 um), and the M5 straps over the south ones reach the south edge. A block that abuts an edge of the L, the cipher partition included, must therefore keep its own shapes the spacing rule of each layer away from that edge.
 
 Pins
 ----
 
-Each signal pin is a rectangle of 0.192 um by 0.024 um that touches the block's edge. Pins lie on the tracks of their layer at a pitch of 0.144 um (three tracks). A track that a supply strap of the pin layer reaches is skipped, so the M5 rows have a few gaps of 0.672 um or 0.72 um. Take the exact positions from ``idetx.lef``.
+Each signal pin is a rectangle of 0.192 um by 0.024 um that touches the block's edge. Pins lie on the tracks of their layer at a pitch of 0.144 um (three tracks). A track that a supply strap of the pin layer reaches is skipped, so the M5 rows have a few gaps of 0.528 um or 0.576 um. Take the exact positions from ``idetx.lef``.
 
-.. list-table:: Signal pins, centres from the abstract of the build of f84656b
+.. list-table:: Signal pins, centres from the abstract of the build of 16339fa
    :header-rows: 1
 
    * - edge
@@ -64,14 +66,14 @@ Each signal pin is a rectangle of 0.192 um by 0.024 um that touches the block's 
      - M5
      - 256
      - ``cph_data[256]`` to ``[511]``, east from the inner corner
-     - x = 106.09 to 151.98
+     - x = 105.90 to 148.57
    * - south (y = 0)
      - M5
      - 204
      - ``fc_data[0]`` to ``[15]``, ``fc_data_scale[0]`` and ``[1]``, ``fc_hdr[0]`` to ``[11]``, ``fc_hdr_scale[0]`` and ``[1]``, ``fc_init``, ``fc_type[0]`` and ``[1]``, ``fc_valid``, ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``[15]``, ``scan_out[0]`` to ``[15]``, ``ring_clk``, ``ring_rst_n``, ``ring_in_data[0]`` to ``[63]``, ``ring_in_valid``, ``ring_out_data[0]`` to ``[63]``, ``ring_out_valid``, west to east
-     - x = 160.52 to 196.76
+     - x = 160.52 to 194.51
 
-``clk`` is at x = 166.81 um and ``ring_clk`` at x = 173.58 um on the south edge.
+``clk`` is at x = 166.52 um and ``ring_clk`` at x = 172.48 um on the south edge.
 
 The cipher partition's pins must face these across the gap. Its ``cph_`` controls and ``cph_data[255:0]`` go on its west edge, on M4, at the y of the east-facing pins. Its ``cph_data[511:256]`` go on its south edge, on M5, at the x of the north-facing pins. Each connection is then a straight wire on the pin layer. The controls sit at the inner corner because ``cph_ready`` is registered and then enables the egress registers of both data halves.
 
@@ -113,9 +115,9 @@ Clocks
 
 ``clk`` (909 ps) and ``ring_clk`` (5 ns) are asynchronous and each has its own tree inside the block. Each clock port drives only the input of its root buffer (BUFx24), within about 20 um of the pin, so the load at the port is that input and a short wire. The timing models count every arc from the clock port, so they include the insertion below.
 
-``make integration-figures`` measures the final layout one corner a session, with the SPEF and the func constraints, and writes ``build/integration/clock_figures.txt``. Point it at another build with ``INTEGRATION_BUILD=/path/build``. It exits non-zero when an input is missing or an arrival can't be read. Insertion counts from the port to each clock pin, midway between the early and late arrival, which with the symmetric 5% derates of the constraints is the delay without derating. The constraints' BUFx2 driver is left out (23.9 ps at SS, 16.5 ps at TT and 12.2 ps at FF on ``clk``), but the slew that it gives at the port (57 ps at SS, 38 ps at TT and 28 ps at FF) is kept. The load is the block's own wire and pin capacitance on the port, from the smallest to the largest pin capacitance of the root buffer.
+``make integration-figures`` measures the final layout one corner a session, with the SPEF and the func constraints, and writes ``build/integration/clock_figures.txt``. Point it at another build with ``INTEGRATION_BUILD=/path/build``. It exits non-zero when an input is missing or an arrival can't be read. Insertion counts from the port to each clock pin, midway between the early and late arrival, which with the symmetric 5% derates of the constraints is the delay without derating. The constraints' BUFx2 driver is left out (24.5 ps at SS, 16.9 ps at TT and 12.4 ps at FF on ``clk``), but the slew that it gives at the port (59 ps at SS, 39 ps at TT and 29 ps at FF) is kept. The load is the block's own wire and pin capacitance on the port, from the smallest to the largest pin capacitance of the root buffer.
 
-.. list-table:: Clock insertion from the port, ``make integration-figures`` on the build of f84656b
+.. list-table:: Clock insertion from the port, ``make integration-figures`` on the build of 16339fa
    :header-rows: 1
 
    * - clock
@@ -128,49 +130,49 @@ Clocks
    * - ``clk``
      - SS
      - 12,777
-     - 331.3 / 342.2 / 359.8
-     - 28.5
-     - 362.6 to 386.9
-     - 3.27 to 3.86
+     - 305.3 / 315.2 / 332.4
+     - 27.1
+     - 271.0 to 316.7
+     - 3.47 to 4.06
    * - ``clk``
      - TT
      - 12,777
-     - 240.5 / 250.1 / 268.0
-     - 27.5
-     - 265.3 to 284.9
-     - 3.46 to 4.04
+     - 226.3 / 236.1 / 252.8
+     - 26.5
+     - 204.1 to 236.7
+     - 3.66 to 4.24
    * - ``clk``
      - FF
      - 12,777
-     - 188.2 / 197.6 / 215.7
-     - 27.5
-     - 210.2 to 226.9
-     - 3.73 to 4.32
+     - 181.2 / 191.3 / 207.8
+     - 26.6
+     - 166.2 to 191.5
+     - 3.93 to 4.52
    * - ``ring_clk``
      - SS
      - 567
-     - 84.1 / 86.0 / 87.6
-     - 3.5
+     - 85.5 / 88.6 / 89.7
+     - 4.3
      -
-     - 3.99 to 4.58
+     - 3.94 to 4.53
    * - ``ring_clk``
      - TT
      - 567
-     - 61.0 / 62.5 / 64.1
-     - 3.1
+     - 62.8 / 64.8 / 66.0
+     - 3.3
      -
-     - 4.18 to 4.76
+     - 4.14 to 4.71
    * - ``ring_clk``
      - FF
      - 567
-     - 47.7 / 49.1 / 50.7
-     - 3.0
+     - 49.5 / 51.0 / 52.3
+     - 2.8
      -
-     - 4.45 to 5.04
+     - 4.40 to 4.99
 
-Balance the top's tree so that the block's port gets the clock the mean insertion earlier than the top's registers that talk to ``idetx`` (342 ps at SS for ``clk``). The 44 clock pins of the 22 register files are clocked from the same tree, through a buffer at their pins, and are reached later than the flops. The largest capacitance matches the pin capacitance of the timing models (3.86 fF for ``clk`` at SS).
+Balance the top's tree so that the block's port gets the clock the mean insertion earlier than the top's registers that talk to ``idetx`` (315 ps at SS for ``clk``). The 44 clock pins of the 22 register files are clocked from the same tree, through nine feeds three levels above the leaf buffers and a buffer at their pins. They are reached up to 44 ps before the mean flop at SS and at most 1.5 ps after it. The largest capacitance matches the pin capacitance of the timing models (4.06 fF for ``clk`` at SS).
 
-Sign-off counts from the driver's input and gives a mean ``clk`` arrival of 365.4, 266.5 and 210.0 ps at SS, TT and FF (whole sign-off of f84656b). With the driver added, the figures above agree with these within 1 ps, and those of ``ring_clk`` within 2 ps. Sign-off's clock check gives a skew of 27.0 ps at SS, and the 1,309 ``clk`` registers at the ports lie within 9.3 ps of the mean.
+Sign-off counts from the driver's input. Its figures are still those of the whole sign-off of f84656b, on the layout before the outline change: a mean ``clk`` arrival of 365.4, 266.5 and 210.0 ps at SS, TT and FF, a skew of 27.0 ps at SS from its clock check, and the 1,309 ``clk`` registers at the ports within 9.3 ps of the mean. They are not comparable with the table above, which is of the layout of 16339fa.
 
 In the shift mode (``scan_en`` and ``test_mode`` high) both clocks run at 10 ns through the same trees. Every clock gate is open, because its test enable is on ``scan_en``, and sign-off's mean arrivals in shift equal those in func. Chains 0 to 14 shift on ``clk`` and chain 15 on ``ring_clk``, so the tester must pulse both clocks.
 
@@ -199,7 +201,7 @@ Supply
 
 ``VDD`` and ``VSS`` are the block's only supplies, and their pins in the abstract are the M7 straps. The top must feed each rail at the M7 points below, which stand in for the redistribution layer. Sign-off placed ideal sources there. The exact coordinates, which lie up to 10 nm west of the round values on the strap centres, are in ``signoff/idetx.toml`` (``[power]`` sources).
 
-.. list-table:: M7 feed points (sign-off configuration of f84656b)
+.. list-table:: M7 feed points (sign-off configuration, the same for the layouts of f84656b and 16339fa)
    :header-rows: 1
 
    * - rail
@@ -223,45 +225,45 @@ Supply
      - 120, 160, 200
      - 9
 
-Sign-off gives 68.2 mW at TT over the workload run (``test=workload``), which is about 97 mA on each rail at 0.7 V, or 5 mA a feed point on average. Of this, 36.0 mW is in the register files and 6.4 mW in the clock trees. With ideal sources at the feed points the static drop is 2.62% on ``VDD`` (18.3 mV, at (9.2, 31.6) um) and 2.67% on ``VSS`` (18.7 mV, at (86.4, 10.8) um), against the specification's 3% per rail (21 mV). The drops of the top and the block add, so the top's delivery to the feed points may drop at most what is left: 0.38% (2.7 mV) on ``VDD`` and 0.33% (2.3 mV) on ``VSS``, at the block's current.
+The whole sign-off of f84656b gave 68.2 mW at TT over the workload run (``test=workload``), which is about 97 mA on each rail at 0.7 V, or 5 mA a feed point on average. Of this, 36.0 mW is in the register files and 6.4 mW in the clock trees. With ideal sources at the feed points its static drop was 2.62% on ``VDD`` (18.3 mV, at (9.2, 31.6) um) and 2.67% on ``VSS`` (18.7 mV, at (86.4, 10.8) um), against the specification's 3% per rail (21 mV). The drops of the top and the block add, so the top's delivery to the feed points may drop at most what is left: 0.38% (2.7 mV) on ``VDD`` and 0.33% (2.3 mV) on ``VSS``, at the block's current. The drop of the layout of 16339fa has not been measured. Its grid leaves out seven via arrays between M5 and M6 on ``VSS`` over the completion header macros, whose M5 straps still meet the M6 ``VSS`` straps higher up (run record "Outline containment").
 
 Timing margins
 --------------
 
 The slacks below are what the block leaves for flat timing at the top. Sign-off extracts its own parasitics, while the flow's final timing reads ``6_final.spef``, so the two differ by a few ps.
 
-.. list-table:: Worst slack, whole sign-off of f84656b and the flow's final timing reports of its build
+.. list-table:: Worst slack, whole sign-off of f84656b and the flow's final timing reports of the build of 16339fa
    :header-rows: 1
 
    * - check
-     - sign-off (ps)
-     - flow (ps)
-     - worst endpoint
+     - sign-off, f84656b (ps)
+     - flow, 16339fa (ps)
+     - worst endpoint in the flow, 16339fa
    * - setup, func, SS
      - +22.1
-     - +13.2
-     - ``u_arbiter.data_available[0][15]`` from ``u_arbiter.head_cost[0][2]`` at sign-off, ``u_framer.align_fold[59]`` from ``u_framer.data_beat[182]`` in the flow
+     - +51.6
+     - the enable of ``u_arbiter.g_stream[1].u_active_gate`` from ``u_classify.g_queue[1].g_head_reg[1].stored_length[0]``
    * - hold, func, FF
      - +8.6
-     - +10.6
-     - write data of ``u_payload.u_bank_p_3`` from ``u_classify.cls_data[237]``
+     - +14.6
+     - ``u_classify.in_data[455]`` from ``tl_data[455]``
    * - hold, func, SS
      - +42.4
-     - +44.3
-     - scan input of ``u_counters.g_counter[1].stored_q[52]`` from ``u_arbiter.fc_hdr_q[4]``
+     - +48.8
+     - ``u_classify.in_valid`` from ``tl_valid``
    * - setup, shift, SS
      - +154.7
-     - +126.3
-     - ``u_framer.pay_read[6]`` from ``rst_n``
+     - +246.5
+     - ``u_framer.pay_read[15]`` from ``rst_n``
 
-Hold at FF is the thinnest margin, and it ends at a register file, so it is an estimate. At the ports, the flow's worst hold at FF is +17.3 ps on ``fc_data[2]`` and +19.2 ps on ``tl_hdr[4]``, both with the minimum input delay of 0.
+Hold at FF is the thinnest margin. In the layout of 16339fa it ends at the input ports, with the minimum input delay of 0: +14.6 ps on ``tl_data[455]`` and +15.5 ps on ``fc_hdr[7]`` in the flow. The thinnest register file margin is +16.7 ps at FF, on the write data of ``u_payload.u_bank_nc_4`` (run record "Worst paths of the layout of 16339fa"), and it is an estimate.
 
 Scan
 ----
 
-Every flop is an SDFH scan flop, and the flops are stitched by location into 16 chains, from ``scan_in[i]`` to ``scan_out[i]``. The SDFH has only an inverting output, so every stage of a chain inverts.
+Every flop is an SDFH scan flop, and the flops are stitched into 16 chains, from ``scan_in[i]`` to ``scan_out[i]``, in the order of the clock tree. The SDFH has only an inverting output, so every stage of a chain inverts.
 
-.. list-table:: Chains (flow report ``scan_chains.txt`` of the build of f84656b)
+.. list-table:: Chains (flow report ``scan_chains.txt`` of the build of 16339fa)
    :header-rows: 1
 
    * - chains
@@ -289,7 +291,7 @@ Estimates
 
 The register file has only a typical timing view, which sign-off reads at every corner with a derate of 10%. These figures rest on it and are estimates:
 
-* Paths into and out of the register files, among them the hold margin at FF above.
+* Paths into and out of the register files, among them the register file hold margin at FF above.
 * The insertion and load at the register files' clock pins.
-* The power of 68.2 mW, which takes the specification's 1.5 mW for each register file. Its activity comes from a run without cell delays, so glitch power is left out.
+* The power of 68.2 mW of f84656b, which takes the specification's 1.5 mW for each register file. Its activity comes from a run without cell delays, so glitch power is left out.
 * The static drop, which follows from that power.
