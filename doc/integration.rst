@@ -3,7 +3,7 @@ IDETX integration
 
 ``idetx`` is one hardened block of the root port, built on ASAP7 with M8 and M9 removed. Its outline is an L, and the AES-GCM cipher partition is placed in the notch, so the two blocks meet along the notch's two inner edges, where the 512-bit egress leaves. You place and connect it from the hand-off views that ``make views`` writes (see the layout guide, section Hand-off views): the abstract ``idetx.lef``, the netlists, a timing model for each of SS, TT and FF, the SPEF, the GDS and the constraints of both modes.
 
-The figures of the layout on this page come from the layout of commit 16339fa: its abstract, its flow reports, its own checks, or ``make integration-figures`` on its build. That layout has not been signed off as a whole yet. The sign-off figures (slack at sign-off, the clock check, power and static drop) still come from the whole sign-off of f84656b (run record "Whole sign-off from a clean checkout", section Final run), whose layout is the one before the outline change, and each of them says so. Each table names its source.
+The figures on this page come from the layout of commit 16339fa: its abstract, its flow reports, its own checks, ``make integration-figures`` on its build, and the whole sign-off that ``make signoff`` ran on a clean checkout of commit 93837e4, which rebuilt the same layout (run record "Whole sign-off from a clean checkout", section Layout of 16339fa). Each table names its source.
 
 Outline and layers
 ------------------
@@ -172,7 +172,7 @@ Clocks
 
 Balance the top's tree so that the block's port gets the clock the mean insertion earlier than the top's registers that talk to ``idetx`` (315 ps at SS for ``clk``). The 44 clock pins of the 22 register files are clocked from the same tree, through nine feeds three levels above the leaf buffers and a buffer at their pins. They are reached up to 44 ps before the mean flop at SS and at most 1.5 ps after it. The largest capacitance matches the pin capacitance of the timing models (4.06 fF for ``clk`` at SS).
 
-Sign-off counts from the driver's input. Its figures are still those of the whole sign-off of f84656b, on the layout before the outline change: a mean ``clk`` arrival of 365.4, 266.5 and 210.0 ps at SS, TT and FF, a skew of 27.0 ps at SS from its clock check, and the 1,309 ``clk`` registers at the ports within 9.3 ps of the mean. They are not comparable with the table above, which is of the layout of 16339fa.
+Sign-off's clock check on the same layout (whole sign-off of 93837e4) gives a mean ``clk`` arrival of 336.8, 251.4 and 202.8 ps at SS, TT and FF and a mean ``ring_clk`` arrival of 113.2, 81.9 and 63.7 ps, a skew of 27.4 ps, and the 1,309 ``clk`` registers at the ports within 12.7 ps of the mean at SS. Its largest clock slew at a register is 31.3 ps at TT.
 
 In the shift mode (``scan_en`` and ``test_mode`` high) both clocks run at 10 ns through the same trees. Every clock gate is open, because its test enable is on ``scan_en``, and sign-off's mean arrivals in shift equal those in func. Chains 0 to 14 shift on ``clk`` and chain 15 on ``ring_clk``, so the tester must pulse both clocks.
 
@@ -225,38 +225,38 @@ Supply
      - 120, 160, 200
      - 9
 
-The whole sign-off of f84656b gave 68.2 mW at TT over the workload run (``test=workload``), which is about 97 mA on each rail at 0.7 V, or 5 mA a feed point on average. Of this, 36.0 mW is in the register files and 6.4 mW in the clock trees. With ideal sources at the feed points its static drop was 2.62% on ``VDD`` (18.3 mV, at (9.2, 31.6) um) and 2.67% on ``VSS`` (18.7 mV, at (86.4, 10.8) um), against the specification's 3% per rail (21 mV). The drops of the top and the block add, so the top's delivery to the feed points may drop at most what is left: 0.38% (2.7 mV) on ``VDD`` and 0.33% (2.3 mV) on ``VSS``, at the block's current. The drop of the layout of 16339fa has not been measured. Its grid leaves out seven via arrays between M5 and M6 on ``VSS`` over the completion header macros, whose M5 straps still meet the M6 ``VSS`` straps higher up (run record "Outline containment").
+The whole sign-off of 93837e4 gave 68.3 mW at TT over the workload run (``test=workload``), which is about 98 mA on each rail at 0.7 V, or 5 mA a feed point on average. Of this, 36.0 mW is in the register files and 7.2 mW in the clock trees. With ideal sources at the feed points its static drop was 2.62% on ``VDD`` (18.4 mV, at (9.2, 31.9) um) and 2.64% on ``VSS`` (18.5 mV, at (9.8, 15.4) um), against the specification's 3% per rail (21 mV). The drops of the top and the block add, so the top's delivery to the feed points may drop at most what is left: 0.38% (2.6 mV) on ``VDD`` and 0.36% (2.5 mV) on ``VSS``, at the block's current. The grid leaves out seven via arrays between M5 and M6 on ``VSS`` over the completion header macros, whose M5 straps still meet the M6 ``VSS`` straps higher up (run record "Outline containment").
 
 Timing margins
 --------------
 
 The slacks below are what the block leaves for flat timing at the top. Sign-off extracts its own parasitics, while the flow's final timing reads ``6_final.spef``, so the two differ by a few ps.
 
-.. list-table:: Worst slack, whole sign-off of f84656b and the flow's final timing reports of the build of 16339fa
+.. list-table:: Worst slack, whole sign-off of 93837e4 and the flow's final timing reports of the build of 16339fa
    :header-rows: 1
 
    * - check
-     - sign-off, f84656b (ps)
+     - sign-off, 93837e4 (ps)
      - flow, 16339fa (ps)
      - worst endpoint in the flow, 16339fa
    * - setup, func, SS
-     - +22.1
+     - +60.7
      - +51.6
      - the enable of ``u_arbiter.g_stream[1].u_active_gate`` from ``u_classify.g_queue[1].g_head_reg[1].stored_length[0]``
    * - hold, func, FF
-     - +8.6
+     - +13.5
      - +14.6
      - ``u_classify.in_data[455]`` from ``tl_data[455]``
    * - hold, func, SS
-     - +42.4
+     - +47.9
      - +48.8
      - ``u_classify.in_valid`` from ``tl_valid``
    * - setup, shift, SS
-     - +154.7
+     - +264.2
      - +246.5
      - ``u_framer.pay_read[15]`` from ``rst_n``
 
-Hold at FF is the thinnest margin. In the layout of 16339fa it ends at the input ports, with the minimum input delay of 0: +14.6 ps on ``tl_data[455]`` and +15.5 ps on ``fc_hdr[7]`` in the flow. The thinnest register file margin is +16.7 ps at FF, on the write data of ``u_payload.u_bank_nc_4`` (run record "Worst paths of the layout of 16339fa"), and it is an estimate.
+Hold at FF is the thinnest margin. Sign-off's worst hold at FF, +13.5 ps, ends at the write data of register file ``u_payload.u_bank_nc_4``. In the flow's timing it ends at the input ports, with the minimum input delay of 0: +14.6 ps on ``tl_data[455]`` and +15.5 ps on ``fc_hdr[7]`` in the flow. The thinnest register file margin is +16.7 ps at FF, on the write data of ``u_payload.u_bank_nc_4`` (run record "Worst paths of the layout of 16339fa"), and it is an estimate.
 
 Scan
 ----
@@ -293,5 +293,5 @@ The register file has only a typical timing view, which sign-off reads at every 
 
 * Paths into and out of the register files, among them the register file hold margin at FF above.
 * The insertion and load at the register files' clock pins.
-* The power of 68.2 mW of f84656b, which takes the specification's 1.5 mW for each register file. Its activity comes from a run without cell delays, so glitch power is left out.
+* The power of 68.3 mW, which takes the specification's 1.5 mW for each register file. Its activity comes from a run without cell delays, so glitch power is left out.
 * The static drop, which follows from that power.

@@ -157,3 +157,60 @@ DRC on other windows
 Sign-off's DRC runs the deck on 89 of the die's 441 windows. Two more runs of the check alone on the layout of f84656b drew other windows (``--only drc --seed 2`` and ``--seed 3``, 14 minutes each at ``-j 4``). Both passed with no judged marker, and 108,975 and 109,028 markers lay in the 14 rules that stock blocks break too. The report does not list the windows, so how far the three draws overlap is not known.
 
 What followed: the bench was restructured so that Verilator builds it in 25 s instead of 9 minutes, coverage joined the landing checks, RTL freeze was declared at this RTL with S = 208.98 um, new bench cases caught three of the five surviving mutants and then mutant 107, the hold margin was raised to 22 ps, and the last clean run passed sign-off with the run record compared.
+
+Layout of 16339fa
+-----------------
+
+The scan chains were ordered by the built clock tree, the register files were clocked three levels up the tree (run record "Hold repair by class"), and every shape of the layout was kept inside the L (run record "Outline containment"). These changed the layout, so the figures moved past the record's 2%. A run with ``--record`` on the build of 16339fa gave SIGNOFF PASS and wrote ``runs/signoff.csv`` anew (commit 35ed91e). ``make signoff`` then ran from a fresh clone of commit 93837e4 beside the lock, with the release bars, and rebuilt the same layout. It took 22 minutes. Every check passed, the lock and the run record compared, the nine own checks passed, the routed netlist was proved equal to the RTL, and the read-back of the hand-off views passed (``excerpts/signoff_93837e4.txt``)::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS idetx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   own-checks: 9 passed, 0 failed
+   check_views: 0 failed (13 s)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - f84656b
+     - 93837e4
+   * - setup, func, SS
+     - +22.1 ps
+     - +60.7 ps
+   * - hold, FF
+     - +8.6 ps
+     - +13.5 ps
+   * - hold, func, SS
+     - +42.4 ps
+     - +47.9 ps
+   * - setup, shift, SS
+     - +154.7 ps
+     - +264.2 ps
+   * - cells, routed
+     - 67,410
+     - 61,469
+   * - hold buffers
+     - 10,440
+     - 4,686
+   * - cell area
+     - 10,628 um²
+     - 10,139 um²
+   * - utilization of the L
+     - 51.8%
+     - 50.3%
+   * - SLVT share
+     - 1.0%
+     - 3.6%
+   * - power at TT, IR drop of the worst rail
+     - 68.2 mW, 2.67%
+     - 68.3 mW, 2.64%
+   * - clock skew, port skew, clock slew
+     - 27.0, 9.3, 30.7 ps
+     - 27.4, 15.3, 31.3 ps
+   * - coverage, lines and branches
+     - 99.2%, 99.2%
+     - 100%, 100%
+
+The worst setup path moved from the arbiter's credit loop to the enable of a stream's configuration clock gate, and the worst hold at FF stays on a register file's write data. The hold buffers now leave 1.7% of the 52% for later changes, against 0.2% before. The mutant check again caught 29 of 30 over all modules and 19 of 20 in control logic, with mutants 12 and 103 surviving.

@@ -8,27 +8,31 @@ The picture is the routed design at 4 streams (layout of commit 16339fa), drawn 
 
 ## Status
 
-RTL is frozen at commit 6db72fb, with the side of the L fixed at S = 208.98 um (see the plan, section RTL freeze). The design is **signed off**: `make signoff` from a clean checkout rebuilt it to GDS, the sign-off command gave SIGNOFF PASS over every check in both modes at SS, TT and FF, and the project's eight own checks passed. The latest such run is of commit f84656b, with the run record compared (run record "Whole sign-off from a clean checkout", excerpt `runs/excerpts/signoff_f84656b.txt`). The first pass was commit e771f7b, and commit d24396d raised the hold margin and wrote the run record `runs/signoff.csv`. The figures below come from the run of f84656b, whose layout is the same as that of d24396d.
+RTL is frozen at commit 6db72fb, with the side of the L fixed at S = 208.98 um (see the plan, section RTL freeze). The design is **signed off**: `make signoff` from a clean checkout of commit 93837e4 rebuilt it to GDS, the sign-off command gave SIGNOFF PASS under the release bars over every check in both modes at SS, TT and FF with the run record compared, and the project's nine own checks, the equivalence of the routed netlist with the RTL and the read-back of the hand-off views passed (run record "Whole sign-off from a clean checkout", section Layout of 16339fa, excerpt `runs/excerpts/signoff_93837e4.txt`). Its layout is that of commit 16339fa: scan chains in clock tree order, register files clocked three levels up the tree, and every shape inside the L. The figures below come from that run.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| core clock at SS, setup | 909 ps | +22.1 ps | whole sign-off, f84656b |
-| hold at SS and FF | 0 ps | +8.6 ps (FF), +42.4 ps (SS) | whole sign-off, f84656b |
-| ring clock | 5 ns | met (within the setup figure above) | whole sign-off, f84656b |
-| scan shift at 100 MHz | 10 ns | setup +154.7 ps, hold +8.6 ps | whole sign-off, f84656b |
-| throughput | egress beats + MACs >= window cycles | 3002 + 639 - 3002 = +639 beats | whole sign-off bench check, f84656b |
-| empty-queue latency | 12 cycles | 10 cycles | whole sign-off bench check, f84656b |
-| placed cells | 48,000 planned | 67,410 routed, 48,755 logic cells (gap reported in the plan) | whole sign-off, f84656b |
-| SLVT share | at most 32% | 1.0% of 67,410 cells | own check vt-mix, f84656b |
-| utilization of the L | 52% at RTL freeze | 51.8% routed, with hold buffers, at S = 208.98 um | own check l-utilization, f84656b |
-| grid tracks on M6 and M7 | at most 30% each | 28.7% and 28.3% | own check grid-tracks, f84656b |
-| shapes above M7 | none | none of 788,635 shapes in the GDS | own check gds-layers, f84656b |
-| static IR drop | 3% per rail | 2.67% worst rail (18.7 mV) at 68.2 mW | sign-off ir check, f84656b |
-| DRC, LVS | clean | 0 judged markers, LVS pass | whole sign-off, f84656b |
-| routing | clean | 0 router violations, 0 opens, 0 shorts | whole sign-off, f84656b |
-| pin edges | as the plan | pass | own check pin-edges, f84656b |
-| coverage | 90% of lines and branches | 99.2% and 99.2% | whole sign-off, f84656b |
-| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 19 of 20 caught | whole sign-off, f84656b |
+| target | limit | measured | worst endpoint | run |
+|---|---|---|---|---|
+| core clock at SS, setup | 909 ps | +60.7 ps | enable of the stream 1 configuration clock gate in `u_arbiter`, from a head length register of `u_classify` | whole sign-off, 93837e4 |
+| hold at SS and FF | 0 ps | +13.5 ps (FF), +47.9 ps (SS) | FF: write data of register file `u_bank_nc_4`; SS: `tl_valid` into `u_classify.in_valid` | whole sign-off, 93837e4 |
+| ring clock | 5 ns | met (within the setup figure above) | | whole sign-off, 93837e4 |
+| scan shift at 100 MHz | 10 ns | setup +264.2 ps, hold +13.5 ps | setup: `rst_n` into `u_framer.pay_read`; hold as in func | whole sign-off, 93837e4 |
+| throughput | egress beats + MACs >= window cycles | 3002 + 639 - 3002 = +639 beats | | whole sign-off bench check, 93837e4 |
+| empty-queue latency | 12 cycles | 10 cycles | | whole sign-off bench check, 93837e4 |
+| placed cells | 48,000 planned | 61,469 routed, 48,755 logic cells (gap reported in the plan) | | whole sign-off, 93837e4 |
+| SLVT share | at most 32% | 3.6% of 61,469 cells | | own check vt-mix, 93837e4 |
+| utilization of the L | 52% at RTL freeze | 50.3% routed, with hold buffers, at S = 208.98 um | | own check l-utilization, 93837e4 |
+| die area | at most 43,673 um2 | 43,673 um2 (208.98 x 208.98 um) | | whole sign-off, 93837e4 |
+| grid tracks on M6 and M7 | at most 30% each | 28.7% and 28.2% | | own check grid-tracks, 93837e4 |
+| shapes above M7 | none | none of 775,366 shapes in the GDS | | own check gds-layers, 93837e4 |
+| shapes outside the L | none | none | | own check outline, 93837e4 |
+| static IR drop | 3% per rail | 2.64% worst rail (18.5 mV) at 68.3 mW | | sign-off ir check, 93837e4 |
+| DRC, LVS | clean | 0 judged markers, LVS pass | | whole sign-off, 93837e4 |
+| routing | clean | 0 router violations, 0 opens, 0 shorts | | whole sign-off, 93837e4 |
+| pin edges | as the plan | pass | | own check pin-edges, 93837e4 |
+| coverage | 90% of lines and branches | 100% and 100% | | whole sign-off, 93837e4 |
+| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 19 of 20 caught | | whole sign-off, 93837e4 |
+
+The worst paths, with the change that each would need at a 5% faster clock, are in the run record "Worst paths".
 
 ## Using it
 
@@ -66,8 +70,10 @@ The test command is `make ci`.
 
 ## Open items
 
-- The hold buffers leave 0.2% of the L's 52% for later changes, which is little room for an ECO that adds cells.
-- Two mutants survive: the counters' top flag after a core reset and the data flag of later beats, which no legal traffic reaches (see the testbench guide). The scoreboard judges group closes under finite credit only in directed cases.
-- DRC covers 89 of the die's 441 windows a run; two more draws (seeds 2 and 3) also passed, with their overlap unknown. LVS traced metal only (the kit has no LVS deck), and paths through the register files, power and IR drop rest on the kit's typical-only register file view, so they are estimates.
-- The layout reaches up to 23 nm past the south and north edges of the abstract's outline (grid straps on M5, and the cells and rails of the edge rows), so the read-back of the hand-off views fails its GDS check and `make signoff` fails with it (see the flow guide, section Hand-off views).
-- The placed size is 67,410 cells at 4 streams against 48,000 planned; the classifier and the framer are over their estimates (see the plan, section Size).
+- Two mutants survive: the counters' top flag after a core reset and the data flag of later beats, which no legal traffic reaches (see the testbench guide). The scoreboard judges group closes under finite credit only in directed cases, and the reset sweeps cross one register write at a time with `test_mode` low.
+- DRC runs on 89 of the die's 441 windows of 10 um a run, drawn by the sign-off command. Three draws on the layout of f84656b (seeds 1, 2 and 3) covered 173 different windows of the 341 that touch the L, read from the window files of those runs, so about half of the L has not been checked by the deck. Each draw passed. On the layout of 16339fa only the first draw has run.
+- LVS traces the GDS's metal and vias to every cell pin and finds no open or short, but extracts no device, because the kit has no LVS deck.
+- Sign-off's comparison of the final netlist with the RTL leaves 1,171 of its 43,911 compare points, the framer's `align_fold` registers, to 20,000 random cycles. The equivalence proof that `make signoff` runs on the routed netlist, and the landing checks on the placed netlist, compare every output and register file pin of the netlist with the RTL from reset, with registers not paired one to one, and cover the behaviour of those registers at the outputs. Both proofs hold `scan_en` at 0.
+- Paths through the register files, power and IR drop rest on the kit's typical-only register file view, derated by 10%, so they are estimates.
+- The landing checks (`make ci`) took 286 s on a clean clone of e7eedf7, coverage and mutants included, against the 20 minutes they aim at.
+- The placed size is 61,469 cells at 4 streams against 48,000 planned; the classifier and the framer are over their estimates (see the plan, section Size).
