@@ -156,3 +156,23 @@ Each row is one run of the flow. Figures are at SS with ideal clocks until the c
      - 0
      - 61,469
      - Outline containment
+   * - recording on the layout of 16339fa, SIGNOFF PASS
+     - 16339fa
+     - GDS, every sign-off check
+     - +60.7
+     - 0
+     - +13.5
+     - 33
+     - 0
+     - 61,469
+     - Whole sign-off from a clean checkout
+   * - clean checkout with the release bars, SIGNOFF PASS
+     - 93837e4
+     - GDS, every sign-off check, own checks, views
+     - +60.7
+     - 0
+     - +13.5
+     - 33
+     - 0
+     - 61,469
+     - Whole sign-off from a clean checkout
