@@ -215,4 +215,4 @@ The scan chains were ordered by the built clock tree, the register files were cl
 
 The worst setup path moved from the arbiter's credit loop to the enable of a stream's configuration clock gate, and the worst hold at FF stays on a register file's write data. The hold buffers now leave 1.7% of the 52% for later changes, against 0.2% before. The mutant check again caught 29 of 30 over all modules and 19 of 20 in control logic, with mutants 12 and 103 surviving.
 
-Two more runs of the DRC check alone on the build of 93837e4 drew other windows (``--only drc --seed 2`` and ``--seed 3``, 12 minutes each at ``-j 4``). Both passed with no judged marker. The report does not list its windows, but each window's GDS lies in the run's folder: read from the cell shapes in those files, the three draws covered 170 different windows of the 341 that touch the L (32 to 38 shared between any two draws). The three draws on the layout of f84656b covered 173.
+Two more runs of the DRC check alone on the build of 93837e4 drew other windows (``--only drc --seed 2`` and ``--seed 3``, 12 minutes each at ``-j 4``). Both passed with no judged marker. The report does not list its windows, but each window's GDS lies in the run's folder. ``scripts/drc_windows.py`` places each file by the centre of its cell shapes, which puts two or three of a run's 89 windows onto a neighbour, and counts about 170 different windows of the 341 that touch the L (32 to 38 shared between any two draws). The three draws on the layout of f84656b came to about 173.

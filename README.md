@@ -71,7 +71,7 @@ The test command is `make ci`.
 ## Open items
 
 - Two mutants survive: the counters' top flag after a core reset and the data flag of later beats, which no legal traffic reaches (see the testbench guide). The scoreboard judges group closes under finite credit only in directed cases, and the reset sweeps cross one register write at a time with `test_mode` low.
-- DRC runs on 89 of the die's 441 windows of 10 um a run, drawn by the sign-off command. Three draws on the layout of 16339fa (the clean run of 93837e4, then `--only drc --seed 2` and `--seed 3`) covered 170 different windows of the 341 that touch the L, read from the window files of those runs, so about half of the L has not been checked by the deck. Each draw passed with no judged marker.
+- DRC runs on 89 of the die's 441 windows of 10 um a run, drawn by the sign-off command. Three draws on the layout of 16339fa (the clean run of 93837e4, then `--only drc --seed 2` and `--seed 3`) covered about 170 different windows of the 341 that touch the L (`scripts/drc_windows.py` on the window files of those runs), so about half of the L has not been checked by the deck. Each draw passed with no judged marker.
 - LVS traces the GDS's metal and vias to every cell pin and finds no open or short, but extracts no device, because the kit has no LVS deck.
 - Sign-off's comparison of the final netlist with the RTL leaves 1,171 of its 43,911 compare points, the framer's `align_fold` registers, to 20,000 random cycles. The equivalence proof that `make signoff` runs on the routed netlist, and the landing checks on the placed netlist, compare every output and register file pin of the netlist with the RTL from reset, with registers not paired one to one, and cover the behaviour of those registers at the outputs. Both proofs hold `scan_en` at 0.
 - Paths through the register files, power and IR drop rest on the kit's typical-only register file view, derated by 10%, so they are estimates.
