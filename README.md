@@ -51,6 +51,9 @@ You need the installed `signoff` command, which is the project's sign-off, and t
 | `make pictures` | `doc/layout.png` and `runs/routing_density.png` from the final layout; `BUILD=folder` draws another build |
 | `make check-views` | the read-back of the hand-off views, as an integrator reads them |
 | `make own-checks` | the project's own checks of the targets that sign-off does not measure |
+| `make signoff` | every result from a clean checkout to GDS, then sign-off with the release bars, the own checks, the routed netlist's equivalence, the views and their read-back |
+| `make hold-buffers` | the hold buffers of the final layout by class |
+| `make integration-figures` | clock insertion, skew and port loads at SS, TT and FF for the integration notes |
 | `make model` | the Murphi protocol models (outside CI) |
 
 The test command is `make ci`.
