@@ -199,4 +199,4 @@ Not run: the rest of sign-off, among it DRC, LVS, drop and the bench, the equiva
 Layout of 16339fa
 -----------------
 
-The outline change (run record "Outline containment") moved every row, so the layout was placed and repaired again. ``make hold-buffers HOLD_LAYOUT=/var/cache/idetx-wt-outline/flow/results/6_final.odb`` counts 4,686 hold buffers on the layout of 16339fa (380.28 um2, 7.6% of its 61,469 cells): 1,415 on scan links, 12 after scan input ports, 776 on register file write data, 5 on register file addresses, 564 between flops, 1,880 after input ports and 34 shared by several classes. Against the 4,457 of the "after" column, write data and flop to flop paths took more and input ports fewer, within the spread seen between placements, and the scan links stayed near the count that the clock tree order left.
+The outline change (run record "Outline containment") moved every row, so the layout was placed and repaired again. ``make hold-buffers``, with ``HOLD_LAYOUT`` naming the final database of that build, counts 4,686 hold buffers on the layout of 16339fa (380.28 um2, 7.6% of its 61,469 cells): 1,415 on scan links, 12 after scan input ports, 776 on register file write data, 5 on register file addresses, 564 between flops, 1,880 after input ports and 34 shared by several classes. Against the 4,457 of the "after" column, write data and flop to flop paths took more and input ports fewer, within the spread seen between placements, and the scan links stayed near the count that the clock tree order left.

@@ -1,7 +1,9 @@
 Worst paths of the layout of 16339fa
 ====================================
 
-The layout of commit 16339fa has its scan chains ordered by the clock tree, its register files clocked higher in the tree and every shape inside the L (run records "Hold repair by class" and "Outline containment"). Its build, made by the flow of 16339fa at four threads, was timed with ``make worst-paths BUILD=/var/cache/idetx-wt-outline`` from commit 16339fa. The three OpenROAD sessions (func setup at SS, shift setup at SS, func hold at FF) read the final DEF and SPEF and took 3.3 minutes at four threads. Each list below takes one path per endpoint bus, so no two rows are bits of one bus, and the register files of a unit count once per input bus. The stage is the part of the path that takes most of its delay, named from the RTL unit and the endpoint register. The record of the signed-off layout of f84656b, whose worst paths had 15.5 ps of setup at ``u_arbiter.data_available`` and 10.6 ps of hold at a register file write input, is in the history of this file.
+The layout of commit 16339fa has its scan chains ordered by the clock tree, its register files clocked higher in the tree and every shape inside the L (run records "Hold repair by class" and "Outline containment"). Its build, made by the flow of 16339fa at four threads, was timed with ``make worst-paths BUILD=`` pointing at that build, from commit 16339fa. The three OpenROAD sessions (func setup at SS, shift setup at SS, func hold at FF) read the final DEF and SPEF and took 3.3 minutes at four threads. Each list below takes one path per endpoint bus, so no two rows are bits of one bus, and the register files of a unit count once per input bus. The stage is the part of the path that takes most of its delay, named from the RTL unit and the endpoint register. The record of the signed-off layout of f84656b, whose worst paths had 15.5 ps of setup at ``u_arbiter.data_available`` and 10.6 ps of hold at a register file write input, is in the history of this file.
+
+Sign-off, which extracts the layout itself, gives the same worst setup endpoint +60.7 ps at SS, and its worst hold at FF, +13.5 ps, ends at the write data of register file ``u_payload.u_bank_nc_4`` (whole sign-off of 93837e4, which rebuilt this layout). The flow's SPEF reads a few ps lower on setup and puts the worst hold on the ports.
 
 Some lines of ``build/worst_paths/worst_paths.txt``::
 
@@ -110,7 +112,7 @@ The flow's ``final_*`` reports list 30 func setup, 30 shift setup and 20 hold en
 Routing density
 ---------------
 
-``make pictures BUILD=/var/cache/idetx-wt-outline LAYOUT_COMMIT=16339fa`` drew the same layout's signal routing density, ``routing_density.png``. In each 2 um tile it divides the length of routed signal wire on a layer by the length of that layer's tracks, so the supply grid is not counted. The grid takes another 28.7% of the M6 tracks and 28.2% of the M7 tracks (run record "Outline containment").
+``make pictures LAYOUT_COMMIT=16339fa``, with ``BUILD`` naming that build, drew the same layout's signal routing density, ``routing_density.png``. In each 2 um tile it divides the length of routed signal wire on a layer by the length of that layer's tracks, so the supply grid is not counted. The grid takes another 28.7% of the M6 tracks and 28.2% of the M7 tracks (run record "Outline containment").
 
 .. image:: routing_density.png
 
