@@ -66,6 +66,7 @@ The test command is `make ci`.
 - `doc/design_review.rst`: the review findings and the test for each.
 - `doc/testbench.rst`: the testbench, its runs and what it does not check.
 - `doc/integration.rst`: placing, connecting, clocking and powering idetx at the top.
+- `doc/release.rst`: release 1.0, its deliverables, and what is closed and open.
 - `doc/protocol_model.rst`: the protocol models and their counterexample cases.
 - `runs/runs.rst`: the table of runs, with a record of each run that decided something.
 - `flow/README.rst`, `tools/README.rst`, `constraints/README.rst`: the flow, the tools and the constraints.
