@@ -39,7 +39,7 @@ The repository holds the sources and scripts. The views are built, not committed
 Closed
 ------
 
-Every target of the specification holds in the release run, and the sign-off command gives SIGNOFF PASS under its release bars, with the run record and the locked limits compared. The project's own checks of the targets that the command does not measure pass (utilization of the L, Vt mix, grid tracks on M6 and M7, the layer check, the outline, pin edges, the scan shift through every chain, the four-state reset simulation and the abstract), the routed netlist is proved equal to the RTL, and the views read back.
+Every target of the specification holds in the release run, ``make signoff`` on a clean checkout of commit 6446c0e (run record "Whole sign-off from a clean checkout", section Release 1.0), and the sign-off command gives SIGNOFF PASS under its release bars, with the run record and the locked limits compared. The project's own checks of the targets that the command does not measure pass (utilization of the L, Vt mix, grid tracks on M6 and M7, the layer check, the outline, pin edges, the scan shift through every chain, the four-state reset simulation and the abstract), the routed netlist is proved equal to the RTL, and the views read back.
 
 Five of the command's checks have nothing to judge in this design:
 

@@ -216,3 +216,53 @@ The scan chains were ordered by the built clock tree, the register files were cl
 The worst setup path moved from the arbiter's credit loop to the enable of a stream's configuration clock gate, and the worst hold at FF stays on a register file's write data. The hold buffers now leave 1.7% of the 52% for later changes, against 0.2% before. The mutant check again caught 29 of 30 over all modules and 19 of 20 in control logic, with mutants 12 and 103 surviving.
 
 Two more runs of the DRC check alone on the build of 93837e4 drew other windows (``--only drc --seed 2`` and ``--seed 3``, 12 minutes each at ``-j 4``). Both passed with no judged marker. The report does not list its windows, but each window's GDS lies in the run's folder. ``scripts/drc_windows.py`` places each file by the centre of its cell shapes, which puts two or three of a run's 89 windows onto a neighbour, and counts about 170 different windows of the 341 that touch the L (32 to 38 shared between any two draws). The three draws on the layout of f84656b came to about 173.
+
+Release 1.0
+-----------
+
+``make signoff`` ran once from a fresh clone of commit 6446c0e, the release commit, placed beside the locked limits, with an empty ``HOME`` and only the tools' paths in the environment, and with the release bars. It rebuilt the stack, synthesis and the flow to GDS at four threads, ran the sign-off command at ``-j 8``, and then the own checks, the equivalence of the routed netlist, the views and their read-back. It took 27 minutes, of which the sign-off command took 21. Since 93837e4 only documents and ``scripts/drc_windows.py`` had changed, and the final DEF is byte for byte that of the build of 93837e4. Every figure of the report is the same as in that run, and only the simulation's run time differs. The short report is in ``excerpts/signoff_6446c0e.txt``::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 413 s
+   PASS  ir           2 of 2 items passed, 862 s
+   PASS  drc          3 of 3 items passed, 1218 s
+   PASS  mutants      2 of 2 items passed, 1252 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS idetx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   own-checks: 9 passed, 0 failed
+   check_views: 0 failed (17 s)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release run, 6446c0e
+   * - setup, func, SS
+     - +60.7 ps
+   * - hold, FF and SS
+     - +13.5 ps, +47.9 ps
+   * - setup, shift, SS
+     - +264.2 ps
+   * - throughput margin, empty-queue latency
+     - +639 beats, 10 cycles
+   * - cells, routed, and logic cells
+     - 61,469 and 48,755
+   * - cell area, utilization of the L
+     - 10,139 um², 50.3%
+   * - die area
+     - 43,673 um²
+   * - SLVT share
+     - 3.6%
+   * - grid tracks on M6 and M7
+     - 28.7%, 28.2%
+   * - power at TT, IR drop of the worst rail
+     - 68.3 mW, 2.64%
+   * - shapes above M7, outside the L
+     - none of 775,366, none
+   * - coverage, lines and branches
+     - 100%, 100%
+   * - mutants caught, all and control logic
+     - 29 of 30, 19 of 20
+
+``make integration-figures`` and ``make hold-buffers`` on the release build gave the clock insertion, skew and port loads of the integration notes and the 4,686 hold buffers of the run record "Hold repair by class", unchanged.

@@ -8,29 +8,29 @@ The picture is the routed design at 4 streams (layout of commit 16339fa), drawn 
 
 ## Status
 
-RTL is frozen at commit 6db72fb, with the side of the L fixed at S = 208.98 um (see the plan, section RTL freeze). The design is **signed off**: `make signoff` from a clean checkout of commit 93837e4 rebuilt it to GDS, the sign-off command gave SIGNOFF PASS under the release bars over every check in both modes at SS, TT and FF with the run record compared, and the project's nine own checks, the equivalence of the routed netlist with the RTL and the read-back of the hand-off views passed (run record "Whole sign-off from a clean checkout", section Layout of 16339fa, excerpt `runs/excerpts/signoff_93837e4.txt`). Its layout is that of commit 16339fa: scan chains in clock tree order, register files clocked three levels up the tree, and every shape inside the L. The figures below come from that run.
+This is **release 1.0**, commit 6446c0e, and it is **signed off**. `make signoff` from a clean checkout of 6446c0e rebuilt the design to GDS, the sign-off command gave SIGNOFF PASS under the release bars over every check in both modes at SS, TT and FF with the locked limits and the run record compared, and the project's nine own checks, the equivalence of the routed netlist with the RTL and the read-back of the hand-off views passed (run record "Whole sign-off from a clean checkout", section Release 1.0, excerpt `runs/excerpts/signoff_6446c0e.txt`). RTL is frozen at commit 6db72fb, with the side of the L fixed at S = 208.98 um (see the plan, section RTL freeze). The layout is the one first built at commit 16339fa: scan chains in clock tree order, register files clocked three levels up the tree, and every shape inside the L. The release note, `doc/release.rst`, lists the deliverables and what stays open. The figures below come from the release run.
 
 | target | limit | measured | worst endpoint | run |
 |---|---|---|---|---|
-| core clock at SS, setup | 909 ps | +60.7 ps | enable of the stream 1 configuration clock gate in `u_arbiter`, from a head length register of `u_classify` | whole sign-off, 93837e4 |
-| hold at SS and FF | 0 ps | +13.5 ps (FF), +47.9 ps (SS) | FF: write data of register file `u_bank_nc_4`; SS: `tl_valid` into `u_classify.in_valid` | whole sign-off, 93837e4 |
-| ring clock | 5 ns | met (within the setup figure above) | | whole sign-off, 93837e4 |
-| scan shift at 100 MHz | 10 ns | setup +264.2 ps, hold +13.5 ps | setup: `rst_n` into `u_framer.pay_read`; hold as in func | whole sign-off, 93837e4 |
-| throughput | egress beats + MACs >= window cycles | 3002 + 639 - 3002 = +639 beats | | whole sign-off bench check, 93837e4 |
-| empty-queue latency | 12 cycles | 10 cycles | | whole sign-off bench check, 93837e4 |
-| placed cells | 48,000 planned | 61,469 routed, 48,755 logic cells (gap reported in the plan) | | whole sign-off, 93837e4 |
-| SLVT share | at most 32% | 3.6% of 61,469 cells | | own check vt-mix, 93837e4 |
-| utilization of the L | 52% at RTL freeze | 50.3% routed, with hold buffers, at S = 208.98 um | | own check l-utilization, 93837e4 |
-| die area | at most 43,673 um2 | 43,673 um2 (208.98 x 208.98 um) | | whole sign-off, 93837e4 |
-| grid tracks on M6 and M7 | at most 30% each | 28.7% and 28.2% | | own check grid-tracks, 93837e4 |
-| shapes above M7 | none | none of 775,366 shapes in the GDS | | own check gds-layers, 93837e4 |
-| shapes outside the L | none | none | | own check outline, 93837e4 |
-| static IR drop | 3% per rail | 2.64% worst rail (18.5 mV) at 68.3 mW | | sign-off ir check, 93837e4 |
-| DRC, LVS | clean | 0 judged markers, LVS pass | | whole sign-off, 93837e4 |
-| routing | clean | 0 router violations, 0 opens, 0 shorts | | whole sign-off, 93837e4 |
-| pin edges | as the plan | pass | | own check pin-edges, 93837e4 |
-| coverage | 90% of lines and branches | 100% and 100% | | whole sign-off, 93837e4 |
-| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 19 of 20 caught | | whole sign-off, 93837e4 |
+| core clock at SS, setup | 909 ps | +60.7 ps | enable of the stream 1 configuration clock gate in `u_arbiter`, from a head length register of `u_classify` | release run, 6446c0e |
+| hold at SS and FF | 0 ps | +13.5 ps (FF), +47.9 ps (SS) | FF: write data of register file `u_bank_nc_4`; SS: `tl_valid` into `u_classify.in_valid` | release run, 6446c0e |
+| ring clock | 5 ns | met (within the setup figure above) | | release run, 6446c0e |
+| scan shift at 100 MHz | 10 ns | setup +264.2 ps, hold +13.5 ps | setup: `rst_n` into `u_framer.pay_read`; hold as in func | release run, 6446c0e |
+| throughput | egress beats + MACs >= window cycles | 3002 + 639 - 3002 = +639 beats | | release run, bench check, 6446c0e |
+| empty-queue latency | 12 cycles | 10 cycles | | release run, bench check, 6446c0e |
+| placed cells | 48,000 planned | 61,469 routed, 48,755 logic cells (gap reported in the plan) | | release run, 6446c0e |
+| SLVT share | at most 32% | 3.6% of 61,469 cells | | release run, own check vt-mix, 6446c0e |
+| utilization of the L | 52% at RTL freeze | 50.3% routed, with hold buffers, at S = 208.98 um | | release run, own check l-utilization, 6446c0e |
+| die area | at most 43,673 um2 | 43,673 um2 (208.98 x 208.98 um) | | release run, 6446c0e |
+| grid tracks on M6 and M7 | at most 30% each | 28.7% and 28.2% | | release run, own check grid-tracks, 6446c0e |
+| shapes above M7 | none | none of 775,366 shapes in the GDS | | release run, own check gds-layers, 6446c0e |
+| shapes outside the L | none | none | | release run, own check outline, 6446c0e |
+| static IR drop | 3% per rail | 2.64% worst rail (18.5 mV) at 68.3 mW | | release run, sign-off ir check, 6446c0e |
+| DRC, LVS | clean | 0 judged markers, LVS pass | | release run, 6446c0e |
+| routing | clean | 0 router violations, 0 opens, 0 shorts | | release run, 6446c0e |
+| pin edges | as the plan | pass | | release run, own check pin-edges, 6446c0e |
+| coverage | 90% of lines and branches | 100% and 100% | | release run, 6446c0e |
+| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 19 of 20 caught | | release run, 6446c0e |
 
 The worst paths, with the change that each would need at a 5% faster clock, are in the run record "Worst paths".
 
