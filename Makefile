@@ -29,7 +29,7 @@ help:
 	@echo "make worst-paths    worst setup and hold paths of the final layout, BUILD=folder for another build"
 	@echo "make pictures       doc/layout.png and runs/routing_density.png from the final DEF of BUILD"
 	@echo "make model          protocol models (outside CI)"
-	@echo "make signoff        every level from a clean checkout to GDS, then sign-off, own checks, views and read-back"
+	@echo "make signoff        every level from a clean checkout to GDS, then sign-off, own checks, views, read-back and bad cases"
 
 # Register file view for sign-off, without the internal power that the specification replaces
 MACRO_VIEW := build/views/fakeregfile_128x64.lib
@@ -61,9 +61,12 @@ ci:
 
 # Every level from the sources to GDS, then the sign-off command with the release
 # bars, the own checks, the equivalence of the routed netlist, the hand-off views
-# and their read-back. SIGNOFF_FLAGS=--record writes runs/signoff.csv anew, in a
-# run without the release bars. Each step runs after a failure of the one before.
+# and their read-back, and last each of the project's checks on its bad input.
+# SIGNOFF_FLAGS=--record writes runs/signoff.csv anew, in a run without the
+# release bars. Each step runs after a failure of the one before.
 SIGNOFF_FLAGS ?= --release
+BAD_CASES := own-checks-bad check-views-bad equivalence-final-bad hold-buffers-bad worst-paths-bad pictures-bad \
+	test-stack-bad check-floorplan-bad
 
 signoff: gds $(MACRO_VIEW)
 	signoff run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/idetx; status=$$?; \
@@ -71,6 +74,11 @@ signoff: gds $(MACRO_VIEW)
 	$(MAKE) --no-print-directory equivalence-final || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
+	rejected=0; \
+	for bad in $(BAD_CASES); do \
+		if $(MAKE) --no-print-directory $$bad; then rejected=$$((rejected + 1)); else status=1; fi; \
+	done; \
+	echo "bad cases: $$rejected of $(words $(BAD_CASES)) rejected by their checks"; \
 	exit $$status
 
 # Clock figures for chip integration, one corner a session, from the final

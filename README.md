@@ -18,7 +18,7 @@ This is **release 1.0**, commit 6446c0e, and it is **signed off**. `make signoff
 | scan shift at 100 MHz | 10 ns | setup +264.2 ps, hold +13.5 ps | setup: `rst_n` into `u_framer.pay_read`; hold as in func | release run, 6446c0e |
 | throughput | egress beats + MACs >= window cycles | 3002 + 639 - 3002 = +639 beats | | release run, bench check, 6446c0e |
 | empty-queue latency | 12 cycles | 10 cycles | | release run, bench check, 6446c0e |
-| placed cells | 48,000 planned | 61,469 routed, 48,755 logic cells (gap reported in the plan) | | release run, 6446c0e |
+| placed cells | 48,000 planned | 61,469 routed, of which 48,755 synthesized cells without buffers and ties (gap reported in the plan) | | release run, 6446c0e |
 | SLVT share | at most 32% | 3.6% of 61,469 cells | | release run, own check vt-mix, 6446c0e |
 | utilization of the L | 52% at RTL freeze | 50.3% routed, with hold buffers, at S = 208.98 um | | release run, own check l-utilization, 6446c0e |
 | die area | at most 43,673 um2 | 43,673 um2 (208.98 x 208.98 um) | | release run, 6446c0e |
@@ -51,7 +51,7 @@ You need the installed `signoff` command, which is the project's sign-off, and t
 | `make pictures` | `doc/layout.png` and `runs/routing_density.png` from the final layout; `BUILD=folder` draws another build |
 | `make check-views` | the read-back of the hand-off views, as an integrator reads them |
 | `make own-checks` | the project's own checks of the targets that sign-off does not measure |
-| `make signoff` | every result from a clean checkout to GDS, then sign-off with the release bars, the own checks, the routed netlist's equivalence, the views and their read-back |
+| `make signoff` | every result from a clean checkout to GDS, then sign-off with the release bars, the own checks, the routed netlist's equivalence, the views and their read-back, and each of the project's checks on its bad input |
 | `make hold-buffers` | the hold buffers of the final layout by class |
 | `make integration-figures` | clock insertion, skew and port loads at SS, TT and FF for the integration notes |
 | `make model` | the Murphi protocol models (outside CI) |
@@ -77,7 +77,7 @@ The test command is `make ci`.
 - Two mutants survive: the counters' top flag after a core reset and the data flag of later beats, which no legal traffic reaches (see the testbench guide). The scoreboard judges group closes under finite credit only in directed cases, and the reset sweeps cross one register write at a time with `test_mode` low.
 - DRC runs on 89 of the die's 441 windows of 10 um a run, drawn by the sign-off command. Three draws on the layout of 16339fa (the clean run of 93837e4, then `--only drc --seed 2` and `--seed 3`) covered about 170 different windows of the 341 that touch the L (`scripts/drc_windows.py` on the window files of those runs), so about half of the L has not been checked by the deck. Each draw passed with no judged marker.
 - LVS traces the GDS's metal and vias to every cell pin and finds no open or short, but extracts no device, because the kit has no LVS deck.
-- Sign-off's comparison of the final netlist with the RTL leaves 1,171 of its 43,911 compare points, the framer's `align_fold` registers, to 20,000 random cycles. The equivalence proof that `make signoff` runs on the routed netlist, and the landing checks on the placed netlist, compare every output and register file pin of the netlist with the RTL from reset, with registers not paired one to one, and cover the behaviour of those registers at the outputs. Both proofs hold `scan_en` at 0.
+- Sign-off's comparison of the final netlist with the RTL leaves 1,169 of its 43,911 compare points to 20,000 random cycles. All are framer registers: 507 of the skid buffer, 502 of the egress register, 128 of `align_fold` and 32 of the PCRC state (release run). The equivalence proof that `make signoff` runs on the routed netlist, and the landing checks on the placed netlist, compare every output except `scan_out` and every register file pin of the netlist with the RTL from reset, with registers not paired one to one, and cover the behaviour of those registers at the outputs. Both proofs hold `scan_en` at 0.
 - Paths through the register files, power and IR drop rest on the kit's typical-only register file view, derated by 10%, so they are estimates.
 - The landing checks (`make ci`, ten steps with coverage and mutants) took 306 s on a clean clone of 363cfb2 with an empty home folder, against the 20 minutes they aim at.
 - The placed size is 61,469 cells at 4 streams against 48,000 planned; the classifier and the framer are over their estimates (see the plan, section Size).
