@@ -3,7 +3,7 @@ IDETX integration
 
 ``idetx`` is one hardened block of the root port, built on ASAP7 with M8 and M9 removed. Its outline is an L, and the AES-GCM cipher partition is placed in the notch, so the two blocks meet along the notch's two inner edges, where the 512-bit egress leaves. You place and connect it from the hand-off views that ``make views`` writes (see the layout guide, section Hand-off views): the abstract ``idetx.lef``, the netlists, a timing model for each of SS, TT and FF, the SPEF, the GDS and the constraints of both modes.
 
-The figures on this page belong to release 1.0 (commit 6446c0e), whose layout is the one first built at commit 16339fa. They come from that layout's abstract, flow reports and own checks, from ``make integration-figures`` on its build, and from the sign-off that ``make signoff`` ran on a clean checkout of 6446c0e (run record "Whole sign-off from a clean checkout", section Release 1.0). The earlier run of 93837e4 built the same layout and gave the same figures. Each table names its source.
+The figures on this page belong to release 1.0 (commit 6446c0e), whose layout is the one first built at commit 16339fa. They come from that layout's abstract, flow reports and own checks, from ``make integration-figures`` on its build, and from the sign-off that ``make signoff`` ran on a clean checkout of 6446c0e (run record "Whole sign-off from a clean checkout", section Release 1.0). The tables name the build of 16339fa as their source. The release build and the earlier one of 93837e4 rebuilt the same layout, and their flow reports and ``make integration-figures`` gave the same figures.
 
 Outline and layers
 ------------------
@@ -199,7 +199,7 @@ The two resets may be asserted together or in any order, and each must meet its 
 Supply
 ------
 
-``VDD`` and ``VSS`` are the block's only supplies, and their pins in the abstract are the M7 straps. The top must feed each rail at the M7 points below, which stand in for the redistribution layer. Sign-off placed ideal sources there. The exact coordinates, which lie up to 10 nm west of the round values on the strap centres, are in ``signoff/idetx.toml`` (``[power]`` sources).
+``VDD`` and ``VSS`` are the block's only supplies. The abstract gives each rail pin shapes on M1, M2, M5, M6 and M7, and the top joins them only at the M7 straps. The top must feed each rail at the M7 points below, which stand in for the redistribution layer. Sign-off placed ideal sources there. The exact coordinates, which lie up to 10 nm west of the round values on the strap centres, are in ``signoff/idetx.toml`` (``[power]`` sources).
 
 .. list-table:: M7 feed points (sign-off configuration, the same for the layouts of f84656b and 16339fa)
    :header-rows: 1
@@ -225,7 +225,7 @@ Supply
      - 120, 160, 200
      - 9
 
-The release run of 6446c0e gave 68.3 mW at TT over the workload run (``test=workload``), which is about 98 mA on each rail at 0.7 V, or 5 mA a feed point on average. Of this, 36.0 mW is in the register files and 7.2 mW in the clock trees. With ideal sources at the feed points its static drop was 2.62% on ``VDD`` (18.4 mV, at (9.2, 31.9) um) and 2.64% on ``VSS`` (18.5 mV, at (9.8, 15.4) um), against the specification's 3% per rail (21 mV). The drops of the top and the block add, so the top's delivery to the feed points may drop at most what is left: 0.38% (2.6 mV) on ``VDD`` and 0.36% (2.5 mV) on ``VSS``, at the block's current. The grid leaves out seven via arrays between M5 and M6 on ``VSS`` over the completion header macros, whose M5 straps still meet the M6 ``VSS`` straps higher up (run record "Outline containment").
+The release run of 6446c0e gave 68.3 mW at TT over the workload run (``test=workload``), which is about 98 mA on each rail at 0.7 V, or 5 mA a feed point on average. Of this, 36.0 mW is in the register files (the specification's 1.5 mW each, with the view's leakage and pin power added) and 7.2 mW in the clock trees. With ideal sources at the feed points its static drop was 2.62% on ``VDD`` (18.4 mV, at (9.2, 31.9) um) and 2.64% on ``VSS`` (18.5 mV, at (9.8, 15.4) um), against the specification's 3% per rail (21 mV). The drops of the top and the block add, so the top's delivery to the feed points may drop at most what is left: 0.38% (2.6 mV) on ``VDD`` and 0.36% (2.5 mV) on ``VSS``, at the block's current. The grid leaves out seven via arrays between M5 and M6 on ``VSS`` over the completion header macros, whose M5 straps still meet the M6 ``VSS`` straps higher up (run record "Outline containment").
 
 Timing margins
 --------------
@@ -256,7 +256,7 @@ The slacks below are what the block leaves for flat timing at the top. Sign-off 
      - +246.5
      - ``u_framer.pay_read[15]`` from ``rst_n``
 
-Hold at FF is the thinnest margin. Sign-off's worst hold at FF, +13.5 ps, ends at the write data of register file ``u_payload.u_bank_nc_4``. In the flow's timing it ends at the input ports, with the minimum input delay of 0: +14.6 ps on ``tl_data[455]`` and +15.5 ps on ``fc_hdr[7]`` in the flow. The thinnest register file margin is +16.7 ps at FF, on the write data of ``u_payload.u_bank_nc_4`` (run record "Worst paths of the layout of 16339fa"), and it is an estimate.
+Hold at FF is the thinnest margin. Sign-off's worst hold at FF, +13.5 ps, ends at the write data of register file ``u_payload.u_bank_nc_4``. In the flow's timing it ends at the input ports, with the minimum input delay of 0: +14.6 ps on ``tl_data[455]`` and +15.5 ps on ``fc_hdr[7]`` in the flow. That sign-off figure is also the thinnest register file margin, so it is an estimate. The timing session of the run record "Worst paths of the layout of 16339fa" reads +16.7 ps on the same write data.
 
 Scan
 ----
@@ -293,5 +293,5 @@ The register file has only a typical timing view, which sign-off reads at every 
 
 * Paths into and out of the register files, among them the register file hold margin at FF above.
 * The insertion and load at the register files' clock pins.
-* The power of 68.3 mW, which takes the specification's 1.5 mW for each register file. Its activity comes from a run without cell delays, so glitch power is left out.
+* The power of 68.3 mW, which takes the specification's 1.5 mW for each register file, with the view's leakage and pin power on top. Its activity comes from a run without cell delays, so glitch power is left out.
 * The static drop, which follows from that power.

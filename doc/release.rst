@@ -13,7 +13,7 @@ The repository holds the sources and scripts. The views are built, not committed
 
    * - deliverable
      - where
-   * - GDS with fill, no shape above M7
+   * - GDS with filler and tap cells (no metal fill), no shape above M7
      - ``build/views/idetx.gds``
    * - abstract of the L, notch open
      - ``build/views/idetx.lef``
@@ -21,7 +21,7 @@ The repository holds the sources and scripts. The views are built, not committed
      - ``build/views/idetx.v``, ``build/views/idetx_lvs.v``
    * - timing models at SS, TT and FF, one session a corner
      - ``build/views/idetx_ss.lib``, ``idetx_tt.lib``, ``idetx_ff.lib``
-   * - parasitics at SS, TT and FF
+   * - parasitics, one extraction copied for each of SS, TT and FF
      - ``build/views/idetx_ss.spef``, ``idetx_tt.spef``, ``idetx_ff.spef``
    * - constraints, each mode standing alone
      - ``build/views/idetx_func.sdc``, ``build/views/idetx_shift.sdc``
@@ -53,11 +53,11 @@ Five of the command's checks have nothing to judge in this design:
    * - ``antenna``
      - The kit has no antenna rules.
    * - ``rebuilt``
-     - No view is rebuilt from another level.
+     - The repository commits no built view, so none is compared with a rebuilt one.
    * - ``levels``
      - idetx is one level, and its only macros are the kit's register files.
    * - ``faults``
-     - No fault list is given. The specification asks for full scan and a shift through every chain, not for a fault coverage figure.
+     - No fault of the project's own is listed for the command to plant in a copy. Instead each own check, the views' read-back and the equivalence of the routed netlist has a bad input that it must reject (``tests/cases`` and the make targets that end in ``-bad``), and every one of them failed on it on the release build.
 
 Open
 ----
@@ -72,13 +72,13 @@ Open
    * - LVS traces metal and vias only
      - The kit has no LVS deck, so no device is extracted. Each cell's layout is held to the kit's, and the GDS's metal is traced to every pin, supplies included.
    * - register file paths, power and IR drop are estimates
-     - The register file has only a typical timing view, which is derated by 10% at every corner, and its power is the specification's 1.5 mW a macro.
+     - The register file has only a typical timing view, which is derated by 10% at every corner, and its power is the specification's 1.5 mW a macro with the view's leakage and pin power added.
    * - 61,469 routed cells against 48,000 planned
      - The classifier and the framer are over their estimates at four streams, the fewest accepted (the plan, section Size). The gap is reported and nothing was padded or cut.
    * - two mutants survive
      - The counters' top flag after a core reset and the classifier's data flag of later beats. No legal traffic shows either, because every stream leaves a core reset disabled and every beat after the first belongs to a TLP with data (the testbench guide, section Not checked).
-   * - sign-off's RTL comparison leaves the framer's ``align_fold`` registers to simulation
-     - Its 1,171 compare points get 20,000 random cycles. The equivalence proof of the routed netlist compares every output and register file pin with the RTL from reset, so it covers those registers at the outputs, with ``scan_en`` at 0.
+   * - sign-off's RTL comparison leaves 1,169 framer registers to simulation
+     - The next states of the skid buffer, the egress register, ``align_fold`` and the PCRC state get 20,000 random cycles. The equivalence proof of the routed netlist compares every output except ``scan_out`` and every register file pin with the RTL from reset, so it covers those registers at the outputs, with ``scan_en`` at 0.
    * - limits of the testbench
      - The reset sweeps cross one register write at a time with ``test_mode`` low, group closes under finite credit are judged in directed cases only, and traffic that breaks the interface rules is not sent (the testbench guide, section Not checked).
    * - no test patterns
