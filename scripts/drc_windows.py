@@ -2,6 +2,7 @@
 
 import argparse
 import glob
+import multiprocessing
 import os
 import sys
 
@@ -12,6 +13,7 @@ parser.add_argument("runs", nargs="+", help="sign-off output folders with a drc/
 parser.add_argument("--side", type=float, required=True, help="die side in um")
 parser.add_argument("--windows", type=int, default=21, help="windows along one side")
 parser.add_argument("--missing", help="file to list the windows of the L that no run drew")
+parser.add_argument("--jobs", type=int, default=4, help="window files read in parallel")
 args = parser.parse_args()
 
 pitch = args.side / args.windows
@@ -25,6 +27,10 @@ notch = args.side / 2
 VIA_LAYERS = (21, 25, 35, 45, 55, 65)
 MARGIN = 1.0
 CELL_LAYER = 100
+
+
+class PlacementError(Exception):
+    pass
 
 
 def place(path):
@@ -59,18 +65,22 @@ def place(path):
             if shapes.not_interacting(db.Region(reach.to_itype(dbu))).count() == 0:
                 found.append((i, j))
     if len(found) != 1:
-        sys.exit(f"drc_windows: FAIL {path}: {len(found)} grid cells within {MARGIN} um of all "
-                 f"{shapes.count()} vias or cells, expected 1")
+        raise PlacementError(f"{path}: {len(found)} grid cells within {MARGIN} um of all "
+                             f"{shapes.count()} vias or cells, expected 1")
     return found[0]
 
 
 # Place every window of every run
 drawn = {}
+pool = multiprocessing.Pool(args.jobs)
 for run in args.runs:
     files = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")))
     if not files:
         sys.exit(f"drc_windows: FAIL no window GDS in {run}/drc")
-    places = [place(path) for path in files]
+    try:
+        places = pool.map(place, files)
+    except PlacementError as error:
+        sys.exit(f"drc_windows: FAIL {error}")
     cells = set(cell for cell in places if cell is not None)
     in_notch = places.count(None)
     if len(cells) + in_notch != len(files):
