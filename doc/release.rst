@@ -39,7 +39,7 @@ The repository holds the sources and scripts. The views are built, not committed
 Closed
 ------
 
-Every target of the specification holds in the release run, ``make signoff`` on a clean checkout of commit 6446c0e (run record "Whole sign-off from a clean checkout", section Release 1.0), and the sign-off command gives SIGNOFF PASS under its release bars, with the run record and the locked limits compared. The project's own checks of the targets that the command does not measure pass (utilization of the L, Vt mix, grid tracks on M6 and M7, the layer check, the outline, pin edges, the scan shift through every chain, the four-state reset simulation and the abstract), the routed netlist is proved equal to the RTL, and the views read back.
+Every target of the specification holds in the release run, ``make signoff`` on a clean checkout of the release commit (run record "Whole sign-off from a clean checkout", section Release 1.0), and the sign-off command gives SIGNOFF PASS under its release bars, with the run record and the locked limits compared. The project's own checks of the targets that the command does not measure pass (utilization of the L, Vt mix, grid tracks on M6 and M7, the layer check, the outline, pin edges, the scan shift through every chain, the four-state reset simulation and the abstract), the routed netlist is proved equal to the RTL, and the views read back.
 
 Five of the command's checks have nothing to judge in this design:
 
@@ -57,7 +57,7 @@ Five of the command's checks have nothing to judge in this design:
    * - ``levels``
      - idetx is one level, and its only macros are the kit's register files.
    * - ``faults``
-     - No fault of the project's own is listed for the command to plant in a copy. Instead each own check, the views' read-back and the equivalence of the routed netlist has a bad input that it must reject (``tests/cases`` and the make targets that end in ``-bad``), and every one of them failed on it on the release build.
+     - No fault of the project's own is listed for the command to plant in a copy. Instead each own check, the views' read-back and the equivalence of the routed netlist has a bad input that it must reject (``tests/cases`` and the make targets that end in ``-bad``), and ``make signoff`` runs each of them on it.
 
 Open
 ----
@@ -68,7 +68,7 @@ Open
    * - item
      - reason
    * - DRC covers part of the L in each run
-     - The command checks 89 of the die's 441 windows of 10 um, drawn anew by each seed. The windows that the release run and further draws on the same layout covered are counted in the run record of the release.
+     - The command checks 89 of the die's 441 windows of 10 um, drawn anew by each seed. The release run and 21 more draws on the same layout covered 280 of the 341 windows that touch the L, with no judged marker. The 61 never drawn lie along the die's edges and over the register files (run record of the release).
    * - LVS traces metal and vias only
      - The kit has no LVS deck, so no device is extracted. Each cell's layout is held to the kit's, and the GDS's metal is traced to every pin, supplies included.
    * - register file paths, power and IR drop are estimates

@@ -266,3 +266,29 @@ Release 1.0
      - 29 of 30, 19 of 20
 
 ``make integration-figures`` and ``make hold-buffers`` on the release build gave the clock insertion, skew and port loads of the integration notes and the 4,686 hold buffers of the run record "Hold repair by class", unchanged.
+
+DRC draws on the release layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The DRC check draws 89 of the die's 441 windows a run, so 21 more runs of it alone (``--only drc --seed 2`` to ``--seed 22``, three at a time at ``-j 4``, 13 to 15 minutes each) drew other windows of the same build. Every draw passed with no judged marker, and each reported 105,000 to 116,000 markers in the 12 to 14 rules that stock blocks break too. ``scripts/drc_windows.py`` now places each window file exactly. A file holds the cells that reach into its window whole, and the wires and vias clipped about 0.6 um outside it, so the script takes the one grid cell within 1 um of every via above V0 (the next cell lies some 10 um away) and counts a file that holds only shapes at the notch's edges as a notch window. It stops when a file fits no grid cell or more than one, which it was seen to do on a made-up window with vias 40 um apart. It counts 170 windows for the three draws of 93837e4, as the earlier count by cell centres did.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draws
+     - windows of the L covered
+     - not drawn
+   * - release run
+     - 86
+     - 255
+   * - release run and seeds 2 to 4
+     - 197
+     - 144
+   * - release run and seeds 2 to 13
+     - 269
+     - 72
+   * - release run and seeds 2 to 22
+     - 280
+     - 61
+
+The draws are not uniform. The 61 windows that no draw reached lie along the west edge (columns 0 and 1), at the east end of the south arm (columns 18 to 20), along the north edge of the west arm (rows 19 and 20) and the south edge (rows 0 and 1), and over register files: the payload block at (3, 0 to 4), (6, 4 and 5) and (9, 3 and 4), the completion header pair at (13, 3) and the north header row at (2, 17 and 18) and (3, 18). Grid cells are 9.95 um and count from the southwest corner. The deck has not checked these windows.

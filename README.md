@@ -8,7 +8,7 @@ The picture is the routed design at 4 streams (layout of commit 16339fa), drawn 
 
 ## Status
 
-This is **release 1.0**, commit 6446c0e, and it is **signed off**. `make signoff` from a clean checkout of 6446c0e rebuilt the design to GDS, the sign-off command gave SIGNOFF PASS under the release bars over every check in both modes at SS, TT and FF with the locked limits and the run record compared, and the project's nine own checks, the equivalence of the routed netlist with the RTL and the read-back of the hand-off views passed (run record "Whole sign-off from a clean checkout", section Release 1.0, excerpt `runs/excerpts/signoff_6446c0e.txt`). RTL is frozen at commit 6db72fb, with the side of the L fixed at S = 208.98 um (see the plan, section RTL freeze). The layout is the one first built at commit 16339fa: scan chains in clock tree order, register files clocked three levels up the tree, and every shape inside the L. The release note, `doc/release.rst`, lists the deliverables and what stays open. The figures below come from the release run.
+This is **release 1.0**, and it is **signed off**. `make signoff` from a clean checkout of commit 6446c0e, whose RTL, constraints and flow the release keeps unchanged, rebuilt the design to GDS, the sign-off command gave SIGNOFF PASS under the release bars over every check in both modes at SS, TT and FF with the locked limits and the run record compared, and the project's nine own checks, the equivalence of the routed netlist with the RTL and the read-back of the hand-off views passed (run record "Whole sign-off from a clean checkout", section Release 1.0, excerpt `runs/excerpts/signoff_6446c0e.txt`). RTL is frozen at commit 6db72fb, with the side of the L fixed at S = 208.98 um (see the plan, section RTL freeze). The layout is the one first built at commit 16339fa: scan chains in clock tree order, register files clocked three levels up the tree, and every shape inside the L. The release note, `doc/release.rst`, lists the deliverables and what stays open. The figures below come from the release run.
 
 | target | limit | measured | worst endpoint | run |
 |---|---|---|---|---|
@@ -75,7 +75,7 @@ The test command is `make ci`.
 ## Open items
 
 - Two mutants survive: the counters' top flag after a core reset and the data flag of later beats, which no legal traffic reaches (see the testbench guide). The scoreboard judges group closes under finite credit only in directed cases, and the reset sweeps cross one register write at a time with `test_mode` low.
-- DRC runs on 89 of the die's 441 windows of 10 um a run, drawn by the sign-off command. Three draws on the layout of 16339fa (the clean run of 93837e4, then `--only drc --seed 2` and `--seed 3`) covered about 170 different windows of the 341 that touch the L (`scripts/drc_windows.py` on the window files of those runs), so about half of the L has not been checked by the deck. Each draw passed with no judged marker.
+- DRC runs on 89 of the die's 441 windows of 10 um a run, drawn by the sign-off command. The release run and 21 more draws on its build (`--only drc --seed 2` to `--seed 22`) covered 280 of the 341 windows that touch the L (`scripts/drc_windows.py` on the window files of those runs), and each draw passed with no judged marker. The 61 windows never drawn lie along the die's edges and over the register files, and the deck has not checked them.
 - LVS traces the GDS's metal and vias to every cell pin and finds no open or short, but extracts no device, because the kit has no LVS deck.
 - Sign-off's comparison of the final netlist with the RTL leaves 1,169 of its 43,911 compare points to 20,000 random cycles. All are framer registers: 507 of the skid buffer, 502 of the egress register, 128 of `align_fold` and 32 of the PCRC state (release run). The equivalence proof that `make signoff` runs on the routed netlist, and the landing checks on the placed netlist, compare every output except `scan_out` and every register file pin of the netlist with the RTL from reset, with registers not paired one to one, and cover the behaviour of those registers at the outputs. Both proofs hold `scan_en` at 0.
 - Paths through the register files, power and IR drop rest on the kit's typical-only register file view, derated by 10%, so they are estimates.
