@@ -3,7 +3,7 @@ IDETX integration
 
 ``idetx`` is one hardened block of the root port, built on ASAP7 with M8 and M9 removed. Its outline is an L, and the AES-GCM cipher partition is placed in the notch, so the two blocks meet along the notch's two inner edges, where the 512-bit egress leaves. You place and connect it from the hand-off views that ``make views`` writes (see the layout guide, section Hand-off views): the abstract ``idetx.lef``, the netlists, a timing model for each of SS, TT and FF, the SPEF, the GDS and the constraints of both modes.
 
-The figures on this page belong to release 1.0 (commit 6446c0e), whose layout is the one first built at commit 16339fa. They come from that layout's abstract, flow reports and own checks, from ``make integration-figures`` on its build, and from the sign-off that ``make signoff`` ran on a clean checkout of 6446c0e (run record "Whole sign-off from a clean checkout", section Release 1.0). The tables name the build of 16339fa as their source. The release build and the earlier one of 93837e4 rebuilt the same layout, and their flow reports and ``make integration-figures`` gave the same figures.
+The figures on this page belong to release 1.0 (commit 6cd5424), whose layout is the one first built at commit 16339fa. They come from that layout's abstract, flow reports and own checks, from ``make integration-figures`` on its build, and from the sign-off that ``make signoff`` ran on a clean checkout of 6cd5424 (run record "Whole sign-off from a clean checkout", section Release 1.0). The tables name the build of 16339fa as their source. The builds of 93837e4, 6446c0e and 6cd5424 rebuilt the same layout, and their flow reports and ``make integration-figures`` (on 6446c0e) gave the same figures.
 
 Outline and layers
 ------------------
@@ -172,7 +172,7 @@ Clocks
 
 Balance the top's tree so that the block's port gets the clock the mean insertion earlier than the top's registers that talk to ``idetx`` (315 ps at SS for ``clk``). The 44 clock pins of the 22 register files are clocked from the same tree, through nine feeds three levels above the leaf buffers and a buffer at their pins. They are reached up to 44 ps before the mean flop at SS and at most 1.5 ps after it. The largest capacitance matches the pin capacitance of the timing models (4.06 fF for ``clk`` at SS).
 
-Sign-off's clock check on the same layout (release run of 6446c0e) gives a mean ``clk`` arrival of 336.8, 251.4 and 202.8 ps at SS, TT and FF and a mean ``ring_clk`` arrival of 113.2, 81.9 and 63.7 ps, a skew of 27.4 ps, and the 1,309 ``clk`` registers at the ports within 12.7 ps of the mean at SS. Its largest clock slew at a register is 31.3 ps at TT.
+Sign-off's clock check on the same layout (release run of 6cd5424) gives a mean ``clk`` arrival of 336.8, 251.4 and 202.8 ps at SS, TT and FF and a mean ``ring_clk`` arrival of 113.2, 81.9 and 63.7 ps, a skew of 27.4 ps, and the 1,309 ``clk`` registers at the ports within 12.7 ps of the mean at SS. Its largest clock slew at a register is 31.3 ps at TT.
 
 In the shift mode (``scan_en`` and ``test_mode`` high) both clocks run at 10 ns through the same trees. Every clock gate is open, because its test enable is on ``scan_en``, and sign-off's mean arrivals in shift equal those in func. Chains 0 to 14 shift on ``clk`` and chain 15 on ``ring_clk``, so the tester must pulse both clocks.
 
@@ -225,18 +225,18 @@ Supply
      - 120, 160, 200
      - 9
 
-The release run of 6446c0e gave 68.3 mW at TT over the workload run (``test=workload``), which is about 98 mA on each rail at 0.7 V, or 5 mA a feed point on average. Of this, 36.0 mW is in the register files (the specification's 1.5 mW each, with the view's leakage and pin power added) and 7.2 mW in the clock trees. With ideal sources at the feed points its static drop was 2.62% on ``VDD`` (18.4 mV, at (9.2, 31.9) um) and 2.64% on ``VSS`` (18.5 mV, at (9.8, 15.4) um), against the specification's 3% per rail (21 mV). The drops of the top and the block add, so the top's delivery to the feed points may drop at most what is left: 0.38% (2.6 mV) on ``VDD`` and 0.36% (2.5 mV) on ``VSS``, at the block's current. The grid leaves out seven via arrays between M5 and M6 on ``VSS`` over the completion header macros, whose M5 straps still meet the M6 ``VSS`` straps higher up (run record "Outline containment").
+The release run of 6cd5424 gave 68.3 mW at TT over the workload run (``test=workload``), which is about 98 mA on each rail at 0.7 V, or 5 mA a feed point on average. Of this, 36.0 mW is in the register files (the specification's 1.5 mW each, with the view's leakage and pin power added) and 7.2 mW in the clock trees. With ideal sources at the feed points its static drop was 2.62% on ``VDD`` (18.4 mV, at (9.2, 31.9) um) and 2.64% on ``VSS`` (18.5 mV, at (9.8, 15.4) um), against the specification's 3% per rail (21 mV). The drops of the top and the block add, so the top's delivery to the feed points may drop at most what is left: 0.38% (2.6 mV) on ``VDD`` and 0.36% (2.5 mV) on ``VSS``, at the block's current. The grid leaves out seven via arrays between M5 and M6 on ``VSS`` over the completion header macros, whose M5 straps still meet the M6 ``VSS`` straps higher up (run record "Outline containment").
 
 Timing margins
 --------------
 
 The slacks below are what the block leaves for flat timing at the top. Sign-off extracts its own parasitics, while the flow's final timing reads ``6_final.spef``, so the two differ by a few ps.
 
-.. list-table:: Worst slack, release run of 6446c0e and the flow's final timing reports of the build of 16339fa
+.. list-table:: Worst slack, release run of 6cd5424 and the flow's final timing reports of the build of 16339fa
    :header-rows: 1
 
    * - check
-     - sign-off, 6446c0e (ps)
+     - sign-off, 6cd5424 (ps)
      - flow, 16339fa (ps)
      - worst endpoint in the flow, 16339fa
    * - setup, func, SS

@@ -176,9 +176,19 @@ Each row is one run of the flow. Figures are at SS with ideal clocks until the c
      - 0
      - 61,469
      - Whole sign-off from a clean checkout
-   * - release 1.0, clean checkout with the release bars, SIGNOFF PASS
+   * - release candidate, clean checkout with the release bars, SIGNOFF PASS
      - 6446c0e
      - GDS, every sign-off check, own checks, views
+     - +60.7
+     - 0
+     - +13.5
+     - 33
+     - 0
+     - 61,469
+     - Whole sign-off from a clean checkout
+   * - release 1.0, clean checkout with the release bars and bad cases, SIGNOFF PASS
+     - 6cd5424
+     - GDS, every sign-off check, own checks, views, bad cases
      - +60.7
      - 0
      - +13.5

@@ -220,24 +220,26 @@ Two more runs of the DRC check alone on the build of 93837e4 drew other windows 
 Release 1.0
 -----------
 
-``make signoff`` ran once from a fresh clone of commit 6446c0e, the release commit, placed beside the locked limits, with an empty ``HOME`` and only the tools' paths in the environment, and with the release bars. It rebuilt the stack, synthesis and the flow to GDS at four threads, ran the sign-off command at ``-j 8``, and then the own checks, the equivalence of the routed netlist, the views and their read-back. It took 27 minutes, of which the sign-off command took 21. Since 93837e4 only documents and ``scripts/drc_windows.py`` had changed, and the final DEF is byte for byte that of the build of 93837e4. Every figure of the report is the same as in that run, and only the simulation's run time differs. The short report is in ``excerpts/signoff_6446c0e.txt``::
+``make signoff`` ran from fresh clones placed beside the locked limits, with an empty ``HOME``, no environment but ``PATH``, ``FLOW_HOME``, ``PDK_ROOT`` and ``PYTHON_EXE``, and the release bars. It ran first on commit 6446c0e and then on commit 6cd5424, the release commit. Between the two, the release documents were corrected and ``make signoff`` was given a last step that runs each of the project's checks on its bad input. RTL, constraints and flow did not change. Each run rebuilt the stack, synthesis and the flow to GDS at four threads, ran the sign-off command at ``-j 8``, and then the own checks, the equivalence of the routed netlist, the views and their read-back. The run of 6cd5424 took 25 minutes, of which the sign-off command took 17, and its eight bad cases were each rejected by their checks. The final DEF of both runs is byte for byte that of the build of 93837e4 (MD5 a16f9a0b96cdca048023bb6d85d8e220). Every figure of both reports is the same as in that run, and only the simulation's run time differs. The short reports are in ``excerpts/signoff_6cd5424.txt`` and ``excerpts/signoff_6446c0e.txt``. The release run::
 
    PASS  lock         2 of 2 items passed, 0 s
-   PASS  slack        36 of 36 items passed, 413 s
-   PASS  ir           2 of 2 items passed, 862 s
-   PASS  drc          3 of 3 items passed, 1218 s
-   PASS  mutants      2 of 2 items passed, 1252 s
+   PASS  slack        36 of 36 items passed, 262 s
+   PASS  ir           2 of 2 items passed, 874 s
+   PASS  drc          3 of 3 items passed, 1021 s
+   PASS  mutants      2 of 2 items passed, 1026 s
    PASS  goals        3 of 3 items passed, 0 s
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF PASS idetx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    own-checks: 9 passed, 0 failed
-   check_views: 0 failed (17 s)
+   check_views: 0 failed (14 s)
+   own-checks-bad: 9 passed, 0 failed
+   bad cases: 8 of 8 rejected by their checks
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - release run, 6446c0e
+     - release run, 6cd5424
    * - setup, func, SS
      - +60.7 ps
    * - hold, FF and SS
@@ -265,12 +267,12 @@ Release 1.0
    * - mutants caught, all and control logic
      - 29 of 30, 19 of 20
 
-``make integration-figures`` and ``make hold-buffers`` on the release build gave the clock insertion, skew and port loads of the integration notes and the 4,686 hold buffers of the run record "Hold repair by class", unchanged.
+``make integration-figures`` and ``make hold-buffers`` on the build of 6446c0e gave the clock insertion, skew and port loads of the integration notes and the 4,686 hold buffers of the run record "Hold repair by class", unchanged.
 
 DRC draws on the release layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The DRC check draws 89 of the die's 441 windows a run, so 21 more runs of it alone (``--only drc --seed 2`` to ``--seed 22``, three at a time at ``-j 4``, 13 to 15 minutes each) drew other windows of the same build. Every draw passed with no judged marker, and each reported 105,000 to 116,000 markers in the 12 to 14 rules that stock blocks break too. ``scripts/drc_windows.py`` now places each window file exactly. A file holds the cells that reach into its window whole, and the wires and vias clipped about 0.6 um outside it, so the script takes the one grid cell within 1 um of every via above V0 (the next cell lies some 10 um away) and counts a file that holds only shapes at the notch's edges as a notch window. It stops when a file fits no grid cell or more than one, which it was seen to do on a made-up window with vias 40 um apart. It counts 170 windows for the three draws of 93837e4, as the earlier count by cell centres did.
+The DRC check draws 89 of the die's 441 windows a run, so 21 more runs of it alone (``--only drc --seed 2`` to ``--seed 22``, three at a time at ``-j 4``, 13 to 15 minutes each) drew other windows of the build of 6446c0e, which has the release's layout. Every draw passed with no judged marker, and each reported 105,000 to 116,000 markers in the 12 to 14 rules that stock blocks break too. ``scripts/drc_windows.py`` now places each window file exactly. A file holds the cells that reach into its window whole, and the wires and vias clipped about 0.6 um outside it, so the script takes the one grid cell within 1 um of every via above V0 (the next cell lies some 10 um away) and counts a file that holds only shapes at the notch's edges as a notch window. It stops when a file fits no grid cell or more than one, which it was seen to do on a made-up window with vias 40 um apart. It counts 170 windows for the three draws of 93837e4, as the earlier count by cell centres did, and the same 86 windows for the release runs of 6446c0e and 6cd5424, which draw with the same seed.
 
 .. list-table::
    :header-rows: 1

@@ -8,29 +8,29 @@ The picture is the routed design at 4 streams (layout of commit 16339fa), drawn 
 
 ## Status
 
-This is **release 1.0**, and it is **signed off**. `make signoff` from a clean checkout of commit 6446c0e, whose RTL, constraints and flow the release keeps unchanged, rebuilt the design to GDS, the sign-off command gave SIGNOFF PASS under the release bars over every check in both modes at SS, TT and FF with the locked limits and the run record compared, and the project's nine own checks, the equivalence of the routed netlist with the RTL and the read-back of the hand-off views passed (run record "Whole sign-off from a clean checkout", section Release 1.0, excerpt `runs/excerpts/signoff_6446c0e.txt`). RTL is frozen at commit 6db72fb, with the side of the L fixed at S = 208.98 um (see the plan, section RTL freeze). The layout is the one first built at commit 16339fa: scan chains in clock tree order, register files clocked three levels up the tree, and every shape inside the L. The release note, `doc/release.rst`, lists the deliverables and what stays open. The figures below come from the release run.
+This is **release 1.0**, commit 6cd5424, and it is **signed off**. `make signoff` from a clean checkout of 6cd5424 rebuilt the design to GDS, the sign-off command gave SIGNOFF PASS under the release bars over every check in both modes at SS, TT and FF with the locked limits and the run record compared, and the project's nine own checks, the equivalence of the routed netlist with the RTL and the read-back of the hand-off views passed, and each of the project's checks rejected its bad input (run record "Whole sign-off from a clean checkout", section Release 1.0, excerpt `runs/excerpts/signoff_6cd5424.txt`). Later commits add only the records of that run. RTL is frozen at commit 6db72fb, with the side of the L fixed at S = 208.98 um (see the plan, section RTL freeze). The layout is the one first built at commit 16339fa: scan chains in clock tree order, register files clocked three levels up the tree, and every shape inside the L. The release note, `doc/release.rst`, lists the deliverables and what stays open. The figures below come from the release run.
 
 | target | limit | measured | worst endpoint | run |
 |---|---|---|---|---|
-| core clock at SS, setup | 909 ps | +60.7 ps | enable of the stream 1 configuration clock gate in `u_arbiter`, from a head length register of `u_classify` | release run, 6446c0e |
-| hold at SS and FF | 0 ps | +13.5 ps (FF), +47.9 ps (SS) | FF: write data of register file `u_bank_nc_4`; SS: `tl_valid` into `u_classify.in_valid` | release run, 6446c0e |
-| ring clock | 5 ns | met (within the setup figure above) | | release run, 6446c0e |
-| scan shift at 100 MHz | 10 ns | setup +264.2 ps, hold +13.5 ps | setup: `rst_n` into `u_framer.pay_read`; hold as in func | release run, 6446c0e |
-| throughput | egress beats + MACs >= window cycles | 3002 + 639 - 3002 = +639 beats | | release run, bench check, 6446c0e |
-| empty-queue latency | 12 cycles | 10 cycles | | release run, bench check, 6446c0e |
-| placed cells | 48,000 planned | 61,469 routed, of which 48,755 synthesized cells without buffers and ties (gap reported in the plan) | | release run, 6446c0e |
-| SLVT share | at most 32% | 3.6% of 61,469 cells | | release run, own check vt-mix, 6446c0e |
-| utilization of the L | 52% at RTL freeze | 50.3% routed, with hold buffers, at S = 208.98 um | | release run, own check l-utilization, 6446c0e |
-| die area | at most 43,673 um2 | 43,673 um2 (208.98 x 208.98 um) | | release run, 6446c0e |
-| grid tracks on M6 and M7 | at most 30% each | 28.7% and 28.2% | | release run, own check grid-tracks, 6446c0e |
-| shapes above M7 | none | none of 775,366 shapes in the GDS | | release run, own check gds-layers, 6446c0e |
-| shapes outside the L | none | none | | release run, own check outline, 6446c0e |
-| static IR drop | 3% per rail | 2.64% worst rail (18.5 mV) at 68.3 mW | | release run, sign-off ir check, 6446c0e |
-| DRC, LVS | clean | 0 judged markers, LVS pass | | release run, 6446c0e |
-| routing | clean | 0 router violations, 0 opens, 0 shorts | | release run, 6446c0e |
-| pin edges | as the plan | pass | | release run, own check pin-edges, 6446c0e |
-| coverage | 90% of lines and branches | 100% and 100% | | release run, 6446c0e |
-| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 19 of 20 caught | | release run, 6446c0e |
+| core clock at SS, setup | 909 ps | +60.7 ps | enable of the stream 1 configuration clock gate in `u_arbiter`, from a head length register of `u_classify` | release run, 6cd5424 |
+| hold at SS and FF | 0 ps | +13.5 ps (FF), +47.9 ps (SS) | FF: write data of register file `u_bank_nc_4`; SS: `tl_valid` into `u_classify.in_valid` | release run, 6cd5424 |
+| ring clock | 5 ns | met (within the setup figure above) | | release run, 6cd5424 |
+| scan shift at 100 MHz | 10 ns | setup +264.2 ps, hold +13.5 ps | setup: `rst_n` into `u_framer.pay_read`; hold as in func | release run, 6cd5424 |
+| throughput | egress beats + MACs >= window cycles | 3002 + 639 - 3002 = +639 beats | | release run, bench check, 6cd5424 |
+| empty-queue latency | 12 cycles | 10 cycles | | release run, bench check, 6cd5424 |
+| placed cells | 48,000 planned | 61,469 routed, of which 48,755 synthesized cells without buffers and ties (gap reported in the plan) | | release run, 6cd5424 |
+| SLVT share | at most 32% | 3.6% of 61,469 cells | | release run, own check vt-mix, 6cd5424 |
+| utilization of the L | 52% at RTL freeze | 50.3% routed, with hold buffers, at S = 208.98 um | | release run, own check l-utilization, 6cd5424 |
+| die area | at most 43,673 um2 | 43,673 um2 (208.98 x 208.98 um) | | release run, 6cd5424 |
+| grid tracks on M6 and M7 | at most 30% each | 28.7% and 28.2% | | release run, own check grid-tracks, 6cd5424 |
+| shapes above M7 | none | none of 775,366 shapes in the GDS | | release run, own check gds-layers, 6cd5424 |
+| shapes outside the L | none | none | | release run, own check outline, 6cd5424 |
+| static IR drop | 3% per rail | 2.64% worst rail (18.5 mV) at 68.3 mW | | release run, sign-off ir check, 6cd5424 |
+| DRC, LVS | clean | 0 judged markers, LVS pass | | release run, 6cd5424 |
+| routing | clean | 0 router violations, 0 opens, 0 shorts | | release run, 6cd5424 |
+| pin edges | as the plan | pass | | release run, own check pin-edges, 6cd5424 |
+| coverage | 90% of lines and branches | 100% and 100% | | release run, 6cd5424 |
+| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 19 of 20 caught | | release run, 6cd5424 |
 
 The worst paths, with the change that each would need at a 5% faster clock, are in the run record "Worst paths".
 
@@ -75,7 +75,7 @@ The test command is `make ci`.
 ## Open items
 
 - Two mutants survive: the counters' top flag after a core reset and the data flag of later beats, which no legal traffic reaches (see the testbench guide). The scoreboard judges group closes under finite credit only in directed cases, and the reset sweeps cross one register write at a time with `test_mode` low.
-- DRC runs on 89 of the die's 441 windows of 10 um a run, drawn by the sign-off command. The release run and 21 more draws on its build (`--only drc --seed 2` to `--seed 22`) covered 280 of the 341 windows that touch the L (`scripts/drc_windows.py` on the window files of those runs), and each draw passed with no judged marker. The 61 windows never drawn lie along the die's edges and over the register files, and the deck has not checked them.
+- DRC runs on 89 of the die's 441 windows of 10 um a run, drawn by the sign-off command. The release run and 21 more draws on the same layout (`--only drc --seed 2` to `--seed 22`, on the build of 6446c0e) covered 280 of the 341 windows that touch the L (`scripts/drc_windows.py` on the window files of those runs), and each draw passed with no judged marker. The 61 windows never drawn lie along the die's edges and over the register files, and the deck has not checked them.
 - LVS traces the GDS's metal and vias to every cell pin and finds no open or short, but extracts no device, because the kit has no LVS deck.
 - Sign-off's comparison of the final netlist with the RTL leaves 1,169 of its 43,911 compare points to 20,000 random cycles. All are framer registers: 507 of the skid buffer, 502 of the egress register, 128 of `align_fold` and 32 of the PCRC state (release run). The equivalence proof that `make signoff` runs on the routed netlist, and the landing checks on the placed netlist, compare every output except `scan_out` and every register file pin of the netlist with the RTL from reset, with registers not paired one to one, and cover the behaviour of those registers at the outputs. Both proofs hold `scan_en` at 0.
 - Paths through the register files, power and IR drop rest on the kit's typical-only register file view, derated by 10%, so they are estimates.
