@@ -79,5 +79,5 @@ The test command is `make ci`.
 - LVS traces the GDS's metal and vias to every cell pin and finds no open or short, but extracts no device, because the kit has no LVS deck.
 - Sign-off's comparison of the final netlist with the RTL leaves 1,169 of its 43,911 compare points to 20,000 random cycles. All are framer registers: 507 of the skid buffer, 502 of the egress register, 128 of `align_fold` and 32 of the PCRC state (release run). The equivalence proof that `make signoff` runs on the routed netlist, and the landing checks on the placed netlist, compare every output except `scan_out` and every register file pin of the netlist with the RTL from reset, with registers not paired one to one, and cover the behaviour of those registers at the outputs. Both proofs hold `scan_en` at 0.
 - Paths through the register files, power and IR drop rest on the kit's typical-only register file view, derated by 10%, so they are estimates.
-- The landing checks (`make ci`, ten steps with coverage and mutants) took 306 s on a clean clone of 363cfb2 with an empty home folder, against the 20 minutes they aim at.
+- The landing checks (`make ci`, ten steps with coverage and mutants) took 302 s on a clean clone of f4a8a74 with an empty home folder, against the 20 minutes they aim at.
 - The placed size is 61,469 cells at 4 streams against 48,000 planned; the classifier and the framer are over their estimates (see the plan, section Size).
