@@ -81,3 +81,4 @@ The test command is `make ci`.
 - Paths through the register files, power and IR drop rest on the kit's typical-only register file view, derated by 10%, so they are estimates.
 - The landing checks (`make ci`, ten steps with coverage and mutants) took 302 s on a clean clone of f4a8a74 with an empty home folder, against the 20 minutes they aim at.
 - The placed size is 61,469 cells at 4 streams against 48,000 planned; the classifier and the framer are over their estimates (see the plan, section Size).
+- The scan chains are stitched and shifted, but no ATPG has been run and no pattern set is delivered.
