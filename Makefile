@@ -11,6 +11,7 @@ include tools/tools.mk
 include tools/sim.mk
 include checks/checks.mk
 include scripts/layout_records.mk
+include eco/eco.mk
 
 .PHONY: help ci bench function-checks early model macro-views signoff integration-figures clean
 
