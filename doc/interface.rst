@@ -1,7 +1,7 @@
 IDETX interface
 ===============
 
-IDETX takes TLPs from the transaction layer, queues them by selective IDE stream and sub-stream, picks them under PCIe ordering and link credit, and hands them to the cipher partition framed as IDE TLPs: an IDE prefix, the header, the payload, a PCRC and a reserved 96-bit MAC slot. This page gives everything that can be seen at the ports and in the registers. It is the reference for the testbench and the reference model.
+IDETX takes TLPs from the transaction layer, queues them by selective IDE stream and sub-stream, picks them under PCIe ordering and link credit, and hands them to the cipher partition framed as IDE TLPs: an IDE prefix, the header, the payload, a PCRC and a reserved 96-bit MAC slot. This page gives everything that can be seen at the ports and in the registers. It describes release 1.1 and says where release 1.0 differs (see Releases). It is the reference for the testbench and the reference model.
 
 Parameters
 ----------
@@ -55,7 +55,7 @@ Clocks and resets
 
 Each reset is synchronized in its own clock by three flops. Call E1 the first rising edge of a clock at which its reset input is sampled high. The logic of that domain leaves reset after E3 and handles its inputs from E4 on.
 
-* Core reset. ``rst_n`` must be held low for at least 32 ``clk`` cycles while both clocks run. ``tl_ready`` falls within four ``clk`` edges of ``rst_n`` being sampled low, and stays low until E4. A TLP that was accepted before the reset took effect is lost, with everything queued. ``cph_valid`` is low from the fourth edge after ``rst_n`` is sampled low until the first beat after the reset. Credit updates are ignored until E4, and no TLP of a type leaves before an ``fc_init`` update of that type has been sampled after the reset. Every stream comes out of a core reset disabled, every invocation counter returns to 1 and forgets its load, and the core's sticky bits (``dropped`` and ``exhausted``) are cleared. The ring node sees the core reset, clears every stream enable in its registers, sets ``STATUS.core_reset_seen`` and sends every stream register to the core again (see Register ring for the edge at which it acts).
+* Core reset. ``rst_n`` must be held low for at least 32 ``clk`` cycles while both clocks run. ``tl_ready`` falls within four ``clk`` edges of ``rst_n`` being sampled low, and stays low until E4. A TLP that was accepted before the reset took effect is lost, with everything queued. ``cph_valid`` is low from the fourth edge after ``rst_n`` is sampled low until the first beat after the reset. Credit updates are ignored until E4, and no TLP of a type leaves before an ``fc_init`` update of that type has been sampled after the reset. Every stream comes out of a core reset disabled, with its ``tee`` setting clear in the core, every invocation counter returns to 1 and forgets its load, and the core's sticky bits (``dropped`` and ``exhausted``) are cleared. The ring node sees the core reset, clears every stream enable in its registers, sets ``STATUS.core_reset_seen`` and sends every stream register to the core again (see Register ring for the edge at which it acts).
 * Ring reset. ``ring_rst_n`` must be held low for at least 8 ``ring_clk`` cycles. While the ring logic is in reset, ``ring_out_valid`` is low and ring packets are neither consumed nor forwarded. The core keeps its configuration and keeps sending TLPs. After the ring reset the ring node sends its reset values (every stream disabled) to the core.
 * The two resets may be asserted together or in any order. Each must meet its own minimum length.
 * Test mode. With ``test_mode`` high and ``scan_en`` low, the three flops are bypassed and each reset input acts on its own domain directly. The logic of a domain is in reset at every rising edge of its clock at which its reset input is low, so ``tl_ready`` and ``cph_valid``, or ``ring_out_valid``, are low after each such edge. The logic handles its inputs from E1 on. Everything else is as in functional operation, the minimum lengths included. ``test_mode`` may change only while both reset inputs are high and at least three edges of each clock have passed since its E1, and such a change resets nothing.
@@ -300,7 +300,7 @@ The IDE prefix:
    * - 22
      - K, the stream's key set
    * - 21
-     - T, 0
+     - T, the stream's ``tee`` setting in release 1.1, and 0 in release 1.0
    * - 20
      - P, the TLP carries a PCRC
    * - 19:18
@@ -406,7 +406,7 @@ In functional operation, the ``ring_clk`` edge that samples ``ring_rst_n`` low s
    * - 16'h0000
      - ``ID``
      - R
-     - 31:16 16'h1DE7, 15:8 ``NUM_STREAMS``, 7:0 version 8'h01
+     - 31:16 16'h1DE7, 15:8 ``NUM_STREAMS``, 7:0 version (8'h02 in release 1.1, 8'h01 in release 1.0)
    * - 16'h0001
      - ``STATUS``
      - R/W1C
@@ -446,7 +446,7 @@ In functional operation, the ``ring_clk`` edge that samples ``ring_rst_n`` low s
    * - 16'h0010+s
      - ``STREAM_CFG[s]``
      - R/W
-     - 0 ``enable``, 1 ``pcrc_enable``, 3:2 posted level, 5:4 non-posted level, 7:6 completion level (0 to 3 for 1, 2, 4, 8 TLPs), 8 key set (K), 23:16 Stream ID
+     - 0 ``enable``, 1 ``pcrc_enable``, 3:2 posted level, 5:4 non-posted level, 7:6 completion level (0 to 3 for 1, 2, 4, 8 TLPs), 8 key set (K), 9 ``tee`` (release 1.1 only, as release 1.0 reads 0 there and ignores writes), 23:16 Stream ID
 
 Every register resets to 0 with the ring reset. Unused bits read 0 and ignore writes. An address not listed, or a stream register at or above ``NUM_STREAMS``, answers status 2.
 
@@ -497,3 +497,24 @@ When two requests meet
      - the core keeps the last complete transfer, so a counter that was being loaded holds its earlier value or the whole load, and a snapshot on its way is lost
    * - posted TLP and the release of a waiting request at one pick
      - the request may leave at the next pick
+
+Releases
+--------
+
+Release 1.1 adds one stream setting, ``tee``, and changes nothing else at the ports. You set it in bit 9 of ``STREAM_CFG[s]``, where it reads back as written and returns to 0 with the ring reset. It travels to the core with the other fields of the register and, like K, takes effect at the stream's next group boundary. Every IDE TLP of stream s then carries the core's active ``tee`` of the stream in bit 21 (T) of its prefix, so all TLPs of one group carry the same T. A core reset clears the active copy together with the enable, and the stream register that the ring node sends again after the reset carries the ``tee`` bit held in the ring node.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.0
+     - release 1.1
+   * - ``ID`` bits 7:0 (version)
+     - 8'h01
+     - 8'h02
+   * - ``STREAM_CFG[s]`` bit 9
+     - reads 0, ignores writes
+     - ``tee``, read/write
+   * - prefix bit 21 (T)
+     - 0
+     - the stream's active ``tee``
