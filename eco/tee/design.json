@@ -52,8 +52,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
-      "+test=ordering",
+      "+test=latency,ordering",
       "+test=credits",
       "+test=backpressure",
       "+test=aggregation",
@@ -62,7 +61,8 @@
       "+test=ring_reset",
       "+test=reset_sweep",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=tee"
     ]
   },
   "spec": "doc/interface.rst",
