@@ -255,6 +255,7 @@ $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(FINAL_ODB) $(FINAL_SPEF) constraints/$(DESIGN)_%
 # Supply feed points for the sign-off's drop check, from the final DEF
 power-sources: $(FINAL_DEF)
 	$(PYTHON) scripts/power_sources.py $(FINAL_DEF) signoff/idetx.toml
+	$(PYTHON) scripts/power_sources.py $(FINAL_DEF) signoff/idetx_tee.toml
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_RESULTS)/3_place.def
