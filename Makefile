@@ -12,6 +12,7 @@ include tools/sim.mk
 include checks/checks.mk
 include scripts/layout_records.mk
 include eco/eco.mk
+include tools/eco.mk
 
 .PHONY: help ci bench function-checks early model macro-views signoff integration-figures clean
 

@@ -5,7 +5,7 @@ ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/tee/*.patch))
 ECO_CONFIG := signoff/idetx_tee.toml
 
-.PHONY: eco-sources
+.PHONY: eco-sources eco-except
 
 # Patched copies of the RTL and the testbench; a patch that does not apply stops the build
 eco-sources: $(ECO_SRC)/patched.sha
@@ -19,3 +19,7 @@ $(ECO_SRC)/patched.sha: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv) FORCE
 			echo "eco-sources: applying $$patch"; \
 			patch -d $(ECO_SRC) -p1 --forward --batch --no-backup-if-mismatch < $$patch || { rm -f $@.new; exit 1; }; \
 		done && mv $@.new $@; fi
+
+# The [frozen] exceptions of the sign-off configuration, from the patch record
+eco-except: eco-patch
+	$(PYTHON) eco/frozen_except.py $(ECO_DIR)/patch/summary.json $(ECO_CONFIG)
