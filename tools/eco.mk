@@ -50,14 +50,26 @@ $(ECO_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha
 ECO_PATCH_LIBS := $(SS_LIBS)
 ECO_PATCH_LEFS := $(CELL_LEFS)
 
-$(ECO_PATCH_DIR)/inputs.sha: $(ECO_NETLIST) $(FINAL_DEF) FORCE
-	$(call stamp,eco/patch.py $(ECO_NETLIST) $(FINAL_NETLIST) $(FINAL_DEF) $(FLOW_SCAN_REPORT) $(ECO_PATCH_LEFS),$(ECO_PATCH_LIBS))
+ECO_NET_SLACK := $(ECO_PATCH_DIR)/net_slack.txt
+
+# Setup slack of every net of the frozen layout, which decides where the patch taps through a buffer
+$(ECO_NET_SLACK): $(FINAL_DEF) eco/net_slack.tcl
+	@mkdir -p $(ECO_PATCH_DIR) $(ECO_LOGS)
+	@SLOW_LIB_FILES='$(SS_LIBS) $(MACRO_LIBS)' FAST_LIB_FILES='$(FF_LIBS) $(MACRO_LIBS)' START_ODB=$(FINAL_ODB) \
+		START_SPEF=$(FINAL_SPEF) FUNC_SDC=$(FUNC_SDC) NET_SLACK=$@.new \
+		$(LAYPNR) -no_splash -threads $(NUM_CORES) -exit eco/net_slack.tcl > $(ECO_LOGS)/net_slack.log 2>&1 \
+		|| { tail -20 $(ECO_LOGS)/net_slack.log; exit 1; }
+	@grep '^net_slack' $(ECO_LOGS)/net_slack.log
+	@mv $@.new $@
+
+$(ECO_PATCH_DIR)/inputs.sha: $(ECO_NETLIST) $(FINAL_DEF) $(ECO_NET_SLACK) FORCE
+	$(call stamp,eco/patch.py $(ECO_NETLIST) $(FINAL_NETLIST) $(FINAL_DEF) $(FLOW_SCAN_REPORT) $(ECO_NET_SLACK) $(ECO_PATCH_LEFS),$(ECO_PATCH_LIBS))
 
 $(ECO_EDITS): $(ECO_PATCH_DIR)/inputs.sha
 	@mkdir -p $(ECO_PATCH_DIR) $(ECO_REPORTS)
 	@echo "eco-patch: eco/patch.py, log in $(ECO_PATCH_DIR)/patch.log"
 	@set -o pipefail; $(PYTHON) eco/patch.py --liberty $(ECO_PATCH_LIBS) --lef $(ECO_PATCH_LEFS) \
-		--new $(ECO_NETLIST) --layout $(FINAL_NETLIST) --def $(FINAL_DEF) --chains $(FLOW_SCAN_REPORT) \
+		--new $(ECO_NETLIST) --layout $(FINAL_NETLIST) --def $(FINAL_DEF) --chains $(FLOW_SCAN_REPORT) --net-slack $(ECO_NET_SLACK) \
 		--tcl $@.new --summary $(ECO_PATCH_DIR)/summary.txt --chains-out $(ECO_SCAN_REPORT) --work $(ECO_PATCH_DIR)/miters \
 		2>&1 | tee $(ECO_PATCH_DIR)/patch.log
 	@mv $@.new $@
