@@ -449,6 +449,10 @@ def main():
     parser.add_argument("--new", required=True, help="synthesized netlist of the patched design")
     parser.add_argument("--layout", required=True, help="netlist of the routed frozen design")
     parser.add_argument("--def", dest="def_file", required=True, help="DEF of the routed frozen design")
+    parser.add_argument("--net-slack", required=True, help="setup slack of each layout net, in ps")
+    parser.add_argument("--isolate-below", type=float, default=120.0, help="slack under which a tapped net gets a buffer, in ps")
+    parser.add_argument("--isolate-beyond", type=float, default=10.0, help="distance of the new loads beyond which, in um")
+    parser.add_argument("--isolation-buffer", default="BUFx2_ASAP7_75t_R")
     parser.add_argument("--chains", required=True, help="scan chain report of the frozen layout")
     parser.add_argument("--prefix", default="eco_tee")
     parser.add_argument("--tcl", required=True, help="layout edits to write")
@@ -691,47 +695,90 @@ def main():
 
     # A new cell goes where its output is used: beside the register that it feeds, or
     # beside the new cells that it feeds. A new register goes beside its input cone.
-    loads_of = defaultdict(list)
-    for name, _, inputs, outputs, _ in created:
-        for net in inputs.values():
-            loads_of[net].append(name)
-    for inst, pin, current, target in rewired:
-        loads_of[target].append(("sink", inst))
-    for flop in new_sequential:
-        loads_of[data_nets[flop]].append(flop)
-    outputs_of = {name: list(outputs.values()) for name, _, _, outputs, _ in created}
-    outputs_of.update({flop: [new_flop_nets[flop]] for flop in new_sequential})
-    inputs_of = {name: list(inputs.values()) for name, _, inputs, _, _ in created}
-    inputs_of.update({flop: [data_nets[flop]] for flop in new_sequential})
-
     def fixed_point(net):
         source = layout.driver.get(net)
         if source and source[0] != "port" and source[0] in locations:
             return locations[source[0]]
         return None
 
-    place = {name: None for name in outputs_of}
-    for _ in range(40):
-        for name in place:
-            points = []
-            if name not in new_sequential:
-                for net in outputs_of[name]:
-                    for load in loads_of[net]:
-                        if isinstance(load, tuple):
-                            points.append(locations[load[1]])
-                        elif place[load] is not None:
-                            points.append(place[load])
-            if not points:
-                for net in inputs_of[name]:
-                    point = fixed_point(net)
-                    if point is not None:
-                        points.append(point)
-                    elif new.driver.get(net) is None:
-                        for other, nets in outputs_of.items():
-                            if net in nets and place[other] is not None:
-                                points.append(place[other])
-            if points:
-                place[name] = _mean(points)
+    def plan(created, data_nets, rewired, fixed_place):
+        loads_of = defaultdict(list)
+        for name, _, inputs, outputs, _ in created:
+            for net in inputs.values():
+                loads_of[net].append(name)
+        for inst, pin, current, target in rewired:
+            loads_of[target].append(("sink", inst))
+        for flop in new_sequential:
+            loads_of[data_nets[flop]].append(flop)
+        outputs_of = {name: list(outputs.values()) for name, _, _, outputs, _ in created}
+        outputs_of.update({flop: [new_flop_nets[flop]] for flop in new_sequential})
+        inputs_of = {name: list(inputs.values()) for name, _, inputs, _, _ in created}
+        inputs_of.update({flop: [data_nets[flop]] for flop in new_sequential})
+        producer = {net: name for name, nets in outputs_of.items() for net in nets}
+        place = {name: fixed_place.get(name) for name in outputs_of}
+        for _ in range(40):
+            for name in place:
+                if name in fixed_place:
+                    continue
+                points = []
+                if name not in new_sequential:
+                    for net in outputs_of[name]:
+                        for load in loads_of[net]:
+                            if isinstance(load, tuple):
+                                points.append(locations[load[1]])
+                            elif place[load] is not None:
+                                points.append(place[load])
+                if not points:
+                    for net in inputs_of[name]:
+                        point = fixed_point(net)
+                        if point is None and net in producer:
+                            point = place[producer[net]]
+                        if point is not None:
+                            points.append(point)
+                if points:
+                    place[name] = _mean(points)
+        return place, loads_of
+
+    place, loads_of = plan(created, data_nets, rewired, {})
+
+    # A layout net with little setup slack, tapped by new cells far from its driver,
+    # is tapped through a buffer beside the driver, so that the new loads and their
+    # wire do not slow its own paths
+    slack = {}
+    for line in Path(arguments.net_slack).read_text().splitlines():
+        net, value = line.rsplit(" ", 1)
+        slack[net.replace("\\", "")] = float(value)
+    isolated = {}
+    fixed_place = {}
+    reach = arguments.isolate_beyond * 1000
+    for net in sorted(loads_of):
+        if net in created_nets or net not in layout.driver or layout.driver[net][0] == "port":
+            continue
+        if slack.get(net, float("inf")) >= arguments.isolate_below:
+            continue
+        driver = fixed_point(net)
+        if driver is None:
+            continue
+        far = 0
+        for load in loads_of[net]:
+            point = locations[load[1]] if isinstance(load, tuple) else place[load]
+            if point is not None:
+                far = max(far, abs(point[0] - driver[0]) + abs(point[1] - driver[1]))
+        if far <= reach:
+            continue
+        name = new_name("cell")
+        output = new_name("net")
+        created_nets[output] = []
+        isolated[net] = output
+        fixed_place[name] = driver
+        created.append((name, arguments.isolation_buffer, {"A": net}, {"Y": output}, f"isolation of {net}"))
+    created = [(name, cell, inputs if name in fixed_place else {p: isolated.get(n, n) for p, n in inputs.items()},
+                outputs, source) for name, cell, inputs, outputs, source in created]
+    data_nets = {flop: isolated.get(net, net) for flop, net in data_nets.items()}
+    rewired = [(inst, pin, current, isolated.get(target, target)) for inst, pin, current, target in rewired]
+    log(f"{len(isolated)} tapped nets with under {arguments.isolate_below:g} ps of setup slack and loads over "
+        f"{arguments.isolate_beyond:g} um away get a buffer beside their driver")
+    place, loads_of = plan(created, data_nets, rewired, fixed_place)
     unplaced = [name for name, point in place.items() if point is None]
     if unplaced:
         fail(f"no location for {unplaced[:5]}")
