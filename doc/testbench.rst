@@ -8,7 +8,7 @@ Drivers change the inputs at the falling edge of their clock, and the monitors j
 Running it
 ----------
 
-You run one test in the four-state simulator with ``make sim TEST=NAME``, and a random run with ``make sim TEST=random SEED=N``. The command lines are in ``tools/sim.mk``. ``make bench`` runs sign-off's design and bench checks, which build the bench in Verilator and run all twelve runs. ``make function-checks`` adds the mutant and coverage checks, as every landing does.
+You run one test in the four-state simulator with ``make sim TEST=NAME``, and a random run with ``make sim TEST=random SEED=N``. The command lines are in ``tools/sim.mk``, and ``make sim`` fails unless the run prints ``BENCH PASS``. These commands and ``make bench`` run the release 1.0 bench, and Release 1.1 below says how you run the other. ``make bench`` runs sign-off's design and bench checks, which build the bench in Verilator and run all twelve runs. ``make function-checks`` adds the mutant and coverage checks, as every landing does.
 
 .. list-table::
    :header-rows: 1
@@ -16,7 +16,7 @@ You run one test in the four-state simulator with ``make sim TEST=NAME``, and a 
    * - plusarg
      - meaning
    * - ``+test=NAME``
-     - the run, one of the names below
+     - the run, one of the names below (release 1.1 also takes ``tee`` and a comma list)
    * - ``+seed=N``
      - seed of the traffic and of the ``ring_clk`` phase (default 1)
    * - ``+period_ns=P``
@@ -24,9 +24,9 @@ You run one test in the four-state simulator with ``make sim TEST=NAME``, and a 
    * - ``+debug``
      - one line for every TLP that leaves, with its M bit and counter
 
-Sign-off builds the bench in about 25 s at ``make -j 4`` (6 s to verilate and 17 s to compile the C++). Keep every new timed task in ``test_steps``. Verilator copies the body of a module-level task into each of its callers, and with the runs at module level the same build took 26 s to verilate and about 9 minutes to compile.
+Sign-off builds the release 1.0 bench in about 25 s at ``make -j 4`` (6 s to verilate and 17 s to compile the C++). Keep every new timed task in ``test_steps``. Verilator copies the body of a module-level task into each of its callers, and with the runs at module level the same build took 26 s to verilate and about 9 minutes to compile.
 
-In ``make bench`` on commit 6dd3ccf a run took between 0.25 and 5.2 s in the sign-off build, and all twelve took 8.2 s. The longest is ``test=reset_sweep`` with 271,746 ``clk`` cycles. Every run has a watchdog of 400,000 ``clk`` cycles. Both resets are held at time zero, and no output is judged before the reset has acted, so a run may start from any state.
+In the release 1.0 ``make bench`` on commit 6dd3ccf a run took between 0.25 and 5.2 s in the sign-off build, and all twelve took 8.2 s. The longest is ``test=reset_sweep`` with 271,746 ``clk`` cycles. Every run has a watchdog of 400,000 ``clk`` cycles, counted from time zero, so in release 1.1 the runs latency and ordering share one. Both resets are held at time zero, and no output is judged before the reset has acted, so a run may start from any state.
 
 What the scoreboard checks
 --------------------------
@@ -46,7 +46,7 @@ These checks are active in every run:
 * With ``test_mode`` high, ``tl_ready``, ``cph_valid`` and ``ring_out_valid`` are low from the edge that samples their reset low, and E1 is the first edge that is judged as out of reset.
 * A ``CORE_STATUS`` bit must be set when a discard is known to have happened before the snapshot was asked for, and may be set only when a discard may have happened since the last core reset or ``CONTROL`` write.
 
-Where the interface leaves the exact cycle of an event open, the scoreboard accepts every outcome the interface allows. A stream whose settings are on their way may use the old or the new settings for a new group, and TLPs of a stream that is being disabled may leave or be discarded.
+Where the interface leaves the exact cycle of an event open, the scoreboard accepts every outcome the interface allows. A stream whose settings are on their way may use the old or the new settings for a new group, and TLPs of a stream that is being disabled may leave or be discarded. The release 1.1 bench narrows the first rule once ``STATUS.busy`` reads clear (see Release 1.1).
 
 Runs
 ----
@@ -92,7 +92,7 @@ Runs
      - 24,000 cycles of random events under random traffic on every stream: settings changed under traffic, credit starved and returned, counters driven to exhaustion, core and ring resets, register accesses, requests held without credit, new credit scales, and sticky-bit checks.
      -
 
-The cases R9 to R13 of the design review are covered by the flow and its checks, not by the testbench.
+The cases R9 to R13 of the design review are covered by the flow and its checks, not by the testbench. The table lists the runs of release 1.0. Release 1.1 runs ``test=latency`` and ``test=ordering`` in one simulation and adds ``test=tee``.
 
 Reset sweep
 -----------
@@ -158,12 +158,12 @@ The counter cases run with every stream disabled and use the three counters of s
      - 33
      - ``core_reset_seen`` as E3 of the core reset falls before or after E2 of the ring reset (21 and 12 cases)
 
-A core offset counts ``clk`` cycles from the ``ring_clk`` edge before the one that takes the write, and a negative offset asserts the core reset first and sends the write that many cycles later. Both resets together start at a core offset, with the ring reset from the next ``ring_clk`` edge. A ring offset counts edges from the one that takes the write to the one that samples ``ring_rst_n`` low, so at 0 one edge does both. The counts of outcomes are those of ``make bench`` on commit 6dd3ccf.
+A core offset counts ``clk`` cycles from the ``ring_clk`` edge before the one that takes the write, and a negative offset asserts the core reset first and sends the write that many cycles later. Both resets together start at a core offset, with the ring reset from the next ``ring_clk`` edge. A ring offset counts edges from the one that takes the write to the one that samples ``ring_rst_n`` low, so at 0 one edge does both. The counts of outcomes are those of the release 1.0 ``make bench`` on commit 6dd3ccf.
 
 Protocol model cases
 --------------------
 
-The counterexample cases of the protocol models are directed cases at the end of two runs. The bench sweeps the spacing of the colliding events as each case asks.
+The counterexample cases of the protocol models are directed cases at the end of two runs. In release 1.1 the cases of ``test=ordering`` run in the second part of ``test=latency,ordering``. The bench sweeps the spacing of the colliding events as each case asks.
 
 .. list-table::
    :header-rows: 1
@@ -199,6 +199,132 @@ The counterexample cases of the protocol models are directed cases at the end of
      - ``test=credits``
      - two ``fc_init`` updates on consecutive cycles: the first write closes its group, the second waits
 
+Release 1.1
+-----------
+
+Release 1.1 adds the stream setting ``tee`` in bit 9 of ``STREAM_CFG``. The core copies it into its active settings at the stream's next group boundary and places it in bit 21 (T) of every IDE prefix, and ``ID`` reports version 8'h02. The release 1.0 bench in ``tb/`` is frozen, because it remains the bench of a product. The release 1.1 bench is the same bench with the patch ``eco/tee/bench.patch``, which ``make eco-sources`` applies with the RTL patch to copies in ``build/eco/tee/src``.
+
+Changes to the model and the scoreboard
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The model builds the expected prefix with T from the stream's settings at the group boundary, so T is judged on every IDE TLP of every run, like the other prefix fields. Every run ends with a line that counts the IDE TLPs that left with T clear and with T set.
+* The ring model keeps bit 9 of ``STREAM_CFG`` (the register reads back bits 9:0 and 23:16) and expects version 8'h02 in every ``ID`` read.
+* After a stream register write, the bench notes the ``clk`` edge at which it reads ``STATUS.busy`` clear, since the core holds the new settings by then. A group whose first TLP arrived after that edge must carry the new settings whole, T included. The settings before the write, which the model also keeps for every TLP queued before the write settled, are accepted only for TLPs that arrived up to that edge. An open group keeps its settings, as before.
+* The shared set-ups set ``tee`` on some streams, so that most runs send TLPs with T set. The common stream settings set it on streams 2 and 3, ``test=workload`` on streams 1 and 2, ``test=aggregation`` on half the streams of each pass and on streams 2 and 3 when the levels change under traffic, and the ``STREAM_CFG`` cases of ``test=reset_sweep`` in setting B and in half of the settings C.
+* In ``test=random`` the ``tee`` bit of every setting is the parity of its Stream ID. The random draws, and with them the traffic, are therefore those of release 1.0.
+* One ``+test`` plusarg may name several runs separated by commas, which run in turn in one simulation. The simulation ends with one verdict, after the model has resolved every queue, and its watchdog counts from time zero.
+
+The run test=tee
+~~~~~~~~~~~~~~~~
+
+The run keeps infinite credit and runs its cases in the order of the table. It fails at the end unless it has seen both values of T.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - case
+     - what it drives
+     - what must follow
+   * - registers
+     - A read of ``ID``, then three writes to every ``STREAM_CFG``, each sent to the core: all ones without the enable, ``tee`` alone, and all ones without the enable and ``tee``.
+     - Version 8'h02, and the reads 32'h00FF_03FE, 32'h0000_0200 and 32'h00FF_01FE.
+   * - side by side
+     - Every stream enabled with mixed levels, PCRC and K, and ``tee`` set on the odd streams. Random traffic on every stream (80% IDE) for 3,000 cycles with the cipher taking 70% of the beats. Then every stream's ``tee`` is inverted under traffic for 2,000 more cycles before the queues drain.
+     - TLPs with T clear and with T set both leave in the first part. The scoreboard judges T of every TLP under the rule above.
+   * - open group
+     - Run twice, on the posted sub-stream of stream 1 with ``tee`` clear and on the completion sub-stream of stream 2 with ``tee`` set, at level 8. With the cipher stalled, six non-IDE TLPs fill the framer and seven IDE TLPs are queued behind them, all present before the first of them is picked. The cipher takes the fillers and one beat of the first IDE TLP and stalls again. The inverted ``tee`` is then written, read back once ``STATUS.busy`` is clear, and nine more IDE TLPs are queued before the cipher resumes.
+     - The first IDE TLP started to leave before the write. The seven and the first of the nine leave as one group of eight with the old T and M on the eighth only. The other eight leave as one group with the new T and M on the last.
+   * - ring reset
+     - Streams 0 and 1 with ``tee`` set and stream 2 with it clear, under traffic with the cipher taking 90% of the beats. An 8-cycle ring reset, after which stream 0 is written again with ``tee`` set. Later stream 1 is written with ``tee`` clear and stream 2 with it set.
+     - TLPs with T set leave during the reset, because the core keeps its settings. ``STREAM_CFG[0]`` reads the new write and ``STREAM_CFG[1]`` reads 0. TLPs with T set leave again after the recovery.
+   * - core reset
+     - Stream 0 with ``tee`` set and streams 1 and 2 with it clear, under traffic. A 32-cycle core reset, with a posted write of stream 1 offered 12 cycles into it and held through it. Once ``STATUS.core_in_reset`` reads 1, ``STREAM_CFG[1]`` is written with the enable and ``tee`` set. Streams 0 and 2 are enabled again later with ``tee`` inverted.
+     - The held TLP is taken from E4 on. The write reaches the core after the stream registers that the ring node sends again and keeps its enable. ``STREAM_CFG[0]`` reads the enable clear and ``tee`` still set, ``STREAM_CFG[1]`` reads the write, and ``STREAM_CFG[2]`` reads the enable and ``tee`` clear.
+
+The run test=latency,ordering
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off accepts at most twelve runs, so the release 1.1 bench runs ``test=latency`` and then ``test=ordering`` in one simulation, with the plusarg ``+test=latency,ordering``. The ordering cases start from the state that the latency cases leave, without a reset in between, and set their own stream settings and credit as before. The run prints ``FIGURE empty_queue_latency_cycles`` as ``test=latency`` did, and a failure in either part fails the run.
+
+Running the release 1.1 bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+You run one test of the release 1.1 bench in the four-state simulator with ``SIM_DESIGN`` set to the release's design file. ``make sim`` then makes the patched copies first and writes its log to ``build/sim/tee``.
+
+.. code-block:: sh
+
+   make sim SIM_DESIGN=eco/tee/design.json TEST=tee
+   make sim SIM_DESIGN=eco/tee/design.json TEST=latency,ordering
+   make sim SIM_DESIGN=eco/tee/design.json TEST=random SEED=2
+
+Sign-off's design and bench checks of release 1.1 read the patched copies and the register file view, which they do not build. Make both first:
+
+.. code-block:: sh
+
+   make eco-sources macro-views
+   signoff run signoff/idetx_tee.toml --only lock,design,bench
+
+On commit 0e7f5a1 this sign-off run passed all twelve runs, and its bench check took 36 s with the build. The same command on ``signoff/idetx.toml``, which ``make bench`` runs, took 39 s just after it. The table gives each run's wall time from the simulator's report and its count of IDE TLPs by T. Every run that both benches share ended at the same simulated time, with the same counts of TLPs sent, checked and discarded, as in release 1.0, and ``test=reset_sweep`` gave the same counts of outcomes as the table under Reset sweep.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - wall time (s)
+     - T clear
+     - T set
+   * - ``test=workload``
+     - 0.41
+     - 1,870
+     - 1,020
+   * - ``test=latency,ordering``
+     - 0.65
+     - 1,720
+     - 146
+   * - ``test=credits``
+     - 1.69
+     - 309
+     - 29
+   * - ``test=backpressure``
+     - 0.32
+     - 334
+     - 343
+   * - ``test=aggregation``
+     - 0.12
+     - 507
+     - 262
+   * - ``test=ring``
+     - 0.48
+     - 221
+     - 0
+   * - ``test=core_reset``
+     - 0.46
+     - 478
+     - 332
+   * - ``test=ring_reset``
+     - 0.54
+     - 659
+     - 485
+   * - ``test=reset_sweep``
+     - 4.98
+     - 5,080
+     - 6,041
+   * - ``test=random +seed=1``
+     - 0.68
+     - 1,267
+     - 977
+   * - ``test=random +seed=2``
+     - 0.85
+     - 460
+     - 653
+   * - ``test=tee``
+     - 0.43
+     - 1,176
+     - 1,571
+
+In the four-state simulator, ``make sim SIM_DESIGN=eco/tee/design.json TEST=tee`` passed with 1,090 IDE TLPs with T clear and 1,596 with T set, and ``make sim SIM_DESIGN=eco/tee/design.json TEST=latency,ordering`` passed with an empty-queue latency of 10 cycles. ``make sim TEST=workload`` passed with and without the release 1.1 setting and gave the same figures in both (3,002 beats in a window of 3,002 cycles, and 639 MACs).
+
 Assumptions
 -----------
 
@@ -221,3 +347,10 @@ Not checked
 * The ``at_top`` flag of a counter after a core reset. The flag is read only for picks of an enabled stream, and every stream leaves the reset disabled. The next enable sets it to ``loaded`` and ``at_top``, where the reset has cleared ``loaded``, and a load sets it from the loaded value, so no port shows what the reset left in it.
 * The data flag that the classifier keeps for the beats after the first. A TLP without data is one beat, so every later beat belongs to a TLP with data and the flag is always 1 where it is used. No legal traffic shows a fault in it.
 * Runs of the RTL from an all-ones state. The RTL's assertions are active from the first edge, and the framer's FIFO assertion fails at time 0, before the reset has acted. Sign-off starts the netlists, which carry no assertions, from all ones and from three random states.
+
+Not checked in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The reset value of the core's active ``tee``. A mutant that resets it to 1 passes every run, because every stream leaves a core reset disabled and the ring node sends ``STREAM_CFG`` again, with its ``tee`` bit, before the stream can send. No port shows what the reset left in the core's copy.
+* The open group case of ``test=tee`` relies on the framer holding few TLPs (a pick queue of two in this RTL). If a later RTL holds more, the case fails with a message instead of passing without testing an open group.
+* ``test=ring`` never sends a TLP with T set (T was clear on all 221 of its IDE TLPs in the sign-off run above).
