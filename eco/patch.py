@@ -436,6 +436,11 @@ def base_function(cell):
     return re.sub(r"x[0-9p]+f?_ASAP7_75t_(R|L|SL)$", "", cell)
 
 
+# The database keeps the brackets of a flattened name escaped
+def database_name(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
 def tcl_name(name):
     return "{" + name + "}"
 
@@ -557,15 +562,12 @@ def main():
         reuse[pairs[index][1]].append(pairs[index][3])
     log(f"{len(cone_nets)} nets in the changed cones, {len(pairs)} alike in simulation, {len(reuse)} proved equal to a layout net")
 
-    # Input ports reach the logic through the input buffers of the layout
+    # Input ports reach the logic through the buffer that each drives in the layout
     def port_net(port):
-        loads = layout.loads.get(port, [])
-        if len(loads) == 1 and loads[0][0] != "port":
-            inst, _ = loads[0]
-            cell, pins = layout.insts[inst]
-            if base_function(cell) == "BUF" and inst.startswith("input"):
-                return pins["Y"]
-        return port
+        for inst, _ in layout.loads.get(port, []):
+            if inst != "port" and base_function(layout.insts[inst][0]) == "BUF":
+                return layout.insts[inst][1]["Y"]
+        fail(f"input {port} drives no buffer in the layout")
 
     edits = []
     created = []
@@ -853,7 +855,7 @@ def main():
             lines.append(f"lappend eco_touched_nets {tcl_name(net)}")
     for flop, twin, data_net, neighbour in flops:
         lines.append(f"# new register {flop}, beside {neighbour}")
-        lines.append(f"set inst [eco_inst $block $db {twin} {tcl_name(flop)}]")
+        lines.append(f"set inst [eco_inst $block $db {twin} {tcl_name(database_name(flop))}]")
         lines.append("lappend eco_new_insts $inst")
         lines.append(f"set neighbour [eco_find $block {tcl_name(neighbour)}]")
         lines.append(f"eco_connect [$inst findITerm D] [eco_net $block {tcl_name(data_net)}]")
