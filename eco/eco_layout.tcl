@@ -61,9 +61,29 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 check_placement -verbose
+
+# Buffer the new nets whose slew or load is over its limit. Start cells may not
+# change, so the repair can only add buffers.
+estimate_parasitics -placement
+foreach inst $held {
+    $inst setDoNotTouch 1
+}
+repair_design
+foreach inst $held {
+    $inst setDoNotTouch 0
+}
+detailed_placement
+check_placement -verbose
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }
+set added 0
+foreach inst [$block getInsts] {
+    if {![dict exists $start_status [$inst getName]]} {
+        incr added
+    }
+}
+puts "eco: [expr {$added - [llength $eco_new_insts]}] buffers added by the repair"
 
 # Every start cell must stand where it stood
 set moved 0
@@ -82,7 +102,18 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 
-# Wires of every net whose pins changed are routed again
+# Wires of every net whose pins changed are routed again: the nets that the edits
+# named, and every net of a new cell
+foreach inst [$block getInsts] {
+    if {![dict exists $start_status [$inst getName]]} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                lappend eco_touched_nets [$net getName]
+            }
+        }
+    }
+}
 set rerouted 0
 foreach name [lsort -unique $eco_touched_nets] {
     set net [$block findNet $name]

@@ -456,7 +456,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="DEF of the routed frozen design")
     parser.add_argument("--net-slack", required=True, help="setup slack of each layout net, in ps")
     parser.add_argument("--isolate-below", type=float, default=120.0, help="slack under which a tapped net gets a buffer, in ps")
-    parser.add_argument("--isolate-beyond", type=float, default=10.0, help="distance of the new loads beyond which, in um")
+    parser.add_argument("--isolate-beyond", type=float, default=20.0, help="distance of the new loads beyond which, in um")
     parser.add_argument("--isolation-buffer", default="BUFx2_ASAP7_75t_R")
     parser.add_argument("--chains", required=True, help="scan chain report of the frozen layout")
     parser.add_argument("--prefix", default="eco_tee")
@@ -696,7 +696,8 @@ def main():
         data_nets[flop] = resolve(new.insts[flop][1]["D"], locations[namesake])
 
     # A new cell goes where its output is used: beside the register that it feeds, or
-    # beside the new cells that it feeds. A new register goes beside its input cone.
+    # beside the new cells that it feeds. A new register goes between its input cone
+    # and its loads.
     def fixed_point(net):
         source = layout.driver.get(net)
         if source and source[0] != "port" and source[0] in locations:
@@ -723,14 +724,13 @@ def main():
                 if name in fixed_place:
                     continue
                 points = []
-                if name not in new_sequential:
-                    for net in outputs_of[name]:
-                        for load in loads_of[net]:
-                            if isinstance(load, tuple):
-                                points.append(locations[load[1]])
-                            elif place[load] is not None:
-                                points.append(place[load])
-                if not points:
+                for net in outputs_of[name]:
+                    for load in loads_of[net]:
+                        if isinstance(load, tuple):
+                            points.append(locations[load[1]])
+                        elif place[load] is not None:
+                            points.append(place[load])
+                if not points or name in new_sequential:
                     for net in inputs_of[name]:
                         point = fixed_point(net)
                         if point is None and net in producer:
