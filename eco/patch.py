@@ -796,6 +796,8 @@ def main():
         x, y = place[flop]
         neighbour = min(candidates, key=lambda n: (abs(locations[n][0] - x) + abs(locations[n][1] - y), n))
         flops.append((flop, scan_twin(cell), data_nets[flop], neighbour))
+        # Stand beside the neighbour, whose clock net it joins: a far sink slows that net's edges
+        place[flop] = locations[neighbour]
 
     # Chains of the layout, traced from each scan input through buffers and inverters
     chain_of = {}
