@@ -104,3 +104,16 @@ $(ECO_FINAL_GDS): $(ECO_FINAL_DEF) $(GDS_TECH)
 $(ECO_FLOW_DIR)/final.png: $(ECO_FINAL_DEF) flow/save_image.tcl
 	QT_QPA_PLATFORM=offscreen LEFS='$(CELL_LEFS)' DEF=$< IMAGE=$@ IMAGE_WIDTH=800 \
 		$(OPENROAD) -no_splash -gui -exit flow/save_image.tcl > $(ECO_LOGS)/final_png.log 2>&1
+
+$(ECO_FINAL_ODB) $(ECO_FINAL_SPEF) $(ECO_FINAL_NETLIST): $(ECO_FINAL_DEF)
+
+# Hand-off views of release 1.1, written as those of the frozen design
+ECO_VIEWS_DIR := $(ECO_DIR)/views
+ECO_VIEWS := $(patsubst $(VIEWS_DIR)/%,$(ECO_VIEWS_DIR)/%,$(VIEWS))
+
+.PHONY: views-tee
+
+views: views-tee
+views-tee: $(ECO_VIEWS)
+
+$(eval $(call view_rules,$(ECO_VIEWS_DIR),$(ECO_FINAL_ODB),$(ECO_FINAL_SPEF),$(ECO_FINAL_GDS),$(ECO_LOGS)))

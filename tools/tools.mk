@@ -217,40 +217,45 @@ views: $(VIEWS)
 
 $(FINAL_ODB) $(FINAL_SPEF): $(FINAL_DEF)
 
+# Rules of one release's views: $(call view_rules,FOLDER,ODB,SPEF,GDS,LOGS)
+define view_rules
 # Abstract and netlists in one session; the abstract is checked as it is written
-$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_lvs.v &: $(FINAL_ODB) scripts/write_views.tcl scripts/check_abstract.py
-	@mkdir -p $(VIEWS_DIR) $(FLOW_LOGS)
-	VIEW=abstract VIEWS_DIR=$(VIEWS_DIR) FINAL_ODB=$(FINAL_ODB) \
-		$(LAYPNR) -no_splash -threads $(NUM_CORES) -exit scripts/write_views.tcl > $(FLOW_LOGS)/views_abstract.log 2>&1 \
-		|| { tail -20 $(FLOW_LOGS)/views_abstract.log; exit 1; }
-	grep '^write_views' $(FLOW_LOGS)/views_abstract.log
-	$(PYTHON) scripts/check_abstract.py $(VIEWS_DIR)/$(DESIGN).lef || { rm -f $(VIEWS_DIR)/$(DESIGN).lef; exit 1; }
+$(1)/$(DESIGN).lef $(1)/$(DESIGN).v $(1)/$(DESIGN)_lvs.v &: $(2) scripts/write_views.tcl scripts/check_abstract.py
+	@mkdir -p $(1) $(5)
+	VIEW=abstract VIEWS_DIR=$(1) FINAL_ODB=$(2) \
+		$(LAYPNR) -no_splash -threads $(NUM_CORES) -exit scripts/write_views.tcl > $(5)/views_abstract.log 2>&1 \
+		|| { tail -20 $(5)/views_abstract.log; exit 1; }
+	grep '^write_views' $(5)/views_abstract.log
+	$(PYTHON) scripts/check_abstract.py $(1)/$(DESIGN).lef || { rm -f $(1)/$(DESIGN).lef; exit 1; }
 
 # Each corner's timing model in a session of its own, from the views constraints
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(FINAL_ODB) $(FINAL_SPEF) $(VIEWS_SDC) $(FUNC_SDC) scripts/write_views.tcl
-	@mkdir -p $(VIEWS_DIR) $(FLOW_LOGS)
-	VIEW=$* VIEWS_DIR=$(VIEWS_DIR) FINAL_ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) VIEWS_SDC=$(VIEWS_SDC) LIB_FILES='$(VIEWS_LIBS_$*)' \
-		$(LAYPNR) -no_splash -threads $(NUM_CORES) -exit scripts/write_views.tcl > $(FLOW_LOGS)/views_$*.log 2>&1 \
-		|| { tail -20 $(FLOW_LOGS)/views_$*.log; exit 1; }
-	grep '^write_views' $(FLOW_LOGS)/views_$*.log
+$(1)/$(DESIGN)_%.lib: $(2) $(3) $(VIEWS_SDC) $(FUNC_SDC) scripts/write_views.tcl
+	@mkdir -p $(1) $(5)
+	VIEW=$$* VIEWS_DIR=$(1) FINAL_ODB=$(2) SPEF=$(3) VIEWS_SDC=$(VIEWS_SDC) LIB_FILES='$$(VIEWS_LIBS_$$*)' \
+		$(LAYPNR) -no_splash -threads $(NUM_CORES) -exit scripts/write_views.tcl > $(5)/views_$$*.log 2>&1 \
+		|| { tail -20 $(5)/views_$$*.log; exit 1; }
+	grep '^write_views' $(5)/views_$$*.log
 
 # The kit has one extraction rule set, so every corner takes the same parasitics
-$(VIEWS_DIR)/$(DESIGN)_%.spef: $(FINAL_SPEF)
-	@mkdir -p $(@D)
-	cp $< $@
+$(1)/$(DESIGN)_%.spef: $(3)
+	@mkdir -p $$(@D)
+	cp $$< $$@
 
-$(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_GDS)
-	@mkdir -p $(@D)
-	cp $< $@
+$(1)/$(DESIGN).gds: $(4)
+	@mkdir -p $$(@D)
+	cp $$< $$@
 
 # Each mode's constraints standing alone, resolved on the final layout in a session of its own
-$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(FINAL_ODB) $(FINAL_SPEF) constraints/$(DESIGN)_%.sdc scripts/write_views.tcl
-	@mkdir -p $(VIEWS_DIR) $(FLOW_LOGS)
-	VIEW=$* VIEWS_DIR=$(VIEWS_DIR) FINAL_ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) MODE_SDC=constraints/$(DESIGN)_$*.sdc \
+$(1)/$(DESIGN)_%.sdc: $(2) $(3) constraints/$(DESIGN)_%.sdc scripts/write_views.tcl
+	@mkdir -p $(1) $(5)
+	VIEW=$$* VIEWS_DIR=$(1) FINAL_ODB=$(2) SPEF=$(3) MODE_SDC=constraints/$(DESIGN)_$$*.sdc \
 		SLOW_LIB_FILES='$(VIEWS_LIBS_ss)' FAST_LIB_FILES='$(VIEWS_LIBS_ff)' \
-		$(LAYPNR) -no_splash -threads $(NUM_CORES) -exit scripts/write_views.tcl > $(FLOW_LOGS)/views_$*.log 2>&1 \
-		|| { tail -20 $(FLOW_LOGS)/views_$*.log; exit 1; }
-	grep '^write_views' $(FLOW_LOGS)/views_$*.log
+		$(LAYPNR) -no_splash -threads $(NUM_CORES) -exit scripts/write_views.tcl > $(5)/views_$$*.log 2>&1 \
+		|| { tail -20 $(5)/views_$$*.log; exit 1; }
+	grep '^write_views' $(5)/views_$$*.log
+endef
+
+$(eval $(call view_rules,$(VIEWS_DIR),$(FINAL_ODB),$(FINAL_SPEF),$(FINAL_GDS),$(FLOW_LOGS)))
 
 # Supply feed points for the sign-off's drop check, from the final DEF
 power-sources: $(FINAL_DEF)
