@@ -117,3 +117,13 @@ views: views-tee
 views-tee: $(ECO_VIEWS)
 
 $(eval $(call view_rules,$(ECO_VIEWS_DIR),$(ECO_FINAL_ODB),$(ECO_FINAL_SPEF),$(ECO_FINAL_GDS),$(ECO_LOGS)))
+
+# The routed 1.1 netlist against the patched RTL, with the stages of its own synthesis as hints
+EQ_FINAL_TEE_DIR = $(shell realpath -m $(ECO_DIR)/eqcheck_final)
+
+.PHONY: equivalence-final-tee eqcheck-final-tee
+
+eqcheck-final-tee: $(ECO_FINAL_DEF)
+	$(call run_eqcheck,$(ECO_FINAL_NETLIST),$(EQ_FINAL_TEE_DIR),cat,$(ECO_DESIGN_FILES),$(ECO_SYNTH_DIR)/stages)
+
+equivalence-final-tee: eqcheck-final-tee

@@ -304,8 +304,9 @@ hold-buffers-bad: $(PLATFORM_TARGET)
 
 # Equivalence of a netlist with the RTL. eqcheck refuses paths through a link, as
 # build is, and inputs in its own folder: it runs in the real folder with its
-# inputs one level below. $(call run_eqcheck,NETLIST,FOLDER,EDIT) takes the
-# scan outputs off the netlist and applies EDIT, a filter, to it.
+# inputs one level below. $(call run_eqcheck,NETLIST,FOLDER,EDIT,RTL,STAGES) takes
+# the scan outputs off the netlist, applies EDIT, a filter, to it, and compares it
+# with a reference written from the RTL files, with the synthesis stages as hints.
 EQ_DIR = $(shell realpath -m $(FLOW_DIR)/../eqcheck)
 EQ_FINAL_DIR = $(shell realpath -m $(FLOW_DIR)/../eqcheck_final)
 EQ_FINAL_BAD_DIR = $(shell realpath -m $(FLOW_DIR)/../eqcheck_final_bad)
@@ -315,9 +316,9 @@ define run_eqcheck
 	rm -rf $(2) && mkdir -p $(2)/in
 	$(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
 		$(addprefix -I ,$(DESIGN_INCLUDES)) $(addprefix -D ,$(DESIGN_DEFINES)) \
-		--findings $(2)/in/findings.txt -o $(2)/in/ref.v $(DESIGN_FILES) > $(2)/ref.log 2>&1
+		--findings $(2)/in/findings.txt -o $(2)/in/ref.v $(4) > $(2)/ref.log 2>&1
 	set -o pipefail; tclsh tools/remove_ports.tcl scan_out < $(1) | $(3) > $(2)/in/net.v
-	cp -r $(SYNTH_DIR)/stages $(2)/in/stages
+	cp -r $(5) $(2)/in/stages
 	@# An x, undriven net or full_case of the RTL may take any value in the netlist
 	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(2)/in/findings.txt; then golden_x=dont_care; else golden_x=free; fi; \
 		{ printenv EQ_JOB; echo "golden_x: $$golden_x"; } > $(2)/job.yaml
@@ -325,11 +326,11 @@ define run_eqcheck
 endef
 
 eqcheck: $(FLOW_RESULTS)/3_place.def
-	$(call run_eqcheck,$(FLOW_RESULTS)/3_place.v,$(EQ_DIR),cat)
+	$(call run_eqcheck,$(FLOW_RESULTS)/3_place.v,$(EQ_DIR),cat,$(DESIGN_FILES),$(SYNTH_DIR)/stages)
 
 # The routed netlist against the RTL, as make signoff runs it
 eqcheck-final: $(FLOW_RESULTS)/6_final.def
-	$(call run_eqcheck,$(FLOW_RESULTS)/6_final.v,$(EQ_FINAL_DIR),cat)
+	$(call run_eqcheck,$(FLOW_RESULTS)/6_final.v,$(EQ_FINAL_DIR),cat,$(DESIGN_FILES),$(SYNTH_DIR)/stages)
 
 # The same on a copy whose cph_valid output buffer is an inverter: eqcheck must
 # answer NOT-EQUIVALENT
@@ -343,7 +344,7 @@ eqcheck-final-bad: $(FLOW_RESULTS)/6_final.def
 	else echo "equivalence-final-bad: FAIL (the check exited $$status)"; exit 1; fi
 
 eqcheck-final-run-bad:
-	$(call run_eqcheck,$(FLOW_RESULTS)/6_final.v,$(EQ_FINAL_BAD_DIR),$(EQ_BAD_EDIT))
+	$(call run_eqcheck,$(FLOW_RESULTS)/6_final.v,$(EQ_FINAL_BAD_DIR),$(EQ_BAD_EDIT),$(DESIGN_FILES),$(SYNTH_DIR)/stages)
 
 define EQ_JOB
 input_paths:
