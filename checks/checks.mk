@@ -17,6 +17,7 @@ FINAL_DEF ?= $(FLOW_RESULTS)/6_final.def
 FINAL_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 FINAL_GDS ?= $(FLOW_RESULTS)/6_final.gds
 CHECK_DEF = $(if $(wildcard $(FINAL_DEF)),$(FINAL_DEF),$(PLACED_DEF))
+CHECK_GDS = $(FINAL_GDS)
 SCAN_NETLIST = $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(FLOW_RESULTS)/3_place.v)
 SCAN_REPORT = $(FLOW_DIR)/reports/scan_chains.txt
 RESET_X_RTL = $(DESIGN_FILES)
@@ -40,10 +41,24 @@ own-checks own-checks-bad:
 	for check in $(if $(filter %-bad,$@),$(addsuffix -bad,$(OWN_CHECKS)),$(OWN_CHECKS)); do \
 		start=$$(date +%s); \
 		if $(CHECKS_MAKE) $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-		echo "$@: $$check took $$(( $$(date +%s) - start )) s"; \
+		echo "$(or $(CHECKS_LABEL),$@): $$check took $$(( $$(date +%s) - start )) s"; \
 	done; \
-	echo "$@: $$passed passed, $$failed failed"; \
+	echo "$(or $(CHECKS_LABEL),$@): $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# The same checks and bad cases on release 1.1. Only the checks' own input names
+# are set: FINAL_DEF, FINAL_NETLIST and FINAL_GDS also name the frozen layout in
+# the rules of the flow and the ECO, and setting them would rebuild the ECO on
+# its own output.
+TEE_CHECK_INPUTS = CHECKS_DIR=$(ECO_DIR)/checks CHECK_DEF=$(ECO_FINAL_DEF) CHECK_GDS=$(ECO_FINAL_GDS) \
+	SCAN_NETLIST=$(ECO_FINAL_NETLIST) SCAN_REPORT=$(ECO_SCAN_REPORT) RESET_X_RTL='$(ECO_DESIGN_FILES)' \
+	RESET_X_NETLIST=$(ECO_NETLIST) ABSTRACT_LEF=$(ECO_VIEWS_DIR)/$(DESIGN).lef
+
+.PHONY: own-checks-tee own-checks-tee-bad
+
+own-checks-tee own-checks-tee-bad:
+	@echo "$@: release 1.1, $(ECO_RESULTS), logs in $(ECO_DIR)/checks"
+	@$(CHECKS_MAKE) $(subst -tee,,$@) $(TEE_CHECK_INPUTS) CHECKS_LABEL=$@
 
 # Flavour shares of the placed or final cells
 vt-mix:
@@ -51,13 +66,13 @@ vt-mix:
 
 # Layers of the final GDS
 gds-layers:
-	@$(KLAYOUT_PYTHON) checks/gds_layers.py $(FINAL_GDS) --lyt $(LAYER_MAP)
+	@$(KLAYOUT_PYTHON) checks/gds_layers.py $(CHECK_GDS) --lyt $(LAYER_MAP)
 
 # Shapes of the final GDS outside the L, judged against the frozen side
 OUTLINE_SIDE = $(shell sed -n 's/^export FROZEN_SIDE *= *//p' flow/config.mk)
 
 outline:
-	@$(KLAYOUT_PYTHON) checks/outline.py $(FINAL_GDS) --side '$(OUTLINE_SIDE)' --lyt $(LAYER_MAP)
+	@$(KLAYOUT_PYTHON) checks/outline.py $(CHECK_GDS) --side '$(OUTLINE_SIDE)' --lyt $(LAYER_MAP)
 
 # Scan shift through every chain of the placed or final netlist
 $(LIBERTY_CELLS): $(TT_LIBS)
@@ -150,14 +165,14 @@ BAD_GDS = $(CHECKS_DIR)/bad/m8_strap.gds
 gds-layers-bad:
 	@mkdir -p $(CHECKS_DIR)/bad
 	@$(KLAYOUT_PYTHON) tests/cases/gds_layers_bad/make_gds.py $(BAD_GDS)
-	$(call expect_fail,gds-layers,$(BAD_GDS),FINAL_GDS=$(BAD_GDS))
+	$(call expect_fail,gds-layers,$(BAD_GDS),CHECK_GDS=$(BAD_GDS))
 
 BAD_OUTLINE_GDS = $(CHECKS_DIR)/bad/outside_l.gds
 
 outline-bad:
 	@mkdir -p $(CHECKS_DIR)/bad
 	@$(KLAYOUT_PYTHON) tests/cases/outline_bad/make_gds.py $(BAD_OUTLINE_GDS) $(OUTLINE_SIDE)
-	$(call expect_fail,outline,$(BAD_OUTLINE_GDS),FINAL_GDS=$(BAD_OUTLINE_GDS))
+	$(call expect_fail,outline,$(BAD_OUTLINE_GDS),CHECK_GDS=$(BAD_OUTLINE_GDS))
 
 BAD_NETLIST = $(CHECKS_DIR)/bad/broken_chain.v
 
@@ -169,11 +184,13 @@ scan-shift-bad:
 BAD_RTL_DIR = $(CHECKS_DIR)/bad/reset_x_rtl
 BAD_RTL_PATCH = tests/cases/reset_x_bad/framer_valid_reset.patch
 
+# Copy the RTL into rtl/ of the case folder, wherever it stands, so that the
+# patch also applies to the patched copy of release 1.1
 reset-x-bad:
-	@rm -rf $(BAD_RTL_DIR) && mkdir -p $(BAD_RTL_DIR)
-	@cp --parents $(RESET_X_RTL) $(BAD_RTL_DIR)
+	@rm -rf $(BAD_RTL_DIR) && mkdir -p $(BAD_RTL_DIR)/rtl
+	@cp $(RESET_X_RTL) $(BAD_RTL_DIR)/rtl
 	@patch -s -p1 -d $(BAD_RTL_DIR) < $(BAD_RTL_PATCH)
-	$(call expect_fail,reset-x,the RTL with $(BAD_RTL_PATCH),RESET_X_NETLIST= RESET_X_RTL='$(addprefix $(BAD_RTL_DIR)/,$(RESET_X_RTL))')
+	$(call expect_fail,reset-x,the RTL with $(BAD_RTL_PATCH),RESET_X_NETLIST= RESET_X_RTL='$(addprefix $(BAD_RTL_DIR)/rtl/,$(notdir $(RESET_X_RTL)))')
 
 l-utilization-bad:
 	$(call expect_fail,l-utilization,tests/cases/l_utilization_bad/placed.def,CHECK_DEF=tests/cases/l_utilization_bad/placed.def)
