@@ -202,32 +202,58 @@ grid-tracks-bad:
 	$(call expect_fail,grid-tracks,tests/cases/grid_tracks_bad/placed.def,CHECK_DEF=tests/cases/grid_tracks_bad/placed.def)
 
 # Read-back of the hand-off views as an integrator reads them. It judges the
-# files as they stand, so run make views first.
+# files as they stand, so run make views first. The views of release 1.1 must
+# also keep the pins and outline of the 1.0 abstract, which the top was built on.
 CHECK_VIEWS_DIR ?= $(VIEWS_DIR)
 CHECK_VIEWS_ARGS = --design $(DESIGN) --libs-ss '$(VIEWS_LIBS_ss)' --libs-tt '$(VIEWS_LIBS_tt)' --libs-ff '$(VIEWS_LIBS_ff)' \
-	--timeout $(CHECK_TIMEOUT)
+	--timeout $(CHECK_TIMEOUT) $(if $(CHECK_VIEWS_REFERENCE),--reference-lef $(CHECK_VIEWS_REFERENCE))
+TEE_VIEWS_INPUTS = CHECK_VIEWS_DIR=$(ECO_VIEWS_DIR) CHECK_VIEWS_REFERENCE=$(VIEWS_DIR)/$(DESIGN).lef
 
-.PHONY: check-views check-views-bad
+.PHONY: check-views read-views check-views-tee check-views-bad check-views-tee-bad
 
+# Read back both releases, the second also after a failure of the first
 check-views:
+	@status=0; \
+	$(CHECKS_MAKE) read-views || status=1; \
+	$(CHECKS_MAKE) check-views-tee || status=1; \
+	exit $$status
+
+check-views-tee:
+	@$(CHECKS_MAKE) read-views $(TEE_VIEWS_INPUTS) CHECKS_DIR=$(ECO_DIR)/checks
+
+read-views:
 	@mkdir -p $(CHECKS_DIR)/views_readback
+	@echo "check-views: reading back $(CHECK_VIEWS_DIR)$(if $(CHECK_VIEWS_REFERENCE), against $(CHECK_VIEWS_REFERENCE))"
 	@$(KLAYOUT_PYTHON) scripts/check_views.py $(CHECK_VIEWS_DIR) $(CHECK_VIEWS_ARGS) --logs $(CHECKS_DIR)/views_readback
 
-# The read-back must fail on a damaged copy of the views, with every line of
-# tests/cases/views_bad/expected
+# The read-back of a damaged copy must fail with every line of the case's expected file
+# $(call readback_fail,TARGET,COPY,CASE,OVERRIDES)
+define readback_fail
+	@echo "$(1): reading back $(2), expecting FAIL"
+	@status=0; $(CHECKS_MAKE) read-views CHECK_VIEWS_DIR=$(2) CHECKS_DIR=$(patsubst %/,%,$(dir $(2))) $(4) \
+		> $(dir $(2))$(1).log 2>&1 || status=$$?; \
+	grep -v '^make' $(dir $(2))$(1).log; \
+	unmatched=$$(grep -vE '^\s*$$' $(3)/expected | while read -r pattern; do \
+		grep -qE -e "$$pattern" $(dir $(2))$(1).log || echo "$$pattern"; done); \
+	if [ $$status -ne 0 ] && [ -z "$$unmatched" ]; then \
+		echo "PASS $(1): the read-back failed on the damaged views"; \
+	else \
+		echo "FAIL $(1): exit $$status, no line matches: $$unmatched"; exit 1; \
+	fi
+endef
+
+# A copy of the 1.0 views with a renamed pin and a port that does not exist
 BAD_VIEWS_DIR = $(CHECKS_DIR)/bad/views
 
 check-views-bad:
 	@rm -rf $(BAD_VIEWS_DIR) && mkdir -p $(BAD_VIEWS_DIR)
 	@$(PYTHON) tests/cases/views_bad/damage_views.py $(VIEWS_DIR) $(BAD_VIEWS_DIR) $(DESIGN)
-	@echo "check-views-bad: reading back $(BAD_VIEWS_DIR), expecting FAIL"
-	@status=0; $(CHECKS_MAKE) check-views CHECK_VIEWS_DIR=$(BAD_VIEWS_DIR) CHECKS_DIR=$(CHECKS_DIR)/bad \
-		> $(CHECKS_DIR)/bad/check-views-bad.log 2>&1 || status=$$?; \
-	grep -v '^make' $(CHECKS_DIR)/bad/check-views-bad.log; \
-	unmatched=$$(grep -vE '^\s*$$' tests/cases/views_bad/expected | while read -r pattern; do \
-		grep -qE -e "$$pattern" $(CHECKS_DIR)/bad/check-views-bad.log || echo "$$pattern"; done); \
-	if [ $$status -ne 0 ] && [ -z "$$unmatched" ]; then \
-		echo "PASS check-views-bad: the read-back failed on the damaged views"; \
-	else \
-		echo "FAIL check-views-bad: exit $$status, no line matches: $$unmatched"; exit 1; \
-	fi
+	$(call readback_fail,check-views-bad,$(BAD_VIEWS_DIR),tests/cases/views_bad)
+
+# A copy of the 1.1 views whose abstract has one pin moved along its edge
+BAD_TEE_VIEWS_DIR = $(ECO_DIR)/checks/bad/views
+
+check-views-tee-bad:
+	@rm -rf $(BAD_TEE_VIEWS_DIR) && mkdir -p $(BAD_TEE_VIEWS_DIR)
+	@$(PYTHON) tests/cases/views_tee_bad/move_pin.py $(ECO_VIEWS_DIR) $(BAD_TEE_VIEWS_DIR) $(DESIGN)
+	$(call readback_fail,check-views-tee-bad,$(BAD_TEE_VIEWS_DIR),tests/cases/views_tee_bad,CHECK_VIEWS_REFERENCE=$(VIEWS_DIR)/$(DESIGN).lef)

@@ -17,6 +17,7 @@ parser.add_argument("--libs-ff", required=True)
 parser.add_argument("--sta", default="sta")
 parser.add_argument("--timeout", type=int, default=600)
 parser.add_argument("--logs", help="folder for the timing sessions' logs; default: the views folder")
+parser.add_argument("--reference-lef", help="abstract whose pins and outline the views' abstract must keep")
 args = parser.parse_args()
 
 design = args.design
@@ -176,6 +177,81 @@ else:
     report("lvs-netlist", bool(lef["supplies"]) and not problems,
            f"{design}_lvs.v: {port_summary(physical)}, the netlist's and the abstract's supplies "
            f"{sorted(lef['supplies'])}; differences: {problems[:4]}")
+
+
+
+# Abstract against the reference: every pin's direction, use, layers and shapes,
+# and the size, origin and obstructions that make the outline of the L
+def lef_geometry(path):
+    text = open(path).read()
+    macro = re.search(r"^MACRO\s+(\S+)\s*$(.*?)^END\s+\1\s*$", text, re.M | re.S)
+    if not macro:
+        raise ValueError("no MACRO")
+    body = macro.group(2)
+    unread = []
+
+    def shapes(block):
+        layer, found = None, []
+        for line in block.splitlines():
+            words = line.replace(";", " ").split()
+            if not words or words[0] in ("PORT", "END", "CLASS"):
+                continue
+            if words[0] == "LAYER":
+                layer = words[1]
+            elif words[0] in ("RECT", "POLYGON"):
+                numbers = [round(float(word), 4) for word in words[1:] if word != "MASK"]
+                found.append((layer, words[0], tuple(numbers)))
+            else:
+                unread.append(line.strip())
+        return sorted(found)
+
+    pins = {}
+    for name, pin in re.findall(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", body, re.M | re.S):
+        direction = re.search(r"^\s*DIRECTION\s+(\w+)", pin, re.M)
+        use = re.search(r"^\s*USE\s+(\w+)", pin, re.M)
+        ports = re.findall(r"^\s*PORT\s*$(.*?)^\s*END\s*$", pin, re.M | re.S)
+        pins[name] = (direction.group(1) if direction else None, use.group(1) if use else None,
+                      shapes("\n".join(ports)))
+    size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", body, re.M)
+    origin = re.search(r"^\s*ORIGIN\s+(\S+)\s+(\S+)\s*;", body, re.M)
+    obstructions = re.search(r"^\s*OBS\s*$(.*?)^\s*END\s*$", body, re.M | re.S)
+    outline = {
+        "size": tuple(map(float, size.groups())) if size else None,
+        "origin": tuple(map(float, origin.groups())) if origin else (0.0, 0.0),
+        "obstructions": shapes(obstructions.group(1)) if obstructions else [],
+    }
+    if unread:
+        raise ValueError(f"{len(unread)} lines not read, first '{unread[0]}'")
+    return pins, outline
+
+
+if args.reference_lef:
+    progress(f"comparing the abstract with {args.reference_lef}")
+    try:
+        pins, outline = lef_geometry(view(".lef"))
+        reference_pins, reference_outline = lef_geometry(args.reference_lef)
+    except (ValueError, OSError) as error:
+        report("lef-match", False, f"{design}.lef against {args.reference_lef}: {error}")
+    else:
+        problems = [f"missing pin {name}" for name in sorted(set(reference_pins) - set(pins))]
+        problems += [f"extra pin {name}" for name in sorted(set(pins) - set(reference_pins))]
+        for name in sorted(set(pins) & set(reference_pins)):
+            (direction, use, shapes), (want_direction, want_use, want_shapes) = pins[name], reference_pins[name]
+            if (direction, use) != (want_direction, want_use):
+                problems.append(f"{name} is {direction} {use}, not {want_direction} {want_use}")
+            elif shapes != want_shapes:
+                here = sorted(set(shapes) - set(want_shapes))
+                there = sorted(set(want_shapes) - set(shapes))
+                problems.append(f"{name} shapes differ: {here[:1] or len(shapes)} here, "
+                                f"{there[:1] or len(want_shapes)} in the reference")
+        for key in ("size", "origin", "obstructions"):
+            if outline[key] != reference_outline[key]:
+                problems.append(f"{key} differs" if key == "obstructions" else
+                                f"{key} {outline[key]}, reference {reference_outline[key]}")
+        report("lef-match", bool(reference_pins) and not problems,
+               f"{design}.lef against {args.reference_lef}: {len(reference_pins)} pins with their directions, "
+               f"layers and shapes, size {reference_outline['size']} um and "
+               f"{len(reference_outline['obstructions'])} obstruction shapes; differences: {problems[:4]}")
 
 
 # Timing models: the cell's pins, buses and supply pins
