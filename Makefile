@@ -14,7 +14,7 @@ include scripts/layout_records.mk
 include eco/eco.mk
 include tools/eco.mk
 
-.PHONY: help ci bench function-checks early model macro-views signoff integration-figures clean
+.PHONY: help ci bench bench-tee function-checks early model macro-views signoff integration-figures clean
 
 help:
 	@echo "make ci             checks of every landing: sources, bench, mutants, coverage, flow to placement, equivalence, early sign-off"
@@ -24,14 +24,16 @@ help:
 	@echo "make route          the flow through detailed routing; cts and grt stop earlier"
 	@echo "make final          the final database and DEF, extracted timing of both modes, stage summary"
 	@echo "make gds            the GDS of the final layout"
-	@echo "make views          hand-off views in build/views: abstract, netlists, timing models, SPEF, GDS, SDC"
-	@echo "make check-views    read-back of the hand-off views; check-views-bad must see it fail"
+	@echo "make eco            release 1.1, the ECO on the routed 1.0 layout, in build/eco/tee"
+	@echo "make views          hand-off views of 1.0 in build/views and of 1.1 in build/eco/tee/views"
+	@echo "make check-views    read-back of the views of both releases, 1.1 against the 1.0 abstract"
+	@echo "make own-checks     the project's own checks on 1.0; own-checks-tee on 1.1"
 	@echo "make power-sources  the supply feed points of signoff/idetx.toml, from the final DEF"
 	@echo "make integration-figures  clock insertion, skew and port loads at SS, TT and FF in build/integration"
 	@echo "make worst-paths    worst setup and hold paths of the final layout, BUILD=folder for another build"
 	@echo "make pictures       doc/layout.png and runs/routing_density.png from the final DEF of BUILD"
 	@echo "make model          protocol models (outside CI)"
-	@echo "make signoff        every level from a clean checkout to GDS, then sign-off, own checks, views, read-back and bad cases"
+	@echo "make signoff        both releases from a clean checkout, sign-off, own checks, equivalence, views, read-back, bad cases"
 
 # Register file view for sign-off, without the internal power that the specification replaces
 MACRO_VIEW := build/views/fakeregfile_128x64.lib
@@ -46,6 +48,10 @@ macro-views: $(MACRO_VIEW)
 bench: $(MACRO_VIEW)
 	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
+# The same on the patched sources of release 1.1
+bench-tee: eco-sources $(MACRO_VIEW)
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench_tee
+
 function-checks: $(MACRO_VIEW)
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
 
@@ -56,24 +62,34 @@ early: place $(MACRO_VIEW)
 model:
 	$(MAKE) -C model
 
-LANDING_CHECKS := test-stack test-stack-bad check-floorplan-bad hold-buffers-bad outline-bad function-checks place check-floorplan equivalence early
+LANDING_CHECKS := test-stack test-stack-bad check-floorplan-bad hold-buffers-bad outline-bad function-checks bench-tee \
+	place check-floorplan equivalence early
 
 ci:
 	bash scripts/landing_checks.sh $(LANDING_CHECKS)
 
 # Every level from the sources to GDS, then the sign-off command with the release
-# bars, the own checks, the equivalence of the routed netlist, the hand-off views
-# and their read-back, and last each of the project's checks on its bad input.
-# SIGNOFF_FLAGS=--record writes runs/signoff.csv anew, in a run without the
-# release bars. Each step runs after a failure of the one before.
+# bars, the own checks and the equivalence of the routed netlist, first for
+# release 1.0 and then for the ECO of release 1.1, whose [frozen] exceptions
+# must be those of its patch. The hand-off views and their read-back cover both,
+# and each of the project's checks is run last on its bad input. One sign-off
+# runs at a time. SIGNOFF_FLAGS=--record writes the figures of each release
+# under its own name in runs/signoff.csv, in a run without the release bars.
+# Each step runs after a failure of the one before.
 SIGNOFF_FLAGS ?= --release
-BAD_CASES := own-checks-bad check-views-bad equivalence-final-bad hold-buffers-bad worst-paths-bad pictures-bad \
-	test-stack-bad check-floorplan-bad
+BAD_CASES := own-checks-bad own-checks-tee-bad check-views-bad check-views-tee-bad equivalence-final-bad \
+	eco-except-check-bad hold-buffers-bad worst-paths-bad pictures-bad test-stack-bad check-floorplan-bad
 
 signoff: gds $(MACRO_VIEW)
-	signoff run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/idetx; status=$$?; \
+	status=0; \
+	signoff run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/idetx || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory equivalence-final || status=1; \
+	$(MAKE) --no-print-directory eco || status=1; \
+	$(MAKE) --no-print-directory eco-except-check || status=1; \
+	signoff run $(ECO_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/idetx_tee || status=1; \
+	$(MAKE) --no-print-directory own-checks-tee || status=1; \
+	$(MAKE) --no-print-directory equivalence-final-tee || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	rejected=0; \
