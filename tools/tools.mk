@@ -217,40 +217,45 @@ views: $(VIEWS)
 
 $(FINAL_ODB) $(FINAL_SPEF): $(FINAL_DEF)
 
+# Rules of one release's views: $(call view_rules,FOLDER,ODB,SPEF,GDS,LOGS)
+define view_rules
 # Abstract and netlists in one session; the abstract is checked as it is written
-$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_lvs.v &: $(FINAL_ODB) scripts/write_views.tcl scripts/check_abstract.py
-	@mkdir -p $(VIEWS_DIR) $(FLOW_LOGS)
-	VIEW=abstract VIEWS_DIR=$(VIEWS_DIR) FINAL_ODB=$(FINAL_ODB) \
-		$(LAYPNR) -no_splash -threads $(NUM_CORES) -exit scripts/write_views.tcl > $(FLOW_LOGS)/views_abstract.log 2>&1 \
-		|| { tail -20 $(FLOW_LOGS)/views_abstract.log; exit 1; }
-	grep '^write_views' $(FLOW_LOGS)/views_abstract.log
-	$(PYTHON) scripts/check_abstract.py $(VIEWS_DIR)/$(DESIGN).lef || { rm -f $(VIEWS_DIR)/$(DESIGN).lef; exit 1; }
+$(1)/$(DESIGN).lef $(1)/$(DESIGN).v $(1)/$(DESIGN)_lvs.v &: $(2) scripts/write_views.tcl scripts/check_abstract.py
+	@mkdir -p $(1) $(5)
+	VIEW=abstract VIEWS_DIR=$(1) FINAL_ODB=$(2) \
+		$(LAYPNR) -no_splash -threads $(NUM_CORES) -exit scripts/write_views.tcl > $(5)/views_abstract.log 2>&1 \
+		|| { tail -20 $(5)/views_abstract.log; exit 1; }
+	grep '^write_views' $(5)/views_abstract.log
+	$(PYTHON) scripts/check_abstract.py $(1)/$(DESIGN).lef || { rm -f $(1)/$(DESIGN).lef; exit 1; }
 
 # Each corner's timing model in a session of its own, from the views constraints
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(FINAL_ODB) $(FINAL_SPEF) $(VIEWS_SDC) $(FUNC_SDC) scripts/write_views.tcl
-	@mkdir -p $(VIEWS_DIR) $(FLOW_LOGS)
-	VIEW=$* VIEWS_DIR=$(VIEWS_DIR) FINAL_ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) VIEWS_SDC=$(VIEWS_SDC) LIB_FILES='$(VIEWS_LIBS_$*)' \
-		$(LAYPNR) -no_splash -threads $(NUM_CORES) -exit scripts/write_views.tcl > $(FLOW_LOGS)/views_$*.log 2>&1 \
-		|| { tail -20 $(FLOW_LOGS)/views_$*.log; exit 1; }
-	grep '^write_views' $(FLOW_LOGS)/views_$*.log
+$(1)/$(DESIGN)_%.lib: $(2) $(3) $(VIEWS_SDC) $(FUNC_SDC) scripts/write_views.tcl
+	@mkdir -p $(1) $(5)
+	VIEW=$$* VIEWS_DIR=$(1) FINAL_ODB=$(2) SPEF=$(3) VIEWS_SDC=$(VIEWS_SDC) LIB_FILES='$$(VIEWS_LIBS_$$*)' \
+		$(LAYPNR) -no_splash -threads $(NUM_CORES) -exit scripts/write_views.tcl > $(5)/views_$$*.log 2>&1 \
+		|| { tail -20 $(5)/views_$$*.log; exit 1; }
+	grep '^write_views' $(5)/views_$$*.log
 
 # The kit has one extraction rule set, so every corner takes the same parasitics
-$(VIEWS_DIR)/$(DESIGN)_%.spef: $(FINAL_SPEF)
-	@mkdir -p $(@D)
-	cp $< $@
+$(1)/$(DESIGN)_%.spef: $(3)
+	@mkdir -p $$(@D)
+	cp $$< $$@
 
-$(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_GDS)
-	@mkdir -p $(@D)
-	cp $< $@
+$(1)/$(DESIGN).gds: $(4)
+	@mkdir -p $$(@D)
+	cp $$< $$@
 
 # Each mode's constraints standing alone, resolved on the final layout in a session of its own
-$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(FINAL_ODB) $(FINAL_SPEF) constraints/$(DESIGN)_%.sdc scripts/write_views.tcl
-	@mkdir -p $(VIEWS_DIR) $(FLOW_LOGS)
-	VIEW=$* VIEWS_DIR=$(VIEWS_DIR) FINAL_ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) MODE_SDC=constraints/$(DESIGN)_$*.sdc \
+$(1)/$(DESIGN)_%.sdc: $(2) $(3) constraints/$(DESIGN)_%.sdc scripts/write_views.tcl
+	@mkdir -p $(1) $(5)
+	VIEW=$$* VIEWS_DIR=$(1) FINAL_ODB=$(2) SPEF=$(3) MODE_SDC=constraints/$(DESIGN)_$$*.sdc \
 		SLOW_LIB_FILES='$(VIEWS_LIBS_ss)' FAST_LIB_FILES='$(VIEWS_LIBS_ff)' \
-		$(LAYPNR) -no_splash -threads $(NUM_CORES) -exit scripts/write_views.tcl > $(FLOW_LOGS)/views_$*.log 2>&1 \
-		|| { tail -20 $(FLOW_LOGS)/views_$*.log; exit 1; }
-	grep '^write_views' $(FLOW_LOGS)/views_$*.log
+		$(LAYPNR) -no_splash -threads $(NUM_CORES) -exit scripts/write_views.tcl > $(5)/views_$$*.log 2>&1 \
+		|| { tail -20 $(5)/views_$$*.log; exit 1; }
+	grep '^write_views' $(5)/views_$$*.log
+endef
+
+$(eval $(call view_rules,$(VIEWS_DIR),$(FINAL_ODB),$(FINAL_SPEF),$(FINAL_GDS),$(FLOW_LOGS)))
 
 # Supply feed points for the sign-off's drop check, from the final DEF
 power-sources: $(FINAL_DEF)
@@ -299,8 +304,9 @@ hold-buffers-bad: $(PLATFORM_TARGET)
 
 # Equivalence of a netlist with the RTL. eqcheck refuses paths through a link, as
 # build is, and inputs in its own folder: it runs in the real folder with its
-# inputs one level below. $(call run_eqcheck,NETLIST,FOLDER,EDIT) takes the
-# scan outputs off the netlist and applies EDIT, a filter, to it.
+# inputs one level below. $(call run_eqcheck,NETLIST,FOLDER,EDIT,RTL,STAGES) takes
+# the scan outputs off the netlist, applies EDIT, a filter, to it, and compares it
+# with a reference written from the RTL files, with the synthesis stages as hints.
 EQ_DIR = $(shell realpath -m $(FLOW_DIR)/../eqcheck)
 EQ_FINAL_DIR = $(shell realpath -m $(FLOW_DIR)/../eqcheck_final)
 EQ_FINAL_BAD_DIR = $(shell realpath -m $(FLOW_DIR)/../eqcheck_final_bad)
@@ -310,9 +316,9 @@ define run_eqcheck
 	rm -rf $(2) && mkdir -p $(2)/in
 	$(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
 		$(addprefix -I ,$(DESIGN_INCLUDES)) $(addprefix -D ,$(DESIGN_DEFINES)) \
-		--findings $(2)/in/findings.txt -o $(2)/in/ref.v $(DESIGN_FILES) > $(2)/ref.log 2>&1
+		--findings $(2)/in/findings.txt -o $(2)/in/ref.v $(4) > $(2)/ref.log 2>&1
 	set -o pipefail; tclsh tools/remove_ports.tcl scan_out < $(1) | $(3) > $(2)/in/net.v
-	cp -r $(SYNTH_DIR)/stages $(2)/in/stages
+	cp -r $(5) $(2)/in/stages
 	@# An x, undriven net or full_case of the RTL may take any value in the netlist
 	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(2)/in/findings.txt; then golden_x=dont_care; else golden_x=free; fi; \
 		{ printenv EQ_JOB; echo "golden_x: $$golden_x"; } > $(2)/job.yaml
@@ -320,11 +326,11 @@ define run_eqcheck
 endef
 
 eqcheck: $(FLOW_RESULTS)/3_place.def
-	$(call run_eqcheck,$(FLOW_RESULTS)/3_place.v,$(EQ_DIR),cat)
+	$(call run_eqcheck,$(FLOW_RESULTS)/3_place.v,$(EQ_DIR),cat,$(DESIGN_FILES),$(SYNTH_DIR)/stages)
 
 # The routed netlist against the RTL, as make signoff runs it
 eqcheck-final: $(FLOW_RESULTS)/6_final.def
-	$(call run_eqcheck,$(FLOW_RESULTS)/6_final.v,$(EQ_FINAL_DIR),cat)
+	$(call run_eqcheck,$(FLOW_RESULTS)/6_final.v,$(EQ_FINAL_DIR),cat,$(DESIGN_FILES),$(SYNTH_DIR)/stages)
 
 # The same on a copy whose cph_valid output buffer is an inverter: eqcheck must
 # answer NOT-EQUIVALENT
@@ -338,7 +344,7 @@ eqcheck-final-bad: $(FLOW_RESULTS)/6_final.def
 	else echo "equivalence-final-bad: FAIL (the check exited $$status)"; exit 1; fi
 
 eqcheck-final-run-bad:
-	$(call run_eqcheck,$(FLOW_RESULTS)/6_final.v,$(EQ_FINAL_BAD_DIR),$(EQ_BAD_EDIT))
+	$(call run_eqcheck,$(FLOW_RESULTS)/6_final.v,$(EQ_FINAL_BAD_DIR),$(EQ_BAD_EDIT),$(DESIGN_FILES),$(SYNTH_DIR)/stages)
 
 define EQ_JOB
 input_paths:
