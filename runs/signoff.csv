@@ -17,3 +17,21 @@ idetx,synth_cells,48847
 idetx,throughput_margin_beats,639
 idetx,timed_endpoints,58348
 idetx,wire_length_um,628706
+idetx_tee,bench_egress_beats,3002
+idetx_tee,bench_empty_queue_latency_cycles,10
+idetx_tee,bench_macs,639
+idetx_tee,bench_window_cycles,3002
+idetx_tee,cell_area_um2,10161
+idetx_tee,core_area_um2,43559.8
+idetx_tee,die_area_um2,43672.6
+idetx_tee,excepted_endpoints,3961
+idetx_tee,exceptions,30
+idetx_tee,hold_slack_ns,0.01354
+idetx_tee,max_delays_ns,15.909
+idetx_tee,period_ns,0.909
+idetx_tee,power_mw,68.3271
+idetx_tee,setup_slack_ns,0.029673
+idetx_tee,synth_cells,49356
+idetx_tee,throughput_margin_beats,639
+idetx_tee,timed_endpoints,58444
+idetx_tee,wire_length_um,634844
