@@ -295,3 +295,28 @@ The register file has only a typical timing view, which sign-off reads at every 
 * The insertion and load at the register files' clock pins.
 * The power of 68.3 mW, which takes the specification's 1.5 mW for each register file, with the view's leakage and pin power on top. Its activity comes from a run without cell delays, so glitch power is left out.
 * The static drop, which follows from that power.
+
+Release 1.1
+-----------
+
+Release 1.1 (the T bit of the IDE prefix from ``STREAM_CFG`` bit 9, ID version 8'h02) is an ECO on the 1.0 layout, so nothing changes in how you place, connect, clock or power ``idetx``. ``make views`` writes the 1.1 views to ``build/eco/tee/views`` beside those of 1.0 in ``build/views``, with the same file names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - 1.1 against 1.0
+   * - abstract ``idetx.lef``
+     - unchanged: the read-back compares it with the 1.0 abstract and finds every pin's direction, use, layers and shapes, and the size, origin and obstructions of the L, equal
+   * - netlists ``idetx.v``, ``idetx_lvs.v``
+     - new: 23 more registers, the patch's cells, and the cells that it removed gone
+   * - timing models ``idetx_ss.lib``, ``idetx_tt.lib``, ``idetx_ff.lib``
+     - new, with the same pins; take them with the 1.1 netlist
+   * - parasitics ``idetx_*.spef``
+     - new, extracted from the 1.1 layout
+   * - GDS ``idetx.gds``
+     - new: new cells in free sites and rerouted nets, nothing outside the L or above M7
+   * - constraints ``idetx_func.sdc``, ``idetx_shift.sdc``
+     - resolved anew on the 1.1 layout from the same constraints
+
+The scan chains keep their ports, and three of them are longer: chain 3 by 8 flops, chain 5 by 3 and chain 15 by 12, 13,367 flops in all. Software tells the releases apart by the version field of ``ID``. The supply feed points and the port budgets of this page hold for 1.1 unchanged. Sign-off's clock check of the 1.1 layout (run with ``--record`` on the layout of db521aa) gives the same mean ``clk`` arrival as 1.0, 336.9, 251.5 and 202.9 ps at SS, TT and FF, a skew of 28.0 ps against 27.4 ps, and a largest clock slew of 31.3 ps at TT. The timing margins of 1.1 are in the run record "ECO of release 1.1".

@@ -1,10 +1,13 @@
-IDETX release 1.0
-=================
+IDETX releases
+==============
 
-Release 1.0 hands idetx to chip integration. It is one hardened level at four selective IDE streams (``NUM_STREAMS`` = 4), routed on the seven-layer ASAP7 stack at 1.1 GHz on the L outline of side 208.98 um. The RTL is the one frozen at commit 6db72fb, and the layout is the one that the flow has built since commit 16339fa. The README's status names the release commit, the sign-off run made from a clean checkout of it, and the figures of that run.
+Two releases stand in this repository. Release 1.0 is the design as first signed off, and release 1.1 adds the T bit of the IDE prefix as an ECO on the 1.0 layout (section Release 1.1). Release 1.0 hands idetx to chip integration. It is one hardened level at four selective IDE streams (``NUM_STREAMS`` = 4), routed on the seven-layer ASAP7 stack at 1.1 GHz on the L outline of side 208.98 um. The RTL is the one frozen at commit 6db72fb, and the layout is the one that the flow has built since commit 16339fa. The README's status names the release commit, the sign-off run made from a clean checkout of it, and the figures of that run.
+
+Release 1.0
+-----------
 
 Deliverables
-------------
+~~~~~~~~~~~~
 
 The repository holds the sources and scripts. The views are built, not committed. ``make signoff`` builds them with everything else, and ``make views`` builds them alone from a routed build.
 
@@ -37,7 +40,7 @@ The repository holds the sources and scripts. The views are built, not committed
 ``make check-views`` reads the views back in a fresh session, as you would at the top, and ``make signoff`` runs it.
 
 Closed
-------
+~~~~~~
 
 Every target of the specification holds in the release run, ``make signoff`` on a clean checkout of the release commit (run record "Whole sign-off from a clean checkout", section Release 1.0), and the sign-off command gives SIGNOFF PASS under its release bars, with the run record and the locked limits compared. The project's own checks of the targets that the command does not measure pass (utilization of the L, Vt mix, grid tracks on M6 and M7, the layer check, the outline, pin edges, the scan shift through every chain, the four-state reset simulation and the abstract), the routed netlist is proved equal to the RTL, and the views read back.
 
@@ -49,7 +52,7 @@ Five of the command's checks have nothing to judge in this design:
    * - check
      - reason
    * - ``frozen``
-     - No ECO has been made, so no earlier layout is frozen.
+     - Release 1.0 is the first layout, so no earlier layout is frozen.
    * - ``antenna``
      - The kit has no antenna rules.
    * - ``rebuilt``
@@ -60,7 +63,7 @@ Five of the command's checks have nothing to judge in this design:
      - No fault of the project's own is listed for the command to plant in a copy. Instead each own check, the views' read-back and the equivalence of the routed netlist has a bad input that it must reject (``tests/cases`` and the make targets that end in ``-bad``), and ``make signoff`` runs each of them on it.
 
 Open
-----
+~~~~
 
 .. list-table::
    :header-rows: 1
@@ -83,3 +86,39 @@ Open
      - The reset sweeps cross one register write at a time with ``test_mode`` low, group closes under finite credit are judged in directed cases only, and traffic that breaks the interface rules is not sent (the testbench guide, section Not checked).
    * - no test patterns
      - The chains are stitched and shifted, but no ATPG has been run and no pattern set is delivered.
+
+Release 1.1
+-----------
+
+Release 1.1 sends the T bit of the IDE prefix from the new stream setting ``tee`` and reads ID version 8'h02 (the IDETX interface specification, section Releases). It is made as an ECO on the routed 1.0 database (``make eco``, described in the ECO guide), and the 1.0 RTL, testbench and scripts are unchanged, so ``make gds`` still builds release 1.0 exactly. Its sign-off configuration is ``signoff/idetx_tee.toml``, with the same locked limits as 1.0.
+
+Release 1.0 has no spare cells, so this change is not metal-only. The ECO adds 247 cells in free sites and deletes 58, so the base layers change with the metal. A metal-only change would need spare cells placed in the 1.0 layout before routing, and a patch mapped onto them (the ECO guide, section Metal-only changes).
+
+Deliverables
+~~~~~~~~~~~~
+
+The views of 1.1 stand in ``build/eco/tee/views`` under the names of the 1.0 views, and ``make views`` writes both sets. The abstract equals that of 1.0 in pins and outline, and ``make check-views`` says so. The netlists, timing models, parasitics and GDS are new (the integration notes, section Release 1.1).
+
+Closed
+~~~~~~
+
+``make signoff`` builds 1.0, makes the ECO, and runs the sign-off command, the own checks and the equivalence proof of the routed netlist on both releases, then the views and read-back of both and every bad case. For 1.1 the ``[frozen]`` check passes on ports, pins, pin order, outline, placement and clock tree, with the 58 removed cells and 23 new registers listed, and the ECO's goals hold: 247 cells added (at most 250), 58 removed (at most 60), none resized or moved, 648 nets rerouted (at most 1,000). Every limit of 1.0 holds on the 1.1 layout (the README's target table and the run record "ECO of release 1.1").
+
+The checks with nothing to judge are those of 1.0 except ``frozen``, which judges the ECO: ``antenna``, ``rebuilt``, ``levels`` and ``faults``, for the same reasons.
+
+Open
+~~~~
+
+Every open item of 1.0 stays open for 1.1, with these figures and additions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - reason
+   * - sign-off's RTL comparison leaves 1,181 framer registers to simulation in 1.1
+     - As in 1.0, the skid buffer (512), the egress register (509), ``align_fold`` (128) and the PCRC state (32) get 20,000 random cycles. The equivalence proof of the routed 1.1 netlist against the patched RTL covers them at the outputs.
+   * - the reset value of the core's ``tee`` copy is not seen by the testbench
+     - A stream leaves a core reset disabled, and the ring node sends its ``STREAM_CFG`` again, ``tee`` included, before the stream can send. A mutant that resets the copy to 1 survives every run (the testbench guide, section Not checked in release 1.1).
+   * - setup margin at SS
+     - +29.7 ps in 1.1 against +60.7 ps in 1.0. The worst path now ends at ``align_fold[33]``, through five XOR stages that the patch copied from the resynthesized fold, and no repair of setup timing was run on the new cells (run record "ECO of release 1.1").

@@ -196,3 +196,43 @@ Each row is one run of the flow. Figures are at SS with ideal clocks until the c
      - 0
      - 61,469
      - Whole sign-off from a clean checkout
+   * - release 1.1 ECO, first layout, flow timing only
+     - 6ca6270
+     - ECO to GDS
+     - +16.2
+     - 0
+     - +14.8
+     - not recorded
+     - 0
+     - 61,624
+     - ECO of release 1.1
+   * - release 1.1 ECO, first whole sign-off: opens at the new registers, slew over, ports tapped before their buffers
+     - 0e7f5a1
+     - ECO to GDS, sign-off stopped early
+     - +18.2 (flow)
+     - 0
+     - +13.8 (flow)
+     - not recorded
+     - 0
+     - 61,641
+     - ECO of release 1.1
+   * - release 1.1 ECO, slew repair: clock slew 70.3 ps at one new register
+     - 9d09e15
+     - ECO to GDS, every sign-off check
+     - +28.7
+     - 0
+     - +13.5
+     - not recorded
+     - 0
+     - 61,659
+     - ECO of release 1.1
+   * - release 1.1 ECO, new registers beside their clock neighbours, recording, SIGNOFF PASS
+     - db521aa
+     - ECO to GDS, every sign-off check
+     - +29.7
+     - 0
+     - +13.5
+     - not recorded
+     - 0
+     - 61,658
+     - ECO of release 1.1

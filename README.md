@@ -8,29 +8,35 @@ The picture is the routed design at 4 streams (layout of commit 16339fa), drawn 
 
 ## Status
 
-This is **release 1.0**, commit 6cd5424, and it is **signed off**. `make signoff` from a clean checkout of 6cd5424 rebuilt the design to GDS, the sign-off command gave SIGNOFF PASS under the release bars over every check in both modes at SS, TT and FF with the locked limits and the run record compared, and the project's nine own checks, the equivalence of the routed netlist with the RTL and the read-back of the hand-off views passed, and each of the project's checks rejected its bad input (run record "Whole sign-off from a clean checkout", section Release 1.0, excerpt `runs/excerpts/signoff_6cd5424.txt`). Later commits add only the records of that run. RTL is frozen at commit 6db72fb, with the side of the L fixed at S = 208.98 um (see the plan, section RTL freeze). The layout is the one first built at commit 16339fa: scan chains in clock tree order, register files clocked three levels up the tree, and every shape inside the L. The release note, `doc/release.rst`, lists the deliverables and what stays open. The figures below come from the release run.
+There are two releases, and both are products.
 
-| target | limit | measured | worst endpoint | run |
+- **Release 1.0**, commit 6cd5424, is **signed off**. `make signoff` from a clean checkout of 6cd5424 gave SIGNOFF PASS under the release bars, with every own check, the equivalence of the routed netlist, the read-back of the views and every bad case passing (run record "Whole sign-off from a clean checkout", section Release 1.0, excerpt `runs/excerpts/signoff_6cd5424.txt`). RTL is frozen at commit 6db72fb with the side of the L fixed at S = 208.98 um, and the layout is the one first built at commit 16339fa.
+- **Release 1.1** sends the T bit of the IDE prefix from the new stream setting `tee` and reads ID version 8'h02. It is an ECO on the routed 1.0 database (`make eco`, the ECO guide `doc/eco.rst`), with the RTL and testbench changes as patches in `eco/tee` and its own sign-off configuration, `signoff/idetx_tee.toml`. The sign-off command gave SIGNOFF PASS on the 1.1 layout of commit db521aa in a whole run with `--record` (29 checks passed, run record "ECO of release 1.1"). The release run of `make signoff` on a clean checkout, which signs off both releases together, is still to be recorded here.
+
+The release note, `doc/release.rst`, lists the deliverables of both releases and what stays open. The 1.0 figures below come from the release run of 6cd5424, and the 1.1 figures from the `--record` run of the 1.1 layout and the own checks on it.
+
+| target | limit | 1.0 measured | 1.1 measured | run |
 |---|---|---|---|---|
-| core clock at SS, setup | 909 ps | +60.7 ps | enable of the stream 1 configuration clock gate in `u_arbiter`, from a head length register of `u_classify` | release run, 6cd5424 |
-| hold at SS and FF | 0 ps | +13.5 ps (FF), +47.9 ps (SS) | FF: write data of register file `u_bank_nc_4`; SS: `tl_valid` into `u_classify.in_valid` | release run, 6cd5424 |
-| ring clock | 5 ns | met (within the setup figure above) | | release run, 6cd5424 |
-| scan shift at 100 MHz | 10 ns | setup +264.2 ps, hold +13.5 ps | setup: `rst_n` into `u_framer.pay_read`; hold as in func | release run, 6cd5424 |
-| throughput | egress beats + MACs >= window cycles | 3002 + 639 - 3002 = +639 beats | | release run, bench check, 6cd5424 |
-| empty-queue latency | 12 cycles | 10 cycles | | release run, bench check, 6cd5424 |
-| placed cells | 48,000 planned | 61,469 routed, of which 48,755 synthesized cells without buffers and ties (gap reported in the plan) | | release run, 6cd5424 |
-| SLVT share | at most 32% | 3.6% of 61,469 cells | | release run, own check vt-mix, 6cd5424 |
-| utilization of the L | 52% at RTL freeze | 50.3% routed, with hold buffers, at S = 208.98 um | | release run, own check l-utilization, 6cd5424 |
-| die area | at most 43,673 um2 | 43,673 um2 (208.98 x 208.98 um) | | release run, 6cd5424 |
-| grid tracks on M6 and M7 | at most 30% each | 28.7% and 28.2% | | release run, own check grid-tracks, 6cd5424 |
-| shapes above M7 | none | none of 775,366 shapes in the GDS | | release run, own check gds-layers, 6cd5424 |
-| shapes outside the L | none | none | | release run, own check outline, 6cd5424 |
-| static IR drop | 3% per rail | 2.64% worst rail (18.5 mV) at 68.3 mW | | release run, sign-off ir check, 6cd5424 |
-| DRC, LVS | clean | 0 judged markers, LVS pass | | release run, 6cd5424 |
-| routing | clean | 0 router violations, 0 opens, 0 shorts | | release run, 6cd5424 |
-| pin edges | as the plan | pass | | release run, own check pin-edges, 6cd5424 |
-| coverage | 90% of lines and branches | 100% and 100% | | release run, 6cd5424 |
-| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 19 of 20 caught | | release run, 6cd5424 |
+| core clock at SS, setup | 909 ps | +60.7 ps | +29.7 ps | 1.0 release run; 1.1 run with --record |
+| hold at SS and FF | 0 ps | +13.5 ps (FF), +47.9 ps (SS) | +13.5 ps (FF), +48.3 ps (SS) | same |
+| ring clock | 5 ns | met (within the setup figure above) | met | same |
+| scan shift at 100 MHz | 10 ns | setup +264.2 ps, hold +13.5 ps | setup +265.1 ps, hold +13.5 ps | same |
+| throughput | egress beats + MACs >= window cycles | 3002 + 639 - 3002 = +639 beats | +639 beats | bench check |
+| empty-queue latency | 12 cycles | 10 cycles | 10 cycles | bench check |
+| placed cells | 48,000 planned | 61,469 routed, 48,755 synthesized cells without buffers and ties (gap reported in the plan) | 61,658 routed (247 added, 58 removed by the ECO) | sign-off |
+| SLVT share | at most 32% | 3.6% | 3.6% of 61,658 cells | own check vt-mix |
+| utilization of the L | 52% at RTL freeze | 50.3% routed, at S = 208.98 um | 50.4% routed | own check l-utilization |
+| die area | at most 43,673 um2 | 43,673 um2 | 43,673 um2 | sign-off |
+| grid tracks on M6 and M7 | at most 30% each | 28.7% and 28.2% | 28.7% and 28.2% | own check grid-tracks |
+| shapes above M7 | none | none of 775,366 shapes | none of 780,671 shapes | own check gds-layers |
+| shapes outside the L | none | none | none | own check outline |
+| static IR drop | 3% per rail | 2.64% worst rail (18.5 mV) at 68.3 mW | 2.64% worst rail (18.5 mV) at 68.3 mW | sign-off ir check |
+| DRC, LVS | clean | 0 judged markers, LVS pass | 0 judged markers, LVS pass | sign-off |
+| routing | clean | 0 violations, opens or shorts | 0 violations, opens or shorts | sign-off |
+| pin edges | as the plan | pass | pass | own check pin-edges |
+| coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | sign-off |
+| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 19 of 20 caught | 29 of 30 and 19 of 20 caught | sign-off |
+| ECO bounds (1.1 only) | cells added at most 250, removed at most 60, none resized or moved, nets rerouted at most 1,000 | | 247, 58, 0, 0, 648 | sign-off frozen and goals |
 
 The worst paths, with the change that each would need at a 5% faster clock, are in the run record "Worst paths".
 
@@ -41,17 +47,18 @@ You need the installed `signoff` command, which is the project's sign-off, and t
 | command | what it does |
 |---|---|
 | `make ci` | the checks of every landing; this is the test command |
-| `make bench` | sign-off's design and bench checks on the RTL |
-| `make sim TEST=workload` | one testbench run in the simulator |
+| `make bench` | sign-off's design and bench checks on the 1.0 RTL; `make bench-tee` on the patched 1.1 sources |
+| `make sim TEST=workload` | one testbench run in the simulator; `SIM_DESIGN=eco/tee/design.json` runs the 1.1 bench |
 | `make place` | synthesis and the flow through placement on the seven-layer stack |
 | `make check-floorplan` | the floorplan and scan targets on the placed design |
-| `make gds` | the flow through the clock tree and routing to GDS |
-| `make views` | the hand-off views in `build/views`: abstract, netlists, timing models, SPEF, GDS and constraints |
+| `make gds` | the flow through the clock tree and routing to GDS (release 1.0) |
+| `make eco` | release 1.1: the patched sources, their synthesis and the ECO on the routed 1.0 database, to GDS in `build/eco/tee/flow/results` |
+| `make views` | the hand-off views of 1.0 in `build/views` and of 1.1 in `build/eco/tee/views`: abstract, netlists, timing models, SPEF, GDS and constraints |
 | `make worst-paths` | the worst setup and hold paths of the final layout in `build/worst_paths`; `BUILD=folder` times another build |
 | `make pictures` | `doc/layout.png` and `runs/routing_density.png` from the final layout; `BUILD=folder` draws another build |
-| `make check-views` | the read-back of the hand-off views, as an integrator reads them |
-| `make own-checks` | the project's own checks of the targets that sign-off does not measure |
-| `make signoff` | every result from a clean checkout to GDS, then sign-off with the release bars, the own checks, the routed netlist's equivalence, the views and their read-back, and each of the project's checks on its bad input |
+| `make check-views` | the read-back of the hand-off views of both releases, as an integrator reads them; 1.1's abstract is compared with 1.0's |
+| `make own-checks` | the project's own checks of the targets that sign-off does not measure; `make own-checks-tee` on the 1.1 layout |
+| `make signoff` | every result of both releases from a clean checkout to GDS, then for each the sign-off with the release bars, the own checks and the routed netlist's equivalence, then the views of both and their read-back, and each of the project's checks on its bad input |
 | `make hold-buffers` | the hold buffers of the final layout by class |
 | `make integration-figures` | clock insertion, skew and port loads at SS, TT and FF for the integration notes |
 | `make model` | the Murphi protocol models (outside CI) |
@@ -66,9 +73,10 @@ The test command is `make ci`.
 - `doc/design_review.rst`: the review findings and the test for each.
 - `doc/testbench.rst`: the testbench, its runs and what it does not check.
 - `doc/integration.rst`: placing, connecting, clocking and powering idetx at the top.
-- `doc/release.rst`: release 1.0, its deliverables, and what is closed and open.
+- `doc/release.rst`: releases 1.0 and 1.1, their deliverables, and what is closed and open.
+- `doc/eco.rst`: how release 1.1 is made as an ECO on the 1.0 layout.
 - `doc/protocol_model.rst`: the protocol models and their counterexample cases.
-- `runs/runs.rst`: the table of runs, with a record of each run that decided something.
+- `runs/runs.rst`: the table of runs, with a record of each run that decided something; `runs/eco_tee.rst` records the ECO of release 1.1.
 - `flow/README.rst`, `tools/README.rst`, `constraints/README.rst`: the flow, the tools and the constraints.
 - `stack/README.rst`: the set-up script of the seven-layer stack and its check.
 
@@ -77,8 +85,10 @@ The test command is `make ci`.
 - Two mutants survive: the counters' top flag after a core reset and the data flag of later beats, which no legal traffic reaches (see the testbench guide). The scoreboard judges group closes under finite credit only in directed cases, and the reset sweeps cross one register write at a time with `test_mode` low.
 - DRC runs on 89 of the die's 441 windows of 10 um a run, drawn by the sign-off command. The release run and 21 more draws on the same layout (`--only drc --seed 2` to `--seed 22`, on the build of 6446c0e) covered 280 of the 341 windows that touch the L (`scripts/drc_windows.py` on the window files of those runs), and each draw passed with no judged marker. The 61 windows never drawn lie along the die's edges and over the register files, and the deck has not checked them.
 - LVS traces the GDS's metal and vias to every cell pin and finds no open or short, but extracts no device, because the kit has no LVS deck.
-- Sign-off's comparison of the final netlist with the RTL leaves 1,169 of its 43,911 compare points to 20,000 random cycles. All are framer registers: 507 of the skid buffer, 502 of the egress register, 128 of `align_fold` and 32 of the PCRC state (release run). The equivalence proof that `make signoff` runs on the routed netlist, and the landing checks on the placed netlist, compare every output except `scan_out` and every register file pin of the netlist with the RTL from reset, with registers not paired one to one, and cover the behaviour of those registers at the outputs. Both proofs hold `scan_en` at 0.
+- Sign-off's comparison of the final netlist with the RTL leaves 1,169 of its 43,911 compare points to 20,000 random cycles in 1.0, and 1,181 of 43,980 in 1.1. All are framer registers: in 1.0, 507 of the skid buffer, 502 of the egress register, 128 of `align_fold` and 32 of the PCRC state; in 1.1, 512, 509, 128 and 32. The equivalence proof that `make signoff` runs on the routed netlist, and the landing checks on the placed netlist, compare every output except `scan_out` and every register file pin of the netlist with the RTL from reset, with registers not paired one to one, and cover the behaviour of those registers at the outputs. Both proofs hold `scan_en` at 0.
 - Paths through the register files, power and IR drop rest on the kit's typical-only register file view, derated by 10%, so they are estimates.
-- The landing checks (`make ci`, ten steps with coverage and mutants) took 302 s on a clean clone of f4a8a74 with an empty home folder, against the 20 minutes they aim at.
+- The landing checks (`make ci`, eleven steps with coverage and mutants of 1.0 and the bench of 1.1) took 369 s on a clean clone with an empty home folder (branch of the 1.1 checks, before its merge), against the 20 minutes they aim at.
 - The placed size is 61,469 cells at 4 streams against 48,000 planned; the classifier and the framer are over their estimates (see the plan, section Size).
 - The scan chains are stitched and shifted, but no ATPG has been run and no pattern set is delivered.
+- Release 1.1: the setup margin at SS fell from +60.7 ps to +29.7 ps. The worst path ends at `align_fold[33]` through five XOR stages that the patch copied from the resynthesized fold, and no setup repair ran on the new cells (run record "ECO of release 1.1").
+- Release 1.1: a mutant that resets the core's copy of `tee` to 1 survives every run, since no legal sequence sends a TLP of a stream between a core reset and the resent `STREAM_CFG` (testbench guide, section Not checked in release 1.1). The project's proof of the routed 1.1 netlist was not seen to fail on a netlist without the change; its job is the 1.0 proof's, whose bad case it shares.
