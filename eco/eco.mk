@@ -5,7 +5,7 @@ ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/tee/*.patch))
 ECO_CONFIG := signoff/idetx_tee.toml
 
-.PHONY: eco-sources eco-except eco-except-check eco-except-check-bad
+.PHONY: eco-sources eco-except eco-except-check eco-except-check-bad eco-picture
 
 # Patched copies of the RTL and the testbench; a patch that does not apply stops the build
 eco-sources: $(ECO_SRC)/patched.sha
@@ -53,3 +53,11 @@ eco-except-check-bad: eco-patch
 	if [ $$status -ne 0 ] && grep -q '^eco-except-check: FAIL make eco-except would change' $(EXCEPT_BAD_DIR)/check.log; then \
 		echo "eco-except-check-bad: PASS (the check failed)"; \
 	else echo "eco-except-check-bad: FAIL (the check exited $$status)"; exit 1; fi
+
+# Picture of the 1.1 layout with the cells that the ECO added marked
+ECO_PICTURE ?= runs/eco_tee.png
+
+eco-picture:
+	$(call need_inputs,eco-picture,$(ECO_DIR)/flow/results/6_final.def $(FLOW_DIR)/results/6_final.def $(PICTURE_LEFS))
+	@$(KLAYOUT_PYTHON) scripts/layout_picture.py --def $(ECO_DIR)/flow/results/6_final.def --start $(FLOW_DIR)/results/6_final.def \
+		--lef $(PICTURE_LEFS) --commit $(LAYOUT_COMMIT) --output $(ECO_PICTURE)

@@ -33,6 +33,10 @@ The four ``align_fold`` bits were not expected from the RTL diff. Their 1.0 cone
 The layout
 ----------
 
+.. image:: eco_tee.png
+
+The picture is the 1.1 layout of commit db521aa with each cell that the ECO added marked in green (``make eco-picture``). The new cells gather at the framer's prefix and fold registers, the arbiter's stream settings and the ring node, with isolation buffers beside the drivers that they tap.
+
 .. list-table::
    :header-rows: 1
 

@@ -70,12 +70,18 @@ def main():
     parser.add_argument("--commit", required=True, help="commit of the layout, for the caption")
     parser.add_argument("--width", type=int, default=1000)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--start", help="DEF of the layout that an ECO started from; cells not in it are marked")
     arguments = parser.parse_args()
 
     try:
         library = read_lefs(arguments.lef)
         print(f"layout-picture: reading {arguments.layout}")
         design = read_def(arguments.layout, keep=lambda name, master: not master.startswith(SKIPPED_MASTERS))
+        start_names = None
+        if arguments.start:
+            print(f"layout-picture: reading {arguments.start}")
+            start = read_def(arguments.start, keep=lambda name, master: not master.startswith(SKIPPED_MASTERS))
+            start_names = {name for name, *_ in start.components}
     except LayoutError as error:
         print(f"layout-picture: FAIL {error}", file=sys.stderr)
         return 1
@@ -99,6 +105,7 @@ def main():
     macro_layer = canvas.layer(0xE8E8E8, 0x202020, pattern=0, width=2)
     outline = canvas.layer(0x000000, 0x000000, pattern=1, width=2)
     pin_layers = {label: canvas.layer(colour) for label, colour, _ in INTERFACES}
+    added_layer = canvas.layer(0x00A000, 0x000000, pattern=0, width=1)
     words = canvas.layer(0x000000)
 
     # Draw the L and the notch
@@ -115,6 +122,7 @@ def main():
     # Draw the cells by unit, and the macros
     counts = {}
     macros = []
+    added = []
     for name, master, x, y, orient in design.components:
         if master not in library.macros:
             print(f"layout-picture: FAIL no LEF macro {master} for {name}", file=sys.stderr)
@@ -128,6 +136,11 @@ def main():
         unit = unit_of(name)
         counts[unit] = counts.get(unit, 0) + 1
         canvas.box(cell_layers[unit], x / dbu, y / dbu, x / dbu + width, y / dbu + height)
+        if start_names is not None and name not in start_names:
+            added.append((x / dbu + width / 2, y / dbu + height / 2))
+    # Mark each cell that the ECO added, larger than the cell so that it shows
+    for cx, cy in added:
+        canvas.box(added_layer, cx - 0.9, cy - 0.9, cx + 0.9, cy + 0.9)
     for name, x, y, width, height in macros:
         canvas.box(macro_layer, x, y, x + width, y + height)
         upright = width > height
@@ -160,10 +173,14 @@ def main():
     # Write the caption and the legend below the L
     cells = sum(counts.values())
     canvas.text(words, f"idetx, commit {arguments.commit}: S = {side:.2f} um, {cells:,} cells", x0, y1 + 8, 4.6)
+    if start_names is not None:
+        removed = len(start_names - {name for name, *_ in design.components})
+        canvas.text(words, f"{len(added)} cells added by the ECO (marked), {removed} removed", x0, y1 + 3, 3.4)
     columns = [
         [(cell_layers[unit], f"{unit} ({counts.get(unit, 0):,})") for unit, _ in UNITS],
         [(cell_layers[label], f"{label} ({counts.get(label, 0):,})") for label, _, _ in (CLOCK_TREE, HOLD, TOP)]
-        + [(macro_layer, f"register file ({len(macros)})")],
+        + [(macro_layer, f"register file ({len(macros)})")]
+        + ([(added_layer, f"added by the ECO ({len(added)})")] if start_names is not None else []),
         [(pin_layers[label], f"pins {label} ({pin_counts.get(label, 0)})") for label, _, _ in INTERFACES],
     ]
     row = 6.5
