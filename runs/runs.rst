@@ -236,3 +236,13 @@ Each row is one run of the flow. Figures are at SS with ideal clocks until the c
      - 0
      - 61,658
      - ECO of release 1.1
+   * - release 1.1 with release 1.0, clean checkout with the release bars and bad cases, both SIGNOFF PASS
+     - e81406f
+     - GDS of both releases, every sign-off check of both, own checks, views, bad cases
+     - +29.7 (1.1), +60.7 (1.0)
+     - 0
+     - +13.5
+     - not recorded
+     - 0
+     - 61,658 (1.1)
+     - Whole sign-off from a clean checkout

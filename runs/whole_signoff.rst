@@ -294,3 +294,12 @@ The DRC check draws 89 of the die's 441 windows a run, so 21 more runs of it alo
      - 61
 
 The draws are not uniform. The 61 windows that no draw reached lie along the west edge (columns 0 and 1), at the east end of the south arm (columns 18 to 20), along the north edge of the west arm (rows 19 and 20) and the south edge (rows 0 and 1), and over register files: the payload block at (3, 0 to 4), (6, 4 and 5) and (9, 3 and 4), the completion header pair at (13, 3) and the north header row at (2, 17 and 18) and (3, 18). Grid cells are 9.95 um and count from the southwest corner. The deck has not checked these windows.
+
+Release 1.1
+-----------
+
+``make signoff`` ran from a fresh clone of commit e81406f placed beside the locked limits, with an empty ``HOME``, no environment but ``PATH``, ``FLOW_HOME``, ``PDK_ROOT`` and ``PYTHON_EXE``, and the release bars on both sign-offs. It rebuilt the stack, synthesis and the flow to the 1.0 GDS at four threads, and ran the 1.0 sign-off at ``-j 8``, its own checks and the equivalence of its routed netlist. It then made the ECO of release 1.1 from the patched sources, checked the committed ``[frozen]`` exceptions against the patch record, and ran the 1.1 sign-off, its own checks and the equivalence of the routed 1.1 netlist with the patched RTL. Last came the views of both releases and their read-back, and the eleven bad cases. The run took 51 minutes, and it exited 0.
+
+Both sign-offs gave SIGNOFF PASS: 29 checks for 1.0 (N/A: frozen, antenna, rebuilt, levels, faults) and 30 for 1.1 (N/A: antenna, rebuilt, levels, faults), each with its locked limits and run record compared (20 of 20 figures each). The final DEF of 1.0 is byte for byte that of the 1.0 release (MD5 a16f9a0b96cdca048023bb6d85d8e220), and the final DEF of 1.1 is byte for byte that of the layout of db521aa on which the 1.1 figures were recorded (MD5 1477e0ab07330e63d6b3bbd51100978c). Every figure of both reports equals the recorded one except the simulation's run time. The 1.1 views read back with 0 failures, and their abstract equals that of 1.0 in all 1,457 pins, the size and the 26 obstruction shapes. The short report is in ``excerpts/signoff_e81406f.txt``.
+
+The landing checks on a fresh clone of e81406f (``.ci/run`` with an empty ``HOME``) passed all eleven steps in 347 s, while this run was going on beside them.

@@ -11,9 +11,9 @@ The picture is the routed design at 4 streams (layout of commit 16339fa), drawn 
 There are two releases, and both are products.
 
 - **Release 1.0**, commit 6cd5424, is **signed off**. `make signoff` from a clean checkout of 6cd5424 gave SIGNOFF PASS under the release bars, with every own check, the equivalence of the routed netlist, the read-back of the views and every bad case passing (run record "Whole sign-off from a clean checkout", section Release 1.0, excerpt `runs/excerpts/signoff_6cd5424.txt`). RTL is frozen at commit 6db72fb with the side of the L fixed at S = 208.98 um, and the layout is the one first built at commit 16339fa.
-- **Release 1.1** sends the T bit of the IDE prefix from the new stream setting `tee` and reads ID version 8'h02. It is an ECO on the routed 1.0 database (`make eco`, the ECO guide `doc/eco.rst`), with the RTL and testbench changes as patches in `eco/tee` and its own sign-off configuration, `signoff/idetx_tee.toml`. The sign-off command gave SIGNOFF PASS on the 1.1 layout of commit db521aa in a whole run with `--record` (29 checks passed, run record "ECO of release 1.1"). The release run of `make signoff` on a clean checkout, which signs off both releases together, is still to be recorded here.
+- **Release 1.1** sends the T bit of the IDE prefix from the new stream setting `tee` and reads ID version 8'h02. It is an ECO on the routed 1.0 database (`make eco`, the ECO guide `doc/eco.rst`), with the RTL and testbench changes as patches in `eco/tee` and its own sign-off configuration, `signoff/idetx_tee.toml`. It is **signed off** at commit e81406f: `make signoff` from a clean checkout of e81406f rebuilt 1.0, made the ECO, and gave SIGNOFF PASS under the release bars for both `signoff/idetx.toml` and `signoff/idetx_tee.toml`, with the run records compared, and every own check of both layouts, both equivalence proofs, the read-back of both sets of views and all eleven bad cases passed (run record "Whole sign-off from a clean checkout", section Release 1.1, excerpt `runs/excerpts/signoff_e81406f.txt`). Later commits add the records of that run and a picture of the 1.1 layout with the ECO's cells marked (`runs/eco_tee.png`, `make eco-picture`).
 
-The release note, `doc/release.rst`, lists the deliverables of both releases and what stays open. The 1.0 figures below come from the release run of 6cd5424, and the 1.1 figures from the `--record` run of the 1.1 layout and the own checks on it.
+The release note, `doc/release.rst`, lists the deliverables of both releases and what stays open. The 1.0 figures below come from the release run of 6cd5424, and the 1.1 figures from the `--record` run on the 1.1 layout of db521aa and the own checks on it. The release run of e81406f rebuilt both layouts byte for byte and gave the same figures.
 
 | target | limit | 1.0 measured | 1.1 measured | run |
 |---|---|---|---|---|
@@ -87,7 +87,7 @@ The test command is `make ci`.
 - LVS traces the GDS's metal and vias to every cell pin and finds no open or short, but extracts no device, because the kit has no LVS deck.
 - Sign-off's comparison of the final netlist with the RTL leaves 1,169 of its 43,911 compare points to 20,000 random cycles in 1.0, and 1,181 of 43,980 in 1.1. All are framer registers: in 1.0, 507 of the skid buffer, 502 of the egress register, 128 of `align_fold` and 32 of the PCRC state; in 1.1, 512, 509, 128 and 32. The equivalence proof that `make signoff` runs on the routed netlist, and the landing checks on the placed netlist, compare every output except `scan_out` and every register file pin of the netlist with the RTL from reset, with registers not paired one to one, and cover the behaviour of those registers at the outputs. Both proofs hold `scan_en` at 0.
 - Paths through the register files, power and IR drop rest on the kit's typical-only register file view, derated by 10%, so they are estimates.
-- The landing checks (`make ci`, eleven steps with coverage and mutants of 1.0 and the bench of 1.1) took 369 s on a clean clone with an empty home folder (branch of the 1.1 checks, before its merge), against the 20 minutes they aim at.
+- The landing checks (`make ci`, eleven steps with coverage and mutants of 1.0 and the bench of 1.1) took 347 s on a clean clone of e81406f with an empty home folder, against the 20 minutes they aim at.
 - The placed size is 61,469 cells at 4 streams against 48,000 planned; the classifier and the framer are over their estimates (see the plan, section Size).
 - The scan chains are stitched and shifted, but no ATPG has been run and no pattern set is delivered.
 - Release 1.1: the setup margin at SS fell from +60.7 ps to +29.7 ps. The worst path ends at `align_fold[33]` through five XOR stages that the patch copied from the resynthesized fold, and no setup repair ran on the new cells (run record "ECO of release 1.1").
