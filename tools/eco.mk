@@ -139,3 +139,43 @@ eqcheck-final-tee: $(ECO_FINAL_DEF)
 	$(call run_eqcheck,$(ECO_FINAL_NETLIST),$(EQ_FINAL_TEE_DIR),cat,$(ECO_DESIGN_FILES),$(ECO_SYNTH_DIR)/stages)
 
 equivalence-final-tee: eqcheck-final-tee
+
+# The same proof on a copy of the 1.1 netlist whose cph_valid output buffer is an
+# inverter: eqcheck must answer NOT-EQUIVALENT
+EQ_FINAL_TEE_BAD_DIR = $(shell realpath -m $(ECO_DIR)/eqcheck_final_bad)
+
+.PHONY: equivalence-final-tee-bad eqcheck-final-tee-bad eqcheck-final-tee-run-bad
+
+eqcheck-final-tee-bad: $(ECO_FINAL_DEF)
+	@mkdir -p $(ECO_LOGS)
+	@status=0; $(MAKE) --no-print-directory eqcheck-final-tee-run-bad > $(ECO_LOGS)/eqcheck_final_bad.log 2>&1 || status=$$?; \
+	tail -3 $(ECO_LOGS)/eqcheck_final_bad.log; \
+	if ! grep -B1 -F '.Y(cph_valid));' $(EQ_FINAL_TEE_BAD_DIR)/in/net.v | grep -q '^ INVx2_ASAP7_75t_R'; then echo "equivalence-final-tee-bad: FAIL (the netlist was not edited)"; exit 1; fi; \
+	if [ $$status -ne 0 ] && grep -q 'Verdict: NOT-EQUIVALENT' $(EQ_FINAL_TEE_BAD_DIR)/eqcheck.log; then echo "equivalence-final-tee-bad: PASS (the check failed)"; \
+	else echo "equivalence-final-tee-bad: FAIL (the check exited $$status)"; exit 1; fi
+
+eqcheck-final-tee-run-bad:
+	$(call run_eqcheck,$(ECO_FINAL_NETLIST),$(EQ_FINAL_TEE_BAD_DIR),$(EQ_BAD_EDIT),$(ECO_DESIGN_FILES),$(ECO_SYNTH_DIR)/stages)
+
+equivalence-final-tee-bad: eqcheck-final-tee-bad
+
+# A probe outside make signoff: the T bit register takes the P bit's next state.
+# The two differ only after a ring write reaches the core, so the proof must
+# search many cycles deep; NOT-EQUIVALENT within the budget passes.
+EQ_T_BIT_DIR = $(shell realpath -m $(ECO_DIR)/eqcheck_t_bit)
+EQ_T_BIT_EDIT := $(PYTHON) tests/cases/equivalence_tee_bad/swap_t_bit.py
+
+.PHONY: equivalence-tee-t-bit eqcheck-tee-t-bit eqcheck-tee-t-bit-run
+
+eqcheck-tee-t-bit: $(ECO_FINAL_DEF)
+	@mkdir -p $(ECO_LOGS)
+	@status=0; $(MAKE) --no-print-directory eqcheck-tee-t-bit-run > $(ECO_LOGS)/eqcheck_t_bit.log 2>&1 || status=$$?; \
+	tail -3 $(ECO_LOGS)/eqcheck_t_bit.log; \
+	if ! grep -q '^swap_t_bit: .* D now on ' $(ECO_LOGS)/eqcheck_t_bit.log; then echo "equivalence-tee-t-bit: FAIL (the netlist was not edited)"; exit 1; fi; \
+	if [ $$status -ne 0 ] && grep -q 'Verdict: NOT-EQUIVALENT' $(EQ_T_BIT_DIR)/eqcheck.log; then echo "equivalence-tee-t-bit: PASS (the check failed)"; \
+	else echo "equivalence-tee-t-bit: FAIL (the check exited $$status)"; exit 1; fi
+
+eqcheck-tee-t-bit-run:
+	$(call run_eqcheck,$(ECO_FINAL_NETLIST),$(EQ_T_BIT_DIR),$(EQ_T_BIT_EDIT),$(ECO_DESIGN_FILES),$(ECO_SYNTH_DIR)/stages)
+
+equivalence-tee-t-bit: eqcheck-tee-t-bit
