@@ -77,7 +77,7 @@ ci:
 # under its own name in runs/signoff.csv, in a run without the release bars.
 # Each step runs after a failure of the one before.
 SIGNOFF_FLAGS ?= --release
-BAD_CASES := own-checks-bad own-checks-tee-bad check-views-bad check-views-tee-bad equivalence-final-bad \
+BAD_CASES := own-checks-bad own-checks-tee-bad check-views-bad check-views-tee-bad equivalence-final-bad equivalence-final-tee-bad \
 	eco-except-check-bad hold-buffers-bad worst-paths-bad pictures-bad test-stack-bad check-floorplan-bad
 
 signoff: gds $(MACRO_VIEW)
