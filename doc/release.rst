@@ -120,5 +120,7 @@ Every open item of 1.0 stays open for 1.1, with these figures and additions:
      - As in 1.0, the skid buffer (512), the egress register (509), ``align_fold`` (128) and the PCRC state (32) get 20,000 random cycles. The equivalence proof of the routed 1.1 netlist against the patched RTL covers them at the outputs.
    * - the reset value of the core's ``tee`` copy is not seen by the testbench
      - A stream leaves a core reset disabled, and the ring node sends its ``STREAM_CFG`` again, ``tee`` included, before the stream can send. A mutant that resets the copy to 1 survives every run (the testbench guide, section Not checked in release 1.1).
+   * - the proof of the routed 1.1 netlist is not seen to catch a wrong T bit
+     - It rejects a 1.1 netlist with an inverted ``cph_valid`` buffer, but a T bit register that takes the P bit's next state, which differs only after a ring write has reached the core, got no verdict: a run with a 30-minute budget ended after 20 minutes with no verdict and no trace that tells the netlist from the RTL. The bench checks T on every IDE TLP.
    * - setup margin at SS
      - +29.7 ps in 1.1 against +60.7 ps in 1.0. The worst path now ends at ``align_fold[33]``, through five XOR stages that the patch copied from the resynthesized fold, and no repair of setup timing was run on the new cells (run record "ECO of release 1.1").

@@ -119,4 +119,4 @@ Two sign-off runs were stopped, because ``make eco`` rewrote the 1.1 layout whil
 Not checked
 -----------
 
-The ECO was judged on one layout only: the stages were not repeated at another thread count. Sign-off's ``rtl`` check leaves 1,181 compare points of the framer to 20,000 random cycles (1,169 in 1.0), and the project's proof of the routed 1.1 netlist against the patched RTL covers them at the outputs. That proof was not seen to fail on a 1.1 netlist with the change left out: a run of the 1.0 routed netlist against the patched RTL gave no answer in 30 minutes and was stopped. The bad case of the 1.0 proof shows that the same job fails on a changed output.
+The ECO was judged on one layout only: the stages were not repeated at another thread count. Sign-off's ``rtl`` check leaves 1,181 compare points of the framer to 20,000 random cycles (1,169 in 1.0), and the project's proof of the routed 1.1 netlist against the patched RTL covers them at the outputs. That proof was not seen to fail on a 1.1 netlist with the change left out. A run of the 1.0 routed netlist against the patched RTL gave no answer in 30 minutes and was stopped, and a 1.1 netlist whose T bit register takes the P bit's next state got no verdict either: a run with a 30-minute budget ended after 20 minutes with no verdict and no trace that tells the netlist from the RTL (``make equivalence-tee-t-bit``). Both differ from the RTL only after a ring write has crossed to the core, many cycles deep. After the release the proof got a bad case of its own, the 1.1 netlist with an inverted ``cph_valid`` buffer, which it rejects in 99 s (``make equivalence-final-tee-bad``, one of the bad cases of ``make signoff``).

@@ -11,7 +11,7 @@ The picture is the routed design at 4 streams (layout of commit 16339fa), drawn 
 There are two releases, and both are products.
 
 - **Release 1.0**, commit 6cd5424, is **signed off**. `make signoff` from a clean checkout of 6cd5424 gave SIGNOFF PASS under the release bars, with every own check, the equivalence of the routed netlist, the read-back of the views and every bad case passing (run record "Whole sign-off from a clean checkout", section Release 1.0, excerpt `runs/excerpts/signoff_6cd5424.txt`). RTL is frozen at commit 6db72fb with the side of the L fixed at S = 208.98 um, and the layout is the one first built at commit 16339fa.
-- **Release 1.1** sends the T bit of the IDE prefix from the new stream setting `tee` and reads ID version 8'h02. It is an ECO on the routed 1.0 database (`make eco`, the ECO guide `doc/eco.rst`), with the RTL and testbench changes as patches in `eco/tee` and its own sign-off configuration, `signoff/idetx_tee.toml`. It is **signed off** at commit e81406f: `make signoff` from a clean checkout of e81406f rebuilt 1.0, made the ECO, and gave SIGNOFF PASS under the release bars for both `signoff/idetx.toml` and `signoff/idetx_tee.toml`, with the run records compared, and every own check of both layouts, both equivalence proofs, the read-back of both sets of views and all eleven bad cases passed (run record "Whole sign-off from a clean checkout", section Release 1.1, excerpt `runs/excerpts/signoff_e81406f.txt`). Later commits add the records of that run and a picture of the 1.1 layout with the ECO's cells marked (`runs/eco_tee.png`, `make eco-picture`).
+- **Release 1.1** sends the T bit of the IDE prefix from the new stream setting `tee` and reads ID version 8'h02. It is an ECO on the routed 1.0 database (`make eco`, the ECO guide `doc/eco.rst`), with the RTL and testbench changes as patches in `eco/tee` and its own sign-off configuration, `signoff/idetx_tee.toml`. It is **signed off** at commit e81406f: `make signoff` from a clean checkout of e81406f rebuilt 1.0, made the ECO, and gave SIGNOFF PASS under the release bars for both `signoff/idetx.toml` and `signoff/idetx_tee.toml`, with the run records compared, and every own check of both layouts, both equivalence proofs, the read-back of both sets of views and all eleven bad cases passed (run record "Whole sign-off from a clean checkout", section Release 1.1, excerpt `runs/excerpts/signoff_e81406f.txt`). Later commits add the records of that run, a picture of the 1.1 layout with the ECO's cells marked (`runs/eco_tee.png`, `make eco-picture`), and a bad case of the 1.1 equivalence proof, so that `make signoff` now runs twelve bad cases; layouts, RTL and sign-off configurations are those of e81406f.
 
 The release note, `doc/release.rst`, lists the deliverables of both releases and what stays open. The 1.0 figures below come from the release run of 6cd5424, and the 1.1 figures from the `--record` run on the 1.1 layout of db521aa and the own checks on it. The release run of e81406f rebuilt both layouts byte for byte and gave the same figures.
 
@@ -91,4 +91,4 @@ The test command is `make ci`.
 - The placed size is 61,469 cells at 4 streams against 48,000 planned; the classifier and the framer are over their estimates (see the plan, section Size).
 - The scan chains are stitched and shifted, but no ATPG has been run and no pattern set is delivered.
 - Release 1.1: the setup margin at SS fell from +60.7 ps to +29.7 ps. The worst path ends at `align_fold[33]` through five XOR stages that the patch copied from the resynthesized fold, and no setup repair ran on the new cells (run record "ECO of release 1.1").
-- Release 1.1: a mutant that resets the core's copy of `tee` to 1 survives every run, since no legal sequence sends a TLP of a stream between a core reset and the resent `STREAM_CFG` (testbench guide, section Not checked in release 1.1). The project's proof of the routed 1.1 netlist was not seen to fail on a netlist without the change; its job is the 1.0 proof's, whose bad case it shares.
+- Release 1.1: a mutant that resets the core's copy of `tee` to 1 survives every run, since no legal sequence sends a TLP of a stream between a core reset and the resent `STREAM_CFG` (testbench guide, section Not checked in release 1.1). The project's proof of the routed 1.1 netlist fails as it should on a 1.1 netlist with an inverted `cph_valid` buffer (NOT-EQUIVALENT in 99 s, `make equivalence-final-tee-bad`), but a T bit register that takes the P bit's next state, which differs only after a ring write has reached the core, got no verdict: a run with a 30-minute budget ended after 20 minutes with no verdict and no trace that tells the netlist from the RTL (`make equivalence-tee-t-bit`, outside `make signoff`).
