@@ -13,6 +13,8 @@ include checks/checks.mk
 include scripts/layout_records.mk
 include eco/eco.mk
 include tools/eco.mk
+include eco/spare/spare.mk
+include tools/spare.mk
 
 .PHONY: help ci bench bench-tee function-checks early model macro-views signoff integration-figures clean
 
