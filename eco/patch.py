@@ -9,6 +9,7 @@ import subprocess
 import re
 import sys
 from collections import defaultdict
+from dataclasses import dataclass, field
 from pathlib import Path
 
 TOKEN = re.compile(r"\\(\S+)\s|([A-Za-z_][A-Za-z0-9_$]*(?:\[\d+\])?)|(\d+'[bdhBDH][0-9a-fA-FxXzZ_]+|\d+)|(\S)")
@@ -445,7 +446,7 @@ def tcl_name(name):
     return "{" + name + "}"
 
 
-def main():
+def parse_arguments():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--liberty", nargs="+", required=True, help="views with the cell functions")
@@ -463,8 +464,22 @@ def main():
     parser.add_argument("--tcl", required=True, help="layout edits to write")
     parser.add_argument("--summary", required=True)
     parser.add_argument("--chains-out", required=True, help="scan chain report after the edits")
-    arguments = parser.parse_args()
+    return parser.parse_args()
 
+
+# Both netlists with their cell views, their simulation values and the prover
+@dataclass
+class Design:
+    cells: dict
+    new: Netlist
+    layout: Netlist
+    old_values: Values
+    new_values: Values
+    prover: Prover
+
+
+# Read the cell views, both netlists and the cell functions
+def read_design(arguments):
     cells = read_lef(arguments.lef)
     log(f"{len(cells)} cell views")
     new = Netlist(arguments.new, cells)
@@ -486,20 +501,26 @@ def main():
     old_values = Values(layout, functions, "layout", seed_values)
     new_values = Values(new, functions, "new", seed_values)
     prover = Prover(arguments.abc.split(), arguments.work)
+    return Design(cells, new, layout, old_values, new_values, prover)
 
-    # Endpoints: register, clock gate and macro inputs, and outputs
-    def endpoints(netlist):
-        points = {}
-        for name, (cell, pins) in netlist.insts.items():
-            if netlist.is_sequential(name):
-                for pin, net in pins.items():
-                    if pin in cells[cell]["inputs"] and pin not in ("SE", "SI"):
-                        points[(name, pin)] = net
-        for port, direction in netlist.ports.items():
-            if direction == "output" and not port.startswith("scan_out"):
-                points[("port", port)] = port
-        return points
 
+# Endpoints: register, clock gate and macro inputs, and outputs
+def endpoints(netlist):
+    points = {}
+    for name, (cell, pins) in netlist.insts.items():
+        if netlist.is_sequential(name):
+            for pin, net in pins.items():
+                if pin in netlist.cells[cell]["inputs"] and pin not in ("SE", "SI"):
+                    points[(name, pin)] = net
+    for port, direction in netlist.ports.items():
+        if direction == "output" and not port.startswith("scan_out"):
+            points[("port", port)] = port
+    return points
+
+
+# Compare the endpoints of both netlists in simulation, then prove the alike ones
+def compare_endpoints(design):
+    new, layout, cells = design.new, design.layout, design.cells
     old_points = endpoints(layout)
     new_points = endpoints(new)
     new_sequential = sorted(n for n in new.insts if new.is_sequential(n) and n not in layout.insts)
@@ -509,6 +530,8 @@ def main():
     for name in new_sequential:
         if not cells[new.insts[name][0]]["inputs"] >= {"CLK", "D"} or cells[new.insts[name][0]]["block"]:
             fail(f"new sequential cell {name} is not a flop")
+
+    # Sort the endpoints into changed and alike
     changed = []
     alike = []
     for point, net in sorted(new_points.items()):
@@ -516,16 +539,25 @@ def main():
             changed.append(point)
         elif point not in old_points:
             fail(f"endpoint {point} is new but its cell is not")
-        elif new_values.of(net) != old_values.of(old_points[point]):
+        elif design.new_values.of(net) != design.old_values.of(old_points[point]):
             changed.append(point)
         else:
             alike.append(point)
-    pairs = [(new_values, new_points[point], old_values, old_points[point]) for point in alike]
-    proved = prover.equal_pairs(pairs)
+
+    # Prove the alike endpoints, and take the unproved ones as changed
+    pairs = [(design.new_values, new_points[point], design.old_values, old_points[point]) for point in alike]
+    proved = design.prover.equal_pairs(pairs)
     unproved = [point for index, point in enumerate(alike) if index not in proved]
     changed = sorted(changed + unproved)
     log(f"{len(alike)} endpoints alike in simulation, {len(proved)} proved equal, {len(unproved)} not proved and taken as changed")
     log(f"{len(new_sequential)} new registers, {len(changed)} endpoints with a changed cone")
+    return new_points, new_sequential, changed
+
+
+# Find the nets of the changed cones that a layout net computes, by simulation, then proved
+def find_cones(design, new_points, new_sequential, changed):
+    new, layout = design.new, design.layout
+    new_values, old_values = design.new_values, design.old_values
 
     # Layout nets by their values in simulation
     reusable = {}
@@ -533,7 +565,7 @@ def main():
         if inst != "port" and not layout.is_sequential(inst):
             reusable.setdefault(old_values.of(net), []).append(net)
 
-    # Nets of the changed cones that an old net computes, by simulation, then proved
+    # Walk the changed cones back to their cut points
     cone_nets = []
     seen = set()
     stack = [new_points[point] for point in changed]
@@ -549,6 +581,8 @@ def main():
         cone_nets.append(net)
         function, pins = new_values.node(net)
         stack.extend(pins[p] for p in pins_of(function))
+
+    # Pair each cone net with up to eight layout nets alike in simulation, and prove them
     pairs = []
     for net in cone_nets:
         vector = new_values.of(net)
@@ -556,11 +590,37 @@ def main():
             continue
         for candidate in reusable.get(vector, [])[:8]:
             pairs.append((new_values, net, old_values, candidate))
-    proved = prover.equal_pairs(pairs)
+    proved = design.prover.equal_pairs(pairs)
     reuse = defaultdict(list)
     for index in sorted(proved):
         reuse[pairs[index][1]].append(pairs[index][3])
     log(f"{len(cone_nets)} nets in the changed cones, {len(pairs)} alike in simulation, {len(reuse)} proved equal to a layout net")
+    return reuse
+
+
+# Cells and nets that the patch adds, the data nets of its new registers and the
+# endpoints that it moves to a new cone
+@dataclass
+class Edits:
+    prefix: str
+    new_sequential: list
+    created: list = field(default_factory=list)
+    created_nets: dict = field(default_factory=dict)
+    new_flop_nets: dict = field(default_factory=dict)
+    data_nets: dict = field(default_factory=dict)
+    rewired: list = field(default_factory=list)
+    serial: int = 0
+
+    def new_name(self, kind):
+        self.serial += 1
+        return f"{self.prefix}_{kind}_{self.serial}"
+
+
+# Map the changed cones to layout nets, with new cells where no layout net computes them
+def map_to_layout(design, prefix, locations, new_points, new_sequential, changed, reuse):
+    new, layout, cells = design.new, design.layout, design.cells
+    edits = Edits(prefix, new_sequential)
+    resolved = {}
 
     # Input ports reach the logic through the buffer that each drives in the layout
     def port_net(port):
@@ -569,29 +629,17 @@ def main():
                 return layout.insts[inst][1]["Y"]
         fail(f"input {port} drives no buffer in the layout")
 
-    edits = []
-    created = []
-    created_nets = {}
-    resolved = {}
-    new_flop_nets = {}
-    serial = [0]
-
-    def new_name(kind):
-        serial[0] += 1
-        return f"{arguments.prefix}_{kind}_{serial[0]}"
-
+    # Name the output net of each new register
     for flop in new_sequential:
         cell, pins = new.insts[flop]
         out_net = pins.get("QN") or pins.get("Q")
-        net_name = new_name("net")
-        new_flop_nets[flop] = net_name
-        created_nets[net_name] = []
+        net_name = edits.new_name("net")
+        edits.new_flop_nets[flop] = net_name
+        edits.created_nets[net_name] = []
         if out_net:
             resolved[out_net] = net_name
 
     # Of the layout nets that compute a function, take the one nearest to its use
-    locations = read_locations(arguments.def_file)
-
     def nearest(candidates, near):
         def cost(net):
             source = layout.driver[net][0]
@@ -638,20 +686,19 @@ def main():
                 resolved[current] = resolved[pins["A"]]
                 stack.pop()
                 continue
-            name = new_name("cell")
+            name = edits.new_name("cell")
             outputs = {}
             for p, n in pins.items():
                 if p in cells[cell]["outputs"]:
-                    net_name = new_name("net")
-                    created_nets[net_name] = []
+                    net_name = edits.new_name("net")
+                    edits.created_nets[net_name] = []
                     outputs[p] = net_name
                     resolved[n] = net_name
-            created.append((name, cell, {p: resolved[n] for p, n in inputs}, outputs, inst))
+            edits.created.append((name, cell, {p: resolved[n] for p, n in inputs}, outputs, inst))
             stack.pop()
         return resolved[net]
 
     # Rewire each changed endpoint to its new cone
-    rewired = []
     for point in changed:
         inst, pin = point
         net = new_points[point]
@@ -662,90 +709,95 @@ def main():
             continue
         current = layout.insts[inst][1].get(pin)
         if current != target:
-            rewired.append((inst, pin, current, target))
+            edits.rewired.append((inst, pin, current, target))
 
-    # New flops: the scan twin of the synthesized cell, on the clock and scan nets of a neighbour
-    def scan_twin(cell):
-        twin = re.sub(r"^DFF([HL])QN(x[0-9]+)", r"SDF\1\2", cell)
-        if twin == cell or twin not in cells:
-            fail(f"no scan twin for {cell}")
-        return twin
-
-    def clock_source(netlist, net):
-        for _ in range(64):
-            source = netlist.driver.get(net)
-            if source is None or source[0] == "port":
-                return net
-            inst, _ = source
-            cell, pins = netlist.insts[inst]
-            if "GCLK" in cells[cell]["outputs"]:
-                return inst
-            if "A" in pins and len(cells[cell]["inputs"]) == 1:
-                net = pins["A"]
-                continue
-            return inst
-        return net
-
-    clock_of = {n: clock_source(new, p["CLK"]) for n, (c, p) in new.insts.items()
-                if n in layout.insts and "CLK" in p and not cells[c]["block"] and "GCLK" not in cells[c]["outputs"]}
     # A new register is planned beside the layout register whose name comes nearest
     layout_flops = sorted(n for n in layout.insts if layout.is_sequential(n) and n in locations)
-    data_nets = {}
     for flop in new_sequential:
         namesake = max(layout_flops, key=lambda n: (len(_common_prefix(n, flop)), n))
-        data_nets[flop] = resolve(new.insts[flop][1]["D"], locations[namesake])
+        edits.data_nets[flop] = resolve(new.insts[flop][1]["D"], locations[namesake])
+    return edits
 
-    # A new cell goes where its output is used: beside the register that it feeds, or
-    # beside the new cells that it feeds. A new register goes between its input cone
-    # and its loads.
-    def fixed_point(net):
-        source = layout.driver.get(net)
-        if source and source[0] != "port" and source[0] in locations:
-            return locations[source[0]]
-        return None
 
-    def plan(created, data_nets, rewired, fixed_place):
-        loads_of = defaultdict(list)
-        for name, _, inputs, outputs, _ in created:
-            for net in inputs.values():
-                loads_of[net].append(name)
-        for inst, pin, current, target in rewired:
-            loads_of[target].append(("sink", inst))
-        for flop in new_sequential:
-            loads_of[data_nets[flop]].append(flop)
-        outputs_of = {name: list(outputs.values()) for name, _, _, outputs, _ in created}
-        outputs_of.update({flop: [new_flop_nets[flop]] for flop in new_sequential})
-        inputs_of = {name: list(inputs.values()) for name, _, inputs, _, _ in created}
-        inputs_of.update({flop: [data_nets[flop]] for flop in new_sequential})
-        producer = {net: name for name, nets in outputs_of.items() for net in nets}
-        place = {name: fixed_place.get(name) for name in outputs_of}
-        for _ in range(40):
-            for name in place:
-                if name in fixed_place:
-                    continue
-                points = []
-                for net in outputs_of[name]:
-                    for load in loads_of[net]:
-                        if isinstance(load, tuple):
-                            points.append(locations[load[1]])
-                        elif place[load] is not None:
-                            points.append(place[load])
-                if not points or name in new_sequential:
-                    for net in inputs_of[name]:
-                        point = fixed_point(net)
-                        if point is None and net in producer:
-                            point = place[producer[net]]
-                        if point is not None:
-                            points.append(point)
-                if points:
-                    place[name] = _mean(points)
-        return place, loads_of
+# New flops: the scan twin of the synthesized cell, on the clock and scan nets of a neighbour
+def scan_twin(cell, cells):
+    twin = re.sub(r"^DFF([HL])QN(x[0-9]+)", r"SDF\1\2", cell)
+    if twin == cell or twin not in cells:
+        fail(f"no scan twin for {cell}")
+    return twin
 
-    place, loads_of = plan(created, data_nets, rewired, {})
 
-    # A layout net with little setup slack, tapped by new cells far from its driver,
-    # is tapped through a buffer beside the driver, so that the new loads and their
-    # wire do not slow its own paths
+def clock_source(netlist, net):
+    cells = netlist.cells
+    for _ in range(64):
+        source = netlist.driver.get(net)
+        if source is None or source[0] == "port":
+            return net
+        inst, _ = source
+        cell, pins = netlist.insts[inst]
+        if "GCLK" in cells[cell]["outputs"]:
+            return inst
+        if "A" in pins and len(cells[cell]["inputs"]) == 1:
+            net = pins["A"]
+            continue
+        return inst
+    return net
+
+
+def fixed_point(layout, locations, net):
+    source = layout.driver.get(net)
+    if source and source[0] != "port" and source[0] in locations:
+        return locations[source[0]]
+    return None
+
+
+# A new cell goes where its output is used: beside the register that it feeds, or
+# beside the new cells that it feeds. A new register goes between its input cone
+# and its loads.
+def place_cells(layout, locations, edits, fixed_place):
+    new_sequential = edits.new_sequential
+    loads_of = defaultdict(list)
+    for name, _, inputs, outputs, _ in edits.created:
+        for net in inputs.values():
+            loads_of[net].append(name)
+    for inst, pin, current, target in edits.rewired:
+        loads_of[target].append(("sink", inst))
+    for flop in new_sequential:
+        loads_of[edits.data_nets[flop]].append(flop)
+    outputs_of = {name: list(outputs.values()) for name, _, _, outputs, _ in edits.created}
+    outputs_of.update({flop: [edits.new_flop_nets[flop]] for flop in new_sequential})
+    inputs_of = {name: list(inputs.values()) for name, _, inputs, _, _ in edits.created}
+    inputs_of.update({flop: [edits.data_nets[flop]] for flop in new_sequential})
+    producer = {net: name for name, nets in outputs_of.items() for net in nets}
+    place = {name: fixed_place.get(name) for name in outputs_of}
+    for _ in range(40):
+        for name in place:
+            if name in fixed_place:
+                continue
+            points = []
+            for net in outputs_of[name]:
+                for load in loads_of[net]:
+                    if isinstance(load, tuple):
+                        points.append(locations[load[1]])
+                    elif place[load] is not None:
+                        points.append(place[load])
+            if not points or name in new_sequential:
+                for net in inputs_of[name]:
+                    point = fixed_point(layout, locations, net)
+                    if point is None and net in producer:
+                        point = place[producer[net]]
+                    if point is not None:
+                        points.append(point)
+            if points:
+                place[name] = _mean(points)
+    return place, loads_of
+
+
+# A layout net with little setup slack, tapped by new cells far from its driver,
+# is tapped through a buffer beside the driver, so that the new loads and their
+# wire do not slow its own paths
+def isolate_taps(design, arguments, locations, edits, place, loads_of):
+    layout = design.layout
     slack = {}
     for line in Path(arguments.net_slack).read_text().splitlines():
         net, value = line.rsplit(" ", 1)
@@ -754,11 +806,11 @@ def main():
     fixed_place = {}
     reach = arguments.isolate_beyond * 1000
     for net in sorted(loads_of):
-        if net in created_nets or net not in layout.driver or layout.driver[net][0] == "port":
+        if net in edits.created_nets or net not in layout.driver or layout.driver[net][0] == "port":
             continue
         if slack.get(net, float("inf")) >= arguments.isolate_below:
             continue
-        driver = fixed_point(net)
+        driver = fixed_point(layout, locations, net)
         if driver is None:
             continue
         far = 0
@@ -768,26 +820,30 @@ def main():
                 far = max(far, abs(point[0] - driver[0]) + abs(point[1] - driver[1]))
         if far <= reach:
             continue
-        name = new_name("cell")
-        output = new_name("net")
-        created_nets[output] = []
+        name = edits.new_name("cell")
+        output = edits.new_name("net")
+        edits.created_nets[output] = []
         isolated[net] = output
         fixed_place[name] = driver
-        created.append((name, arguments.isolation_buffer, {"A": net}, {"Y": output}, f"isolation of {net}"))
-    created = [(name, cell, inputs if name in fixed_place else {p: isolated.get(n, n) for p, n in inputs.items()},
-                outputs, source) for name, cell, inputs, outputs, source in created]
-    data_nets = {flop: isolated.get(net, net) for flop, net in data_nets.items()}
-    rewired = [(inst, pin, current, isolated.get(target, target)) for inst, pin, current, target in rewired]
+        edits.created.append((name, arguments.isolation_buffer, {"A": net}, {"Y": output}, f"isolation of {net}"))
+
+    # Move the new loads of each isolated net to its buffer
+    edits.created = [(name, cell, inputs if name in fixed_place else {p: isolated.get(n, n) for p, n in inputs.items()},
+                      outputs, source) for name, cell, inputs, outputs, source in edits.created]
+    edits.data_nets = {flop: isolated.get(net, net) for flop, net in edits.data_nets.items()}
+    edits.rewired = [(inst, pin, current, isolated.get(target, target)) for inst, pin, current, target in edits.rewired]
     log(f"{len(isolated)} tapped nets with under {arguments.isolate_below:g} ps of setup slack and loads over "
         f"{arguments.isolate_beyond:g} um away get a buffer beside their driver")
-    place, loads_of = plan(created, data_nets, rewired, fixed_place)
-    unplaced = [name for name, point in place.items() if point is None]
-    if unplaced:
-        fail(f"no location for {unplaced[:5]}")
+    return fixed_place
 
-    # Each new flop enters its chain ahead of the nearest flop on the same clock
+
+# Each new flop enters its chain ahead of the nearest flop on the same clock
+def choose_scan_neighbours(design, locations, edits, place):
+    new, layout, cells = design.new, design.layout, design.cells
+    clock_of = {n: clock_source(new, p["CLK"]) for n, (c, p) in new.insts.items()
+                if n in layout.insts and "CLK" in p and not cells[c]["block"] and "GCLK" not in cells[c]["outputs"]}
     flops = []
-    for flop in new_sequential:
+    for flop in edits.new_sequential:
         cell, pins = new.insts[flop]
         clock = clock_source(new, pins["CLK"])
         candidates = [n for n, source in clock_of.items() if source == clock and n in locations]
@@ -795,11 +851,26 @@ def main():
             fail(f"no register shares the clock of {flop}")
         x, y = place[flop]
         neighbour = min(candidates, key=lambda n: (abs(locations[n][0] - x) + abs(locations[n][1] - y), n))
-        flops.append((flop, scan_twin(cell), data_nets[flop], neighbour))
+        flops.append((flop, scan_twin(cell, cells), edits.data_nets[flop], neighbour))
         # Stand beside the neighbour, whose clock net it joins: a far sink slows that net's edges
         place[flop] = locations[neighbour]
+    return flops
 
-    # Chains of the layout, traced from each scan input through buffers and inverters
+
+# Plan the new cells, buffer the slow taps, then plan again and pick the scan neighbours
+def plan_placement(design, arguments, locations, edits):
+    place, loads_of = place_cells(design.layout, locations, edits, {})
+    fixed_place = isolate_taps(design, arguments, locations, edits, place, loads_of)
+    place, _ = place_cells(design.layout, locations, edits, fixed_place)
+    unplaced = [name for name, point in place.items() if point is None]
+    if unplaced:
+        fail(f"no location for {unplaced[:5]}")
+    flops = choose_scan_neighbours(design, locations, edits, place)
+    return place, flops
+
+
+# Trace the chains of the layout from each scan input through buffers and inverters
+def trace_chains(layout):
     chain_of = {}
     successor = {}
     for name, (cell, pins) in layout.insts.items():
@@ -823,76 +894,51 @@ def main():
             net = prev_pins["A"]
     for chain in range(16):
         flop = successor.get(f"scan_in[{chain}]")
-        length = 0
         while flop is not None:
             chain_of[flop] = chain
-            length += 1
             flop = successor.get(flop)
+    return chain_of
+
+
+# Read the chain report of the frozen layout, by chain
+def read_chain_report(path):
     report = {}
     header = None
-    for line in Path(arguments.chains).read_text().splitlines():
+    for line in Path(path).read_text().splitlines():
         words = line.split()
         if header is None:
             header = line
             continue
         if words:
             report[int(words[0])] = [words[1], int(words[2]), words[3], words[4]]
+    return header, report
 
-    # Write the edits
-    lines = ["# Layout edits of the ECO, written by eco/patch.py", "set block [ord::get_db_block]", "set db [ord::get_db]"]
-    lines.append("proc eco_net {block name} {\n    set net [$block findNet $name]\n    if {$net ne \"NULL\"} {\n        return $net\n    }\n    if {![string match " + arguments.prefix + "_net_* $name]} {\n        error \"eco: no net $name\"\n    }\n    return [odb::dbNet_create $block $name]\n}")
-    lines.append("proc eco_inst {block db master name} {\n    set inst [odb::dbInst_create $block [$db findMaster $master] $name]\n    if {$inst eq \"NULL\"} {\n        error \"eco: cannot create $name ($master)\"\n    }\n    return $inst\n}")
-    lines.append("proc eco_find {block name} {\n    set inst [$block findInst $name]\n    if {$inst eq \"NULL\"} {\n        error \"eco: no instance $name\"\n    }\n    return $inst\n}")
-    lines.append("proc eco_connect {iterm net} {\n    set held [$net isDoNotTouch]\n    $net setDoNotTouch 0\n    $iterm connect $net\n    $net setDoNotTouch $held\n}")
-    lines.append("proc eco_disconnect {iterm} {\n    set net [$iterm getNet]\n    set held [$net isDoNotTouch]\n    $net setDoNotTouch 0\n    $iterm disconnect\n    $net setDoNotTouch $held\n}")
-    lines.append("set eco_new_insts {}")
-    lines.append("set eco_touched_nets {}")
-    for name, cell, inputs, outputs, source in created:
-        lines.append(f"# {source}")
-        lines.append(f"set inst [eco_inst $block $db {cell} {name}]")
-        lines.append("lappend eco_new_insts $inst")
-        lines.append(f"$inst setLocation {place[name][0]} {place[name][1]}")
-        for pin, net in sorted({**inputs, **outputs}.items()):
-            lines.append(f"eco_connect [$inst findITerm {pin}] [eco_net $block {tcl_name(net)}]")
-            lines.append(f"lappend eco_touched_nets {tcl_name(net)}")
-    for flop, twin, data_net, neighbour in flops:
-        lines.append(f"# new register {flop}, beside {neighbour}")
-        lines.append(f"set inst [eco_inst $block $db {twin} {tcl_name(database_name(flop))}]")
-        lines.append("lappend eco_new_insts $inst")
-        lines.append(f"set neighbour [eco_find $block {tcl_name(neighbour)}]")
-        lines.append(f"eco_connect [$inst findITerm D] [eco_net $block {tcl_name(data_net)}]")
-        lines.append(f"eco_connect [$inst findITerm QN] [eco_net $block {new_flop_nets[flop]}]")
-        lines.append("foreach pin {CLK SE SI} {\n    set net [[$neighbour findITerm $pin] getNet]\n    eco_connect [$inst findITerm $pin] $net\n    lappend eco_touched_nets [$net getName]\n}")
-        lines.append("# enter the chain just ahead of the neighbour")
-        lines.append("eco_disconnect [$neighbour findITerm SI]")
-        lines.append(f"eco_connect [$neighbour findITerm SI] [eco_net $block {new_flop_nets[flop]}]")
-        lines.append(f"lappend eco_touched_nets {tcl_name(data_net)} {new_flop_nets[flop]}")
-        lines.append(f"$inst setLocation {place[flop][0]} {place[flop][1]}")
+
+# Count each new flop on its neighbour's chain, where it may become the first flop
+def enter_chains(flops, chain_of, report):
+    for flop, _, _, neighbour in flops:
         chain = chain_of.get(neighbour)
         if chain is None:
             fail(f"{neighbour} is on no scan chain")
         report[chain][1] += 1
         if report[chain][2].replace("\\", "") == neighbour:
-            report[chain][2] = flop.replace("[", "\\[").replace("]", "\\]")
-    for inst, pin, current, target in rewired:
-        lines.append(f"# {inst}/{pin} leaves {current}")
-        lines.append(f"set inst [eco_find $block {tcl_name(inst)}]")
-        lines.append(f"eco_disconnect [$inst findITerm {pin}]")
-        lines.append(f"eco_connect [$inst findITerm {pin}] [eco_net $block {tcl_name(target)}]")
-        lines.append(f"lappend eco_touched_nets {tcl_name(current)} {tcl_name(target)}")
+            report[chain][2] = database_name(flop)
 
-    # Sweep the cells that the rewiring leaves without loads
+
+# Sweep the cells that the rewiring leaves without loads
+def sweep_dead_cells(design, edits, flops):
+    layout, cells = design.layout, design.cells
     loads = {net: len(items) for net, items in layout.loads.items()}
-    for inst, pin, current, target in rewired:
+    for inst, pin, current, target in edits.rewired:
         loads[current] -= 1
         loads[target] = loads.get(target, 0) + 1
-    for _, _, inputs, _, _ in created:
+    for _, _, inputs, _, _ in edits.created:
         for net in inputs.values():
             loads[net] = loads.get(net, 0) + 1
     for _, _, data_net, _ in flops:
         loads[data_net] = loads.get(data_net, 0) + 1
     removed = []
-    queue = [current for _, _, current, _ in rewired]
+    queue = [current for _, _, current, _ in edits.rewired]
     while queue:
         net = queue.pop()
         if loads.get(net, 0) > 0 or net in layout.ports:
@@ -911,27 +957,82 @@ def main():
             if p in cells[cell]["inputs"]:
                 loads[n] -= 1
                 queue.append(n)
+    return removed
+
+
+# Write the layout edits as Tcl
+def write_edits(path, edits, place, flops, removed):
+    # Define the helper procs
+    lines = ["# Layout edits of the ECO, written by eco/patch.py", "set block [ord::get_db_block]", "set db [ord::get_db]"]
+    lines.append("proc eco_net {block name} {\n    set net [$block findNet $name]\n    if {$net ne \"NULL\"} {\n        return $net\n    }\n    if {![string match " + edits.prefix + "_net_* $name]} {\n        error \"eco: no net $name\"\n    }\n    return [odb::dbNet_create $block $name]\n}")
+    lines.append("proc eco_inst {block db master name} {\n    set inst [odb::dbInst_create $block [$db findMaster $master] $name]\n    if {$inst eq \"NULL\"} {\n        error \"eco: cannot create $name ($master)\"\n    }\n    return $inst\n}")
+    lines.append("proc eco_find {block name} {\n    set inst [$block findInst $name]\n    if {$inst eq \"NULL\"} {\n        error \"eco: no instance $name\"\n    }\n    return $inst\n}")
+    lines.append("proc eco_connect {iterm net} {\n    set held [$net isDoNotTouch]\n    $net setDoNotTouch 0\n    $iterm connect $net\n    $net setDoNotTouch $held\n}")
+    lines.append("proc eco_disconnect {iterm} {\n    set net [$iterm getNet]\n    set held [$net isDoNotTouch]\n    $net setDoNotTouch 0\n    $iterm disconnect\n    $net setDoNotTouch $held\n}")
+    lines.append("set eco_new_insts {}")
+    lines.append("set eco_touched_nets {}")
+
+    # Add the new cells of the cones
+    for name, cell, inputs, outputs, source in edits.created:
+        lines.append(f"# {source}")
+        lines.append(f"set inst [eco_inst $block $db {cell} {name}]")
+        lines.append("lappend eco_new_insts $inst")
+        lines.append(f"$inst setLocation {place[name][0]} {place[name][1]}")
+        for pin, net in sorted({**inputs, **outputs}.items()):
+            lines.append(f"eco_connect [$inst findITerm {pin}] [eco_net $block {tcl_name(net)}]")
+            lines.append(f"lappend eco_touched_nets {tcl_name(net)}")
+
+    # Add the new registers, each ahead of its neighbour on the chain
+    for flop, twin, data_net, neighbour in flops:
+        lines.append(f"# new register {flop}, beside {neighbour}")
+        lines.append(f"set inst [eco_inst $block $db {twin} {tcl_name(database_name(flop))}]")
+        lines.append("lappend eco_new_insts $inst")
+        lines.append(f"set neighbour [eco_find $block {tcl_name(neighbour)}]")
+        lines.append(f"eco_connect [$inst findITerm D] [eco_net $block {tcl_name(data_net)}]")
+        lines.append(f"eco_connect [$inst findITerm QN] [eco_net $block {edits.new_flop_nets[flop]}]")
+        lines.append("foreach pin {CLK SE SI} {\n    set net [[$neighbour findITerm $pin] getNet]\n    eco_connect [$inst findITerm $pin] $net\n    lappend eco_touched_nets [$net getName]\n}")
+        lines.append("# enter the chain just ahead of the neighbour")
+        lines.append("eco_disconnect [$neighbour findITerm SI]")
+        lines.append(f"eco_connect [$neighbour findITerm SI] [eco_net $block {edits.new_flop_nets[flop]}]")
+        lines.append(f"lappend eco_touched_nets {tcl_name(data_net)} {edits.new_flop_nets[flop]}")
+        lines.append(f"$inst setLocation {place[flop][0]} {place[flop][1]}")
+
+    # Move the changed endpoints to their new cones
+    for inst, pin, current, target in edits.rewired:
+        lines.append(f"# {inst}/{pin} leaves {current}")
+        lines.append(f"set inst [eco_find $block {tcl_name(inst)}]")
+        lines.append(f"eco_disconnect [$inst findITerm {pin}]")
+        lines.append(f"eco_connect [$inst findITerm {pin}] [eco_net $block {tcl_name(target)}]")
+        lines.append(f"lappend eco_touched_nets {tcl_name(current)} {tcl_name(target)}")
+
+    # Remove the dead cells
     for inst in removed:
-        lines.append(f"# dead after the rewiring")
+        lines.append("# dead after the rewiring")
         lines.append(f"set inst [eco_find $block {tcl_name(inst)}]")
         lines.append("foreach iterm [$inst getITerms] {\n    set net [$iterm getNet]\n    if {$net ne \"NULL\" && ![$net isSpecial]} {\n        lappend eco_touched_nets [$net getName]\n    }\n}")
         lines.append("odb::dbInst_destroy $inst")
 
-    Path(arguments.tcl).write_text("\n".join(lines) + "\n")
+    Path(path).write_text("\n".join(lines) + "\n")
 
-    # Chain report after the edits
-    with open(arguments.chains_out, "w") as out:
+
+# Write the chain report after the edits
+def write_chain_report(path, header, report):
+    with open(path, "w") as out:
         out.write(header + "\n")
         for chain in sorted(report):
             clock, count, first, last = report[chain]
             out.write(f"{chain:<6d} {clock:<9s} {count:6d}  {first:<40s} {last}\n")
 
+
+# Write the summary as text and as JSON, and log its counts
+def write_summary(path, layout, edits, changed, flops, removed, chain_of):
+    new_sequential = edits.new_sequential
     summary = [
         f"new registers {len(new_sequential)}",
         f"changed endpoints {len(changed)}",
-        f"cells added {len(created) + len(flops)}",
+        f"cells added {len(edits.created) + len(flops)}",
         f"cells removed {len(removed)}",
-        f"endpoints rewired {len(rewired)}",
+        f"endpoints rewired {len(edits.rewired)}",
         "",
         "changed endpoints:",
     ]
@@ -940,21 +1041,38 @@ def main():
     summary += [f"  {flop} ({twin}) ahead of {neighbour} on chain {chain_of[neighbour]}" for flop, twin, _, neighbour in flops]
     summary += ["", "cells added to cones:"]
     counts = defaultdict(int)
-    for _, cell, _, _, _ in created:
+    for _, cell, _, _, _ in edits.created:
         counts[cell] += 1
     summary += [f"  {cell} {count}" for cell, count in sorted(counts.items())]
     summary += ["", "cells removed:"] + [f"  {inst} ({layout.insts[inst][0]})" for inst in removed]
-    Path(arguments.summary).write_text("\n".join(summary) + "\n")
+    Path(path).write_text("\n".join(summary) + "\n")
     record = {
         "new_registers": new_sequential,
         "removed_cells": removed,
-        "cells_added": len(created) + len(flops),
+        "cells_added": len(edits.created) + len(flops),
         "cells_removed": len(removed),
         "changed_endpoints": [f"{inst}/{pin}" for inst, pin in changed],
     }
-    Path(arguments.summary).with_suffix(".json").write_text(json.dumps(record, indent=1) + "\n")
+    Path(path).with_suffix(".json").write_text(json.dumps(record, indent=1) + "\n")
     for line in summary[:5]:
         log(line)
+
+
+def main():
+    arguments = parse_arguments()
+    design = read_design(arguments)
+    new_points, new_sequential, changed = compare_endpoints(design)
+    reuse = find_cones(design, new_points, new_sequential, changed)
+    locations = read_locations(arguments.def_file)
+    edits = map_to_layout(design, arguments.prefix, locations, new_points, new_sequential, changed, reuse)
+    place, flops = plan_placement(design, arguments, locations, edits)
+    chain_of = trace_chains(design.layout)
+    header, report = read_chain_report(arguments.chains)
+    enter_chains(flops, chain_of, report)
+    removed = sweep_dead_cells(design, edits, flops)
+    write_edits(arguments.tcl, edits, place, flops, removed)
+    write_chain_report(arguments.chains_out, header, report)
+    write_summary(arguments.summary, design.layout, edits, changed, flops, removed, chain_of)
 
 
 def _common_prefix(first, second):
