@@ -74,6 +74,7 @@ puts [format "spare: start, setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" \
 set isolate_slack $::env(ISOLATE_SLACK_PS)
 set isolated {}
 set loads_moved {}
+set rewired {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
         continue
@@ -103,12 +104,20 @@ foreach net [$block getNets] {
     set place [$driver getAvgXY]
     set buffer [insert_buffer -buffer_cell $::env(ISOLATE_BUFFER) -load_pins $pins \
         -location [list [expr {[lindex $place 1] / double($dbu)}] [expr {[lindex $place 2] / double($dbu)}]] \
-        -buffer_name spare_recover_buffer -net_name spare_recover_net]
+        -buffer_name recover_tap -net_name recover_tap_net]
     lappend isolated [$buffer getName]
     lappend loads_moved [$net getName]
+    foreach iterm $change_loads {
+        lappend rewired [[$iterm getInst] getName]
+    }
     puts [format "spare: %s, %.1f ps at its driver, %d new loads behind %s" [$net getName] $slack [llength $change_loads] [$buffer getName]]
 }
 puts "spare: [llength $isolated] taps of the 1.1 change moved behind a buffer"
+set channel [open $reports/rewired.txt w]
+foreach name [lsort -unique $rewired] {
+    puts $channel $name
+}
+close $channel
 
 # Size the logic cells of the 1.1 change and the new buffers, every other cell
 # held. The new registers stay as they are, so that the clock tree keeps its sinks.

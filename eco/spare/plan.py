@@ -51,6 +51,15 @@ def unit_of(name):
     return match.group(1) if match else None
 
 
+def kind_of(master):
+    for prefixes, kind in ((("SDF", "DFF"), "flop"), (("XOR", "XNOR"), "xor"), (("AO", "OA"), "ao"),
+                           (("NAND",), "nand"), (("NOR",), "nor"), (("AND", "OR"), "and"),
+                           (("INV",), "inv"), (("BUF", "HB"), "buf")):
+        if master.startswith(prefixes):
+            return kind
+    return "other"
+
+
 def inside(point, box, margin):
     x, y = point
     return box[0] - margin < x < box[2] + margin and box[1] - margin < y < box[3] + margin
@@ -110,8 +119,8 @@ def main():
         near = sorted(unit for unit, cells_of_unit in count.items() if cells_of_unit >= 0.2 * total)
         island["unit"] = " ".join(near) if near else "none"
 
-    # Cells of the change since the start layout: registers by name, other cells by
-    # the unit that holds most named cells within 5 um
+    # Cells of the change since the start layout by spare kind: registers by name,
+    # other cells by the unit that holds most named cells within 5 um
     start_names = {name for name, *_ in read_def(args.start_def)[2]}
     change = collections.defaultdict(collections.Counter)
     for name, master, x, y, orient in cells:
@@ -121,21 +130,22 @@ def main():
         if not unit:
             count = collections.Counter(other for other, other_x, other_y in named if abs(other_x - x) <= 5 and abs(other_y - y) <= 5)
             unit = count.most_common(1)[0][0] if count else "none"
-        kind = "register" if master.startswith("SDF") else "buffer" if master.startswith(("BUF", "HB")) else "gate"
-        change[unit][kind] += 1
+        change[unit][kind_of(master)] += 1
 
-    # Spares within reach of each unit against the change
-    spares_per_island = sum(int(row["per_island"]) for row in mix if row["kind"] != "tie")
-    ties_per_island = sum(int(row["per_island"]) for row in mix if row["kind"] == "tie")
-    registers_per_island = sum(int(row["per_island"]) for row in mix if row["kind"] == "flop")
-    log(f"{spares_per_island} spares and {ties_per_island} tie cell an island: "
-        f"{spares_per_island * len(islands)} spares and {ties_per_island * len(islands)} tie cells")
+    # Spares within reach of each unit against the change, kind by kind
+    kinds = [row["kind"] for row in mix if row["kind"] != "tie"]
+    supply = {row["kind"]: int(row["per_island"]) for row in mix}
+    spares_per_island = sum(supply[kind] for kind in kinds)
+    log(f"{spares_per_island} spares and {supply.get('tie', 0)} tie cell an island: "
+        f"{spares_per_island * len(islands)} spares and {supply.get('tie', 0) * len(islands)} tie cells")
     units = collections.Counter(unit for island in islands for unit in island["unit"].split())
-    log("unit        islands  spare flops  spare gates  change registers  change gates  change buffers")
+    log("unit        islands  spares  change  absorbed  " + "  ".join(f"{kind:>9}" for kind in kinds))
     for unit in sorted(set(units) | set(change)):
-        gates = (spares_per_island - registers_per_island) * units[unit]
-        log(f"{unit:<11} {units[unit]:>7}  {registers_per_island * units[unit]:>11}  {gates:>11}"
-            f"  {change[unit]['register']:>16}  {change[unit]['gate']:>12}  {change[unit]['buffer']:>14}")
+        need = change[unit]
+        absorbed = sum(min(need[kind], supply[kind] * units[unit]) for kind in kinds)
+        columns = "  ".join(f"{need[kind]:>4}/{supply[kind] * units[unit]:<4}" for kind in kinds)
+        log(f"{unit:<11} {units[unit]:>7}  {spares_per_island * units[unit]:>6}  {sum(need.values()):>6}  {absorbed:>8}  {columns}")
+    log("each kind column gives the cells of the change against the spares within reach")
 
     with open(args.output, "w", newline="") as handle:
         handle.write("# Spare islands of release 1.2. Written by eco/spare/plan.py from the routed 1.1 DEF;\n")

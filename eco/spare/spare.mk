@@ -7,6 +7,16 @@ SPARE_ISLANDS := eco/spare/islands.csv
 SPARE_PITCH_UM := 26
 SPARE_MARGIN_UM := 3
 SPARE_CHANGE_CELLS := $(SPARE_DIR)/tee_cells.txt
+SPARE_FLOW_DIR := $(SPARE_DIR)/flow
+SPARE_RESULTS := $(SPARE_FLOW_DIR)/results
+SPARE_REPORTS := $(SPARE_FLOW_DIR)/reports
+SPARE_LOGS := $(SPARE_FLOW_DIR)/logs
+SPARE_FINAL_ODB := $(SPARE_RESULTS)/6_final.odb
+SPARE_FINAL_DEF := $(SPARE_RESULTS)/6_final.def
+SPARE_FINAL_NETLIST := $(SPARE_RESULTS)/6_final.v
+SPARE_FINAL_SPEF := $(SPARE_RESULTS)/6_final.spef
+SPARE_FINAL_GDS := $(SPARE_RESULTS)/6_final.gds
+SPARE_VIEWS_DIR := $(SPARE_DIR)/views
 
 # Cells that the flow never uses, taken from its settings
 SPARE_DONT_USE := $(shell sed -n 's/^override export DONT_USE_CELLS = //p' flow/config.mk)
@@ -25,3 +35,39 @@ $(SPARE_CHANGE_CELLS): $(ECO_FINAL_DEF) $(FINAL_DEF) eco/spare/changed_cells.py
 	@mkdir -p $(@D)
 	$(PYTHON) eco/spare/changed_cells.py --start $(FINAL_DEF) --layout $(ECO_FINAL_DEF) --output $@.new
 	@mv $@.new $@
+
+.PHONY: spare-except spare-except-check spare-except-check-bad
+
+# The [frozen] exceptions of the 1.2 configuration, from the stage record
+spare-except: $(SPARE_FINAL_DEF)
+	$(PYTHON) eco/spare/frozen_except.py --reports $(SPARE_REPORTS) --islands $(SPARE_ISLANDS) --config $(SPARE_CONFIG)
+
+# The committed exceptions must be those that the stage record gives, written
+# into a copy so that a clean checkout stays clean
+SPARE_EXCEPT_CONFIG ?= $(SPARE_CONFIG)
+SPARE_EXCEPT_COPY ?= $(SPARE_DIR)/except/$(notdir $(SPARE_CONFIG))
+
+spare-except-check: $(SPARE_FINAL_DEF)
+	@mkdir -p $(dir $(SPARE_EXCEPT_COPY))
+	@cp $(SPARE_EXCEPT_CONFIG) $(SPARE_EXCEPT_COPY)
+	@$(PYTHON) eco/spare/frozen_except.py --reports $(SPARE_REPORTS) --islands $(SPARE_ISLANDS) --config $(SPARE_EXCEPT_COPY)
+	@if diff -u $(SPARE_EXCEPT_CONFIG) $(SPARE_EXCEPT_COPY); then \
+		echo "spare-except-check: PASS the [frozen] except list of $(SPARE_EXCEPT_CONFIG) is the stage's"; \
+	else \
+		echo "spare-except-check: FAIL make spare-except would change $(SPARE_EXCEPT_CONFIG)"; exit 1; \
+	fi
+
+# The same check on a copy of the configuration whose list has lost its first entry
+SPARE_EXCEPT_BAD_DIR := $(SPARE_DIR)/except/bad
+
+spare-except-check-bad: $(SPARE_FINAL_DEF)
+	@mkdir -p $(SPARE_EXCEPT_BAD_DIR)
+	@awk '/^except = \[/ { print; getline; next } { print }' $(SPARE_CONFIG) > $(SPARE_EXCEPT_BAD_DIR)/short.toml
+	@! cmp -s $(SPARE_CONFIG) $(SPARE_EXCEPT_BAD_DIR)/short.toml
+	@echo "spare-except-check-bad: checking $(SPARE_EXCEPT_BAD_DIR)/short.toml, expecting FAIL"
+	@status=0; $(MAKE) --no-print-directory spare-except-check SPARE_EXCEPT_CONFIG=$(SPARE_EXCEPT_BAD_DIR)/short.toml \
+		SPARE_EXCEPT_COPY=$(SPARE_EXCEPT_BAD_DIR)/written.toml > $(SPARE_EXCEPT_BAD_DIR)/check.log 2>&1 || status=$$?; \
+	grep '^spare-except-check:' $(SPARE_EXCEPT_BAD_DIR)/check.log; \
+	if [ $$status -ne 0 ] && grep -q '^spare-except-check: FAIL make spare-except would change' $(SPARE_EXCEPT_BAD_DIR)/check.log; then \
+		echo "spare-except-check-bad: PASS (the check failed)"; \
+	else echo "spare-except-check-bad: FAIL (the check exited $$status)"; exit 1; fi
