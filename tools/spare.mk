@@ -4,16 +4,7 @@ ifndef SPARE_DIR
 $(error tools/spare.mk must be included after eco/spare/spare.mk)
 endif
 
-SPARE_FLOW_DIR := $(SPARE_DIR)/flow
-SPARE_RESULTS := $(SPARE_FLOW_DIR)/results
-SPARE_REPORTS := $(SPARE_FLOW_DIR)/reports
-SPARE_LOGS := $(SPARE_FLOW_DIR)/logs
 SPARE_ROUTED_ODB := $(SPARE_RESULTS)/spare_route.odb
-SPARE_FINAL_ODB := $(SPARE_RESULTS)/6_final.odb
-SPARE_FINAL_DEF := $(SPARE_RESULTS)/6_final.def
-SPARE_FINAL_NETLIST := $(SPARE_RESULTS)/6_final.v
-SPARE_FINAL_SPEF := $(SPARE_RESULTS)/6_final.spef
-SPARE_FINAL_GDS := $(SPARE_RESULTS)/6_final.gds
 
 .PHONY: spare-layout spare-final spare-gds spare
 
@@ -68,3 +59,42 @@ $(SPARE_FLOW_DIR)/final.png: $(SPARE_FINAL_DEF) flow/save_image.tcl
 		$(OPENROAD) -no_splash -gui -exit flow/save_image.tcl > $(SPARE_LOGS)/final_png.log 2>&1
 
 $(SPARE_FINAL_ODB) $(SPARE_FINAL_SPEF) $(SPARE_FINAL_NETLIST): $(SPARE_FINAL_DEF)
+
+# Hand-off views of release 1.2, written as those of the frozen design
+SPARE_VIEWS := $(patsubst $(VIEWS_DIR)/%,$(SPARE_VIEWS_DIR)/%,$(VIEWS))
+
+.PHONY: views-spare
+
+views: views-spare
+views-spare: $(SPARE_VIEWS)
+
+$(eval $(call view_rules,$(SPARE_VIEWS_DIR),$(SPARE_FINAL_ODB),$(SPARE_FINAL_SPEF),$(SPARE_FINAL_GDS),$(SPARE_LOGS)))
+
+# The routed 1.2 netlist against the 1.1 RTL, with the stages of the 1.1 synthesis as hints
+EQ_FINAL_SPARE_DIR = $(shell realpath -m $(SPARE_DIR)/eqcheck_final)
+
+.PHONY: equivalence-final-spare eqcheck-final-spare
+
+eqcheck-final-spare: $(SPARE_FINAL_DEF)
+	$(call run_eqcheck,$(SPARE_FINAL_NETLIST),$(EQ_FINAL_SPARE_DIR),cat,$(ECO_DESIGN_FILES),$(ECO_SYNTH_DIR)/stages)
+
+equivalence-final-spare: eqcheck-final-spare
+
+# The same proof on a copy of the 1.2 netlist whose cph_valid output buffer is an
+# inverter: eqcheck must answer NOT-EQUIVALENT
+EQ_FINAL_SPARE_BAD_DIR = $(shell realpath -m $(SPARE_DIR)/eqcheck_final_bad)
+
+.PHONY: equivalence-final-spare-bad eqcheck-final-spare-bad eqcheck-final-spare-run-bad
+
+eqcheck-final-spare-bad: $(SPARE_FINAL_DEF)
+	@mkdir -p $(SPARE_LOGS)
+	@status=0; $(MAKE) --no-print-directory eqcheck-final-spare-run-bad > $(SPARE_LOGS)/eqcheck_final_bad.log 2>&1 || status=$$?; \
+	tail -3 $(SPARE_LOGS)/eqcheck_final_bad.log; \
+	if ! grep -B1 -F '.Y(cph_valid));' $(EQ_FINAL_SPARE_BAD_DIR)/in/net.v | grep -q '^ INVx2_ASAP7_75t_R'; then echo "equivalence-final-spare-bad: FAIL (the netlist was not edited)"; exit 1; fi; \
+	if [ $$status -ne 0 ] && grep -q 'Verdict: NOT-EQUIVALENT' $(EQ_FINAL_SPARE_BAD_DIR)/eqcheck.log; then echo "equivalence-final-spare-bad: PASS (the check failed)"; \
+	else echo "equivalence-final-spare-bad: FAIL (the check exited $$status)"; exit 1; fi
+
+eqcheck-final-spare-run-bad:
+	$(call run_eqcheck,$(SPARE_FINAL_NETLIST),$(EQ_FINAL_SPARE_BAD_DIR),$(EQ_BAD_EDIT),$(ECO_DESIGN_FILES),$(ECO_SYNTH_DIR)/stages)
+
+equivalence-final-spare-bad: eqcheck-final-spare-bad
