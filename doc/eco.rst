@@ -1,5 +1,5 @@
-IDETX release 1.1 ECO
-=====================
+IDETX ECO guide
+===============
 
 Release 1.1 sends the T bit of the IDE prefix from a new stream setting, ``tee`` (the IDETX interface specification, section Releases). The change is made as an ECO on the routed database of release 1.0, so that the 1.0 layout stays what was signed off and the 1.1 layout can be compared with it cell by cell. The RTL, the testbench and the flow scripts of 1.0 are frozen, and ``make gds`` still rebuilds the 1.0 database exactly.
 
@@ -69,7 +69,177 @@ Sign-off of 1.1
 
 The equivalence checks compare the 1.1 netlist with the resynthesized netlist (``equiv``) and with the patched RTL (``rtl``), and the project's own proof of the routed netlist runs against the patched RTL too.
 
+Release 1.2 spare cells
+-----------------------
+
+Release 1.2 is the 1.1 function with spare cells placed in the layout, so that a later fix can be made in metal alone, and with the setup margin that the 1.1 ECO gave away taken back (section Release 1.2 setup recovery). It is a stage on the routed 1.1 database, ``make spare``, and the RTL, testbench and patches of 1.1 stay as they are.
+
+Mix
+~~~
+
+A metal-only fix of this block is most likely one of these: a control term inverted or gated, a select or enable changed, a register bit added, a parity or CRC bit, or a buffer for drive or hold. Each island holds the cells for one such fix and part of a second. The cells are those that the flow may use (no ``xp`` sizes) in the dominant RVT flavour, so a spare times like its neighbours and leaks least.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - per island
+     - use
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - register bit added or retimed
+   * - ``xor``
+     - ``XOR2x2_ASAP7_75t_R``
+     - 3
+     - parity or CRC term, fold bit
+   * - ``ao``
+     - ``AO22x1_ASAP7_75t_R``
+     - 2
+     - select or AND-OR term
+   * - ``nand``
+     - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - control term gated
+   * - ``nor``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - control term gated, enable changed
+   * - ``and``
+     - ``AND2x2_ASAP7_75t_R``
+     - 1
+     - enable qualified
+   * - ``inv``
+     - ``INVx1_ASAP7_75t_R``
+     - 2
+     - control term inverted
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_R``
+     - 2
+     - drive or hold buffer
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - holds every input of the island low
+
+``eco/spare/mix.csv`` holds this table for the stage and the check.
+
+Pitch
+~~~~~
+
+A spare is used where it stands, so the wire to it and back is the cost of a metal-only fix. From the routed 1.1 paths an x1 driver at SS adds about 5 ps per fF (an ``INVx1`` on 8 fF takes 62 ps, a ``BUFx2`` on 20 fF 89 ps), and the extraction's average signal wire is 0.173 fF/um, so a wire costs about 0.87 ps per um. On a square grid of pitch P the nearest island is at most P away in Manhattan distance (P/2 in x and in y), and a fix runs a wire to the spare and one back, 2P in all, which costs 1.73 ps per um of pitch. The wires may take 45 ps at SS, 5% of the 909 ps period and three quarters of the +60.7 ps that the 1.0 layout keeps at its worst path, so P is 45 / 1.73 = 26 um.
+
+Islands
+~~~~~~~
+
+The grid starts half a pitch from the core corner. Of its 64 points on the bounding square, 16 fall in the notch, and 14 lie on a register file or its 0.54 um halo or within 3 um of one or of the die edge. That leaves 34 islands, which ``eco/spare/plan.py`` writes to ``eco/spare/islands.csv`` from the routed 1.1 DEF (``make spare-plan``). The payload block and the header rows keep islands only in their pin channels.
+
+At 16 spares and a tie cell an island, the plan places 544 spares and 34 tie cells, 578 cells in all, 0.94% of the 61,658 cells of 1.1. The plan started from about 1% (600 cells) and keeps the count that the pitch gives, because the pitch is what bounds the delay of a fix and a denser grid would only add leakage.
+
+What the spares can absorb
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.1 change is the worked example. It added 23 registers and about 190 gates, mostly XOR terms in the framer's fold and AND-OR terms in the ring node and the arbiter. The plan counts its cells by the unit that stands around them, against the spares of the islands that lie near that unit (an island serves every unit that holds a fifth or more of the cells within half a pitch of it).
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - islands
+     - spares
+     - 1.1 cells
+     - could be absorbed
+     - short of
+   * - framer
+     - 8
+     - 128
+     - 85
+     - 69
+     - 13 XOR, 1 AND-OR, 2 buffers
+   * - ring node
+     - 4
+     - 64
+     - 138
+     - 32
+     - 4 registers, 28 AND-OR, 49 AND or OR, 25 inverters
+   * - arbiter
+     - 2
+     - 32
+     - 20
+     - 8
+     - 5 registers, 7 buffers
+   * - classifier
+     - 19
+     - 304
+     - 3
+     - 3
+     -
+   * - header queues
+     - 2
+     - 32
+     - 1
+     - 1
+     -
+
+So the spares could have absorbed about 113 of the 247 cells of a change the size of 1.1, most of the framer's part and little of the ring node's, whose cells fill a corner of about two pitches square above the south pins and so have four islands near them. A change of that size still needs a base-layer ECO. A fix of the likely kinds above, a few gates and a register or two in one unit, fits in the islands around it, and the classifier, the counters and the payload block, which hold most islands, have far more than that.
+
+Spare registers
+~~~~~~~~~~~~~~~
+
+The spare registers are ``SDFHx1_ASAP7_75t_R``, the scan flop of the design. In the base their ``CLK``, ``D``, ``SE`` and ``SI`` are on the island's tie cell and ``QN`` is open. A clock pin on a leaf net would add 68 sinks to the clock tree, change its skew and burn clock power for cells that may never be used, and a spare in a chain would lengthen the chains and shift every test pattern. A fix that uses a spare register must connect its ``CLK`` to the nearest leaf net of its clock (``clk``, or ``ring_clk`` near the ring node), its ``SE`` to the ``scan_en`` branch of that leaf's registers, and enter it in a chain: ``SI`` from the output of the flop ahead of it and its ``QN`` to the ``SI`` of the flop after it, with the chain report updated and the chain one flop longer.
+
+Ties and names
+~~~~~~~~~~~~~~
+
+Every spare input is on the island's tie cell, never on a rail or a signal net, and no spare output is loaded. A tie cell drives the 36 inputs of its island, and a fix that needs a high input takes it from a spare inverter on the tie. Cells are named ``spare_ISLAND_KIND_INDEX`` and the tie cell ``spare_ISLAND_tie`` on the net ``spare_ISLAND_tie_net``, where the island is ``rRRcCC`` by grid row and column from the southwest (``spare_r03c02_xor_1``). The own check ``spare-islands`` holds the final layout to this plan.
+
+Release 1.2 setup recovery
+--------------------------
+
+At func SS the worst setup slack fell from +60.7 ps in 1.0 to +29.7 ps in 1.1. The paths show three causes, all in cells or loads that the 1.1 ECO added.
+
+- The 1.1 patch tapped 1.0 nets with its new logic and buffered a tap only below 120 ps of 1.0 slack. A tap above that could still eat most of the margin: ``rebuffer6159`` went from one load of 1.4 fF to eleven loads on 32.7 fF, and the slack at ``u_framer.data_fold_shift[30]`` fell from 164.7 to 47.8 ps on the project's timer.
+- The slew repair of 1.1 split a 1.0 net behind a ``BUFx2`` with twelve loads (``load_slew15740``), and the slack at ``u_framer.egress[333]`` fell from 88.2 to 16.2 ps.
+- The copied fold runs the T bit through five XOR stages into ``u_framer.align_fold[33]``.
+
+The stage takes these back on the routed 1.1 database. A 1.0 net that a 1.1 logic cell taps, whose driver has under 100 ps of setup slack, keeps its old loads, and the new loads move behind a ``BUFx2`` beside the driver. Then the logic cells and buffers of the 1.1 change and the new buffers are sized and swapped in threshold voltage against a 75 ps setup margin, with every other cell held as it is. The 23 new registers of 1.1 are held too, so that the clock tree keeps its sinks. A better structure of the XOR chain was not needed, because sizing brought those paths past the target.
+
+How the stage is made
+~~~~~~~~~~~~~~~~~~~~~
+
+``eco/spare/layout.tcl`` works on the routed 1.1 database with its extracted parasitics. It removes the fillers, starts the global router in incremental mode, moves the taps and sizes the cells, and places each island's cells at its point. It ties their inputs, legalizes every new and resized cell with every other start cell locked, and removes the wires of every net whose pins changed. It then finishes the incremental global route, runs the detailed router on the open nets and fills. The cells that the 1.1 change added, which are the only cells that may be sized, are listed by ``eco/spare/changed_cells.py`` from the 1.0 and 1.1 DEFs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - target
+     - result
+   * - islands of the plan, committed
+     - ``spare-plan``
+     - ``eco/spare/islands.csv``
+   * - cells of the 1.1 change
+     - ``spare-change-cells``
+     - ``build/eco/spare/tee_cells.txt``
+   * - recovery, spares, incremental routing and fill on the 1.1 database
+     - ``spare-layout``
+     - ``build/eco/spare/flow/results/spare_route.odb``, and the records ``resized.txt``, ``rewired.txt`` and ``added.txt`` in ``build/eco/spare/flow/reports``
+   * - final database, DEF, netlist, parasitics, timing of both modes
+     - ``spare-final``
+     - ``build/eco/spare/flow/results/6_final.*``
+   * - GDS and picture
+     - ``spare-gds``, ``spare``
+     - ``build/eco/spare/flow/results/6_final.gds``, ``build/eco/spare/flow/final.png``
+
+Sign-off of 1.2
+~~~~~~~~~~~~~~~
+
+``signoff/idetx_spare.toml`` has the locked limits of ``signoff/idetx_spare.limits.toml``, the sources and synthesis of 1.1 as its design, and the modes, crossings and feed points of 1.1. Its ``[frozen]`` table starts from the routed 1.1 DEF and keeps ports, pins, pin order, outline, placement, clock tree and netlist. The islands, the recovery buffers and the 1.1 cells that the recovery sized or rewired are listed under ``except``. ``make spare-except`` writes that list from the stage record, and ``make signoff`` fails if the committed list differs. Its goals bound the cells added (630: the 578 spares and tie cells and a buffer for each of about 50 taps), removed (0), resized and moved (224, the logic cells of 1.1), the nets rerouted (500), the setup slack at func SS (at least the 1.0 figure, +60.7 ps) and the hold slack at FF (at least the 1.1 figure, +13.5 ps). The bounds were set from the plan before the first sign-off run.
+
+The equivalence checks compare the 1.2 netlist with the 1.1 synthesis (``equiv``) and with the 1.1 RTL (``rtl``), and the project's own proof of the routed netlist runs against the 1.1 RTL too.
+
 Metal-only changes
 ------------------
 
-Release 1.0 has no spare cells, so this change adds cells in free sites and changes the base layers. A metal-only change would need spare cells in the 1.0 layout, placed after global placement with their inputs tied and kept from the optimizer, and a patch mapped onto those spares so that only wires and vias change. The ``[frozen]`` table would then also keep ``base_layers``. Flops kept from the optimizer stop the clock tree builder, so spare flops would be left free of that setting.
+Release 1.0 has no spare cells, so the 1.1 change adds cells in free sites and changes the base layers. From release 1.2 on, a fix can be mapped onto the spares so that only wires and vias change. The procedure is in the IDETX release notes, section Release 1.2.
