@@ -32,13 +32,14 @@ TT_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
 	$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*)))
 
 OWN_CHECKS := vt-mix gds-layers outline scan-shift reset-x l-utilization pin-edges grid-tracks abstract
+RELEASE_CHECKS ?=
 
-.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
+.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) spare-islands spare-islands-bad
 
 # Run every check, also after a failure, and count
 own-checks own-checks-bad:
 	@passed=0; failed=0; \
-	for check in $(if $(filter %-bad,$@),$(addsuffix -bad,$(OWN_CHECKS)),$(OWN_CHECKS)); do \
+	for check in $(if $(filter %-bad,$@),$(addsuffix -bad,$(OWN_CHECKS) $(RELEASE_CHECKS)),$(OWN_CHECKS) $(RELEASE_CHECKS)); do \
 		start=$$(date +%s); \
 		if $(CHECKS_MAKE) $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 		echo "$(or $(CHECKS_LABEL),$@): $$check took $$(( $$(date +%s) - start )) s"; \
@@ -59,6 +60,18 @@ TEE_CHECK_INPUTS = CHECKS_DIR=$(ECO_DIR)/checks CHECK_DEF=$(ECO_FINAL_DEF) CHECK
 own-checks-tee own-checks-tee-bad:
 	@echo "$@: release 1.1, $(ECO_RESULTS), logs in $(ECO_DIR)/checks"
 	@$(CHECKS_MAKE) $(subst -tee,,$@) $(TEE_CHECK_INPUTS) CHECKS_LABEL=$@
+
+# The same on release 1.2, with the spare islands besides. The stage keeps the
+# scan chains of 1.1, so the 1.1 chain report and netlists stand.
+SPARE_CHECK_INPUTS = CHECKS_DIR=$(SPARE_DIR)/checks CHECK_DEF=$(SPARE_FINAL_DEF) CHECK_GDS=$(SPARE_FINAL_GDS) \
+	SCAN_NETLIST=$(SPARE_FINAL_NETLIST) SCAN_REPORT=$(ECO_SCAN_REPORT) RESET_X_RTL='$(ECO_DESIGN_FILES)' \
+	RESET_X_NETLIST=$(ECO_NETLIST) ABSTRACT_LEF=$(SPARE_VIEWS_DIR)/$(DESIGN).lef
+
+.PHONY: own-checks-spare own-checks-spare-bad
+
+own-checks-spare own-checks-spare-bad:
+	@echo "$@: release 1.2, $(SPARE_RESULTS), logs in $(SPARE_DIR)/checks"
+	@$(CHECKS_MAKE) $(subst -spare,,$@) $(SPARE_CHECK_INPUTS) RELEASE_CHECKS=spare-islands CHECKS_LABEL=$@
 
 # Flavour shares of the placed or final cells
 vt-mix:
@@ -138,6 +151,13 @@ ABSTRACT_LEF ?= $(VIEWS_DIR)/$(DESIGN).lef
 
 abstract: $(ABSTRACT_LEF)
 	@$(PYTHON) scripts/check_abstract.py $(ABSTRACT_LEF)
+
+# Spare cells of release 1.2 against the plan of eco/spare
+SPARE_RADIUS_UM ?= 6
+
+spare-islands:
+	@$(PYTHON) checks/spare_islands.py $(CHECK_DEF) --lef $(CELL_LEFS) --mix $(SPARE_MIX) --islands $(SPARE_ISLANDS) \
+		--radius-um $(SPARE_RADIUS_UM)
 
 # Each check must fail on its bad input, with the line that tests/cases/NAME_bad/expected gives.
 # $(call expect_fail,CHECK,INPUT,OVERRIDES)
@@ -257,3 +277,34 @@ check-views-tee-bad:
 	@rm -rf $(BAD_TEE_VIEWS_DIR) && mkdir -p $(BAD_TEE_VIEWS_DIR)
 	@$(PYTHON) tests/cases/views_tee_bad/move_pin.py $(ECO_VIEWS_DIR) $(BAD_TEE_VIEWS_DIR) $(DESIGN)
 	$(call readback_fail,check-views-tee-bad,$(BAD_TEE_VIEWS_DIR),tests/cases/views_tee_bad,CHECK_VIEWS_REFERENCE=$(VIEWS_DIR)/$(DESIGN).lef)
+
+# Copies of the final 1.2 DEF with one fault each. Each copy must fail with its
+# own line of the case's expected file, whose lines follow SPARE_BAD_CASES.
+SPARE_BAD_SOURCE ?= $(SPARE_FINAL_DEF)
+SPARE_BAD_ISLAND ?= r03c02
+SPARE_BAD_CASES := output_load signal_input far_cell missing_cell
+SPARE_BAD_EXPECTED := tests/cases/spare_islands_bad/expected
+
+spare-islands-bad:
+	@mkdir -p $(CHECKS_DIR)/bad
+	@echo "spare-islands-bad: writing $(words $(SPARE_BAD_CASES)) copies of $(SPARE_BAD_SOURCE) to $(CHECKS_DIR)/bad"
+	@$(PYTHON) tests/cases/spare_islands_bad/make_def.py $(SPARE_BAD_SOURCE) $(CHECKS_DIR)/bad --lef $(CELL_LEFS) \
+		--islands $(SPARE_ISLANDS) --island $(SPARE_BAD_ISLAND)
+	@failed=0; line=0; \
+	if [ $$(grep -c . $(SPARE_BAD_EXPECTED)) -ne $(words $(SPARE_BAD_CASES)) ]; then \
+		echo "FAIL spare-islands-bad: $(SPARE_BAD_EXPECTED) must hold one line for each of $(SPARE_BAD_CASES)"; exit 1; \
+	fi; \
+	for case in $(SPARE_BAD_CASES); do \
+		line=$$((line + 1)); pattern=$$(sed -n "$${line}p" $(SPARE_BAD_EXPECTED)); \
+		log=$(CHECKS_DIR)/bad/spare-islands-bad-$$case.log; \
+		echo "spare-islands-bad: running spare-islands on $(CHECKS_DIR)/bad/$$case.def, expecting FAIL"; \
+		status=0; $(CHECKS_MAKE) spare-islands CHECK_DEF=$(CHECKS_DIR)/bad/$$case.def > $$log 2>&1 || status=$$?; \
+		grep -v '^make' $$log; \
+		if [ $$status -ne 0 ] && grep -qE -e "$$pattern" $$log; then \
+			echo "spare-islands-bad: $$case rejected for its own reason"; \
+		else \
+			echo "spare-islands-bad: $$case exited $$status, and no line matches $$pattern"; failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "PASS spare-islands-bad: the check failed on each of $(words $(SPARE_BAD_CASES)) bad DEFs for its own reason"; \
+	else echo "FAIL spare-islands-bad: $$failed of $(words $(SPARE_BAD_CASES)) bad DEFs not rejected for their own reason"; exit 1; fi
