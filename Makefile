@@ -16,7 +16,7 @@ include tools/eco.mk
 include eco/spare/spare.mk
 include tools/spare.mk
 
-.PHONY: help ci bench bench-tee function-checks early model macro-views signoff integration-figures clean
+.PHONY: help ci bench bench-tee design-spare function-checks early model macro-views signoff integration-figures clean
 
 help:
 	@echo "make ci             checks of every landing: sources, bench, mutants, coverage, flow to placement, equivalence, early sign-off"
@@ -27,15 +27,16 @@ help:
 	@echo "make final          the final database and DEF, extracted timing of both modes, stage summary"
 	@echo "make gds            the GDS of the final layout"
 	@echo "make eco            release 1.1, the ECO on the routed 1.0 layout, in build/eco/tee"
-	@echo "make views          hand-off views of 1.0 in build/views and of 1.1 in build/eco/tee/views"
-	@echo "make check-views    read-back of the views of both releases, 1.1 against the 1.0 abstract"
-	@echo "make own-checks     the project's own checks on 1.0; own-checks-tee on 1.1"
+	@echo "make spare          release 1.2, spares and setup recovery on the routed 1.1 layout, in build/eco/spare"
+	@echo "make views          hand-off views of 1.0 in build/views, of 1.1 in build/eco/tee/views and of 1.2 in build/eco/spare/views"
+	@echo "make check-views    read-back of the views of every release, 1.1 and 1.2 against the 1.0 abstract"
+	@echo "make own-checks     the project's own checks on 1.0; own-checks-tee on 1.1, own-checks-spare on 1.2"
 	@echo "make power-sources  the supply feed points of signoff/idetx.toml, from the final DEF"
 	@echo "make integration-figures  clock insertion, skew and port loads at SS, TT and FF in build/integration"
 	@echo "make worst-paths    worst setup and hold paths of the final layout, BUILD=folder for another build"
 	@echo "make pictures       doc/layout.png and runs/routing_density.png from the final DEF of BUILD"
 	@echo "make model          protocol models (outside CI)"
-	@echo "make signoff        both releases from a clean checkout, sign-off, own checks, equivalence, views, read-back, bad cases"
+	@echo "make signoff        every release from a clean checkout, sign-off, own checks, equivalence, views, read-back, bad cases"
 
 # Register file view for sign-off, without the internal power that the specification replaces
 MACRO_VIEW := build/views/fakeregfile_128x64.lib
@@ -54,6 +55,10 @@ bench: $(MACRO_VIEW)
 bench-tee: eco-sources $(MACRO_VIEW)
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench_tee
 
+# Release 1.2 has the sources and bench of 1.1, so only its lock and design are checked again
+design-spare: eco-sources $(MACRO_VIEW)
+	signoff run $(SPARE_CONFIG) --only lock,design --out $(SIGNOFF_OUT)/design_spare
+
 function-checks: $(MACRO_VIEW)
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
 
@@ -64,7 +69,7 @@ early: place $(MACRO_VIEW)
 model:
 	$(MAKE) -C model
 
-LANDING_CHECKS := test-stack test-stack-bad check-floorplan-bad hold-buffers-bad outline-bad function-checks bench-tee \
+LANDING_CHECKS := test-stack test-stack-bad check-floorplan-bad hold-buffers-bad outline-bad function-checks bench-tee design-spare \
 	place check-floorplan equivalence early
 
 ci:
@@ -72,15 +77,17 @@ ci:
 
 # Every level from the sources to GDS, then the sign-off command with the release
 # bars, the own checks and the equivalence of the routed netlist, first for
-# release 1.0 and then for the ECO of release 1.1, whose [frozen] exceptions
-# must be those of its patch. The hand-off views and their read-back cover both,
-# and each of the project's checks is run last on its bad input. One sign-off
-# runs at a time. SIGNOFF_FLAGS=--record writes the figures of each release
-# under its own name in runs/signoff.csv, in a run without the release bars.
-# Each step runs after a failure of the one before.
+# release 1.0, then for the ECO of release 1.1 and for the spares and recovery of
+# release 1.2 on it, whose [frozen] exceptions must be those of their stage
+# records. The hand-off views and their read-back cover every release, and each
+# of the project's checks is run last on its bad input. One sign-off runs at a
+# time. SIGNOFF_FLAGS=--record writes the figures of each release under its own
+# name in runs/signoff.csv, in a run without the release bars. Each step runs
+# after a failure of the one before.
 SIGNOFF_FLAGS ?= --release
-BAD_CASES := own-checks-bad own-checks-tee-bad check-views-bad check-views-tee-bad equivalence-final-bad equivalence-final-tee-bad \
-	eco-except-check-bad hold-buffers-bad worst-paths-bad pictures-bad test-stack-bad check-floorplan-bad
+BAD_CASES := own-checks-bad own-checks-tee-bad own-checks-spare-bad check-views-bad check-views-tee-bad check-views-spare-bad \
+	equivalence-final-bad equivalence-final-tee-bad equivalence-final-spare-bad eco-except-check-bad spare-except-check-bad \
+	hold-buffers-bad worst-paths-bad pictures-bad test-stack-bad check-floorplan-bad
 
 signoff: gds $(MACRO_VIEW)
 	status=0; \
@@ -92,6 +99,11 @@ signoff: gds $(MACRO_VIEW)
 	signoff run $(ECO_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/idetx_tee || status=1; \
 	$(MAKE) --no-print-directory own-checks-tee || status=1; \
 	$(MAKE) --no-print-directory equivalence-final-tee || status=1; \
+	$(MAKE) --no-print-directory spare || status=1; \
+	$(MAKE) --no-print-directory spare-except-check || status=1; \
+	signoff run $(SPARE_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/idetx_spare || status=1; \
+	$(MAKE) --no-print-directory own-checks-spare || status=1; \
+	$(MAKE) --no-print-directory equivalence-final-spare || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	rejected=0; \

@@ -222,8 +222,8 @@ grid-tracks-bad:
 	$(call expect_fail,grid-tracks,tests/cases/grid_tracks_bad/placed.def,CHECK_DEF=tests/cases/grid_tracks_bad/placed.def)
 
 # Read-back of the hand-off views as an integrator reads them. It judges the
-# files as they stand, so run make views first. The views of release 1.1 must
-# also keep the pins and outline of the 1.0 abstract, which the top was built on.
+# files as they stand, so run make views first. The views of releases 1.1 and 1.2
+# must also keep the pins and outline of the 1.0 abstract, which the top was built on.
 CHECK_VIEWS_DIR ?= $(VIEWS_DIR)
 CHECK_VIEWS_ARGS = --design $(DESIGN) --libs-ss '$(VIEWS_LIBS_ss)' --libs-tt '$(VIEWS_LIBS_tt)' --libs-ff '$(VIEWS_LIBS_ff)' \
 	--timeout $(CHECK_TIMEOUT) $(if $(CHECK_VIEWS_REFERENCE),--reference-lef $(CHECK_VIEWS_REFERENCE))
@@ -231,11 +231,12 @@ TEE_VIEWS_INPUTS = CHECK_VIEWS_DIR=$(ECO_VIEWS_DIR) CHECK_VIEWS_REFERENCE=$(VIEW
 
 .PHONY: check-views read-views check-views-tee check-views-bad check-views-tee-bad
 
-# Read back both releases, the second also after a failure of the first
+# Read back every release, each also after a failure of the one before
 check-views:
 	@status=0; \
 	$(CHECKS_MAKE) read-views || status=1; \
 	$(CHECKS_MAKE) check-views-tee || status=1; \
+	$(CHECKS_MAKE) check-views-spare || status=1; \
 	exit $$status
 
 check-views-tee:

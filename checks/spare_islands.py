@@ -11,10 +11,6 @@ from collections import Counter, defaultdict
 MAX_PRINTED = 20
 PLACED = ("PLACED", "FIXED")
 
-# The setup recovery of the same stage names its buffers and their nets
-# spare_recover_*, so these are logic of the design and not spare cells.
-RECOVERY = re.compile(r"^spare_recover_(buffer|net)\d+$")
-
 
 class ReadError(Exception):
     pass
@@ -303,7 +299,7 @@ def main():
         else:
             found[kind] += 1
     for name, (master, _, _) in sorted(components.items()):
-        if name.startswith("spare_") and name not in planned and not RECOVERY.match(name):
+        if name.startswith("spare_") and name not in planned:
             faults.append(f"{name} ({master}) is not in the plan")
     print("spare-islands: cells by kind, found of planned: " + ", ".join(
         f"{kind} {found[kind]}/{len(points) * count}" for kind, _, count in mix), flush=True)

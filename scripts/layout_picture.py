@@ -82,6 +82,7 @@ def main():
             print(f"layout-picture: reading {arguments.start}")
             start = read_def(arguments.start, keep=lambda name, master: not master.startswith(SKIPPED_MASTERS))
             start_names = {name for name, *_ in start.components}
+            start_masters = {name: master for name, master, *_ in start.components}
     except LayoutError as error:
         print(f"layout-picture: FAIL {error}", file=sys.stderr)
         return 1
@@ -106,6 +107,8 @@ def main():
     outline = canvas.layer(0x000000, 0x000000, pattern=1, width=2)
     pin_layers = {label: canvas.layer(colour) for label, colour, _ in INTERFACES}
     added_layer = canvas.layer(0x00A000, 0x000000, pattern=0, width=1)
+    spare_layer = canvas.layer(0xD000D0, 0x000000, pattern=0, width=1)
+    resized_layer = canvas.layer(0xFF8000, 0x000000, pattern=0, width=1)
     words = canvas.layer(0x000000)
 
     # Draw the L and the notch
@@ -123,6 +126,8 @@ def main():
     counts = {}
     macros = []
     added = []
+    spares = []
+    resized = []
     for name, master, x, y, orient in design.components:
         if master not in library.macros:
             print(f"layout-picture: FAIL no LEF macro {master} for {name}", file=sys.stderr)
@@ -136,11 +141,15 @@ def main():
         unit = unit_of(name)
         counts[unit] = counts.get(unit, 0) + 1
         canvas.box(cell_layers[unit], x / dbu, y / dbu, x / dbu + width, y / dbu + height)
+        centre = (x / dbu + width / 2, y / dbu + height / 2)
         if start_names is not None and name not in start_names:
-            added.append((x / dbu + width / 2, y / dbu + height / 2))
-    # Mark each cell that the ECO added, larger than the cell so that it shows
-    for cx, cy in added:
-        canvas.box(added_layer, cx - 0.9, cy - 0.9, cx + 0.9, cy + 0.9)
+            (spares if name.startswith("spare_") else added).append(centre)
+        elif start_names is not None and start_masters[name] != master:
+            resized.append(centre)
+    # Mark each cell that the ECO added or resized, larger than the cell so that it shows
+    for layer, marked in ((added_layer, added), (resized_layer, resized), (spare_layer, spares)):
+        for cx, cy in marked:
+            canvas.box(layer, cx - 0.9, cy - 0.9, cx + 0.9, cy + 0.9)
     for name, x, y, width, height in macros:
         canvas.box(macro_layer, x, y, x + width, y + height)
         upright = width > height
@@ -175,12 +184,18 @@ def main():
     canvas.text(words, f"idetx, commit {arguments.commit}: S = {side:.2f} um, {cells:,} cells", x0, y1 + 8, 4.6)
     if start_names is not None:
         removed = len(start_names - {name for name, *_ in design.components})
-        canvas.text(words, f"{len(added)} cells added by the ECO (marked), {removed} removed", x0, y1 + 3, 3.4)
+        if spares or resized:
+            canvas.text(words, f"{len(spares)} spare and tie cells, {len(added)} other cells added, "
+                        f"{len(resized)} resized (marked), {removed} removed", x0, y1 + 3, 3.4)
+        else:
+            canvas.text(words, f"{len(added)} cells added by the ECO (marked), {removed} removed", x0, y1 + 3, 3.4)
     columns = [
         [(cell_layers[unit], f"{unit} ({counts.get(unit, 0):,})") for unit, _ in UNITS],
         [(cell_layers[label], f"{label} ({counts.get(label, 0):,})") for label, _, _ in (CLOCK_TREE, HOLD, TOP)]
         + [(macro_layer, f"register file ({len(macros)})")]
-        + ([(added_layer, f"added by the ECO ({len(added)})")] if start_names is not None else []),
+        + ([(added_layer, f"added by the ECO ({len(added)})")] if start_names is not None else [])
+        + ([(spare_layer, f"spare or tie cell ({len(spares)})")] if spares else [])
+        + ([(resized_layer, f"resized by the ECO ({len(resized)})")] if resized else []),
         [(pin_layers[label], f"pins {label} ({pin_counts.get(label, 0)})") for label, _, _ in INTERFACES],
     ]
     row = 6.5

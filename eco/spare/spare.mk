@@ -71,3 +71,27 @@ spare-except-check-bad: $(SPARE_FINAL_DEF)
 	if [ $$status -ne 0 ] && grep -q '^spare-except-check: FAIL make spare-except would change' $(SPARE_EXCEPT_BAD_DIR)/check.log; then \
 		echo "spare-except-check-bad: PASS (the check failed)"; \
 	else echo "spare-except-check-bad: FAIL (the check exited $$status)"; exit 1; fi
+
+# Picture of the 1.2 layout with the islands, the new buffers and the resized cells marked
+SPARE_PICTURE ?= runs/eco_spare.png
+
+.PHONY: spare-picture
+
+spare-picture:
+	$(call need_inputs,spare-picture,$(SPARE_FINAL_DEF) $(ECO_FINAL_DEF) $(PICTURE_LEFS))
+	@$(KLAYOUT_PYTHON) scripts/layout_picture.py --def $(SPARE_FINAL_DEF) --start $(ECO_FINAL_DEF) \
+		--lef $(PICTURE_LEFS) --commit $(LAYOUT_COMMIT) --output $(SPARE_PICTURE)
+
+# Read-back of the 1.2 views, against the 1.0 abstract that the top was built on
+.PHONY: check-views-spare check-views-spare-bad
+
+check-views-spare:
+	@$(CHECKS_MAKE) read-views CHECK_VIEWS_DIR=$(SPARE_VIEWS_DIR) CHECK_VIEWS_REFERENCE=$(VIEWS_DIR)/$(DESIGN).lef CHECKS_DIR=$(SPARE_DIR)/checks
+
+# A copy of the 1.2 views whose abstract has one pin moved along its edge, the damage of the 1.1 case
+BAD_SPARE_VIEWS_DIR = $(SPARE_DIR)/checks/bad/views
+
+check-views-spare-bad:
+	@rm -rf $(BAD_SPARE_VIEWS_DIR) && mkdir -p $(BAD_SPARE_VIEWS_DIR)
+	@$(PYTHON) tests/cases/views_tee_bad/move_pin.py $(SPARE_VIEWS_DIR) $(BAD_SPARE_VIEWS_DIR) $(DESIGN)
+	$(call readback_fail,check-views-spare-bad,$(BAD_SPARE_VIEWS_DIR),tests/cases/views_tee_bad,CHECK_VIEWS_REFERENCE=$(VIEWS_DIR)/$(DESIGN).lef)
