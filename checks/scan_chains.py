@@ -8,6 +8,7 @@ from pathlib import Path
 
 SCAN_FLOP = re.compile(r"^SDF")
 BUFFER = re.compile(r"^(BUF|HB)")
+TIE_CELL = re.compile(r"^TIE(HI|LO)x")
 INVERTER = re.compile(r"^(INV|CKINV)")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*(?:\[\d+\])?|\d*'[bhdo][0-9a-fA-FxXzZ_]+|\d+|\S")
@@ -151,9 +152,16 @@ def trace_chains(instances, aliases, chain_count):
         broken = end != f"scan_out[{chain}]"
         chains.append({"chain": chain, "length": len(flops), "inversion": "-" if broken else inversions % 2,
                        "first": flops[0] if flops else "-", "last": flops[-1] if flops else "-"})
-    loose = len(outputs_of) - len(member)
+    # Spare flops hold their clock on a tie cell, so they are left out of the chains
+    tied = {resolve(pins[pin]) for name, master, pins in instances if TIE_CELL.match(master)
+            for pin in ("H", "L") if pin in pins}
+    unclocked = {name for name, pins in outputs_of.items() if name not in member and resolve(pins.get("CLK", "")) in tied}
+    if unclocked:
+        print(f"scan-shift: {len(unclocked)} scan flops with the clock on a tie cell, left out of the chains "
+              f"(first {sorted(unclocked)[0]})", flush=True)
+    loose = len(outputs_of) - len(member) - len(unclocked)
     if loose:
-        faults.append(f"{loose} of {len(outputs_of)} scan flops are in no chain")
+        faults.append(f"{loose} of {len(outputs_of) - len(unclocked)} clocked scan flops are in no chain")
     return chains, faults
 
 
