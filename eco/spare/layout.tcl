@@ -67,14 +67,15 @@ foreach corner {slow fast} {
 puts [format "spare: start, setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" \
     [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
 
+set rewired {}
+set loads_moved {}
+
 # A 1.0 net that the 1.1 change tapped with its logic keeps its old loads, and
 # the new loads move behind a buffer beside the driver, where the driver has
 # little setup slack left. The 1.1 patch buffered such taps only below 120 ps of
 # 1.0 slack, and a long tap on a net above that ate most of its margin.
 set isolate_slack $::env(ISOLATE_SLACK_PS)
 set isolated {}
-set loads_moved {}
-set rewired {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
         continue
@@ -265,9 +266,37 @@ foreach inst [$block getInsts] {
 }
 close $channel
 
+# The 1.1 change routed new wires beside the slowest 1.0 nets, and the coupling
+# took 0.4 ps from the 1.0 worst path (u_arbiter.g_stream[1].u_active_gate).
+# Those nets are routed again with twice the spacing. A trial run keeps the
+# rule only on the nets whose route does not grow with it.
+set spaced {}
+set channel [open $::env(SPACED_NETS) r]
+foreach line [split [read $channel] "\n"] {
+    if {[llength $line] == 1} {
+        lappend spaced [lindex $line 0]
+    }
+}
+close $channel
+create_ndr -name recover_spacing -spacing *2
+set spaced_length [dict create]
+foreach name $spaced {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        utl::error FLW 975 "net $name to space is not in the layout"
+    }
+    if {[$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} {
+        continue
+    }
+    dict set spaced_length $name [[$net getWire] getLength]
+    assign_ndr -ndr recover_spacing -net $name
+}
+puts "spare: [dict size $spaced_length] of the slowest 1.0 nets get twice the spacing"
+
 # Wires of every net whose pins changed are routed again: the nets of new and
-# resized cells, and the nets whose new loads moved behind a buffer
-set touched $loads_moved
+# resized cells, the nets whose new loads moved behind a buffer, and the
+# spaced nets
+set touched [concat $loads_moved [dict keys $spaced_length]]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $start_cells $name] || $name in $resized} {
@@ -310,6 +339,13 @@ if {[file exists $reports/spare_route_drc.rpt]} {
     close $channel
 }
 puts "spare: $violations routing violations"
+
+# Record the length of each spaced net before and after
+set channel [open $reports/spaced_lengths.txt w]
+dict for {name before} $spaced_length {
+    puts $channel "$name $before [[[$block findNet $name] getWire] getLength]"
+}
+close $channel
 check_antennas -report_file $reports/spare_antennas.log
 
 # Fill and supply

@@ -21,12 +21,35 @@ SPARE_VIEWS_DIR := $(SPARE_DIR)/views
 # Cells that the flow never uses, taken from its settings
 SPARE_DONT_USE := $(shell sed -n 's/^override export DONT_USE_CELLS = //p' flow/config.mk)
 
-.PHONY: spare-plan spare-change-cells
+.PHONY: spare-plan spare-change-cells spare-slow-nets spare-spaced-nets
 
 # Islands of the plan, from the routed 1.1 layout; the result is committed
 spare-plan: $(ECO_FINAL_DEF)
 	$(PYTHON) eco/spare/plan.py --def $(ECO_FINAL_DEF) --start-def $(FINAL_DEF) --lef $(FLOW_PLATFORM)/lef/fakeregfile_128x64.lef \
 		--mix $(SPARE_MIX) --pitch $(SPARE_PITCH_UM) --margin $(SPARE_MARGIN_UM) --output $(SPARE_ISLANDS)
+
+# The slowest 1.0 nets, from the net slack of the 1.0 layout, that keep their 1.1 wires
+SPARE_SLOW_NETS := $(SPARE_DIR)/slow_nets.txt
+
+spare-slow-nets: $(SPARE_SLOW_NETS)
+
+$(SPARE_SLOW_NETS): $(ECO_FINAL_DEF) $(FINAL_DEF) $(ECO_NET_SLACK) eco/spare/slow_nets.py
+	@mkdir -p $(@D)
+	$(PYTHON) eco/spare/slow_nets.py --start $(FINAL_DEF) --layout $(ECO_FINAL_DEF) --net-slack $(ECO_NET_SLACK) \
+		--margin-ps 4 --output $@.new
+	@mv $@.new $@
+
+# Of those, the nets whose route the trial run did not lengthen keep the wider spacing
+SPARE_TRIAL_DIR := $(SPARE_DIR)/trial
+SPARE_TRIAL_LENGTHS := $(SPARE_TRIAL_DIR)/reports/spaced_lengths.txt
+SPARE_SPACED_NETS := $(SPARE_DIR)/spaced_nets.txt
+
+spare-spaced-nets: $(SPARE_SPACED_NETS)
+
+$(SPARE_SPACED_NETS): $(SPARE_TRIAL_LENGTHS)
+	@awk 'NF != 3 { print "spare-spaced-nets: unparsed line: " $$0; exit 1 } $$3 <= $$2 { print $$1 }' $< > $@.new
+	@echo "spare-spaced-nets: $$(wc -l < $@.new) of $$(wc -l < $<) spaced nets kept their length in the trial"
+	@mv $@.new $@
 
 # Cells that the 1.1 change added to the 1.0 layout: the only cells that the recovery may size
 spare-change-cells: $(SPARE_CHANGE_CELLS)
