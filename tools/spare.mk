@@ -17,13 +17,13 @@ spare: $(SPARE_FINAL_GDS) $(SPARE_FLOW_DIR)/final.png
 SPARE_LAYOUT_ENV = NUM_CORES=$(NUM_CORES) PLATFORM_DIR=$(FLOW_PLATFORM) START_ODB=$(ECO_FINAL_ODB) START_SPEF=$(ECO_FINAL_SPEF) \
 	CHANGE_CELLS=$(SPARE_CHANGE_CELLS) SPARE_MIX=$(SPARE_MIX) SPARE_ISLANDS=$(SPARE_ISLANDS) \
 	ISOLATE_SLACK_PS=100 ISOLATE_BUFFER=BUFx2_ASAP7_75t_R SETUP_MARGIN_PS=75 DONT_USE_CELLS='$(SPARE_DONT_USE)' \
-	SPARE_REPORTS=$(SPARE_REPORTS) SPARE_GRT_ODB=$(SPARE_RESULTS)/spare_grt.odb SPARE_ODB=$(SPARE_ROUTED_ODB) \
+	SPACED_NETS=$(SPARE_SPACED_NETS) SPARE_REPORTS=$(SPARE_REPORTS) SPARE_GRT_ODB=$(SPARE_RESULTS)/spare_grt.odb SPARE_ODB=$(SPARE_ROUTED_ODB) \
 	SLOW_LIB_FILES='$(SS_LIBS) $(MACRO_LIBS)' FAST_LIB_FILES='$(FF_LIBS) $(MACRO_LIBS)' FUNC_SDC=$(FUNC_SDC) \
 	MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 \
 	FILL_CELLS='$(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))'
 
-$(SPARE_FLOW_DIR)/layout.sha: $(SPARE_CHANGE_CELLS) $(ECO_FINAL_DEF) FORCE
-	$(call stamp,$(SPARE_CHANGE_CELLS) $(ECO_FINAL_ODB) $(ECO_FINAL_SPEF) $(SPARE_MIX) $(SPARE_ISLANDS) eco/spare/layout.tcl $(FUNC_SDC),$(SPARE_LAYOUT_ENV))
+$(SPARE_FLOW_DIR)/layout.sha: $(SPARE_CHANGE_CELLS) $(SPARE_SPACED_NETS) $(ECO_FINAL_DEF) FORCE
+	$(call stamp,$(SPARE_CHANGE_CELLS) $(SPARE_SPACED_NETS) $(ECO_FINAL_ODB) $(ECO_FINAL_SPEF) $(SPARE_MIX) $(SPARE_ISLANDS) eco/spare/layout.tcl $(FUNC_SDC),$(SPARE_LAYOUT_ENV))
 
 $(SPARE_ROUTED_ODB): $(SPARE_FLOW_DIR)/layout.sha
 	@mkdir -p $(SPARE_RESULTS) $(SPARE_LOGS)
@@ -31,6 +31,20 @@ $(SPARE_ROUTED_ODB): $(SPARE_FLOW_DIR)/layout.sha
 	@$(SPARE_LAYOUT_ENV) $(LAYPNR) -no_splash -threads $(NUM_CORES) -exit eco/spare/layout.tcl > $(SPARE_LOGS)/spare_layout.log 2>&1 \
 		|| { tail -20 $(SPARE_LOGS)/spare_layout.log; exit 1; }
 	@grep -E '^spare:' $(SPARE_LOGS)/spare_layout.log
+
+# The trial run: the same stage with every slow 1.0 net spaced, in a folder of its own
+SPARE_TRIAL_ENV = $(subst SPACED_NETS=$(SPARE_SPACED_NETS),SPACED_NETS=$(SPARE_SLOW_NETS),\
+	$(subst $(SPARE_RESULTS),$(SPARE_TRIAL_DIR)/results,$(subst $(SPARE_REPORTS),$(SPARE_TRIAL_DIR)/reports,$(SPARE_LAYOUT_ENV))))
+
+$(SPARE_TRIAL_DIR)/layout.sha: $(SPARE_CHANGE_CELLS) $(SPARE_SLOW_NETS) $(ECO_FINAL_DEF) FORCE
+	$(call stamp,$(SPARE_CHANGE_CELLS) $(SPARE_SLOW_NETS) $(ECO_FINAL_ODB) $(ECO_FINAL_SPEF) $(SPARE_MIX) $(SPARE_ISLANDS) eco/spare/layout.tcl $(FUNC_SDC),$(SPARE_TRIAL_ENV))
+
+$(SPARE_TRIAL_LENGTHS): $(SPARE_TRIAL_DIR)/layout.sha
+	@mkdir -p $(SPARE_TRIAL_DIR)/results $(SPARE_TRIAL_DIR)/reports
+	@echo "spare-trial: eco/spare/layout.tcl with every slow net spaced, log in $(SPARE_TRIAL_DIR)/spare_layout.log"
+	@$(SPARE_TRIAL_ENV) $(LAYPNR) -no_splash -threads $(NUM_CORES) -exit eco/spare/layout.tcl > $(SPARE_TRIAL_DIR)/spare_layout.log 2>&1 \
+		|| { tail -20 $(SPARE_TRIAL_DIR)/spare_layout.log; exit 1; }
+	@grep -E '^spare: .*(spacing|routing)' $(SPARE_TRIAL_DIR)/spare_layout.log
 
 # Final database, DEF, netlist and parasitics, then timing of both modes
 SPARE_FINAL_TIMING_ENV = SLOW_LIB_FILES='$(SS_LIBS) $(MACRO_LIBS)' FAST_LIB_FILES='$(FF_LIBS) $(MACRO_LIBS)' \
