@@ -17,6 +17,24 @@ idetx,synth_cells,48847
 idetx,throughput_margin_beats,639
 idetx,timed_endpoints,58348
 idetx,wire_length_um,628706
+idetx_spare,bench_egress_beats,3002
+idetx_spare,bench_empty_queue_latency_cycles,10
+idetx_spare,bench_macs,639
+idetx_spare,bench_window_cycles,3002
+idetx_spare,cell_area_um2,10237.1
+idetx_spare,core_area_um2,43559.8
+idetx_spare,die_area_um2,43672.6
+idetx_spare,excepted_endpoints,3961
+idetx_spare,exceptions,30
+idetx_spare,hold_slack_ns,0.01354
+idetx_spare,max_delays_ns,15.909
+idetx_spare,period_ns,0.909
+idetx_spare,power_mw,68.3338
+idetx_spare,setup_slack_ns,0.064245
+idetx_spare,synth_cells,49356
+idetx_spare,throughput_margin_beats,639
+idetx_spare,timed_endpoints,58444
+idetx_spare,wire_length_um,635246
 idetx_tee,bench_egress_beats,3002
 idetx_tee,bench_empty_queue_latency_cycles,10
 idetx_tee,bench_macs,639
