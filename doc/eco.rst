@@ -205,10 +205,12 @@ At func SS the worst setup slack fell from +60.7 ps in 1.0 to +29.7 ps in 1.1. T
 
 The stage takes these back on the routed 1.1 database. A 1.0 net that a 1.1 logic cell taps, whose driver has under 100 ps of setup slack, keeps its old loads, and the new loads move behind a ``BUFx2`` beside the driver. Then the logic cells and buffers of the 1.1 change and the new buffers are sized and swapped in threshold voltage against a 75 ps setup margin, with every other cell held as it is. The 23 new registers of 1.1 are held too, so that the clock tree keeps its sinks. A better structure of the XOR chain was not needed, because sizing brought those paths past the target.
 
+That leaves the 1.0 worst path itself, into the enable of ``u_arbiter.g_stream[1].u_active_gate``. It runs through 1.0 cells only and its wires are those of 1.0, but the 1.1 change routed new wires beside it (the nets of its slew buffers and of three ``scan_en`` branches), and the added coupling took 0.4 ps: sign-off gives +60.70 ps in 1.0, +60.29 ps in 1.1 and +60.28 ps after the sizing above. So the slowest 1.0 nets, those within 4 ps of the 1.0 worst net slack on the project's timer that kept their wires in 1.1, are routed again with twice the layer spacing. A wider spacing lengthens the route of a net that has no room, which slows it more than the coupling did, so a trial run of the stage routes all of them so, and the stage keeps the rule only on the nets whose route did not grow. For the 1.2 layout that is 4 of 54 nets.
+
 How the stage is made
 ~~~~~~~~~~~~~~~~~~~~~
 
-``eco/spare/layout.tcl`` works on the routed 1.1 database with its extracted parasitics. It removes the fillers, starts the global router in incremental mode, moves the taps and sizes the cells, and places each island's cells at its point. It ties their inputs, legalizes every new and resized cell with every other start cell locked, and removes the wires of every net whose pins changed. It then finishes the incremental global route, runs the detailed router on the open nets and fills. The cells that the 1.1 change added, which are the only cells that may be sized, are listed by ``eco/spare/changed_cells.py`` from the 1.0 and 1.1 DEFs.
+``eco/spare/layout.tcl`` works on the routed 1.1 database with its extracted parasitics. It removes the fillers, starts the global router in incremental mode, moves the taps and sizes the cells, and places each island's cells at its point. It ties their inputs, legalizes every new and resized cell with every other start cell locked, gives the spaced nets their rule, and removes the wires of every net whose pins changed or that is spaced. It then finishes the incremental global route, runs the detailed router on the open nets and fills. The cells that the 1.1 change added, which are the only cells that may be sized, are listed by ``eco/spare/changed_cells.py`` from the 1.0 and 1.1 DEFs.
 
 .. list-table::
    :header-rows: 1
@@ -222,6 +224,12 @@ How the stage is made
    * - cells of the 1.1 change
      - ``spare-change-cells``
      - ``build/eco/spare/tee_cells.txt``
+   * - slowest 1.0 nets that kept their wires (``eco/spare/slow_nets.py``)
+     - ``spare-slow-nets``
+     - ``build/eco/spare/slow_nets.txt``
+   * - trial run with all of them spaced, and the nets whose route kept its length
+     - ``spare-spaced-nets``
+     - ``build/eco/spare/trial/``, ``build/eco/spare/spaced_nets.txt``
    * - recovery, spares, incremental routing and fill on the 1.1 database
      - ``spare-layout``
      - ``build/eco/spare/flow/results/spare_route.odb``, and the records ``resized.txt``, ``rewired.txt`` and ``added.txt`` in ``build/eco/spare/flow/reports``

@@ -320,3 +320,28 @@ Release 1.1 (the T bit of the IDE prefix from ``STREAM_CFG`` bit 9, ID version 8
      - resolved anew on the 1.1 layout from the same constraints
 
 The scan chains keep their ports, and three of them are longer: chain 3 by 8 flops, chain 5 by 3 and chain 15 by 12, 13,367 flops in all. Software tells the releases apart by the version field of ``ID``. The supply feed points and the port budgets of this page hold for 1.1 unchanged. Sign-off's clock check of the 1.1 layout (run with ``--record`` on the layout of db521aa) gives the same mean ``clk`` arrival as 1.0, 336.9, 251.5 and 202.9 ps at SS, TT and FF, a skew of 28.0 ps against 27.4 ps, and a largest clock slew of 31.3 ps at TT. The timing margins of 1.1 are in the run record "ECO of release 1.1".
+
+Release 1.2
+-----------
+
+Release 1.2 is the 1.1 function with 544 spare cells and 34 tie cells in 34 islands, and with the setup margin of 1.0 taken back by 23 buffers, 14 resized cells of the 1.1 change and a wider spacing on 4 slow nets. It is a stage on the 1.1 layout, so nothing changes in how you place, connect, clock or power ``idetx``. ``make views`` writes the 1.2 views to ``build/eco/spare/views`` beside those of 1.0 and 1.1, with the same file names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - 1.2 against 1.1
+   * - abstract ``idetx.lef``
+     - unchanged: the read-back compares it with the 1.0 abstract and finds every pin, the size, the origin and the obstructions of the L equal
+   * - netlists ``idetx.v``, ``idetx_lvs.v``
+     - new: the spare and tie cells, named ``spare_*``, whose outputs are open, the 23 buffers ``recover_tap*`` and the 14 resized cells
+   * - timing models ``idetx_ss.lib``, ``idetx_tt.lib``, ``idetx_ff.lib``
+     - new, with the same pins; take them with the 1.2 netlist
+   * - parasitics ``idetx_*.spef``
+     - new, extracted from the 1.2 layout
+   * - GDS ``idetx.gds``
+     - new: the islands in free sites and rerouted nets, nothing outside the L or above M7
+   * - constraints ``idetx_func.sdc``, ``idetx_shift.sdc``
+     - resolved anew on the 1.2 layout from the same constraints
+
+The spare registers hold their clock on a tie cell, so the clock trees and the scan chains are those of 1.1, and the spares add no clock load. ``ID`` still reads version 8'h02, because the function is that of 1.1, so software cannot tell 1.1 from 1.2. A later metal-only fix would change the netlist, the timing models, the parasitics and the GDS again, but never the abstract or the placement of any cell (the IDETX release notes, section Release 1.2). The timing margins and the clock figures of 1.2 are in the run record "Spares and setup recovery of release 1.2": sign-off gives the 1.1 mean ``clk`` arrival, skew and clock slew, and the spares add 0.16 uW of leakage.

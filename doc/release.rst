@@ -1,7 +1,7 @@
 IDETX releases
 ==============
 
-Two releases stand in this repository. Release 1.0 is the design as first signed off, and release 1.1 adds the T bit of the IDE prefix as an ECO on the 1.0 layout (section Release 1.1). Release 1.0 hands idetx to chip integration. It is one hardened level at four selective IDE streams (``NUM_STREAMS`` = 4), routed on the seven-layer ASAP7 stack at 1.1 GHz on the L outline of side 208.98 um. The RTL is the one frozen at commit 6db72fb, and the layout is the one that the flow has built since commit 16339fa. The README's status names the release commit, the sign-off run made from a clean checkout of it, and the figures of that run.
+Three releases stand in this repository. Release 1.0 is the design as first signed off, release 1.1 adds the T bit of the IDE prefix as an ECO on the 1.0 layout (section Release 1.1), and release 1.2 is the 1.1 function with spare cells for metal-only changes and the 1.0 setup margin taken back (section Release 1.2). Release 1.0 hands idetx to chip integration. It is one hardened level at four selective IDE streams (``NUM_STREAMS`` = 4), routed on the seven-layer ASAP7 stack at 1.1 GHz on the L outline of side 208.98 um. The RTL is the one frozen at commit 6db72fb, and the layout is the one that the flow has built since commit 16339fa. The README's status names the release commit, the sign-off run made from a clean checkout of it, and the figures of that run.
 
 Release 1.0
 -----------
@@ -124,3 +124,51 @@ Every open item of 1.0 stays open for 1.1, with these figures and additions:
      - It rejects a 1.1 netlist with an inverted ``cph_valid`` buffer, but a T bit register that takes the P bit's next state, which differs only after a ring write has reached the core, got no verdict: a run with a 30-minute budget ended after 20 minutes with no verdict and no trace that tells the netlist from the RTL. The bench checks T on every IDE TLP.
    * - setup margin at SS
      - +29.7 ps in 1.1 against +60.7 ps in 1.0. The worst path now ends at ``align_fold[33]``, through five XOR stages that the patch copied from the resynthesized fold, and no repair of setup timing was run on the new cells (run record "ECO of release 1.1").
+
+Release 1.2
+-----------
+
+Release 1.2 is the database that goes to masks. It has the function, RTL and testbench of 1.1, with 544 spare cells and 34 tie cells in 34 islands, so that a later fix can be made in metal alone, and with the setup margin that the 1.1 ECO gave away taken back. It is a stage on the routed 1.1 database (``make spare``, the ECO guide, sections Release 1.2 spare cells and Release 1.2 setup recovery), and ``make eco`` still builds release 1.1 exactly. Its sign-off configuration is ``signoff/idetx_spare.toml``, with the same locked limits.
+
+Deliverables
+~~~~~~~~~~~~
+
+The views of 1.2 stand in ``build/eco/spare/views`` under the names of the 1.0 views, and ``make views`` writes all three sets. The abstract equals that of 1.0 in pins and outline, and ``make check-views`` says so. The netlists, timing models, parasitics and GDS are new (the integration notes, section Release 1.2).
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A fix made on 1.2 or a later layout changes only the wires and vias of the routing layers, V1 and M2 to M7, and their fill. No cell is added, removed, resized or moved, and fill cells stay where they are, so the base layers of every cell, M1 and the vias below it included, are those of 1.2. Make it as follows.
+
+1. Write the RTL change as a patch in ``eco/``, as ``eco/tee`` does, and let ``eco/patch.py`` find the changed endpoints and their cones against the routed netlist.
+2. Map every cell of the patch onto a spare of its kind in the nearest island, and a register onto a spare flop. A complex gate is built from the island's AND-OR, NAND, NOR and inverter spares. Keep each connection within the 26 um pitch, since the plan's 45 ps for the wires to and from a spare holds only there, and take the next island when one runs short.
+3. Take each used input off its island's tie net and connect it, and connect the spare's output. A spare register takes its clock from the nearest leaf net of its clock and ``SE`` from that leaf's ``scan_en`` branch, and enters the chain ahead of its nearest neighbour, with the chain report updated. Inputs left unused stay on the tie net.
+4. Remove the wires of every net whose pins changed and route them again incrementally, without removing the fillers.
+5. Sign off with a configuration of its own that starts ``[frozen]`` from the routed DEF of the layout that it changes and keeps ``base_layers`` with ports, pins, pin order, outline, placement and clock tree, so that the command confirms that no cell changed. Its goals hold cells added, removed, resized and moved to 0.
+
+The own check ``spare-islands`` holds every spare to the plan. It has no list of used spares yet, so a metal-only change must add one (the island, kind and index of each used spare), against which the check takes those cells off the tie rule.
+
+Closed
+~~~~~~
+
+``make signoff`` builds 1.0, makes the 1.1 ECO and the 1.2 stage, and runs the sign-off command, the own checks and the equivalence proof of the routed netlist on each release, then the views and read-back of all three and every bad case. For 1.2 the ``[frozen]`` check passes on ports, pins, pin order, outline, placement, clock tree and netlist, with the islands, the recovery buffers and the changed 1.1 cells listed, and the own checks include ``spare-islands``, which holds the layout to the plan. The figures are in the run record "Spares and setup recovery of release 1.2" and the README's target table.
+
+The checks with nothing to judge are those of 1.1: ``antenna``, ``rebuilt``, ``levels`` and ``faults``, for the same reasons.
+
+Open
+~~~~
+
+Every open item of 1.1 stays open for 1.2, apart from the setup margin, which is back above that of 1.0. These are added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - reason
+   * - the spares could absorb about 113 of the 247 cells of a change the size of 1.1
+     - Most of a framer change fits, but the ring node has four islands near it and the arbiter two. A change of that size still needs a base-layer ECO (the ECO guide, section What the spares can absorb).
+   * - no metal-only change has been made on 1.2
+     - The procedure above is written from the plan and has not been run, and ``spare-islands`` needs a list of used spares before it can judge one.
+   * - the wider spacing of the slowest 1.0 nets is chosen on the project's timer
+     - The project's timer ranks the nets and the trial run judges their length, while the 0.4 ps that coupling took was seen only by sign-off's timing. A later layout must check the result with sign-off, as this one was.
+

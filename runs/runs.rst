@@ -246,3 +246,23 @@ Each row is one run of the flow. Figures are at SS with ideal clocks until the c
      - 0
      - 61,658 (1.1)
      - Whole sign-off from a clean checkout
+   * - release 1.2 stage, first layout: taps and sizing, whole sign-off
+     - be31214
+     - GDS, every sign-off check
+     - +60.3 (goal +60.7 missed)
+     - 0
+     - +13.5
+     - not recorded
+     - 0
+     - 62,259 (578 spare and tie cells)
+     - Spares and setup recovery of release 1.2
+   * - release 1.2 stage with the spaced slow nets, sign-off with --record
+     - 9635f9d
+     - GDS, every sign-off check, own checks, views, equivalence
+     - +64.2
+     - 0
+     - +13.5
+     - not recorded
+     - 0
+     - 62,259 (578 spare and tie cells)
+     - Spares and setup recovery of release 1.2

@@ -8,35 +8,38 @@ The picture is the routed design at 4 streams (layout of commit 16339fa), drawn 
 
 ## Status
 
-There are two releases, and both are products.
+There are three releases, and all are products.
 
 - **Release 1.0**, commit 6cd5424, is **signed off**. `make signoff` from a clean checkout of 6cd5424 gave SIGNOFF PASS under the release bars, with every own check, the equivalence of the routed netlist, the read-back of the views and every bad case passing (run record "Whole sign-off from a clean checkout", section Release 1.0, excerpt `runs/excerpts/signoff_6cd5424.txt`). RTL is frozen at commit 6db72fb with the side of the L fixed at S = 208.98 um, and the layout is the one first built at commit 16339fa.
-- **Release 1.1** sends the T bit of the IDE prefix from the new stream setting `tee` and reads ID version 8'h02. It is an ECO on the routed 1.0 database (`make eco`, the ECO guide `doc/eco.rst`), with the RTL and testbench changes as patches in `eco/tee` and its own sign-off configuration, `signoff/idetx_tee.toml`. It is **signed off** at commit e81406f: `make signoff` from a clean checkout of e81406f rebuilt 1.0, made the ECO, and gave SIGNOFF PASS under the release bars for both `signoff/idetx.toml` and `signoff/idetx_tee.toml`, with the run records compared, and every own check of both layouts, both equivalence proofs, the read-back of both sets of views and all eleven bad cases passed (run record "Whole sign-off from a clean checkout", section Release 1.1, excerpt `runs/excerpts/signoff_e81406f.txt`). Later commits add the records of that run, a picture of the 1.1 layout with the ECO's cells marked (`runs/eco_tee.png`, `make eco-picture`), and a bad case of the 1.1 equivalence proof, so that `make signoff` now runs twelve bad cases; layouts, RTL and sign-off configurations are those of e81406f.
+- **Release 1.1** sends the T bit of the IDE prefix from the new stream setting `tee` and reads ID version 8'h02. It is an ECO on the routed 1.0 database (`make eco`, the ECO guide `doc/eco.rst`), with the RTL and testbench changes as patches in `eco/tee` and its own sign-off configuration, `signoff/idetx_tee.toml`. It is **signed off** at commit e81406f: `make signoff` from a clean checkout of e81406f gave SIGNOFF PASS under the release bars for `signoff/idetx.toml` and `signoff/idetx_tee.toml`, with every own check, both equivalence proofs, the read-back of both sets of views and every bad case passing (run record "Whole sign-off from a clean checkout", section Release 1.1, excerpt `runs/excerpts/signoff_e81406f.txt`).
+- **Release 1.2** is the database for masks: the 1.1 function with 544 spare cells and 34 tie cells in 34 islands for metal-only changes, and the setup margin of 1.0 taken back (`make spare`, the ECO guide, sections Release 1.2 spare cells and Release 1.2 setup recovery; `signoff/idetx_spare.toml`). Its figures below come from a run with `--record` on the 1.2 layout of 9635f9d, which gave SIGNOFF PASS with 29 checks passed, and from the own checks (10 of 10, `spare-islands` included) and the proof of the routed netlist against the 1.1 RTL on that layout. It is **not yet signed off**: the release run of `make signoff` on a clean checkout has not been made.
 
-The release note, `doc/release.rst`, lists the deliverables of both releases and what stays open. The 1.0 figures below come from the release run of 6cd5424, and the 1.1 figures from the `--record` run on the 1.1 layout of db521aa and the own checks on it. The release run of e81406f rebuilt both layouts byte for byte and gave the same figures.
+The release note, `doc/release.rst`, lists the deliverables of each release and what stays open. The 1.0 figures come from the release run of 6cd5424, the 1.1 figures from the `--record` run on the 1.1 layout of db521aa, which the release run of e81406f rebuilt byte for byte. Spare and tie cells are counted apart from the function's cells.
 
-| target | limit | 1.0 measured | 1.1 measured | run |
-|---|---|---|---|---|
-| core clock at SS, setup | 909 ps | +60.7 ps | +29.7 ps | 1.0 release run; 1.1 run with --record |
-| hold at SS and FF | 0 ps | +13.5 ps (FF), +47.9 ps (SS) | +13.5 ps (FF), +48.3 ps (SS) | same |
-| ring clock | 5 ns | met (within the setup figure above) | met | same |
-| scan shift at 100 MHz | 10 ns | setup +264.2 ps, hold +13.5 ps | setup +265.1 ps, hold +13.5 ps | same |
-| throughput | egress beats + MACs >= window cycles | 3002 + 639 - 3002 = +639 beats | +639 beats | bench check |
-| empty-queue latency | 12 cycles | 10 cycles | 10 cycles | bench check |
-| placed cells | 48,000 planned | 61,469 routed, 48,755 synthesized cells without buffers and ties (gap reported in the plan) | 61,658 routed (247 added, 58 removed by the ECO) | sign-off |
-| SLVT share | at most 32% | 3.6% | 3.6% of 61,658 cells | own check vt-mix |
-| utilization of the L | 52% at RTL freeze | 50.3% routed, at S = 208.98 um | 50.4% routed | own check l-utilization |
-| die area | at most 43,673 um2 | 43,673 um2 | 43,673 um2 | sign-off |
-| grid tracks on M6 and M7 | at most 30% each | 28.7% and 28.2% | 28.7% and 28.2% | own check grid-tracks |
-| shapes above M7 | none | none of 775,366 shapes | none of 780,671 shapes | own check gds-layers |
-| shapes outside the L | none | none | none | own check outline |
-| static IR drop | 3% per rail | 2.64% worst rail (18.5 mV) at 68.3 mW | 2.64% worst rail (18.5 mV) at 68.3 mW | sign-off ir check |
-| DRC, LVS | clean | 0 judged markers, LVS pass | 0 judged markers, LVS pass | sign-off |
-| routing | clean | 0 violations, opens or shorts | 0 violations, opens or shorts | sign-off |
-| pin edges | as the plan | pass | pass | own check pin-edges |
-| coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | sign-off |
-| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 19 of 20 caught | 29 of 30 and 19 of 20 caught | sign-off |
-| ECO bounds (1.1 only) | cells added at most 250, removed at most 60, none resized or moved, nets rerouted at most 1,000 | | 247, 58, 0, 0, 648 | sign-off frozen and goals |
+| target | limit | 1.0 measured | 1.1 measured | 1.2 measured | run |
+|---|---|---|---|---|---|
+| core clock at SS, setup | 909 ps | +60.7 ps | +29.7 ps | +64.2 ps | 1.0 release run; 1.1 and 1.2 runs with --record |
+| hold at SS and FF | 0 ps | +13.5 ps (FF), +47.9 ps (SS) | +13.5 ps (FF), +48.3 ps (SS) | +13.5 ps (FF), +48.5 ps (SS) | same |
+| ring clock | 5 ns | met (within the setup figure above) | met | met | same |
+| scan shift at 100 MHz | 10 ns | setup +264.2 ps, hold +13.5 ps | setup +265.1 ps, hold +13.5 ps | setup +265.1 ps, hold +13.5 ps | same |
+| throughput | egress beats + MACs >= window cycles | 3002 + 639 - 3002 = +639 beats | +639 beats | +639 beats | bench check |
+| empty-queue latency | 12 cycles | 10 cycles | 10 cycles | 10 cycles | bench check |
+| placed cells | 48,000 planned | 61,469 routed, 48,755 synthesized cells without buffers and ties (gap reported in the plan) | 61,658 routed (247 added, 58 removed by the ECO) | 61,681 function cells (23 buffers added) and 578 spare and tie cells, 62,259 routed | sign-off |
+| SLVT share | at most 32% | 3.6% | 3.6% of 61,658 cells | 3.6% of 62,259 cells | own check vt-mix |
+| utilization of the L | 52% at RTL freeze | 50.3% routed, at S = 208.98 um | 50.4% routed | 50.6% routed | own check l-utilization |
+| die area | at most 43,673 um2 | 43,673 um2 | 43,673 um2 | 43,673 um2 | sign-off |
+| grid tracks on M6 and M7 | at most 30% each | 28.7% and 28.2% | 28.7% and 28.2% | 28.7% and 28.2% | own check grid-tracks |
+| shapes above M7 | none | none of 775,366 shapes | none of 780,671 shapes | none of 783,252 shapes | own check gds-layers |
+| shapes outside the L | none | none | none | none | own check outline |
+| static IR drop | 3% per rail | 2.64% worst rail (18.5 mV) at 68.3 mW | 2.64% worst rail (18.5 mV) at 68.3 mW | 2.64% worst rail (18.5 mV) at 68.3 mW | sign-off ir check |
+| DRC, LVS | clean | 0 judged markers, LVS pass | 0 judged markers, LVS pass | 0 judged markers, LVS pass | sign-off |
+| routing | clean | 0 violations, opens or shorts | 0 violations, opens or shorts | 0 violations, opens or shorts | sign-off |
+| pin edges | as the plan | pass | pass | pass | own check pin-edges |
+| coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | sign-off |
+| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 19 of 20 caught | 29 of 30 and 19 of 20 caught | 29 of 30 and 19 of 20 caught | sign-off |
+| ECO bounds | 1.1: added at most 250, removed at most 60, none resized or moved, nets rerouted at most 1,000; 1.2: added at most 630, removed 0, resized and moved at most 224, nets rerouted at most 500 | | 247, 58, 0, 0, 648 | 601, 0, 14, 0, 313 | sign-off frozen and goals |
+| 1.2 setup recovery | at least the 1.0 setup slack at func SS; hold at FF at least 1.1's | | | +64.2 ps against +60.7 ps; +13.5 ps | sign-off goals |
+| 1.2 spares | the plan's 34 islands, inputs tied, outputs open | | | 34 islands, 544 spares and 34 tie cells as planned | own check spare-islands |
 
 The worst paths, with the change that each would need at a 5% faster clock, are in the run record "Worst paths".
 
@@ -53,12 +56,13 @@ You need the installed `signoff` command, which is the project's sign-off, and t
 | `make check-floorplan` | the floorplan and scan targets on the placed design |
 | `make gds` | the flow through the clock tree and routing to GDS (release 1.0) |
 | `make eco` | release 1.1: the patched sources, their synthesis and the ECO on the routed 1.0 database, to GDS in `build/eco/tee/flow/results` |
-| `make views` | the hand-off views of 1.0 in `build/views` and of 1.1 in `build/eco/tee/views`: abstract, netlists, timing models, SPEF, GDS and constraints |
+| `make spare` | release 1.2: setup recovery and spare islands on the routed 1.1 database, to GDS in `build/eco/spare/flow/results`; `make spare-plan` writes the islands of the plan |
+| `make views` | the hand-off views of 1.0 in `build/views`, of 1.1 in `build/eco/tee/views` and of 1.2 in `build/eco/spare/views`: abstract, netlists, timing models, SPEF, GDS and constraints |
 | `make worst-paths` | the worst setup and hold paths of the final layout in `build/worst_paths`; `BUILD=folder` times another build |
 | `make pictures` | `doc/layout.png` and `runs/routing_density.png` from the final layout; `BUILD=folder` draws another build |
-| `make check-views` | the read-back of the hand-off views of both releases, as an integrator reads them; 1.1's abstract is compared with 1.0's |
-| `make own-checks` | the project's own checks of the targets that sign-off does not measure; `make own-checks-tee` on the 1.1 layout |
-| `make signoff` | every result of both releases from a clean checkout to GDS, then for each the sign-off with the release bars, the own checks and the routed netlist's equivalence, then the views of both and their read-back, and each of the project's checks on its bad input |
+| `make check-views` | the read-back of the hand-off views of every release, as an integrator reads them; the abstracts of 1.1 and 1.2 are compared with 1.0's |
+| `make own-checks` | the project's own checks of the targets that sign-off does not measure; `make own-checks-tee` on the 1.1 layout, `make own-checks-spare` on the 1.2 layout with the spare islands |
+| `make signoff` | every result of the three releases from a clean checkout to GDS, then for each the sign-off with the release bars, the own checks and the routed netlist's equivalence, then the views of all three and their read-back, and each of the project's checks on its bad input |
 | `make hold-buffers` | the hold buffers of the final layout by class |
 | `make integration-figures` | clock insertion, skew and port loads at SS, TT and FF for the integration notes |
 | `make model` | the Murphi protocol models (outside CI) |
@@ -73,10 +77,10 @@ The test command is `make ci`.
 - `doc/design_review.rst`: the review findings and the test for each.
 - `doc/testbench.rst`: the testbench, its runs and what it does not check.
 - `doc/integration.rst`: placing, connecting, clocking and powering idetx at the top.
-- `doc/release.rst`: releases 1.0 and 1.1, their deliverables, and what is closed and open.
-- `doc/eco.rst`: how release 1.1 is made as an ECO on the 1.0 layout.
+- `doc/release.rst`: releases 1.0, 1.1 and 1.2, their deliverables, the procedure of a metal-only change, and what is closed and open.
+- `doc/eco.rst`: how release 1.1 is made as an ECO on the 1.0 layout, and the spare plan and setup recovery of release 1.2.
 - `doc/protocol_model.rst`: the protocol models and their counterexample cases.
-- `runs/runs.rst`: the table of runs, with a record of each run that decided something; `runs/eco_tee.rst` records the ECO of release 1.1.
+- `runs/runs.rst`: the table of runs, with a record of each run that decided something; `runs/eco_tee.rst` records the ECO of release 1.1 and `runs/eco_spare.rst` the stage of release 1.2.
 - `flow/README.rst`, `tools/README.rst`, `constraints/README.rst`: the flow, the tools and the constraints.
 - `stack/README.rst`: the set-up script of the seven-layer stack and its check.
 
@@ -90,5 +94,8 @@ The test command is `make ci`.
 - The landing checks (`make ci`, eleven steps with coverage and mutants of 1.0 and the bench of 1.1) took 347 s on a clean clone of e81406f with an empty home folder, against the 20 minutes they aim at.
 - The placed size is 61,469 cells at 4 streams against 48,000 planned; the classifier and the framer are over their estimates (see the plan, section Size).
 - The scan chains are stitched and shifted, but no ATPG has been run and no pattern set is delivered.
-- Release 1.1: the setup margin at SS fell from +60.7 ps to +29.7 ps. The worst path ends at `align_fold[33]` through five XOR stages that the patch copied from the resynthesized fold, and no setup repair ran on the new cells (run record "ECO of release 1.1").
+- Release 1.1: the setup margin at SS fell from +60.7 ps to +29.7 ps. The worst path ends at `align_fold[33]` through five XOR stages that the patch copied from the resynthesized fold, and no setup repair ran on the new cells (run record "ECO of release 1.1"). Release 1.2 takes the margin back to +64.2 ps.
 - Release 1.1: a mutant that resets the core's copy of `tee` to 1 survives every run, since no legal sequence sends a TLP of a stream between a core reset and the resent `STREAM_CFG` (testbench guide, section Not checked in release 1.1). The project's proof of the routed 1.1 netlist fails as it should on a 1.1 netlist with an inverted `cph_valid` buffer (NOT-EQUIVALENT in 99 s, `make equivalence-final-tee-bad`), but a T bit register that takes the P bit's next state, which differs only after a ring write has reached the core, got no verdict: a run with a 30-minute budget ended after 20 minutes with no verdict and no trace that tells the netlist from the RTL (`make equivalence-tee-t-bit`, outside `make signoff`).
+- Release 1.2: the spares could absorb about 113 of the 247 cells of a change the size of 1.1, most of a framer change but little of one in the ring node or the arbiter, which have four and two islands near them (the ECO guide, section What the spares can absorb). No metal-only change has been made on them, and the own check `spare-islands` has no list of used spares yet, which such a change must add.
+- Release 1.2: the slowest 1.0 nets that get twice the spacing are chosen on the project's timer and kept where the trial route did not grow, while the 0.4 ps that coupling took from the 1.0 worst path in 1.1 was seen only by sign-off's timing.
+- Release 1.2: software cannot tell it from 1.1, because `ID` reads version 8'h02 in both.
