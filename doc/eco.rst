@@ -60,6 +60,8 @@ Each changed cone is then copied from the resynthesized netlist into the layout,
 
 Each new cell is planned beside the cells that use its output, and each new register between its input cone and its loads. A new cell that taps a 1.0 net with under 120 ps of setup slack from over 20 um away taps it through a buffer placed beside the net's driver, so that the new wire does not slow the net's own paths. Each new register is the scan twin of its synthesized flop, takes the clock net and ``scan_en`` branch of the nearest register on the same clock, and enters the chain just ahead of it. The chain report of the 1.1 layout is written with the new lengths.
 
+``eco/patch.py`` runs these steps in order, each a function of its own: ``read_design`` (the cell views, both netlists, the simulation patterns and the prover), ``compare_endpoints``, ``find_cones``, ``map_to_layout``, ``plan_placement`` (placement, taps and scan neighbours), ``trace_chains`` and ``enter_chains`` (the scan chains of the layout and the new registers in them), ``sweep_dead_cells``, and ``write_edits``, ``write_chain_report`` and ``write_summary``. Its output for the 1.1 patch did not change when ``main()`` was split into these steps: the edits, the chain report, the summaries and the log came out byte for byte as before, and the 1.1 layout built from them has the DEF of the release.
+
 ``eco/eco_layout.tcl`` then works on the 1.0 database. It removes the fillers, starts the global router in incremental mode, applies the edits, and legalizes the new cells with every start cell locked, so that no start cell moves. It then buffers the new nets whose slew or load is over its limit, with every start cell held untouched, so that the repair can only add buffers, and legalizes those. It removes the wires of every net whose pins changed, finishes the incremental global route, runs the detailed router on the open nets, and fills. The start cells keep their places and the clock tree keeps its cells, but the router may take up the wires of neighbouring nets again.
 
 Sign-off of 1.1

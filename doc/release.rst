@@ -171,4 +171,6 @@ Every open item of 1.1 stays open for 1.2, apart from the setup margin, which is
      - The procedure above is written from the plan and has not been run, and ``spare-islands`` needs a list of used spares before it can judge one.
    * - the wider spacing of the slowest 1.0 nets is chosen on the project's timer
      - The project's timer ranks the nets and the trial run judges their length, while the 0.4 ps that coupling took was seen only by sign-off's timing. A later layout must check the result with sign-off, as this one was.
+   * - the order of ``eco/patch.py``'s miters follows Python's hash seed
+     - The cone walk takes the pins of a function from a set, so the miters are numbered anew in each run. Every output of the 1.1 patch came out the same in the runs before and after ``main()`` was split, but a prover that answers differently on a reordered miter would change the patch.
 
