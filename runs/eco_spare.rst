@@ -111,6 +111,8 @@ The spares' inputs are held low and never switch, so they add leakage only. Sign
 What failed on the way
 ----------------------
 
+The stage's scripts and its first trial layout were written before the plan was entered in the ECO guide. That trial did not change the pitch, the mix or the count, and the goals of the sign-off configuration were set from the plan before its first run.
+
 The first trial sized only the cells of the 1.1 change. Sizing stopped at +47.8 ps on the project's timer, because the slowest endpoint (``u_framer.data_fold_shift[30]``) lost its slack on a 1.0 net: the 1.1 patch had tapped ``rebuffer6159`` with ten loads on 32.7 fF, and no 1.1 cell on that path could be sized to mend it. Moving such taps behind a buffer beside the driver, for drivers under 100 ps of slack, gave 23 tap buffers and +55.5 ps. The sizer also chose ``xp`` cells, which the flow never uses, until the stage took the flow's list of cells not to use.
 
 The tap buffers were first named ``spare_recover_*``, which the spare check read as spares outside the plan. They are now ``recover_tap*``.
