@@ -102,7 +102,7 @@ The views of 1.1 stand in ``build/eco/tee/views`` under the names of the 1.0 vie
 Closed
 ~~~~~~
 
-``make signoff`` builds 1.0, makes the ECO, and runs the sign-off command, the own checks and the equivalence proof of the routed netlist on both releases, then the views and read-back of both and every bad case. For 1.1 the ``[frozen]`` check passes on ports, pins, pin order, outline, placement and clock tree, with the 58 removed cells and 23 new registers listed, and the ECO's goals hold: 247 cells added (at most 250), 58 removed (at most 60), none resized or moved, 648 nets rerouted (at most 1,000). Every limit of 1.0 holds on the 1.1 layout (the README's target table and the run record "ECO of release 1.1").
+``make signoff`` builds 1.0, makes the ECO, and runs the sign-off command, the own checks and the equivalence proof of the routed netlist on each release, then the views and read-back of each and every bad case. For 1.1 the ``[frozen]`` check passes on ports, pins, pin order, outline, placement and clock tree, with the 58 removed cells and 23 new registers listed, and the ECO's goals hold: 247 cells added (at most 250), 58 removed (at most 60), none resized or moved, 648 nets rerouted (at most 1,000). Every limit of 1.0 holds on the 1.1 layout (the README's target table and the run record "ECO of release 1.1").
 
 The checks with nothing to judge are those of 1.0 except ``frozen``, which judges the ECO: ``antenna``, ``rebuilt``, ``levels`` and ``faults``, for the same reasons.
 
@@ -151,7 +151,7 @@ The own check ``spare-islands`` holds every spare to the plan. It has no list of
 Closed
 ~~~~~~
 
-``make signoff`` builds 1.0, makes the 1.1 ECO and the 1.2 stage, and runs the sign-off command, the own checks and the equivalence proof of the routed netlist on each release, then the views and read-back of all three and every bad case. For 1.2 the ``[frozen]`` check passes on ports, pins, pin order, outline, placement, clock tree and netlist, with the islands, the recovery buffers and the changed 1.1 cells listed, and the own checks include ``spare-islands``, which holds the layout to the plan. The figures are in the run record "Spares and setup recovery of release 1.2" and the README's target table.
+``make signoff`` builds 1.0, makes the 1.1 ECO and the 1.2 stage, and runs the sign-off command, the own checks and the equivalence proof of the routed netlist on each release, then the views and read-back of all three and every bad case. In the release run of cbd1b36 (run record "Whole sign-off from a clean checkout", section Release 1.2) all three sign-offs gave SIGNOFF PASS under the release bars, and 1.0 and 1.1 were rebuilt byte for byte. For 1.2 the ``[frozen]`` check passes on ports, pins, pin order, outline, placement, clock tree and netlist, with the islands, the recovery buffers and the changed 1.1 cells listed, and the goals hold: 601 cells added (at most 630), none removed, 14 resized and none moved (at most 224), 313 nets rerouted (at most 500), setup at func SS +64.2 ps (at least +60.7 ps) and hold at func FF +13.5 ps (at least +13.5 ps). The own checks include ``spare-islands``, which holds the layout to the plan. The figures are in the run record "Spares and setup recovery of release 1.2" and the README's target table.
 
 The checks with nothing to judge are those of 1.1: ``antenna``, ``rebuilt``, ``levels`` and ``faults``, for the same reasons.
 

@@ -266,3 +266,13 @@ Each row is one run of the flow. Figures are at SS with ideal clocks until the c
      - 0
      - 62,259 (578 spare and tie cells)
      - Spares and setup recovery of release 1.2
+   * - release run of cbd1b36: make signoff from a clean checkout
+     - cbd1b36
+     - GDS of the three releases, every sign-off check of each, own checks, views, bad cases
+     - +64.2 (1.2), +29.7 (1.1), +60.7 (1.0)
+     - 0
+     - +13.5
+     - not recorded
+     - 0
+     - 62,259 (1.2)
+     - Whole sign-off from a clean checkout

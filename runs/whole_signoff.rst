@@ -303,3 +303,44 @@ Release 1.1
 Both sign-offs gave SIGNOFF PASS: 29 checks for 1.0 (N/A: frozen, antenna, rebuilt, levels, faults) and 30 for 1.1 (N/A: antenna, rebuilt, levels, faults), each with its locked limits and run record compared (20 of 20 figures each). The final DEF of 1.0 is byte for byte that of the 1.0 release (MD5 a16f9a0b96cdca048023bb6d85d8e220), and the final DEF of 1.1 is byte for byte that of the layout of db521aa on which the 1.1 figures were recorded (MD5 1477e0ab07330e63d6b3bbd51100978c). Every figure of both reports equals the recorded one except the simulation's run time. The 1.1 views read back with 0 failures, and their abstract equals that of 1.0 in all 1,457 pins, the size and the 26 obstruction shapes. The short report is in ``excerpts/signoff_e81406f.txt``.
 
 The landing checks on a fresh clone of e81406f (``.ci/run`` with an empty ``HOME``) passed all eleven steps in 347 s, while this run was going on beside them.
+
+Release 1.2
+-----------
+
+``make signoff`` ran from a fresh clone of commit cbd1b36 placed beside the locked limits, with an empty ``HOME``, and the release bars on all three sign-offs. After 1.0 and the 1.1 ECO, as in the run of e81406f, it made the 1.2 stage on the routed 1.1 database (the trial run with the slow nets spaced, then the stage), checked the committed ``[frozen]`` exceptions against the stage record, and ran the 1.2 sign-off, its own checks with ``spare-islands`` and the proof of the routed 1.2 netlist against the 1.1 RTL. Last came the views of the three releases and their read-back, and the sixteen bad cases. The run took 81 minutes, and it exited 0.
+
+All three sign-offs gave SIGNOFF PASS: 29 checks for 1.0 (N/A: frozen, antenna, rebuilt, levels, faults), 30 for 1.1 and 30 for 1.2 (N/A: antenna, rebuilt, levels, faults), each with its locked limits and run record compared (20 of 20 figures each). The final DEFs are byte for byte those of the recorded layouts: 1.0 MD5 a16f9a0b96cdca048023bb6d85d8e220, 1.1 MD5 1477e0ab07330e63d6b3bbd51100978c (the patch now runs from the split ``eco/patch.py``) and 1.2 MD5 91c6fbb4d2c5b58f2a9a9b84c24ac6da (the layout of 9635f9d). Every figure of the 1.2 report equals the recorded one except the simulation's run time. The own checks passed 9, 9 and 10 of 10, the three proofs of the routed netlists answered EQUIVALENT, the views of 1.1 and 1.2 read back with 0 failures and their abstracts equal that of 1.0 in all 1,457 pins, the size and the 26 obstruction shapes, and all 16 bad cases were rejected. The short report is in ``excerpts/signoff_cbd1b36.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0
+     - 1.1
+     - 1.2
+   * - setup at func SS
+     - +60.7 ps
+     - +29.7 ps
+     - +64.2 ps
+   * - hold at func FF
+     - +13.5 ps
+     - +13.5 ps
+     - +13.5 ps
+   * - routed cells
+     - 61,469
+     - 61,658
+     - 62,259
+   * - cells added, removed, resized, moved; nets rerouted
+     -
+     - 247, 58, 0, 0; 648
+     - 601, 0, 14, 0; 313
+   * - leakage, total power
+     - 2.8824 mW, 68.33 mW
+     - 2.8823 mW, 68.33 mW
+     - 2.8825 mW, 68.33 mW
+   * - static drop, worst rail
+     - 2.64%
+     - 2.64%
+     - 2.64%
+
+The landing checks on a fresh clone of cbd1b36 (``.ci/run`` with an empty ``HOME``) passed all twelve steps in 388 s, while this run was going on beside them.

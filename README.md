@@ -12,9 +12,9 @@ There are three releases, and all are products.
 
 - **Release 1.0**, commit 6cd5424, is **signed off**. `make signoff` from a clean checkout of 6cd5424 gave SIGNOFF PASS under the release bars, with every own check, the equivalence of the routed netlist, the read-back of the views and every bad case passing (run record "Whole sign-off from a clean checkout", section Release 1.0, excerpt `runs/excerpts/signoff_6cd5424.txt`). RTL is frozen at commit 6db72fb with the side of the L fixed at S = 208.98 um, and the layout is the one first built at commit 16339fa.
 - **Release 1.1** sends the T bit of the IDE prefix from the new stream setting `tee` and reads ID version 8'h02. It is an ECO on the routed 1.0 database (`make eco`, the ECO guide `doc/eco.rst`), with the RTL and testbench changes as patches in `eco/tee` and its own sign-off configuration, `signoff/idetx_tee.toml`. It is **signed off** at commit e81406f: `make signoff` from a clean checkout of e81406f gave SIGNOFF PASS under the release bars for `signoff/idetx.toml` and `signoff/idetx_tee.toml`, with every own check, both equivalence proofs, the read-back of both sets of views and every bad case passing (run record "Whole sign-off from a clean checkout", section Release 1.1, excerpt `runs/excerpts/signoff_e81406f.txt`).
-- **Release 1.2** is the database for masks: the 1.1 function with 544 spare cells and 34 tie cells in 34 islands for metal-only changes, and the setup margin of 1.0 taken back (`make spare`, the ECO guide, sections Release 1.2 spare cells and Release 1.2 setup recovery; `signoff/idetx_spare.toml`). Its figures below come from a run with `--record` on the 1.2 layout of 9635f9d, which gave SIGNOFF PASS with 29 checks passed, and from the own checks (10 of 10, `spare-islands` included) and the proof of the routed netlist against the 1.1 RTL on that layout. It is **not yet signed off**: the release run of `make signoff` on a clean checkout has not been made.
+- **Release 1.2** is the database for masks: the 1.1 function with 544 spare cells and 34 tie cells in 34 islands for metal-only changes, and the setup margin of 1.0 taken back (`make spare`, the ECO guide, sections Release 1.2 spare cells and Release 1.2 setup recovery; `signoff/idetx_spare.toml`). It is **signed off** at commit cbd1b36: `make signoff` from a clean checkout of cbd1b36 rebuilt 1.0 and 1.1 byte for byte, made the 1.2 stage, and gave SIGNOFF PASS under the release bars for all three configurations, with the run records compared, every own check of the three layouts (`spare-islands` included), the three equivalence proofs, the read-back of the three sets of views and all sixteen bad cases passing (run record "Whole sign-off from a clean checkout", section Release 1.2, excerpt `runs/excerpts/signoff_cbd1b36.txt`). Later commits add the records of that run; layouts, RTL and sign-off configurations are those of cbd1b36.
 
-The release note, `doc/release.rst`, lists the deliverables of each release and what stays open. The 1.0 figures come from the release run of 6cd5424, the 1.1 figures from the `--record` run on the 1.1 layout of db521aa, which the release run of e81406f rebuilt byte for byte. Spare and tie cells are counted apart from the function's cells.
+The release note, `doc/release.rst`, lists the deliverables of each release and what stays open. The 1.0 figures come from the release run of 6cd5424, the 1.1 figures from the `--record` run on the 1.1 layout of db521aa, and the 1.2 figures from the `--record` run on the 1.2 layout of 9635f9d and its own checks. The release run of cbd1b36 rebuilt all three layouts byte for byte and gave the same figures. Spare and tie cells are counted apart from the function's cells.
 
 | target | limit | 1.0 measured | 1.1 measured | 1.2 measured | run |
 |---|---|---|---|---|---|
