@@ -962,7 +962,7 @@ def sweep_dead_cells(design, edits, flops):
 
 # Write the layout edits as Tcl
 def write_edits(path, edits, place, flops, removed):
-    # Define the helper procs
+    # Define the edit procs
     lines = ["# Layout edits of the ECO, written by eco/patch.py", "set block [ord::get_db_block]", "set db [ord::get_db]"]
     lines.append("proc eco_net {block name} {\n    set net [$block findNet $name]\n    if {$net ne \"NULL\"} {\n        return $net\n    }\n    if {![string match " + edits.prefix + "_net_* $name]} {\n        error \"eco: no net $name\"\n    }\n    return [odb::dbNet_create $block $name]\n}")
     lines.append("proc eco_inst {block db master name} {\n    set inst [odb::dbInst_create $block [$db findMaster $master] $name]\n    if {$inst eq \"NULL\"} {\n        error \"eco: cannot create $name ($master)\"\n    }\n    return $inst\n}")
