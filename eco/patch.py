@@ -286,14 +286,17 @@ class Values:
         return self.memo[net]
 
 
-def pins_of(function, found=None):
-    found = set() if found is None else found
-    if function[0] == "pin":
-        found.add(function[1])
-    elif function[0] != "const":
-        for child in function[1:]:
-            pins_of(child, found)
-    return found
+# Pins of a cell function in name order, so that the miters come out the same in every run
+def pins_of(function):
+    found = set()
+    stack = [function]
+    while stack:
+        node = stack.pop()
+        if node[0] == "pin":
+            found.add(node[1])
+        elif node[0] != "const":
+            stack.extend(node[1:])
+    return sorted(found)
 
 
 def evaluate(function, values):
