@@ -1,7 +1,7 @@
 IDETX interface
 ===============
 
-IDETX takes TLPs from the transaction layer, queues them by selective IDE stream and sub-stream, picks them under PCIe ordering and link credit, and hands them to the cipher partition framed as IDE TLPs: an IDE prefix, the header, the payload, a PCRC and a reserved 96-bit MAC slot. This page gives everything that can be seen at the ports and in the registers. It describes release 1.1 and says where release 1.0 differs (see Releases). It is the reference for the testbench and the reference model.
+IDETX takes TLPs from the transaction layer, queues them by selective IDE stream and sub-stream, picks them under PCIe ordering and link credit, and hands them to the cipher partition framed as IDE TLPs: an IDE prefix, the header, the payload, a PCRC and a reserved 96-bit MAC slot. This page gives everything that can be seen at the ports and in the registers. It describes release 1.3 and says where earlier releases differ (see Releases). It is the reference for the testbench and the reference model.
 
 Parameters
 ----------
@@ -406,11 +406,11 @@ In functional operation, the ``ring_clk`` edge that samples ``ring_rst_n`` low s
    * - 16'h0000
      - ``ID``
      - R
-     - 31:16 16'h1DE7, 15:8 ``NUM_STREAMS``, 7:0 version (8'h02 in release 1.1, 8'h01 in release 1.0)
+     - 31:16 16'h1DE7, 15:8 ``NUM_STREAMS``, 7:0 version (8'h03 in release 1.3, 8'h02 in releases 1.1 and 1.2, 8'h01 in release 1.0)
    * - 16'h0001
      - ``STATUS``
      - R/W1C
-     - 0 ``core_reset_seen`` (sticky, W1C), 1 ``core_in_reset``, 2 ``busy`` (a transfer to the core is pending), 3 ``snapshot_valid``
+     - 0 ``core_reset_seen`` (sticky, W1C), 1 ``core_in_reset``, 2 ``busy`` (a transfer to the core is pending), 3 ``snapshot_valid``, 4 ``write_refused`` (sticky, W1C)
    * - 16'h0002
      - ``CNT_SELECT``
      - R/W
@@ -453,6 +453,23 @@ Every register resets to 0 with the ring reset. Unused bits read 0 and ignore wr
 Reads of ``CNT_LO``, ``CNT_HI`` and ``CORE_STATUS`` answer status 1 while ``STATUS.core_in_reset`` reads 1, and otherwise status 3 (data 0) from a ``CNT_SELECT`` write until the snapshot has arrived. A snapshot is one consistent copy of the 64-bit counter, taken between two advances. A ring reset clears the snapshot and ``CORE_STATUS``, and a snapshot on its way is lost.
 
 Writes that the core must see (``STREAM_CFG``, ``CNT_SELECT``, ``CNT_LOAD``, ``CONTROL`` with bit 0 set) wait in a queue of 8 and are sent to the core one at a time, in the order written. ``STATUS.busy`` is set while any is pending. Such a write that finds the queue full answers status 3 and has no effect, and so does a write of ``CNT_LOAD_LO`` or ``CNT_LOAD_HI`` while a load waits in the queue. ``CNT_SELECT`` or ``CNT_LOAD`` naming a stream at or above ``NUM_STREAMS``, or sub-stream 3, answers status 2. A stream's new settings take effect in the core at the stream's next group boundary, never inside a group. A write that repeats a register's value is still sent.
+
+Refused writes
+~~~~~~~~~~~~~~
+
+Software that issues many writes without reading each response finds a refused write in ``STATUS.write_refused``. Every write to this node that is answered with status 3 sets the bit at the edge that answers it. These are the two refusals of the paragraph above: a write that the core must see and that finds the queue full, and a write of ``CNT_LOAD_LO`` or ``CNT_LOAD_HI`` while a load waits in the queue. A read never sets the bit, whatever its status, and neither does a write answered with status 0, 1 or 2, or a packet of another node.
+
+The bit is sticky. A write to ``STATUS`` with bit 4 set clears it at the edge that answers the write, and a write with bit 4 clear leaves it as it is, so bits 0 and 4 are cleared independently. A write to ``STATUS`` is always answered with status 0, so a clear and a refusal never meet at one edge, and a refusal at the next edge sets the bit again. The bit is kept through a core reset.
+
+``write_refused`` has no reset of its own. It is cleared at every ``ring_clk`` edge at which the ring logic is in reset, like the other ring registers, so its value is defined only after the first ring reset. In functional operation this means:
+
+* A refused write at the edge that samples ``ring_rst_n`` low sets the bit, and the next edge clears it.
+* The bit is 0 after E3 of the reset. A refused write at E4 or later sets it at the edge that answers the write. The ring reset empties the queue, so the earliest refusal is a write of ``CNT_LOAD_LO`` or ``CNT_LOAD_HI`` at E5 behind a ``CNT_LOAD`` taken at E4, and a read answered at E6 then returns 1.
+* ``ring_clk`` must run during the reset, as the minimum length already requires.
+
+In test mode the ring logic is in reset at every edge at which ``ring_rst_n`` is low, so the bit is 0 after such an edge, and a refused write at E1 or later sets it.
+
+After a core reset the bit needs no special case. Writes taken while the ring node sees the core in reset wait in the queue, so the queue can be full at the first edge at which ``core_in_reset`` reads 0 again, and a write there that the core must see is refused and sets the bit.
 
 The ring node and a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -497,24 +514,48 @@ When two requests meet
      - the core keeps the last complete transfer, so a counter that was being loaded holds its earlier value or the whole load, and a snapshot on its way is lost
    * - posted TLP and the release of a waiting request at one pick
      - the request may leave at the next pick
+   * - write refused with status 3 and ``STATUS.write_refused`` already set
+     - the bit stays set
+   * - read answered with status 3
+     - ``write_refused`` unchanged
+   * - ``STATUS`` write with bit 4 set at the edge after a refused write
+     - the bit is set at the first edge and clear after the second
+   * - refused write at the edge that samples ``ring_rst_n`` low
+     - answered with status 3; the bit is set and cleared at the next edge
+   * - ``CNT_LOAD`` at E4 of a ring reset and ``CNT_LOAD_LO`` at E5
+     - the second write is answered with status 3 and sets the bit, which a read answered at E6 returns
+   * - core reset while ``write_refused`` is set
+     - the bit stays set
+   * - write refused at the edge where the ring node acts on a core reset
+     - answered with status 3 and sets the bit; the queue is emptied at that edge as well
 
 Releases
 --------
 
 Release 1.1 adds one stream setting, ``tee``, and changes nothing else at the ports. You set it in bit 9 of ``STREAM_CFG[s]``, where it reads back as written and returns to 0 with the ring reset. It travels to the core with the other fields of the register and, like K, takes effect at the stream's next group boundary. Every IDE TLP of stream s then carries the core's active ``tee`` of the stream in bit 21 (T) of its prefix, so all TLPs of one group carry the same T. A core reset clears the active copy together with the enable, and the stream register that the ring node sends again after the reset carries the ``tee`` bit held in the ring node.
 
+Release 1.2 changes nothing at the ports or in the registers. Release 1.3 adds ``STATUS.write_refused`` (see Refused writes), and changes nothing else.
+
 .. list-table::
    :header-rows: 1
 
    * - item
      - release 1.0
-     - release 1.1
+     - releases 1.1 and 1.2
+     - release 1.3
    * - ``ID`` bits 7:0 (version)
      - 8'h01
      - 8'h02
+     - 8'h03
    * - ``STREAM_CFG[s]`` bit 9
      - reads 0, ignores writes
+     - ``tee``, read/write
      - ``tee``, read/write
    * - prefix bit 21 (T)
      - 0
      - the stream's active ``tee``
+     - the stream's active ``tee``
+   * - ``STATUS`` bit 4
+     - reads 0, ignores writes
+     - reads 0, ignores writes
+     - ``write_refused``, sticky, W1C
