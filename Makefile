@@ -15,6 +15,8 @@ include eco/eco.mk
 include tools/eco.mk
 include eco/spare/spare.mk
 include tools/spare.mk
+include eco/refused/refused.mk
+include tools/refused.mk
 
 .PHONY: help ci bench bench-tee design-spare function-checks early model macro-views signoff integration-figures clean
 
