@@ -1,6 +1,7 @@
 # Simulation with Poppy
 
-# Bench of release 1.0 by default; SIM_DESIGN=eco/tee/design.json runs the patched copies of release 1.1
+# Bench of release 1.0 by default; SIM_DESIGN=eco/tee/design.json runs the patched copies of release 1.1,
+# SIM_DESIGN=eco/refused/design.json those of release 1.3
 SIM_DESIGN ?= design.json
 SIM_RELEASE := $(if $(filter design.json,$(SIM_DESIGN)),,$(notdir $(patsubst %/,%,$(dir $(SIM_DESIGN)))))
 SIM_BUILD := build/sim$(if $(SIM_RELEASE),/$(SIM_RELEASE))
@@ -14,7 +15,7 @@ PERIOD_NS ?= 0.909
 .PHONY: sim
 
 # Run one bench run in four states
-sim: $(if $(SIM_RELEASE),eco-sources)
+sim: $(if $(SIM_RELEASE),$(if $(filter refused,$(SIM_RELEASE)),refused-sources,eco-sources))
 	@mkdir -p $(SIM_BUILD)
 	set -o pipefail; poppy sim --timescale 1ns/1ps --top idetx_tb --seed $(SEED) \
 		$(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH) +test=$(TEST) +seed=$(SEED) +period_ns=$(PERIOD_NS) \
