@@ -4,8 +4,6 @@ ifndef REFUSED_DIR
 $(error tools/refused.mk must be included after eco/refused/refused.mk)
 endif
 
-REFUSED_SYNTH_DIR := $(REFUSED_DIR)/synth
-REFUSED_NETLIST := $(REFUSED_SYNTH_DIR)/$(DESIGN)_synth.v
 REFUSED_DESIGN_FILES := $(addprefix $(REFUSED_SRC)/,$(DESIGN_FILES))
 
 .PHONY: refused-synth
@@ -26,3 +24,66 @@ $(REFUSED_NETLIST): $(REFUSED_SYNTH_DIR)/inputs.sha
 	@grep -E 'FLOW-04[012]|PROOF-001' $(REFUSED_SYNTH_DIR)/synth.log || true
 	@tclsh scripts/cells_by_unit.tcl $@ > $(REFUSED_SYNTH_DIR)/cells_by_unit.txt
 	@cat $(REFUSED_SYNTH_DIR)/cells_by_unit.txt
+
+
+
+.PHONY: refused-layout refused-final refused-gds refused
+
+refused-layout: $(REFUSED_ROUTED_ODB)
+refused-final: $(REFUSED_FINAL_DEF)
+refused-gds: $(REFUSED_FINAL_GDS)
+refused: $(REFUSED_FINAL_GDS) $(REFUSED_FLOW_DIR)/final.png
+
+# Pins moved onto the spares, incremental global route and detailed route
+REFUSED_LAYOUT_ENV = NUM_CORES=$(NUM_CORES) PLATFORM_DIR=$(FLOW_PLATFORM) START_ODB=$(SPARE_FINAL_ODB) \
+	REFUSED_EDITS=$(REFUSED_EDITS) REFUSED_REPORTS=$(REFUSED_REPORTS) REFUSED_GRT_ODB=$(REFUSED_RESULTS)/refused_grt.odb \
+	REFUSED_ODB=$(REFUSED_ROUTED_ODB) SLOW_LIB_FILES='$(SS_LIBS) $(MACRO_LIBS)' FAST_LIB_FILES='$(FF_LIBS) $(MACRO_LIBS)' \
+	FUNC_SDC=$(FUNC_SDC) MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7
+
+$(REFUSED_FLOW_DIR)/layout.sha: $(REFUSED_EDITS) $(SPARE_FINAL_DEF) FORCE
+	$(call stamp,$(REFUSED_EDITS) $(SPARE_FINAL_ODB) eco/refused/layout.tcl $(FUNC_SDC),$(REFUSED_LAYOUT_ENV))
+
+$(REFUSED_ROUTED_ODB): $(REFUSED_FLOW_DIR)/layout.sha
+	@mkdir -p $(REFUSED_RESULTS) $(REFUSED_LOGS)
+	@echo "refused-layout: eco/refused/layout.tcl, log in $(REFUSED_LOGS)/refused_layout.log"
+	@$(REFUSED_LAYOUT_ENV) $(LAYPNR) -no_splash -threads $(NUM_CORES) -exit eco/refused/layout.tcl > $(REFUSED_LOGS)/refused_layout.log 2>&1 \
+		|| { tail -20 $(REFUSED_LOGS)/refused_layout.log; exit 1; }
+	@grep -E '^refused:' $(REFUSED_LOGS)/refused_layout.log
+
+# Final database, DEF, netlist and parasitics, then timing of both modes
+REFUSED_FINAL_TIMING_ENV = SLOW_LIB_FILES='$(SS_LIBS) $(MACRO_LIBS)' FAST_LIB_FILES='$(FF_LIBS) $(MACRO_LIBS)' \
+	FINAL_ODB=$(REFUSED_FINAL_ODB) FINAL_SPEF=$(REFUSED_FINAL_SPEF) REPORTS_DIR=$(REFUSED_REPORTS)
+
+$(REFUSED_FINAL_DEF): $(REFUSED_ROUTED_ODB) eco/eco_final.tcl $(FINAL_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC)
+	@echo "refused-final: eco/eco_final.tcl, log in $(REFUSED_LOGS)/refused_final.log"
+	@NUM_CORES=$(NUM_CORES) PLATFORM_DIR=$(FLOW_PLATFORM) ECO_ODB=$(REFUSED_ROUTED_ODB) FINAL_ODB=$(REFUSED_FINAL_ODB) \
+		FINAL_DEF=$(REFUSED_FINAL_DEF).new FINAL_NETLIST=$(REFUSED_FINAL_NETLIST) FINAL_SPEF=$(REFUSED_FINAL_SPEF) \
+		RCX_RULES=$(FLOW_PLATFORM)/rcx_patterns.rules \
+		$(LAYPNR) -no_splash -threads $(NUM_CORES) -exit eco/eco_final.tcl > $(REFUSED_LOGS)/refused_final.log 2>&1 \
+		|| { tail -20 $(REFUSED_LOGS)/refused_final.log; exit 1; }
+	@$(REFUSED_FINAL_TIMING_ENV) MODE=func MODE_SDC=$(FUNC_SDC) \
+		$(LAYPNR) -no_splash -threads $(NUM_CORES) -exit flow/final_timing.tcl > $(REFUSED_LOGS)/6_timing_func.log
+	@$(REFUSED_FINAL_TIMING_ENV) MODE=shift MODE_SDC=$(SHIFT_SDC) \
+		$(LAYPNR) -no_splash -threads $(NUM_CORES) -exit flow/final_timing.tcl > $(REFUSED_LOGS)/6_timing_shift.log
+	@grep -h '^Final' $(REFUSED_LOGS)/6_timing_func.log $(REFUSED_LOGS)/6_timing_shift.log
+	@mv $(REFUSED_FINAL_DEF).new $(REFUSED_FINAL_DEF)
+
+# GDS by the same merge as the frozen design's, in the stage's own work folder
+$(REFUSED_FINAL_GDS): $(REFUSED_FINAL_DEF) $(GDS_TECH)
+	$(ORFS) WORK_HOME=$(CURDIR)/$(REFUSED_FLOW_DIR) KLAYOUT_TECH_FILE=$(abspath $(GDS_TECH)) do-gds
+
+$(REFUSED_FLOW_DIR)/final.png: $(REFUSED_FINAL_DEF) flow/save_image.tcl
+	QT_QPA_PLATFORM=offscreen LEFS='$(CELL_LEFS)' DEF=$< IMAGE=$@ IMAGE_WIDTH=800 \
+		$(OPENROAD) -no_splash -gui -exit flow/save_image.tcl > $(REFUSED_LOGS)/final_png.log 2>&1
+
+$(REFUSED_FINAL_ODB) $(REFUSED_FINAL_SPEF) $(REFUSED_FINAL_NETLIST): $(REFUSED_FINAL_DEF)
+
+# Hand-off views of release 1.3, written as those of the frozen design
+REFUSED_VIEWS := $(patsubst $(VIEWS_DIR)/%,$(REFUSED_VIEWS_DIR)/%,$(VIEWS))
+
+.PHONY: views-refused
+
+views: views-refused
+views-refused: $(REFUSED_VIEWS)
+
+$(eval $(call view_rules,$(REFUSED_VIEWS_DIR),$(REFUSED_FINAL_ODB),$(REFUSED_FINAL_SPEF),$(REFUSED_FINAL_GDS),$(REFUSED_LOGS)))
