@@ -106,6 +106,121 @@ def read_plan(mix_path, islands_path):
     return mix, points, cells
 
 
+USED_COLUMNS = ("instance", "island", "kind", "index", "cell", "function", "connections")
+TIE_NET = re.compile(r"^spare_(\S+)_tie_net$")
+
+
+def signal_pins(macro):
+    return {pin: info["direction"] for pin, info in macro.items() if info["use"] not in ("POWER", "GROUND")}
+
+
+def check_used_row(row, kinds, points, macros):
+    """Faults of one row of the used list that the DEF is not needed for."""
+    faults = []
+    for column in USED_COLUMNS:
+        if not row[column].strip():
+            faults.append(f"no {column}")
+        elif row[column] != row[column].strip():
+            faults.append(f"{column} '{row[column]}' has spaces around it")
+    if faults:
+        return faults
+
+    island, kind, index, cell = row["island"], row["kind"], row["index"], row["cell"]
+    if island not in points:
+        faults.append(f"island {island} is not in the plan")
+    if kind not in kinds:
+        faults.append(f"kind {kind} is not a spare kind of the plan")
+    elif cell != kinds[kind][0]:
+        faults.append(f"cell {cell}, the plan has {kinds[kind][0]} for kind {kind}")
+    if not re.fullmatch(r"0|[1-9][0-9]*", index):
+        faults.append(f"index {index} is not a count")
+    elif kind in kinds and int(index) >= kinds[kind][1]:
+        faults.append(f"index {index}, an island has {kinds[kind][1]} spares of kind {kind}")
+    if row["instance"] != f"spare_{island}_{kind}_{index}":
+        faults.append(f"instance {row['instance']} does not agree with island {island}, kind {kind} and index {index}")
+
+    # Connections as PIN=NET
+    pins = {}
+    words = row["connections"].split(" ")
+    if "" in words:
+        faults.append("connections are not separated by single spaces")
+        return faults
+    for word in words:
+        pin, equals, net = word.partition("=")
+        if not equals or not pin or not net or "=" in net:
+            faults.append(f"connection '{word}' is not PIN=NET")
+            return faults
+        if pin in pins:
+            faults.append(f"pin {pin} listed twice")
+            return faults
+        pins[pin] = net
+    row["pins"] = pins
+
+    # Pins against the cell's own
+    if cell not in macros:
+        faults.append(f"cell {cell} is in no LEF")
+        return faults
+    directions = signal_pins(macros[cell])
+    if set(pins) != set(directions):
+        faults.append(f"pins {' '.join(sorted(pins))} listed, {cell} has {' '.join(sorted(directions))}")
+    for pin, net in sorted(pins.items()):
+        tie = TIE_NET.match(net)
+        if not tie or pin not in directions:
+            continue
+        if directions[pin] != "INPUT":
+            faults.append(f"output {pin} listed on the tie net {net}")
+        elif tie.group(1) != island:
+            faults.append(f"{pin} listed on {net}, not on its own island's spare_{island}_tie_net")
+    return faults
+
+
+def read_used(path, mix, points, macros):
+    """Rows of the used spare list, each with the faults found in the row alone."""
+    try:
+        with open(path, newline="") as handle:
+            numbered = [(number, line) for number, line in enumerate(handle, 1)
+                        if line.strip() and not line.startswith("#")]
+    except OSError as error:
+        raise ReadError(f"cannot read {path}: {error.strerror}")
+    if not numbered:
+        raise ReadError(f"{path}: no header line")
+    try:
+        header = next(csv.reader([numbered[0][1]], strict=True))
+    except csv.Error as error:
+        raise ReadError(f"{path} line {numbered[0][0]}: header not read: {error}")
+    unknown = [column for column in header if column not in USED_COLUMNS]
+    if unknown:
+        raise ReadError(f"{path} line {numbered[0][0]}: unknown column {', '.join(unknown)}")
+    missing = [column for column in USED_COLUMNS if column not in header]
+    if missing:
+        raise ReadError(f"{path} line {numbered[0][0]}: no column {', '.join(missing)}")
+    if len(header) != len(set(header)):
+        raise ReadError(f"{path} line {numbered[0][0]}: a column is named twice")
+    if len(numbered) == 1:
+        raise ReadError(f"{path}: no used spare listed")
+
+    kinds = {kind: (master, count) for kind, master, count in mix if kind != "tie"}
+    rows = []
+    first_line = {}
+    for number, line in numbered[1:]:
+        row = {"line": number, "instance": None, "pins": None}
+        try:
+            fields = next(csv.reader([line], strict=True))
+        except csv.Error as error:
+            fields = None
+            row["faults"] = [f"not read as CSV: {error}"]
+        if fields is not None and len(fields) != len(header):
+            row["faults"] = [f"{len(fields)} fields, the header has {len(header)}"]
+        elif fields is not None:
+            row.update(zip(header, fields))
+            row["faults"] = check_used_row(row, kinds, points, macros)
+            if row["instance"] in first_line:
+                row["faults"].append(f"{row['instance']} listed again, first on line {first_line[row['instance']]}")
+            first_line.setdefault(row["instance"], number)
+        rows.append(row)
+    return rows
+
+
 def statement(lines, first):
     """Tokens of a COMPONENTS statement, which may run over several lines."""
     words = first.split()
@@ -264,6 +379,7 @@ def main():
     parser.add_argument("--mix", required=True)
     parser.add_argument("--islands", required=True)
     parser.add_argument("--radius-um", type=float, default=6.0)
+    parser.add_argument("--used", help="list of the spares that a metal-only change connects")
     arguments = parser.parse_args()
     radius = arguments.radius_um
 
@@ -274,6 +390,11 @@ def main():
         tie_master = next(master for kind, master, _ in mix if kind == "tie")
         spares = sum(count for kind, _, count in mix if kind != "tie")
         print(f"spare-islands: plan of {len(points)} islands, {spares} spares and a tie cell ({tie_master}) each", flush=True)
+        rows = None
+        if arguments.used:
+            print(f"spare-islands: reading the used spares in {arguments.used}", flush=True)
+            rows = read_used(arguments.used, mix, points, macros)
+            print(f"spare-islands: {len(rows)} rows of used spares read", flush=True)
         print(f"spare-islands: reading {arguments.def_file}", flush=True)
         units, components, nets, special = read_def(arguments.def_file)
     except ReadError as error:
@@ -317,6 +438,20 @@ def main():
                 outputs.add((name, pin))
             else:
                 faults.append(f"{name} {pin} has direction {info['direction']}, neither input nor output")
+
+    # Rows of the used list against the DEF
+    used = {}
+    for row in rows or []:
+        row_faults = list(row["faults"])
+        name = row["instance"]
+        if not row_faults and name not in components:
+            row_faults.append(f"{name} is not in the DEF")
+        elif not row_faults and components[name][0] != row["cell"]:
+            row_faults.append(f"{name} is {components[name][0]} in the DEF, listed as {row['cell']}")
+        faults.extend(f"used list line {row['line']}: {fault}" for fault in row_faults)
+        if name in present and name not in used:
+            used[name] = dict(row, faults=row_faults)
+    unlisted = " (not listed as used)" if rows is not None else ""
 
     # Rails and regular nets of each pin
     on_rail = {}
@@ -367,9 +502,62 @@ def main():
             elif present[cell][0] != island:
                 faults.append(f"tie net {net['name']} holds {cell} {pin} of island {present[cell][0]}")
 
-    # Every input on its own island's tie net
+    # Used spares connected as listed
+    connected = Counter()
+    for name, row in sorted(used.items()):
+        island, kind, master = present[name]
+        own_inputs = sorted(pin for cell, pin in inputs if cell == name)
+        own_outputs = sorted(pin for cell, pin in outputs if cell == name)
+        held = {pin: [net["name"] for net in net_of.get((name, pin), [])] for pin in own_inputs + own_outputs}
+        tie_net = f"spare_{island}_tie_net"
+        spare_faults = []
+        if all(held[pin] == [tie_net] for pin in own_inputs) and not any(held[pin] for pin in own_outputs):
+            spare_faults.append(f"{name} is listed as used, but every input is on {tie_net} and its output is open")
+        elif row["pins"] is not None:
+            for pin in own_inputs + own_outputs:
+                if pin not in row["pins"]:
+                    continue
+                listed = row["pins"][pin]
+                if held[pin] == [listed]:
+                    continue
+                where = f"on {', '.join(held[pin])}" if held[pin] else "on no net"
+                spare_faults.append(f"{name} {pin} is {where}, listed on {listed}")
+
+        # One driver on each output net
+        loads = 0
+        for pin in own_outputs:
+            for net in net_of.get((name, pin), []):
+                for cell, other in net["pins"]:
+                    if (cell, other) == (name, pin):
+                        continue
+                    loads += 1
+                    master_of = components.get(cell, (None,))[0]
+                    if macros.get(master_of, {}).get(other, {}).get("direction") == "OUTPUT":
+                        loads -= 1
+                        spare_faults.append(f"{name} {pin} shares net {net['name']} with the output {cell} {other}")
+        faults.extend(spare_faults)
+
+        pins_listed = row["pins"] or {}
+        matched = sum(held[pin] == [pins_listed.get(pin)] for pin in held)
+        off_tie = sum(held[pin] != [tie_net] for pin in own_inputs)
+        ok = not row["faults"] and not spare_faults
+        connected[kind] += ok
+        output_text = " ".join(f"{pin} on {', '.join(held[pin]) or 'no net'}" for pin in own_outputs)
+        print(f"spare-islands: used {name} {master}, {matched} of {len(held)} pins as listed, "
+              f"{off_tie} of {len(own_inputs)} inputs off the tie net, {output_text} with {loads} "
+              f"load{'' if loads == 1 else 's'}, {'connected as listed' if ok else 'FAULT'}: {row.get('function', '')}",
+              flush=True)
+    if rows is not None:
+        listed = Counter(present[name][1] for name in used)
+        by_kind = [f"{kind} {listed[kind]}/{connected[kind]}" for kind, _, _ in mix if listed[kind]]
+        print(f"spare-islands: used spares by kind, listed/connected as listed: {', '.join(by_kind) or 'none'}, "
+              f"{len(used)}/{sum(connected.values())} in all", flush=True)
+
+    # Every input of an unused spare on its own island's tie net
     tied = 0
     for name, pin in sorted(inputs):
+        if name in used:
+            continue
         island = present[name][0]
         held = net_of.get((name, pin), [])
         if not held:
@@ -380,18 +568,18 @@ def main():
             if net["name"] == tie_nets.get(island):
                 tied += 1
             else:
-                faults.append(f"{name} {pin} is on net {net['name']}, which spare_{island}_tie does not drive")
+                faults.append(f"{name} {pin} is on net {net['name']}, which spare_{island}_tie does not drive{unlisted}")
 
-    # No load on a spare output
+    # No load on the output of an unused spare
     for name, pin in sorted(outputs):
-        if name.endswith("_tie"):
+        if name.endswith("_tie") or name in used:
             continue
         for net in net_of.get((name, pin), []):
             loads = [other for other in net["pins"] if other != (name, pin)]
             if loads:
                 first = " ".join(loads[0]).replace("PIN ", "port ")
                 faults.append(f"{name} {pin} drives {len(loads)} load{'s' if len(loads) > 1 else ''} "
-                              f"on net {net['name']}, first {first}")
+                              f"on net {net['name']}, first {first}{unlisted}")
 
     # Place of every cell of its island
     farthest = 0.0
@@ -406,9 +594,16 @@ def main():
         if distance > radius:
             faults.append(f"{name} at ({x:.3f}, {y:.3f}) is {distance:.3f} um from island {island} "
                           f"at ({points[island][0]:.3f}, {points[island][1]:.3f}), over {radius:g} um")
-    print(f"spare-islands: {tied} of {len(inputs)} spare inputs on their tie nets, "
-          f"{sum(not name.endswith('_tie') for name, _ in outputs)} spare outputs checked, "
-          f"farthest cell {farthest:.3f} um from its island", flush=True)
+    unused_inputs = sum(name not in used for name, _ in inputs)
+    unused_outputs = sum(not name.endswith("_tie") and name not in used for name, _ in outputs)
+    if rows is None:
+        print(f"spare-islands: {tied} of {unused_inputs} spare inputs on their tie nets, "
+              f"{unused_outputs} spare outputs checked, "
+              f"farthest cell {farthest:.3f} um from its island", flush=True)
+    else:
+        print(f"spare-islands: {tied} of {unused_inputs} inputs of unused spares on their tie nets, "
+              f"{unused_outputs} outputs of unused spares checked, "
+              f"farthest cell {farthest:.3f} um from its island", flush=True)
 
     if faults:
         for fault in faults[:MAX_PRINTED]:
@@ -417,8 +612,13 @@ def main():
             print(f"FAIL spare-islands: {len(faults) - MAX_PRINTED} more faults")
         print(f"FAIL spare-islands: {len(faults)} fault{'s' if len(faults) > 1 else ''}")
         return 1
-    print(f"PASS spare-islands: {len(points)} islands, {len(points) * spares} spares and {len(points)} tie cells as planned, "
-          f"every input on its island's tie cell, no output loaded, every cell within {radius:g} um of its island")
+    if rows is None:
+        print(f"PASS spare-islands: {len(points)} islands, {len(points) * spares} spares and {len(points)} tie cells as planned, "
+              f"every input on its island's tie cell, no output loaded, every cell within {radius:g} um of its island")
+    else:
+        print(f"PASS spare-islands: {len(points)} islands, {len(points) * spares} spares and {len(points)} tie cells as planned, "
+              f"{len(used)} used spare{'' if len(used) == 1 else 's'} connected as listed, every other input on its "
+              f"island's tie cell and no other output loaded, every cell within {radius:g} um of its island")
     return 0
 
 
