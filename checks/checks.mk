@@ -152,12 +152,14 @@ ABSTRACT_LEF ?= $(VIEWS_DIR)/$(DESIGN).lef
 abstract: $(ABSTRACT_LEF)
 	@$(PYTHON) scripts/check_abstract.py $(ABSTRACT_LEF)
 
-# Spare cells of release 1.2 against the plan of eco/spare
+# Spare cells of release 1.2 against the plan of eco/spare, and the spares that
+# a metal-only change uses where SPARE_USED names its list
 SPARE_RADIUS_UM ?= 6
+SPARE_USED ?=
 
 spare-islands:
 	@$(PYTHON) checks/spare_islands.py $(CHECK_DEF) --lef $(CELL_LEFS) --mix $(SPARE_MIX) --islands $(SPARE_ISLANDS) \
-		--radius-um $(SPARE_RADIUS_UM)
+		--radius-um $(SPARE_RADIUS_UM) $(if $(SPARE_USED),--used $(SPARE_USED))
 
 # Each check must fail on its bad input, with the line that tests/cases/NAME_bad/expected gives.
 # $(call expect_fail,CHECK,INPUT,OVERRIDES)
@@ -280,20 +282,24 @@ check-views-tee-bad:
 	$(call readback_fail,check-views-tee-bad,$(BAD_TEE_VIEWS_DIR),tests/cases/views_tee_bad,CHECK_VIEWS_REFERENCE=$(VIEWS_DIR)/$(DESIGN).lef)
 
 # Copies of the final 1.2 DEF with one fault each. Each copy must fail with its
-# own line of the case's expected file, whose lines follow SPARE_BAD_CASES.
+# own line of the case's expected file, whose lines follow SPARE_BAD_CASES and
+# then SPARE_USED_BAD_CASES. The last two run only with a used list, and then
+# SPARE_BAD_SOURCE must be the DEF of the change that the list describes.
 SPARE_BAD_SOURCE ?= $(SPARE_FINAL_DEF)
 SPARE_BAD_ISLAND ?= r03c02
-SPARE_BAD_CASES := output_load signal_input far_cell missing_cell
+SPARE_USED_BAD_CASES := used_tied unused_connected
+SPARE_BAD_CASES := output_load signal_input far_cell missing_cell $(if $(SPARE_USED),$(SPARE_USED_BAD_CASES))
+SPARE_BAD_ALL_CASES := output_load signal_input far_cell missing_cell $(SPARE_USED_BAD_CASES)
 SPARE_BAD_EXPECTED := tests/cases/spare_islands_bad/expected
 
 spare-islands-bad:
 	@mkdir -p $(CHECKS_DIR)/bad
 	@echo "spare-islands-bad: writing $(words $(SPARE_BAD_CASES)) copies of $(SPARE_BAD_SOURCE) to $(CHECKS_DIR)/bad"
 	@$(PYTHON) tests/cases/spare_islands_bad/make_def.py $(SPARE_BAD_SOURCE) $(CHECKS_DIR)/bad --lef $(CELL_LEFS) \
-		--islands $(SPARE_ISLANDS) --island $(SPARE_BAD_ISLAND)
+		--islands $(SPARE_ISLANDS) --island $(SPARE_BAD_ISLAND) $(if $(SPARE_USED),--used $(SPARE_USED) --mix $(SPARE_MIX))
 	@failed=0; line=0; \
-	if [ $$(grep -c . $(SPARE_BAD_EXPECTED)) -ne $(words $(SPARE_BAD_CASES)) ]; then \
-		echo "FAIL spare-islands-bad: $(SPARE_BAD_EXPECTED) must hold one line for each of $(SPARE_BAD_CASES)"; exit 1; \
+	if [ $$(grep -c . $(SPARE_BAD_EXPECTED)) -ne $(words $(SPARE_BAD_ALL_CASES)) ]; then \
+		echo "FAIL spare-islands-bad: $(SPARE_BAD_EXPECTED) must hold one line for each of $(SPARE_BAD_ALL_CASES)"; exit 1; \
 	fi; \
 	for case in $(SPARE_BAD_CASES); do \
 		line=$$((line + 1)); pattern=$$(sed -n "$${line}p" $(SPARE_BAD_EXPECTED)); \
