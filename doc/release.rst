@@ -146,7 +146,7 @@ A fix made on 1.2 or a later layout changes only the wires and vias of the routi
 4. Remove the wires of every net whose pins changed and route them again incrementally, without removing the fillers.
 5. Sign off with a configuration of its own that starts ``[frozen]`` from the routed DEF of the layout that it changes and keeps ``base_layers`` with ports, pins, pin order, outline, placement and clock tree, so that the command confirms that no cell changed. Its goals hold cells added, removed, resized and moved to 0.
 
-The own check ``spare-islands`` holds every spare to the plan. It has no list of used spares yet, so a metal-only change must add one (the island, kind and index of each used spare), against which the check takes those cells off the tie rule.
+The own check ``spare-islands`` holds every spare to the plan. A metal-only change must commit the list of the spares that it uses, with every pin of each on its net, and ``SPARE_USED`` passes the list to the check. Each listed spare must then be connected exactly as listed, and every other spare stays on its tie net with its output open (Own checks, section Spare islands).
 
 Closed
 ~~~~~~
@@ -168,7 +168,7 @@ Every open item of 1.1 stays open for 1.2, apart from the setup margin, which is
    * - the spares could absorb about 113 of the 247 cells of a change the size of 1.1
      - Most of a framer change fits, but the ring node has four islands near it and the arbiter two. A change of that size still needs a base-layer ECO (the ECO guide, section What the spares can absorb).
    * - no metal-only change has been made on 1.2
-     - The procedure above is written from the plan and has not been run, and ``spare-islands`` needs a list of used spares before it can judge one.
+     - The procedure above is written from the plan and has not been run. ``spare-islands`` has judged a used list only on a test copy of the 1.2 DEF with two spares connected.
    * - the wider spacing of the slowest 1.0 nets is chosen on the project's timer
      - The project's timer ranks the nets and the trial run judges their length, while the 0.4 ps that coupling took was seen only by sign-off's timing. A later layout must check the result with sign-off, as this one was.
    * - the order of ``eco/patch.py``'s miters follows Python's hash seed

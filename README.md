@@ -96,6 +96,6 @@ The test command is `make ci`.
 - The scan chains are stitched and shifted, but no ATPG has been run and no pattern set is delivered.
 - Release 1.1: the setup margin at SS fell from +60.7 ps to +29.7 ps. The worst path ends at `align_fold[33]` through five XOR stages that the patch copied from the resynthesized fold, and no setup repair ran on the new cells (run record "ECO of release 1.1"). Release 1.2 takes the margin back to +64.2 ps.
 - Release 1.1: a mutant that resets the core's copy of `tee` to 1 survives every run, since no legal sequence sends a TLP of a stream between a core reset and the resent `STREAM_CFG` (testbench guide, section Not checked in release 1.1). The project's proof of the routed 1.1 netlist fails as it should on a 1.1 netlist with an inverted `cph_valid` buffer (NOT-EQUIVALENT in 99 s, `make equivalence-final-tee-bad`), but a T bit register that takes the P bit's next state, which differs only after a ring write has reached the core, got no verdict: a run with a 30-minute budget ended after 20 minutes with no verdict and no trace that tells the netlist from the RTL (`make equivalence-tee-t-bit`, outside `make signoff`).
-- Release 1.2: the spares could absorb about 113 of the 247 cells of a change the size of 1.1, most of a framer change but little of one in the ring node or the arbiter, which have four and two islands near them (the ECO guide, section What the spares can absorb). No metal-only change has been made on them, and the own check `spare-islands` has no list of used spares yet, which such a change must add.
+- Release 1.2: the spares could absorb about 113 of the 247 cells of a change the size of 1.1, most of a framer change but little of one in the ring node or the arbiter, which have four and two islands near them (the ECO guide, section What the spares can absorb). No metal-only change has been made on them. Such a change must commit a list of the spares that it uses, which the own check `spare-islands` takes as `SPARE_USED`, and that has been tried only on a test copy of the 1.2 DEF.
 - Release 1.2: the slowest 1.0 nets that get twice the spacing are chosen on the project's timer and kept where the trial route did not grow, while the 0.4 ps that coupling took from the 1.0 worst path in 1.1 was seen only by sign-off's timing.
 - Release 1.2: software cannot tell it from 1.1, because `ID` reads version 8'h02 in both.
