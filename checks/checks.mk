@@ -34,7 +34,7 @@ TT_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
 OWN_CHECKS := vt-mix gds-layers outline scan-shift reset-x l-utilization pin-edges grid-tracks abstract
 RELEASE_CHECKS ?=
 
-.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) spare-islands spare-islands-bad
+.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) spare-islands spare-islands-bad masks
 
 # Run every check, also after a failure, and count
 own-checks own-checks-bad:
@@ -160,6 +160,16 @@ SPARE_USED ?=
 spare-islands:
 	@$(PYTHON) checks/spare_islands.py $(CHECK_DEF) --lef $(CELL_LEFS) --mix $(SPARE_MIX) --islands $(SPARE_ISLANDS) \
 		--radius-um $(SPARE_RADIUS_UM) $(if $(SPARE_USED),--used $(SPARE_USED))
+
+# Masks that release 1.3 cuts: the GDS layers that differ from release 1.2. Every
+# layer below V1 must stay as it is.
+MASKS_START ?= $(SPARE_FINAL_GDS)
+MASKS_GDS ?= build/eco/refused/flow/results/6_final.gds
+
+masks:
+	@mkdir -p $(CHECKS_DIR)
+	@set -o pipefail; $(KLAYOUT_PYTHON) checks/gds_masks.py $(MASKS_START) $(MASKS_GDS) --lyt $(LAYER_MAP) \
+		| tee $(CHECKS_DIR)/masks.txt
 
 # Each check must fail on its bad input, with the line that tests/cases/NAME_bad/expected gives.
 # $(call expect_fail,CHECK,INPUT,OVERRIDES)
