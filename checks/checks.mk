@@ -34,7 +34,7 @@ TT_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
 OWN_CHECKS := vt-mix gds-layers outline scan-shift reset-x l-utilization pin-edges grid-tracks abstract
 RELEASE_CHECKS ?=
 
-.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) spare-islands spare-islands-bad masks
+.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) spare-islands spare-islands-bad masks masks-bad
 
 # Run every check, also after a failure, and count
 own-checks own-checks-bad:
@@ -232,6 +232,14 @@ pin-edges-bad:
 
 grid-tracks-bad:
 	$(call expect_fail,grid-tracks,tests/cases/grid_tracks_bad/placed.def,CHECK_DEF=tests/cases/grid_tracks_bad/placed.def)
+
+# A copy of the start GDS with one logic cell moved east by one site
+BAD_MASKS_GDS = $(CHECKS_DIR)/bad/moved_cell.gds
+
+masks-bad:
+	@mkdir -p $(CHECKS_DIR)/bad
+	@$(KLAYOUT_PYTHON) tests/cases/masks_bad/make_gds.py $(MASKS_START) $(BAD_MASKS_GDS)
+	$(call expect_fail,masks,$(BAD_MASKS_GDS),MASKS_GDS=$(BAD_MASKS_GDS))
 
 # Read-back of the hand-off views as an integrator reads them. It judges the
 # files as they stand, so run make views first. The views of releases 1.1 and 1.2
