@@ -3,6 +3,7 @@
 import re
 import sys
 import time
+from pathlib import Path
 
 import klayout.db as db
 
@@ -14,6 +15,10 @@ if len(sys.argv) != 3:
     sys.exit("usage: make_gds.py START.gds OUTPUT.gds")
 source, output = sys.argv[1:]
 started = time.monotonic()
+
+# Refuse to write over the start GDS, which other checks and releases read
+if Path(output).exists() and Path(output).samefile(source):
+    sys.exit(f"make_gds.py: the output {output} is the start GDS itself")
 
 print(f"make_gds.py: reading {source}", flush=True)
 layout = db.Layout()
