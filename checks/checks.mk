@@ -73,6 +73,17 @@ own-checks-spare own-checks-spare-bad:
 	@echo "$@: release 1.2, $(SPARE_RESULTS), logs in $(SPARE_DIR)/checks"
 	@$(CHECKS_MAKE) $(subst -spare,,$@) $(SPARE_CHECK_INPUTS) RELEASE_CHECKS=spare-islands CHECKS_LABEL=$@
 
+# The same on release 1.3, with the used spares and the masks besides
+REFUSED_CHECK_INPUTS = CHECKS_DIR=$(REFUSED_DIR)/checks CHECK_DEF=$(REFUSED_FINAL_DEF) CHECK_GDS=$(REFUSED_FINAL_GDS) \
+	SCAN_NETLIST=$(REFUSED_FINAL_NETLIST) SCAN_REPORT=$(REFUSED_SCAN_REPORT) RESET_X_RTL='$(REFUSED_DESIGN_FILES)' \
+	RESET_X_NETLIST=$(REFUSED_NETLIST) ABSTRACT_LEF=$(REFUSED_VIEWS_DIR)/$(DESIGN).lef SPARE_USED=$(REFUSED_USED)
+
+.PHONY: own-checks-refused own-checks-refused-bad
+
+own-checks-refused own-checks-refused-bad:
+	@echo "$@: release 1.3, $(REFUSED_RESULTS), logs in $(REFUSED_DIR)/checks"
+	@$(CHECKS_MAKE) $(subst -refused,,$@) $(REFUSED_CHECK_INPUTS) RELEASE_CHECKS='spare-islands masks' CHECKS_LABEL=$@
+
 # Flavour shares of the placed or final cells
 vt-mix:
 	@$(PYTHON) checks/vt_mix.py $(CHECK_DEF) --max-slvt 32 --macro fakeregfile_128x64
@@ -164,7 +175,7 @@ spare-islands:
 # Masks that release 1.3 cuts: the GDS layers that differ from release 1.2. Every
 # layer below V1 must stay as it is.
 MASKS_START ?= $(SPARE_FINAL_GDS)
-MASKS_GDS ?= build/eco/refused/flow/results/6_final.gds
+MASKS_GDS ?= $(REFUSED_FINAL_GDS)
 
 masks:
 	@mkdir -p $(CHECKS_DIR)
@@ -233,12 +244,12 @@ pin-edges-bad:
 grid-tracks-bad:
 	$(call expect_fail,grid-tracks,tests/cases/grid_tracks_bad/placed.def,CHECK_DEF=tests/cases/grid_tracks_bad/placed.def)
 
-# A copy of the start GDS with one logic cell moved east by one site
+# A copy of the 1.3 GDS with one logic cell moved east by one site
 BAD_MASKS_GDS = $(CHECKS_DIR)/bad/moved_cell.gds
 
 masks-bad:
 	@mkdir -p $(CHECKS_DIR)/bad
-	@$(KLAYOUT_PYTHON) tests/cases/masks_bad/make_gds.py $(MASKS_START) $(BAD_MASKS_GDS)
+	@$(KLAYOUT_PYTHON) tests/cases/masks_bad/make_gds.py $(MASKS_GDS) $(BAD_MASKS_GDS)
 	$(call expect_fail,masks,$(BAD_MASKS_GDS),MASKS_GDS=$(BAD_MASKS_GDS))
 
 # Read-back of the hand-off views as an integrator reads them. It judges the
@@ -257,6 +268,7 @@ check-views:
 	$(CHECKS_MAKE) read-views || status=1; \
 	$(CHECKS_MAKE) check-views-tee || status=1; \
 	$(CHECKS_MAKE) check-views-spare || status=1; \
+	$(CHECKS_MAKE) check-views-refused || status=1; \
 	exit $$status
 
 check-views-tee:

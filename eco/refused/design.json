@@ -62,8 +62,7 @@
       "+test=reset_sweep",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=tee",
-      "+test=refused"
+      "+test=tee,refused"
     ]
   },
   "spec": "doc/interface.rst",

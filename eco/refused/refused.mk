@@ -70,3 +70,73 @@ refused-used-check: $(REFUSED_EDITS)
 	@if diff -u $(REFUSED_USED) $(REFUSED_PATCH_DIR)/used_spares.csv; then \
 		echo "refused-used-check: PASS $(REFUSED_USED) is the list that the patch writes"; \
 	else echo "refused-used-check: FAIL make refused-used would change $(REFUSED_USED)"; exit 1; fi
+
+# The [frozen] exceptions of the 1.3 configuration, from the patch record
+refused-except: $(REFUSED_EDITS)
+	$(PYTHON) eco/refused/frozen_except.py --summary $(REFUSED_PATCH_DIR)/summary.json --used $(REFUSED_USED) --config $(REFUSED_CONFIG)
+
+# The committed exceptions must be those that the patch record gives, written
+# into a copy so that a clean checkout stays clean
+REFUSED_EXCEPT_CONFIG ?= $(REFUSED_CONFIG)
+REFUSED_EXCEPT_COPY ?= $(REFUSED_DIR)/except/$(notdir $(REFUSED_CONFIG))
+
+refused-except-check: $(REFUSED_EDITS)
+	@mkdir -p $(dir $(REFUSED_EXCEPT_COPY))
+	@cp $(REFUSED_EXCEPT_CONFIG) $(REFUSED_EXCEPT_COPY)
+	@$(PYTHON) eco/refused/frozen_except.py --summary $(REFUSED_PATCH_DIR)/summary.json --used $(REFUSED_USED) --config $(REFUSED_EXCEPT_COPY)
+	@if diff -u $(REFUSED_EXCEPT_CONFIG) $(REFUSED_EXCEPT_COPY); then \
+		echo "refused-except-check: PASS the [frozen] except list of $(REFUSED_EXCEPT_CONFIG) is the patch's"; \
+	else \
+		echo "refused-except-check: FAIL make refused-except would change $(REFUSED_EXCEPT_CONFIG)"; exit 1; \
+	fi
+
+# The same check on a copy of the configuration whose list has lost its first cell
+REFUSED_EXCEPT_BAD_DIR := $(REFUSED_DIR)/except/bad
+
+refused-except-check-bad: $(REFUSED_EDITS)
+	@mkdir -p $(REFUSED_EXCEPT_BAD_DIR)
+	@awk '/^except = \[/ { inside = 1 } inside && /^    "/ && !dropped { dropped = 1; next } { print }' $(REFUSED_CONFIG) > $(REFUSED_EXCEPT_BAD_DIR)/short.toml
+	@! cmp -s $(REFUSED_CONFIG) $(REFUSED_EXCEPT_BAD_DIR)/short.toml
+	@echo "refused-except-check-bad: checking $(REFUSED_EXCEPT_BAD_DIR)/short.toml, expecting FAIL"
+	@status=0; $(MAKE) --no-print-directory refused-except-check REFUSED_EXCEPT_CONFIG=$(REFUSED_EXCEPT_BAD_DIR)/short.toml \
+		REFUSED_EXCEPT_COPY=$(REFUSED_EXCEPT_BAD_DIR)/written.toml > $(REFUSED_EXCEPT_BAD_DIR)/check.log 2>&1 || status=$$?; \
+	grep '^refused-except-check:' $(REFUSED_EXCEPT_BAD_DIR)/check.log; \
+	if [ $$status -ne 0 ] && grep -q '^refused-except-check: FAIL make refused-except would change' $(REFUSED_EXCEPT_BAD_DIR)/check.log; then \
+		echo "refused-except-check-bad: PASS (the check failed)"; \
+	else echo "refused-except-check-bad: FAIL (the check exited $$status)"; exit 1; fi
+
+# The same check on a copy of the used list with one connection changed
+refused-used-check-bad: $(REFUSED_EDITS)
+	@mkdir -p $(REFUSED_EXCEPT_BAD_DIR)
+	@sed '0,/ Y=/s// Y=eco_refused_wrong_/' $(REFUSED_USED) > $(REFUSED_EXCEPT_BAD_DIR)/used_spares.csv
+	@! cmp -s $(REFUSED_USED) $(REFUSED_EXCEPT_BAD_DIR)/used_spares.csv
+	@status=0; $(MAKE) --no-print-directory refused-used-check REFUSED_USED=$(REFUSED_EXCEPT_BAD_DIR)/used_spares.csv \
+		> $(REFUSED_EXCEPT_BAD_DIR)/used_check.log 2>&1 || status=$$?; \
+	grep '^refused-used-check:' $(REFUSED_EXCEPT_BAD_DIR)/used_check.log; \
+	if [ $$status -ne 0 ] && grep -q '^refused-used-check: FAIL' $(REFUSED_EXCEPT_BAD_DIR)/used_check.log; then \
+		echo "refused-used-check-bad: PASS (the check failed)"; \
+	else echo "refused-used-check-bad: FAIL (the check exited $$status)"; exit 1; fi
+
+# Picture of the 1.3 layout with the used spares and their nets marked
+REFUSED_PICTURE ?= runs/eco_refused.png
+
+.PHONY: refused-picture
+
+refused-picture:
+	$(call need_inputs,refused-picture,$(REFUSED_FINAL_DEF) $(SPARE_FINAL_DEF) $(PICTURE_LEFS))
+	@$(KLAYOUT_PYTHON) scripts/layout_picture.py --def $(REFUSED_FINAL_DEF) --start $(SPARE_FINAL_DEF) \
+		--lef $(PICTURE_LEFS) --commit $(LAYOUT_COMMIT) --output $(REFUSED_PICTURE)
+
+# Read-back of the 1.3 views, against the 1.0 abstract that the top was built on
+.PHONY: check-views-refused check-views-refused-bad
+
+check-views-refused:
+	@$(CHECKS_MAKE) read-views CHECK_VIEWS_DIR=$(REFUSED_VIEWS_DIR) CHECK_VIEWS_REFERENCE=$(VIEWS_DIR)/$(DESIGN).lef CHECKS_DIR=$(REFUSED_DIR)/checks
+
+# A copy of the 1.3 views whose abstract has one pin moved along its edge, the damage of the 1.1 case
+BAD_REFUSED_VIEWS_DIR = $(REFUSED_DIR)/checks/bad/views
+
+check-views-refused-bad:
+	@rm -rf $(BAD_REFUSED_VIEWS_DIR) && mkdir -p $(BAD_REFUSED_VIEWS_DIR)
+	@$(PYTHON) tests/cases/views_tee_bad/move_pin.py $(REFUSED_VIEWS_DIR) $(BAD_REFUSED_VIEWS_DIR) $(DESIGN)
+	$(call readback_fail,check-views-refused-bad,$(BAD_REFUSED_VIEWS_DIR),tests/cases/views_tee_bad,CHECK_VIEWS_REFERENCE=$(VIEWS_DIR)/$(DESIGN).lef)
