@@ -87,3 +87,33 @@ views: views-refused
 views-refused: $(REFUSED_VIEWS)
 
 $(eval $(call view_rules,$(REFUSED_VIEWS_DIR),$(REFUSED_FINAL_ODB),$(REFUSED_FINAL_SPEF),$(REFUSED_FINAL_GDS),$(REFUSED_LOGS)))
+
+# The routed 1.3 netlist against the 1.3 RTL, with the stages of the 1.3 synthesis as hints
+EQ_FINAL_REFUSED_DIR = $(shell realpath -m $(REFUSED_DIR)/eqcheck_final)
+
+.PHONY: equivalence-final-refused eqcheck-final-refused
+
+eqcheck-final-refused: $(REFUSED_FINAL_DEF)
+	$(call run_eqcheck,$(REFUSED_FINAL_NETLIST),$(EQ_FINAL_REFUSED_DIR),cat,$(REFUSED_DESIGN_FILES),$(REFUSED_SYNTH_DIR)/stages)
+
+equivalence-final-refused: eqcheck-final-refused
+
+# The same proof on a copy of the 1.3 netlist whose spare inverter on the clear
+# takes data bit 3 in place of bit 4: eqcheck must answer NOT-EQUIVALENT
+EQ_FINAL_REFUSED_BAD_DIR = $(shell realpath -m $(REFUSED_DIR)/eqcheck_final_bad)
+EQ_REFUSED_BAD_EDIT := $(PYTHON) $(CURDIR)/tests/cases/equivalence_refused_bad/wrong_bit.py
+
+.PHONY: equivalence-final-refused-bad eqcheck-final-refused-bad eqcheck-final-refused-run-bad
+
+eqcheck-final-refused-bad: $(REFUSED_FINAL_DEF)
+	@mkdir -p $(REFUSED_LOGS)
+	@status=0; $(MAKE) --no-print-directory eqcheck-final-refused-run-bad > $(REFUSED_LOGS)/eqcheck_final_bad.log 2>&1 || status=$$?; \
+	tail -3 $(REFUSED_LOGS)/eqcheck_final_bad.log; \
+	if ! grep -q 'wrong_bit: the clear now takes' $(REFUSED_LOGS)/eqcheck_final_bad.log; then echo "equivalence-final-refused-bad: FAIL (the netlist was not edited)"; exit 1; fi; \
+	if [ $$status -ne 0 ] && grep -q 'Verdict: NOT-EQUIVALENT' $(EQ_FINAL_REFUSED_BAD_DIR)/eqcheck.log; then echo "equivalence-final-refused-bad: PASS (the check failed)"; \
+	else echo "equivalence-final-refused-bad: FAIL (the check exited $$status)"; exit 1; fi
+
+eqcheck-final-refused-run-bad:
+	$(call run_eqcheck,$(REFUSED_FINAL_NETLIST),$(EQ_FINAL_REFUSED_BAD_DIR),$(EQ_REFUSED_BAD_EDIT),$(REFUSED_DESIGN_FILES),$(REFUSED_SYNTH_DIR)/stages)
+
+equivalence-final-refused-bad: eqcheck-final-refused-bad
