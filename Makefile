@@ -139,5 +139,34 @@ $(INTEGRATION_DIR)/clock_%.txt: scripts/integration_figures.tcl FORCE
 		| tee $(INTEGRATION_DIR)/clock_$*.log | grep --line-buffered -E '^(integration_figures|\[ERROR|Error)'
 	@test -s $@
 
+# Worst setup and hold slack of each clock, at each corner and mode, of releases 1.2
+# and 1.3, on the parasitics that sign-off extracted in each release's run
+CLOCK_SLACK_DIR := build/clock_slack
+CLOCK_SLACK_CORNERS := ss tt ff
+CLOCK_SLACK_RELEASES := spare refused
+CLOCK_SLACK_DEF_spare = $(SPARE_FINAL_DEF)
+CLOCK_SLACK_DEF_refused = $(REFUSED_FINAL_DEF)
+CLOCK_SLACK_SDC_func = $(FUNC_SDC)
+CLOCK_SLACK_SDC_shift = $(SHIFT_SDC)
+CLOCK_SLACK_REPORTS := $(foreach release,$(CLOCK_SLACK_RELEASES),$(foreach mode,func shift,\
+	$(foreach corner,$(CLOCK_SLACK_CORNERS),$(CLOCK_SLACK_DIR)/$(release)_$(mode)_$(corner).txt)))
+
+.PHONY: clock-slack
+
+clock-slack: $(CLOCK_SLACK_REPORTS)
+	@for release in $(CLOCK_SLACK_RELEASES); do sed "s/^/$$release /" $(CLOCK_SLACK_DIR)/$${release}_*.txt; done \
+		| sort > $(CLOCK_SLACK_DIR)/clock_slack.txt
+	@cat $(CLOCK_SLACK_DIR)/clock_slack.txt
+
+$(CLOCK_SLACK_DIR)/%.txt: scripts/clock_slack.tcl FORCE
+	@mkdir -p $(@D)
+	@set -o pipefail; release=$(word 1,$(subst _, ,$*)); mode=$(word 2,$(subst _, ,$*)); corner=$(word 3,$(subst _, ,$*)); \
+	spef=$(SIGNOFF_OUT)/idetx_$$release/parasitics/$$(echo $$corner | tr a-z A-Z).spef; \
+	CORNER=$$corner MODE=$$mode REPORT=$@ LEF_FILES='$(INTEGRATION_LEFS)' LIB_FILES="$(VIEWS_LIBS_$(word 3,$(subst _, ,$*)))" \
+		DEF=$(CLOCK_SLACK_DEF_$(word 1,$(subst _, ,$*))) SPEF=$$spef SDC=$(CLOCK_SLACK_SDC_$(word 2,$(subst _, ,$*))) \
+		$(OPENROAD) -no_splash -threads $(NUM_CORES) -exit scripts/clock_slack.tcl > $(CLOCK_SLACK_DIR)/$*.log 2>&1 \
+		|| { tail -5 $(CLOCK_SLACK_DIR)/$*.log; exit 1; }
+	@test -s $@
+
 clean:
 	rm -rf build/*

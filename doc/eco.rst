@@ -191,6 +191,8 @@ Spare registers
 
 The spare registers are ``SDFHx1_ASAP7_75t_R``, the scan flop of the design. In the base their ``CLK``, ``D``, ``SE`` and ``SI`` are on the island's tie cell and ``QN`` is open. A clock pin on a leaf net would add 68 sinks to the clock tree, change its skew and burn clock power for cells that may never be used, and a spare in a chain would lengthen the chains and shift every test pattern. A fix that uses a spare register must connect its ``CLK`` to the nearest leaf net of its clock (``clk``, or ``ring_clk`` near the ring node), its ``SE`` to the ``scan_en`` branch of that leaf's registers, and enter it in a chain: ``SI`` from the output of the flop ahead of it and its ``QN`` to the ``SI`` of the flop after it, with the chain report updated and the chain one flop longer.
 
+A spare register has no reset pin, like every flop of the design, and in the base its clock is tied, so it holds no defined value. A change that needs a register with a reset must build the reset into its ``D`` logic from the synchronized reset of the register's own domain (the output of ``u_ring_reset.u_bypass`` for ``ring_clk``, of ``u_core_reset.u_bypass`` for ``clk``), which clears the register at the clock edges at which that domain is in reset. The RTL of such a change must describe the same synchronous clear, so that the specification can state what it means at the first and last edges of the reset. Such a register is undefined from power-up until the first edge in reset.
+
 Ties and names
 ~~~~~~~~~~~~~~
 
@@ -252,4 +254,113 @@ The equivalence checks compare the 1.2 netlist with the 1.1 synthesis (``equiv``
 Metal-only changes
 ------------------
 
-Release 1.0 has no spare cells, so the 1.1 change adds cells in free sites and changes the base layers. From release 1.2 on, a fix can be mapped onto the spares so that only wires and vias change. The procedure is in the IDETX release notes, section Release 1.2.
+Release 1.0 has no spare cells, so the 1.1 change adds cells in free sites and changes the base layers. From release 1.2 on, a fix can be mapped onto the spares so that only wires and vias change. Release 1.3 is the first such fix. The procedure, corrected where running it showed a step to be wrong, is in the IDETX release notes, section Release 1.3.
+
+Release 1.3 metal-only change
+-----------------------------
+
+Release 1.3 adds ``STATUS.write_refused`` and ID version 8'h03 to the ring node (the IDETX interface specification, sections Refused writes and Releases), in metal alone on the routed 1.2 database. ``eco/refused/rtl.patch`` applies on top of the 1.1 patch. The register clears synchronously from the ring node's synchronized reset, because the spare flop that holds it has no reset pin.
+
+Patch logic
+~~~~~~~~~~~
+
+The resynthesized 1.3 netlist does not map onto spares. Synthesis folds the new register into the read multiplexer of the ring node, so the changed cones of ``ring_out_data[0]``, ``ring_out_data[4]`` and the new register came to 66 cells that no layout net computes, and ABC mapped them onto 101 spare gates (38 AND) against the 4 ANDs of the ring node's islands. So the change is written by hand as patch logic in the spare kinds, ``eco/refused/patch_logic.txt``, and ``eco/patch.py`` proves it.
+
+The patch logic names its inputs in four ways: a signal defined as a cube of input port bits, the ``D`` net of a layout register (the answer of the ring node before its output register, whose bits 53:52 carry the status), a buffered input port, and the net on a named pin (the ring reset at ``u_ring_reset.u_bypass/Y``). ``eco/patch.py`` finds the layout net of each signal by proof among the nets in the fan-in of the ring node's registers, so no anonymous net name is written by hand:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - definition
+     - layout net
+   * - ``hit_write``
+     - a valid request to node 8'h2C with the write bit set
+     - ``u_ring._1436_``
+   * - ``hit_read``
+     - the same with the write bit clear
+     - ``u_ring._1611_``
+   * - ``at_status``
+     - address 16'h0001
+     - ``u_ring._1361_``
+   * - ``not_hit_read_id``
+     - not a read of address 16'h0000 at this node
+     - ``u_ring._2035_``
+
+With those, the change takes 13 gates and one register. A refused write is ``hit_write`` with both status bits of the answer set. The clear is a ``STATUS`` write with bit 4 set, which is never refused, so a refusal and a clear never meet. The next state is the refusal or the held bit, cleared while the ring reset is high. Bit 4 of the answer takes the held bit on a ``STATUS`` read, and bit 0 takes the ID read, each as an OR onto the old ``D`` net, so no layout cell loses its loads.
+
+The script then adds the gates and the register to a copy of the layout netlist, moves the two endpoints, and compares every endpoint with the resynthesized netlist, as it compares the patch of 1.1: in simulation, then by ABC's sweep, then each pair that the sweep leaves open by SAT, one at a time (``--prove-each``). All 31,445 endpoints are proved equal, so the patch logic has the function of the 1.3 RTL as synthesized.
+
+Spares
+~~~~~~
+
+Each gate takes the nearest free spare of its kind to the point that its drivers and loads give it, the register first. The spare flop joins the leaf net and the ``scan_en`` branch of the nearest ``ring_clk`` register, and enters chain 15 ahead of it. The list of used spares, ``eco/refused/used_spares.csv``, is written by the script with the function and every pin of each spare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - used
+     - in the ring node's four islands
+   * - NOR2
+     - 5
+     - 8
+   * - NAND2
+     - 3
+     - 8
+   * - AND2
+     - 2
+     - 4
+   * - INV
+     - 2
+     - 8
+   * - AO22
+     - 1
+     - 8
+   * - SDFH
+     - 1
+     - 8
+   * - XOR2, BUF
+     - 0
+     - 12, 8
+
+The 14 spares lie in islands ``r00c06`` and ``r00c07`` of the ring node and one NOR in ``r00c05`` next to them. The longest connection, from a spare pin to the nearest point of its net, is 27.2 um, from the NOR that applies the ring reset to the reset net. The plan's 26 um pitch and its 45 ps for the wires of a fix hold for ``clk``, and ``ring_clk`` has 5 ns.
+
+How the stage is made
+~~~~~~~~~~~~~~~~~~~~~
+
+``eco/refused/layout.tcl`` reads the routed 1.2 database, records every cell with its master, place and status, fillers included, and starts the global router in incremental mode. It runs the edits that the patch wrote, which take each used input off its tie net and move the two endpoints and the scan input of the flop's neighbour, and removes the wires of every net whose pins changed. It then finishes the incremental global route and runs the detailed router with the fillers in place. It stops with an error if any cell was added, removed, resized or moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - target
+     - result
+   * - synthesis of the 1.3 RTL
+     - ``refused-synth``
+     - ``build/eco/refused/synth/idetx_synth.v``
+   * - patch logic proved and placed on the spares, edits, chain report, used spares
+     - ``refused-patch``
+     - ``build/eco/refused/patch/``, ``build/eco/refused/flow/reports/scan_chains.txt``
+   * - committed list of used spares, and its check
+     - ``refused-used``, ``refused-used-check``
+     - ``eco/refused/used_spares.csv``
+   * - pins moved, incremental routing on the 1.2 database
+     - ``refused-layout``
+     - ``build/eco/refused/flow/results/refused_route.odb``
+   * - final database, DEF, netlist, parasitics, timing of both modes
+     - ``refused-final``
+     - ``build/eco/refused/flow/results/6_final.*``
+   * - GDS and picture
+     - ``refused-gds``, ``refused``
+     - ``build/eco/refused/flow/results/6_final.gds``, ``build/eco/refused/flow/final.png``
+
+Sign-off of 1.3
+~~~~~~~~~~~~~~~
+
+``signoff/idetx_refused.toml`` has the locked limits of ``signoff/idetx_refused.limits.toml`` and the 1.3 sources and synthesis as its design. Its ``[frozen]`` table starts from the routed 1.2 DEF and keeps ``base_layers``, ports, pins, pin order, outline, placement, netlist and clock tree. The 14 used spares and the 3 registers whose pins move are listed under ``except``, each with its reason, by ``make refused-except`` from the patch record. Its goals allow no cell added, removed, resized or moved, at most 90 nets rerouted (the patch moves pins on 30 nets, and in 1.2 the router took up about two neighbours of each changed net again), setup at func SS of at least +60.7 ps and hold at FF of at least +13.5 ps.
+
+The project's own proof of the routed netlist runs against the 1.3 RTL on a copy of the netlist in which each used spare flop bears the name of the register that it implements (``eco/refused/name_registers.py``). The name changes nothing in the function, and under the spare's name the proof's search had found no answer after an hour. Its bad case is the 1.3 netlist with the inverter of data bit 4, which feeds the clear, moved to data bit 3.
+
+The own check ``masks`` compares the 1.2 and 1.3 GDS layer by layer and lists the layers that differ, which are the masks to cut. It fails if any layer below V1 differs.
