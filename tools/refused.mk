@@ -88,20 +88,23 @@ views-refused: $(REFUSED_VIEWS)
 
 $(eval $(call view_rules,$(REFUSED_VIEWS_DIR),$(REFUSED_FINAL_ODB),$(REFUSED_FINAL_SPEF),$(REFUSED_FINAL_GDS),$(REFUSED_LOGS)))
 
-# The routed 1.3 netlist against the 1.3 RTL, with the stages of the 1.3 synthesis as hints
+# The routed 1.3 netlist against the 1.3 RTL, with the stages of the 1.3 synthesis as hints.
+# Each used spare flop is named in the proof's copy as the register that it implements,
+# which the search did not find in an hour under the spare's name.
 EQ_FINAL_REFUSED_DIR = $(shell realpath -m $(REFUSED_DIR)/eqcheck_final)
+EQ_REFUSED_NAMES := $(PYTHON) eco/refused/name_registers.py $(REFUSED_USED)
 
 .PHONY: equivalence-final-refused eqcheck-final-refused
 
 eqcheck-final-refused: $(REFUSED_FINAL_DEF)
-	$(call run_eqcheck,$(REFUSED_FINAL_NETLIST),$(EQ_FINAL_REFUSED_DIR),cat,$(REFUSED_DESIGN_FILES),$(REFUSED_SYNTH_DIR)/stages)
+	$(call run_eqcheck,$(REFUSED_FINAL_NETLIST),$(EQ_FINAL_REFUSED_DIR),$(EQ_REFUSED_NAMES),$(REFUSED_DESIGN_FILES),$(REFUSED_SYNTH_DIR)/stages)
 
 equivalence-final-refused: eqcheck-final-refused
 
 # The same proof on a copy of the 1.3 netlist whose spare inverter on the clear
 # takes data bit 3 in place of bit 4: eqcheck must answer NOT-EQUIVALENT
 EQ_FINAL_REFUSED_BAD_DIR = $(shell realpath -m $(REFUSED_DIR)/eqcheck_final_bad)
-EQ_REFUSED_BAD_EDIT := $(PYTHON) $(CURDIR)/tests/cases/equivalence_refused_bad/wrong_bit.py
+EQ_REFUSED_BAD_EDIT := $(EQ_REFUSED_NAMES) | $(PYTHON) tests/cases/equivalence_refused_bad/wrong_bit.py
 
 .PHONY: equivalence-final-refused-bad eqcheck-final-refused-bad eqcheck-final-refused-run-bad
 
