@@ -18,7 +18,7 @@ include tools/spare.mk
 include eco/refused/refused.mk
 include tools/refused.mk
 
-.PHONY: help ci bench bench-tee design-spare function-checks early model macro-views signoff integration-figures clean
+.PHONY: help ci bench bench-tee bench-refused design-spare function-checks early model macro-views signoff integration-figures clean
 
 help:
 	@echo "make ci             checks of every landing: sources, bench, mutants, coverage, flow to placement, equivalence, early sign-off"
@@ -30,9 +30,11 @@ help:
 	@echo "make gds            the GDS of the final layout"
 	@echo "make eco            release 1.1, the ECO on the routed 1.0 layout, in build/eco/tee"
 	@echo "make spare          release 1.2, spares and setup recovery on the routed 1.1 layout, in build/eco/spare"
-	@echo "make views          hand-off views of 1.0 in build/views, of 1.1 in build/eco/tee/views and of 1.2 in build/eco/spare/views"
-	@echo "make check-views    read-back of the views of every release, 1.1 and 1.2 against the 1.0 abstract"
-	@echo "make own-checks     the project's own checks on 1.0; own-checks-tee on 1.1, own-checks-spare on 1.2"
+	@echo "make refused        release 1.3, the metal-only change on the routed 1.2 layout, in build/eco/refused"
+	@echo "make views          hand-off views of 1.0 in build/views and of each later release in its folder under build/eco"
+	@echo "make check-views    read-back of the views of every release, each later one against the 1.0 abstract"
+	@echo "make own-checks     the project's own checks on 1.0; own-checks-tee on 1.1, -spare on 1.2, -refused on 1.3"
+	@echo "make clock-slack    worst setup and hold of each clock, each corner and mode, of 1.2 and 1.3"
 	@echo "make power-sources  the supply feed points of signoff/idetx.toml, from the final DEF"
 	@echo "make integration-figures  clock insertion, skew and port loads at SS, TT and FF in build/integration"
 	@echo "make worst-paths    worst setup and hold paths of the final layout, BUILD=folder for another build"
@@ -57,6 +59,10 @@ bench: $(MACRO_VIEW)
 bench-tee: eco-sources $(MACRO_VIEW)
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench_tee
 
+# The same on the patched sources of release 1.3
+bench-refused: refused-sources $(MACRO_VIEW)
+	signoff run $(REFUSED_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench_refused
+
 # Release 1.2 has the sources and bench of 1.1, so only its lock and design are checked again
 design-spare: eco-sources $(MACRO_VIEW)
 	signoff run $(SPARE_CONFIG) --only lock,design --out $(SIGNOFF_OUT)/design_spare
@@ -71,7 +77,7 @@ early: place $(MACRO_VIEW)
 model:
 	$(MAKE) -C model
 
-LANDING_CHECKS := test-stack test-stack-bad check-floorplan-bad hold-buffers-bad outline-bad function-checks bench-tee design-spare \
+LANDING_CHECKS := test-stack test-stack-bad check-floorplan-bad hold-buffers-bad outline-bad function-checks bench-tee design-spare bench-refused \
 	place check-floorplan equivalence early
 
 ci:
@@ -79,16 +85,18 @@ ci:
 
 # Every level from the sources to GDS, then the sign-off command with the release
 # bars, the own checks and the equivalence of the routed netlist, first for
-# release 1.0, then for the ECO of release 1.1 and for the spares and recovery of
-# release 1.2 on it, whose [frozen] exceptions must be those of their stage
-# records. The hand-off views and their read-back cover every release, and each
+# release 1.0, then for the ECO of release 1.1, for the spares and recovery of
+# release 1.2 on it and for the metal-only change of release 1.3 on that, whose
+# [frozen] exceptions must be those of their stage records. The hand-off views and their read-back cover every release, and each
 # of the project's checks is run last on its bad input. One sign-off runs at a
 # time. SIGNOFF_FLAGS=--record writes the figures of each release under its own
 # name in runs/signoff.csv, in a run without the release bars. Each step runs
 # after a failure of the one before.
 SIGNOFF_FLAGS ?= --release
-BAD_CASES := own-checks-bad own-checks-tee-bad own-checks-spare-bad check-views-bad check-views-tee-bad check-views-spare-bad \
-	equivalence-final-bad equivalence-final-tee-bad equivalence-final-spare-bad eco-except-check-bad spare-except-check-bad \
+BAD_CASES := own-checks-bad own-checks-tee-bad own-checks-spare-bad own-checks-refused-bad \
+	check-views-bad check-views-tee-bad check-views-spare-bad check-views-refused-bad \
+	equivalence-final-bad equivalence-final-tee-bad equivalence-final-spare-bad equivalence-final-refused-bad \
+	eco-except-check-bad spare-except-check-bad refused-except-check-bad refused-used-check-bad \
 	hold-buffers-bad worst-paths-bad pictures-bad test-stack-bad check-floorplan-bad
 
 signoff: gds $(MACRO_VIEW)
@@ -106,6 +114,13 @@ signoff: gds $(MACRO_VIEW)
 	signoff run $(SPARE_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/idetx_spare || status=1; \
 	$(MAKE) --no-print-directory own-checks-spare || status=1; \
 	$(MAKE) --no-print-directory equivalence-final-spare || status=1; \
+	$(MAKE) --no-print-directory refused || status=1; \
+	$(MAKE) --no-print-directory refused-used-check || status=1; \
+	$(MAKE) --no-print-directory refused-except-check || status=1; \
+	signoff run $(REFUSED_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/idetx_refused || status=1; \
+	$(MAKE) --no-print-directory own-checks-refused || status=1; \
+	$(MAKE) --no-print-directory equivalence-final-refused || status=1; \
+	$(MAKE) --no-print-directory clock-slack || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	rejected=0; \

@@ -394,7 +394,7 @@ Register ring (``ring_``)
    * - 31:0
      - data
 
-In functional operation, the ``ring_clk`` edge that samples ``ring_rst_n`` low still forwards or answers its packet as usual, but the reset then clears whatever a write there has set. ``ring_out_valid`` is low from the next edge until E3 of that reset. At every ``ring_clk`` edge outside reset, ``ring_out_valid`` and ``ring_out_data`` take ``ring_in_valid`` and ``ring_in_data``. A valid request (response bit clear) whose node ID is ``NODE_ID`` is answered instead: it leaves with the response bit set and a status, and a read returns the register in the data field while a write returns its data unchanged. A write with a status other than 0 has no effect, and a read with a status other than 0 returns data 0. A write to a read-only register has no effect and answers status 0.
+In functional operation, the ``ring_clk`` edge that samples ``ring_rst_n`` low still forwards or answers its packet as usual, but the reset then clears whatever a write there has set. ``ring_out_valid`` is low from the next edge until E3 of that reset. At every ``ring_clk`` edge outside reset, ``ring_out_valid`` and ``ring_out_data`` take ``ring_in_valid`` and ``ring_in_data``. A valid request (response bit clear) whose node ID is ``NODE_ID`` is answered instead: it leaves with the response bit set and a status, and a read returns the register in the data field while a write returns its data unchanged. A write with a status other than 0 has no effect on the register that it names (a write answered with status 3 sets ``STATUS.write_refused``, see Refused writes), and a read with a status other than 0 returns data 0. A write to a read-only register has no effect and answers status 0.
 
 .. list-table::
    :header-rows: 1
@@ -446,13 +446,13 @@ In functional operation, the ``ring_clk`` edge that samples ``ring_rst_n`` low s
    * - 16'h0010+s
      - ``STREAM_CFG[s]``
      - R/W
-     - 0 ``enable``, 1 ``pcrc_enable``, 3:2 posted level, 5:4 non-posted level, 7:6 completion level (0 to 3 for 1, 2, 4, 8 TLPs), 8 key set (K), 9 ``tee`` (release 1.1 only, as release 1.0 reads 0 there and ignores writes), 23:16 Stream ID
+     - 0 ``enable``, 1 ``pcrc_enable``, 3:2 posted level, 5:4 non-posted level, 7:6 completion level (0 to 3 for 1, 2, 4, 8 TLPs), 8 key set (K), 9 ``tee`` (from release 1.1; release 1.0 reads 0 there and ignores writes), 23:16 Stream ID
 
 Every register resets to 0 with the ring reset. Unused bits read 0 and ignore writes. An address not listed, or a stream register at or above ``NUM_STREAMS``, answers status 2.
 
 Reads of ``CNT_LO``, ``CNT_HI`` and ``CORE_STATUS`` answer status 1 while ``STATUS.core_in_reset`` reads 1, and otherwise status 3 (data 0) from a ``CNT_SELECT`` write until the snapshot has arrived. A snapshot is one consistent copy of the 64-bit counter, taken between two advances. A ring reset clears the snapshot and ``CORE_STATUS``, and a snapshot on its way is lost.
 
-Writes that the core must see (``STREAM_CFG``, ``CNT_SELECT``, ``CNT_LOAD``, ``CONTROL`` with bit 0 set) wait in a queue of 8 and are sent to the core one at a time, in the order written. ``STATUS.busy`` is set while any is pending. Such a write that finds the queue full answers status 3 and has no effect, and so does a write of ``CNT_LOAD_LO`` or ``CNT_LOAD_HI`` while a load waits in the queue. ``CNT_SELECT`` or ``CNT_LOAD`` naming a stream at or above ``NUM_STREAMS``, or sub-stream 3, answers status 2. A stream's new settings take effect in the core at the stream's next group boundary, never inside a group. A write that repeats a register's value is still sent.
+Writes that the core must see (``STREAM_CFG``, ``CNT_SELECT``, ``CNT_LOAD``, ``CONTROL`` with bit 0 set) wait in a queue of 8 and are sent to the core one at a time, in the order written. ``STATUS.busy`` is set while any is pending. A write leaves the queue when the ring node starts to send it to the core, so a load waits in the queue until then. Such a write that finds the queue full answers status 3 and has no effect, and so does a write of ``CNT_LOAD_LO`` or ``CNT_LOAD_HI`` while a load waits in the queue. ``CNT_SELECT`` or ``CNT_LOAD`` naming a stream at or above ``NUM_STREAMS``, or sub-stream 3, answers status 2, also when the queue is full. A stream's new settings take effect in the core at the stream's next group boundary, never inside a group. A write that repeats a register's value is still sent.
 
 Refused writes
 ~~~~~~~~~~~~~~
@@ -467,7 +467,7 @@ The bit is sticky. A write to ``STATUS`` with bit 4 set clears it at the edge th
 * The bit is 0 after E3 of the reset. A refused write at E4 or later sets it at the edge that answers the write. The ring reset empties the queue, so the earliest refusal is a write of ``CNT_LOAD_LO`` or ``CNT_LOAD_HI`` at E5 behind a ``CNT_LOAD`` taken at E4, and a read answered at E6 then returns 1.
 * ``ring_clk`` must run during the reset, as the minimum length already requires.
 
-In test mode the ring logic is in reset at every edge at which ``ring_rst_n`` is low, so the bit is 0 after such an edge, and a refused write at E1 or later sets it.
+In test mode the ring logic is in reset at every edge at which ``ring_rst_n`` is low, so the bit is 0 after such an edge. The logic handles its inputs from E1 on, so the earliest refusal is a write of ``CNT_LOAD_LO`` or ``CNT_LOAD_HI`` at E2 behind a ``CNT_LOAD`` taken at E1.
 
 After a core reset the bit needs no special case. Writes taken while the ring node sees the core in reset wait in the queue, so the queue can be full at the first edge at which ``core_in_reset`` reads 0 again, and a write there that the core must see is refused and sets the bit.
 
