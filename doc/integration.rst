@@ -345,3 +345,28 @@ Release 1.2 is the 1.1 function with 544 spare cells and 34 tie cells in 34 isla
      - resolved anew on the 1.2 layout from the same constraints
 
 The spare registers hold their clock on a tie cell, so the clock trees and the scan chains are those of 1.1, and the spares add no clock load. ``ID`` still reads version 8'h02, because the function is that of 1.1, so software cannot tell 1.1 from 1.2. A later metal-only fix would change the netlist, the timing models, the parasitics and the GDS again, but never the abstract or the placement of any cell (the IDETX release notes, section Release 1.2). The timing margins and the clock figures of 1.2 are in the run record "Spares and setup recovery of release 1.2": sign-off gives the 1.1 mean ``clk`` arrival, skew and clock slew, and the spares add 0.16 uW of leakage.
+
+Release 1.3
+-----------
+
+Release 1.3 adds ``STATUS.write_refused`` and reads ID version 8'h03, so software can tell it from 1.1 and 1.2 (the IDETX interface specification, section Releases). Nothing changes at the ports. It is made in metal alone on the 1.2 layout, so nothing changes in how you place, connect, clock or power ``idetx``, and every cell stands where it stood in 1.2. ``make views`` writes the 1.3 views to ``build/eco/refused/views`` with the same file names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - 1.3 against 1.2
+   * - abstract ``idetx.lef``
+     - unchanged: the read-back compares it with the 1.0 abstract and finds every pin, the size, the origin and the obstructions of the L equal
+   * - netlists ``idetx.v``, ``idetx_lvs.v``
+     - new: 14 spares connected (listed in ``eco/refused/used_spares.csv``), 14 new nets, and the ``D`` pins of ``ring_out_data[0]`` and ``ring_out_data[4]`` on new nets
+   * - timing models ``idetx_ss.lib``, ``idetx_tt.lib``, ``idetx_ff.lib``
+     - new, with the same pins; take them with the 1.3 netlist
+   * - parasitics ``idetx_*.spef``
+     - new, extracted from the 1.3 layout, where 30 nets changed
+   * - GDS ``idetx.gds``
+     - new in V1 and M2 to M7 only; every layer below V1 equals that of 1.2
+   * - constraints ``idetx_func.sdc``, ``idetx_shift.sdc``
+     - resolved anew on the 1.3 layout from the same constraints
+
+The spare flop that holds the new bit sits on a ``ring_clk`` leaf net and enters scan chain 15, so chain 15 is one flop longer (580 flops) and your test patterns for it must be regenerated from the 1.3 netlist. The ``clk`` tree and the other 15 chains are those of 1.2. ``clk`` timing is that of 1.2 (setup +64.2 ps at func SS, hold +13.5 ps at FF), and the ``ring_clk`` figures of both releases are in the run record "Metal-only change of release 1.3".

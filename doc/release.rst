@@ -1,7 +1,7 @@
 IDETX releases
 ==============
 
-Three releases stand in this repository. Release 1.0 is the design as first signed off, release 1.1 adds the T bit of the IDE prefix as an ECO on the 1.0 layout (section Release 1.1), and release 1.2 is the 1.1 function with spare cells for metal-only changes and the 1.0 setup margin taken back (section Release 1.2). Release 1.0 hands idetx to chip integration. It is one hardened level at four selective IDE streams (``NUM_STREAMS`` = 4), routed on the seven-layer ASAP7 stack at 1.1 GHz on the L outline of side 208.98 um. The RTL is the one frozen at commit 6db72fb, and the layout is the one that the flow has built since commit 16339fa. The README's status names the release commit, the sign-off run made from a clean checkout of it, and the figures of that run.
+Four releases stand in this repository. Release 1.0 is the design as first signed off, release 1.1 adds the T bit of the IDE prefix as an ECO on the 1.0 layout (section Release 1.1), release 1.2 is the 1.1 function with spare cells for metal-only changes and the 1.0 setup margin taken back (section Release 1.2), and release 1.3 adds ``STATUS.write_refused`` in metal alone on the 1.2 layout (section Release 1.3). Release 1.0 hands idetx to chip integration. It is one hardened level at four selective IDE streams (``NUM_STREAMS`` = 4), routed on the seven-layer ASAP7 stack at 1.1 GHz on the L outline of side 208.98 um. The RTL is the one frozen at commit 6db72fb, and the layout is the one that the flow has built since commit 16339fa. The README's status names the release commit, the sign-off run made from a clean checkout of it, and the figures of that run.
 
 Release 1.0
 -----------
@@ -138,15 +138,7 @@ The views of 1.2 stand in ``build/eco/spare/views`` under the names of the 1.0 v
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
 
-A fix made on 1.2 or a later layout changes only the wires and vias of the routing layers, V1 and M2 to M7, and their fill. No cell is added, removed, resized or moved, and fill cells stay where they are, so the base layers of every cell, M1 and the vias below it included, are those of 1.2. Make it as follows.
-
-1. Write the RTL change as a patch in ``eco/``, as ``eco/tee`` does, and let ``eco/patch.py`` find the changed endpoints and their cones against the routed netlist.
-2. Map every cell of the patch onto a spare of its kind in the nearest island, and a register onto a spare flop. A complex gate is built from the island's AND-OR, NAND, NOR and inverter spares. Keep each connection within the 26 um pitch, since the plan's 45 ps for the wires to and from a spare holds only there, and take the next island when one runs short.
-3. Take each used input off its island's tie net and connect it, and connect the spare's output. A spare register takes its clock from the nearest leaf net of its clock and ``SE`` from that leaf's ``scan_en`` branch, and enters the chain ahead of its nearest neighbour, with the chain report updated. Inputs left unused stay on the tie net.
-4. Remove the wires of every net whose pins changed and route them again incrementally, without removing the fillers.
-5. Sign off with a configuration of its own that starts ``[frozen]`` from the routed DEF of the layout that it changes and keeps ``base_layers`` with ports, pins, pin order, outline, placement and clock tree, so that the command confirms that no cell changed. Its goals hold cells added, removed, resized and moved to 0.
-
-The own check ``spare-islands`` holds every spare to the plan. A metal-only change must commit the list of the spares that it uses, with every pin of each on its net, and ``SPARE_USED`` passes the list to the check. Each listed spare must then be connected exactly as listed, and every other spare stays on its tie net with its output open (Own checks, section Spare islands).
+A fix made on 1.2 or a later layout changes only the wires and vias of the routing layers, V1 and M2 to M7. No cell is added, removed, resized or moved, and fill cells stay where they are. The procedure was written with the plan and first run for release 1.3, which corrected it. It stands in section Release 1.3.
 
 Closed
 ~~~~~~
@@ -174,3 +166,72 @@ Every open item of 1.1 stays open for 1.2, apart from the setup margin, which is
    * - the order of ``eco/patch.py``'s miters follows Python's hash seed
      - The cone walk takes the pins of a function from a set, so the miters are numbered anew in each run. Every output of the 1.1 patch came out the same in the runs before and after ``main()`` was split, but a prover that answers differently on a reordered miter would change the patch.
 
+Release 1.3 closes two of these: it makes the first metal-only change, and ``eco/patch.py`` now takes the pins of a function in name order, so that its miters are numbered the same under every hash seed (the 1.1 edits and chain report came out byte for byte the same under three seeds).
+
+Release 1.3
+-----------
+
+Release 1.3 adds ``STATUS.write_refused``, set by every write to the ring node that is answered with status 3, and reads ID version 8'h03 (the IDETX interface specification, sections Refused writes and Releases). It is made in metal alone on the routed 1.2 database from 14 of its spares (``make refused``, the ECO guide, section Release 1.3 metal-only change), and ``make spare`` still builds release 1.2 exactly. Its sign-off configuration is ``signoff/idetx_refused.toml``, with the same locked limits.
+
+Deliverables
+~~~~~~~~~~~~
+
+The views of 1.3 stand in ``build/eco/refused/views`` under the names of the 1.0 views, and ``make views`` writes all four sets. The abstract equals that of 1.0 in pins and outline. The netlists, timing models, parasitics and GDS are new (the integration notes, section Release 1.3).
+
+Masks
+~~~~~
+
+``make masks`` compares the 1.2 and 1.3 GDS layer by layer. No cell instance was added, moved or swapped, and no layer below V1 differs, so no base-layer mask is cut. These twelve masks differ and must be cut:
+
+.. list-table::
+   :header-rows: 1
+
+   * - masks
+     - layers
+   * - metal
+     - M2, M3, M4, M5, M6, M7
+   * - via
+     - V1, V2, V3, V4, V5, V6
+
+M7 and V6 change in three and two shapes, where the router took one rerouted net, ``u_ring._1436_`` (a write to this node), up to M7. The router's new V1 vias have their M1 pads inside the M1 of the cell pins, so M1 and every layer below it are those of 1.2.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A fix made on 1.2 or a later layout changes only the wires and vias of V1 and M2 to M7. Make it as follows. Steps 1, 2 and 6 were corrected when release 1.3 ran them.
+
+1. Write the RTL change as a patch in ``eco/``, on top of the patches before it, and synthesize it. The resynthesized cones do not serve: synthesis restructures the logic around the change, and for 1.3 its cones came to 101 spare gates where 13 do. Write the change by hand as patch logic in the spare kinds instead, as ``eco/refused/patch_logic.txt`` does, on signals defined from the ports, on the ``D`` nets of layout registers and on named pins.
+2. Let ``eco/patch.py`` find each signal's layout net by proof and prove that the layout with the patch logic equals the resynthesized netlist at every endpoint (``--prove-each``, since ABC's sweep alone leaves some pairs open). It gives each gate the nearest free spare of its kind and writes the edits and the list of used spares. Keep connections on ``clk`` paths within the 26 um pitch, since the plan's 45 ps for the wires of a fix holds only there. On ``ring_clk`` a longer one costs nothing that matters.
+3. Take each used input off its island's tie net and connect it, and connect the spare's output. A spare register takes its clock from the nearest leaf net of its clock and ``SE`` from that leaf's ``scan_en`` branch, and enters the chain ahead of its nearest neighbour, with the chain report updated. Inputs left unused stay on the tie net. A register that needs a reset builds it into its ``D`` logic, because no spare flop has a reset pin.
+4. Remove the wires of every net whose pins changed and route them again incrementally, without removing the fillers, and stop if any cell moved.
+5. Sign off with a configuration of its own that starts ``[frozen]`` from the routed DEF of the layout that it changes and keeps ``base_layers`` with ports, pins, pin order, outline, placement, netlist and clock tree. List the used spares and the cells whose pins move under ``except``, written from the patch record. Its goals hold cells added, removed, resized and moved to 0.
+6. For the project's own proof, name each used spare flop as its register in the proof's copy of the netlist. Under the spare's name the search found no answer in an hour.
+7. Run ``make masks`` and put the masks to cut in the release note.
+
+The own check ``spare-islands`` takes the committed list of used spares (``SPARE_USED``). Each listed spare must be connected exactly as listed, and every other spare stays on its tie net with its output open (Own checks, section Spare islands).
+
+Closed
+~~~~~~
+
+On the layout of 6d5d4fd, a whole sign-off run of ``signoff/idetx_refused.toml`` passed every check but the run record, which was then written with ``--record`` (run record "Metal-only change of release 1.3"). The ``[frozen]`` check passes on base layers, ports, pins, pin order, outline, placement, netlist and clock tree, with the 14 used spares and 3 rewired registers listed, and the goals hold: no cell added, removed, resized or moved, 30 nets rerouted (at most 90), setup at func SS +64.2 ps (at least +60.7 ps) and hold at func FF +13.5 ps (at least +13.5 ps). Sign-off's ``equiv`` (against the 1.3 synthesis) and ``rtl`` (against the 1.3 RTL) pass, and the project's proof gives EQUIVALENT and rejects the netlist with the clear on data bit 3. The own checks pass, ``spare-islands`` with the used list and ``masks`` included, and the 1.3 views read back with the 1.0 abstract.
+
+The checks with nothing to judge are those of 1.2: ``antenna``, ``rebuilt``, ``levels`` and ``faults``, for the same reasons.
+
+Open
+~~~~
+
+Every open item of 1.2 stays open for 1.3, apart from the two closed above. These are added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - reason
+   * - the patch logic is written by hand
+     - ``eco/patch.py`` proves it and places it, but it does not derive it. The resynthesized cones mapped onto 101 spare gates, so a later change must be written the same way.
+   * - the project's proof reads the spare flop under its register's name
+     - The name changes nothing in the function, and sign-off's ``equiv`` and ``rtl`` compare the netlist as routed, but the project's proof of the netlist as routed found no answer in an hour.
+   * - ``write_refused`` is seen at the ports only after a refusal
+     - Its set at the edge that samples ``ring_rst_n`` low is cleared at the next edge, which answers nothing, so the testbench checks only the status 3 answer there. A refusal that wins over the ring reset's clear would pass every run, since no write is refused while the ring logic is in reset.
+   * - the random runs never refuse a write
+     - They read ``write_refused`` only while it is clear. The refused run covers every kind of refusal on its own edges.

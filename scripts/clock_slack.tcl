@@ -30,14 +30,15 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 read_spef $::env(SPEF)
 
-# Take the slack of each clock's path group from the slack-only report
+# Take the slack and endpoint of each clock's worst path from the end-point report
 proc group_slack {delay group} {
     sta::redirect_string_begin
-    report_checks -path_delay $delay -path_group $group -format slack_only -digits 4
+    report_checks -path_delay $delay -path_group $group -format end -group_path_count 1 -digits 4
     set text [sta::redirect_string_end]
     foreach line [split $text "\n"] {
-        if {[llength $line] == 2 && [lindex $line 0] eq $group && [string is double -strict [lindex $line 1]]} {
-            return [lindex $line 1]
+        set words [regsub -all {\((MET|VIOLATED)\)} $line ""]
+        if {[llength $words] >= 4 && [string is double -strict [lindex $words end]] && ![string is double -strict [lindex $words 0]]} {
+            return [list [lindex $words end] [lindex $words 0]]
         }
     }
     fail "no $delay slack for $group in: $text"
@@ -45,9 +46,9 @@ proc group_slack {delay group} {
 
 set channel [open $report w]
 foreach clock [lsort [lmap object [all_clocks] {get_full_name $object}]] {
-    set setup [group_slack max $clock]
-    set hold [group_slack min $clock]
-    set line [format "%s %s %s setup %.1f hold %.1f" $mode $corner $clock $setup $hold]
+    lassign [group_slack max $clock] setup setup_end
+    lassign [group_slack min $clock] hold hold_end
+    set line [format "%s %s %s setup %.1f hold %.1f setup_end %s hold_end %s" $mode $corner $clock $setup $hold $setup_end $hold_end]
     puts $channel $line
     puts "clock_slack: $line"
 }

@@ -102,7 +102,7 @@ def parse_route(tokens, start, wires):
     return i
 
 
-def read_def(path, wires=False, keep=lambda name, master: True):
+def read_def(path, wires=False, keep=lambda name, master: True, wire_nets=None):
     """Read the die, tracks, components, pins, blockages and optionally the routed signal wires."""
     design = Design()
     try:
@@ -146,7 +146,7 @@ def read_def(path, wires=False, keep=lambda name, master: True):
                         design.blockages.append((tokens[1], tuple(numbers[-4:])))
                 elif head == "NETS" and wires:
                     for tokens in statements(lines):
-                        if "ROUTED" in tokens:
+                        if "ROUTED" in tokens and (wire_nets is None or tokens[1] in wire_nets):
                             parse_route(tokens, tokens.index("ROUTED"), design.wires)
                 else:
                     for _ in statements(lines):

@@ -2,6 +2,7 @@
 # Picture of the routed layout (generates doc/layout.png)
 
 import argparse
+import csv
 import re
 import sys
 
@@ -71,12 +72,27 @@ def main():
     parser.add_argument("--width", type=int, default=1000)
     parser.add_argument("--output", required=True)
     parser.add_argument("--start", help="DEF of the layout that an ECO started from; cells not in it are marked")
+    parser.add_argument("--used", help="list of used spares of a metal-only change; they and their nets are marked")
     arguments = parser.parse_args()
+
+    # Read the used spares and the nets that they join, tie nets left out
+    used = {}
+    used_nets = set()
+    if arguments.used:
+        with open(arguments.used) as handle:
+            for row in csv.DictReader(line for line in handle if line.strip() and not line.startswith("#")):
+                used[row["instance"]] = row["kind"]
+                for pin_net in row["connections"].split():
+                    net = pin_net.split("=", 1)[1]
+                    if not net.endswith("_tie_net"):
+                        used_nets.add(net)
+        print(f"layout-picture: {len(used)} used spares on {len(used_nets)} nets")
 
     try:
         library = read_lefs(arguments.lef)
         print(f"layout-picture: reading {arguments.layout}")
-        design = read_def(arguments.layout, keep=lambda name, master: not master.startswith(SKIPPED_MASTERS))
+        design = read_def(arguments.layout, keep=lambda name, master: not master.startswith(SKIPPED_MASTERS),
+                          wires=bool(used), wire_nets=used_nets or None)
         start_names = None
         if arguments.start:
             print(f"layout-picture: reading {arguments.start}")
@@ -109,6 +125,8 @@ def main():
     added_layer = canvas.layer(0x00A000, 0x000000, pattern=0, width=1)
     spare_layer = canvas.layer(0xD000D0, 0x000000, pattern=0, width=1)
     resized_layer = canvas.layer(0xFF8000, 0x000000, pattern=0, width=1)
+    used_layer = canvas.layer(0x00C8FF, 0x000000, pattern=0, width=1)
+    wire_layer = canvas.layer(0x000000)
     words = canvas.layer(0x000000)
 
     # Draw the L and the notch
@@ -128,6 +146,7 @@ def main():
     added = []
     spares = []
     resized = []
+    used_marks = []
     for name, master, x, y, orient in design.components:
         if master not in library.macros:
             print(f"layout-picture: FAIL no LEF macro {master} for {name}", file=sys.stderr)
@@ -142,14 +161,23 @@ def main():
         counts[unit] = counts.get(unit, 0) + 1
         canvas.box(cell_layers[unit], x / dbu, y / dbu, x / dbu + width, y / dbu + height)
         centre = (x / dbu + width / 2, y / dbu + height / 2)
-        if start_names is not None and name not in start_names:
+        if name in used:
+            used_marks.append(centre)
+        elif start_names is not None and name not in start_names:
             (spares if name.startswith("spare_") else added).append(centre)
         elif start_names is not None and start_masters[name] != master:
             resized.append(centre)
     # Mark each cell that the ECO added or resized, larger than the cell so that it shows
-    for layer, marked in ((added_layer, added), (resized_layer, resized), (spare_layer, spares)):
+    for layer, marked in ((added_layer, added), (resized_layer, resized), (spare_layer, spares), (used_layer, used_marks)):
         for cx, cy in marked:
             canvas.box(layer, cx - 0.9, cy - 0.9, cx + 0.9, cy + 0.9)
+    if len(used_marks) != len(used):
+        print(f"layout-picture: FAIL {len(used) - len(used_marks)} used spares are not in {arguments.layout}", file=sys.stderr)
+        return 1
+
+    # Draw the wires of the nets that the used spares join
+    for _, wx0, wy0, wx1, wy1 in design.wires:
+        canvas.path(wire_layer, [(wx0 / dbu, wy0 / dbu), (wx1 / dbu, wy1 / dbu)], 0.3)
     for name, x, y, width, height in macros:
         canvas.box(macro_layer, x, y, x + width, y + height)
         upright = width > height
@@ -184,7 +212,10 @@ def main():
     canvas.text(words, f"idetx, commit {arguments.commit}: S = {side:.2f} um, {cells:,} cells", x0, y1 + 8, 4.6)
     if start_names is not None:
         removed = len(start_names - {name for name, *_ in design.components})
-        if spares or resized:
+        if used:
+            canvas.text(words, f"{len(used)} used spares (marked), their {len(used_nets)} nets drawn, "
+                        f"{len(added)} cells added, {removed} removed", x0, y1 + 3, 3.4)
+        elif spares or resized:
             canvas.text(words, f"{len(spares)} spare and tie cells, {len(added)} other cells added, "
                         f"{len(resized)} resized (marked), {removed} removed", x0, y1 + 3, 3.4)
         else:
@@ -195,7 +226,8 @@ def main():
         + [(macro_layer, f"register file ({len(macros)})")]
         + ([(added_layer, f"added by the ECO ({len(added)})")] if start_names is not None else [])
         + ([(spare_layer, f"spare or tie cell ({len(spares)})")] if spares else [])
-        + ([(resized_layer, f"resized by the ECO ({len(resized)})")] if resized else []),
+        + ([(resized_layer, f"resized by the ECO ({len(resized)})")] if resized else [])
+        + ([(used_layer, f"used spare ({len(used_marks)})"), (wire_layer, "their nets")] if used else []),
         [(pin_layers[label], f"pins {label} ({pin_counts.get(label, 0)})") for label, _, _ in INTERFACES],
     ]
     row = 6.5

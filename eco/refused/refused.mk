@@ -124,7 +124,7 @@ REFUSED_PICTURE ?= runs/eco_refused.png
 
 refused-picture:
 	$(call need_inputs,refused-picture,$(REFUSED_FINAL_DEF) $(SPARE_FINAL_DEF) $(PICTURE_LEFS))
-	@$(KLAYOUT_PYTHON) scripts/layout_picture.py --def $(REFUSED_FINAL_DEF) --start $(SPARE_FINAL_DEF) \
+	@$(KLAYOUT_PYTHON) scripts/layout_picture.py --def $(REFUSED_FINAL_DEF) --start $(SPARE_FINAL_DEF) --used $(REFUSED_USED) \
 		--lef $(PICTURE_LEFS) --commit $(LAYOUT_COMMIT) --output $(REFUSED_PICTURE)
 
 # Read-back of the 1.3 views, against the 1.0 abstract that the top was built on
