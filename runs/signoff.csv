@@ -17,6 +17,24 @@ idetx,synth_cells,48847
 idetx,throughput_margin_beats,639
 idetx,timed_endpoints,58348
 idetx,wire_length_um,628706
+idetx_refused,bench_egress_beats,3002
+idetx_refused,bench_empty_queue_latency_cycles,10
+idetx_refused,bench_macs,639
+idetx_refused,bench_window_cycles,3002
+idetx_refused,cell_area_um2,10237.1
+idetx_refused,core_area_um2,43559.8
+idetx_refused,die_area_um2,43672.6
+idetx_refused,excepted_endpoints,3963
+idetx_refused,exceptions,30
+idetx_refused,hold_slack_ns,0.01354
+idetx_refused,max_delays_ns,15.909
+idetx_refused,period_ns,0.909
+idetx_refused,power_mw,68.3349
+idetx_refused,setup_slack_ns,0.064245
+idetx_refused,synth_cells,49137
+idetx_refused,throughput_margin_beats,639
+idetx_refused,timed_endpoints,58448
+idetx_refused,wire_length_um,635612
 idetx_spare,bench_egress_beats,3002
 idetx_spare,bench_empty_queue_latency_cycles,10
 idetx_spare,bench_macs,639
