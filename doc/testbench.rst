@@ -354,3 +354,42 @@ Not checked in release 1.1
 * The reset value of the core's active ``tee``. A mutant that resets it to 1 passes every run, because every stream leaves a core reset disabled and the ring node sends ``STREAM_CFG`` again, with its ``tee`` bit, before the stream can send. No port shows what the reset left in the core's copy.
 * The open group case of ``test=tee`` relies on the framer holding few TLPs (a pick queue of two in this RTL). If a later RTL holds more, the case fails with a message instead of passing without testing an open group.
 * ``test=ring`` never sends a TLP with T set (T was clear on all 221 of its IDE TLPs in the sign-off run above).
+
+Release 1.3
+-----------
+
+Release 1.3 adds ``STATUS.write_refused`` and reports version 8'h03 in ``ID``. Its bench is the release 1.1 bench with ``eco/refused/bench.patch``, which ``make refused-sources`` applies after the 1.1 patches to copies in ``build/eco/refused/src``. You run one test with ``make sim SIM_DESIGN=eco/refused/design.json TEST=NAME``, and ``make bench-refused`` runs sign-off's design and bench checks on it. The patch was written from the interface specification without the RTL patch.
+
+Changes to the model
+~~~~~~~~~~~~~~~~~~~~
+
+* The ring model expects version 8'h03 and judges bit 4 of every ``STATUS`` read: set by each write answered with status 3, cleared by a ``STATUS`` write with bit 4 set and by the ring reset, and kept through a core reset.
+* The ring model takes the write queue as empty after a ring reset, as the specification says, where it had left the count unknown.
+* The ring step can hold requests until a chosen edge (E4 of a ring reset, E1 in test mode, the first edges at which ``core_in_reset`` can read 0 again, or the edge at which the ring node acts on a core reset), and the run checks that each case landed on its edge.
+
+The run test=refused
+~~~~~~~~~~~~~~~~~~~~
+
+``design.json`` runs it with ``tee`` as ``+test=tee,refused``, because sign-off takes at most twelve runs. Its cases:
+
+* ``ID`` reads version 8'h03.
+* The queue of 8 filled on an idle node, then writes that alternate with ``STATUS`` reads; the read after the first refusal reads 1.
+* ``CNT_LOAD_LO`` and then ``CNT_LOAD_HI`` at the edge after a ``CNT_LOAD``: status 3, the bit set at the next read, the register and the loaded counter unchanged.
+* Counter reads answered with status 3, writes answered with status 2 and 0, packets of other nodes and answers of this node passing by, each with the bit clear and with it set, leave it unchanged.
+* Under TLP traffic with other ring writes in flight: 14 queued writes, at least one refused, and both load value writes refused behind a load that waits behind two writes.
+* A core reset of 32 cycles under traffic keeps bits 4 and 0 set. A ``STATUS`` write of 0 changes neither, and a write of every bit but bit 4 clears only bit 0.
+* During a long core reset 8 writes are accepted. With the queue full, a refusal followed by a clear at the next edge leaves the bit clear, and a clear followed by a refusal leaves it set. The writes at the first two edges after ``core_in_reset`` falls are refused.
+* A second core reset while the queue is still full: the write at the edge where the ring node acts is refused, and the next write is accepted.
+* A ring reset under traffic with the bit set and three writes in flight: a ``STATUS`` read at E4 reads 0. Then ``CNT_LOAD`` at E4 and ``CNT_LOAD_LO`` at E5, refused, and the read at E6 reads 1.
+* A refusal at the edge that samples ``ring_rst_n`` low answers status 3, and the bit reads 0 at E4.
+* In test mode the bit reads 0 at E1, and ``CNT_LOAD`` at E1 with ``CNT_LOAD_HI`` at E2 gives a refusal that the read at E3 shows.
+
+The run takes about 2 s in the four-state simulator and 0.2 s in Verilator. It failed on 12 of 13 wrong ring nodes made for the purpose: the bit not set by a load value refusal, by a queue refusal or while the core is in reset, set by a status 3 read or a status 2 write or one edge late, cleared by a core reset, by any ``STATUS`` write or on bit 0, kept through a ring reset, not set at the edge where a core reset acts, and version 8'h02.
+
+Not checked in release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A refusal that takes priority over the ring reset's clear passes every run. No write can be refused at the edges at which the ring logic is in reset, and the set at the edge that samples ``ring_rst_n`` low is cleared at the next edge, which answers nothing.
+* The random runs never refuse a write, so they read the bit only while it is clear.
+* Queue refusals under normal traffic are not tied to an edge, since the specification does not say how fast the queue drains. Those cases ask for at least one refusal, and the exact edges come from queues filled during a core reset or from a waiting load.
+* A write answered with status 1 is not tested, since only counter reads get status 1.

@@ -276,3 +276,23 @@ Each row is one run of the flow. Figures are at SS with ideal clocks until the c
      - 0
      - 62,259 (1.2)
      - Whole sign-off from a clean checkout
+   * - release 1.3 metal-only change on 14 spares, first whole sign-off (every check but the run record)
+     - 6d5d4fd
+     - GDS, every sign-off check
+     - +64.2
+     - 0
+     - +13.5
+     - not recorded
+     - 0
+     - 62,259 (14 spares in use)
+     - Metal-only change of release 1.3
+   * - release 1.3, sign-off with --record, own checks, views, proofs
+     - 6d5d4fd
+     - GDS, every sign-off check, own checks, views, equivalence
+     - +64.2
+     - 0
+     - +13.5
+     - not recorded
+     - 0
+     - 62,259 (14 spares in use)
+     - Metal-only change of release 1.3
