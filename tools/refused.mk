@@ -101,18 +101,19 @@ eqcheck-final-refused: $(REFUSED_FINAL_DEF)
 
 equivalence-final-refused: eqcheck-final-refused
 
-# The same proof on a copy of the 1.3 netlist whose spare inverter on the clear
-# takes data bit 3 in place of bit 4: eqcheck must answer NOT-EQUIVALENT
+# The same proof on a copy of the 1.3 netlist whose spare inverter ahead of bit 0 of
+# the answer takes the old D net of bit 1: eqcheck must answer NOT-EQUIVALENT
 EQ_FINAL_REFUSED_BAD_DIR = $(shell realpath -m $(REFUSED_DIR)/eqcheck_final_bad)
-EQ_REFUSED_BAD_EDIT := $(EQ_REFUSED_NAMES) | $(PYTHON) tests/cases/equivalence_refused_bad/wrong_bit.py
+EQ_REFUSED_BAD_CASE ?= answer
+EQ_REFUSED_BAD_EDIT = $(EQ_REFUSED_NAMES) | $(PYTHON) tests/cases/equivalence_refused_bad/wrong_bit.py --case $(EQ_REFUSED_BAD_CASE)
 
 .PHONY: equivalence-final-refused-bad eqcheck-final-refused-bad eqcheck-final-refused-run-bad
 
 eqcheck-final-refused-bad: $(REFUSED_FINAL_DEF)
 	@mkdir -p $(REFUSED_LOGS)
-	@status=0; $(MAKE) --no-print-directory eqcheck-final-refused-run-bad > $(REFUSED_LOGS)/eqcheck_final_bad.log 2>&1 || status=$$?; \
-	tail -3 $(REFUSED_LOGS)/eqcheck_final_bad.log; \
-	if ! grep -q 'wrong_bit: the clear now takes' $(REFUSED_LOGS)/eqcheck_final_bad.log; then echo "equivalence-final-refused-bad: FAIL (the netlist was not edited)"; exit 1; fi; \
+	@status=0; $(MAKE) --no-print-directory eqcheck-final-refused-run-bad > $(REFUSED_LOGS)/$(notdir $(EQ_FINAL_REFUSED_BAD_DIR)).log 2>&1 || status=$$?; \
+	tail -3 $(REFUSED_LOGS)/$(notdir $(EQ_FINAL_REFUSED_BAD_DIR)).log; \
+	if ! grep -q 'wrong_bit: the spare inverter to' $(REFUSED_LOGS)/$(notdir $(EQ_FINAL_REFUSED_BAD_DIR)).log; then echo "equivalence-final-refused-bad: FAIL (the netlist was not edited)"; exit 1; fi; \
 	if [ $$status -ne 0 ] && grep -q 'Verdict: NOT-EQUIVALENT' $(EQ_FINAL_REFUSED_BAD_DIR)/eqcheck.log; then echo "equivalence-final-refused-bad: PASS (the check failed)"; \
 	else echo "equivalence-final-refused-bad: FAIL (the check exited $$status)"; exit 1; fi
 
@@ -120,3 +121,12 @@ eqcheck-final-refused-run-bad:
 	$(call run_eqcheck,$(REFUSED_FINAL_NETLIST),$(EQ_FINAL_REFUSED_BAD_DIR),$(EQ_REFUSED_BAD_EDIT),$(REFUSED_DESIGN_FILES),$(REFUSED_SYNTH_DIR)/stages)
 
 equivalence-final-refused-bad: eqcheck-final-refused-bad
+
+# A probe outside make signoff: the clear takes data bit 3 in place of bit 4. The two
+# differ only after a refused write and a STATUS write, so the search must go deep;
+# NOT-EQUIVALENT within the budget passes.
+.PHONY: equivalence-refused-clear-probe
+
+equivalence-refused-clear-probe:
+	$(MAKE) --no-print-directory eqcheck-final-refused-bad EQ_REFUSED_BAD_CASE=clear \
+		EQ_FINAL_REFUSED_BAD_DIR=$(shell realpath -m $(REFUSED_DIR)/eqcheck_clear_probe)
