@@ -361,6 +361,6 @@ Sign-off of 1.3
 
 ``signoff/idetx_refused.toml`` has the locked limits of ``signoff/idetx_refused.limits.toml`` and the 1.3 sources and synthesis as its design. Its ``[frozen]`` table starts from the routed 1.2 DEF and keeps ``base_layers``, ports, pins, pin order, outline, placement, netlist and clock tree. The 14 used spares and the 3 registers whose pins move are listed under ``except``, each with its reason, by ``make refused-except`` from the patch record. Its goals allow no cell added, removed, resized or moved, at most 90 nets rerouted (the patch moves pins on 30 nets, and in 1.2 the router took up about two neighbours of each changed net again), setup at func SS of at least +60.7 ps and hold at FF of at least +13.5 ps.
 
-The project's own proof of the routed netlist runs against the 1.3 RTL on a copy of the netlist in which each used spare flop bears the name of the register that it implements (``eco/refused/name_registers.py``). The name changes nothing in the function, and under the spare's name the proof's search had found no answer after an hour. Its bad case is the 1.3 netlist with the inverter of data bit 4, which feeds the clear, moved to data bit 3.
+The project's own proof of the routed netlist runs against the 1.3 RTL on a copy of the netlist in which each used spare flop bears the name of the register that it implements (``eco/refused/name_registers.py``). The name changes nothing in the function, and under the spare's name the proof's search had found no answer when it was stopped after 35 minutes of its hour. Its bad case is the 1.3 netlist with the spare inverter ahead of bit 0 of the answer moved to the old ``D`` net of bit 1, which the proof rejects in under two minutes. The same netlist with the inverter of data bit 4, which feeds the clear, moved to data bit 3 differs only after a refused write and a ``STATUS`` write. A probe of it (``make equivalence-refused-clear-probe``) ended without a verdict when its search used up its share of the hour at 2,294 s, with no trace that tells the netlist from the RTL.
 
 The own check ``masks`` compares the 1.2 and 1.3 GDS layer by layer and lists the layers that differ, which are the masks to cut. It fails if any layer below V1 differs.

@@ -205,7 +205,7 @@ A fix made on 1.2 or a later layout changes only the wires and vias of V1 and M2
 3. Take each used input off its island's tie net and connect it, and connect the spare's output. A spare register takes its clock from the nearest leaf net of its clock and ``SE`` from that leaf's ``scan_en`` branch, and enters the chain ahead of its nearest neighbour, with the chain report updated. Inputs left unused stay on the tie net. A register that needs a reset builds it into its ``D`` logic, because no spare flop has a reset pin.
 4. Remove the wires of every net whose pins changed and route them again incrementally, without removing the fillers, and stop if any cell moved.
 5. Sign off with a configuration of its own that starts ``[frozen]`` from the routed DEF of the layout that it changes and keeps ``base_layers`` with ports, pins, pin order, outline, placement, netlist and clock tree. List the used spares and the cells whose pins move under ``except``, written from the patch record. Its goals hold cells added, removed, resized and moved to 0.
-6. For the project's own proof, name each used spare flop as its register in the proof's copy of the netlist. Under the spare's name the search found no answer in an hour.
+6. For the project's own proof, name each used spare flop as its register in the proof's copy of the netlist. Under the spare's name the search had found no answer when it was stopped after 35 minutes.
 7. Run ``make masks`` and put the masks to cut in the release note.
 
 The own check ``spare-islands`` takes the committed list of used spares (``SPARE_USED``). Each listed spare must be connected exactly as listed, and every other spare stays on its tie net with its output open (Own checks, section Spare islands).
@@ -213,7 +213,7 @@ The own check ``spare-islands`` takes the committed list of used spares (``SPARE
 Closed
 ~~~~~~
 
-On the layout of 6d5d4fd, a whole sign-off run of ``signoff/idetx_refused.toml`` passed every check but the run record, which was then written with ``--record`` (run record "Metal-only change of release 1.3"). The ``[frozen]`` check passes on base layers, ports, pins, pin order, outline, placement, netlist and clock tree, with the 14 used spares and 3 rewired registers listed, and the goals hold: no cell added, removed, resized or moved, 30 nets rerouted (at most 90), setup at func SS +64.2 ps (at least +60.7 ps) and hold at func FF +13.5 ps (at least +13.5 ps). Sign-off's ``equiv`` (against the 1.3 synthesis) and ``rtl`` (against the 1.3 RTL) pass, and the project's proof gives EQUIVALENT and rejects the netlist with the clear on data bit 3. The own checks pass, ``spare-islands`` with the used list and ``masks`` included, and the 1.3 views read back with the 1.0 abstract.
+On the layout of 6d5d4fd, a whole sign-off run of ``signoff/idetx_refused.toml`` passed every check but the run record, which was then written with ``--record`` (run record "Metal-only change of release 1.3"). The ``[frozen]`` check passes on base layers, ports, pins, pin order, outline, placement, netlist and clock tree, with the 14 used spares and 3 rewired registers listed, and the goals hold: no cell added, removed, resized or moved, 30 nets rerouted (at most 90), setup at func SS +64.2 ps (at least +60.7 ps) and hold at func FF +13.5 ps (at least +13.5 ps). Sign-off's ``equiv`` (against the 1.3 synthesis) and ``rtl`` (against the 1.3 RTL) pass, and the project's proof gives EQUIVALENT and rejects the netlist with bit 0 of the answer taken from bit 1. The own checks pass, ``spare-islands`` with the used list and ``masks`` included, and the 1.3 views read back with the 1.0 abstract.
 
 The checks with nothing to judge are those of 1.2: ``antenna``, ``rebuilt``, ``levels`` and ``faults``, for the same reasons.
 
@@ -230,7 +230,9 @@ Every open item of 1.2 stays open for 1.3, apart from the two closed above. Thes
    * - the patch logic is written by hand
      - ``eco/patch.py`` proves it and places it, but it does not derive it. The resynthesized cones mapped onto 101 spare gates, so a later change must be written the same way.
    * - the project's proof reads the spare flop under its register's name
-     - The name changes nothing in the function, and sign-off's ``equiv`` and ``rtl`` compare the netlist as routed, but the project's proof of the netlist as routed found no answer in an hour.
+     - The name changes nothing in the function, and sign-off's ``equiv`` and ``rtl`` compare the netlist as routed, but the project's proof of the netlist as routed had found no answer when it was stopped after 35 minutes.
+   * - the project's proof is not seen to catch a wrong clear of ``write_refused``
+     - With the spare inverter that feeds the clear moved from data bit 4 to bit 3, the proof ended without a verdict after 2,294 s and with no trace, since the two differ only after a refused write and a ``STATUS`` write. The bad case of ``make signoff`` is therefore a wrong bit of the answer, which it rejects. The testbench checks the clear on bit 4 alone.
    * - ``write_refused`` is seen at the ports only after a refusal
      - Its set at the edge that samples ``ring_rst_n`` low is cleared at the next edge, which answers nothing, so the testbench checks only the status 3 answer there. A refusal that wins over the ring reset's clear would pass every run, since no write is refused while the ring logic is in reset.
    * - the random runs never refuse a write

@@ -162,7 +162,7 @@ What failed on the way
 
 - The resynthesized cones did not map onto the spares. The first run of ``eco/patch.py`` against the 1.2 netlist took two framer endpoints as changed, because ABC's sweep left them open, and its cones came to 93 cells, which ABC mapped onto 124 spare gates. With single SAT proofs of the open pairs (``--prove-each``, which then proved the framer endpoints equal), the changed cones came to 66 cells and 101 spare gates, 38 of them AND2, and the run stopped with no AND2 left. The patch logic was then written by hand in 13 gates.
 - The project's proof of the routed netlist, with the spare under its own name, had no answer after 35 minutes of its hour's budget and was stopped. With the spare flop named as its register it gave EQUIVALENT in about two minutes.
-- The bad case that the plan named, the clear taken from data bit 3, differs from the RTL only after a refused write and a ``STATUS`` write, and the proof's search had found no answer after 23 minutes of its hour's budget when this record was written. The bad case in ``make signoff`` is therefore the wrong bit of the answer, which the proof rejects. ``make equivalence-refused-clear-probe`` runs the data bit 3 case outside ``make signoff``.
+- The bad case that the plan named, the clear taken from data bit 3, differs from the RTL only after a refused write and a ``STATUS`` write, and the proof ended without a verdict when its search used up its share of the hour at 2,294 s, with no trace that tells the netlist from the RTL. The bad case in ``make signoff`` is therefore the wrong bit of the answer, which the proof rejects. ``make equivalence-refused-clear-probe`` runs the data bit 3 case outside ``make signoff``.
 - The planned number of rerouted nets was written into the configuration after the first run of the layout stage and before the first sign-off run. The stage's log had counted the nets whose pins moved (30), and the goal of 90 was set from that count and the factor of 1.2.
 - While the masks check was written, a test of its bad case overwrote the 1.2 GDS in the working build. It was restored from the merged GDS that the flow copies to it, and the release run rebuilt every GDS from a clean checkout.
 

@@ -104,5 +104,5 @@ The test command is `make ci`.
 - Release 1.2: the slowest 1.0 nets that get twice the spacing are chosen on the project's timer and kept where the trial route did not grow, while the 0.4 ps that coupling took from the 1.0 worst path in 1.1 was seen only by sign-off's timing.
 - Release 1.2: software cannot tell it from 1.1, because `ID` reads version 8'h02 in both. Release 1.3 reads 8'h03.
 - Release 1.3: the patch logic is written by hand and proved by `eco/patch.py`, which does not derive it: the resynthesized cones mapped onto 101 spare gates where 13 serve.
-- Release 1.3: the project's proof reads the used spare flop under its register's name, because under the spare's name it had no answer in 35 minutes. Its bad case moves the spare inverter ahead of bit 0 of the answer to bit 1's net and is rejected. The case that moves the clear to data bit 3 (`make equivalence-refused-clear-probe`, outside `make signoff`) differs only after a refused write and a `STATUS` write, and its first run had no answer after 23 minutes of its hour's budget.
+- Release 1.3: the project's proof reads the used spare flop under its register's name, because under the spare's name it had no answer in 35 minutes. Its bad case moves the spare inverter ahead of bit 0 of the answer to bit 1's net and is rejected. The case that moves the clear to data bit 3 (`make equivalence-refused-clear-probe`, outside `make signoff`) differs only after a refused write and a `STATUS` write, and it ended without a verdict after 2,294 s and with no trace.
 - Release 1.3: the testbench cannot see `write_refused` set at the edge that samples `ring_rst_n` low, which the next edge clears, and its random runs never refuse a write (testbench guide and release note, section Release 1.3).
