@@ -90,7 +90,7 @@ $(eval $(call view_rules,$(REFUSED_VIEWS_DIR),$(REFUSED_FINAL_ODB),$(REFUSED_FIN
 
 # The routed 1.3 netlist against the 1.3 RTL, with the stages of the 1.3 synthesis as hints.
 # Each used spare flop is named in the proof's copy as the register that it implements,
-# which the search did not find in an hour under the spare's name.
+# which the search had not proved when it was stopped after 35 minutes under the spare's name.
 EQ_FINAL_REFUSED_DIR = $(shell realpath -m $(REFUSED_DIR)/eqcheck_final)
 EQ_REFUSED_NAMES := $(PYTHON) eco/refused/name_registers.py $(REFUSED_USED)
 
