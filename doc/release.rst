@@ -213,6 +213,8 @@ The own check ``spare-islands`` takes the committed list of used spares (``SPARE
 Closed
 ~~~~~~
 
+``make signoff`` builds 1.0, makes the 1.1 ECO, the 1.2 stage and the 1.3 change, and runs the sign-off command, the own checks and the equivalence proof of the routed netlist on each release, then the clock slack of 1.2 and 1.3, the views and read-back of all four and every bad case. In the release run of 36628eb (run record "Whole sign-off from a clean checkout", section Release 1.3) all four sign-offs gave SIGNOFF PASS under the release bars, 1.0, 1.1 and 1.2 were rebuilt byte for byte, and all 21 bad cases were rejected.
+
 On the layout of 6d5d4fd, a whole sign-off run of ``signoff/idetx_refused.toml`` passed every check but the run record, which was then written with ``--record`` (run record "Metal-only change of release 1.3"). The ``[frozen]`` check passes on base layers, ports, pins, pin order, outline, placement, netlist and clock tree, with the 14 used spares and 3 rewired registers listed, and the goals hold: no cell added, removed, resized or moved, 30 nets rerouted (at most 90), setup at func SS +64.2 ps (at least +60.7 ps) and hold at func FF +13.5 ps (at least +13.5 ps). Sign-off's ``equiv`` (against the 1.3 synthesis) and ``rtl`` (against the 1.3 RTL) pass, and the project's proof gives EQUIVALENT and rejects the netlist with bit 0 of the answer taken from bit 1. The own checks pass, ``spare-islands`` with the used list and ``masks`` included, and the 1.3 views read back with the 1.0 abstract.
 
 The checks with nothing to judge are those of 1.2: ``antenna``, ``rebuilt``, ``levels`` and ``faults``, for the same reasons.

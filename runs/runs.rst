@@ -296,3 +296,13 @@ Each row is one run of the flow. Figures are at SS with ideal clocks until the c
      - 0
      - 62,259 (14 spares in use)
      - Metal-only change of release 1.3
+   * - release run of 36628eb: make signoff from a clean checkout
+     - 36628eb
+     - GDS of the four releases, every sign-off check of each, own checks, proofs, views, bad cases
+     - +64.2 (1.3), +64.2 (1.2), +29.7 (1.1), +60.7 (1.0)
+     - 0
+     - +13.5
+     - not recorded
+     - 0
+     - 62,259 (1.3)
+     - Whole sign-off from a clean checkout

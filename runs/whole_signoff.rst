@@ -335,7 +335,7 @@ All three sign-offs gave SIGNOFF PASS: 29 checks for 1.0 (N/A: frozen, antenna, 
      - 247, 58, 0, 0; 648
      - 601, 0, 14, 0; 313
    * - leakage, total power
-     - 2.8824 mW, 68.33 mW
+     - 2.8824 mW, 68.29 mW
      - 2.8823 mW, 68.33 mW
      - 2.8825 mW, 68.33 mW
    * - static drop, worst rail
@@ -344,3 +344,52 @@ All three sign-offs gave SIGNOFF PASS: 29 checks for 1.0 (N/A: frozen, antenna, 
      - 2.64%
 
 The landing checks on a fresh clone of cbd1b36 (``.ci/run`` with an empty ``HOME``) passed all twelve steps in 388 s, while this run was going on beside them.
+
+Release 1.3
+-----------
+
+``make signoff`` ran from a fresh clone of commit 36628eb placed beside the locked limits, with an empty ``HOME``, and the release bars on all four sign-offs. After 1.0, the 1.1 ECO and the 1.2 stage, as in the run of cbd1b36, it proved the 1.3 patch logic and placed it on the spares, checked the committed list of used spares and the ``[frozen]`` exceptions against the patch record, made the 1.3 layout on the routed 1.2 database, and ran the 1.3 sign-off, its own checks with ``spare-islands`` on the used list and ``masks``, the proof of the routed 1.3 netlist and the clock slack of 1.2 and 1.3. Last came the views of the four releases and their read-back, and the 21 bad cases. The run took 130 minutes, with the landing checks running beside it for the first seven, and it exited 0.
+
+All four sign-offs gave SIGNOFF PASS: 29 checks for 1.0 (N/A: frozen, antenna, rebuilt, levels, faults) and 30 each for 1.1, 1.2 and 1.3 (N/A: antenna, rebuilt, levels, faults), each with its locked limits and run record compared (20 of 20 figures each). The final DEFs are byte for byte those of the recorded layouts: 1.0 MD5 a16f9a0b96cdca048023bb6d85d8e220, 1.1 MD5 1477e0ab07330e63d6b3bbd51100978c and 1.2 MD5 91c6fbb4d2c5b58f2a9a9b84c24ac6da, as in the run of cbd1b36, so the miter order of ``eco/patch.py`` left 1.1 and 1.2 unchanged, and 1.3 MD5 f4f38d8b97016b75c344b5e858f1d677 (the layout of 6d5d4fd). The own checks passed 9, 9, 10 and 11, the four proofs of the routed netlists answered EQUIVALENT, the views of the four releases read back with 0 failures and the abstracts of 1.1, 1.2 and 1.3 equal that of 1.0 in all 1,457 pins, the size and the 26 obstruction shapes, and all 21 bad cases were rejected. ``make masks`` listed M2 to M7 and V1 to V6 as the masks to cut and no layer below V1. The per-clock slack of 1.2 and 1.3 equals the table of the run record "Metal-only change of release 1.3". The short report is in ``excerpts/signoff_36628eb.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0
+     - 1.1
+     - 1.2
+     - 1.3
+   * - setup at func SS
+     - +60.7 ps
+     - +29.7 ps
+     - +64.2 ps
+     - +64.2 ps
+   * - hold at func FF
+     - +13.5 ps
+     - +13.5 ps
+     - +13.5 ps
+     - +13.5 ps
+   * - routed cells
+     - 61,469
+     - 61,658
+     - 62,259
+     - 62,259
+   * - cells added, removed, resized, moved; nets rerouted
+     -
+     - 247, 58, 0, 0; 648
+     - 601, 0, 14, 0; 313
+     - 0, 0, 0, 0; 30
+   * - leakage, total power
+     - 2.8824 mW, 68.29 mW
+     - 2.8823 mW, 68.33 mW
+     - 2.8825 mW, 68.33 mW
+     - 2.8825 mW, 68.33 mW
+   * - static drop, worst rail
+     - 2.64%
+     - 2.64%
+     - 2.64%
+     - 2.64%
+
+The landing checks on a fresh clone of 36628eb (``.ci/run`` with an empty ``HOME``) passed all thirteen steps in 444 s, while this run was going on beside them.
+

@@ -12,10 +12,10 @@ There are four releases, and all are products.
 
 - **Release 1.0**, commit 6cd5424, is **signed off**. `make signoff` from a clean checkout of 6cd5424 gave SIGNOFF PASS under the release bars, with every own check, the equivalence of the routed netlist, the read-back of the views and every bad case passing (run record "Whole sign-off from a clean checkout", section Release 1.0, excerpt `runs/excerpts/signoff_6cd5424.txt`). RTL is frozen at commit 6db72fb with the side of the L fixed at S = 208.98 um, and the layout is the one first built at commit 16339fa.
 - **Release 1.1** sends the T bit of the IDE prefix from the new stream setting `tee` and reads ID version 8'h02. It is an ECO on the routed 1.0 database (`make eco`, the ECO guide `doc/eco.rst`), with the RTL and testbench changes as patches in `eco/tee` and its own sign-off configuration, `signoff/idetx_tee.toml`. It is **signed off** at commit e81406f: `make signoff` from a clean checkout of e81406f gave SIGNOFF PASS under the release bars for `signoff/idetx.toml` and `signoff/idetx_tee.toml`, with every own check, both equivalence proofs, the read-back of both sets of views and every bad case passing (run record "Whole sign-off from a clean checkout", section Release 1.1, excerpt `runs/excerpts/signoff_e81406f.txt`).
-- **Release 1.2** is the database for masks: the 1.1 function with 544 spare cells and 34 tie cells in 34 islands for metal-only changes, and the setup margin of 1.0 taken back (`make spare`, the ECO guide, sections Release 1.2 spare cells and Release 1.2 setup recovery; `signoff/idetx_spare.toml`). It is **signed off** at commit cbd1b36: `make signoff` from a clean checkout of cbd1b36 rebuilt 1.0 and 1.1 byte for byte, made the 1.2 stage, and gave SIGNOFF PASS under the release bars for all three configurations, with the run records compared, every own check of the three layouts (`spare-islands` included), the three equivalence proofs, the read-back of the three sets of views and all sixteen bad cases passing (run record "Whole sign-off from a clean checkout", section Release 1.2, excerpt `runs/excerpts/signoff_cbd1b36.txt`). Its layouts, RTL and sign-off configurations are unchanged since cbd1b36.
-- **Release 1.3** adds `STATUS.write_refused`, set by every ring write answered with status 3, and reads ID version 8'h03. It is a metal-only change on the routed 1.2 database made from 14 of its spares, with no cell added, removed, resized or moved and no layer below V1 changed (`make refused`, the ECO guide, section Release 1.3 metal-only change; `signoff/idetx_refused.toml`). On the layout of 6d5d4fd, `signoff run signoff/idetx_refused.toml --record` gave SIGNOFF PASS with 29 checks passed, and the own checks (`spare-islands` with the used list and `masks` included), the project's proof and the read-back of the views passed (run record `runs/eco_refused.rst`). The twelve masks to cut are M2 to M7 and V1 to V6.
+- **Release 1.2** is the database for masks: the 1.1 function with 544 spare cells and 34 tie cells in 34 islands for metal-only changes, and the setup margin of 1.0 taken back (`make spare`, the ECO guide, sections Release 1.2 spare cells and Release 1.2 setup recovery; `signoff/idetx_spare.toml`). It is **signed off** at commit cbd1b36: `make signoff` from a clean checkout of cbd1b36 rebuilt 1.0 and 1.1 byte for byte, made the 1.2 stage, and gave SIGNOFF PASS under the release bars for all three configurations, with the run records compared, every own check of the three layouts (`spare-islands` included), the three equivalence proofs, the read-back of the three sets of views and all sixteen bad cases passing (run record "Whole sign-off from a clean checkout", section Release 1.2, excerpt `runs/excerpts/signoff_cbd1b36.txt`). The layouts of 1.0, 1.1 and 1.2 are unchanged since then, and the release run of 1.3 below rebuilt them byte for byte.
+- **Release 1.3** adds `STATUS.write_refused`, set by every ring write answered with status 3, and reads ID version 8'h03. It is a metal-only change on the routed 1.2 database made from 14 of its spares, with no cell added, removed, resized or moved and no layer below V1 changed (`make refused`, the ECO guide, section Release 1.3 metal-only change; `signoff/idetx_refused.toml`). It is **signed off** at commit 36628eb: `make signoff` from a clean checkout of 36628eb rebuilt 1.0, 1.1 and 1.2 byte for byte, made the 1.3 change, and gave SIGNOFF PASS under the release bars for all four configurations, with the run records compared, every own check of the four layouts (`spare-islands` with the used list and `masks` included), the four equivalence proofs, the read-back of the four sets of views and all 21 bad cases passing (run record "Whole sign-off from a clean checkout", section Release 1.3, excerpt `runs/excerpts/signoff_36628eb.txt`; the change itself in `runs/eco_refused.rst`). The twelve masks to cut are M2 to M7 and V1 to V6, and no layer below V1 changes. Later commits add the records of that run and correct documents only.
 
-The release note, `doc/release.rst`, lists the deliverables of each release and what stays open. The 1.0 figures come from the release run of 6cd5424, the 1.1 figures from the `--record` run on the 1.1 layout of db521aa, the 1.2 figures from the `--record` run on the 1.2 layout of 9635f9d and its own checks, and the 1.3 figures from the `--record` run on the 1.3 layout of 6d5d4fd and its own checks. The release run of cbd1b36 rebuilt the first three layouts byte for byte and gave the same figures. Spare and tie cells are counted apart from the function's cells.
+The release note, `doc/release.rst`, lists the deliverables of each release and what stays open. The 1.0 figures come from the release run of 6cd5424, the 1.1 figures from the `--record` run on the 1.1 layout of db521aa, the 1.2 figures from the `--record` run on the 1.2 layout of 9635f9d and its own checks, and the 1.3 figures from the `--record` run on the 1.3 layout of 6d5d4fd and its own checks. The release runs of cbd1b36 and 36628eb rebuilt the layouts byte for byte and gave the same figures. Spare and tie cells are counted apart from the function's cells.
 
 | target | limit | 1.0 measured | 1.1 measured | 1.2 measured | 1.3 measured | run |
 |---|---|---|---|---|---|---|
@@ -95,7 +95,7 @@ The test command is `make ci`.
 - LVS traces the GDS's metal and vias to every cell pin and finds no open or short, but extracts no device, because the kit has no LVS deck.
 - Sign-off's comparison of the final netlist with the RTL leaves 1,169 of its 43,911 compare points to 20,000 random cycles in 1.0, and 1,181 of 43,980 in 1.1. All are framer registers: in 1.0, 507 of the skid buffer, 502 of the egress register, 128 of `align_fold` and 32 of the PCRC state; in 1.1, 512, 509, 128 and 32. The equivalence proof that `make signoff` runs on the routed netlist, and the landing checks on the placed netlist, compare every output except `scan_out` and every register file pin of the netlist with the RTL from reset, with registers not paired one to one, and cover the behaviour of those registers at the outputs. Both proofs hold `scan_en` at 0.
 - Paths through the register files, power and IR drop rest on the kit's typical-only register file view, derated by 10%, so they are estimates.
-- The landing checks (`make ci`, twelve steps with coverage and mutants of 1.0, the bench of 1.1 and the lock and design of 1.2) took 388 s on a clean clone of cbd1b36 with an empty home folder, against the 20 minutes they aim at.
+- The landing checks (`make ci`, thirteen steps with coverage and mutants of 1.0, the benches of 1.1 and 1.3 and the lock and design of 1.2) took 444 s on a clean clone of 36628eb with an empty home folder, beside the release run, against the 20 minutes they aim at.
 - The placed size is 61,469 cells at 4 streams against 48,000 planned; the classifier and the framer are over their estimates (see the plan, section Size).
 - The scan chains are stitched and shifted, but no ATPG has been run and no pattern set is delivered.
 - Release 1.1: the setup margin at SS fell from +60.7 ps to +29.7 ps. The worst path ends at `align_fold[33]` through five XOR stages that the patch copied from the resynthesized fold, and no setup repair ran on the new cells (run record "ECO of release 1.1"). Release 1.2 takes the margin back to +64.2 ps.
