@@ -9,12 +9,15 @@ NUM_CORES ?= 4
 EQCHECK_WALL_S ?= 3600
 
 FLOW_HOME ?= /opt/orfs/flow
-DESIGN := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["top"])')
-DESIGN_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-DESIGN_INCLUDES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json")).get("inc") or []))')
-DESIGN_DEFINES := $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")).get("defines") or {}; print(" ".join(f"{k}={v}" for k, v in (d.items() if isinstance(d, dict) else [(x, 1) for x in d])))')
-DESIGN_CLOCKS := $(shell $(PYTHON) -c 'import json; print(", ".join(repr(c["port"]) for c in json.load(open("design.json"))["clocks"]))')
-DESIGN_RESETS := $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(", ".join(r["port"] + ": " + str(int(r["active"] == "high")) for r in [d["reset"]] + (d.get("more_resets") or [])))')
+# The design and flow settings; the 1.2 GHz grade names its own
+DESIGN_JSON ?= design.json
+FLOW_CONFIG ?= flow/config.mk
+DESIGN := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
+DESIGN_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+DESIGN_INCLUDES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("inc") or []))')
+DESIGN_DEFINES := $(shell $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN_JSON)")).get("defines") or {}; print(" ".join(f"{k}={v}" for k, v in (d.items() if isinstance(d, dict) else [(x, 1) for x in d])))')
+DESIGN_CLOCKS := $(shell $(PYTHON) -c 'import json; print(", ".join(repr(c["port"]) for c in json.load(open("$(DESIGN_JSON)"))["clocks"]))')
+DESIGN_RESETS := $(shell $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(", ".join(r["port"] + ": " + str(int(r["active"] == "high")) for r in [d["reset"]] + (d.get("more_resets") or [])))')
 FUNC_SDC := constraints/idetx_func.sdc
 
 # Platform: the seven-layer stack where the Makefile includes stack/stack.mk, else the kit's own
@@ -59,7 +62,7 @@ SYNTH_ENV := SYNTH_TOP='$(DESIGN)' SYNTH_DIR='$(SYNTH_DIR)' SYNTH_THREADS='$(NUM
 
 # The flow's own make, with laypnr in place of openroad
 ORFS := env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(CURDIR)/$(FLOW_DIR) PLATFORM_DIR=$(FLOW_PLATFORM) \
+	DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(CURDIR)/$(FLOW_DIR) PLATFORM_DIR=$(FLOW_PLATFORM) \
 	OPENROAD_EXE=$(shell command -v $(LAYPNR)) NUM_CORES=$(NUM_CORES)
 
 comma := ,
@@ -72,7 +75,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
-FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl \
+FLOORPLAN_SCRIPTS := $(FLOW_CONFIG) flow/floorplan.tcl flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl \
 	flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_SCRIPTS := flow/scan_stitch.tcl flow/place_checks.tcl flow/stage_figures.tcl
 
@@ -91,7 +94,7 @@ gds: $(FINAL_GDS)
 
 # Synthesis
 $(SYNTH_DIR)/inputs.sha: $(PLATFORM_TARGET) FORCE
-	$(call stamp,design.json $(DESIGN_FILES) $(FUNC_SDC) tools/synth.tcl $(TECH_LEF),$(SYNTH_ENV) $(shell $(GATESYN) --version))
+	$(call stamp,$(DESIGN_JSON) $(DESIGN_FILES) $(FUNC_SDC) tools/synth.tcl $(TECH_LEF),$(SYNTH_ENV) $(shell $(GATESYN) --version))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha
 	@echo "synth: gatesyn tools/synth.tcl, log in $(SYNTH_DIR)/synth.log"
