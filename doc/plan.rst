@@ -256,3 +256,136 @@ Scan and clock gating
 ---------------------
 
 Every flop is a scan flop. There are 16 chains of about 800 flops, chains 0 to 14 on ``clk`` and chain 15 on ``ring_clk``, stitched by location after the first global placement. A synchronizer's first stage never ends a chain. Clock gates with their test enable on ``scan_en`` gate the counter bank, the metadata arrays, the configuration copies and the head registers.
+
+Release 2.0, the 1.2 GHz grade
+------------------------------
+
+The grade is the function of release 1.3 (the 1.0 RTL with the 1.1 and 1.3 changes) closed at 1.2 GHz, a period of 833 ps, in the same L and on the same signal pins and supply feed points, so that the top can take either grade in the same place. It is a new layout from synthesis with a full mask set. Every other target stands as for 1.x, apart from the static drop, which is held to 2.6% per rail (see Power at 1.2 GHz below), and the register file power of 1.64 mW at full load. ``ID`` reads version 8'h04.
+
+Timing of release 1.3 at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed 1.3 layout, timed at SS with the grade's constraints on the parasitics that sign-off extracted from the routed 1.3 layout (``make grade-timing``, run record "Release 1.3 at 833 ps"), has 10 failing endpoints in func and none in shift (+189 ps). Grouped by start and end bus, the groups under 30 ps are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - worst (ps)
+     - endpoints under 0 / under 30 ps
+     - stage
+   * - ``data_beat`` to ``align_fold``
+     - -11.8
+     - 4 / 44
+     - PCRC quarter fold: the fold input mux and seven XOR levels
+   * - ``stored_length`` to the stream configuration gates
+     - -4.1
+     - 4 / 4
+     - arbiter pick loop into the enable of a clock gate, whose clock arrives early and whose setup is 61 ps
+   * - ``data_fold_shift`` to ``align_fold``
+     - -2.6
+     - 1 / 4
+     - the select of the fold input mux
+   * - ``tl_hdr`` to ``tl_ready``
+     - -0.9
+     - 1 / 3
+     - port budget: the sub-stream decode of the header into the next ready
+   * - ``hdr_fetched`` to ``head_wait_reg``
+     - +3.7
+     - 0 / 2
+     - queue manager fetch row
+   * - ``crc_state`` to ``egress``
+     - +4.5
+     - 0 / 24
+     - PCRC insertion into the egress register
+   * - ``head_cost`` and ``fc_data_q`` to ``data_available``
+     - +8.2
+     - 0 / 9
+     - credit loop
+
+Period budget
+~~~~~~~~~~~~~
+
+With 27 ps of setup uncertainty and 5% on-chip variation, about 730 ps is left for logic at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget at 833 ps
+     - change for the grade
+   * - ``tl_*`` input to the ingress register
+     - 833 - 410 - 27 = 396 ps
+     - none for the registers behind one buffer; ``tl_hdr`` to ``tl_ready`` needs about 397 ps on the 1.3 layout and is closed by sizing and Vt, since its decode is the function at the port
+   * - flop to ``cph_*`` output, ``cph_ready`` input
+     - 833 - 320 - 27 = 486 ps
+     - none, the egress register sits at the pins
+   * - ``fc_*`` input to its register
+     - 833 - 500 - 27 = 306 ps
+     - none, one buffer and the flop
+   * - register file read to the payload read register
+     - 240 ps derated read and the bank mux, under 730 ps
+     - none
+   * - arbiter pick and credit check
+     - one cycle, under 730 ps
+     - none in the RTL, since the architecture fixes the loop; sizing and SLVT
+   * - stream configuration gates
+     - a gate's enable needs 61 ps of setup against 32 ps at a flop, and its clock arrives about 110 ps early
+     - RTL: the active configuration registers of each stream load with an enable on the free-running clock, so the pick loop ends at flops
+   * - PCRC fold
+     - seven XOR levels after the fold input mux
+     - RTL: fold the beat in eight 64-bit parts (six XOR levels) and add the eight in the next cycle, where the sum of eight parts (three XOR levels) stays shorter than the state's own recursion, which has 33 ps to spare
+   * - queue manager fetch row, PCRC insertion
+     - under 730 ps
+     - sizing and SLVT
+   * - hold into register file inputs
+     - 55 ps derated plus skew
+     - as 1.x, the register files are clocked higher in the tree
+
+The first placement of the grade's flow on the 1.3 RTL (``make fast-place``) had -32.2 ps, 25 of the 40 worst endpoints in ``align_fold``. It is within 5% of the period before the RTL changes. Both RTL changes keep every register's value at every cycle boundary that the ports can see, so the grade's RTL is proved equal to the 1.3 RTL with the version as the one listed difference.
+
+Vt and leakage
+~~~~~~~~~~~~~~
+
+Synthesis mixes LVT, RVT and SLVT, with LVT first so that flops and the clock tree are LVT. Synthesis at 833 ps of the 1.3 RTL chose 3.0% SLVT cells, and 1.3 has 3.6% after layout. The plan expects under 10% SLVT after repair, well inside the 32% limit, and a leakage of about 3 mW at TT against 2.88 mW for 1.3. SLVT is the first lever for the paths that stay tight after the RTL changes.
+
+Power at 1.2 GHz
+~~~~~~~~~~~~~~~~
+
+Release 1.3 takes 68.33 mW at 909 ps in sign-off, 2.88 mW of it leakage and 36.0 mW the register files at 1.5 mW. Every dynamic term scales with the clock, and the register files with 1.64 mW, so the grade takes about (68.33 - 2.88) x 909 / 833 + 2.88 = 74.3 mW, or 106 mA a rail at 0.7 V. On the 1.3 grid the worst rail dropped 18.5 mV (2.64%), which becomes about 20.1 mV (2.88%). The top's delivery, 26 mOhm a rail by the 1.x integration notes, takes 0.4% at this current, so the block's own limit is 2.6%.
+
+Power grid of the grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The feed points stay where 1.x has them. A trial on the grade's placement, solving the static drop with OpenROAD's grid analysis under a uniform activity and with each candidate grid in place of the 1.3 grid, found that M6 and M7 carry about 90% of the drop: with those two layers made ideal the drop fell from 8.3% to 0.6% in the trial's units. M6 and M7 have under 2 points of tracks left under 30%, so the grade spends the same tracks differently:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - M6 and M7 straps
+     - M5 straps
+     - grid tracks on M6 and M7, by the grid script
+     - drop against the 1.3 grid, VDD / VSS
+   * - 1.3
+     - 7 pairs of 0.544 um per 40 um
+     - 0.12 um pairs, 2.7 um pitch
+     - 29.0%
+     - 100% / 100%
+   * - 2.0
+     - 5 pairs of 0.8 um per 40 um
+     - 0.216 um pairs, 2.7 um pitch
+     - 29.0%
+     - 86% / 83%
+
+Each strap loses its spacing to the signal tracks once, so five wide pairs put 5% more metal on M6 and M7 than seven narrow ones, and the wider M5 straps carry VSS current south of its last feed row. At 74.3 mW the trial's ratios give about 2.5% on the worst rail. Nothing else in the grid changes, and the M7 straps still run through every feed point.
+
+Hold buffers at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout of 1.0 has 4,686 hold buffers (``make hold-buffers`` on 16339fa), 1,880 of them after input ports and 12 after scan inputs, because the minimum input delay is 0 at the mean clock arrival and the port registers are clocked at about that arrival. The minimum stays 0. The registers that take a port through its input buffer alone (``in_data``, ``in_hdr`` and the ``fc_*`` registers) have about 300 ps of setup room, so the grade clocks them from one level higher in the tree, which brings their clock earlier by about one buffer delay and covers their hold without buffers. The early tap stays within 5% of the period (41.6 ps) of the mean arrival, the bound of sign-off's port-register check, and a register beyond it is listed under ``[[timing.offset]]`` with its reason. Registers with logic behind a port, such as ``tl_ready`` behind ``tl_hdr``, stay at the mean arrival, because an early clock would take the time from their setup.
+
+Spares
+~~~~~~
+
+The grade carries spare islands with the mix and pitch of release 1.2 (IDETX ECO guide, section Release 1.2 spare cells), placed on its own floorplan after global placement, with the spare check and its bad cases.

@@ -1,0 +1,45 @@
+# Release 2.0: the 1.2 GHz grade, laid out from synthesis by the flow rules of 1.0
+# on its own sources, constraints and settings, in build/fast
+
+FAST_DIR := build/fast
+FAST_FLOW_DIR := $(FAST_DIR)/flow
+FAST_RESULTS := $(FAST_FLOW_DIR)/results
+FAST_DESIGN_JSON ?= fast/design.json
+FAST_FUNC_SDC := constraints/idetx_fast_func.sdc
+FAST_SHIFT_SDC := constraints/idetx_fast_shift.sdc
+FAST_VIEWS_SDC := constraints/idetx_fast_views.sdc
+
+# The grade's settings and scripts join the stamps of the stages that read them
+FAST_FLOORPLAN_SCRIPTS = fast/config.mk fast/pdn.tcl $(FLOORPLAN_SCRIPTS)
+FAST_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(FAST_DESIGN_JSON) FLOW_CONFIG=fast/config.mk \
+	SYNTH_DIR=$(FAST_DIR)/synth FLOW_DIR=$(FAST_FLOW_DIR) VIEWS_DIR=$(FAST_DIR)/views \
+	FUNC_SDC=$(FAST_FUNC_SDC) SHIFT_SDC=$(FAST_SHIFT_SDC) VIEWS_SDC=$(FAST_VIEWS_SDC) \
+	FLOORPLAN_SCRIPTS='$(FAST_FLOORPLAN_SCRIPTS)'
+
+FAST_STAGES := synth floorplan place cts grt route final gds views check-floorplan hold-buffers
+FAST_TARGETS := $(addprefix fast-,$(FAST_STAGES))
+
+.PHONY: $(FAST_TARGETS)
+
+$(FAST_TARGETS):
+	$(FAST_MAKE) $(patsubst fast-%,%,$@)
+
+# The routed 1.3 layout timed at 833 ps at SS, on sign-off's parasitics of its run,
+# with the grade's constraints, in each mode; failing and near endpoints by bus
+GRADE_TIMING_DIR := build/grade_timing
+GRADE_TIMING_SPEF = $(SIGNOFF_OUT)/idetx_refused/parasitics/SS.spef
+
+.PHONY: grade-timing
+
+grade-timing:
+	$(call need_inputs,grade-timing,$(REFUSED_FINAL_DEF) $(GRADE_TIMING_SPEF) $(BUILD_LEFS))
+	@rm -rf $(GRADE_TIMING_DIR) && mkdir -p $(GRADE_TIMING_DIR)
+	@for mode in func shift; do \
+		echo "grade-timing: $$mode setup at SS, log $(GRADE_TIMING_DIR)/$$mode.log"; \
+		LEFS='$(BUILD_LEFS)' LIB_FILES='$(SS_LIBS) $(MACRO_LIBS)' DEF=$(REFUSED_FINAL_DEF) SPEF=$(GRADE_TIMING_SPEF) \
+			MODE_SDC=constraints/idetx_fast_$$mode.sdc CHECK=setup OUTPUT=$(GRADE_TIMING_DIR)/$${mode}_setup PATH_COUNT=3000 \
+			$(OPENROAD) -no_splash -threads $(NUM_CORES) -exit scripts/worst_paths.tcl > $(GRADE_TIMING_DIR)/$$mode.log 2>&1 \
+			|| { tail -20 $(GRADE_TIMING_DIR)/$$mode.log; echo "grade-timing: FAIL the $$mode session"; exit 1; }; \
+	done
+	$(PYTHON) scripts/grade_timing.py --mode func $(GRADE_TIMING_DIR)/func_setup.json \
+		--mode shift $(GRADE_TIMING_DIR)/shift_setup.json --output $(GRADE_TIMING_DIR)/grade_timing.txt
