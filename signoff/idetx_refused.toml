@@ -154,3 +154,10 @@ min = 0.0607
 [[goal]]
 figure = "hold_slack_func_FF_ns"
 min = 0.0135
+
+# The proof gives no verdict on the clear taken from data bit 3, so the gate-level bench must reject it
+[[fault]]
+name = "clear_from_data_bit_3"
+build = "python3 tests/cases/gatesim_refused_bad/wrong_clear.py build/eco/refused/flow/results/6_final.def"
+fails = "gatesim"
+release = true
