@@ -217,7 +217,7 @@ Closed
 
 On the layout of 6d5d4fd, a whole sign-off run of ``signoff/idetx_refused.toml`` passed every check but the run record, which was then written with ``--record`` (run record "Metal-only change of release 1.3"). The ``[frozen]`` check passes on base layers, ports, pins, pin order, outline, placement, netlist and clock tree, with the 14 used spares and 3 rewired registers listed, and the goals hold: no cell added, removed, resized or moved, 30 nets rerouted (at most 90), setup at func SS +64.2 ps (at least +60.7 ps) and hold at func FF +13.5 ps (at least +13.5 ps). Sign-off's ``equiv`` (against the 1.3 synthesis) and ``rtl`` (against the 1.3 RTL) pass, and the project's proof gives EQUIVALENT and rejects the netlist with bit 0 of the answer taken from bit 1. The own checks pass, ``spare-islands`` with the used list and ``masks`` included, and the 1.3 views read back with the 1.0 abstract.
 
-The checks with nothing to judge are those of 1.2: ``antenna``, ``rebuilt``, ``levels`` and ``faults``, for the same reasons.
+The checks with nothing to judge are ``antenna``, ``rebuilt`` and ``levels``, for the reasons of 1.2. ``faults`` has one fault to plant in a run with ``--release`` (section Open), and none in other runs.
 
 Open
 ~~~~
@@ -239,3 +239,5 @@ Every open item of 1.2 stays open for 1.3, apart from the two closed above. Thes
      - Its set at the edge that samples ``ring_rst_n`` low is cleared at the next edge, which answers nothing, so the testbench checks only the status 3 answer there. A refusal that wins over the ring reset's clear would pass every run, since no write is refused while the ring logic is in reset.
    * - the random runs never refuse a write
      - They read ``write_refused`` only while it is clear. The refused run covers every kind of refusal on its own edges.
+
+The gate-level simulation of sign-off does reject the wrong clear. It is planted as the release fault ``clear_from_data_bit_3`` of ``signoff/idetx_refused.toml``, which moves the input of the spare inverter to the buffered ``ring_in_data[3]`` net in the copy of the 1.3 DEF that sign-off makes, so the released layout stays as it is. At commit f13db7f, ``signoff run signoff/idetx_refused.toml --release --out build/signoff/fault -j 4`` gave SIGNOFF PASS in 2,450 s, and its ``faults`` item reads ``caught by gatesim:final/test=tee,refused: fails from seed1, seed2, seed3, ones`` (444 s). The proof still gives that case no verdict. You must run the whole configuration with ``--release`` to plant the fault, because other runs leave it out and the release bars refuse ``--only`` (run record "Metal-only change of release 1.3", section Clear taken from data bit 3).

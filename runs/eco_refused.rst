@@ -157,6 +157,15 @@ Proofs
 - The project's proof (``make equivalence-final-refused``) gives EQUIVALENT on the routed netlist with the spare flop named as its register.
 - Its bad case, the inverter ahead of bit 0 of the answer on the old ``D`` net of bit 1, gives NOT-EQUIVALENT in under two minutes. It is the first proof tried with a spare wired into the logic.
 
+Clear taken from data bit 3
+---------------------------
+
+The proof gave no verdict on this case, so it is planted as the release fault ``clear_from_data_bit_3`` of ``signoff/idetx_refused.toml``. Its build step, ``tests/cases/gatesim_refused_bad/wrong_clear.py``, moves the input of ``spare_r00c06_inv_0`` from ``net1694`` (the buffered ``ring_in_data[4]``) to ``net1683`` (the buffered ``ring_in_data[3]``) in the copy of the 1.3 DEF that sign-off makes, and the released layout is not touched. At commit f13db7f, ``signoff run signoff/idetx_refused.toml --release --out build/signoff/fault -j 4`` gave SIGNOFF PASS with 31 checks passed in 2,450 s, and the ``faults`` check took 444 s of that. The damaged netlist failed ``final/test=tee,refused`` from all four starts, first with ``STATUS.write_refused 1, expected 0`` after a clear, while the clean netlist passed all 24 gate-level runs. A run without ``--release`` leaves the fault out, and the release bars refuse ``--only``, so the whole configuration was run.
+
+.. code-block:: text
+
+    {"name": "clear_from_data_bit_3", "status": "pass", "text": "caught by gatesim:final/test=tee,refused: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: [1407000] tee,refused ID version and STREAM_CFG bit 9: 0 TLPs sent, 0 checked at the egress, 0 discarded, 0 errors; see build/signoff/fault/faults/clear_from_data_bit_3/run/gatesim/final/run.test=tee,refused.seed1.log"}
+
 What failed on the way
 ----------------------
 
