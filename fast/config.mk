@@ -9,3 +9,9 @@ export SDC_FILE = $(FUNC_SDC)
 
 # Power grid with wider straps for the grade's current
 export PDN_TCL = $(PROJECT_DIR)/fast/pdn.tcl
+
+# After the clock tree: the repair of 1.x, then the spare islands with the mix
+# and pitch of release 1.2
+export POST_CTS_TCL = $(PROJECT_DIR)/fast/cts_repair.tcl
+export SPARE_MIX = $(PROJECT_DIR)/eco/spare/mix.csv
+export SPARE_ISLANDS = $(PROJECT_DIR)/fast/islands.csv

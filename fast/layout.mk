@@ -11,10 +11,11 @@ FAST_VIEWS_SDC := constraints/idetx_fast_views.sdc
 
 # The grade's settings and scripts join the stamps of the stages that read them
 FAST_FLOORPLAN_SCRIPTS = fast/config.mk fast/pdn.tcl $(FLOORPLAN_SCRIPTS)
+FAST_CTS_SCRIPTS = $(CTS_SCRIPTS) fast/cts_repair.tcl fast/spares.tcl fast/islands.csv eco/spare/mix.csv
 FAST_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(FAST_DESIGN_JSON) FLOW_CONFIG=fast/config.mk \
 	SYNTH_DIR=$(FAST_DIR)/synth FLOW_DIR=$(FAST_FLOW_DIR) VIEWS_DIR=$(FAST_DIR)/views \
 	FUNC_SDC=$(FAST_FUNC_SDC) SHIFT_SDC=$(FAST_SHIFT_SDC) VIEWS_SDC=$(FAST_VIEWS_SDC) \
-	FLOORPLAN_SCRIPTS='$(FAST_FLOORPLAN_SCRIPTS)'
+	FLOORPLAN_SCRIPTS='$(FAST_FLOORPLAN_SCRIPTS)' CTS_SCRIPTS='$(FAST_CTS_SCRIPTS)'
 
 FAST_STAGES := synth floorplan place cts grt route final gds views check-floorplan hold-buffers
 FAST_TARGETS := $(addprefix fast-,$(FAST_STAGES))
@@ -43,3 +44,16 @@ grade-timing:
 	done
 	$(PYTHON) scripts/grade_timing.py --mode func $(GRADE_TIMING_DIR)/func_setup.json \
 		--mode shift $(GRADE_TIMING_DIR)/shift_setup.json --output $(GRADE_TIMING_DIR)/grade_timing.txt
+
+# Spare islands of the grade from its own placement, with the pitch and mix of
+# release 1.2; the result is committed
+.PHONY: fast-spare-plan
+
+fast-spare-plan:
+	$(call need_inputs,fast-spare-plan,$(FAST_RESULTS)/3_place.def)
+	$(PYTHON) eco/spare/plan.py --def $(FAST_RESULTS)/3_place.def --start-def $(FAST_RESULTS)/3_place.def \
+		--lef $(FLOW_PLATFORM)/lef/fakeregfile_128x64.lef --mix $(SPARE_MIX) --pitch $(SPARE_PITCH_UM) \
+		--margin $(SPARE_MARGIN_UM) --output $(FAST_DIR)/islands.csv
+	{ echo "# Spare islands of release 2.0. Written by eco/spare/plan.py from the grade's placed DEF;"; \
+		echo "# run make fast-spare-plan after the grade's floorplan changes."; \
+		grep -v '^#' $(FAST_DIR)/islands.csv; } > fast/islands.csv
