@@ -17,6 +17,7 @@ include eco/spare/spare.mk
 include tools/spare.mk
 include eco/refused/refused.mk
 include tools/refused.mk
+include fast/fast.mk
 
 .PHONY: help ci bench bench-tee bench-refused design-spare function-checks early model macro-views signoff integration-figures clean
 
