@@ -19,11 +19,12 @@ include eco/refused/refused.mk
 include tools/refused.mk
 include fast/fast.mk
 
-.PHONY: help ci bench bench-tee bench-refused design-spare function-checks early model macro-views signoff integration-figures clean
+.PHONY: help ci bench bench-tee bench-refused bench-fast design-spare function-checks early model macro-views signoff integration-figures clean
 
 help:
 	@echo "make ci             checks of every landing: sources, bench, mutants, coverage, flow to placement, equivalence, early sign-off"
 	@echo "make bench          sign-off's design and bench checks on the RTL"
+	@echo "make bench-fast     the same on the sources of release 2.0, the 1.2 GHz grade, in build/fast/src"
 	@echo "make sim TEST=name  one testbench run in the simulator"
 	@echo "make place          synthesis and the flow through global placement"
 	@echo "make route          the flow through detailed routing; cts and grt stop earlier"
@@ -64,6 +65,10 @@ bench-tee: eco-sources $(MACRO_VIEW)
 bench-refused: refused-sources $(MACRO_VIEW)
 	signoff run $(REFUSED_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench_refused
 
+# The same on the sources of release 2.0
+bench-fast: fast-sources $(MACRO_VIEW)
+	signoff run $(FAST_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench_fast
+
 # Release 1.2 has the sources and bench of 1.1, so only its lock and design are checked again
 design-spare: eco-sources $(MACRO_VIEW)
 	signoff run $(SPARE_CONFIG) --only lock,design --out $(SIGNOFF_OUT)/design_spare
@@ -78,7 +83,7 @@ early: place $(MACRO_VIEW)
 model:
 	$(MAKE) -C model
 
-LANDING_CHECKS := test-stack test-stack-bad check-floorplan-bad hold-buffers-bad outline-bad function-checks bench-tee design-spare bench-refused \
+LANDING_CHECKS := test-stack test-stack-bad check-floorplan-bad hold-buffers-bad outline-bad function-checks bench-tee design-spare bench-refused bench-fast \
 	place check-floorplan equivalence early
 
 ci:
