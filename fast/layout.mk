@@ -57,3 +57,6 @@ fast-spare-plan:
 	{ echo "# Spare islands of release 2.0. Written by eco/spare/plan.py from the grade's placed DEF;"; \
 		echo "# run make fast-spare-plan after the grade's floorplan changes."; \
 		grep -v '^#' $(FAST_DIR)/islands.csv; } > fast/islands.csv
+
+# Every stage of the grade starts from its patched sources
+$(FAST_TARGETS) fast-spare-plan: fast-sources
