@@ -118,3 +118,67 @@ A second reading of the plan found four more cases. Each held for the plan and w
      - minor
      - Enabling restarts each counter, except one loaded since the last disable, which starts once from its loaded value; the next disable clears the exception.
      - ``test=ring``
+
+Release 2.0 review
+------------------
+
+The plan of the 1.2 GHz grade (IDETX plan, section Release 2.0, the 1.2 GHz grade) was read twice before its RTL changed, each time against the requirements and the plan alone. The first reading, on the plan and the grade's limits, found G1 to G5. The second, on the plan and the figures of release 1.3, recomputed the budgets, the power and the drop and found H1 to H5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - At 833 ps the power rises by 909/833 to about 74.5 mW and the current to about 107 mA a rail. On the 1.3 grid the worst rail drops 2.88%, which passes 3%, but a top built to the 1.x integration notes (about 26 mOhm a rail) adds 2.73 mV, 3.27% in all.
+     - serious
+     - The grade's limit is 2.6% per rail, which leaves the top its 1.x delivery. The grid's resistance comes down by about 10%, mostly on M5 and in the way M6 and M7 are spent, since M6 and M7 have under 2 points of tracks left.
+     - sign-off ``ir`` on the grade; own check ``grid-M6``, ``grid-M7``; integration notes with the top's share at the measured current
+   * - G2
+     - The plan asked for 1.0's abstract while letting the grid and macros move. The abstract carries supply shapes on M1, M2, M5, M6 and M7, so any grid change fails a comparison of the whole abstract.
+     - serious
+     - Equal signal pins, outline and M7 supply connections on the same feed points. Supply shapes below M7 and obstructions may differ and are listed by the read-back.
+     - read-back of the grade's views against 1.0's abstract
+   * - G3
+     - An earlier clock for the input registers was said to have room. ``tl_hdr`` to ``tl_ready`` already needs 404.8 ps against 396 ps inside at 833 ps, so an early tap there fails it, and a tap beyond 5% of the period from the mean fails sign-off's port-register clock check.
+     - serious
+     - Early tap only for registers that take a port through its buffer alone. ``tl_ready`` stays at the mean arrival, and registers clocked further apart are listed under ``[[timing.offset]]``.
+     - placed and routed timing of the grade at SS; sign-off ``clocks``
+   * - G4
+     - ``cells = 96000`` lets sign-off's size check pass up to 144,000 synthesized cells.
+     - minor
+     - None. The ceiling is twice the estimate by design, and the cell count by unit at each synthesis tracks the 48,000.
+     - cell count by unit at each synthesis
+   * - G5
+     - The plan gave 1.0 about 2,100 hold buffers at input ports. The layout of 16339fa has 1,880 there and 12 after scan inputs.
+     - minor
+     - The plan cites 1,880 and 12 from ``make hold-buffers`` on 16339fa.
+     - hold buffers by class, 1.0 beside 2.0
+   * - H1
+     - The 2.6% rests on a uniform-activity trial. At 74.3 mW the trial's 86% gives 2.47%, only 0.13 point under the limit, while 36 mW sits in the register files, 26 mW of it in the southwest payload block. Resistance alone explains about 92% of the 1.3 drop, which gives 2.65% and fails. Any power above 78.1 mW fails too.
+     - serious
+     - The grid is judged by sign-off's own drop on the grade's placement, with the bench's activity at 833 ps, 1.64 mW a register file and the placed Vt mix, aiming at about 2.4%.
+     - sign-off ``ir`` on the grade's layouts, in the run record of the grade
+   * - H2
+     - At the block's 2.6% the top may drop 2.8 mV, 107.7 mA through 26 mOhm. At 78.0 mW the block passes its limit at 2.595% while the top drops 2.90 mV, 3.009% in all.
+     - minor
+     - An own check adds the top's share, 26 mOhm times the measured current of each rail, to the block's drop and fails above 21 mV.
+     - own check ``ir-share`` on the grade
+   * - H3
+     - The leakage expectation of about 3 mW at 10% SLVT needs an SLVT cell to leak only 1.7 times an average other cell. A Vt step costs several times that, and at ten times the leakage alone is 4.1 mW, enough to take the power past H2's bound.
+     - minor
+     - The plan no longer estimates leakage from the Vt share. Power and drop are judged on the measured leakage of the routed grade.
+     - sign-off ``power`` on the grade; own check ``vt-mix``
+   * - H4
+     - Clocking a port register early by d gives its input d more hold, but every path from it to a register at the mean arrival, the next chain flop's scan input among them, loses d, so the hold buffers move behind it. A buffer level near the plan's 110 ps example would pass 41.6 ps at SS.
+     - minor
+     - Time every path out of the moved registers at FF and count the hold buffers of every class before counting a saving, and keep the tap within 41.6 ps at every corner or list the register under ``[[timing.offset]]``.
+     - hold buffers by class of each trial layout, in the run record of the grade
+   * - H5
+     - The plan put 36.0 mW in the register files at 1.5 mW. 22 files at 1.5 mW make 33.0 mW.
+     - minor
+     - Corrected: 36.0 mW in the register files in sign-off, 33.0 mW of it the specification's 1.5 mW a file.
+     - the plan

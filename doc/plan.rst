@@ -347,12 +347,12 @@ The first placement of the grade's flow on the 1.3 RTL (``make fast-place``) had
 Vt and leakage
 ~~~~~~~~~~~~~~
 
-Synthesis mixes LVT, RVT and SLVT, with LVT first so that flops and the clock tree are LVT. Synthesis at 833 ps of the 1.3 RTL chose 3.0% SLVT cells, and 1.3 has 3.6% after layout. The plan expects under 10% SLVT after repair, well inside the 32% limit, and a leakage of about 3 mW at TT against 2.88 mW for 1.3. SLVT is the first lever for the paths that stay tight after the RTL changes.
+Synthesis mixes LVT, RVT and SLVT, with LVT first so that flops and the clock tree are LVT. Synthesis at 833 ps of the 1.3 RTL chose 3.0% SLVT cells, and 1.3 has 3.6% after layout. The plan expects under 10% SLVT after repair, well inside the 32% limit. An SLVT cell leaks several times an LVT or RVT one, so leakage at 10% SLVT could reach about 4 mW at TT against 2.88 mW for 1.3, and the power and drop figures below are judged on the measured leakage of the routed grade, not on this estimate. SLVT is the first lever for the paths that stay tight after the RTL changes.
 
 Power at 1.2 GHz
 ~~~~~~~~~~~~~~~~
 
-Release 1.3 takes 68.33 mW at 909 ps in sign-off, 2.88 mW of it leakage and 36.0 mW the register files at 1.5 mW. Every dynamic term scales with the clock, and the register files with 1.64 mW, so the grade takes about (68.33 - 2.88) x 909 / 833 + 2.88 = 74.3 mW, or 106 mA a rail at 0.7 V. On the 1.3 grid the worst rail dropped 18.5 mV (2.64%), which becomes about 20.1 mV (2.88%). The top's delivery, 26 mOhm a rail by the 1.x integration notes, takes 0.4% at this current, so the block's own limit is 2.6%.
+Release 1.3 takes 68.33 mW at 909 ps in sign-off, 2.88 mW of it leakage and 36.0 mW in the register files, of which 33.0 mW is the specification's 1.5 mW a file. Every dynamic term scales with the clock, and the register files with 1.64 mW, so the grade takes about (68.33 - 2.88) x 909 / 833 + 2.88 = 74.3 mW, or 106 mA a rail at 0.7 V. On the 1.3 grid the worst rail dropped 18.5 mV (2.64%), which becomes about 20.1 mV (2.88%). The top's delivery, 26 mOhm a rail by the 1.x integration notes, takes 0.4% at this current, so the block's own limit is 2.6%.
 
 Power grid of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~

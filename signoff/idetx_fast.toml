@@ -63,4 +63,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the grade is a new layout from its own synthesis, and its scan chains are stitched after the first global placement"
 
-# Layout of the grade: its [files] and [power] go below once the layout is built
+# Layout of the grade
+[files]
+synth = "build/fast/synth/idetx_synth.v"
+def = "build/fast/flow/results/6_final.def"
+gds = "build/fast/flow/results/6_final.gds"
+
+# Supply feed points: those of 1.0, where the top joins either grade. Each lies on
+# an M7 strap of the grade's grid, whose straps are 0.8 um wide and centred 2 nm
+# from these points (scripts/power_sources.py on the grade's DEF).
+[power]
+sources.VDD = [["M7", 39.998, 20.000], ["M7", 79.996, 20.000], ["M7", 119.994, 20.000], ["M7", 159.992, 20.000], ["M7", 199.990, 20.000], ["M7", 39.998, 60.000], ["M7", 79.996, 60.000], ["M7", 119.994, 60.000], ["M7", 159.992, 60.000], ["M7", 199.990, 60.000], ["M7", 39.998, 100.000], ["M7", 79.996, 100.000], ["M7", 119.994, 100.000], ["M7", 159.992, 100.000], ["M7", 199.990, 100.000], ["M7", 39.998, 140.000], ["M7", 79.996, 140.000], ["M7", 39.998, 180.000], ["M7", 79.996, 180.000]]
+sources.VSS = [["M7", 19.999, 40.000], ["M7", 59.997, 40.000], ["M7", 99.995, 40.000], ["M7", 139.993, 40.000], ["M7", 179.991, 40.000], ["M7", 19.999, 80.000], ["M7", 59.997, 80.000], ["M7", 99.995, 80.000], ["M7", 139.993, 80.000], ["M7", 179.991, 80.000], ["M7", 19.999, 120.000], ["M7", 59.997, 120.000], ["M7", 99.995, 120.000], ["M7", 19.999, 160.000], ["M7", 59.997, 160.000], ["M7", 99.995, 160.000], ["M7", 19.999, 200.000], ["M7", 59.997, 200.000], ["M7", 99.995, 200.000]]
