@@ -208,6 +208,8 @@ $(FINAL_GDS): $(FINAL_DEF) $(GDS_TECH)
 # Hand-off views: abstract, netlists, a timing model for each corner, parasitics, GDS and constraints
 VIEWS_DIR := build/views
 VIEWS_SDC := constraints/idetx_views.sdc
+# Stem of each mode's constraints for the views: STEM func.sdc and STEM shift.sdc
+VIEWS_MODE_SDC := constraints/$(DESIGN)_
 FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
 FINAL_SPEF := $(FLOW_RESULTS)/6_final.spef
 VIEWS_LIBS_ss := $(SS_LIBS) $(MACRO_LIBS)
@@ -249,9 +251,9 @@ $(1)/$(DESIGN).gds: $(4)
 	cp $$< $$@
 
 # Each mode's constraints standing alone, resolved on the final layout in a session of its own
-$(1)/$(DESIGN)_%.sdc: $(2) $(3) constraints/$(DESIGN)_%.sdc scripts/write_views.tcl
+$(1)/$(DESIGN)_%.sdc: $(2) $(3) $(VIEWS_MODE_SDC)%.sdc scripts/write_views.tcl
 	@mkdir -p $(1) $(5)
-	VIEW=$$* VIEWS_DIR=$(1) FINAL_ODB=$(2) SPEF=$(3) MODE_SDC=constraints/$(DESIGN)_$$*.sdc \
+	VIEW=$$* VIEWS_DIR=$(1) FINAL_ODB=$(2) SPEF=$(3) MODE_SDC=$(VIEWS_MODE_SDC)$$*.sdc \
 		SLOW_LIB_FILES='$(VIEWS_LIBS_ss)' FAST_LIB_FILES='$(VIEWS_LIBS_ff)' \
 		$(LAYPNR) -no_splash -threads $(NUM_CORES) -exit scripts/write_views.tcl > $(5)/views_$$*.log 2>&1 \
 		|| { tail -20 $(5)/views_$$*.log; exit 1; }
