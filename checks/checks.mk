@@ -34,7 +34,8 @@ TT_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
 OWN_CHECKS := vt-mix gds-layers outline scan-shift reset-x l-utilization pin-edges grid-tracks abstract
 RELEASE_CHECKS ?=
 
-.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) spare-islands spare-islands-bad masks masks-bad
+.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) spare-islands spare-islands-bad masks masks-bad \
+	ir-share ir-share-bad
 
 # Run every check, also after a failure, and count
 own-checks own-checks-bad:
@@ -173,6 +174,19 @@ spare-islands:
 	@$(PYTHON) checks/spare_islands.py $(CHECK_DEF) --lef $(CELL_LEFS) --mix $(SPARE_MIX) --islands $(SPARE_ISLANDS) \
 		--radius-um $(SPARE_RADIUS_UM) $(if $(SPARE_USED),--used $(SPARE_USED))
 
+# Static drop of each rail with the top's share, from a sign-off run: the top's
+# delivery keeps the 26 mOhm a rail of the 1.x integration notes, and the two
+# drops together must stay within the specification's 3% per rail
+IR_SHARE_DIR ?= $(SIGNOFF_OUT)/idetx_fast
+IR_SHARE_TOP_MOHM := 26
+IR_SHARE_LIMIT_PCT := 3
+
+ir-share:
+	@$(PYTHON) checks/ir_share.py --signoff-dir $(IR_SHARE_DIR) --top-mohm $(IR_SHARE_TOP_MOHM) --limit-pct $(IR_SHARE_LIMIT_PCT)
+
+ir-share-bad:
+	$(call expect_fail,ir-share,tests/cases/ir_share_bad,IR_SHARE_DIR=tests/cases/ir_share_bad)
+
 # Masks that release 1.3 cuts: the GDS layers that differ from release 1.2. Every
 # layer below V1 must stay as it is.
 MASKS_START ?= $(SPARE_FINAL_GDS)
@@ -258,7 +272,8 @@ masks-bad:
 # must also keep the pins and outline of the 1.0 abstract, which the top was built on.
 CHECK_VIEWS_DIR ?= $(VIEWS_DIR)
 CHECK_VIEWS_ARGS = --design $(DESIGN) --libs-ss '$(VIEWS_LIBS_ss)' --libs-tt '$(VIEWS_LIBS_tt)' --libs-ff '$(VIEWS_LIBS_ff)' \
-	--timeout $(CHECK_TIMEOUT) $(if $(CHECK_VIEWS_REFERENCE),--reference-lef $(CHECK_VIEWS_REFERENCE))
+	--timeout $(CHECK_TIMEOUT) $(if $(CHECK_VIEWS_REFERENCE),--reference-lef $(CHECK_VIEWS_REFERENCE)) \
+	$(if $(CHECK_VIEWS_FEEDS),--feed-points $(CHECK_VIEWS_FEEDS))
 TEE_VIEWS_INPUTS = CHECK_VIEWS_DIR=$(ECO_VIEWS_DIR) CHECK_VIEWS_REFERENCE=$(VIEWS_DIR)/$(DESIGN).lef
 
 .PHONY: check-views read-views check-views-tee check-views-bad check-views-tee-bad

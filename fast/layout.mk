@@ -14,10 +14,11 @@ FAST_FLOORPLAN_SCRIPTS = fast/config.mk fast/pdn.tcl $(FLOORPLAN_SCRIPTS)
 FAST_CTS_SCRIPTS = $(CTS_SCRIPTS) fast/cts_repair.tcl fast/spares.tcl fast/islands.csv eco/spare/mix.csv
 FAST_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(FAST_DESIGN_JSON) FLOW_CONFIG=fast/config.mk \
 	SYNTH_DIR=$(FAST_DIR)/synth FLOW_DIR=$(FAST_FLOW_DIR) VIEWS_DIR=$(FAST_DIR)/views \
-	FUNC_SDC=$(FAST_FUNC_SDC) SHIFT_SDC=$(FAST_SHIFT_SDC) VIEWS_SDC=$(FAST_VIEWS_SDC) \
+	FUNC_SDC=$(FAST_FUNC_SDC) SHIFT_SDC=$(FAST_SHIFT_SDC) VIEWS_SDC=$(FAST_VIEWS_SDC) VIEWS_MODE_SDC=constraints/idetx_fast_ \
 	FLOORPLAN_SCRIPTS='$(FAST_FLOORPLAN_SCRIPTS)' CTS_SCRIPTS='$(FAST_CTS_SCRIPTS)'
 
-FAST_STAGES := synth floorplan place cts grt route final gds views check-floorplan hold-buffers
+FAST_STAGES := synth floorplan place cts grt route final gds views check-floorplan hold-buffers \
+	equivalence equivalence-final equivalence-final-bad
 FAST_TARGETS := $(addprefix fast-,$(FAST_STAGES))
 
 .PHONY: $(FAST_TARGETS)
@@ -60,3 +61,37 @@ fast-spare-plan:
 
 # Every stage of the grade starts from its patched sources
 $(FAST_TARGETS) fast-spare-plan: fast-sources
+
+# Own checks of the grade, with its spare islands and the top's share of the drop
+# judged on the grade's sign-off run
+FAST_CHECK_INPUTS = CHECKS_DIR=$(FAST_DIR)/checks SPARE_ISLANDS=fast/islands.csv \
+	SPARE_BAD_SOURCE=$(FAST_RESULTS)/6_final.def IR_SHARE_DIR=$(SIGNOFF_OUT)/idetx_fast
+
+.PHONY: own-checks-fast own-checks-fast-bad
+
+own-checks-fast own-checks-fast-bad: fast-sources
+	@echo "$@: release 2.0, $(FAST_RESULTS), logs in $(FAST_DIR)/checks"
+	@$(FAST_MAKE) $(subst -fast,,$@) $(FAST_CHECK_INPUTS) RELEASE_CHECKS='spare-islands ir-share' CHECKS_LABEL=$@
+
+# Read-back of the grade's views against the 1.0 abstract: equal signal pins and
+# outline, and M7 supply pins on the feed points of 1.0; supply shapes below M7
+# and obstructions may differ and are listed
+FAST_VIEWS_INPUTS = CHECK_VIEWS_DIR=$(FAST_DIR)/views CHECK_VIEWS_REFERENCE=$(VIEWS_DIR)/$(DESIGN).lef \
+	CHECK_VIEWS_FEEDS=$(CONFIG) CHECKS_DIR=$(FAST_DIR)/checks
+
+.PHONY: check-views-fast check-views-fast-bad
+
+check-views-fast: fast-sources
+	@$(FAST_MAKE) read-views $(FAST_VIEWS_INPUTS)
+
+# A copy of the grade's views whose abstract has lost the M7 VDD shape on one
+# feed point: the read-back must fail
+BAD_FAST_VIEWS_DIR = $(FAST_DIR)/checks/bad/views
+
+check-views-fast-bad: fast-sources
+	@rm -rf $(BAD_FAST_VIEWS_DIR) && mkdir -p $(BAD_FAST_VIEWS_DIR)
+	@$(PYTHON) tests/cases/views_fast_bad/cut_feed.py $(FAST_DIR)/views $(BAD_FAST_VIEWS_DIR) $(DESIGN) 79.996 20.000
+	@$(FAST_MAKE) --no-print-directory check-views-fast-bad-run $(FAST_VIEWS_INPUTS) CHECK_VIEWS_DIR=$(BAD_FAST_VIEWS_DIR)
+
+check-views-fast-bad-run:
+	$(call readback_fail,check-views-fast-bad,$(BAD_FAST_VIEWS_DIR),tests/cases/views_fast_bad,CHECK_VIEWS_REFERENCE=$(CHECK_VIEWS_REFERENCE) CHECK_VIEWS_FEEDS=$(CHECK_VIEWS_FEEDS))

@@ -18,6 +18,8 @@ parser.add_argument("--sta", default="sta")
 parser.add_argument("--timeout", type=int, default=600)
 parser.add_argument("--logs", help="folder for the timing sessions' logs; default: the views folder")
 parser.add_argument("--reference-lef", help="abstract whose pins and outline the views' abstract must keep")
+parser.add_argument("--feed-points", help="sign-off configuration whose [power] sources the views' M7 supply pins must "
+                    "cover; supply shapes and obstructions may then differ from the reference and are listed")
 args = parser.parse_args()
 
 design = args.design
@@ -233,25 +235,53 @@ if args.reference_lef:
     except (ValueError, OSError) as error:
         report("lef-match", False, f"{design}.lef against {args.reference_lef}: {error}")
     else:
+        # Feed points of the reference, each of which an M7 shape of its net must cover
+        feeds = {}
+        if args.feed_points:
+            for net, points in re.findall(r"^sources\.(\w+)\s*=\s*(\[.*\])\s*$", open(args.feed_points).read(), re.M):
+                feeds[net] = [(layer, float(x), float(y))
+                              for layer, x, y in re.findall(r'\["(\w+)",\s*([-\d.]+),\s*([-\d.]+)\]', points)]
+            if not feeds:
+                report("lef-match", False, f"no [power] sources in {args.feed_points}")
+        listed = []
         problems = [f"missing pin {name}" for name in sorted(set(reference_pins) - set(pins))]
         problems += [f"extra pin {name}" for name in sorted(set(pins) - set(reference_pins))]
         for name in sorted(set(pins) & set(reference_pins)):
             (direction, use, shapes), (want_direction, want_use, want_shapes) = pins[name], reference_pins[name]
             if (direction, use) != (want_direction, want_use):
                 problems.append(f"{name} is {direction} {use}, not {want_direction} {want_use}")
+            elif feeds and use in ("POWER", "GROUND"):
+                for layer, x, y in feeds.get(name, []):
+                    covered = any(shape_layer == layer and kind == "RECT" and box[0] <= x <= box[2] and box[1] <= y <= box[3]
+                                  for shape_layer, kind, box in shapes)
+                    if not covered:
+                        problems.append(f"{name} has no {layer} shape on its feed point ({x:g}, {y:g})")
+                if not feeds.get(name):
+                    problems.append(f"{name} has no feed point in {args.feed_points}")
+                for layer in sorted({shape[0] for shape in shapes} | {shape[0] for shape in want_shapes}):
+                    here = [shape for shape in shapes if shape[0] == layer]
+                    there = [shape for shape in want_shapes if shape[0] == layer]
+                    if sorted(here) != sorted(there):
+                        listed.append(f"{name} {layer}: {len(here)} shapes, {len(there)} in the reference")
             elif shapes != want_shapes:
                 here = sorted(set(shapes) - set(want_shapes))
                 there = sorted(set(want_shapes) - set(shapes))
                 problems.append(f"{name} shapes differ: {here[:1] or len(shapes)} here, "
                                 f"{there[:1] or len(want_shapes)} in the reference")
         for key in ("size", "origin", "obstructions"):
-            if outline[key] != reference_outline[key]:
+            if feeds and key == "obstructions" and outline[key] != reference_outline[key]:
+                listed.append(f"obstructions: {len(outline[key])} shapes, {len(reference_outline[key])} in the reference")
+            elif outline[key] != reference_outline[key]:
                 problems.append(f"{key} differs" if key == "obstructions" else
                                 f"{key} {outline[key]}, reference {reference_outline[key]}")
         report("lef-match", bool(reference_pins) and not problems,
                f"{design}.lef against {args.reference_lef}: {len(reference_pins)} pins with their directions, "
                f"layers and shapes, size {reference_outline['size']} um and "
-               f"{len(reference_outline['obstructions'])} obstruction shapes; differences: {problems[:4]}")
+               f"{len(reference_outline['obstructions'])} obstruction shapes; differences: {problems[:4]}"
+               + (f"; supply pins judged by the {sum(len(points) for points in feeds.values())} feed points of "
+                  f"{args.feed_points}" if feeds else ""))
+        for line in listed:
+            progress(f"differs from the reference, as allowed: {line}")
 
 
 # Timing models: the cell's pins, buses and supply pins
