@@ -27,3 +27,17 @@ ifeq ($(SIM_RELEASE),fast)
 sim: fast-sources
 PERIOD_NS := 0.833
 endif
+
+# The grade's RTL with the version set back to that of 1.3, for the proof against the 1.3 RTL.
+# fast/version_back.py stops unless the copy differs from the grade's RTL in that one line.
+FAST_BACK_DIR := $(FAST_DIR)/version_back
+FAST_BACK_RTL := $(FAST_BACK_DIR)/rtl
+
+.PHONY: fast-version-back
+
+fast-version-back: $(FAST_BACK_DIR)/copied.sha
+
+$(FAST_BACK_DIR)/copied.sha: $(FAST_SRC)/patched.sha fast/version_back.py
+	@rm -rf $(FAST_BACK_RTL)
+	$(PYTHON) fast/version_back.py --grade $(FAST_SRC)/rtl --out $(FAST_BACK_RTL) --from "8'h04" --to "8'h03"
+	@sha256sum $(FAST_SRC)/patched.sha fast/version_back.py > $@
