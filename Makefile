@@ -18,6 +18,7 @@ include tools/spare.mk
 include eco/refused/refused.mk
 include tools/refused.mk
 include fast/fast.mk
+include tools/fast.mk
 
 .PHONY: help ci bench bench-tee bench-refused bench-fast design-spare function-checks early model macro-views signoff integration-figures clean
 
@@ -36,6 +37,7 @@ help:
 	@echo "make views          hand-off views of 1.0 in build/views and of each later release in its folder under build/eco"
 	@echo "make check-views    read-back of the views of every release, each later one against the 1.0 abstract"
 	@echo "make own-checks     the project's own checks on 1.0; own-checks-tee on 1.1, -spare on 1.2, -refused on 1.3"
+	@echo "make equivalence-fast-rtl  the release 2.0 RTL with its version set back, proved equal to the 1.3 RTL"
 	@echo "make clock-slack    worst setup and hold of each clock, each corner and mode, of 1.2 and 1.3"
 	@echo "make power-sources  the supply feed points of signoff/idetx.toml, from the final DEF"
 	@echo "make integration-figures  clock insertion, skew and port loads at SS, TT and FF in build/integration"
@@ -101,7 +103,7 @@ ci:
 SIGNOFF_FLAGS ?= --release
 BAD_CASES := own-checks-bad own-checks-tee-bad own-checks-spare-bad own-checks-refused-bad \
 	check-views-bad check-views-tee-bad check-views-spare-bad check-views-refused-bad \
-	equivalence-final-bad equivalence-final-tee-bad equivalence-final-spare-bad equivalence-final-refused-bad \
+	equivalence-final-bad equivalence-final-tee-bad equivalence-final-spare-bad equivalence-final-refused-bad equivalence-fast-rtl-bad \
 	eco-except-check-bad spare-except-check-bad refused-except-check-bad refused-used-check-bad \
 	hold-buffers-bad worst-paths-bad pictures-bad test-stack-bad check-floorplan-bad
 
