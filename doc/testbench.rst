@@ -393,3 +393,42 @@ Not checked in release 1.3
 * The random runs never refuse a write, so they read the bit only while it is clear.
 * Queue refusals under normal traffic are not tied to an edge, since the specification does not say how fast the queue drains. Those cases ask for at least one refusal, and the exact edges come from queues filled during a core reset or from a waiting load.
 * A write answered with status 1 is not tested, since only counter reads get status 1.
+
+Release 2.0 sources
+-------------------
+
+Release 2.0 is the release 1.3 function at a 1.2 GHz grade, with ``clk`` at 833 ps, on a layout of its own. Its sources are those of 1.3 with two more patches, which ``make fast-sources`` applies after the 1.1 and 1.3 patches to copies of ``rtl/`` and ``tb/`` in ``build/fast/src``. The copies are made again only when the content of a source or a patch changes, and a patch that does not apply stops the build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``fast/rtl.patch``
+     - ``RING_VERSION``, the version that ``ID`` reads, from 8'h03 to 8'h04
+   * - ``fast/bench.patch``
+     - the version that the ring model expects, from 8'h03 to 8'h04, and nothing else
+   * - ``fast/design.json``
+     - the design description of 2.0, naming the copies, with ``clk`` at 0.833 ns and the grade's constraints
+
+The bench of 2.0 is therefore the 1.3 bench with its runs unchanged. Changes that the grade needs to meet its clock go into ``fast/rtl.patch`` as further hunks, and ``fast/bench.patch`` must keep to the version alone, so that the 1.3 bench judges the changed RTL. The grade's RTL is proved equal to the 1.3 RTL, the version aside, by ``make equivalence-fast-rtl`` (Tools, section Equivalence).
+
+You run one test of the 2.0 bench with ``make sim SIM_DESIGN=fast/design.json TEST=NAME``, which makes the copies first and runs at 0.833 ns unless you give ``PERIOD_NS``. ``make bench-fast`` runs sign-off's lock, design and bench checks with ``signoff/idetx_fast.toml``, and sign-off adds ``+period_ns=0.833`` to every run. On commit c70d91c the bench and the mutant and coverage checks gave these results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - bench, twelve runs at 833 ps
+     - all pass, 35 s with the build
+   * - throughput window
+     - 3,002 beats and 639 MACs in 3,002 cycles
+   * - empty-queue latency
+     - 10 cycles
+   * - coverage
+     - 1,199 of 1,199 lines and 499 of 499 branches
+   * - mutants
+     - 30 of 30 caught, and 19 of 20 in control logic
+
+The surviving control mutant is the one of release 1.0, the data flag of later beats (``u_classify.packet_has_data`` stuck at 1), which no legal traffic reaches (see Not checked).
