@@ -15,3 +15,6 @@ export PDN_TCL = $(PROJECT_DIR)/fast/pdn.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/fast/cts_repair.tcl
 export SPARE_MIX = $(PROJECT_DIR)/eco/spare/mix.csv
 export SPARE_ISLANDS = $(PROJECT_DIR)/fast/islands.csv
+
+# Signal pins placed as on the grid of 1.x, so that they land where 1.0 has them
+export POST_PDN_TCL = $(PROJECT_DIR)/fast/pins.tcl

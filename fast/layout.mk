@@ -10,14 +10,14 @@ FAST_SHIFT_SDC := constraints/idetx_fast_shift.sdc
 FAST_VIEWS_SDC := constraints/idetx_fast_views.sdc
 
 # The grade's settings and scripts join the stamps of the stages that read them
-FAST_FLOORPLAN_SCRIPTS = fast/config.mk fast/pdn.tcl $(FLOORPLAN_SCRIPTS)
+FAST_FLOORPLAN_SCRIPTS = fast/config.mk fast/pdn.tcl fast/pins.tcl $(FLOORPLAN_SCRIPTS)
 FAST_CTS_SCRIPTS = $(CTS_SCRIPTS) fast/cts_repair.tcl fast/spares.tcl fast/islands.csv eco/spare/mix.csv
 FAST_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(FAST_DESIGN_JSON) FLOW_CONFIG=fast/config.mk \
 	SYNTH_DIR=$(FAST_DIR)/synth FLOW_DIR=$(FAST_FLOW_DIR) VIEWS_DIR=$(FAST_DIR)/views \
 	FUNC_SDC=$(FAST_FUNC_SDC) SHIFT_SDC=$(FAST_SHIFT_SDC) VIEWS_SDC=$(FAST_VIEWS_SDC) VIEWS_MODE_SDC=constraints/idetx_fast_ \
 	FLOORPLAN_SCRIPTS='$(FAST_FLOORPLAN_SCRIPTS)' CTS_SCRIPTS='$(FAST_CTS_SCRIPTS)'
 
-FAST_STAGES := synth floorplan place cts grt route final gds views check-floorplan hold-buffers \
+FAST_STAGES := synth floorplan place cts grt route final gds check-floorplan hold-buffers \
 	equivalence equivalence-final equivalence-final-bad
 FAST_TARGETS := $(addprefix fast-,$(FAST_STAGES))
 
@@ -61,6 +61,14 @@ fast-spare-plan:
 
 # Every stage of the grade starts from its patched sources
 $(FAST_TARGETS) fast-spare-plan: fast-sources
+
+# Hand-off views of the grade in build/fast/views, by the view rules of 1.0
+FAST_VIEWS := $(patsubst $(VIEWS_DIR)/%,$(FAST_DIR)/views/%,$(VIEWS))
+
+.PHONY: fast-views
+
+fast-views: fast-sources
+	$(FAST_MAKE) $(FAST_VIEWS)
 
 # Own checks of the grade, with its spare islands and the top's share of the drop
 # judged on the grade's sign-off run

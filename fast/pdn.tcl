@@ -35,9 +35,9 @@ set flank_distance [expr {$strap_width + $strap_gap}]
 # near the M4 pins on the west edge or on the notch's east-facing edge at x = S/2.
 # The pins reach 0.192 um into the core, and the stacks' M4 pads are nearly as wide
 # as the strap.
-# M5 straps of twice the 1.x width lower the drop where VSS current runs south of its
-# last feed row
-set m5_width 0.216
+# M5 keeps the straps of 1.x: the signal pins on M5 are placed between them, and
+# they must stay where 1.0 has them
+set m5_width 0.12
 set m5_spacing 0.072
 set m5_pitch 2.7
 set pin_depth 0.192
@@ -72,14 +72,20 @@ puts "M5 pairs from x = $m5_offset um"
 # core, which starts one row up, and the feed points must stay on the straps.
 set core_bottom [expr {[[[ord::get_db_block] getCoreArea] yMin] / double($dbu)}]
 
+# Shift the M6 straps 0.34 um south, which keeps each feed point on its strap. The
+# VSS strap below the notch then ends at 104.06 um instead of 104.4 um, and the M5
+# straps that pdngen extends up to it stay clear of the pins along the notch's
+# north-facing edge, which start at 104.298 um.
+set m6_shift 0.34
+
 # Core grid
 define_pdn_grid -name core -voltage_domains CORE -pins M7 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
-add_pdn_stripe -grid core -layer M6 -width $strap_width -pitch $pair_pitch -offset [expr {$pair_pitch / 2 - $core_bottom}]
-add_pdn_stripe -grid core -layer M6 -width $strap_width -pitch $feed_pitch -offset [expr {$feed_pitch / 2 - $flank_distance - $core_bottom}] -nets VDD
-add_pdn_stripe -grid core -layer M6 -width $strap_width -pitch $feed_pitch -offset [expr {$feed_pitch / 2 + $flank_distance - $core_bottom}] -nets VDD
+add_pdn_stripe -grid core -layer M6 -width $strap_width -pitch $pair_pitch -offset [expr {$pair_pitch / 2 - $core_bottom - $m6_shift}]
+add_pdn_stripe -grid core -layer M6 -width $strap_width -pitch $feed_pitch -offset [expr {$feed_pitch / 2 - $flank_distance - $core_bottom - $m6_shift}] -nets VDD
+add_pdn_stripe -grid core -layer M6 -width $strap_width -pitch $feed_pitch -offset [expr {$feed_pitch / 2 + $flank_distance - $core_bottom - $m6_shift}] -nets VDD
 add_pdn_stripe -grid core -layer M7 -width $strap_width -pitch $pair_pitch -offset $pair_pitch
 add_pdn_stripe -grid core -layer M7 -width $strap_width -pitch $feed_pitch -offset [expr {$feed_pitch / 2 - $flank_distance}] -nets VSS
 add_pdn_stripe -grid core -layer M7 -width $strap_width -pitch $feed_pitch -offset [expr {$feed_pitch / 2 + $flank_distance}] -nets VSS
