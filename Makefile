@@ -39,7 +39,11 @@ help:
 	@echo "make check-views    read-back of the views of every release, each later one against the 1.0 abstract"
 	@echo "make own-checks     the project's own checks on 1.0; own-checks-tee on 1.1, -spare on 1.2, -refused on 1.3"
 	@echo "make equivalence-fast-rtl  the release 2.0 RTL with its version set back, proved equal to the 1.3 RTL"
-	@echo "make clock-slack    worst setup and hold of each clock, each corner and mode, of 1.2 and 1.3"
+	@echo "make fast-place     release 2.0, the 1.2 GHz grade, through placement in build/fast; fast-route, fast-final, fast-gds go on"
+	@echo "make fast-views     hand-off views of 2.0 in build/fast/views; check-views-fast reads them back against 1.0"
+	@echo "make own-checks-fast  the project's own checks on 2.0, with its spare islands and the top's share of the drop"
+	@echo "make grade-timing   the routed 1.3 layout timed at 833 ps, failing and near endpoints by bus"
+	@echo "make clock-slack    worst setup and hold of each clock, each corner and mode, of 1.2, 1.3 and 2.0"
 	@echo "make power-sources  the supply feed points of signoff/idetx.toml, from the final DEF"
 	@echo "make integration-figures  clock insertion, skew and port loads at SS, TT and FF in build/integration"
 	@echo "make worst-paths    worst setup and hold paths of the final layout, BUILD=folder for another build"
@@ -87,7 +91,7 @@ model:
 	$(MAKE) -C model
 
 LANDING_CHECKS := test-stack test-stack-bad check-floorplan-bad hold-buffers-bad outline-bad function-checks bench-tee design-spare bench-refused bench-fast \
-	place check-floorplan equivalence early
+	place check-floorplan equivalence early fast-place fast-check-floorplan fast-equivalence fast-early
 
 ci:
 	bash scripts/landing_checks.sh $(LANDING_CHECKS)
@@ -96,7 +100,9 @@ ci:
 # bars, the own checks and the equivalence of the routed netlist, first for
 # release 1.0, then for the ECO of release 1.1, for the spares and recovery of
 # release 1.2 on it and for the metal-only change of release 1.3 on that, whose
-# [frozen] exceptions must be those of their stage records. The hand-off views and their read-back cover every release, and each
+# [frozen] exceptions must be those of their stage records, and last for the
+# 1.2 GHz grade of release 2.0, a new layout from its own synthesis, whose RTL is
+# also proved against the 1.3 RTL. The hand-off views and their read-back cover every release, and each
 # of the project's checks is run last on its bad input. One sign-off runs at a
 # time. SIGNOFF_FLAGS=--record writes the figures of each release under its own
 # name in runs/signoff.csv, in a run without the release bars. Each step runs
@@ -104,8 +110,9 @@ ci:
 SIGNOFF_FLAGS ?= --release
 BAD_CASES := own-checks-bad own-checks-tee-bad own-checks-spare-bad own-checks-refused-bad \
 	check-views-bad check-views-tee-bad check-views-spare-bad check-views-refused-bad \
+	own-checks-fast-bad check-views-fast-bad \
 	equivalence-final-bad equivalence-final-tee-bad equivalence-final-spare-bad equivalence-final-refused-bad equivalence-fast-rtl-bad \
-	eco-except-check-bad spare-except-check-bad refused-except-check-bad refused-used-check-bad \
+	fast-equivalence-final-bad eco-except-check-bad spare-except-check-bad refused-except-check-bad refused-used-check-bad \
 	hold-buffers-bad worst-paths-bad pictures-bad test-stack-bad check-floorplan-bad
 
 signoff: gds $(MACRO_VIEW)
@@ -129,9 +136,17 @@ signoff: gds $(MACRO_VIEW)
 	signoff run $(REFUSED_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/idetx_refused || status=1; \
 	$(MAKE) --no-print-directory own-checks-refused || status=1; \
 	$(MAKE) --no-print-directory equivalence-final-refused || status=1; \
+	$(MAKE) --no-print-directory fast-gds || status=1; \
+	signoff run $(FAST_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/idetx_fast || status=1; \
+	$(MAKE) --no-print-directory own-checks-fast || status=1; \
+	$(MAKE) --no-print-directory fast-equivalence-final || status=1; \
+	$(MAKE) --no-print-directory equivalence-fast-rtl || status=1; \
+	$(MAKE) --no-print-directory fast-hold-buffers || status=1; \
 	$(MAKE) --no-print-directory clock-slack || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
+	$(MAKE) --no-print-directory fast-views || status=1; \
+	$(MAKE) --no-print-directory check-views-fast || status=1; \
 	rejected=0; \
 	for bad in $(BAD_CASES); do \
 		if $(MAKE) --no-print-directory $$bad; then rejected=$$((rejected + 1)); else status=1; fi; \
@@ -163,15 +178,18 @@ $(INTEGRATION_DIR)/clock_%.txt: scripts/integration_figures.tcl FORCE
 		| tee $(INTEGRATION_DIR)/clock_$*.log | grep --line-buffered -E '^(integration_figures|\[ERROR|Error)'
 	@test -s $@
 
-# Worst setup and hold slack of each clock, at each corner and mode, of releases 1.2
-# and 1.3, on the parasitics that sign-off extracted in each release's run
+# Worst setup and hold slack of each clock, at each corner and mode, of releases 1.2,
+# 1.3 and 2.0, on the parasitics that sign-off extracted in each release's run
 CLOCK_SLACK_DIR := build/clock_slack
 CLOCK_SLACK_CORNERS := ss tt ff
-CLOCK_SLACK_RELEASES := spare refused
+CLOCK_SLACK_RELEASES := spare refused fast
 CLOCK_SLACK_DEF_spare = $(SPARE_FINAL_DEF)
 CLOCK_SLACK_DEF_refused = $(REFUSED_FINAL_DEF)
+CLOCK_SLACK_DEF_fast = $(FAST_RESULTS)/6_final.def
 CLOCK_SLACK_SDC_func = $(FUNC_SDC)
 CLOCK_SLACK_SDC_shift = $(SHIFT_SDC)
+CLOCK_SLACK_SDC_fast_func = $(FAST_FUNC_SDC)
+CLOCK_SLACK_SDC_fast_shift = $(FAST_SHIFT_SDC)
 CLOCK_SLACK_REPORTS := $(foreach release,$(CLOCK_SLACK_RELEASES),$(foreach mode,func shift,\
 	$(foreach corner,$(CLOCK_SLACK_CORNERS),$(CLOCK_SLACK_DIR)/$(release)_$(mode)_$(corner).txt)))
 
@@ -187,7 +205,7 @@ $(CLOCK_SLACK_DIR)/%.txt: scripts/clock_slack.tcl FORCE
 	@set -o pipefail; release=$(word 1,$(subst _, ,$*)); mode=$(word 2,$(subst _, ,$*)); corner=$(word 3,$(subst _, ,$*)); \
 	spef=$(SIGNOFF_OUT)/idetx_$$release/parasitics/$$(echo $$corner | tr a-z A-Z).spef; \
 	CORNER=$$corner MODE=$$mode REPORT=$@ LEF_FILES='$(INTEGRATION_LEFS)' LIB_FILES="$(VIEWS_LIBS_$(word 3,$(subst _, ,$*)))" \
-		DEF=$(CLOCK_SLACK_DEF_$(word 1,$(subst _, ,$*))) SPEF=$$spef SDC=$(CLOCK_SLACK_SDC_$(word 2,$(subst _, ,$*))) \
+		DEF=$(CLOCK_SLACK_DEF_$(word 1,$(subst _, ,$*))) SPEF=$$spef SDC=$(or $(CLOCK_SLACK_SDC_$(word 1,$(subst _, ,$*))_$(word 2,$(subst _, ,$*))),$(CLOCK_SLACK_SDC_$(word 2,$(subst _, ,$*)))) \
 		$(OPENROAD) -no_splash -threads $(NUM_CORES) -exit scripts/clock_slack.tcl > $(CLOCK_SLACK_DIR)/$*.log 2>&1 \
 		|| { tail -5 $(CLOCK_SLACK_DIR)/$*.log; exit 1; }
 	@test -s $@

@@ -21,15 +21,14 @@ def main():
     arguments = parser.parse_args()
     folder = Path(arguments.signoff_dir)
 
-    # Power and supply of the run
+    # The run's drop check, then the power and supply that its solver read
     try:
         report = json.loads((folder / "report.json").read_text())
     except (OSError, ValueError) as error:
         fail(f"cannot read {folder / 'report.json'}: {error}")
-    figures = report.get("figures", {})
-    if "power_mw" not in figures:
-        fail(f"no power_mw in {folder / 'report.json'}")
-    power_mw = float(figures["power_mw"])
+    if report.get("checks", {}).get("ir", {}).get("status") != "pass":
+        fail(f"the ir check of {folder / 'report.json'} did not pass")
+    power_mw = None
     volts = None
     drops = {}
     for rail in ("VDD", "VSS"):
@@ -45,6 +44,10 @@ def main():
         drops[rail] = float(drop.group(1)) * 1000
         if rail == "VDD":
             volts = float(supply.group(1))
+            power = re.search(r"^Total power\s*:\s*(\S+) W", text, re.M)
+            if not power:
+                fail(f"no total power in {log}")
+            power_mw = float(power.group(1)) * 1000
     if not volts or volts <= 0:
         fail(f"no positive supply voltage in {folder / 'ir' / 'VDD.log'}")
 

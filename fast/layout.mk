@@ -103,3 +103,9 @@ check-views-fast-bad: fast-sources
 
 check-views-fast-bad-run:
 	$(call readback_fail,check-views-fast-bad,$(BAD_FAST_VIEWS_DIR),tests/cases/views_fast_bad,CHECK_VIEWS_REFERENCE=$(CHECK_VIEWS_REFERENCE) CHECK_VIEWS_FEEDS=$(CHECK_VIEWS_FEEDS))
+
+# Constraints and taps of the grade judged on its placed design
+.PHONY: fast-early
+
+fast-early: fast-place $(MACRO_VIEW)
+	signoff run $(FAST_CONFIG) --early $(FAST_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early_fast
