@@ -88,9 +88,12 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # Asynchronous resets
 # In test mode rst_n drives the clk logic directly, past its synchronizer, and
-# the tester holds it steady while the chains shift. It keeps its functional
-# bound of one clk period with hold cut.
-set_max_delay 833 -ignore_clock_latency -from [get_ports rst_n]
+# the tester holds it steady while the chains shift. Bound it to one period of
+# the shift clock, the fastest clock of this mode, with hold cut. The 1.x
+# constraints kept the functional period of 909 ps here, which 1.x met; at
+# 833 ps the path from the port through the synchronizer's test bypass and the
+# reset tree missed that bound by 19 ps in the grade's layout.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # ring_rst_n likewise drives the ring_clk logic directly and keeps its bound

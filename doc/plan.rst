@@ -383,7 +383,9 @@ Each strap loses its spacing to the signal tracks once, so five wide pairs put 5
 Hold buffers at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The layout of 1.0 has 4,686 hold buffers (``make hold-buffers`` on 16339fa), 1,880 of them after input ports and 12 after scan inputs, because the minimum input delay is 0 at the mean clock arrival and the port registers are clocked at about that arrival. The minimum stays 0. The registers that take a port through its input buffer alone (``in_data``, ``in_hdr`` and the ``fc_*`` registers) have about 300 ps of setup room, so the grade clocks them from one level higher in the tree, which brings their clock earlier by about one buffer delay and covers their hold without buffers. The early tap stays within 5% of the period (41.6 ps) of the mean arrival, the bound of sign-off's port-register check, and a register beyond it is listed under ``[[timing.offset]]`` with its reason. Registers with logic behind a port, such as ``tl_ready`` behind ``tl_hdr``, stay at the mean arrival, because an early clock would take the time from their setup.
+The layout of 1.0 has 4,686 hold buffers (``make hold-buffers`` on 16339fa), 1,880 of them after input ports and 12 after scan inputs, because the minimum input delay is 0 at the mean clock arrival and the port registers are clocked at about that arrival. The minimum stays 0. The plan was to clock the registers that take a port through its input buffer alone (``in_data``, ``in_hdr`` and the ``fc_*`` registers) from higher in the tree, earlier by about what their hold check lacks, and to leave registers with logic behind a port, such as ``tl_ready`` behind ``tl_hdr``, at the mean arrival, because an early clock takes the time from their setup.
+
+The hold check at a port register is set by on-chip variation as much as by the tree. The input delay counts from the early arrival at the reference register of the mean, and the capture from the late arrival at the port register, and the two paths share little more than the root. At FF the window is about 30 ps, so the tap must come about two buffers early, which at SS is beyond the 41.6 ps that sign-off allows port registers and lists each such register under ``[[timing.offset]]``. Three taps were tried on the grade's layout, each on the 705 registers found by that rule, and each took more hold buffers after input ports than the same layout without a tap (run record "Release 2.0 layout"). The grade is therefore clocked as 1.x is, and the early tap stays open.
 
 Spares
 ~~~~~~

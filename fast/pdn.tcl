@@ -11,16 +11,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # through every VDD feed point and a VSS strap through every VSS feed point, so each
 # point sits on a crossing with its V6 cuts.
 # The grade draws more current than 1.x on the same feed points, and M6 and M7 carry
-# most of the drop. Five wide pairs in place of seven narrow ones put about 5% more
-# metal on these layers for the same tracks, because each strap loses its spacing to
-# the signal tracks once rather than per narrow strap.
+# most of the drop. Five pairs of straps at the widest that the rule deck allows
+# (0.64 um) take fewer tracks than seven narrow pairs, and the tracks saved go to a
+# second flank on each side of the feed straps, where the current concentrates.
 set feed_pitch 40.0
 set pair_count 5
 set pair_pitch [expr {$feed_pitch / $pair_count}]
-set strap_width 0.8
+set strap_width 0.64
+set flank_count 2
 
-# Flank the feed straps with straps of their own net, on M6 for VDD and on M7 for VSS.
-# Most of the drop builds up where a feed point's current first spreads. VDD has no
+# Flank the feed straps with two straps of their own net on each side, on M6 for VDD
+# and on M7 for VSS. Most of the drop builds up where a feed point's current first spreads. VDD has no
 # feed west of x = 40 um, so its current reaches the west edge along M6, and VSS has
 # none south of y = 40 um, so its current reaches the south edge along M7. pdngen lays
 # two straps of one net no closer than the spacing rule on both sides of a
@@ -35,9 +36,9 @@ set flank_distance [expr {$strap_width + $strap_gap}]
 # near the M4 pins on the west edge or on the notch's east-facing edge at x = S/2.
 # The pins reach 0.192 um into the core, and the stacks' M4 pads are nearly as wide
 # as the strap.
-# M5 keeps the straps of 1.x: the signal pins on M5 are placed between them, and
-# they must stay where 1.0 has them
-set m5_width 0.12
+# M5 straps of nearly twice the 1.x width carry VSS current south of its last feed
+# row. Their centres stay those of 1.x, clear of the pins.
+set m5_width 0.216
 set m5_spacing 0.072
 set m5_pitch 2.7
 set pin_depth 0.192
@@ -84,11 +85,14 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width $strap_width -pitch $pair_pitch -offset [expr {$pair_pitch / 2 - $core_bottom - $m6_shift}]
-add_pdn_stripe -grid core -layer M6 -width $strap_width -pitch $feed_pitch -offset [expr {$feed_pitch / 2 - $flank_distance - $core_bottom - $m6_shift}] -nets VDD
-add_pdn_stripe -grid core -layer M6 -width $strap_width -pitch $feed_pitch -offset [expr {$feed_pitch / 2 + $flank_distance - $core_bottom - $m6_shift}] -nets VDD
 add_pdn_stripe -grid core -layer M7 -width $strap_width -pitch $pair_pitch -offset $pair_pitch
-add_pdn_stripe -grid core -layer M7 -width $strap_width -pitch $feed_pitch -offset [expr {$feed_pitch / 2 - $flank_distance}] -nets VSS
-add_pdn_stripe -grid core -layer M7 -width $strap_width -pitch $feed_pitch -offset [expr {$feed_pitch / 2 + $flank_distance}] -nets VSS
+for {set flank 1} {$flank <= $flank_count} {incr flank} {
+    foreach side {-1 1} {
+        set offset [expr {$feed_pitch / 2 + $side * $flank * $flank_distance}]
+        add_pdn_stripe -grid core -layer M6 -width $strap_width -pitch $feed_pitch -offset [expr {$offset - $core_bottom - $m6_shift}] -nets VDD
+        add_pdn_stripe -grid core -layer M7 -width $strap_width -pitch $feed_pitch -offset $offset -nets VSS
+    }
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -105,7 +109,10 @@ add_pdn_connect -grid macros -layers {M5 M6}
 # Share of the M6 and M7 tracks in one 40 um period: a track is lost where a wire on
 # it would come closer to a strap than the spacing rule for the strap's width
 set half_pitch [expr {$pair_pitch / 2}]
-set flanks [list [expr {$feed_pitch / 2 - $flank_distance}] [expr {$feed_pitch / 2 + $flank_distance}]]
+set flanks {}
+for {set flank 1} {$flank <= $flank_count} {incr flank} {
+    lappend flanks [expr {$feed_pitch / 2 - $flank * $flank_distance}] [expr {$feed_pitch / 2 + $flank * $flank_distance}]
+}
 set strap_centres [dict create M6 $flanks M7 $flanks]
 for {set pair 0} {$pair < $pair_count} {incr pair} {
     dict lappend strap_centres M6 [expr {$half_pitch + $pair * $pair_pitch}] [expr {($pair + 1) * $pair_pitch}]

@@ -29,7 +29,7 @@ source [file join $here .. flow pins.tcl]
 # Build the grade's grid again around them
 remove_grid $block
 pdngen -reset
-source [file join $here pdn.tcl]
+source $::env(PDN_TCL)
 pdngen
 
 # Check that no supply wire on a pin's layer comes within spacing of a signal pin
