@@ -97,12 +97,12 @@ ci:
 	bash scripts/landing_checks.sh $(LANDING_CHECKS)
 
 # Every level from the sources to GDS, then the sign-off command with the release
-# bars, the own checks and the equivalence of the routed netlist, first for
-# release 1.0, then for the ECO of release 1.1, for the spares and recovery of
-# release 1.2 on it and for the metal-only change of release 1.3 on that, whose
-# [frozen] exceptions must be those of their stage records, and last for the
-# 1.2 GHz grade of release 2.0, a new layout from its own synthesis, whose RTL is
-# also proved against the 1.3 RTL. The hand-off views and their read-back cover every release, and each
+# bars, the own checks and the equivalence of the routed netlist, first for the
+# 1.2 GHz grade of release 2.0, a new layout from its own synthesis whose RTL is
+# also proved against the 1.3 RTL, then for release 1.0, for the ECO of release
+# 1.1, for the spares and recovery of release 1.2 on it and for the metal-only
+# change of release 1.3 on that, whose [frozen] exceptions must be those of their
+# stage records. The hand-off views and their read-back cover every release, and each
 # of the project's checks is run last on its bad input. One sign-off runs at a
 # time. SIGNOFF_FLAGS=--record writes the figures of each release under its own
 # name in runs/signoff.csv, in a run without the release bars. Each step runs
@@ -117,6 +117,12 @@ BAD_CASES := own-checks-bad own-checks-tee-bad own-checks-spare-bad own-checks-r
 
 signoff: gds $(MACRO_VIEW)
 	status=0; \
+	$(MAKE) --no-print-directory fast-gds || status=1; \
+	signoff run $(FAST_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/idetx_fast || status=1; \
+	$(MAKE) --no-print-directory own-checks-fast || status=1; \
+	$(MAKE) --no-print-directory fast-equivalence-final || status=1; \
+	$(MAKE) --no-print-directory equivalence-fast-rtl || status=1; \
+	$(MAKE) --no-print-directory fast-hold-buffers || status=1; \
 	signoff run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/idetx || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory equivalence-final || status=1; \
@@ -136,12 +142,6 @@ signoff: gds $(MACRO_VIEW)
 	signoff run $(REFUSED_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/idetx_refused || status=1; \
 	$(MAKE) --no-print-directory own-checks-refused || status=1; \
 	$(MAKE) --no-print-directory equivalence-final-refused || status=1; \
-	$(MAKE) --no-print-directory fast-gds || status=1; \
-	signoff run $(FAST_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/idetx_fast || status=1; \
-	$(MAKE) --no-print-directory own-checks-fast || status=1; \
-	$(MAKE) --no-print-directory fast-equivalence-final || status=1; \
-	$(MAKE) --no-print-directory equivalence-fast-rtl || status=1; \
-	$(MAKE) --no-print-directory fast-hold-buffers || status=1; \
 	$(MAKE) --no-print-directory clock-slack || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \

@@ -109,3 +109,13 @@ check-views-fast-bad-run:
 
 fast-early: fast-place $(MACRO_VIEW)
 	signoff run $(FAST_CONFIG) --early $(FAST_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early_fast
+
+# Picture of the grade's final layout for its run record
+FAST_PICTURE ?= runs/grade_layout.png
+
+.PHONY: fast-picture
+
+fast-picture:
+	$(call need_inputs,fast-picture,$(FAST_RESULTS)/6_final.def $(BUILD_LEFS))
+	@$(KLAYOUT_PYTHON) scripts/layout_picture.py --def $(FAST_RESULTS)/6_final.def --lef $(BUILD_LEFS) \
+		--commit $(LAYOUT_COMMIT) --output $(FAST_PICTURE)

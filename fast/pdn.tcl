@@ -36,9 +36,10 @@ set flank_distance [expr {$strap_width + $strap_gap}]
 # near the M4 pins on the west edge or on the notch's east-facing edge at x = S/2.
 # The pins reach 0.192 um into the core, and the stacks' M4 pads are nearly as wide
 # as the strap.
-# M5 straps of nearly twice the 1.x width carry VSS current south of its last feed
-# row. Their centres stay those of 1.x, clear of the pins.
-set m5_width 0.216
+# M5 keeps the straps of 1.x. The signal pins on M5 stand between them, and a
+# wider strap is cut short at the pins, which leaves the bottom row under the
+# south pins without its via stacks (3.3% at the clock root buffer in sign-off).
+set m5_width 0.12
 set m5_spacing 0.072
 set m5_pitch 2.7
 set pin_depth 0.192
