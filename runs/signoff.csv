@@ -17,6 +17,24 @@ idetx,synth_cells,48847
 idetx,throughput_margin_beats,639
 idetx,timed_endpoints,58348
 idetx,wire_length_um,628706
+idetx_fast,bench_egress_beats,3002
+idetx_fast,bench_empty_queue_latency_cycles,10
+idetx_fast,bench_macs,639
+idetx_fast,bench_window_cycles,3002
+idetx_fast,cell_area_um2,10254.9
+idetx_fast,core_area_um2,43559.8
+idetx_fast,die_area_um2,43672.6
+idetx_fast,excepted_endpoints,3949
+idetx_fast,exceptions,30
+idetx_fast,hold_slack_ns,0.017966
+idetx_fast,max_delays_ns,15.833
+idetx_fast,period_ns,0.833
+idetx_fast,power_mw,74.033
+idetx_fast,setup_slack_ns,0.016945
+idetx_fast,synth_cells,49817
+idetx_fast,throughput_margin_beats,639
+idetx_fast,timed_endpoints,58437
+idetx_fast,wire_length_um,635193
 idetx_refused,bench_egress_beats,3002
 idetx_refused,bench_empty_queue_latency_cycles,10
 idetx_refused,bench_macs,639
