@@ -370,3 +370,58 @@ Release 1.3 adds ``STATUS.write_refused`` and reads ID version 8'h03, so softwar
      - resolved anew on the 1.3 layout from the same constraints
 
 The spare flop that holds the new bit sits on a ``ring_clk`` leaf net and enters scan chain 15, so chain 15 is one flop longer (580 flops) and your test patterns for it must be regenerated from the 1.3 netlist. The ``clk`` tree and the other 15 chains are those of 1.2. ``clk`` timing is that of 1.2 (setup +64.2 ps at func SS, hold +13.5 ps at FF), and the ``ring_clk`` figures of both releases are in the run record "Metal-only change of release 1.3".
+
+Release 2.0, the 1.2 GHz grade
+------------------------------
+
+Release 2.0 is the function of 1.3 at 1.2 GHz (``clk`` at 833 ps) and reads ID version 8'h04 (the IDETX interface specification, section Releases). It is a new layout from its own synthesis in the same L, with every signal pin where 1.0 has it and its M7 supply pins on the 38 feed points of 1.0, so you place and connect it exactly as 1.0. ``make fast-views`` writes its views to ``build/fast/views`` under the names of the 1.0 views, and ``make check-views-fast`` reads them back against the 1.0 abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - 2.0 against 1.0
+   * - abstract ``idetx.lef``
+     - every signal pin, the size, the origin and the obstructions of the L equal; the M7 supply pins cover every 1.0 feed point, and the supply shapes on M6 and M7 differ, since the grid has five pairs of 0.64 um straps and two flanks on each side of each feed strap per 40 um
+   * - netlists, timing models, parasitics, GDS
+     - new, all masks
+   * - constraints ``idetx_func.sdc``, ``idetx_shift.sdc``
+     - resolved on the 2.0 layout from ``constraints/idetx_fast_func.sdc`` and ``idetx_fast_shift.sdc``, with ``clk`` at 833 ps and the same port budgets in ps
+
+Take the timing models of one corner in a session of their own, as for 1.x. The models were written one corner a session from the views constraints, without the driving cell.
+
+Clock
+~~~~~
+
+``make integration-figures`` on the grade's layout (with ``INTEGRATION_BUILD=build/fast``, the grade's constraints and the stack's LEFs) gives the insertion from the ``clk`` port, midway between early and late arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` mean
+     - skew
+     - register files
+     - ``ring_clk`` mean
+   * - SS
+     - 304.0 ps
+     - 31.2 ps
+     - 246.5 to 274.8 ps
+     - 90.1 ps
+   * - TT
+     - 227.4 ps
+     - 27.6 ps
+     - 186.5 to 207.6 ps
+     - 65.9 ps
+   * - FF
+     - 184.0 ps
+     - 26.4 ps
+     - 152.5 to 171.3 ps
+     - 52.0 ps
+
+This is 11 ps earlier at SS than 1.0, and the timing models carry it. Against a top balanced to 1.0, paths into the grade lose about 11 ps of setup and paths out of it about 11 ps of hold. Sign-off's clock check on the layout gives a latency of 324.3 ps at SS, a skew of 31.6 ps, port registers within 14.6 ps of the mean and a clock slew of 30.7 ps at TT. The port budgets count from the mean arrival, as in 1.x.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+Sign-off gives 74.0 mW at TT over the workload run at 833 ps, 39.1 mW of it in the register files (the specification's 1.64 mW each, with the view's leakage and pin power) and 7.4 mW in the clock trees, which is about 106 mA a rail at 0.7 V, or 5.6 mA a feed point on average. With ideal sources at the feed points its static drop is 2.36% on ``VDD`` (16.5 mV) and 2.58% on ``VSS`` (18.1 mV), against the grade's limit of 2.6%. The 3% per rail is shared with the top, so the top's delivery may drop at most 4.5 mV on ``VDD`` and 2.9 mV on ``VSS`` at this current, which is 43 and 27 mOhm a rail. A top built to the 1.x notes (about 26 mOhm a rail) fits, with 0.15 mV to spare on ``VSS`` (own check ``ir-share``).

@@ -334,7 +334,7 @@ With 27 ps of setup uncertainty and 5% on-chip variation, about 730 ps is left f
      - RTL: the active configuration registers of each stream load with an enable on the free-running clock, so the pick loop ends at flops
    * - PCRC fold
      - seven XOR levels after the fold input mux
-     - RTL: fold the beat in eight 64-bit parts (six XOR levels) and add the eight in the next cycle, where the sum of eight parts (three XOR levels) stays shorter than the state's own recursion, which has 33 ps to spare
+     - planned in the RTL: fold the beat in eight 64-bit parts (six XOR levels) and add the eight in the next cycle. Not taken: after the clock tree and its repair no fold endpoint was within 40 ps of failing with the fold of 1.3, and the proof of the split fold gave no verdict
    * - queue manager fetch row, PCRC insertion
      - under 730 ps
      - sizing and SLVT
@@ -342,7 +342,7 @@ With 27 ps of setup uncertainty and 5% on-chip variation, about 730 ps is left f
      - 55 ps derated plus skew
      - as 1.x, the register files are clocked higher in the tree
 
-The first placement of the grade's flow on the 1.3 RTL (``make fast-place``) had -32.2 ps, 25 of the 40 worst endpoints in ``align_fold``. It is within 5% of the period before the RTL changes. Both RTL changes keep every register's value at every cycle boundary that the ports can see, so the grade's RTL is proved equal to the 1.3 RTL with the version as the one listed difference.
+The first placement of the grade's flow on the 1.3 RTL (``make fast-place``) had -32.2 ps, 25 of the 40 worst endpoints in ``align_fold``, and the routed layouts that followed kept 17 to 33 ps in the flow's timer, so the repair of a new layout at 833 ps closes every group of the 1.3 layout. The grade's RTL takes the configuration change and the version. The configuration change keeps every register's value at every cycle boundary, so the grade's RTL is proved equal to the 1.3 RTL with the version as the one listed difference (run record "Release 2.0 layout").
 
 Vt and leakage
 ~~~~~~~~~~~~~~
@@ -357,28 +357,25 @@ Release 1.3 takes 68.33 mW at 909 ps in sign-off, 2.88 mW of it leakage and 36.0
 Power grid of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The feed points stay where 1.x has them. A trial on the grade's placement, solving the static drop with OpenROAD's grid analysis under a uniform activity and with each candidate grid in place of the 1.3 grid, found that M6 and M7 carry about 90% of the drop: with those two layers made ideal the drop fell from 8.3% to 0.6% in the trial's units. M6 and M7 have under 2 points of tracks left under 30%, so the grade spends the same tracks differently:
+The feed points stay where 1.x has them, and so do the M5 straps, between which the signal pins on M5 stand. A trial on the grade's placement, solving the static drop with OpenROAD's grid analysis under a uniform activity, found that M6 and M7 carry about 90% of the drop: with those two layers made ideal the drop fell from 8.3% to 0.6% in the trial's units. M6 and M7 have under 2 points of tracks left under 30%, so the grade spends the same tracks differently. Sign-off's own drop, with the bench's activity at 833 ps, judged each candidate on the grade's layout (run record "Release 2.0 layout"):
 
 .. list-table::
    :header-rows: 1
 
    * - grid
-     - M6 and M7 straps
-     - M5 straps
+     - M6 and M7 straps per 40 um
      - grid tracks on M6 and M7, by the grid script
-     - drop against the 1.3 grid, VDD / VSS
+     - drop in sign-off, VDD / VSS
    * - 1.3
-     - 7 pairs of 0.544 um per 40 um
-     - 0.12 um pairs, 2.7 um pitch
+     - 7 pairs of 0.544 um, one flank on each side of each feed strap
      - 29.0%
-     - 100% / 100%
+     - 2.78% / 2.82%
    * - 2.0
-     - 5 pairs of 0.8 um per 40 um
-     - 0.216 um pairs, 2.7 um pitch
+     - 5 pairs of 0.64 um, two flanks on each side of each feed strap
      - 29.0%
-     - 86% / 83%
+     - 2.36% / 2.58%
 
-Each strap loses its spacing to the signal tracks once, so five wide pairs put 5% more metal on M6 and M7 than seven narrow ones, and the wider M5 straps carry VSS current south of its last feed row. At 74.3 mW the trial's ratios give about 2.5% on the worst rail. Nothing else in the grid changes, and the M7 straps still run through every feed point.
+A strap loses its spacing to the signal tracks once, however wide it is, so five pairs at 0.64 um, the widest that the rule deck allows on M6 and M7, leave tracks for a second flank where each feed point's current first spreads. The M6 straps stand 0.34 um south of the 1.x pattern, which keeps every feed point on its strap and keeps the M5 straps that pdngen extends to them clear of the pins below the notch. The signal pins are placed on the grid of 1.x and the grade's grid is built around them, so they land where 1.0 has them. The drop passes 2.6% on VSS with 0.02 points to spare, short of the 2.4% that the second reading of this plan asked for (Design review, case H1).
 
 Hold buffers at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~

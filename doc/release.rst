@@ -1,7 +1,7 @@
 IDETX releases
 ==============
 
-Four releases stand in this repository. Release 1.0 is the design as first signed off, release 1.1 adds the T bit of the IDE prefix as an ECO on the 1.0 layout (section Release 1.1), release 1.2 is the 1.1 function with spare cells for metal-only changes and the 1.0 setup margin taken back (section Release 1.2), and release 1.3 adds ``STATUS.write_refused`` in metal alone on the 1.2 layout (section Release 1.3). Release 1.0 hands idetx to chip integration. It is one hardened level at four selective IDE streams (``NUM_STREAMS`` = 4), routed on the seven-layer ASAP7 stack at 1.1 GHz on the L outline of side 208.98 um. The RTL is the one frozen at commit 6db72fb, and the layout is the one that the flow has built since commit 16339fa. The README's status names the release commit, the sign-off run made from a clean checkout of it, and the figures of that run.
+Five releases stand in this repository. Release 1.0 is the design as first signed off, release 1.1 adds the T bit of the IDE prefix as an ECO on the 1.0 layout (section Release 1.1), release 1.2 is the 1.1 function with spare cells for metal-only changes and the 1.0 setup margin taken back (section Release 1.2), release 1.3 adds ``STATUS.write_refused`` in metal alone on the 1.2 layout (section Release 1.3), and release 2.0 is the 1.3 function at 1.2 GHz, a new layout in the same place (section Release 2.0). Release 1.0 hands idetx to chip integration. It is one hardened level at four selective IDE streams (``NUM_STREAMS`` = 4), routed on the seven-layer ASAP7 stack at 1.1 GHz on the L outline of side 208.98 um. The RTL is the one frozen at commit 6db72fb, and the layout is the one that the flow has built since commit 16339fa. The README's status names the release commit, the sign-off run made from a clean checkout of it, and the figures of that run.
 
 Release 1.0
 -----------
@@ -241,3 +241,49 @@ Every open item of 1.2 stays open for 1.3, apart from the two closed above. Thes
      - They read ``write_refused`` only while it is clear. The refused run covers every kind of refusal on its own edges.
 
 The gate-level simulation of sign-off does reject the wrong clear. It is planted as the release fault ``clear_from_data_bit_3`` of ``signoff/idetx_refused.toml``, which moves the input of the spare inverter to the buffered ``ring_in_data[3]`` net in the copy of the 1.3 DEF that sign-off makes, so the released layout stays as it is. At commit f13db7f, ``signoff run signoff/idetx_refused.toml --release --out build/signoff/fault -j 4`` gave SIGNOFF PASS in 2,450 s, and its ``faults`` item reads ``caught by gatesim:final/test=tee,refused: fails from seed1, seed2, seed3, ones`` (444 s). The proof still gives that case no verdict. You must run the whole configuration with ``--release`` to plant the fault, because other runs leave it out and the release bars refuse ``--only`` (run record "Metal-only change of release 1.3", section Clear taken from data bit 3).
+
+Release 2.0
+-----------
+
+Release 2.0 is the 1.2 GHz grade of the 1.3 function: ``clk`` at 833 ps, ID version 8'h04, and nothing else different at the ports or in the registers (the IDETX interface specification, section Releases). It is a new layout from its own synthesis in the same L, with the signal pins and feed points of 1.0, so the top can take either grade in the same place. Its level is ``idetx_fast`` and its sign-off configuration ``signoff/idetx_fast.toml``, with the grade's locked limits: the static drop at most 2.6% per rail, since the top keeps the rest of the 3%, and 1.64 mW a register file. The plan of the grade is in the IDETX plan, section Release 2.0, the 1.2 GHz grade, and its review in the design review, section Release 2.0 review.
+
+Sources
+~~~~~~~
+
+``make fast-sources`` makes the grade's RTL and testbench in ``build/fast/src`` from ``rtl/`` and ``tb/`` with the patches of 1.1 and 1.3 and then ``fast/rtl.patch`` and ``fast/bench.patch``. The RTL patch sets the version and loads the active configuration of each stream with an enable on the free-running clock in place of a clock gate. The bench patch changes only the expected version. ``make equivalence-fast-rtl`` proves the grade's RTL, with the version set back, equal to the 1.3 RTL.
+
+Deliverables
+~~~~~~~~~~~~
+
+``make fast-gds`` builds the layout in ``build/fast/flow/results`` by the flow rules of 1.0 with the grade's settings (``fast/config.mk``: its constraints, grid, pin placement, spare islands), and ``make fast-views`` writes its views to ``build/fast/views`` under the names of the 1.0 views. The abstract equals 1.0's in signal pins, size, origin and obstructions, and its M7 supply pins cover the feed points of 1.0. The rest is new (the integration notes, section Release 2.0, the 1.2 GHz grade).
+
+Masks
+~~~~~
+
+Every mask is new: the grade is placed and routed from its own synthesis, so its base layers, vias and metals all differ from those of 1.x, and nothing of 1.x is reused but the outline, the macro places, the pins and the feed points.
+
+Closed
+~~~~~~
+
+On the layout of 3ee2e9c, ``signoff run signoff/idetx_fast.toml -j 8 --record`` gave SIGNOFF PASS, 28 checks passed and frozen, antenna, rebuilt, levels, faults and record with nothing to judge (run record "Release 2.0 layout"): setup +16.9 ps at func SS, hold +18.0 ps at FF, shift setup +575.4 ps, drop 2.36% on VDD and 2.58% on VSS at 74.0 mW, coverage 100% of lines and branches, 29 of 30 mutants and 18 of 20 in control logic caught. The project's own checks pass 11 of 11 with ``spare-islands`` and ``ir-share``, the proofs of the placed and routed netlists against the grade's RTL give EQUIVALENT, the read-back of its views against 1.0's abstract passes, and the bad cases of the grade (own checks, read-back, routed netlist, RTL proof) are rejected.
+
+Open
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - reason
+   * - the static drop has 0.02 points to spare on VSS
+     - The grid passes the 2.6% by 0.13 mV, against the 0.2 points that the second reading of the plan asked for. M6 and M7 have no tracks left under 30%, the rule deck caps their straps at 0.64 um, and wider M5 straps are cut short at the south pins.
+   * - the early clock tap of the port registers is not made
+     - Three kinds of tap each took more hold buffers after input ports, not fewer. The grade has 2,085 there against 1,880 in 1.0, and 4,348 in all against 4,686.
+   * - the shift mode bounds ``rst_n`` by the shift period
+     - The grade's layout missed the functional period there by 19 ps, where 1.x kept 909 ps. In shift mode every clock runs at 10 ns and the tester holds ``rst_n`` steady.
+   * - a new surviving mutant
+     - ``active_load`` stuck at 1 for ``g_stream[3].active_key_q``: no test applies a stream key while that stream's group is open. The testbench defines the grade's function and is not changed for it.
+   * - the split PCRC fold of the plan is not in the RTL
+     - Its proof against the 1.3 RTL gave no verdict in 955 s, and the layout closed without it.
+   * - the proof of the grade's RTL compares the version set back
+     - With version 8'h04 the proof gave no verdict in 1,200 s, because the difference shows only in the ring node's read data, where the search finds no trace. A copy with the version set back is proved instead, and a script stops unless that one line differs.

@@ -306,3 +306,53 @@ Each row is one run of the flow. Figures are at SS with ideal clocks until the c
      - 0
      - 62,259 (1.3)
      - Whole sign-off from a clean checkout
+   * - 1.3 layout timed at 833 ps, no new layout
+     - 9b3791e
+     - timing of the routed 1.3 layout on sign-off's parasitics
+     - -11.8
+     - -33.5
+     - not timed
+     - not run
+     - not run
+     - 62,259
+     - Release 1.3 at 833 ps
+   * - grade's flow on the 1.3 RTL, grade's constraints only
+     - 9b3791e
+     - detailed placement
+     - -32.2
+     - -78.1
+     - not run
+     - not run
+     - not run
+     - 56,012
+     - Release 2.0 layout
+   * - grade with five 0.8 um pairs, whole sign-off with --record
+     - eff5c4a
+     - GDS, every sign-off check; drc failed on the maximum width of M6 and M7
+     - +4.9 in the flow
+     - 0
+     - +17.7 in the flow
+     - not recorded
+     - 115 judged markers
+     - 63,824
+     - Release 2.0 layout
+   * - grade, five trial grids with sign-off's drop check
+     - eff5c4a, with trial grid scripts outside the repository
+     - GDS, ir
+     - +10.8 to +13.5 in the flow
+     - 0
+     - +12.0 to +19.6 in the flow
+     - not recorded
+     - not run
+     - 62,750 to 63,824
+     - Release 2.0 layout
+   * - release 2.0, sign-off with --record, own checks, views, proofs
+     - 3ee2e9c
+     - GDS, every sign-off check, own checks, views, equivalence
+     - +16.9
+     - 0
+     - +18.0
+     - 7 at global route
+     - 0
+     - 62,750 (578 spare and tie cells)
+     - Release 2.0 layout
