@@ -98,7 +98,7 @@ The test command is `make ci`.
 - LVS traces the GDS's metal and vias to every cell pin and finds no open or short, but extracts no device, because the kit has no LVS deck.
 - Sign-off's comparison of the final netlist with the RTL leaves 1,169 of its 43,911 compare points to 20,000 random cycles in 1.0, and 1,181 of 43,980 in 1.1. All are framer registers: in 1.0, 507 of the skid buffer, 502 of the egress register, 128 of `align_fold` and 32 of the PCRC state; in 1.1, 512, 509, 128 and 32. The equivalence proof that `make signoff` runs on the routed netlist, and the landing checks on the placed netlist, compare every output except `scan_out` and every register file pin of the netlist with the RTL from reset, with registers not paired one to one, and cover the behaviour of those registers at the outputs. Both proofs hold `scan_en` at 0.
 - Paths through the register files, power and IR drop rest on the kit's typical-only register file view, derated by 10%, so they are estimates.
-- The landing checks (`make ci`, thirteen steps with coverage and mutants of 1.0, the benches of 1.1 and 1.3 and the lock and design of 1.2) took 444 s on a clean clone of 36628eb with an empty home folder, beside the release run, and 412 s on a clean clone of a3a0069 alone, against the 20 minutes they aim at.
+- The landing checks (`make ci`, eighteen steps with coverage and mutants of 1.0, the benches of 1.1, 1.3 and 2.0, the lock and design of 1.2, and the grade's flow to placement with its floorplan check, equivalence and early sign-off) took 681 s on a clean clone of f1b4a50 with an empty home folder, beside the release run, against the 20 minutes they aim at.
 - The placed size is 61,469 cells at 4 streams against 48,000 planned; the classifier and the framer are over their estimates (see the plan, section Size).
 - The scan chains are stitched and shifted, but no ATPG has been run and no pattern set is delivered.
 - Release 1.1: the setup margin at SS fell from +60.7 ps to +29.7 ps. The worst path ends at `align_fold[33]` through five XOR stages that the patch copied from the resynthesized fold, and no setup repair ran on the new cells (run record "ECO of release 1.1"). Release 1.2 takes the margin back to +64.2 ps.
