@@ -191,6 +191,103 @@ Sign-off figures of 1.3 come from its release run (36628eb), those of 2.0 from t
      - 564
      - 188
 
+Worst setup and hold of each clock, by the project's timer on sign-off's parasitics of each run (``make clock-slack``, in ps). It reads 1.3's worst hold at FF 6 ps below sign-off's +13.5 ps and 2.0's equal to sign-off's +18.0 ps, and 2.0's setup at func SS 3.2 ps above sign-off's +16.9 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - clock
+     - 1.3 setup
+     - 1.3 hold
+     - 2.0 setup
+     - 2.0 hold
+   * - func
+     - SS
+     - clk
+     - 64.2
+     - 46.6
+     - 20.1
+     - 43.9
+   * - func
+     - TT
+     - clk
+     - 195.5
+     - 30.1
+     - 111.4
+     - 30.6
+   * - func
+     - FF
+     - clk
+     - 250.5
+     - 7.5
+     - 163.4
+     - 18.0
+   * - func
+     - SS
+     - ring_clk
+     - 1690.6
+     - 58.8
+     - 1799.0
+     - 59.2
+   * - func
+     - TT
+     - ring_clk
+     - 2114.8
+     - 35.1
+     - 2194.9
+     - 34.8
+   * - func
+     - FF
+     - ring_clk
+     - 2336.0
+     - 19.2
+     - 2409.3
+     - 19.5
+   * - shift
+     - SS
+     - clk
+     - 7574.0
+     - 49.2
+     - 7637.1
+     - 45.8
+   * - shift
+     - TT
+     - clk
+     - 7700.1
+     - 31.7
+     - 7745.6
+     - 30.7
+   * - shift
+     - FF
+     - clk
+     - 7773.7
+     - 13.5
+     - 7805.1
+     - 18.0
+   * - shift
+     - SS
+     - ring_clk
+     - 7753.4
+     - 58.8
+     - 7741.4
+     - 61.4
+   * - shift
+     - TT
+     - ring_clk
+     - 7828.7
+     - 35.1
+     - 7820.6
+     - 37.4
+   * - shift
+     - FF
+     - ring_clk
+     - 7871.6
+     - 19.2
+     - 7865.4
+     - 21.2
+
 The grade needs fewer hold buffers than 1.0 in all, 338 fewer, but 205 more after input ports, so the port registers' share, which the plan set out to cut, grew.
 
 Stages of the signed-off layout, in the flow's own timer at SS (``build/fast/flow/reports/stage_summary.txt``)::
