@@ -198,6 +198,8 @@ Ties and names
 
 Every spare input is on the island's tie cell, never on a rail or a signal net, and no spare output is loaded. A tie cell drives the 36 inputs of its island, and a fix that needs a high input takes it from a spare inverter on the tie. Cells are named ``spare_ISLAND_KIND_INDEX`` and the tie cell ``spare_ISLAND_tie`` on the net ``spare_ISLAND_tie_net``, where the island is ``rRRcCC`` by grid row and column from the southwest (``spare_r03c02_xor_1``). The own check ``spare-islands`` holds the final layout to this plan.
 
+Release 2.0 carries islands of the same mix and pitch on its own layout. ``make fast-spare-plan`` writes them to ``fast/islands.csv`` from the grade's placement by ``eco/spare/plan.py``, and the grade's flow places them after the clock tree's repair, once the scan chains are ordered, so that the spare flops enter no chain. They take the same 34 grid points as in 1.2, since the macros stand where they stand in 1.x.
+
 Release 1.2 setup recovery
 --------------------------
 
