@@ -265,7 +265,7 @@ Every mask is new: the grade is placed and routed from its own synthesis, so its
 Closed
 ~~~~~~
 
-On the layout of 3ee2e9c, ``signoff run signoff/idetx_fast.toml -j 8 --record`` gave SIGNOFF PASS, 28 checks passed and frozen, antenna, rebuilt, levels, faults and record with nothing to judge (run record "Release 2.0 layout"): setup +16.9 ps at func SS, hold +18.0 ps at FF, shift setup +575.4 ps, drop 2.36% on VDD and 2.58% on VSS at 74.0 mW, coverage 100% of lines and branches, 29 of 30 mutants and 18 of 20 in control logic caught. The project's own checks pass 11 of 11 with ``spare-islands`` and ``ir-share``, the proofs of the placed and routed netlists against the grade's RTL give EQUIVALENT, the read-back of its views against 1.0's abstract passes, and the bad cases of the grade (own checks, read-back, routed netlist, RTL proof) are rejected.
+``make signoff`` from a clean checkout of f1b4a50, with the grade first, gave SIGNOFF PASS under the release bars for all five configurations, with every run record compared, the grade's DEF byte for byte that of 3ee2e9c and 1.0 to 1.3 byte for byte as in the release run of 36628eb (run record "Whole sign-off from a clean checkout", section Release 2.0). It rejected 24 of its 25 bad cases, the grade's spare-island case missing only its expected line, which commit 622d01d corrected. On the layout of 3ee2e9c, ``signoff run signoff/idetx_fast.toml -j 8 --record`` gave SIGNOFF PASS, 28 checks passed and frozen, antenna, rebuilt, levels, faults and record with nothing to judge (run record "Release 2.0 layout"): setup +16.9 ps at func SS, hold +18.0 ps at FF, shift setup +575.4 ps, drop 2.36% on VDD and 2.58% on VSS at 74.0 mW, coverage 100% of lines and branches, 29 of 30 mutants and 18 of 20 in control logic caught. The project's own checks pass 11 of 11 with ``spare-islands`` and ``ir-share``, the proofs of the placed and routed netlists against the grade's RTL give EQUIVALENT, the read-back of its views against 1.0's abstract passes, and the bad cases of the grade (own checks, read-back, routed netlist, RTL proof) are rejected.
 
 Open
 ~~~~

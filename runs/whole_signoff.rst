@@ -393,3 +393,44 @@ All four sign-offs gave SIGNOFF PASS: 29 checks for 1.0 (N/A: frozen, antenna, r
 
 The landing checks on a fresh clone of 36628eb (``.ci/run`` with an empty ``HOME``) passed all thirteen steps in 444 s, while this run was going on beside them.
 
+
+Release 2.0
+-----------
+
+``make signoff`` ran from a fresh clone of commit f1b4a50 placed beside the locked limits, with an empty ``HOME``, and the release bars on all five sign-offs. It built the seven-layer stack and the 1.0 layout, then the grade first: its sources, synthesis and flow to GDS, its sign-off, its own checks with ``spare-islands`` and ``ir-share``, the proofs of its routed netlist and of its RTL against the 1.3 RTL, and its hold buffers. Then came 1.0, the 1.1 ECO, the 1.2 stage and the 1.3 change, each with its sign-off, own checks and proof as in the run of 36628eb, and the 1.3 sign-off now planted its release fault. Last came the clock slack of 1.2, 1.3 and 2.0, the views of the five releases and their read-back, and the bad cases. The landing checks ran beside it for the first 11 minutes.
+
+All five sign-offs gave SIGNOFF PASS, each with its locked limits and run record compared (20 of 20 figures each): 29 checks for 2.0 and for 1.0 (N/A: frozen, antenna, rebuilt, levels, faults), 30 each for 1.1 and 1.2 (N/A: antenna, rebuilt, levels, faults) and 31 for 1.3, whose ``faults`` item caught ``clear_from_data_bit_3`` in 611 s (N/A: antenna, rebuilt, levels). The final DEFs are byte for byte those of the recorded layouts: 2.0 MD5 9805a92937c2955a93ba29d62ed7503f (the layout of 3ee2e9c), 1.0 a16f9a0b96cdca048023bb6d85d8e220, 1.1 1477e0ab07330e63d6b3bbd51100978c, 1.2 91c6fbb4d2c5b58f2a9a9b84c24ac6da and 1.3 f4f38d8b97016b75c344b5e858f1d677. The own checks passed 11 (2.0), 9, 9, 10 and 11, and the proofs of the five routed netlists and of the grade's RTL answered EQUIVALENT. The clock slack of 1.2, 1.3 and 2.0 equals the tables of the run records, and the views of the five releases read back with 0 failures, the abstracts of 1.1 to 2.0 against 1.0's, that of 2.0 with its supply pins on the 1.0 feed points. The run took 165 minutes and exited 1, because 24 of the 25 bad cases were rejected: ``own-checks-fast-bad`` passed 10 of its 11 cases. Its ``spare-islands`` case of a spare moved 10 um east was rejected by the check (9.854 um from its island, over 6 um), but its expected line asked for 10 um or more, which the grade's spare, standing west of its island point, does not reach. Commit 622d01d matches that case by its reason, and ``make own-checks-fast-bad`` then passed 11 of 11 on the same layout, as ``make own-checks-refused-bad`` still did. Every other bad case was rejected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0
+     - 1.3
+     - 2.0
+   * - period
+     - 909 ps
+     - 909 ps
+     - 833 ps
+   * - setup at func SS
+     - +60.7 ps
+     - +64.2 ps
+     - +16.9 ps
+   * - hold at func FF
+     - +13.5 ps
+     - +13.5 ps
+     - +18.0 ps
+   * - routed cells
+     - 61,469
+     - 62,259
+     - 62,750
+   * - leakage, total power
+     - 2.8824 mW, 68.29 mW
+     - 2.8825 mW, 68.33 mW
+     - 2.90 mW, 74.03 mW
+   * - static drop, worst rail
+     - 2.64% (limit 3%)
+     - 2.64% (limit 3%)
+     - 2.58% (limit 2.6%)
+
+The landing checks on a fresh clone of f1b4a50 (``.ci/run`` with an empty ``HOME``) passed all eighteen steps in 681 s, while this run was going on beside them.

@@ -15,7 +15,7 @@ There are five releases. Releases 1.0 to 1.3 are products at 1.1 GHz, and releas
 - **Release 1.2** is the database for masks: the 1.1 function with 544 spare cells and 34 tie cells in 34 islands for metal-only changes, and the setup margin of 1.0 taken back (`make spare`, the ECO guide, sections Release 1.2 spare cells and Release 1.2 setup recovery; `signoff/idetx_spare.toml`). It is **signed off** at commit cbd1b36: `make signoff` from a clean checkout of cbd1b36 rebuilt 1.0 and 1.1 byte for byte, made the 1.2 stage, and gave SIGNOFF PASS under the release bars for all three configurations, with the run records compared, every own check of the three layouts (`spare-islands` included), the three equivalence proofs, the read-back of the three sets of views and all sixteen bad cases passing (run record "Whole sign-off from a clean checkout", section Release 1.2, excerpt `runs/excerpts/signoff_cbd1b36.txt`). The layouts of 1.0, 1.1 and 1.2 are unchanged since then, and the release run of 1.3 below rebuilt them byte for byte.
 - **Release 1.3** adds `STATUS.write_refused`, set by every ring write answered with status 3, and reads ID version 8'h03. It is a metal-only change on the routed 1.2 database made from 14 of its spares, with no cell added, removed, resized or moved and no layer below V1 changed (`make refused`, the ECO guide, section Release 1.3 metal-only change; `signoff/idetx_refused.toml`). It is **signed off** at commit 36628eb: `make signoff` from a clean checkout of 36628eb rebuilt 1.0, 1.1 and 1.2 byte for byte, made the 1.3 change, and gave SIGNOFF PASS under the release bars for all four configurations, with the run records compared, every own check of the four layouts (`spare-islands` with the used list and `masks` included), the four equivalence proofs, the read-back of the four sets of views and all 21 bad cases passing (run record "Whole sign-off from a clean checkout", section Release 1.3, excerpt `runs/excerpts/signoff_36628eb.txt`; the change itself in `runs/eco_refused.rst`). The twelve masks to cut are M2 to M7 and V1 to V6, and no layer below V1 changes. Later commits add the records of that run and correct documents only.
 
-- **Release 2.0** is the 1.3 function at 1.2 GHz (833 ps) and reads ID version 8'h04. It is a new layout from its own synthesis in the same L, with every signal pin and supply feed point of 1.0 (`make fast-gds`, the plan, section Release 2.0, the 1.2 GHz grade; `signoff/idetx_fast.toml`; run record `runs/grade_layout.rst`, picture `runs/grade_layout.png`). On the layout of 3ee2e9c, `signoff run signoff/idetx_fast.toml --record` gave **SIGNOFF PASS** with the grade's limits (drop at most 2.6% per rail), and its own checks, both netlist proofs, the proof of its RTL against the 1.3 RTL and the read-back of its views against 1.0's abstract pass.  `make signoff` from a clean checkout of f1b4a50, which builds the grade first and then 1.0 to 1.3, is recorded in the run record "Whole sign-off from a clean checkout", section Release 2.0.
+- **Release 2.0** is the 1.3 function at 1.2 GHz (833 ps) and reads ID version 8'h04. It is a new layout from its own synthesis in the same L, with every signal pin and supply feed point of 1.0 (`make fast-gds`, the plan, section Release 2.0, the 1.2 GHz grade; `signoff/idetx_fast.toml`; run record `runs/grade_layout.rst`, picture `runs/grade_layout.png`). On the layout of 3ee2e9c, `signoff run signoff/idetx_fast.toml --record` gave **SIGNOFF PASS** with the grade's limits (drop at most 2.6% per rail), and its own checks, both netlist proofs, the proof of its RTL against the 1.3 RTL and the read-back of its views against 1.0's abstract pass. `make signoff` from a clean checkout of f1b4a50, which builds the grade first and then 1.0 to 1.3, gave **SIGNOFF PASS under the release bars for all five configurations**, with every run record compared (20 of 20 figures each), the grade's DEF byte for byte that of 3ee2e9c and the 1.0 to 1.3 DEFs byte for byte those of the 1.3 release run, the own checks of the five layouts (11, 9, 9, 10, 11) and the six proofs passing (run record "Whole sign-off from a clean checkout", section Release 2.0, excerpt `runs/excerpts/signoff_f1b4a50.txt`). The run took 165 minutes and rejected 24 of its 25 bad cases; the grade's spare-island case was rejected by the check but missed its expected line, which commit 622d01d corrected, after which `make own-checks-fast-bad` passed 11 of 11.
 
 The release note, `doc/release.rst`, lists the deliverables of each release and what stays open. The 1.0 figures come from the release run of 6cd5424, the 1.1 figures from the `--record` run on the 1.1 layout of db521aa, the 1.2 figures from the `--record` run on the 1.2 layout of 9635f9d and its own checks, and the 1.3 figures from the `--record` run on the 1.3 layout of 6d5d4fd and its own checks. The 2.0 figures come from the `--record` run on the 2.0 layout of 3ee2e9c, its own checks and its run record; its limits differ where the table says so. The release runs of cbd1b36 and 36628eb rebuilt the layouts byte for byte and gave the same figures. Spare and tie cells are counted apart from the function's cells.
 
