@@ -1,0 +1,49 @@
+# Tool commands of release 2.1, power and area recovery at 1.1 GHz
+
+ifndef LOW_POWER_DIR
+$(error tools/low_power.mk must be included after low_power/low_power.mk)
+endif
+
+# Clock tree builder options of 2.1, laypnr's own: those of 1.x with a small root
+# buffer, since every clock gate's branch is a tree of its own with a root buffer
+# after the gate
+LOW_POWER_CTS_ARGS := -sink_clustering_enable -repair_clock_nets \
+	-buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+	-root_buf BUFx4f_ASAP7_75t_L -max_slew 45 -max_skew 30
+LOW_POWER_TOOL_SETTINGS = CTS_ARGS='$(LOW_POWER_CTS_ARGS)'
+
+# The RTL of 2.1 with its version set back, against the 1.3 RTL, as for 2.0
+LOW_POWER_BACK_FILES := $(addprefix $(LOW_POWER_BACK_DIR)/,$(DESIGN_FILES))
+EQ_LOW_POWER_RTL_DIR = $(shell realpath -m $(LOW_POWER_DIR)/eqcheck_rtl)
+EQ_LOW_POWER_RTL_BAD_DIR = $(shell realpath -m $(LOW_POWER_DIR)/eqcheck_rtl_bad)
+
+.PHONY: equivalence-low-power-rtl eqcheck-low-power-rtl
+
+eqcheck-low-power-rtl: low-power-version-back refused-sources
+	@echo "equivalence-low-power-rtl: the RTL of 2.1 at version 8'h03 against the 1.3 RTL, log in $(EQ_LOW_POWER_RTL_DIR)/eqcheck.log"
+	$(call run_eqcheck_rtl,$(LOW_POWER_BACK_FILES),$(EQ_LOW_POWER_RTL_DIR))
+
+equivalence-low-power-rtl: eqcheck-low-power-rtl
+
+# The same proof on a copy whose ring answer carries the write bit of its request
+# inverted: eqcheck must answer NOT-EQUIVALENT
+LOW_POWER_BAD_DIR := $(LOW_POWER_DIR)/version_back_bad
+LOW_POWER_BAD_FILES := $(addprefix $(LOW_POWER_BAD_DIR)/,$(DESIGN_FILES))
+
+.PHONY: equivalence-low-power-rtl-bad eqcheck-low-power-rtl-bad eqcheck-low-power-rtl-run-bad
+
+eqcheck-low-power-rtl-bad: low-power-version-back refused-sources
+	@rm -rf $(LOW_POWER_BAD_DIR) && mkdir -p $(LOW_POWER_BAD_DIR) && cp -r $(LOW_POWER_BACK_RTL) $(LOW_POWER_BAD_DIR)/
+	@sed -i "s/$(FAST_BAD_FROM)/$(FAST_BAD_TO)/" $(LOW_POWER_BAD_DIR)/rtl/idetx_ring.sv
+	@if [ "$$(diff $(LOW_POWER_BACK_RTL)/idetx_ring.sv $(LOW_POWER_BAD_DIR)/rtl/idetx_ring.sv | grep -c '^[<>]')" != 2 ]; then \
+		echo "equivalence-low-power-rtl-bad: FAIL (the copy was not edited in one line)"; exit 1; fi
+	@echo "equivalence-low-power-rtl-bad: write bit of the answer inverted in $(LOW_POWER_BAD_DIR)/rtl/idetx_ring.sv, expecting NOT-EQUIVALENT"
+	@status=0; $(MAKE) --no-print-directory eqcheck-low-power-rtl-run-bad > $(LOW_POWER_DIR)/eqcheck_rtl_bad.log 2>&1 || status=$$?; \
+	tail -3 $(LOW_POWER_DIR)/eqcheck_rtl_bad.log; \
+	if [ $$status -ne 0 ] && grep -q 'Verdict: NOT-EQUIVALENT' $(EQ_LOW_POWER_RTL_BAD_DIR)/eqcheck.log; then echo "equivalence-low-power-rtl-bad: PASS (the check failed)"; \
+	else echo "equivalence-low-power-rtl-bad: FAIL (the check exited $$status)"; exit 1; fi
+
+eqcheck-low-power-rtl-run-bad:
+	$(call run_eqcheck_rtl,$(LOW_POWER_BAD_FILES),$(EQ_LOW_POWER_RTL_BAD_DIR))
+
+equivalence-low-power-rtl-bad: eqcheck-low-power-rtl-bad
