@@ -20,6 +20,9 @@ include tools/refused.mk
 include fast/fast.mk
 include tools/fast.mk
 include fast/layout.mk
+include low_power/low_power.mk
+include tools/low_power.mk
+include low_power/layout.mk
 
 .PHONY: help ci bench bench-tee bench-refused bench-fast design-spare function-checks early model macro-views signoff integration-figures clean
 

@@ -192,7 +192,7 @@ foreach inst [$block getInsts] {
     incr hold_count
     set inputs [signal_inputs $inst]
     set outputs [signal_outputs $inst]
-    if {![string match BUF* [$master getName]] || [llength $inputs] != 1 || [llength $outputs] != 1} {
+    if {![regexp {^(BUF|HB)} [$master getName]] || [llength $inputs] != 1 || [llength $outputs] != 1} {
         give_up "[$inst getName] is a [$master getName], not a buffer"
     }
     set out_net [[lindex $outputs 0] getNet]
