@@ -1,0 +1,5 @@
+set_load -pin_load 0.005000000 [get_ports {data_out}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin {Y} -input_transition_rise 0.000000000 -input_transition_fall 0.000000000 [get_ports {data_in}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin {Y} -input_transition_rise 0.000000000 -input_transition_fall 0.000000000 [get_ports {ring_in}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin {Y} -input_transition_rise 0.000000000 -input_transition_fall 0.000000000 [get_ports {scan_in}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin {Y} -input_transition_rise 0.000000000 -input_transition_fall 0.000000000 [get_ports {scan_en}]
