@@ -10,7 +10,29 @@ endif
 LOW_POWER_CTS_ARGS := -sink_clustering_enable -repair_clock_nets \
 	-buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
 	-root_buf BUFx4f_ASAP7_75t_L -max_slew 45 -max_skew 30
-LOW_POWER_TOOL_SETTINGS = CTS_ARGS='$(LOW_POWER_CTS_ARGS)'
+
+# The workload at the ports of the block, dumped by Poppy from the bench's run
+# test=workload on the RTL of 2.1, for synthesis to weigh power by
+LOW_POWER_ACTIVITY := $(LOW_POWER_DIR)/activity/ports.vcd
+LOW_POWER_SIM_FILES = $(shell $(PYTHON) -c "import json; d = json.load(open('$(LOW_POWER_DESIGN_JSON)')); print(' '.join(d['files'] + d['bench']['files']))")
+
+$(LOW_POWER_ACTIVITY): $(LOW_POWER_SRC)/patched.sha sim/port_dump.sv $(SIM_MODELS)
+	@mkdir -p $(@D)
+	@echo "low-power-activity: poppy sim test=workload with sim/port_dump.sv, log in $(@D)/workload.log"
+	@poppy sim --timescale 1ns/1ps --top port_dump --seed 1 $(SIM_MODELS) $(LOW_POWER_SIM_FILES) sim/port_dump.sv \
+		+test=workload +seed=1 +period_ns=0.909 +port_vcd=$@.new > $(@D)/workload.log 2>&1 \
+		|| { tail -20 $(@D)/workload.log; rm -f $@.new; exit 1; }
+	@grep -qx 'BENCH PASS' $(@D)/workload.log || { echo "low-power-activity: no BENCH PASS in $(@D)/workload.log"; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+.PHONY: low-power-activity
+low-power-activity: low-power-sources $(LOW_POWER_ACTIVITY)
+
+# Synthesis of 2.1 weighs power at 1% of area for 1% of power on that run, and
+# takes the clock gate with the least area per register that it drives
+LOW_POWER_SYNTH_POWER = SYNTH_ACTIVITY=$(LOW_POWER_ACTIVITY) SYNTH_ACTIVITY_SCOPE=port_dump/bench/dut SYNTH_POWER=1
+LOW_POWER_TOOL_SETTINGS = CTS_ARGS='$(LOW_POWER_CTS_ARGS)' SYNTH_ACTIVITY_FILE=$(LOW_POWER_ACTIVITY) \
+	SYNTH_POWER_ENV='$(LOW_POWER_SYNTH_POWER)'
 
 # The RTL of 2.1 with its version set back, against the 1.3 RTL, as for 2.0
 LOW_POWER_BACK_FILES := $(addprefix $(LOW_POWER_BACK_DIR)/,$(DESIGN_FILES))

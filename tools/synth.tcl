@@ -58,8 +58,19 @@ foreach pair [setting SYNTH_RESET_CLOCKS] {
     set_input_delay 0 -clock $clock [get_ports $port]
 }
 
-# Build, keeping the stages that guide the equivalence check
-synthesize -stages $out_dir/stages
+# Build, keeping the stages that guide the equivalence check. Where a run of
+# the workload at the ports is given, power has a weight: gatesyn then puts
+# clock gates on the enables that the run leaves idle, and sizes by what moves.
+set activity [setting SYNTH_ACTIVITY]
+if {$activity ne ""} {
+    read_activity -scope [setting SYNTH_ACTIVITY_SCOPE] $activity
+    if {[setting SYNTH_CLOCK_GATE] ne ""} {
+        set_clock_gating -cells [setting SYNTH_CLOCK_GATE]
+    }
+    synthesize -stages $out_dir/stages -power [setting SYNTH_POWER]
+} else {
+    synthesize -stages $out_dir/stages
+}
 
 # Reports and netlist
 report_results > $out_dir/synth_results.txt

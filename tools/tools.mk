@@ -58,7 +58,7 @@ SYNTH_ENV := SYNTH_TOP='$(DESIGN)' SYNTH_DIR='$(SYNTH_DIR)' SYNTH_THREADS='$(NUM
 	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
 	SYNTH_KEEP='$(SYNTH_KEEP)' SYNTH_FILES='$(DESIGN_FILES)' SYNTH_INCLUDES='$(DESIGN_INCLUDES)' \
 	SYNTH_DEFINES='$(DESIGN_DEFINES)' SYNTH_PARAMETERS='$(SYNTH_PARAMETERS)' SYNTH_SDC='$(FUNC_SDC)' \
-	SYNTH_RESET_CLOCKS='rst_n:clk ring_rst_n:ring_clk'
+	SYNTH_RESET_CLOCKS='rst_n:clk ring_rst_n:ring_clk'$(if $(SYNTH_POWER_ENV), $(SYNTH_POWER_ENV))
 
 # The flow's own make, with laypnr in place of openroad
 ORFS := env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -93,8 +93,8 @@ final: $(FINAL_DEF) $(FLOW_DIR)/final.png $(FLOW_DIR)/reports/stage_summary.txt
 gds: $(FINAL_GDS)
 
 # Synthesis
-$(SYNTH_DIR)/inputs.sha: $(PLATFORM_TARGET) FORCE
-	$(call stamp,$(DESIGN_JSON) $(DESIGN_FILES) $(FUNC_SDC) tools/synth.tcl $(TECH_LEF),$(SYNTH_ENV) $(shell $(GATESYN) --version))
+$(SYNTH_DIR)/inputs.sha: $(PLATFORM_TARGET) $(SYNTH_ACTIVITY_FILE) FORCE
+	$(call stamp,$(DESIGN_JSON) $(DESIGN_FILES) $(FUNC_SDC) tools/synth.tcl $(TECH_LEF) $(SYNTH_ACTIVITY_FILE),$(SYNTH_ENV) $(shell $(GATESYN) --version))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha
 	@echo "synth: gatesyn tools/synth.tcl, log in $(SYNTH_DIR)/synth.log"
