@@ -8,6 +8,7 @@ SIGNOFF_OUT := build/signoff
 
 include stack/stack.mk
 include tools/tools.mk
+include scripts/power_groups.mk
 include tools/sim.mk
 include checks/checks.mk
 include scripts/layout_records.mk
@@ -24,7 +25,7 @@ include low_power/low_power.mk
 include tools/low_power.mk
 include low_power/layout.mk
 
-.PHONY: help ci bench bench-tee bench-refused bench-fast design-spare function-checks early model macro-views signoff integration-figures clean
+.PHONY: help ci bench bench-tee bench-refused bench-fast bench-low-power design-spare function-checks early model macro-views signoff integration-figures clean
 
 help:
 	@echo "make ci             checks of every landing: sources, bench, mutants, coverage, flow to placement, equivalence, early sign-off"
@@ -45,6 +46,9 @@ help:
 	@echo "make fast-place     release 2.0, the 1.2 GHz grade, through placement in build/fast; fast-route, fast-final, fast-gds go on"
 	@echo "make fast-views     hand-off views of 2.0 in build/fast/views; check-views-fast reads them back against 1.0"
 	@echo "make own-checks-fast  the project's own checks on 2.0, with its spare islands and the top's share of the drop"
+	@echo "make bench-low-power  sign-off's design and bench checks on the sources of release 2.1 in build/low_power/src"
+	@echo "make low-power-place  release 2.1, power and area recovery at 1.1 GHz, through placement in build/low_power; low-power-gds goes on"
+	@echo "make equivalence-low-power-rtl  the release 2.1 RTL with its version set back, proved equal to the 1.3 RTL"
 	@echo "make grade-timing   the routed 1.3 layout timed at 833 ps, failing and near endpoints by bus"
 	@echo "make clock-slack    worst setup and hold of each clock, each corner and mode, of 1.2, 1.3 and 2.0"
 	@echo "make power-sources  the supply feed points of signoff/idetx.toml, from the final DEF"
@@ -78,6 +82,10 @@ bench-refused: refused-sources $(MACRO_VIEW)
 # The same on the sources of release 2.0
 bench-fast: fast-sources $(MACRO_VIEW)
 	signoff run $(FAST_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench_fast
+
+# The same on the sources of release 2.1
+bench-low-power: low-power-sources $(MACRO_VIEW)
+	signoff run $(LOW_POWER_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench_low_power
 
 # Release 1.2 has the sources and bench of 1.1, so only its lock and design are checked again
 design-spare: eco-sources $(MACRO_VIEW)

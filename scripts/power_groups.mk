@@ -15,11 +15,13 @@ power_layout_1.1 := eco/tee/flow/results
 power_layout_1.2 := eco/spare/flow/results
 power_layout_1.3 := eco/refused/flow/results
 power_layout_2.0 := fast/flow/results
+power_layout_2.1 := low_power/flow/results
 power_run_1.0 := idetx
 power_run_1.1 := idetx_tee
 power_run_1.2 := idetx_spare
 power_run_1.3 := idetx_refused
 power_run_2.0 := idetx_fast
+power_run_2.1 := idetx_low_power
 
 POWER_DEF ?= $(POWER_BUILD)/$(power_layout_$(POWER_RELEASE))/6_final.def
 POWER_RUN ?= $(POWER_BUILD)/signoff/$(power_run_$(POWER_RELEASE))
