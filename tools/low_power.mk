@@ -16,7 +16,7 @@ LOW_POWER_CTS_ARGS := -sink_clustering_enable -repair_clock_nets \
 LOW_POWER_ACTIVITY := $(LOW_POWER_DIR)/activity/ports.vcd
 LOW_POWER_SIM_FILES = $(shell $(PYTHON) -c "import json; d = json.load(open('$(LOW_POWER_DESIGN_JSON)')); print(' '.join(d['files'] + d['bench']['files']))")
 
-$(LOW_POWER_ACTIVITY): $(LOW_POWER_SRC)/patched.sha sim/port_dump.sv $(SIM_MODELS)
+$(LOW_POWER_ACTIVITY): $(LOW_POWER_SRC)/patched.sha low_power/design.json sim/port_dump.sv $(SIM_MODELS)
 	@mkdir -p $(@D)
 	@echo "low-power-activity: poppy sim test=workload with sim/port_dump.sv, log in $(@D)/workload.log"
 	@poppy sim --timescale 1ns/1ps --top port_dump --seed 1 $(SIM_MODELS) $(LOW_POWER_SIM_FILES) sim/port_dump.sv \
@@ -28,9 +28,12 @@ $(LOW_POWER_ACTIVITY): $(LOW_POWER_SRC)/patched.sha sim/port_dump.sv $(SIM_MODEL
 .PHONY: low-power-activity
 low-power-activity: low-power-sources $(LOW_POWER_ACTIVITY)
 
-# Synthesis of 2.1 weighs power at 1% of area for 1% of power on that run, and
-# takes the clock gate with the least area per register that it drives
-LOW_POWER_SYNTH_POWER = SYNTH_ACTIVITY=$(LOW_POWER_ACTIVITY) SYNTH_ACTIVITY_SCOPE=port_dump/bench/dut SYNTH_POWER=1
+# Synthesis of 2.1 weighs power at 1% of area for 1% of power on that run. The
+# clock gate is named: ICGx3_ASAP7_75t_SL is the one that gatesyn takes unasked,
+# the one with the least area per register that it drives, and the trial layouts
+# with ICGx1, ICGx2 and ICGx3 RVT drew 1.2 to 2.2 mW more
+LOW_POWER_SYNTH_POWER = SYNTH_ACTIVITY=$(LOW_POWER_ACTIVITY) SYNTH_ACTIVITY_SCOPE=port_dump/bench/dut SYNTH_POWER=1 \
+	SYNTH_CLOCK_GATE=ICGx3_ASAP7_75t_SL
 LOW_POWER_TOOL_SETTINGS = CTS_ARGS='$(LOW_POWER_CTS_ARGS)' SYNTH_ACTIVITY_FILE=$(LOW_POWER_ACTIVITY) \
 	SYNTH_POWER_ENV='$(LOW_POWER_SYNTH_POWER)'
 
@@ -69,3 +72,25 @@ eqcheck-low-power-rtl-run-bad:
 	$(call run_eqcheck_rtl,$(LOW_POWER_BAD_FILES),$(EQ_LOW_POWER_RTL_BAD_DIR))
 
 equivalence-low-power-rtl-bad: eqcheck-low-power-rtl-bad
+
+# The routed netlist of 2.1 with the enable of one clock gate that synthesis added
+# tied high, against the RTL: eqcheck must answer NOT-EQUIVALENT, so a gate that
+# leaves its registers loading every cycle is caught by the proof
+EQ_GATE_BAD_DIR = $(shell realpath -m $(FLOW_DIR)/../eqcheck_gate_bad)
+EQ_GATE_BAD_EDIT := sed -E 's/^( ICGx3_ASAP7_75t_SL \\u_classify\.clockgate\$$_1  \(\.ENA\()[^)]+\),$$/\11'"'"'b1),/'
+
+.PHONY: low-power-equivalence-gate-bad eqcheck-gate-bad eqcheck-gate-run-bad
+
+low-power-equivalence-gate-bad: low-power-sources
+	@$(LOW_POWER_MAKE) eqcheck-gate-bad
+
+eqcheck-gate-bad: $(FLOW_RESULTS)/6_final.def
+	@status=0; $(MAKE) --no-print-directory eqcheck-gate-run-bad > $(FLOW_DIR)/eqcheck_gate_bad.log 2>&1 || status=$$?; \
+	tail -3 $(FLOW_DIR)/eqcheck_gate_bad.log; \
+	if ! grep -qF "ICGx3_ASAP7_75t_SL \\u_classify.clockgate\$$_1  (.ENA(1'b1)," $(EQ_GATE_BAD_DIR)/in/net.v; then \
+		echo "equivalence-gate-bad: FAIL (the netlist was not edited)"; exit 1; fi; \
+	if [ $$status -ne 0 ] && grep -q 'Verdict: NOT-EQUIVALENT' $(EQ_GATE_BAD_DIR)/eqcheck.log; then echo "equivalence-gate-bad: PASS (the check failed)"; \
+	else echo "equivalence-gate-bad: FAIL (the check exited $$status)"; exit 1; fi
+
+eqcheck-gate-run-bad:
+	$(call run_eqcheck,$(FLOW_RESULTS)/6_final.v,$(EQ_GATE_BAD_DIR),$(EQ_GATE_BAD_EDIT),$(DESIGN_FILES),$(SYNTH_DIR)/stages)
