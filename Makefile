@@ -102,7 +102,8 @@ model:
 	$(MAKE) -C model
 
 LANDING_CHECKS := test-stack test-stack-bad check-floorplan-bad hold-buffers-bad outline-bad function-checks bench-tee design-spare bench-refused bench-fast \
-	place check-floorplan equivalence early fast-place fast-check-floorplan fast-equivalence fast-early
+	bench-low-power place check-floorplan equivalence early fast-place fast-check-floorplan fast-equivalence fast-early \
+	low-power-place low-power-check-floorplan low-power-equivalence low-power-early
 
 ci:
 	bash scripts/landing_checks.sh $(LANDING_CHECKS)
@@ -121,9 +122,9 @@ ci:
 SIGNOFF_FLAGS ?= --release
 BAD_CASES := own-checks-bad own-checks-tee-bad own-checks-spare-bad own-checks-refused-bad \
 	check-views-bad check-views-tee-bad check-views-spare-bad check-views-refused-bad \
-	own-checks-fast-bad check-views-fast-bad \
+	own-checks-fast-bad check-views-fast-bad own-checks-low-power-bad check-views-low-power-bad \
 	equivalence-final-bad equivalence-final-tee-bad equivalence-final-spare-bad equivalence-final-refused-bad equivalence-fast-rtl-bad \
-	fast-equivalence-final-bad eco-except-check-bad spare-except-check-bad refused-except-check-bad refused-used-check-bad \
+	fast-equivalence-final-bad equivalence-low-power-rtl-bad low-power-equivalence-final-bad power-groups-bad eco-except-check-bad spare-except-check-bad refused-except-check-bad refused-used-check-bad \
 	hold-buffers-bad worst-paths-bad pictures-bad test-stack-bad check-floorplan-bad
 
 signoff: gds $(MACRO_VIEW)
@@ -134,6 +135,13 @@ signoff: gds $(MACRO_VIEW)
 	$(MAKE) --no-print-directory fast-equivalence-final || status=1; \
 	$(MAKE) --no-print-directory equivalence-fast-rtl || status=1; \
 	$(MAKE) --no-print-directory fast-hold-buffers || status=1; \
+	$(MAKE) --no-print-directory low-power-gds || status=1; \
+	signoff run $(LOW_POWER_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/idetx_low_power || status=1; \
+	$(MAKE) --no-print-directory own-checks-low-power || status=1; \
+	$(MAKE) --no-print-directory low-power-equivalence-final || status=1; \
+	$(MAKE) --no-print-directory equivalence-low-power-rtl || status=1; \
+	$(MAKE) --no-print-directory low-power-hold-buffers || status=1; \
+	$(MAKE) --no-print-directory power-groups POWER_RELEASE=2.1 || status=1; \
 	signoff run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/idetx || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory equivalence-final || status=1; \
@@ -158,6 +166,9 @@ signoff: gds $(MACRO_VIEW)
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory fast-views || status=1; \
 	$(MAKE) --no-print-directory check-views-fast || status=1; \
+	$(MAKE) --no-print-directory low-power-views || status=1; \
+	$(MAKE) --no-print-directory check-views-low-power || status=1; \
+	$(MAKE) --no-print-directory power-groups POWER_RELEASE=1.3 || status=1; \
 	rejected=0; \
 	for bad in $(BAD_CASES); do \
 		if $(MAKE) --no-print-directory $$bad; then rejected=$$((rejected + 1)); else status=1; fi; \
@@ -190,13 +201,15 @@ $(INTEGRATION_DIR)/clock_%.txt: scripts/integration_figures.tcl FORCE
 	@test -s $@
 
 # Worst setup and hold slack of each clock, at each corner and mode, of releases 1.2,
-# 1.3 and 2.0, on the parasitics that sign-off extracted in each release's run
+# 1.3, 2.0 and 2.1 (lowpower), on the parasitics that sign-off extracted in each release's run
 CLOCK_SLACK_DIR := build/clock_slack
 CLOCK_SLACK_CORNERS := ss tt ff
-CLOCK_SLACK_RELEASES := spare refused fast
+CLOCK_SLACK_RELEASES := spare refused fast lowpower
 CLOCK_SLACK_DEF_spare = $(SPARE_FINAL_DEF)
 CLOCK_SLACK_DEF_refused = $(REFUSED_FINAL_DEF)
 CLOCK_SLACK_DEF_fast = $(FAST_RESULTS)/6_final.def
+CLOCK_SLACK_DEF_lowpower = $(LOW_POWER_RESULTS)/6_final.def
+CLOCK_SLACK_RUN_lowpower = idetx_low_power
 CLOCK_SLACK_SDC_func = $(FUNC_SDC)
 CLOCK_SLACK_SDC_shift = $(SHIFT_SDC)
 CLOCK_SLACK_SDC_fast_func = $(FAST_FUNC_SDC)
@@ -214,7 +227,7 @@ clock-slack: $(CLOCK_SLACK_REPORTS)
 $(CLOCK_SLACK_DIR)/%.txt: scripts/clock_slack.tcl FORCE
 	@mkdir -p $(@D)
 	@set -o pipefail; release=$(word 1,$(subst _, ,$*)); mode=$(word 2,$(subst _, ,$*)); corner=$(word 3,$(subst _, ,$*)); \
-	spef=$(SIGNOFF_OUT)/idetx_$$release/parasitics/$$(echo $$corner | tr a-z A-Z).spef; \
+	spef=$(SIGNOFF_OUT)/$(or $(CLOCK_SLACK_RUN_$(word 1,$(subst _, ,$*))),idetx_$(word 1,$(subst _, ,$*)))/parasitics/$$(echo $$corner | tr a-z A-Z).spef; \
 	CORNER=$$corner MODE=$$mode REPORT=$@ LEF_FILES='$(INTEGRATION_LEFS)' LIB_FILES="$(VIEWS_LIBS_$(word 3,$(subst _, ,$*)))" \
 		DEF=$(CLOCK_SLACK_DEF_$(word 1,$(subst _, ,$*))) SPEF=$$spef SDC=$(or $(CLOCK_SLACK_SDC_$(word 1,$(subst _, ,$*))_$(word 2,$(subst _, ,$*))),$(CLOCK_SLACK_SDC_$(word 2,$(subst _, ,$*)))) \
 		$(OPENROAD) -no_splash -threads $(NUM_CORES) -exit scripts/clock_slack.tcl > $(CLOCK_SLACK_DIR)/$*.log 2>&1 \

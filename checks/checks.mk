@@ -27,7 +27,7 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # Cell models: functions from the kit's Liberty, the clock gate and the register file
 LIBERTY_CELLS ?= $(CHECKS_DIR)/cells/liberty_cells.v
-CELL_MODELS = $(LIBERTY_CELLS) sim/models/ICGx1_ASAP7_75t_R.sv rtl/models/fakeregfile_128x64.sv
+CELL_MODELS = $(LIBERTY_CELLS) sim/models/ICGx1_ASAP7_75t_R.sv sim/models/ICGx3_ASAP7_75t_SL.sv rtl/models/fakeregfile_128x64.sv
 TT_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
 	$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*)))
 

@@ -182,3 +182,87 @@ The plan of the 1.2 GHz grade (IDETX plan, section Release 2.0, the 1.2 GHz grad
      - minor
      - Corrected: 36.0 mW in the register files in sign-off, 33.0 mW of it the specification's 1.5 mW a file.
      - the plan
+
+Release 2.1 review
+------------------
+
+The budget review of release 2.1 (power and area recovery at 1.1 GHz) found P1 to P6 on its first plan and the locked limits. The plan as written (IDETX plan, section Release 2.1, power and area recovery at 1.1 GHz) was then read once more, against the requirements, the limits and the plan alone, by a reader who took no part in it, who found Q1 to Q8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A saving from the Vt mix assumed leakage could fall from 2.88 to 1.4 mW, but the register files leak 2.84 mW of it, so the standard cells leak about 0.04 mW. The logic takes about 25.1 mW, not 22.3.
+     - serious
+     - Vt is not a lever. The power of 1.3 is split by group on sign-off's parasitics and activity before any lever gets a figure, and the goal is 66.3 mW.
+     - ``make power-groups POWER_RELEASE=1.3`` in the plan; sign-off ``power`` on the release
+   * - P2
+     - RVT first costs about 36 ps a path at SS, and a layout repaired to 0 ps in the flow misses +20 ps in sign-off.
+     - serious
+     - Synthesis stays LVT first, and the flow repairs setup to 25 ps.
+     - sign-off setup at func SS on the release
+   * - P3
+     - A hold margin equal to the flow-to-sign-off gap lands at -1.4 to +8 ps, under the +10 ps goal.
+     - serious
+     - The flow's margin is 10 ps plus the largest fall on record, 23.4 ps, and hold buffers are saved by structure: delay cells and the 1.x chain order and register file clocking.
+     - sign-off hold at FF; hold buffers by class beside 1.0 and 2.0
+   * - P4
+     - With a 3% limit the block at 2.8% and the top's 0.35% add to 3.14%.
+     - serious
+     - Limit 2.6% per rail, with the top's share checked at the measured current.
+     - sign-off ``ir``; own check ``ir-share``
+   * - P5
+     - Removing buffers on setup slack at SS takes hold buffers (three of them hold ``u_classify.in_data[100]`` at FF) and can break slew, capacitance and fanout.
+     - serious
+     - The recovery stage keeps hold buffers dont_touch, repairs slew, capacitance and fanout after its moves and repairs hold again at the flow's margin.
+     - sign-off hold, slew, capacitance and fanout on the release
+   * - P6
+     - The goal's comment gave 5% for 65.0 mW, and 70 um2 of the area is spares, while hold buffers outside the port class come to about 216 um2.
+     - minor
+     - Goal and comment corrected; the plan gives the area of each lever.
+     - area by class in the run record
+   * - Q1
+     - The lever rows added to -2.55 mW against -2.58 in all, the clock gate cell was whatever synthesis picked, and no 2.1 trial was on record, while trials spread by 2.2 mW.
+     - serious
+     - The gate cell and the weight are named in the settings, which rebuild the best trial byte for byte, the rows give the register files' -0.03 mW, and every trial is in the run record.
+     - run record "Release 2.1 layout"; sign-off ``power`` on the release
+   * - Q2
+     - The 13.4 ps fall counts from the margin, but the flow itself ends its routed layout below its margin (22 ps repaired, 14.6 ps routed in 1.0), so a fall measured from the routed figure could take sign-off under +10 ps.
+     - serious
+     - Each layout is recorded with its hold after global routing, on the flow's routed extraction and in sign-off; a sign-off hold under 10 ps is repaired by a scripted ECO on the routed database.
+     - sign-off hold at FF; the three figures in the run record
+   * - Q3
+     - A gate's enable needs about 30 ps more setup than a flop and its clock comes early, about 140 ps in all that synthesis does not see; an enable of the pick loop behind a new gate would miss +20 ps.
+     - serious
+     - The worst enable of the gates that synthesis added is reported on the routed layout, and sign-off's setup judges every enable.
+     - timing of the gate enables in the run record; sign-off setup at func SS
+   * - Q4
+     - The workload leaves the gated enables mostly idle, so the proof of the netlist is their only cover, and no bad case edits a gate.
+     - serious
+     - A copy of the routed netlist with one added gate's enable tied high must fail the proof.
+     - ``make low-power-equivalence-gate-bad``
+   * - Q5
+     - The scan-link hold buffers of the margin were not in the budget.
+     - minor
+     - The plan gives the margin of each trial and the split of buffered links within and between leaf nets. One margin serves every class, since the fall on record is not split by class.
+     - hold buffers by class in the run record
+   * - Q6
+     - The small root buffer applies to the free-running roots of clk and ring_clk as well.
+     - minor
+     - None in the settings, since the option applies to every tree; the insertion delay and slew of each clock at each corner are recorded for the top.
+     - sign-off ``clocks``; integration notes, Release 2.1
+   * - Q7
+     - The workload dump did not depend on the design description, so synthesis could weigh an old workload.
+     - minor
+     - The dump depends on the patched sources, the design description, the dump module and the cell models.
+     - ``make low-power-activity``
+   * - Q8
+     - 94 mA through 26 mOhm is 0.35% of 0.7 V, not 0.33%, and the grid's track share differed from the 2.0 table.
+     - minor
+     - Corrected; the track share is the own check's.
+     - own check ``grid-tracks`` on the release

@@ -388,3 +388,137 @@ Spares
 ~~~~~~
 
 The grade carries spare islands with the mix and pitch of release 1.2 (IDETX ECO guide, section Release 1.2 spare cells), placed on its own floorplan after global placement, with the spare check and its bad cases.
+
+Release 2.1, power and area recovery at 1.1 GHz
+------------------------------------------------
+
+Release 2.1 is the function of release 1.3 at 909 ps, laid out again from its own synthesis for lower power and cell area, in the same L, on the signal pins and M7 feed points of 1.0. ``ID`` reads version 8'h05. The goals are power at most 66.3 mW on the bench's workload at TT, standard cell area at most 10,030 um2 with the spares, setup at least +20 ps at func SS and hold at least +10 ps at FF, and the static drop at most 2.6% per rail. Every other 1.x limit holds.
+
+Power of release 1.3
+~~~~~~~~~~~~~~~~~~~~
+
+``make power-groups POWER_RELEASE=1.3`` splits the power of the routed 1.3 layout on the parasitics and the workload activity of its sign-off run at TT. Its total, 68.33 mW, equals sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - cells
+     - area (um2)
+     - power (mW)
+   * - register files, 1.5 mW each with the view's leakage and switching
+     - 22
+     - (macros)
+     - 36.01
+   * - clock trees: flop, gate and macro clock pins (internal and pin switching)
+     - 
+     - 
+     - 12.72
+   * - clock trees: clock gates
+     - 415
+     - 108.9
+     - 0.17
+   * - clock trees: buffers
+     - 1,181
+     - 303.7
+     - 2.57
+   * - clock trees: wire
+     - 
+     - 
+     - 1.00
+   * - flops, data part
+     - 13,367
+     - 4,890.2
+     - 4.72
+   * - hold buffers (input port 0.73, register file write 0.50, scan link 0.10, flop to flop 0.09)
+     - 4,686
+     - 380.3
+     - 1.43
+   * - repair buffers 2.66, port buffers 0.82
+     - 4,925
+     - 392.0
+     - 3.48
+   * - logic (framer 3.08, classifier 2.17, arbiter 0.41, rest 0.56)
+     - 35,699
+     - 4,026.1
+     - 6.22
+   * - spares and ties (1,408 ties on the register files' write masks)
+     - 1,986
+     - 135.9
+     - 0.00
+   * - total
+     - 62,281
+     - 10,237
+     - 68.33
+
+The 512-bit buses are reported apart: the payload read bus from the 16 register files to the framer takes 0.24 mW on 20.4 mm of wire, and the egress bus from the framer's registers to the ``cph_data`` pins 0.53 mW on 19.3 mm. Leakage of the standard cells is 0.05 mW, so the Vt mix is not a lever.
+
+Two facts of the activity decide the plan. The clock pins of the flops take 12.7 mW, more than all logic and repair together, and 4,802 flops with a load enable sit on the free-running clock, taking 8.6 mW, while their outputs change 0.09 times a cycle on average. The workload loads the datapath every cycle, but not every register of it: header, length and configuration bits of a beat change far less often than its data.
+
+Levers
+~~~~~~
+
+Each lever was judged on a trial layout of the 2.1 flow from synthesis to GDS, with the margins below (hold 23.4 ps, setup 25 ps), whose power is sign-off's on the same workload (``signoff run --only power``) and whose area is the flow's. The figures are against 1.3 and add up to the trial that carries all of them, which the release's settings rebuild byte for byte (run record "Release 2.1 layout").
+
+.. list-table::
+   :header-rows: 1
+
+   * - lever
+     - what changes
+     - power (mW)
+     - area (um2)
+   * - clock trees
+     - synthesis weighs power on the workload at the ports (1% of area for 1% of power) and puts clock gates on the register groups that it leaves idle: 308 gates, 10,426 of 12,832 clk sinks behind a gate; a root buffer of BUFx4f in place of BUFx24 behind each gate; gates placed by the placer at their sinks
+     - -0.60 on the clock trees (pins -0.84, buffers -0.69, gates +0.61, wire +0.31)
+     - -54 (buffers -144, gates +90)
+   * - hold buffers by structure
+     - hold repair takes the delay cells HB1xp67 to HB4xp67 in place of chains of BUFx2; scan chains in clock tree order and register files clocked three levels up as in 1.x
+     - -0.46
+     - +39
+   * - sizing by the workload
+     - the same weight of power sizes the logic, the flops and the buffers of synthesis by what moves in the workload
+     - -1.49 (logic -0.84, flop data -0.34, repair and port buffers -0.31)
+     - -553 (logic -506, repair and port buffers -47)
+   * - downsizing and buffer removal
+     - the scripted stage after global routing's repair, at the +25 ps guard, with hold buffers kept and hold repaired again
+     - 0
+     - 0
+   * - wire
+     - 512-bit buses placed as 1.x; power-priced placement tried and left out (+0.05 mW on its trial)
+     - -0.10 on the buses, within the rows above
+     - 0
+   * - shared ties
+     - the write mask pins of each register file share one tie cell for 16 pins
+     - 0
+     - -57
+   * - all
+     - with -0.03 mW of register file switching on the shorter read bus
+     - -2.58, to 65.75
+     - -625, to 9,612
+
+The goal needs 2.03 mW and 207 um2. The clock gates of synthesis bring most of the power, and they also thin the logic, because an enable behind a gate needs no feedback multiplexer at its flop. The downsizing stage itself gained nothing on the trial: the router's repair at global routing already sizes every cell for slack and area, and the stage found no move that kept the guard. It stays in the flow as the place where the guard and the hold rules are enforced.
+
+The trials differ by up to 2.2 mW with the clock gate cell and the synthesis weight (run record "Release 2.1 layout"). The difference lies in the clock trees, whose buffers on the free-running part ranged from 246 to 608 for the same 2,406 flops and 702 gates, so the release names the gate cell (``ICGx3_ASAP7_75t_SL``) and the weight (1) of the best trial and is judged on its own sign-off.
+
+A gate's enable needs about 30 ps more setup than a flop's data pin, and the gate's clock arrives early, so an enable of the pick or credit loop behind a gate could lose about 140 ps that synthesis, timing with ideal clocks, does not see. On the trial the worst enable of the 308 gates that synthesis added has more than 84 ps of setup slack at SS after routing, and the worst gate enable of all is one of the RTL's configuration gates at +48.9 ps. Sign-off's setup on the release covers every enable.
+
+No RTL change is made for power: a gate that the RTL would add is one that synthesis now adds from the workload, and the placed and routed netlists are proved equal to the RTL by the equivalence checker.
+
+Margins
+~~~~~~~
+
+The flow repairs hold at 23.4 ps. On record, sign-off's hold fell as far as 13.4 ps below the flow's 22 ps margin (+8.6 ps in the sign-off of d24396d), so 10 ps at sign-off needs 10 + 13.4 = 23.4 ps in the flow. Most of the fall happens inside the flow, between global routing, where hold is repaired, and the routed layout: 1.0 had 22 ps after global routing, 14.6 ps on the flow's own extraction of the routed layout and 13.5 ps in sign-off. Each 2.1 layout is recorded with all three figures, and where sign-off's hold at FF comes under 10 ps the routed database is repaired by a scripted ECO stage, as the 1.x ECOs were, rather than by a larger margin.
+
+The margin costs hold buffers on scan links, whose own hold slack from QN to SI lies between 22 and 26 ps for most links: a trial at 22 ps had 2,600 fewer buffers than one at 24 ps, and on the trial at 23.4 ps 2,854 of the 3,713 buffered links run between two flops on one leaf net, where ordering cannot help. Those buffers are paid by the delay cells, not saved by the margin. One margin serves every class, because the fall on record is not split by class.
+
+The flow repairs setup to 25 ps. Sign-off's setup has read above the flow's figure after global routing on every layout on record (1.0: +27.5 ps after global routing, +60.7 ps in sign-off; 2.0: +9.9 and +16.9 ps), so 20 ps in sign-off needs no more than 20 ps in the flow, and 5 ps are kept for the detailed route.
+
+Power grid and drop
+~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 takes the grid of 2.0 (five pairs of 0.64 um straps on M6 and M7 per 40 um; the own check ``grid-tracks`` gave 28.0% and 28.4% of their tracks on the 2.0 layout). That grid dropped 2.36% and 2.58% at 74.0 mW, so at about 66 mW the drop is expected near 2.1% and 2.3%. The top's 26 mOhm a rail takes 0.35% at 94 mA, under the 0.4% that 3% less 2.6% leaves it (``ir-share``).
+
+Scan and clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+Synthesis ties the test enable of the gates that it adds low. The floorplan joins each of them to ``scan_en``, as the gates of the RTL are, so every gate is open in shift and the scan shift check covers every chain. The gates are ``ICGx3_ASAP7_75t_SL``; each drives its group directly where its load allows and through a BUFx4f root elsewhere. The root buffer option of the tree builder applies to every tree, so the free-running roots of ``clk`` and ``ring_clk`` are BUFx4f too; their insertion delay and slew at each corner are in the integration notes. The proof of the netlist against the RTL covers the gates, and a copy of the routed netlist with one added gate's enable tied high must fail it (``make low-power-equivalence-gate-bad``), since the bench's workload leaves those enables mostly idle.
