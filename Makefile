@@ -124,7 +124,8 @@ BAD_CASES := own-checks-bad own-checks-tee-bad own-checks-spare-bad own-checks-r
 	check-views-bad check-views-tee-bad check-views-spare-bad check-views-refused-bad \
 	own-checks-fast-bad check-views-fast-bad own-checks-low-power-bad check-views-low-power-bad \
 	equivalence-final-bad equivalence-final-tee-bad equivalence-final-spare-bad equivalence-final-refused-bad equivalence-fast-rtl-bad \
-	fast-equivalence-final-bad equivalence-low-power-rtl-bad low-power-equivalence-final-bad power-groups-bad eco-except-check-bad spare-except-check-bad refused-except-check-bad refused-used-check-bad \
+	fast-equivalence-final-bad equivalence-low-power-rtl-bad low-power-equivalence-final-bad low-power-equivalence-gate-bad power-groups-bad \
+	eco-except-check-bad spare-except-check-bad refused-except-check-bad refused-used-check-bad \
 	hold-buffers-bad worst-paths-bad pictures-bad test-stack-bad check-floorplan-bad
 
 signoff: gds $(MACRO_VIEW)
