@@ -337,9 +337,9 @@ eqcheck: $(FLOW_RESULTS)/3_place.def
 eqcheck-final: $(FLOW_RESULTS)/6_final.def
 	$(call run_eqcheck,$(FLOW_RESULTS)/6_final.v,$(EQ_FINAL_DIR),cat,$(DESIGN_FILES),$(SYNTH_DIR)/stages)
 
-# The same on a copy whose cph_valid output buffer is an inverter: eqcheck must
-# answer NOT-EQUIVALENT
-EQ_BAD_EDIT := sed -E '/^ BUFx2_ASAP7_75t_R output[0-9]+ \(\.A\(net[0-9]+\),$$/{N;s/^ BUFx2_ASAP7_75t_R (.*\.Y\(cph_valid\)\);)$$/ INVx2_ASAP7_75t_R \1/}'
+# The same on a copy whose cph_valid output buffer (a BUFx2, or in 2.1 a delay
+# cell) is an inverter: eqcheck must answer NOT-EQUIVALENT
+EQ_BAD_EDIT := sed -E '/^ (BUFx2|HB[1-4]xp67)_ASAP7_75t_R output[0-9]+ \(\.A\(net[0-9]+\),$$/{N;s/^ (BUFx2|HB[1-4]xp67)_ASAP7_75t_R (.*\.Y\(cph_valid\)\);)$$/ INVx2_ASAP7_75t_R \2/}'
 
 eqcheck-final-bad: $(FLOW_RESULTS)/6_final.def
 	@status=0; $(MAKE) --no-print-directory eqcheck-final-run-bad > $(FLOW_DIR)/eqcheck_final_bad.log 2>&1 || status=$$?; \
