@@ -1,7 +1,7 @@
 IDETX interface
 ===============
 
-IDETX takes TLPs from the transaction layer, queues them by selective IDE stream and sub-stream, picks them under PCIe ordering and link credit, and hands them to the cipher partition framed as IDE TLPs: an IDE prefix, the header, the payload, a PCRC and a reserved 96-bit MAC slot. This page gives everything that can be seen at the ports and in the registers. It describes release 1.3 and says where earlier releases and the 1.2 GHz grade of release 2.0 differ (see Releases). It is the reference for the testbench and the reference model.
+IDETX takes TLPs from the transaction layer, queues them by selective IDE stream and sub-stream, picks them under PCIe ordering and link credit, and hands them to the cipher partition framed as IDE TLPs: an IDE prefix, the header, the payload, a PCRC and a reserved 96-bit MAC slot. This page gives everything that can be seen at the ports and in the registers. It describes release 1.3 and says where earlier releases, the 1.2 GHz grade of release 2.0 and release 2.1 differ (see Releases). It is the reference for the testbench and the reference model.
 
 Parameters
 ----------
@@ -534,7 +534,7 @@ Releases
 
 Release 1.1 adds one stream setting, ``tee``, and changes nothing else at the ports. You set it in bit 9 of ``STREAM_CFG[s]``, where it reads back as written and returns to 0 with the ring reset. It travels to the core with the other fields of the register and, like K, takes effect at the stream's next group boundary. Every IDE TLP of stream s then carries the core's active ``tee`` of the stream in bit 21 (T) of its prefix, so all TLPs of one group carry the same T. A core reset clears the active copy together with the enable, and the stream register that the ring node sends again after the reset carries the ``tee`` bit held in the ring node.
 
-Release 1.2 changes nothing at the ports or in the registers. Release 1.3 adds ``STATUS.write_refused`` (see Refused writes), and changes nothing else. Release 2.0 is the function of 1.3 with ``clk`` at 1.2 GHz (833 ps). Its ``ID`` reads version 8'h04, and nothing else differs at the ports or in the registers, cycle for cycle.
+Release 1.2 changes nothing at the ports or in the registers. Release 1.3 adds ``STATUS.write_refused`` (see Refused writes), and changes nothing else. Release 2.0 is the function of 1.3 with ``clk`` at 1.2 GHz (833 ps). Its ``ID`` reads version 8'h04, and nothing else differs at the ports or in the registers, cycle for cycle. Release 2.1 is the function of 1.3 at 1.1 GHz, laid out again for lower power. Its ``ID`` reads version 8'h05, and nothing else differs, cycle for cycle.
 
 .. list-table::
    :header-rows: 1
@@ -544,18 +544,22 @@ Release 1.2 changes nothing at the ports or in the registers. Release 1.3 adds `
      - releases 1.1 and 1.2
      - release 1.3
      - release 2.0
+     - release 2.1
    * - ``clk``
      - 909 ps
      - 909 ps
      - 909 ps
      - 833 ps
+     - 909 ps
    * - ``ID`` bits 7:0 (version)
      - 8'h01
      - 8'h02
      - 8'h03
      - 8'h04
+     - 8'h05
    * - ``STREAM_CFG[s]`` bit 9
      - reads 0, ignores writes
+     - ``tee``, read/write
      - ``tee``, read/write
      - ``tee``, read/write
      - ``tee``, read/write
@@ -564,8 +568,10 @@ Release 1.2 changes nothing at the ports or in the registers. Release 1.3 adds `
      - the stream's active ``tee``
      - the stream's active ``tee``
      - the stream's active ``tee``
+     - the stream's active ``tee``
    * - ``STATUS`` bit 4
      - reads 0, ignores writes
      - reads 0, ignores writes
+     - ``write_refused``, sticky, W1C
      - ``write_refused``, sticky, W1C
      - ``write_refused``, sticky, W1C

@@ -35,6 +35,24 @@ idetx_fast,synth_cells,49817
 idetx_fast,throughput_margin_beats,639
 idetx_fast,timed_endpoints,58437
 idetx_fast,wire_length_um,635193
+idetx_low_power,bench_egress_beats,3002
+idetx_low_power,bench_empty_queue_latency_cycles,10
+idetx_low_power,bench_macs,639
+idetx_low_power,bench_window_cycles,3002
+idetx_low_power,cell_area_um2,9612.1
+idetx_low_power,core_area_um2,43559.8
+idetx_low_power,die_area_um2,43672.6
+idetx_low_power,excepted_endpoints,3957
+idetx_low_power,exceptions,30
+idetx_low_power,hold_slack_ns,0.012646
+idetx_low_power,max_delays_ns,15.909
+idetx_low_power,period_ns,0.909
+idetx_low_power,power_mw,65.7514
+idetx_low_power,setup_slack_ns,0.0485
+idetx_low_power,synth_cells,45632
+idetx_low_power,throughput_margin_beats,639
+idetx_low_power,timed_endpoints,58620
+idetx_low_power,wire_length_um,602057
 idetx_refused,bench_egress_beats,3002
 idetx_refused,bench_empty_queue_latency_cycles,10
 idetx_refused,bench_macs,639
