@@ -425,3 +425,53 @@ Power and drop
 ~~~~~~~~~~~~~~
 
 Sign-off gives 74.0 mW at TT over the workload run at 833 ps, 39.1 mW of it in the register files (the specification's 1.64 mW each, with the view's leakage and pin power) and 7.4 mW in the clock trees, which is about 106 mA a rail at 0.7 V, or 5.6 mA a feed point on average. With ideal sources at the feed points its static drop is 2.36% on ``VDD`` (16.5 mV) and 2.58% on ``VSS`` (18.1 mV), against the grade's limit of 2.6%. The 3% per rail is shared with the top, so the top's delivery may drop at most 4.5 mV on ``VDD`` and 2.9 mV on ``VSS`` at this current, which is 43 and 27 mOhm a rail. A top built to the 1.x notes (about 26 mOhm a rail) fits, with 0.15 mV to spare on ``VSS`` (own check ``ir-share``).
+
+Release 2.1
+-----------
+
+Release 2.1 is the function of 1.3 at 1.1 GHz, laid out again for lower power and cell area, and reads ID version 8'h05 (the IDETX interface specification, section Releases). It is a new layout from its own synthesis in the same L, with every signal pin where 1.0 has it and its M7 supply pins on the 38 feed points of 1.0, so you place and connect it exactly as 1.0. The grid is that of 2.0. ``make low-power-views`` writes its views to ``build/low_power/views`` under the names of the 1.0 views, and ``make check-views-low-power`` reads them back against the 1.0 abstract. The constraints are those of 1.x.
+
+Clock
+~~~~~
+
+``make integration-figures INTEGRATION_BUILD=build/low_power`` (with the stack's LEFs) gives the insertion from the clock ports, midway between early and late arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` mean
+     - skew
+     - register files
+     - ``ring_clk`` mean
+     - ``clk`` port load
+   * - SS
+     - 296.6 ps
+     - 36.6 ps
+     - 232.7 to 285.4 ps
+     - 101.3 ps
+     - 0.81 to 1.07 fF
+   * - TT
+     - 222.2 ps
+     - 22.0 ps
+     - 178.5 to 209.5 ps
+     - 72.9 ps
+     - 0.89 to 1.13 fF
+   * - FF
+     - 181.0 ps
+     - 20.4 ps
+     - 148.2 to 168.9 ps
+     - 57.1 ps
+     - 1.00 to 1.23 fF
+
+The root of each tree is a BUFx4f in place of the BUFx24 of 1.x, so the clock ports carry about a quarter of the load of 1.0 (4.06 fF at SS). ``clk`` arrives about 18 ps earlier at SS than in 1.0, and the timing models carry it: against a top balanced to 1.0, paths into 2.1 lose about 18 ps of setup and paths out of it about 18 ps of hold. 10,426 of the 12,788 ``clk`` registers sit behind its 702 clock gates, 308 of which synthesis added. Sign-off's clock check gives a latency of 309.5 ps at SS, a skew of 33.5 ps, port registers within 9.9 ps of the mean and a clock slew of 33.0 ps.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+Sign-off gives 65.75 mW at TT over the workload run, 35.98 mW of it in the register files and 7.54 mW in the clock network, which is 94.0 mA a rail at 0.7 V. With ideal sources at the feed points its static drop is 2.14% on ``VDD`` (15.0 mV) and 2.41% on ``VSS`` (16.8 mV), against the limit of 2.6%. The top's delivery may drop at most 6.0 mV on ``VDD`` and 4.2 mV on ``VSS`` at this current, which is 64 and 45 mOhm a rail, so a top built to the 1.x notes (about 26 mOhm a rail, 2.44 mV) fits with 1.8 mV to spare on ``VSS`` (own check ``ir-share``).
+
+Ports
+~~~~~
+
+Repair took delay cells (HB1xp67 and larger) for 710 input and 591 output port buffers where their slack allowed. The port budgets and the electrical limits hold in sign-off, and the timing models give the drive of each output.

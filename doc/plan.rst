@@ -468,7 +468,7 @@ Each lever was judged on a trial layout of the 2.1 flow from synthesis to GDS, w
      - power (mW)
      - area (um2)
    * - clock trees
-     - synthesis weighs power on the workload at the ports (1% of area for 1% of power) and puts clock gates on the register groups that it leaves idle: 308 gates, 10,426 of 12,832 clk sinks behind a gate; a root buffer of BUFx4f in place of BUFx24 behind each gate; gates placed by the placer at their sinks
+     - synthesis weighs power on the workload at the ports (1% of area for 1% of power) and puts clock gates on the register groups that it leaves idle: 308 gates, 10,426 of the 12,788 clk registers behind a gate; a root buffer of BUFx4f in place of BUFx24 behind each gate; gates placed by the placer at their sinks
      - -0.60 on the clock trees (pins -0.84, buffers -0.69, gates +0.61, wire +0.31)
      - -54 (buffers -144, gates +90)
    * - hold buffers by structure
@@ -498,7 +498,7 @@ Each lever was judged on a trial layout of the 2.1 flow from synthesis to GDS, w
 
 The goal needs 2.03 mW and 207 um2. The clock gates of synthesis bring most of the power, and they also thin the logic, because an enable behind a gate needs no feedback multiplexer at its flop. The downsizing stage itself gained nothing on the trial: the router's repair at global routing already sizes every cell for slack and area, and the stage found no move that kept the guard. It stays in the flow as the place where the guard and the hold rules are enforced.
 
-The trials differ by up to 2.2 mW with the clock gate cell and the synthesis weight (run record "Release 2.1 layout"). The difference lies in the clock trees, whose buffers on the free-running part ranged from 246 to 608 for the same 2,406 flops and 702 gates, so the release names the gate cell (``ICGx3_ASAP7_75t_SL``) and the weight (1) of the best trial and is judged on its own sign-off.
+The trials differ by up to 2.2 mW with the clock gate cell and the synthesis weight (run record "Release 2.1 layout"). The difference lies in the clock trees, whose buffers on the free-running part ranged from 246 to 608 for the same 2,362 flops, 44 register file clock pins and 702 gates, so the release names the gate cell (``ICGx3_ASAP7_75t_SL``) and the weight (1) of the best trial and is judged on its own sign-off.
 
 A gate's enable needs about 30 ps more setup than a flop's data pin, and the gate's clock arrives early, so an enable of the pick or credit loop behind a gate could lose about 140 ps that synthesis, timing with ideal clocks, does not see. On the trial the worst enable of the 308 gates that synthesis added has more than 84 ps of setup slack at SS after routing, and the worst gate enable of all is one of the RTL's configuration gates at +48.9 ps. Sign-off's setup on the release covers every enable.
 

@@ -1,7 +1,7 @@
 IDETX releases
 ==============
 
-Five releases stand in this repository. Release 1.0 is the design as first signed off, release 1.1 adds the T bit of the IDE prefix as an ECO on the 1.0 layout (section Release 1.1), release 1.2 is the 1.1 function with spare cells for metal-only changes and the 1.0 setup margin taken back (section Release 1.2), release 1.3 adds ``STATUS.write_refused`` in metal alone on the 1.2 layout (section Release 1.3), and release 2.0 is the 1.3 function at 1.2 GHz, a new layout in the same place (section Release 2.0). Release 1.0 hands idetx to chip integration. It is one hardened level at four selective IDE streams (``NUM_STREAMS`` = 4), routed on the seven-layer ASAP7 stack at 1.1 GHz on the L outline of side 208.98 um. The RTL is the one frozen at commit 6db72fb, and the layout is the one that the flow has built since commit 16339fa. The README's status names the release commit, the sign-off run made from a clean checkout of it, and the figures of that run.
+Six releases stand in this repository. Release 1.0 is the design as first signed off, release 1.1 adds the T bit of the IDE prefix as an ECO on the 1.0 layout (section Release 1.1), release 1.2 is the 1.1 function with spare cells for metal-only changes and the 1.0 setup margin taken back (section Release 1.2), release 1.3 adds ``STATUS.write_refused`` in metal alone on the 1.2 layout (section Release 1.3), release 2.0 is the 1.3 function at 1.2 GHz, a new layout in the same place (section Release 2.0), and release 2.1 is the 1.3 function at 1.1 GHz laid out again for lower power and area (section Release 2.1). Release 1.0 hands idetx to chip integration. It is one hardened level at four selective IDE streams (``NUM_STREAMS`` = 4), routed on the seven-layer ASAP7 stack at 1.1 GHz on the L outline of side 208.98 um. The RTL is the one frozen at commit 6db72fb, and the layout is the one that the flow has built since commit 16339fa. The README's status names the release commit, the sign-off run made from a clean checkout of it, and the figures of that run.
 
 Release 1.0
 -----------
@@ -287,3 +287,81 @@ Open
      - Its proof against the 1.3 RTL gave no verdict in 955 s, and the layout closed without it.
    * - the proof of the grade's RTL compares the version set back
      - With version 8'h04 the proof gave no verdict in 1,200 s, because the difference shows only in the ring node's read data, where the search finds no trace. A copy with the version set back is proved instead, and a script stops unless that one line differs.
+
+Release 2.1
+-----------
+
+Release 2.1 is the function of release 1.3 at 1.1 GHz (909 ps), laid out again from its own synthesis for lower power and cell area, as the block's next mask set at 1.1 GHz. ``ID`` reads version 8'h05, and nothing else differs at the ports or in the registers (the IDETX interface specification, section Releases). Its level is ``idetx_low_power`` and its sign-off configuration ``signoff/idetx_low_power.toml``, with the limits of 1.x, the static drop at most 2.6% per rail, and goals of power at most 66.3 mW on the bench's workload, standard cell area at most 10,030 um2 with the spares, setup at least +20 ps at func SS and hold at least +10 ps at FF. The plan is in the IDETX plan, section Release 2.1, power and area recovery at 1.1 GHz, and its review in the design review, section Release 2.1 review.
+
+Sources
+~~~~~~~
+
+``make low-power-sources`` makes the RTL and testbench in ``build/low_power/src`` from ``rtl/`` and ``tb/`` with the patches of 1.1 and 1.3 and then ``low_power/rtl.patch`` and ``low_power/bench.patch``, which set the version alone. ``make bench-low-power`` runs sign-off's lock, design and bench checks on them, and ``make equivalence-low-power-rtl`` proves the RTL, with the version set back, equal to the 1.3 RTL.
+
+Deliverables
+~~~~~~~~~~~~
+
+``make low-power-gds`` builds the layout in ``build/low_power/flow/results`` by the flow rules of 1.0 with the settings of 2.1 (``low_power/config.mk``: the grid and pin placement of 2.0, shared tie cells, the test enables of synthesis's clock gates, the margins, spare islands, the recovery stage). Synthesis weighs power on the bench's workload at the ports (``make low-power-activity``). ``make low-power-views`` writes the views to ``build/low_power/views`` under the names of the 1.0 views, and ``make check-views-low-power`` reads them back against the 1.0 abstract: signal pins, size, origin and obstructions equal, and M7 supply pins on the feed points of 1.0 (the integration notes, section Release 2.1).
+
+Masks
+~~~~~
+
+Every mask is new, as for 2.0. Nothing of 1.x is reused but the outline, the macro places, the pins and the feed points.
+
+Closed
+~~~~~~
+
+On the layout of f645e8a, ``signoff run signoff/idetx_low_power.toml -j 8 --record`` gave SIGNOFF PASS, 28 checks passed and frozen, antenna, rebuilt, levels, faults and record with nothing to judge (run record "Release 2.1 layout"), with every goal met:
+
+.. list-table::
+   :header-rows: 1
+
+   * - goal
+     - limit
+     - 2.1
+     - 1.3
+   * - power on the bench's workload at TT
+     - at most 66.3 mW
+     - 65.75 mW
+     - 68.33 mW
+   * - standard cell area with the spares
+     - at most 10,030 um2
+     - 9,612.1 um2
+     - 10,237.1 um2
+   * - setup at func SS
+     - at least +20 ps
+     - +48.5 ps
+     - +64.2 ps
+   * - hold at FF
+     - at least +10 ps
+     - +12.6 ps
+     - +13.5 ps
+
+The static drop is 2.41% on ``VSS`` and 2.14% on ``VDD`` against 2.6%, and with the top's 26 mOhm a rail 19.24 mV of 21 mV (own check ``ir-share``). Coverage is 100% of lines and branches, 30 of 30 mutants and 19 of 20 in control logic are caught. The project's own checks pass 11 of 11 with ``spare-islands`` and ``ir-share``, the scan shift passing all 16 chains through the clock gates that synthesis added. The placed and routed netlists give EQUIVALENT against the 2.1 RTL, the RTL with its version set back gives EQUIVALENT against the 1.3 RTL, and the read-back of the views against 1.0's abstract passes. The bad cases of 2.1 (own checks, read-back, routed netlist, a gate's enable tied high, RTL proof, power split) are rejected.
+
+Open
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - reason
+   * - 6,913 hold buffers against 4,686 in 1.0
+     - All are delay cells, so they take less power (0.97 against 1.43 mW) for 39 um2 more. The 23.4 ps margin lies just above the own slack of most scan links between two flops of one leaf net (2,854 of the buffered links), and the gated branches added 950 between flops; ordering cannot help the first.
+   * - the power goal has 0.55 mW to spare
+     - Trials with other clock gates or weights drew up to 2.2 mW more, nearly all in the clock trees, whose free-running part took 246 to 608 buffers for the same sinks. The release keeps the settings of the best trial, which rebuild it byte for byte.
+   * - the recovery stage after global routing gained nothing
+     - The router's repair at global routing already sizes every cell for slack and area. The stage stays as the place where the guard and hold rules are kept.
+   * - power-priced placement and the router's slack-for-area setting are not used
+     - Neither gained in its trial.
+   * - the small root buffer applies to the free-running roots as well
+     - The tree builder takes one root buffer for every tree. The insertion delay and slew of both clocks at each corner are in the integration notes.
+   * - repair took delay cells for 1,301 port buffers and 118 repair buffers
+     - Their slack allowed it, and sign-off's slew, capacitance and timing checks pass; the integrator sees smaller port drivers than in 1.x.
+   * - a surviving control mutant
+     - ``u_classify.packet_has_data`` stuck at 1 in the logic of ``beat_has_data``, as drawn for 2.1's RTL. The testbench defines the function and is not changed for a release.
+   * - the proof of the 2.1 RTL compares the version set back
+     - As for 2.0, the difference shows only in the ring node's read data, where the search finds no trace.
+   * - the plan's lever figures came from trial layouts
+     - The trials were made before the plan was written and read; the plan took its figures from them, and the release is the best trial.

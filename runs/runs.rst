@@ -356,3 +356,33 @@ Each row is one run of the flow. Figures are at SS with ideal clocks until the c
      - 0
      - 62,750 (578 spare and tie cells)
      - Release 2.0 layout
+   * - release 2.1, first layout: small tree root, delay cells for hold, shared ties
+     - a1fb4f5
+     - GDS, sign-off power (67.42 mW)
+     - +56.7 in the flow
+     - 0
+     - +14.6 in the flow
+     - 1 at global route
+     - 0
+     - 61,973
+     - Release 2.1 layout
+   * - release 2.1, trials of the tree, margins, placement and synthesis settings
+     - a1fb4f5 to f645e8a, with trial settings outside the repository
+     - global route, or GDS and sign-off power (65.75 to 67.96 mW)
+     - +34.2 to +38.0 at global route
+     - 0
+     - +22.0 to +24.0 at global route
+     - 1 to 23 at global route
+     - 0 where routed
+     - 59,027 to 65,052
+     - Release 2.1 layout
+   * - release 2.1, synthesis by the workload, whole sign-off with --record
+     - f645e8a
+     - GDS, every sign-off check, own checks, views, equivalence
+     - +48.5
+     - 0
+     - +12.6
+     - 4 at global route
+     - 0
+     - 59,278 (578 spare and tie cells)
+     - Release 2.1 layout
