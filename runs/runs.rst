@@ -369,7 +369,7 @@ Each row is one run of the flow. Figures are at SS with ideal clocks until the c
    * - release 2.1, trials of the tree, margins, placement and synthesis settings
      - a1fb4f5 to f645e8a, with trial settings outside the repository
      - global route, or GDS and sign-off power (65.75 to 67.96 mW)
-     - +34.2 to +38.0 at global route
+     - +23.2 to +40.9 at global route
      - 0
      - +22.0 to +24.0 at global route
      - 1 to 23 at global route
