@@ -110,8 +110,8 @@ ci:
 
 # Every level from the sources to GDS, then the sign-off command with the release
 # bars, the own checks and the equivalence of the routed netlist, first for the
-# 1.2 GHz grade of release 2.0, a new layout from its own synthesis whose RTL is
-# also proved against the 1.3 RTL, then for release 1.0, for the ECO of release
+# 1.2 GHz grade of release 2.0 and for release 2.1, new layouts from their own
+# synthesis whose RTL is also proved against the 1.3 RTL, then for release 1.0, for the ECO of release
 # 1.1, for the spares and recovery of release 1.2 on it and for the metal-only
 # change of release 1.3 on that, whose [frozen] exceptions must be those of their
 # stage records. The hand-off views and their read-back cover every release, and each

@@ -200,6 +200,8 @@ Every spare input is on the island's tie cell, never on a rail or a signal net, 
 
 Release 2.0 carries islands of the same mix and pitch on its own layout. ``make fast-spare-plan`` writes them to ``fast/islands.csv`` from the grade's placement by ``eco/spare/plan.py``, and the grade's flow places them after the clock tree's repair, once the scan chains are ordered, so that the spare flops enter no chain. They take the same 34 grid points as in 1.2, since the macros stand where they stand in 1.x.
 
+Release 2.1 carries them too, planned on its own placement by ``make low-power-spare-plan`` into ``low_power/islands.csv`` and placed by the same script after its clock tree's repair. One island moved its unit list against 2.0 (``r07c00`` serves ``u_classify`` as well as ``u_hdrq``), and the points are the same.
+
 Release 1.2 setup recovery
 --------------------------
 
