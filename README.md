@@ -89,10 +89,10 @@ The test command is `make ci`.
 - `doc/design_review.rst`: the review findings and the test for each.
 - `doc/testbench.rst`: the testbench, its runs and what it does not check.
 - `doc/integration.rst`: placing, connecting, clocking and powering idetx at the top.
-- `doc/release.rst`: releases 1.0 to 2.0, their deliverables, the masks of 1.3, the procedure of a metal-only change, and what is closed and open.
+- `doc/release.rst`: releases 1.0 to 2.1, their deliverables, the masks of 1.3, the procedure of a metal-only change, and what is closed and open.
 - `doc/eco.rst`: how release 1.1 is made as an ECO on the 1.0 layout, the spare plan and setup recovery of release 1.2, and the metal-only change of release 1.3.
 - `doc/protocol_model.rst`: the protocol models and their counterexample cases.
-- `runs/runs.rst`: the table of runs, with a record of each run that decided something; `runs/eco_tee.rst` records the ECO of release 1.1, `runs/eco_spare.rst` the stage of release 1.2, `runs/eco_refused.rst` the metal-only change of release 1.3, `runs/grade_at_833.rst` the 1.3 layout timed at 833 ps and `runs/grade_layout.rst` the layout of release 2.0.
+- `runs/runs.rst`: the table of runs, with a record of each run that decided something; `runs/eco_tee.rst` records the ECO of release 1.1, `runs/eco_spare.rst` the stage of release 1.2, `runs/eco_refused.rst` the metal-only change of release 1.3, `runs/grade_at_833.rst` the 1.3 layout timed at 833 ps, `runs/grade_layout.rst` the layout of release 2.0 and `runs/low_power_layout.rst` the layout of release 2.1 with its trials.
 - `flow/README.rst`, `tools/README.rst`, `constraints/README.rst`: the flow, the tools and the constraints.
 - `stack/README.rst`: the set-up script of the seven-layer stack and its check.
 
@@ -103,7 +103,7 @@ The test command is `make ci`.
 - LVS traces the GDS's metal and vias to every cell pin and finds no open or short, but extracts no device, because the kit has no LVS deck.
 - Sign-off's comparison of the final netlist with the RTL leaves 1,169 of its 43,911 compare points to 20,000 random cycles in 1.0, and 1,181 of 43,980 in 1.1. All are framer registers: in 1.0, 507 of the skid buffer, 502 of the egress register, 128 of `align_fold` and 32 of the PCRC state; in 1.1, 512, 509, 128 and 32. The equivalence proof that `make signoff` runs on the routed netlist, and the landing checks on the placed netlist, compare every output except `scan_out` and every register file pin of the netlist with the RTL from reset, with registers not paired one to one, and cover the behaviour of those registers at the outputs. Both proofs hold `scan_en` at 0.
 - Paths through the register files, power and IR drop rest on the kit's typical-only register file view, derated by 10%, so they are estimates.
-- The landing checks (`make ci`, eighteen steps with coverage and mutants of 1.0, the benches of 1.1, 1.3 and 2.0, the lock and design of 1.2, and the grade's flow to placement with its floorplan check, equivalence and early sign-off) took 681 s on a clean clone of f1b4a50 with an empty home folder, beside the release run, against the 20 minutes they aim at.
+- The landing checks (`make ci`, 23 steps with coverage and mutants of 1.0, the benches of 1.1, 1.3, 2.0 and 2.1, the lock and design of 1.2, and the flows of 2.0 and 2.1 to placement with their floorplan checks, equivalence and early sign-off) took 973 s on a clean clone of aa82f93 with an empty home folder, against the 20 minutes they aim at.
 - The placed size is 61,469 cells at 4 streams against 48,000 planned; the classifier and the framer are over their estimates (see the plan, section Size).
 - The scan chains are stitched and shifted, but no ATPG has been run and no pattern set is delivered.
 - Release 1.1: the setup margin at SS fell from +60.7 ps to +29.7 ps. The worst path ends at `align_fold[33]` through five XOR stages that the patch copied from the resynthesized fold, and no setup repair ran on the new cells (run record "ECO of release 1.1"). Release 1.2 takes the margin back to +64.2 ps.
@@ -117,4 +117,7 @@ The test command is `make ci`.
 - Release 2.0: the early clock tap for the port registers, meant to cut their hold buffers, is not made. Three kinds of tap each took more buffers after input ports, not fewer. The grade has 4,348 hold buffers against 4,686 in 1.0, but 2,085 after input ports against 1,880.
 - Release 2.0: in shift mode `rst_n` is bounded to one shift period (10 ns), where 1.x kept the functional 909 ps, because at 833 ps its path through the reset synchronizer's test bypass missed the functional period by 19 ps.
 - Release 2.0: a mutant that loads a stream key while that stream's group is open survives (`active_load` stuck at 1 for `g_stream[3].active_key_q`); the testbench defines the grade's function and is not changed for it. The split PCRC fold of the plan is not in the RTL, because its proof against the 1.3 RTL gave no verdict, and the proof of the grade's RTL compares a copy with the version set back, because with version 8'h04 it gave no verdict in 1,200 s.
+- Release 2.1: 6,913 hold buffers against 4,686 in 1.0, all of them delay cells (0.97 mW against 1.43). The 23.4 ps hold margin that the record asks for lies just above the own slack of most scan links on one leaf net, and the gated branches added buffers between flops.
+- Release 2.1: the power goal has 0.55 mW to spare. Trials with other clock gates or synthesis weights drew up to 2.2 mW more, mostly in the clock trees; the settings of the best trial rebuild it byte for byte. The recovery stage after global routing changed no cell, and power-priced placement gained nothing (run record "Release 2.1 layout").
+- Release 2.1: a control mutant survives (`u_classify.packet_has_data` stuck at 1 in the logic of `beat_has_data`, as drawn for its RTL), and the proof of its RTL compares a copy with the version set back, as for 2.0. The plan's lever figures came from trial layouts made before the plan was written and read.
 - Release 1.3: the testbench cannot see `write_refused` set at the edge that samples `ring_rst_n` low, which the next edge clears, and its random runs never refuse a write (testbench guide and release note, section Release 1.3).
