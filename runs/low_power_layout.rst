@@ -210,4 +210,118 @@ Timing
 
 Sign-off on the layout gave setup +48.5 ps at func SS and hold +12.6 ps at FF, against the goals of +20 and +10 ps. The flow's own figures were 36.6 ps setup and 23.4 ps hold after global routing, and 40.8 ps and 14.2 ps on its extraction of the routed layout, so hold fell 9.2 ps inside the flow and 1.6 ps more to sign-off, 10.8 ps in all from the margin. The worst enable of the 308 gates that synthesis added has more than 84 ps of setup slack at SS on the flow's routed parasitics; the worst gate enable of all is one of the RTL's configuration gates at +48.9 ps.
 
+
+Setup and hold of each clock at each corner and mode, by ``make clock-slack`` (the project's timer on sign-off's parasitics of each run), in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - clock
+     - 1.3 setup
+     - 1.3 hold
+     - 2.1 setup
+     - 2.1 hold
+   * - func
+     - SS
+     - ``clk``
+     - 64.2
+     - 46.6
+     - 48.5
+     - 38.0
+   * - func
+     - SS
+     - ``ring_clk``
+     - 1690.6
+     - 58.8
+     - 1858.6
+     - 52.8
+   * - func
+     - TT
+     - ``clk``
+     - 195.5
+     - 30.1
+     - 176.9
+     - 26.2
+   * - func
+     - TT
+     - ``ring_clk``
+     - 2114.8
+     - 35.1
+     - 2230.3
+     - 31.9
+   * - func
+     - FF
+     - ``clk``
+     - 250.5
+     - 7.5
+     - 225.4
+     - 12.6
+   * - func
+     - FF
+     - ``ring_clk``
+     - 2336.0
+     - 19.2
+     - 2439.9
+     - 18.9
+   * - shift
+     - SS
+     - ``clk``
+     - 7574.0
+     - 49.2
+     - 7522.8
+     - 38.0
+   * - shift
+     - SS
+     - ``ring_clk``
+     - 7753.4
+     - 58.8
+     - 8929.5
+     - 64.2
+   * - shift
+     - TT
+     - ``clk``
+     - 7700.1
+     - 31.7
+     - 7674.7
+     - 30.8
+   * - shift
+     - TT
+     - ``ring_clk``
+     - 7828.7
+     - 35.1
+     - 9277.3
+     - 38.6
+   * - shift
+     - FF
+     - ``clk``
+     - 7773.7
+     - 13.5
+     - 7757.3
+     - 12.6
+   * - shift
+     - FF
+     - ``ring_clk``
+     - 7871.6
+     - 19.2
+     - 9469.6
+     - 22.3
+
+The project's timer reads 1.3's hold at FF 6 ps below sign-off's +13.5 ps and agrees with sign-off on 2.1 (+12.6 ps). The shift mode times ``clk`` and ``ring_clk`` at 10 ns.
+
 Sign-off's clock check gives a latency of 309.5 ps at SS, a skew of 33.5 ps, port registers within 9.9 ps of the mean and a clock slew of 33.0 ps. The static drop is 2.41% on the worst rail (16.8 mV).
+
+What failed on the way
+----------------------
+
+- The first recovery stage stopped at global routing: the router has no ``sta::set_cmd_corner``, and the stage now reads the slow corner's power by name.
+- The shared ties were split again by the placement's repair (1,320 ties added back) until the shared ties and their nets were marked dont_touch.
+- The hold buffer count stopped on the first delay cell ("not a buffer"); it now counts HB cells as buffers.
+- The bad case of the routed netlist found no ``cph_valid`` buffer to invert, because repair had made it a delay cell; its edit now takes either cell, and 1.0's case still fails its proof.
+- The scan shift and reset runs had no model of ``ICGx3_ASAP7_75t_SL``; ``sim/models`` has one beside the RTL gate's.
+
+Not checked
+-----------
+
+The power of each trial is sign-off's power check alone; the trials had no timing, drop or DRC sign-off. The downsizing stage's rule that a move stands only if hold at FF keeps the margin is enforced by repairing hold after it, not move by move, and on this layout the stage made no move.
