@@ -434,3 +434,48 @@ All five sign-offs gave SIGNOFF PASS, each with its locked limits and run record
      - 2.58% (limit 2.6%)
 
 The landing checks on a fresh clone of f1b4a50 (``.ci/run`` with an empty ``HOME``) passed all eighteen steps in 681 s, while this run was going on beside them.
+
+Release 2.1
+-----------
+
+``make signoff`` ran from a fresh clone of commit 0107095 with an empty ``HOME`` and the release bars on all six sign-offs, from 11:15. It built the seven-layer stack and the 1.0 layout, then release 2.0 and release 2.1: for each its sources, synthesis and flow to GDS (for 2.1 with the workload dump first), its sign-off, its own checks with ``spare-islands`` and ``ir-share``, the proofs of its routed netlist and of its RTL against the 1.3 RTL and its hold buffers, and for 2.1 its power by group. Then came 1.0, the 1.1 ECO, the 1.2 stage and the 1.3 change as in the run of f1b4a50. Commits after 0107095 change documents and records only.
+
+All six sign-offs gave SIGNOFF PASS, each with its locked limits and run record compared (20 of 20 figures each): 29 checks for 2.0, 2.1 and 1.0 (N/A: frozen, antenna, rebuilt, levels, faults), 30 each for 1.1 and 1.2 (N/A: antenna, rebuilt, levels, faults) and 31 for 1.3, whose ``faults`` item caught its release fault in 604 s (N/A: antenna, rebuilt, levels). The final DEFs are byte for byte those of the recorded layouts: 2.1 MD5 902d88e68f522684f5e639cabd124e04 (the layout of f645e8a), 2.0 9805a92937c2955a93ba29d62ed7503f, 1.0 a16f9a0b96cdca048023bb6d85d8e220, 1.1 1477e0ab07330e63d6b3bbd51100978c, 1.2 91c6fbb4d2c5b58f2a9a9b84c24ac6da and 1.3 f4f38d8b97016b75c344b5e858f1d677. The own checks passed 11 (2.0), 11 (2.1), 9, 9, 10 and 11, the eight proofs (six routed netlists, the RTL of 2.0 and of 2.1) answered EQUIVALENT, and the power of 2.1 by group added to 65.7514 mW as in its record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.3
+     - 2.0
+     - 2.1
+   * - period
+     - 909 ps
+     - 833 ps
+     - 909 ps
+   * - setup at func SS
+     - +64.2 ps
+     - +16.9 ps
+     - +48.5 ps
+   * - hold at func FF
+     - +13.5 ps
+     - +18.0 ps
+     - +12.6 ps
+   * - routed cells
+     - 62,259
+     - 62,750
+     - 59,278
+   * - cell area
+     - 10,237.1 um2
+     - 10,254.9 um2
+     - 9,612.1 um2
+   * - power
+     - 68.33 mW
+     - 74.03 mW
+     - 65.75 mW
+   * - static drop, worst rail
+     - 2.64% (limit 3%)
+     - 2.58% (limit 2.6%)
+     - 2.41% (limit 2.6%)
+
+The clock slack of 1.2 to 2.1, the views of the six releases and their read-back, the power of 1.3 by group and the bad cases come last, and were still running when this record was written.
