@@ -311,7 +311,7 @@ Every mask is new, as for 2.0. Nothing of 1.x is reused but the outline, the mac
 Closed
 ~~~~~~
 
-On the layout of f645e8a, ``signoff run signoff/idetx_low_power.toml -j 8 --record`` gave SIGNOFF PASS, 28 checks passed and frozen, antenna, rebuilt, levels, faults and record with nothing to judge (run record "Release 2.1 layout"), with every goal met:
+``make signoff`` from a clean checkout of 0107095, with 2.0 and 2.1 first, gave SIGNOFF PASS under the release bars for all six configurations, with every run record compared, the 2.1 DEF byte for byte that of f645e8a and 1.0 to 2.0 byte for byte as in the release run of f1b4a50 (run record "Whole sign-off from a clean checkout", section Release 2.1). On the layout of f645e8a, ``signoff run signoff/idetx_low_power.toml -j 8 --record`` gave SIGNOFF PASS, 28 checks passed and frozen, antenna, rebuilt, levels, faults and record with nothing to judge (run record "Release 2.1 layout"), with every goal met:
 
 .. list-table::
    :header-rows: 1
