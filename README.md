@@ -17,7 +17,7 @@ There are six releases. Releases 1.0 to 1.3 are products at 1.1 GHz, release 2.0
 
 - **Release 2.0** is the 1.3 function at 1.2 GHz (833 ps) and reads ID version 8'h04. It is a new layout from its own synthesis in the same L, with every signal pin and supply feed point of 1.0 (`make fast-gds`, the plan, section Release 2.0, the 1.2 GHz grade; `signoff/idetx_fast.toml`; run record `runs/grade_layout.rst`, picture `runs/grade_layout.png`). On the layout of 3ee2e9c, `signoff run signoff/idetx_fast.toml --record` gave **SIGNOFF PASS** with the grade's limits (drop at most 2.6% per rail), and its own checks, both netlist proofs, the proof of its RTL against the 1.3 RTL and the read-back of its views against 1.0's abstract pass. `make signoff` from a clean checkout of f1b4a50, which builds the grade first and then 1.0 to 1.3, gave **SIGNOFF PASS under the release bars for all five configurations**, with every run record compared (20 of 20 figures each), the grade's DEF byte for byte that of 3ee2e9c and the 1.0 to 1.3 DEFs byte for byte those of the 1.3 release run, the own checks of the five layouts (11, 9, 9, 10, 11) and the six proofs passing (run record "Whole sign-off from a clean checkout", section Release 2.0, excerpt `runs/excerpts/signoff_f1b4a50.txt`). The run took 165 minutes and rejected 24 of its 25 bad cases; the grade's spare-island case was rejected by the check but missed its expected line, which commit 622d01d corrected, after which `make own-checks-fast-bad` passed 11 of 11.
 
-- **Release 2.1** is the 1.3 function at 1.1 GHz, laid out again from its own synthesis, and reads ID version 8'h05. Synthesis weighs power on the bench's workload at the ports and puts clock gates on the register groups that it leaves idle, hold repair takes delay cells, and the write-mask ties of the register files are shared (`make low-power-gds`, the plan, section Release 2.1, power and area recovery at 1.1 GHz; `signoff/idetx_low_power.toml`; run record `runs/low_power_layout.rst`, picture `runs/low_power_layout.png`). On the layout of f645e8a, `signoff run signoff/idetx_low_power.toml --record` gave **SIGNOFF PASS** with every goal met: 65.75 mW against 66.3 mW, 9,612.1 um2 of cells against 10,030 um2, setup +48.5 ps and hold +12.6 ps against +20 and +10 ps (excerpt `runs/excerpts/signoff_low_power_f645e8a.txt`). Its own checks pass 11 of 11, the placed and routed netlists and its RTL (version set back) are proved equal to the RTL and to the 1.3 RTL, and its views read back against 1.0's abstract. `make signoff` from a clean checkout of 0107095 gave **SIGNOFF PASS under the release bars for all six configurations**, with every run record compared (20 of 20 figures each), the 2.1 DEF byte for byte that of f645e8a and the 1.0 to 2.0 DEFs byte for byte those of the 2.0 release run, the own checks of the six layouts and the eight proofs passing (run record "Whole sign-off from a clean checkout", section Release 2.1); its last steps (clock slack, views and read-back, bad cases) were still running when this status was written. `make ci` passed 23 of 23 steps in 16 minutes 13 seconds on a clean clone of aa82f93 with an empty HOME.
+- **Release 2.1** is the 1.3 function at 1.1 GHz, laid out again from its own synthesis, and reads ID version 8'h05. Synthesis weighs power on the bench's workload at the ports and puts clock gates on the register groups that it leaves idle, hold repair takes delay cells, and the write-mask ties of the register files are shared (`make low-power-gds`, the plan, section Release 2.1, power and area recovery at 1.1 GHz; `signoff/idetx_low_power.toml`; run record `runs/low_power_layout.rst`, picture `runs/low_power_layout.png`). On the layout of f645e8a, `signoff run signoff/idetx_low_power.toml --record` gave **SIGNOFF PASS** with every goal met: 65.75 mW against 66.3 mW, 9,612.1 um2 of cells against 10,030 um2, setup +48.5 ps and hold +12.6 ps against +20 and +10 ps (excerpt `runs/excerpts/signoff_low_power_f645e8a.txt`). Its own checks pass 11 of 11, the placed and routed netlists and its RTL (version set back) are proved equal to the RTL and to the 1.3 RTL, and its views read back against 1.0's abstract. `make signoff` from a clean checkout of 0107095 gave **SIGNOFF PASS under the release bars for all six configurations**, with every run record compared (20 of 20 figures each), the 2.1 DEF byte for byte that of f645e8a and the 1.0 to 2.0 DEFs byte for byte those of the 2.0 release run, the own checks of the six layouts (11, 11, 9, 9, 10, 11), the eight proofs, the read-back of six sets of views and all 31 bad cases passing; it took 225 minutes and exited 0 (run record "Whole sign-off from a clean checkout", section Release 2.1). Commits after 0107095 change documents and records only. `make ci` passed 23 of 23 steps in 16 minutes 13 seconds on a clean clone of aa82f93 with an empty HOME.
 
 The release note, `doc/release.rst`, lists the deliverables of each release and what stays open. The 1.0 figures come from the release run of 6cd5424, the 1.1 figures from the `--record` run on the 1.1 layout of db521aa, the 1.2 figures from the `--record` run on the 1.2 layout of 9635f9d and its own checks, and the 1.3 figures from the `--record` run on the 1.3 layout of 6d5d4fd and its own checks. The 2.0 figures come from the `--record` run on the 2.0 layout of 3ee2e9c, its own checks and its run record, and the 2.1 figures from the `--record` run on the 2.1 layout of f645e8a and its own checks; their limits differ where the table says so. The release runs of cbd1b36 and 36628eb rebuilt the layouts byte for byte and gave the same figures. Spare and tie cells are counted apart from the function's cells.
 
