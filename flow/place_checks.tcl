@@ -51,7 +51,7 @@ if {[catch {check_placement -verbose -report_file_name $reports/check_placement.
     lappend failures "check_placement: $message"
 }
 set die [$block getDieArea]
-set notch [expr {[$die xMax] / 2}]
+set blockages [lmap blockage [$block getBlockages] {$blockage getBBox}]
 set macros {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -68,8 +68,11 @@ foreach inst [$block getInsts] {
     if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
         lappend failures "macro $name lies outside the die"
     }
-    if {[$box xMax] > $notch && [$box yMax] > $notch} {
-        lappend failures "macro $name reaches into the notch"
+    foreach blocked $blockages {
+        if {[$box xMin] < [$blocked xMax] && [$blocked xMin] < [$box xMax]
+            && [$box yMin] < [$blocked yMax] && [$blocked yMin] < [$box yMax]} {
+            lappend failures "macro $name reaches into a placement blockage"
+        }
     }
     foreach other $macros {
         set other_box [$other getBBox]

@@ -57,21 +57,53 @@ def toml_points(points):
     return "[" + ", ".join(f'["{LAYER}", {x:.3f}, {y:.3f}]' for x, y in points) + "]"
 
 
+def lattice_start(text):
+    x, y = (float(value) for value in text.split(","))
+    return x, y
+
+
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: power_sources.py FINAL.def SIGNOFF.toml")
-    def_path, toml_path = sys.argv[1:]
+    arguments = sys.argv[1:]
+    # The lattice of 1.x unless given: VDD from (40, 20) um and VSS from (20, 40) um
+    vdd_start = (PITCH_UM, PITCH_UM - RAIL_OFFSET_UM)
+    vss_start = (PITCH_UM - RAIL_OFFSET_UM, PITCH_UM)
+    inside = 0.0
+    while len(arguments) > 2 and arguments[0].startswith("--"):
+        option, value = arguments[0], arguments[1]
+        if option == "--vdd":
+            vdd_start = lattice_start(value)
+        elif option == "--vss":
+            vss_start = lattice_start(value)
+        elif option == "--inside":
+            inside = float(value)
+        else:
+            sys.exit(f"power_sources: unknown option {option}")
+        arguments = arguments[2:]
+    if len(arguments) != 2:
+        sys.exit("usage: power_sources.py [--vdd X,Y] [--vss X,Y] [--inside UM] FINAL.def SIGNOFF.toml")
+    def_path, toml_path = arguments
     units, die, straps = read_straps(def_path)
     for net in ("VDD", "VSS"):
         if not straps.get(net):
             sys.exit(f"power_sources: no {LAYER} straps of {net} in {def_path}")
-    vdd = feed_points(units, die, straps, "VDD", PITCH_UM, PITCH_UM - RAIL_OFFSET_UM)
-    vss = feed_points(units, die, straps, "VSS", PITCH_UM - RAIL_OFFSET_UM, PITCH_UM)
+    vdd = feed_points(units, die, straps, "VDD", *vdd_start)
+    vss = feed_points(units, die, straps, "VSS", *vss_start)
+    width = (die[2] - die[0]) / units
+    height = (die[3] - die[1]) / units
+    for net, points in (("VDD", vdd), ("VSS", vss)):
+        for x, y in points:
+            if min(x, y, width - x, height - y) < inside:
+                sys.exit(f"power_sources: {net} feed point ({x:.3f}, {y:.3f}) lies within {inside:g} um of the die edge")
     print(f"power_sources: {len(vdd)} VDD and {len(vss)} VSS feed points on {LAYER}")
 
-    section = "\n".join([
-        f"{BEGIN}, {PITCH_UM:g} um apart for each rail and",
-        f"# {RAIL_OFFSET_UM:g} um between the rails. Written by scripts/power_sources.py from",
+    if (vdd_start, vss_start) == ((PITCH_UM, PITCH_UM - RAIL_OFFSET_UM), (PITCH_UM - RAIL_OFFSET_UM, PITCH_UM)):
+        lattice = [f"{BEGIN}, {PITCH_UM:g} um apart for each rail and",
+                   f"# {RAIL_OFFSET_UM:g} um between the rails. Written by scripts/power_sources.py from"]
+    else:
+        lattice = [f"{BEGIN}, {PITCH_UM:g} um apart for each rail, VDD from",
+                   f"# ({vdd_start[0]:g}, {vdd_start[1]:g}) um and VSS from ({vss_start[0]:g}, {vss_start[1]:g}) um."
+                   " Written by scripts/power_sources.py from"]
+    section = "\n".join(lattice + [
         f"# {def_path}; run make power-sources after the grid changes.",
         "[power]",
         f"sources.VDD = {toml_points(vdd)}",
