@@ -75,8 +75,8 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
-FLOORPLAN_SCRIPTS := $(FLOW_CONFIG) flow/floorplan.tcl flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl \
-	flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl
+FLOORPLAN_SCRIPTS := $(FLOW_CONFIG) flow/floorplan.tcl flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl flow/macro_procs.tcl \
+	flow/pins.tcl flow/pin_procs.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_SCRIPTS := flow/scan_stitch.tcl flow/place_checks.tcl flow/stage_figures.tcl
 
 .PHONY: synth floorplan place cts grt route final gds views power-sources check-floorplan check-floorplan-final check-floorplan-bad \
