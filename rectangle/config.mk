@@ -1,0 +1,20 @@
+# Layout settings of release 3.0
+
+# The settings of release 2.1, then those of the rectangle
+include $(dir $(lastword $(MAKEFILE_LIST)))../low_power/config.mk
+
+# Outline: the second top's slot, 3,340 sites by 649 rows, with no notch
+export SLOT_WIDTH = 180.36
+export SLOT_HEIGHT = 175.23
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/rectangle/outline.tcl
+export FOOTPRINT_TCL =
+unexport FROZEN_SIDE
+
+# Macros, grid and pins designed for the rectangle
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/rectangle/macros.tcl
+export PDN_TCL = $(PROJECT_DIR)/rectangle/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/rectangle/pins.tcl
+export EAST_PIN_TRACKS = 3
+
+# Spare islands of the 1.2 mix and pitch on the rectangle's own placement
+export SPARE_ISLANDS = $(PROJECT_DIR)/rectangle/islands.csv
