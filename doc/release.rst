@@ -1,7 +1,9 @@
 IDETX releases
 ==============
 
-Six releases stand in this repository. Release 1.0 is the design as first signed off, release 1.1 adds the T bit of the IDE prefix as an ECO on the 1.0 layout (section Release 1.1), release 1.2 is the 1.1 function with spare cells for metal-only changes and the 1.0 setup margin taken back (section Release 1.2), release 1.3 adds ``STATUS.write_refused`` in metal alone on the 1.2 layout (section Release 1.3), release 2.0 is the 1.3 function at 1.2 GHz, a new layout in the same place (section Release 2.0), and release 2.1 is the 1.3 function at 1.1 GHz laid out again for lower power and area (section Release 2.1). Release 1.0 hands idetx to chip integration. It is one hardened level at four selective IDE streams (``NUM_STREAMS`` = 4), routed on the seven-layer ASAP7 stack at 1.1 GHz on the L outline of side 208.98 um. The RTL is the one frozen at commit 6db72fb, and the layout is the one that the flow has built since commit 16339fa. The README's status names the release commit, the sign-off run made from a clean checkout of it, and the figures of that run.
+Seven releases stand in this repository, six of them signed off. Release 1.0 is the design as first signed off. Release 1.1 adds the T bit of the IDE prefix as an ECO on the 1.0 layout. Release 1.2 is the 1.1 function with spare cells for metal-only changes and the 1.0 setup margin taken back. Release 1.3 adds ``STATUS.write_refused`` in metal alone on the 1.2 layout. Release 2.0 is the 1.3 function at 1.2 GHz, a new layout in the same place, and release 2.1 is the 1.3 function at 1.1 GHz laid out again for lower power and area. Release 3.0, the 2.1 function in a rectangular outline for a second top, is in work and not signed off. Each release has a section below with its deliverables, what it closed and what stays open.
+
+Release 1.0 hands idetx to chip integration. It is one hardened level at four selective IDE streams (``NUM_STREAMS`` = 4), routed on the seven-layer ASAP7 stack at 1.1 GHz on the L outline of side 208.98 um. The RTL is the one frozen at commit 6db72fb, and the layout is the one that the flow has built since commit 16339fa. The README's table of releases names the run that signed off each release, and its target table gives the figures of each release with the run that made them.
 
 Release 1.0
 -----------
@@ -42,7 +44,7 @@ The repository holds the sources and scripts. The views are built, not committed
 Closed
 ~~~~~~
 
-Every target of the specification holds in the release run, ``make signoff`` on a clean checkout of the release commit (run record "Whole sign-off from a clean checkout", section Release 1.0), and the sign-off command gives SIGNOFF PASS under its release bars, with the run record and the locked limits compared. The project's own checks of the targets that the command does not measure pass (utilization of the L, Vt mix, grid tracks on M6 and M7, the layer check, the outline, pin edges, the scan shift through every chain, the four-state reset simulation and the abstract), the routed netlist is proved equal to the RTL, and the views read back.
+The release commit is 6cd5424. Every target of the specification holds in the release run, ``make signoff`` on a clean checkout of that commit (run record "Whole sign-off from a clean checkout", section Release 1.0, short report ``runs/excerpts/signoff_6cd5424.txt``), and the sign-off command gives SIGNOFF PASS under its release bars, with the run record and the locked limits compared. The project's own checks of the targets that the command does not measure pass (utilization of the L, Vt mix, grid tracks on M6 and M7, the layer check, the outline, pin edges, the scan shift through every chain, the four-state reset simulation and the abstract), the routed netlist is proved equal to the RTL, the views read back, and every bad case is rejected. The 1.0 figures of the README come from this run.
 
 Five of the command's checks have nothing to judge in this design:
 
@@ -81,7 +83,7 @@ Open
    * - two mutants survive
      - The counters' top flag after a core reset and the classifier's data flag of later beats. No legal traffic shows either, because every stream leaves a core reset disabled and every beat after the first belongs to a TLP with data (the testbench guide, section Not checked).
    * - sign-off's RTL comparison leaves 1,169 framer registers to simulation
-     - The next states of the skid buffer, the egress register, ``align_fold`` and the PCRC state get 20,000 random cycles. The equivalence proof of the routed netlist compares every output except ``scan_out`` and every register file pin with the RTL from reset, so it covers those registers at the outputs, with ``scan_en`` at 0.
+     - Of its 43,911 compare points, the next states of the skid buffer (507), the egress register (502), ``align_fold`` (128) and the PCRC state (32) get 20,000 random cycles. The equivalence proof of the routed netlist in ``make signoff``, and that of the placed netlist in the landing checks, compare every output except ``scan_out`` and every register file pin with the RTL from reset, so they cover those registers at the outputs, with ``scan_en`` at 0.
    * - limits of the testbench
      - The reset sweeps cross one register write at a time with ``test_mode`` low, group closes under finite credit are judged in directed cases only, and traffic that breaks the interface rules is not sent (the testbench guide, section Not checked).
    * - no test patterns
@@ -102,7 +104,7 @@ The views of 1.1 stand in ``build/eco/tee/views`` under the names of the 1.0 vie
 Closed
 ~~~~~~
 
-``make signoff`` builds 1.0, makes the ECO, and runs the sign-off command, the own checks and the equivalence proof of the routed netlist on each release, then the views and read-back of each and every bad case. For 1.1 the ``[frozen]`` check passes on ports, pins, pin order, outline, placement and clock tree, with the 58 removed cells and 23 new registers listed, and the ECO's goals hold: 247 cells added (at most 250), 58 removed (at most 60), none resized or moved, 648 nets rerouted (at most 1,000). Every limit of 1.0 holds on the 1.1 layout (the README's target table and the run record "ECO of release 1.1").
+``make signoff`` builds 1.0, makes the ECO, and runs the sign-off command, the own checks and the equivalence proof of the routed netlist on each release, then the views and read-back of each and every bad case. Release 1.1 is signed off at commit e81406f. ``make signoff`` from a clean checkout of it gave SIGNOFF PASS under the release bars for ``signoff/idetx.toml`` and ``signoff/idetx_tee.toml``, with every own check, both proofs, the read-back of both sets of views and all eleven bad cases passing (run record "Whole sign-off from a clean checkout", section Release 1.1, short report ``runs/excerpts/signoff_e81406f.txt``). The 1.1 figures of the README come from the run with ``--record`` on the layout of db521aa, which that run rebuilt byte for byte. For 1.1 the ``[frozen]`` check passes on ports, pins, pin order, outline, placement and clock tree, with the 58 removed cells and 23 new registers listed, and the ECO's goals hold: 247 cells added (at most 250), 58 removed (at most 60), none resized or moved, 648 nets rerouted (at most 1,000). Every limit of 1.0 holds on the 1.1 layout (the README's target table and the run record "ECO of release 1.1").
 
 The checks with nothing to judge are those of 1.0 except ``frozen``, which judges the ECO: ``antenna``, ``rebuilt``, ``levels`` and ``faults``, for the same reasons.
 
@@ -117,11 +119,11 @@ Every open item of 1.0 stays open for 1.1, with these figures and additions:
    * - item
      - reason
    * - sign-off's RTL comparison leaves 1,181 framer registers to simulation in 1.1
-     - As in 1.0, the skid buffer (512), the egress register (509), ``align_fold`` (128) and the PCRC state (32) get 20,000 random cycles. The equivalence proof of the routed 1.1 netlist against the patched RTL covers them at the outputs.
+     - Of its 43,980 compare points, as in 1.0, the skid buffer (512), the egress register (509), ``align_fold`` (128) and the PCRC state (32) get 20,000 random cycles. The equivalence proof of the routed 1.1 netlist against the patched RTL covers them at the outputs.
    * - the reset value of the core's ``tee`` copy is not seen by the testbench
      - A stream leaves a core reset disabled, and the ring node sends its ``STREAM_CFG`` again, ``tee`` included, before the stream can send. A mutant that resets the copy to 1 survives every run (the testbench guide, section Not checked in release 1.1).
    * - the proof of the routed 1.1 netlist is not seen to catch a wrong T bit
-     - It rejects a 1.1 netlist with an inverted ``cph_valid`` buffer, but a T bit register that takes the P bit's next state, which differs only after a ring write has reached the core, got no verdict: a run with a 30-minute budget ended after 20 minutes with no verdict and no trace that tells the netlist from the RTL. The bench checks T on every IDE TLP.
+     - It rejects a 1.1 netlist with an inverted ``cph_valid`` buffer (NOT-EQUIVALENT in 99 s, ``make equivalence-final-tee-bad``), but a T bit register that takes the P bit's next state, which differs only after a ring write has reached the core, got no verdict: a run with a 30-minute budget ended after 20 minutes with no verdict and no trace that tells the netlist from the RTL (``make equivalence-tee-t-bit``, outside ``make signoff``). The bench checks T on every IDE TLP.
    * - setup margin at SS
      - +29.7 ps in 1.1 against +60.7 ps in 1.0. The worst path now ends at ``align_fold[33]``, through five XOR stages that the patch copied from the resynthesized fold, and no repair of setup timing was run on the new cells (run record "ECO of release 1.1").
 
@@ -143,7 +145,7 @@ A fix made on 1.2 or a later layout changes only the wires and vias of the routi
 Closed
 ~~~~~~
 
-``make signoff`` builds 1.0, makes the 1.1 ECO and the 1.2 stage, and runs the sign-off command, the own checks and the equivalence proof of the routed netlist on each release, then the views and read-back of all three and every bad case. In the release run of cbd1b36 (run record "Whole sign-off from a clean checkout", section Release 1.2) all three sign-offs gave SIGNOFF PASS under the release bars, and 1.0 and 1.1 were rebuilt byte for byte. For 1.2 the ``[frozen]`` check passes on ports, pins, pin order, outline, placement, clock tree and netlist, with the islands, the recovery buffers and the changed 1.1 cells listed, and the goals hold: 601 cells added (at most 630), none removed, 14 resized and none moved (at most 224), 313 nets rerouted (at most 500), setup at func SS +64.2 ps (at least +60.7 ps) and hold at func FF +13.5 ps (at least +13.5 ps). The own checks include ``spare-islands``, which holds the layout to the plan. The figures are in the run record "Spares and setup recovery of release 1.2" and the README's target table.
+``make signoff`` builds 1.0, makes the 1.1 ECO and the 1.2 stage, and runs the sign-off command, the own checks and the equivalence proof of the routed netlist on each release, then the views and read-back of all three and every bad case. In the release run of cbd1b36 (run record "Whole sign-off from a clean checkout", section Release 1.2) all three sign-offs gave SIGNOFF PASS under the release bars, 1.0 and 1.1 were rebuilt byte for byte, and all sixteen bad cases were rejected (short report ``runs/excerpts/signoff_cbd1b36.txt``). The 1.2 figures of the README come from the run with ``--record`` on the layout of 9635f9d, which that run rebuilt byte for byte. For 1.2 the ``[frozen]`` check passes on ports, pins, pin order, outline, placement, clock tree and netlist, with the islands, the recovery buffers and the changed 1.1 cells listed, and the goals hold: 601 cells added (at most 630), none removed, 14 resized and none moved (at most 224), 313 nets rerouted (at most 500), setup at func SS +64.2 ps (at least +60.7 ps) and hold at func FF +13.5 ps (at least +13.5 ps). The own checks include ``spare-islands``, which holds the layout to the plan. The figures are in the run record "Spares and setup recovery of release 1.2" and the README's target table.
 
 The checks with nothing to judge are those of 1.1: ``antenna``, ``rebuilt``, ``levels`` and ``faults``, for the same reasons.
 
@@ -163,10 +165,12 @@ Every open item of 1.1 stays open for 1.2, apart from the setup margin, which is
      - The procedure above is written from the plan and has not been run. ``spare-islands`` has judged a used list only on a test copy of the 1.2 DEF with two spares connected.
    * - the wider spacing of the slowest 1.0 nets is chosen on the project's timer
      - The project's timer ranks the nets and the trial run judges their length, while the 0.4 ps that coupling took was seen only by sign-off's timing. A later layout must check the result with sign-off, as this one was.
+   * - software cannot tell 1.2 from 1.1
+     - ``ID`` reads version 8'h02 in both. Release 1.3 reads 8'h03.
    * - the order of ``eco/patch.py``'s miters follows Python's hash seed
      - The cone walk takes the pins of a function from a set, so the miters are numbered anew in each run. Every output of the 1.1 patch came out the same in the runs before and after ``main()`` was split, but a prover that answers differently on a reordered miter would change the patch.
 
-Release 1.3 closes two of these: it makes the first metal-only change, and ``eco/patch.py`` now takes the pins of a function in name order, so that its miters are numbered the same under every hash seed (the 1.1 edits and chain report came out byte for byte the same under three seeds).
+Release 1.3 closes two of these: it makes the first metal-only change, from 14 spares of the ring node's islands, and ``eco/patch.py`` now takes the pins of a function in name order, so that its miters are numbered the same under every hash seed (the 1.1 edits and chain report came out byte for byte the same under three seeds).
 
 Release 1.3
 -----------
@@ -213,9 +217,9 @@ The own check ``spare-islands`` takes the committed list of used spares (``SPARE
 Closed
 ~~~~~~
 
-``make signoff`` builds 1.0, makes the 1.1 ECO, the 1.2 stage and the 1.3 change, and runs the sign-off command, the own checks and the equivalence proof of the routed netlist on each release, then the clock slack of 1.2 and 1.3, the views and read-back of all four and every bad case. In the release run of 36628eb (run record "Whole sign-off from a clean checkout", section Release 1.3) all four sign-offs gave SIGNOFF PASS under the release bars, 1.0, 1.1 and 1.2 were rebuilt byte for byte, and all 21 bad cases were rejected.
+``make signoff`` builds 1.0, makes the 1.1 ECO, the 1.2 stage and the 1.3 change, and runs the sign-off command, the own checks and the equivalence proof of the routed netlist on each release, then the clock slack of 1.2 and 1.3, the views and read-back of all four and every bad case. In the release run of 36628eb (run record "Whole sign-off from a clean checkout", section Release 1.3) all four sign-offs gave SIGNOFF PASS under the release bars, 1.0, 1.1 and 1.2 were rebuilt byte for byte, and all 21 bad cases were rejected (short report ``runs/excerpts/signoff_36628eb.txt``). Later commits add the records of that run and correct documents only. The 1.3 figures of the README come from the run with ``--record`` on the layout of 6d5d4fd.
 
-On the layout of 6d5d4fd, a whole sign-off run of ``signoff/idetx_refused.toml`` passed every check but the run record, which was then written with ``--record`` (run record "Metal-only change of release 1.3"). The ``[frozen]`` check passes on base layers, ports, pins, pin order, outline, placement, netlist and clock tree, with the 14 used spares and 3 rewired registers listed, and the goals hold: no cell added, removed, resized or moved, 30 nets rerouted (at most 90), setup at func SS +64.2 ps (at least +60.7 ps) and hold at func FF +13.5 ps (at least +13.5 ps). Sign-off's ``equiv`` (against the 1.3 synthesis) and ``rtl`` (against the 1.3 RTL) pass, and the project's proof gives EQUIVALENT and rejects the netlist with bit 0 of the answer taken from bit 1. The own checks pass, ``spare-islands`` with the used list and ``masks`` included, and the 1.3 views read back with the 1.0 abstract.
+On the layout of 6d5d4fd, a whole sign-off run of ``signoff/idetx_refused.toml`` passed every check but the run record, which was then written with ``--record`` (run record "Metal-only change of release 1.3"). The ``[frozen]`` check passes on base layers, ports, pins, pin order, outline, placement, netlist and clock tree, with the 14 used spares and 3 rewired registers listed, and the goals hold: no cell added, removed, resized or moved, 30 nets rerouted (at most 90), setup at func SS +64.2 ps (at least +60.7 ps) and hold at func FF +13.5 ps (at least +13.5 ps). Sign-off's ``equiv`` (against the 1.3 synthesis) and ``rtl`` (against the 1.3 RTL) pass, and the project's proof gives EQUIVALENT and rejects the netlist with bit 0 of the answer taken from bit 1. The own checks pass, ``masks`` included, and ``spare-islands`` finds the 14 used spares connected as listed and the other 530 on their tie nets with open outputs. The 1.3 views read back with the 1.0 abstract.
 
 The checks with nothing to judge are ``antenna``, ``rebuilt`` and ``levels``, for the reasons of 1.2. ``faults`` has one fault to plant in a run with ``--release`` (section Open), and none in other runs.
 
@@ -234,7 +238,7 @@ Every open item of 1.2 stays open for 1.3, apart from the two closed above. Thes
    * - the project's proof reads the spare flop under its register's name
      - The name changes nothing in the function, and sign-off's ``equiv`` and ``rtl`` compare the netlist as routed, but the project's proof of the netlist as routed had found no answer when it was stopped after 35 minutes.
    * - the project's proof is not seen to catch a wrong clear of ``write_refused``
-     - With the spare inverter that feeds the clear moved from data bit 4 to bit 3, the proof ended without a verdict after 2,294 s and with no trace, since the two differ only after a refused write and a ``STATUS`` write. The bad case of ``make signoff`` is therefore a wrong bit of the answer, which it rejects. The testbench checks the clear on bit 4 alone.
+     - With the spare inverter that feeds the clear moved from data bit 4 to bit 3, the proof ended without a verdict after 2,294 s and with no trace (``make equivalence-refused-clear-probe``, outside ``make signoff``), since the two differ only after a refused write and a ``STATUS`` write. The bad case of ``make signoff`` is therefore a wrong bit of the answer, which it rejects. The testbench checks the clear on bit 4 alone.
    * - ``write_refused`` is seen at the ports only after a refusal
      - Its set at the edge that samples ``ring_rst_n`` low is cleared at the next edge, which answers nothing, so the testbench checks only the status 3 answer there. A refusal that wins over the ring reset's clear would pass every run, since no write is refused while the ring logic is in reset.
    * - the random runs never refuse a write
@@ -265,7 +269,7 @@ Every mask is new: the grade is placed and routed from its own synthesis, so its
 Closed
 ~~~~~~
 
-``make signoff`` from a clean checkout of f1b4a50, with the grade first, gave SIGNOFF PASS under the release bars for all five configurations, with every run record compared, the grade's DEF byte for byte that of 3ee2e9c and 1.0 to 1.3 byte for byte as in the release run of 36628eb (run record "Whole sign-off from a clean checkout", section Release 2.0). It rejected 24 of its 25 bad cases, the grade's spare-island case missing only its expected line, which commit 622d01d corrected. On the layout of 3ee2e9c, ``signoff run signoff/idetx_fast.toml -j 8 --record`` gave SIGNOFF PASS, 28 checks passed and frozen, antenna, rebuilt, levels, faults and record with nothing to judge (run record "Release 2.0 layout"): setup +16.9 ps at func SS, hold +18.0 ps at FF, shift setup +575.4 ps, drop 2.36% on VDD and 2.58% on VSS at 74.0 mW, coverage 100% of lines and branches, 29 of 30 mutants and 18 of 20 in control logic caught. The project's own checks pass 11 of 11 with ``spare-islands`` and ``ir-share``, the proofs of the placed and routed netlists against the grade's RTL give EQUIVALENT, the read-back of its views against 1.0's abstract passes, and the bad cases of the grade (own checks, read-back, routed netlist, RTL proof) are rejected.
+``make signoff`` from a clean checkout of f1b4a50, with the grade first, gave SIGNOFF PASS under the release bars for all five configurations, with every run record compared (20 of 20 figures each), the grade's DEF byte for byte that of 3ee2e9c and 1.0 to 1.3 byte for byte as in the release run of 36628eb (run record "Whole sign-off from a clean checkout", section Release 2.0, short report ``runs/excerpts/signoff_f1b4a50.txt``). The own checks of the five layouts passed 11, 9, 9, 10 and 11, and the six proofs gave EQUIVALENT. The run took 165 minutes and rejected 24 of its 25 bad cases. The grade's spare-island case was rejected by the check but missed its expected line, which commit 622d01d corrected, after which ``make own-checks-fast-bad`` passed 11 of 11. On the layout of 3ee2e9c, ``signoff run signoff/idetx_fast.toml -j 8 --record`` gave SIGNOFF PASS, 28 checks passed and frozen, antenna, rebuilt, levels, faults and record with nothing to judge (run record "Release 2.0 layout"): setup +16.9 ps at func SS, hold +18.0 ps at FF, shift setup +575.4 ps, drop 2.36% on VDD and 2.58% on VSS at 74.0 mW, coverage 100% of lines and branches, 29 of 30 mutants and 18 of 20 in control logic caught. The project's own checks pass 11 of 11 with ``ir-share`` and ``spare-islands``, which finds 34 islands of 544 spares and 34 tie cells as planned on the grade's own placement. The proofs of the placed and routed netlists against the grade's RTL give EQUIVALENT, the read-back of its views against 1.0's abstract passes, and the bad cases of the grade (own checks, read-back, routed netlist, RTL proof) are rejected. The 2.0 figures of the README come from this run, its own checks and its run record.
 
 Open
 ~~~~
@@ -311,7 +315,9 @@ Every mask is new, as for 2.0. Nothing of 1.x is reused but the outline, the mac
 Closed
 ~~~~~~
 
-``make signoff`` from a clean checkout of 0107095, with 2.0 and 2.1 first, gave SIGNOFF PASS under the release bars for all six configurations, with every run record compared, the 2.1 DEF byte for byte that of f645e8a and 1.0 to 2.0 byte for byte as in the release run of f1b4a50 (run record "Whole sign-off from a clean checkout", section Release 2.1). On the layout of f645e8a, ``signoff run signoff/idetx_low_power.toml -j 8 --record`` gave SIGNOFF PASS, 28 checks passed and frozen, antenna, rebuilt, levels, faults and record with nothing to judge (run record "Release 2.1 layout"), with every goal met:
+``make signoff`` from a clean checkout of 0107095, with 2.0 and 2.1 first, gave SIGNOFF PASS under the release bars for all six configurations, with every run record compared (20 of 20 figures each), the 2.1 DEF byte for byte that of f645e8a and 1.0 to 2.0 byte for byte as in the release run of f1b4a50 (run record "Whole sign-off from a clean checkout", section Release 2.1, short report ``runs/excerpts/signoff_0107095.txt``). The own checks of the six layouts passed 11, 11, 9, 9, 10 and 11, the eight proofs gave EQUIVALENT, six sets of views read back, and all 31 bad cases were rejected. The run took 225 minutes and exited 0. Commits after 0107095 change documents and records only.
+
+On the layout of f645e8a, ``signoff run signoff/idetx_low_power.toml -j 8 --record`` gave SIGNOFF PASS, 28 checks passed and frozen, antenna, rebuilt, levels, faults and record with nothing to judge (run record "Release 2.1 layout", short report ``runs/excerpts/signoff_low_power_f645e8a.txt``), with every goal met. The 2.1 figures of the README come from this run and its own checks.
 
 .. list-table::
    :header-rows: 1
@@ -337,7 +343,7 @@ Closed
      - +12.6 ps
      - +13.5 ps
 
-The static drop is 2.41% on ``VSS`` and 2.14% on ``VDD`` against 2.6%, and with the top's 26 mOhm a rail 19.24 mV of 21 mV (own check ``ir-share``). Coverage is 100% of lines and branches, 30 of 30 mutants and 19 of 20 in control logic are caught. The project's own checks pass 11 of 11 with ``spare-islands`` and ``ir-share``, the scan shift passing all 16 chains through the clock gates that synthesis added. The placed and routed netlists give EQUIVALENT against the 2.1 RTL, the RTL with its version set back gives EQUIVALENT against the 1.3 RTL, and the read-back of the views against 1.0's abstract passes. The bad cases of 2.1 (own checks, read-back, routed netlist, a gate's enable tied high, RTL proof, power split) are rejected.
+The static drop is 2.41% on ``VSS`` and 2.14% on ``VDD`` against 2.6%, and with the top's 26 mOhm a rail 19.24 mV of 21 mV (own check ``ir-share``). Coverage is 100% of lines and branches, 30 of 30 mutants and 19 of 20 in control logic are caught. The project's own checks pass 11 of 11 with ``ir-share`` and ``spare-islands`` (34 islands of 544 spares and 34 tie cells on its own placement), the scan shift passing all 16 chains through the clock gates that synthesis added. The placed and routed netlists give EQUIVALENT against the 2.1 RTL, the RTL with its version set back gives EQUIVALENT against the 1.3 RTL, and the read-back of the views against 1.0's abstract passes. The bad cases of 2.1 (own checks, read-back, routed netlist, a gate's enable tied high, RTL proof, power split) are rejected.
 
 Open
 ~~~~
@@ -365,3 +371,45 @@ Open
      - As for 2.0, the difference shows only in the ring node's read data, where the search finds no trace.
    * - the plan's lever figures came from trial layouts
      - The trials were made before the plan was written and read; the plan took its figures from them, and the release is the best trial.
+
+Release 3.0
+-----------
+
+Release 3.0 is the function of release 2.1 in a rectangular outline, 180.36 um wide and 175.23 um high (31,604 um2), for a second top whose cipher partition abuts the block's east edge instead of filling a notch. ``ID`` reads version 8'h06. Its level is ``idetx_rectangle``, and its sign-off configuration will be ``signoff/idetx_rectangle.toml``.
+
+Limits
+~~~~~~
+
+The locked limits in ``signoff/idetx_rectangle.limits.toml`` are those of 2.1 apart from the die area:
+
+.. list-table::
+   :header-rows: 1
+
+   * - limit
+     - 3.0
+     - 2.1
+   * - die area
+     - at most 31,605 um2
+     - at most 43,673 um2
+   * - static drop
+     - at most 2.6% per rail
+     - at most 2.6% per rail
+   * - power on the bench's workload at TT
+     - at most 66.3 mW
+     - at most 66.3 mW
+   * - standard cell area with the spares
+     - at most 10,030 um2
+     - at most 10,030 um2
+   * - setup at func SS
+     - at least +20 ps
+     - at least +20 ps
+   * - hold at FF
+     - at least +10 ps
+     - at least +10 ps
+
+The die area is the rectangle, which holds the macros and the cells of 2.1 at 52% utilization when the cell area is at its goal. The drop limit assumes that the second top delivers supply as the first does, about 26 mOhm a rail, which takes 0.35% of the 3% at about 93 mA. Clocks, modes and port budgets are those of 1.x, and the cipher budgets now apply at the east edge.
+
+State
+~~~~~
+
+Release 3.0 is in work and not signed off. Only its locked limits are committed. Its sources, sign-off configuration, make targets and layout are not yet in the repository, and no check has been run on it, so the README gives "not yet run" for every measured figure of 3.0. The IDETX interface specification, section Releases, does not list it yet.
