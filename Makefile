@@ -24,6 +24,7 @@ include fast/layout.mk
 include low_power/low_power.mk
 include tools/low_power.mk
 include low_power/layout.mk
+include rectangle/rectangle.mk
 
 .PHONY: help ci bench bench-tee bench-refused bench-fast bench-low-power design-spare function-checks early model macro-views signoff integration-figures clean
 

@@ -1,0 +1,44 @@
+# Release 3.0, the 2.1 function in a rectangular outline
+
+RECTANGLE_DIR := build/rectangle
+RECTANGLE_SRC := $(RECTANGLE_DIR)/src
+RECTANGLE_PATCHES := $(sort $(wildcard rectangle/*.patch))
+RECTANGLE_CONFIG := signoff/idetx_rectangle.toml
+RECTANGLE_DESIGN_JSON ?= rectangle/design.json
+
+.PHONY: rectangle-sources
+
+# Copies of the RTL and the testbench with the 1.1, 1.3 and 3.0 patches in that order.
+# The 3.0 patches change the version alone, so they take none of 2.1. A patch that
+# does not apply removes the stamp, and the next run copies the sources again.
+rectangle-sources: $(RECTANGLE_SRC)/patched.sha
+
+$(RECTANGLE_SRC)/patched.sha: $(ECO_PATCHES) $(REFUSED_PATCHES) $(RECTANGLE_PATCHES) $(wildcard rtl/*.sv tb/*.sv) FORCE
+	@mkdir -p $(RECTANGLE_SRC)
+	@sha256sum $(ECO_PATCHES) $(REFUSED_PATCHES) $(RECTANGLE_PATCHES) rtl/*.sv tb/*.sv > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else \
+		rm -rf $(RECTANGLE_SRC)/rtl $(RECTANGLE_SRC)/tb && cp -r rtl tb $(RECTANGLE_SRC)/ && \
+		for patch in $(ECO_PATCHES) $(REFUSED_PATCHES) $(RECTANGLE_PATCHES); do \
+			echo "rectangle-sources: applying $$patch"; \
+			patch -d $(RECTANGLE_SRC) -p1 --forward --batch --no-backup-if-mismatch < $$patch || { rm -f $@.new $@; exit 1; }; \
+		done && mv $@.new $@; fi
+
+# A bench run of release 3.0: make sim SIM_RELEASE=rectangle TEST=name
+ifeq ($(SIM_RELEASE),rectangle)
+sim: rectangle-sources
+endif
+
+# The RTL of 3.0 with the version set back to that of 1.3, for the proof against
+# the 1.3 RTL. fast/version_back.py stops unless the copy differs from the 3.0 RTL
+# in that one line.
+RECTANGLE_BACK_DIR := $(RECTANGLE_DIR)/version_back
+RECTANGLE_BACK_RTL := $(RECTANGLE_BACK_DIR)/rtl
+
+.PHONY: rectangle-version-back
+
+rectangle-version-back: $(RECTANGLE_BACK_DIR)/copied.sha
+
+$(RECTANGLE_BACK_DIR)/copied.sha: $(RECTANGLE_SRC)/patched.sha fast/version_back.py
+	@rm -rf $(RECTANGLE_BACK_RTL)
+	$(PYTHON) fast/version_back.py --grade $(RECTANGLE_SRC)/rtl --out $(RECTANGLE_BACK_RTL) --from "8'h06" --to "8'h03"
+	@sha256sum $(RECTANGLE_SRC)/patched.sha fast/version_back.py > $@
