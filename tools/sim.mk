@@ -2,6 +2,14 @@
 
 # Bench of release 1.0 by default; SIM_DESIGN=eco/tee/design.json runs the patched copies of release 1.1,
 # SIM_DESIGN=eco/refused/design.json those of release 1.3
+# Take the design file of a release named by SIM_RELEASE alone. Without it the
+# run would take the 1.0 sources under the release's name.
+ifeq ($(origin SIM_RELEASE),command line)
+SIM_DESIGN ?= $(firstword $(wildcard $(SIM_RELEASE)/design.json eco/$(SIM_RELEASE)/design.json))
+ifeq ($(SIM_DESIGN),)
+$(error sim: no design file for SIM_RELEASE=$(SIM_RELEASE))
+endif
+endif
 SIM_DESIGN ?= design.json
 SIM_RELEASE := $(if $(filter design.json,$(SIM_DESIGN)),,$(notdir $(patsubst %/,%,$(dir $(SIM_DESIGN)))))
 SIM_BUILD := build/sim$(if $(SIM_RELEASE),/$(SIM_RELEASE))
