@@ -25,8 +25,9 @@ include low_power/low_power.mk
 include tools/low_power.mk
 include low_power/layout.mk
 include rectangle/rectangle.mk
+include tools/rectangle.mk
 
-.PHONY: help ci bench bench-tee bench-refused bench-fast bench-low-power design-spare function-checks early model macro-views signoff integration-figures clean
+.PHONY: help ci bench bench-tee bench-refused bench-fast bench-low-power bench-rectangle design-spare function-checks early model macro-views signoff integration-figures clean
 
 help:
 	@echo "make ci             checks of every landing: sources, bench, mutants, coverage, flow to placement, equivalence, early sign-off"
@@ -50,6 +51,8 @@ help:
 	@echo "make bench-low-power  sign-off's design and bench checks on the sources of release 2.1 in build/low_power/src"
 	@echo "make low-power-place  release 2.1, power and area recovery at 1.1 GHz, through placement in build/low_power; low-power-gds goes on"
 	@echo "make equivalence-low-power-rtl  the release 2.1 RTL with its version set back, proved equal to the 1.3 RTL"
+	@echo "make bench-rectangle  sign-off's design and bench checks on the sources of release 3.0 in build/rectangle/src"
+	@echo "make equivalence-rectangle-rtl  the release 3.0 RTL with its version set back, proved equal to the 1.3 RTL"
 	@echo "make grade-timing   the routed 1.3 layout timed at 833 ps, failing and near endpoints by bus"
 	@echo "make clock-slack    worst setup and hold of each clock, each corner and mode, of 1.2, 1.3 and 2.0"
 	@echo "make power-sources  the supply feed points of signoff/idetx.toml, from the final DEF"
@@ -87,6 +90,10 @@ bench-fast: fast-sources $(MACRO_VIEW)
 # The same on the sources of release 2.1
 bench-low-power: low-power-sources $(MACRO_VIEW)
 	signoff run $(LOW_POWER_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench_low_power
+
+# The same on the sources of release 3.0
+bench-rectangle: rectangle-sources $(MACRO_VIEW)
+	signoff run $(RECTANGLE_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench_rectangle
 
 # Release 1.2 has the sources and bench of 1.1, so only its lock and design are checked again
 design-spare: eco-sources $(MACRO_VIEW)
