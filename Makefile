@@ -26,6 +26,7 @@ include tools/low_power.mk
 include low_power/layout.mk
 include rectangle/rectangle.mk
 include tools/rectangle.mk
+include rectangle/layout.mk
 
 .PHONY: help ci bench bench-tee bench-refused bench-fast bench-low-power bench-rectangle design-spare function-checks early model macro-views signoff integration-figures clean
 

@@ -72,7 +72,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "low_power/config.mk",
+    "config": "rectangle/config.mk",
     "sdc": [
       "constraints/idetx_func.sdc"
     ]
