@@ -110,12 +110,16 @@ early: place $(MACRO_VIEW)
 model:
 	$(MAKE) -C model
 
-LANDING_CHECKS := test-stack test-stack-bad check-floorplan-bad hold-buffers-bad outline-bad function-checks bench-tee design-spare bench-refused bench-fast \
-	bench-low-power place check-floorplan equivalence early fast-place fast-check-floorplan fast-equivalence fast-early \
-	low-power-place low-power-check-floorplan low-power-equivalence low-power-early
+# Landing checks: the stack, the bad cases and the shared views one after
+# another, then three lanes side by side, each with the sources and build
+# folders of its own levels, at the flow's pinned thread count
+LANDING_FIRST := test-stack test-stack-bad check-floorplan-bad hold-buffers-bad outline-bad macro-views
+LANDING_LANES := 'function-checks bench-tee design-spare bench-refused bench-low-power low-power-place low-power-check-floorplan low-power-equivalence low-power-early' \
+	'place check-floorplan equivalence early bench-fast fast-place fast-check-floorplan fast-equivalence fast-early' \
+	'bench-rectangle rectangle-place rectangle-check-floorplan rectangle-equivalence rectangle-early'
 
 ci:
-	bash scripts/landing_checks.sh $(LANDING_CHECKS)
+	bash scripts/landing_checks.sh $(LANDING_FIRST) --lanes $(LANDING_LANES)
 
 # Every level from the sources to GDS, then the sign-off command with the release
 # bars, the own checks and the equivalence of the routed netlist, first for the
