@@ -24,6 +24,7 @@ include fast/layout.mk
 include low_power/low_power.mk
 include tools/low_power.mk
 include low_power/layout.mk
+include tools/hold_fall.mk
 
 .PHONY: help ci bench bench-tee bench-refused bench-fast bench-low-power design-spare function-checks early model macro-views signoff integration-figures clean
 
@@ -51,6 +52,7 @@ help:
 	@echo "make equivalence-low-power-rtl  the release 2.1 RTL with its version set back, proved equal to the 1.3 RTL"
 	@echo "make grade-timing   the routed 1.3 layout timed at 833 ps, failing and near endpoints by bus"
 	@echo "make clock-slack    worst setup and hold of each clock, each corner and mode, of 1.2, 1.3 and 2.0"
+	@echo "make hold-fall      hold at FF by endpoint class from global routing to sign-off, HOLD_FALL_RELEASE=2.0|2.1, HOLD_FALL_BUILD=folder"
 	@echo "make power-sources  the supply feed points of signoff/idetx.toml, from the final DEF"
 	@echo "make integration-figures  clock insertion, skew and port loads at SS, TT and FF in build/integration"
 	@echo "make worst-paths    worst setup and hold paths of the final layout, BUILD=folder for another build"
@@ -126,7 +128,7 @@ BAD_CASES := own-checks-bad own-checks-tee-bad own-checks-spare-bad own-checks-r
 	equivalence-final-bad equivalence-final-tee-bad equivalence-final-spare-bad equivalence-final-refused-bad equivalence-fast-rtl-bad \
 	fast-equivalence-final-bad equivalence-low-power-rtl-bad low-power-equivalence-final-bad low-power-equivalence-gate-bad power-groups-bad \
 	eco-except-check-bad spare-except-check-bad refused-except-check-bad refused-used-check-bad \
-	hold-buffers-bad worst-paths-bad pictures-bad test-stack-bad check-floorplan-bad
+	hold-buffers-bad hold-fall-bad worst-paths-bad pictures-bad test-stack-bad check-floorplan-bad
 
 signoff: gds $(MACRO_VIEW)
 	status=0; \
