@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow. Figures are at SS with ideal clocks until the clock tree is built. Records of the runs that decided something are beside this table. The record "Worst paths of the layout of 16339fa" lists the worst setup and hold paths of that layout and what each would need at 866 ps.
+Each row is one run of the flow. Figures are at SS with ideal clocks until the clock tree is built. Records of the runs that decided something are beside this table. The record "Worst paths of the layout of 16339fa" lists the worst setup and hold paths of that layout and what each would need at 866 ps. The record "Hold fall by endpoint class" measures how far hold at FF falls from global routing to sign-off, by endpoint class, on the layouts of 2.0 and 2.1.
 
 .. list-table::
    :header-rows: 1
