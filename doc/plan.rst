@@ -522,3 +522,119 @@ Scan and clock gates
 ~~~~~~~~~~~~~~~~~~~~
 
 Synthesis ties the test enable of the gates that it adds low. The floorplan joins each of them to ``scan_en``, as the gates of the RTL are, so every gate is open in shift and the scan shift check covers every chain. The gates are ``ICGx3_ASAP7_75t_SL``; each drives its group directly where its load allows and through a BUFx4f root elsewhere. The root buffer option of the tree builder applies to every tree, so the free-running roots of ``clk`` and ``ring_clk`` are BUFx4f too; their insertion delay and slew at each corner are in the integration notes. The proof of the netlist against the RTL covers the gates, and a copy of the routed netlist with one added gate's enable tied high must fail it (``make low-power-equivalence-gate-bad``), since the bench's workload leaves those enables mostly idle.
+
+Release 3.0, a derivative in a rectangular outline
+--------------------------------------------------
+
+Release 3.0 puts the 1.1 GHz product into a second top, whose slot for this block is a rectangle with the cipher partition along its whole east edge. The function is that of release 2.1, and ``ID`` reads version 8'h06 so that software can tell the derivative apart. It is a new layout from its own synthesis with the flow settings of 2.1 and a floorplan, pin plan and grid designed for the rectangle. The goals are those of 2.1: power at most 66.3 mW on the bench's workload at TT, standard cell area at most 10,030 um2 with the spares, setup at least +20 ps at func SS and hold at least +10 ps at FF, the static drop at most 2.6% per rail, and the die at most 31,605 um2. Every other 1.x limit holds.
+
+Outline
+~~~~~~~
+
+The slot is sized by the rule of 1.x, 52% utilization at the largest area that the goals allow. The cell area goal (10,030 um2), the taps and ties that the flow's cell area leaves out (about 160 um2) and the 22 register files (6,180 um2) make 16,370 um2, which at 52% asks for 31,481 um2. The slot is 180.36 um wide and 175.23 um high, 3,340 sites by 649 rows and 31,604 um2. The rows stand one row inside the south and north edges, as in the L.
+
+The floorplan check holds the placed cells and macros to between 42% and 52.5% of the die, as for the L. At 52.5% the cells may take 10,252 um2, so the goal's 10,030 um2 passes with 222 um2 left for an ECO. The routed 2.1 layout (9,612 um2 of cells) would take 50.5%.
+
+Pins
+~~~~
+
+Every signal port of 1.0 keeps its name, direction and width. The pins take three tracks (0.144 um) each on M4 along the west and east edges and on M5 along the south edge, as in 1.x, and ``rectangle/pins.tcl`` places them on the floorplan's grid. The spans below come from the first floorplan of the scripts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layer
+     - span (um)
+     - free span (um)
+   * - west
+     - ``tl_*``, data nearest the payload block
+     - 651
+     - M4
+     - 68.39 to 162.01
+     - 68.39 to 174.23, above the payload block
+   * - east
+     - ``cph_data`` from the south-east corner up, then the other ``cph_*``
+     - 600
+     - M4
+     - 1.00 to 87.28
+     - 1.00 to 174.23
+   * - south
+     - ``fc_*``, clocks, resets, test controls, ``scan_*``, ``ring_*``
+     - 204
+     - M5
+     - 128.59 to 162.92
+     - 128.59 to 179.36, east of the payload block
+
+The payload block takes the west edge up to 67.39 um and the south edge to 127.59 um. The header row stands one channel (15.12 um) east of the west corner, so the west edge is free from the payload block to the north corner (105.8 um for the 93.6 um that ``tl_*`` needs). No supply strap runs on M4 at the west and east edges. On the south edge the M5 pairs every 2.7 um take 4.9 um of gaps, so 204 pins need 34.3 um of the 50.8 um free. The cipher's nets run straight across the abutment, so the integration notes give the order along each edge.
+
+Macros and channels
+~~~~~~~~~~~~~~~~~~~
+
+The data enters on the west edge, is written into the payload and header register files, and leaves on the east edge, so a 512-bit stage must cross the die. The payload block of 1.x (four columns of two face-to-face pairs, 127.59 x 67.39 um, pair pitch 31.914 um, pin channels 15.13 um) stands at the south-west corner, flush with both edges. Each 64-bit slice of a beat is written to, and read from, the two register files of one pair, so the write and read buses reach each pair's channel only. The three header pairs stand in one row on the north edge from 15.12 um to 110.80 um, posted, non-posted and completion from the west, with their pins on the channel sides. The channel between the payload block and the header row is 74.2 um high.
+
+Ingress and classification take the west side between the two macro groups, next to the ``tl_*`` pins and the write side of both groups. The arbiter, head registers and counters sit below the header row. The framer takes about 3,100 um2 of cells, or 5,500 um2 of rows at the placement density of 0.56, more than the 52.8 x 67.4 um east of the payload block, which also holds the south pins, the ring node and the credit registers. It is planned as a strip along the east edge from the south-east corner north, about 52.8 um wide and 104 um high, with its egress registers at the ``cph_*`` pins.
+
+The read bus runs from the pair channels (centres at x = 15.9 to 111.7 um, y = 33.7 um in the middle of the block) east to the framer. To the ``cph_data`` pins the mean distance is about 139 um (117 um to the east edge and 23 um along it), against about 115 um from the same channels to the nearest notch edge of the L. If the 20% longer crossing fell on the read and egress buses alone, their 0.69 mW in 2.1 (0.22 and 0.47 mW on 19.1 and 17.4 mm of wire) would grow by about 0.14 mW. The register files give read data 218 ps after ``rclk``; with 27 ps of uncertainty and a bank multiplexer at the read registers, a read path keeps about 600 ps of the 909 ps period for a repeated wire of up to 170 um, which costs 60 to 80 ps at SS. The egress registers drive their pins directly against the 320 ps output budget. Placement decides where the read registers fall. If the placement shows a crossing that is longer than planned, the payload block moves east along the south edge, with the south pins west of it, and that variant is judged at placement by wire length, slack and congestion against this one.
+
+Supply and drop
+~~~~~~~~~~~~~~~
+
+The second top feeds VDD at (10 + 40i, 30 + 40j) um and VSS at (30 + 40i, 10 + 40j) um from the die's south-west corner, each at least 5 um inside. That gives 20 points a rail (VDD five columns by four rows, VSS four by five), 790 um2 of die a point against 862 um2 in the L.
+
+``rectangle/pdn.tcl`` keeps the grid of 2.0 (M1 and M2 followpins, M5 pairs every 2.7 um, five pairs of 0.64 um straps every 40 um on M6 and M7, two flanks of each feed strap's own net on each side), with the pairs shifted so that a strap of each net runs through each of its feed points. The flanks change layer. In the L, VDD had no feed west of x = 40 um and took M6 flanks, and VSS none south of y = 40 um and took M7 flanks. In the rectangle VDD has no feed row within 30 um of the south edge and 25 um of the north edge, so it takes the M7 flanks, and VSS has no feed column within 30 um of the west and east edges, so it takes the M6 flanks. The grid takes 28.0% of the M6 tracks and 28.0% of the M7 tracks in each 40 um period (first floorplan).
+
+2.1 dropped 2.41% on VSS and 2.14% on VDD at 65.75 mW from 19 points a rail. With 20 points and no part of the die farther than 30 um from its rail's nearest feed line (40 um in the L), the drop is expected at or below 2.29% and 2.03%. The top keeps the 26 mOhm a rail of 1.x, because its points carry no more current each than in the L. At 94 mA that takes 0.35%, and ``ir-share`` holds the sum to 3% at the measured current.
+
+Flow and power
+~~~~~~~~~~~~~~
+
+The flow settings are those of 2.1 (``rectangle/config.mk`` includes ``low_power/config.mk``): synthesis weighs power on the bench's workload at the ports with ``ICGx3_ASAP7_75t_SL`` and weight 1, LVT first, hold repair with delay cells, the write-mask ties shared 16 pins a cell, BUFx4f roots behind the gates, setup margin 25 ps, scan chains reordered on the placement within clock leaf groups, and spare islands of the 1.2 mix and pitch planned on the rectangle's own placement (``make rectangle-spare-plan``). The RTL differs from 2.1 in the version constant alone. Synthesis gave 45,601 cells against 2.1's 45,654, and 45,449 instance names are shared, the others in the logic of the arbiter, classifier, counters and ring node.
+
+The power goal has 0.55 mW in hand on 2.1. The largest risk is the clock tree: a 2.1 trial with the same 308 gates on another tree drew 66.85 mW. The trees are therefore judged against 2.1's by group at the clock tree stage, before routing, by the power split of both clock tree databases on placement parasitics and 2.1's sign-off activity, which names the same instances. A tree whose groups (pins, gates, buffers, wire) draw more than 2.1's by over 0.3 mW in all is rebuilt before routing. The crossing costs at most about 0.14 mW on the buses (above), and the rectangle is more compact than the L, so the rest of the wire is expected to shrink. The levers beyond the 2.1 settings are the hold margin by class (below) and the tree itself. In 2.1 the scan link hold buffers took 0.17 mW and 200 um2, which bounds what the margin can save.
+
+The recovery stage of 2.1 (downsizing and buffer removal after global routing's repair) changed no cell on any 2.1 layout. It runs on the first 3.0 layout, and stays in the flow only if it changes cells there. Otherwise it is left out of 3.0 and the run record says why. 2.1 keeps it as released.
+
+Synthesis was weighed on the bench's workload, and the power goal is measured on the same run. ``make power-groups-random`` splits the power of 1.3, 2.1 and 3.0 by group on the activity of ``test=random +seed=1``, which synthesis never saw, and the run record gives it beside the workload's.
+
+Runs and time
+~~~~~~~~~~~~~
+
+CI adds the flow of 3.0 through global placement with its floorplan check, equivalence and early sign-off, about 250 s after 2.1's figures. One after another the landing checks would take about 1,265 s, so they run in three lanes side by side at their pinned thread counts (four threads a flow): the stack and the checks on bad inputs first, then one lane with coverage, mutants and the benches, one with the flows of 1.0 and 2.0, and one with the flows of 2.1 and 3.0. The longest lane takes about 500 s.
+
+``make signoff`` builds seven configurations. The release run of 2.1 took 225 minutes for six, about 150 of them in the six sign-off runs, which run one at a time because each takes up to 36 GB. The layouts, own checks, proofs, views and power splits of the other levels run beside the sign-off in progress: the ECO chain of 1.0 to 1.3 in one lane, and 2.0, 2.1 and 3.0 in another, each at four threads. Seven sign-off runs of about 25 minutes take about 175 minutes, and the run is expected to end in about 230 minutes, within the 300 minutes that it must keep.
+
+Hold margin by class
+~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 repaired every endpoint to one margin, 23.4 ps, which is 10 ps plus the largest fall on record. The run record "Hold fall by endpoint class" measures the fall at every endpoint of the signed-off 2.0 and 2.1 layouts, from the flow's hold after global routing, where repair acts, to sign-off's, by endpoint class. By the same rule, 10 ps plus the largest fall of the class over both releases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - endpoints in 2.1
+     - largest fall, 2.0 and 2.1 (ps)
+     - margin by the rule (ps)
+     - margin in 3.0 (ps)
+   * - scan link within one leaf net
+     - 11,757
+     - 10.3, 11.1
+     - 21.1
+     - 21.1
+   * - scan link across leaf nets
+     - 1,595
+     - 18.1, 10.7
+     - 28.1
+     - 23.4
+   * - flop to flop, register file pins, input ports
+     - 15,756
+     - up to 48.4
+     - up to 58.4
+     - 23.4
+
+Only the scan links within one leaf net come out below the common margin, and both releases agree on their fall within 0.8 ps. The two flops of such a link share their clock net, so the fall is the data path's alone, and the link is short. They take the margin of 21.1 ps. Every other class comes out above 23.4 ps by the rule, because its largest fall lies on long paths that are 20 ps or more above the margin and that repair never touches. Near the margin (within 5 ps, where repair acts) their falls are at most 13.3 ps, and sign-off's 12.6 ps on 2.1 shows that 23.4 ps holds for them on a layout of this flow, so they keep it. A class margin below 23.4 ps for them would need trial layouts with sign-off, which this release does not make. The scan input ports are timed in shift alone and give no figure.
+
+The flow applies the two margins in two passes at each repair. The first pass repairs to 23.4 ps with the hold checks of the one-leaf links' scan inputs set aside, and the second repairs every endpoint to 21.1 ps, which only those links still need. The checks are set aside for the first pass alone and restored before the stage writes its database and constraints, so the routed layout and sign-off time every link. In 2.1 the 3,417 hold buffers on scan links took 0.17 mW and 200 um2, and a trial at 22 ps had 2,600 fewer buffers than one at 24 ps, so the margin by class is expected to save up to about 0.1 mW and 150 um2. Sign-off's hold of the one-leaf links at FF is recorded apart on the release.
