@@ -143,8 +143,23 @@ report_clock_skew -hold >> $::env(REPORTS_DIR)/cts_skew.rpt
 report_worst_slack -max > $::env(REPORTS_DIR)/cts_pre_repair.rpt
 report_worst_slack -min >> $::env(REPORTS_DIR)/cts_pre_repair.rpt
 
+# Set the hold checks of the scan links within one leaf net aside where they
+# have a margin of their own, so that the first pass repairs every other
+# endpoint to the common margin
+set leaf_margin [expr {[info exists ::env(SCAN_LEAF_HOLD_MARGIN)] ? $::env(SCAN_LEAF_HOLD_MARGIN) : ""}]
+if {$leaf_margin ne ""} {
+    source [file join [file dirname [info script]] leaf_links.tcl]
+    set leaf_flops [one_leaf_link_flops]
+    leaf_link_checks aside $leaf_flops
+}
+
 # Repair setup and hold, then legalize
 repair_timing_helper
+if {$leaf_margin ne ""} {
+    leaf_link_checks back $leaf_flops
+    puts "Hold: [llength $leaf_flops] scan links within one leaf net repaired to $leaf_margin"
+    repair_timing -hold -hold_margin $leaf_margin -verbose
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

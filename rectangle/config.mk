@@ -14,7 +14,14 @@ unexport FROZEN_SIDE
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/rectangle/macros.tcl
 export PDN_TCL = $(PROJECT_DIR)/rectangle/pdn.tcl
 export POST_PDN_TCL = $(PROJECT_DIR)/rectangle/pins.tcl
-export EAST_PIN_TRACKS = 3
+export EAST_PIN_TRACKS ?= 3
 
 # Spare islands of the 1.2 mix and pitch on the rectangle's own placement
 export SPARE_ISLANDS = $(PROJECT_DIR)/rectangle/islands.csv
+
+# Hold margins by class (doc/plan.rst, Release 3.0): the scan links within one
+# leaf net at 21.1 ps, every other endpoint at the 23.4 ps of 2.1
+export SCAN_LEAF_HOLD_MARGIN = 21.1
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/rectangle/global_route_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/rectangle/global_route_repair.tcl
+export RECOVER_SETUP_GUARD =

@@ -1,0 +1,15 @@
+# After global routing's repair of release 3.0
+
+# Take the checks of the scan links within one leaf net back and repair them to
+# their own margin
+leaf_link_checks back $::leaf_flops
+puts "Hold: [llength $::leaf_flops] scan links within one leaf net repaired to $::env(SCAN_LEAF_HOLD_MARGIN)"
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(SCAN_LEAF_HOLD_MARGIN) -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_leaf_repair.rpt
+estimate_parasitics -global_routing
+
+# Checks and figures of global routing. The recovery stage of 2.1 is left out
+# (doc/plan.rst, Release 3.0).
+source [file join [file dirname [info script]] .. flow global_route_checks.tcl]
