@@ -266,3 +266,112 @@ The budget review of release 2.1 (power and area recovery at 1.1 GHz) found P1 t
      - minor
      - Corrected; the track share is the own check's.
      - own check ``grid-tracks`` on the release
+
+Release 3.0 review
+------------------
+
+The budget review of release 3.0 (a derivative in a rectangular outline) found R1 to R7 on its first floorplan and the locked limits. Reading release 2.1 gave F1 to F5. The plan as written (IDETX plan, section Release 3.0, a derivative in a rectangular outline) was then read, before the first placement of 3.0, against the requirements, the limits and the plan alone, by a reader who took no part in it, who found S1 to S7. The plan was corrected before the first trial placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A header macro at the west corner leaves 67.1 um of the west edge for 651 ``tl_*`` pins that take 93.6 um at three tracks.
+     - serious
+     - The header row starts one channel east of the west corner, so the west edge is free from the payload block to the north corner (105.8 um).
+     - floorplan check ``pins``; routed 3.0 without pin access faults; pin spans in the integration notes
+   * - R2
+     - At 52.5% of a 30,679 um2 slot, 3.0 would fail above 9,770 um2 of cells, under the 10,030 um2 goal.
+     - serious
+     - The slot is sized at 52% of the largest area that the goals allow, 180.36 x 175.23 um (31,604 um2), with 222 um2 left at 52.5%.
+     - floorplan check ``utilization``; sign-off die area and cell area goals
+   * - R3
+     - A feed lattice with 16 VDD points scales 2.1's drop to 2.54% and the top's share to 31 mOhm.
+     - minor
+     - VDD at (10 + 40i, 30 + 40j) um and VSS at (30 + 40i, 10 + 40j) um, 20 points a rail.
+     - sign-off ``ir``; ``ir-share``
+   * - R4
+     - The framer does not fit the 52.8 x 67.4 um east of the payload block.
+     - minor
+     - The framer is a strip along the east edge from the south-east corner north.
+     - placement picture and bus lengths in the run record
+   * - R5
+     - The power goal has 0.55 mW in hand, and a 2.1 trial on another tree drew 66.85 mW; the plan had no lever beyond 2.1.
+     - minor
+     - Clock trees judged at the clock tree stage; hold margin by class as the lever.
+     - power by group beside 2.1 in the run record; sign-off ``power``
+   * - R6
+     - Several figures of the first plan were wrong (payload block 127.59 um, header row 95.7 um, 2,854 of 3,713 links, south pins 34 um, 225 minutes).
+     - minor
+     - Corrected.
+     - none needed
+   * - R7
+     - Seven configurations one after another take about 285 minutes, CI with a fourth flow about 1,265 s.
+     - minor
+     - Levels and flows side by side at pinned thread counts.
+     - the README's times of the release run and of CI
+   * - F1
+     - Synthesis was weighed on the workload that the power goal measures, so no figure shows the gain on other traffic.
+     - minor
+     - Power of 1.3, 2.1 and 3.0 split by group on ``test=random +seed=1`` as well.
+     - ``make power-groups-random``; run record "Power on other traffic"
+   * - F2
+     - The recovery stage of 2.1 changed no cell.
+     - minor
+     - Left out of the 3.0 flow; run once as a trial on the 3.0 database.
+     - run record of the 3.0 layout
+   * - F3
+     - One hold margin served every class in 2.1, with 3,417 hold buffers on scan links.
+     - minor
+     - Falls measured by class on 2.0 and 2.1; the scan links within one leaf net take 21.1 ps, the rest 23.4 ps.
+     - run record "Hold fall by endpoint class"; hold buffers by class beside 1.0 and 2.1; sign-off hold at FF
+   * - F4
+     - The lever figures of the 2.1 plan came from trials made before the plan was read.
+     - minor
+     - The 3.0 plan and this reading came before the first placement.
+     - this table; the trial list of the run record with its commits
+   * - F5
+     - The README had grown to 27 KB.
+     - minor
+     - The README keeps the design, the picture, the releases and the targets; the prose of each release is in the release note.
+     - README
+   * - S1
+     - The crossing's cost was taken as 20% on the buses (0.14 mW); the buses carry 71 of each bit's 115 um, so 24 um more a bit is 34% more wire, 0.23 to 0.33 mW. A tree 0.29 mW over 2.1 would pass a tree-only check and the layout miss 66.3 mW.
+     - serious
+     - The clock tree stage judges the whole design against 2.1's on the same activity, with a limit of 0.40 mW above 2.1 (0.55 mW less 0.15 mW for the route), and the bus lengths are recorded there.
+     - the clock tree stage's power split in the run record; sign-off ``power``
+   * - S2
+     - A tree over the limit could not be rebuilt, because the seed and thread count are fixed and no option was named.
+     - serious
+     - Three tries in a named order (sink clustering, buffer list, root buffer) against 2.1's 246 free-running buffers; then the best goes on and a missed goal stands in signoff/pending.
+     - the clock tree stage's power split in the run record
+   * - S3
+     - The framer strip of 52.8 x 104 um holds the framer's 5,500 um2 of rows only, not the ring node and credit registers as well (6,224 um2).
+     - minor
+     - The strip is planned about 120 um high, with the area east of the header row free to the north edge.
+     - placement picture in the run record
+   * - S4
+     - Moving the payload block east cannot shorten the crossing, and the east pins would face its pinless side.
+     - minor
+     - The block stays at the south-west corner; the placement variant spreads the ``cph_*`` pins along the whole east edge instead.
+     - trial placements in the run record
+   * - S5
+     - The read budget used 218 ps and 170 um; sign-off derates the access to 240 ps and the longest read wire is about 235 um.
+     - minor
+     - Corrected: about 459 ps of the period is left.
+     - sign-off setup at func SS
+   * - S6
+     - Seven sign-off runs with the 75 minutes outside them take about 250 minutes, not 230.
+     - minor
+     - The time plan gives the lanes and 220 to 250 minutes.
+     - the README's time of the release run
+   * - S7
+     - The spare islands file of 3.0 did not exist.
+     - minor
+     - ``make rectangle-spare-plan`` writes it from the placed DEF and it is committed with its generator; the clock tree stage stops without it.
+     - ``spare-islands`` own check on 3.0

@@ -575,9 +575,9 @@ Macros and channels
 
 The data enters on the west edge, is written into the payload and header register files, and leaves on the east edge, so a 512-bit stage must cross the die. The payload block of 1.x (four columns of two face-to-face pairs, 127.59 x 67.39 um, pair pitch 31.914 um, pin channels 15.13 um) stands at the south-west corner, flush with both edges. Each 64-bit slice of a beat is written to, and read from, the two register files of one pair, so the write and read buses reach each pair's channel only. The three header pairs stand in one row on the north edge from 15.12 um to 110.80 um, posted, non-posted and completion from the west, with their pins on the channel sides. The channel between the payload block and the header row is 74.2 um high.
 
-Ingress and classification take the west side between the two macro groups, next to the ``tl_*`` pins and the write side of both groups. The arbiter, head registers and counters sit below the header row. The framer takes about 3,100 um2 of cells, or 5,500 um2 of rows at the placement density of 0.56, more than the 52.8 x 67.4 um east of the payload block, which also holds the south pins, the ring node and the credit registers. It is planned as a strip along the east edge from the south-east corner north, about 52.8 um wide and 104 um high, with its egress registers at the ``cph_*`` pins.
+Ingress and classification take the west side between the two macro groups, next to the ``tl_*`` pins and the write side of both groups. The arbiter, head registers and counters sit below the header row. The framer takes about 3,100 um2 of cells, or 5,500 um2 of rows at the placement density of 0.56, more than the 52.8 x 67.4 um east of the payload block, which also holds the south pins, the ring node and the credit registers. It is planned as a strip along the east edge from the south-east corner north, about 52.8 um wide and 120 um high, with its egress registers at the ``cph_*`` pins. The ring node (about 405 um2 of cells, 724 um2 of rows) and the credit registers take the south end of the strip behind their pins, so the framer's own rows run up to about 120 um, and the die east of the header row (x above 110.8 um) is free up to the north edge.
 
-The read bus runs from the pair channels (centres at x = 15.9 to 111.7 um, y = 33.7 um in the middle of the block) east to the framer. To the ``cph_data`` pins the mean distance is about 139 um (117 um to the east edge and 23 um along it), against about 115 um from the same channels to the nearest notch edge of the L. If the 20% longer crossing fell on the read and egress buses alone, their 0.69 mW in 2.1 (0.22 and 0.47 mW on 19.1 and 17.4 mm of wire) would grow by about 0.14 mW. The register files give read data 218 ps after ``rclk``; with 27 ps of uncertainty and a bank multiplexer at the read registers, a read path keeps about 600 ps of the 909 ps period for a repeated wire of up to 170 um, which costs 60 to 80 ps at SS. The egress registers drive their pins directly against the 320 ps output budget. Placement decides where the read registers fall. If the placement shows a crossing that is longer than planned, the payload block moves east along the south edge, with the south pins west of it, and that variant is judged at placement by wire length, slack and congestion against this one.
+The read bus runs from the pair channels (centres at x = 15.9 to 111.7 um, y = 33.7 um in the middle of the block) east to the framer. To the ``cph_data`` pins the mean distance is about 139 um (117 um to the east edge and 23 um along it), against about 115 um from the same channels to the nearest notch edge of the L. In 2.1 the read and egress buses carry 71 um of each bit's 115 um (36.5 mm of wire for 512 bits, 0.22 and 0.47 mW on 19.1 and 17.4 mm). If the 24 um a bit that the rectangle adds falls on them, they gain 12.3 mm, 34% more wire, which costs 0.23 mW at their mean rate (0.0189 mW/mm) and 0.33 mW at the egress bus's (0.027 mW/mm). The register files give read data 240 ps after ``rclk`` with the 10% derate of their typical view. The longest read wire runs about 235 um, from the upper pair of column 0 at (15.9, 33.8) um to the north-east corner of the framer strip. With 27 ps of uncertainty, 32 ps of setup, about 40 ps for the bank multiplexer and about 111 ps for 235 um of repeated wire at SS, a read path keeps about 459 ps of the 909 ps period. The egress registers drive their pins directly against the 320 ps output budget. Placement decides where the read registers fall. Moving the payload block east cannot shorten the crossing, because the write bus would grow by what the read bus loses, so the block stays at the south-west corner. The variant that placement judges against this floorplan spreads the ``cph_*`` pins over the whole east edge at six tracks (0.288 um), so that the egress registers and the framer's last stages can spread along the edge rather than crowd its south half. The two are compared at placement by wire length, the bus lengths, slack and congestion.
 
 Supply and drop
 ~~~~~~~~~~~~~~~
@@ -591,11 +591,11 @@ The second top feeds VDD at (10 + 40i, 30 + 40j) um and VSS at (30 + 40i, 10 + 4
 Flow and power
 ~~~~~~~~~~~~~~
 
-The flow settings are those of 2.1 (``rectangle/config.mk`` includes ``low_power/config.mk``): synthesis weighs power on the bench's workload at the ports with ``ICGx3_ASAP7_75t_SL`` and weight 1, LVT first, hold repair with delay cells, the write-mask ties shared 16 pins a cell, BUFx4f roots behind the gates, setup margin 25 ps, scan chains reordered on the placement within clock leaf groups, and spare islands of the 1.2 mix and pitch planned on the rectangle's own placement (``make rectangle-spare-plan``). The RTL differs from 2.1 in the version constant alone. Synthesis gave 45,601 cells against 2.1's 45,654, and 45,449 instance names are shared, the others in the logic of the arbiter, classifier, counters and ring node.
+The flow settings are those of 2.1 (``rectangle/config.mk`` includes ``low_power/config.mk``): synthesis weighs power on the bench's workload at the ports with ``ICGx3_ASAP7_75t_SL`` and weight 1, LVT first, hold repair with delay cells, the write-mask ties shared 16 pins a cell, BUFx4f roots behind the gates, setup margin 25 ps, scan chains reordered on the placement within clock leaf groups, and spare islands of the 1.2 mix and pitch planned on the rectangle's own placement. ``make rectangle-spare-plan`` writes them from the placed DEF into ``rectangle/islands.csv``, which is committed with its generator as 2.1's is, and the clock tree stage stops when the file is missing. The RTL differs from 2.1 in the version constant alone. Synthesis gave 45,601 cells against 2.1's 45,654, and 45,449 instance names are shared, the others in the logic of the arbiter, classifier, counters and ring node.
 
-The power goal has 0.55 mW in hand on 2.1. The largest risk is the clock tree: a 2.1 trial with the same 308 gates on another tree drew 66.85 mW. The trees are therefore judged against 2.1's by group at the clock tree stage, before routing, by the power split of both clock tree databases on placement parasitics and 2.1's sign-off activity, which names the same instances. A tree whose groups (pins, gates, buffers, wire) draw more than 2.1's by over 0.3 mW in all is rebuilt before routing. The crossing costs at most about 0.14 mW on the buses (above), and the rectangle is more compact than the L, so the rest of the wire is expected to shrink. The levers beyond the 2.1 settings are the hold margin by class (below) and the tree itself. In 2.1 the scan link hold buffers took 0.17 mW and 200 um2, which bounds what the margin can save.
+The power goal has 0.55 mW in hand on 2.1. The largest risk is the clock tree: a 2.1 trial with the same 308 gates on another tree drew 66.85 mW. The trees are therefore judged against 2.1's at the clock tree stage, before routing, by the power split of both clock tree databases on placement parasitics and 2.1's sign-off activity, which names 99.7% of the same instances. The judgement takes the whole design, not the tree groups alone, because the crossing may cost 0.23 to 0.33 mW on the buses (above). A database that draws more than 0.40 mW above 2.1's at that stage (the 0.55 mW in hand less 0.15 mW for the detailed route) does not go on to routing. The tree is then built again with the tree builder's options changed in this order, each a try of its own against 2.1's 246 buffers on the free-running part: the sink clustering (a smaller cluster and diameter), the buffer list (without BUFx12f), and the root buffer. After three tries the best database goes on, and a power goal that sign-off then misses stands in signoff/pending with its figure and cause. The rectangle is more compact than the L, so the rest of the wire is expected to shrink. The levers beyond the 2.1 settings are the hold margin by class (below) and the tree itself. In 2.1 the scan link hold buffers took 0.17 mW and 200 um2, which bounds what the margin can save.
 
-The recovery stage of 2.1 (downsizing and buffer removal after global routing's repair) changed no cell on any 2.1 layout. It runs on the first 3.0 layout, and stays in the flow only if it changes cells there. Otherwise it is left out of 3.0 and the run record says why. 2.1 keeps it as released.
+The recovery stage of 2.1 (downsizing and buffer removal after global routing's repair) changed no cell on any 2.1 layout. The 3.0 flow leaves it out. Its commands run once on the first 3.0 database after global routing, as a trial outside the flow, and the stage goes back into the flow only if it changes cells there. The run record gives the result. 2.1 keeps it as released.
 
 Synthesis was weighed on the bench's workload, and the power goal is measured on the same run. ``make power-groups-random`` splits the power of 1.3, 2.1 and 3.0 by group on the activity of ``test=random +seed=1``, which synthesis never saw, and the run record gives it beside the workload's.
 
@@ -604,7 +604,7 @@ Runs and time
 
 CI adds the flow of 3.0 through global placement with its floorplan check, equivalence and early sign-off, about 250 s after 2.1's figures. One after another the landing checks would take about 1,265 s, so they run in three lanes side by side at their pinned thread counts (four threads a flow): the stack and the checks on bad inputs first, then one lane with coverage, mutants and the benches, one with the flows of 1.0 and 2.0, and one with the flows of 2.1 and 3.0. The longest lane takes about 500 s.
 
-``make signoff`` builds seven configurations. The release run of 2.1 took 225 minutes for six, about 150 of them in the six sign-off runs, which run one at a time because each takes up to 36 GB. The layouts, own checks, proofs, views and power splits of the other levels run beside the sign-off in progress: the ECO chain of 1.0 to 1.3 in one lane, and 2.0, 2.1 and 3.0 in another, each at four threads. Seven sign-off runs of about 25 minutes take about 175 minutes, and the run is expected to end in about 230 minutes, within the 300 minutes that it must keep.
+``make signoff`` builds seven configurations. The release run of 2.1 took 225 minutes for six, about 150 of them in the six sign-off runs, which run one at a time because each takes up to 36 GB. The layouts, own checks, proofs, views and power splits of the other levels run beside the sign-off in progress: the ECO chain of 1.0 to 1.3 in one lane, and 2.0, 2.1 and 3.0 in another, each at four threads. In the 2.1 run, 75 of the 225 minutes fell outside the six sign-off runs. Seven sign-off runs of about 25 minutes take about 175 minutes, and with the same 75 minutes the run would take 250 minutes one after another. In lanes, the first layout (2.0, about 15 minutes from synthesis) is ready before its sign-off starts, each later layout is built during the sign-off before it, and the own checks, proofs, views and power splits of a level run during the next sign-off, so the run is expected at about 175 + 15 + 30 = 220 minutes, and at 250 minutes if the lanes gain nothing, within the 300 minutes that it must keep.
 
 Hold margin by class
 ~~~~~~~~~~~~~~~~~~~~
