@@ -763,7 +763,11 @@ if {abs($group_sum - $total_power) > 1e-6} {
 set report [open $report_file w]
 set csv [open "[file rootname $report_file].csv" w]
 puts $csv "key,label,cells,area_um2,internal_mw,switching_mw,leakage_mw,total_mw,nets,wire_length_um,wire_pf,load_pf"
-puts $report "Power of [$block getName] by group, in mW at the TT corner, from the sign-off workload's activity"
+set activity_label "the sign-off workload's activity"
+if {[info exists ::env(ACTIVITY_LABEL)] && $::env(ACTIVITY_LABEL) ne ""} {
+    set activity_label $::env(ACTIVITY_LABEL)
+}
+puts $report "Power of [$block getName] by group, in mW at the TT corner, from $activity_label"
 puts $report "Layout $::env(DEF)"
 puts $report "Parasitics $::env(SPEF)"
 puts $report "Activity $::env(ACTIVITY)"
