@@ -24,6 +24,7 @@ include fast/layout.mk
 include low_power/low_power.mk
 include tools/low_power.mk
 include low_power/layout.mk
+include tools/power_random.mk
 
 .PHONY: help ci bench bench-tee bench-refused bench-fast bench-low-power design-spare function-checks early model macro-views signoff integration-figures clean
 
@@ -52,6 +53,7 @@ help:
 	@echo "make grade-timing   the routed 1.3 layout timed at 833 ps, failing and near endpoints by bus"
 	@echo "make clock-slack    worst setup and hold of each clock, each corner and mode, of 1.2, 1.3 and 2.0"
 	@echo "make power-sources  the supply feed points of signoff/idetx.toml, from the final DEF"
+	@echo "make power-groups-random POWER_RELEASE=2.1  power by group on the routed netlist's activity in test=random +seed=1"
 	@echo "make integration-figures  clock insertion, skew and port loads at SS, TT and FF in build/integration"
 	@echo "make worst-paths    worst setup and hold paths of the final layout, BUILD=folder for another build"
 	@echo "make pictures       doc/layout.png and runs/routing_density.png from the final DEF of BUILD"
@@ -117,14 +119,15 @@ ci:
 # stage records. The hand-off views and their read-back cover every release, and each
 # of the project's checks is run last on its bad input. One sign-off runs at a
 # time. SIGNOFF_FLAGS=--record writes the figures of each release under its own
-# name in runs/signoff.csv, in a run without the release bars. Each step runs
-# after a failure of the one before.
+# name in runs/signoff.csv, in a run without the release bars. The power of 2.1
+# and 1.3 is split by group on the workload and on test=random +seed=1. Each step
+# runs after a failure of the one before.
 SIGNOFF_FLAGS ?= --release
 BAD_CASES := own-checks-bad own-checks-tee-bad own-checks-spare-bad own-checks-refused-bad \
 	check-views-bad check-views-tee-bad check-views-spare-bad check-views-refused-bad \
 	own-checks-fast-bad check-views-fast-bad own-checks-low-power-bad check-views-low-power-bad \
 	equivalence-final-bad equivalence-final-tee-bad equivalence-final-spare-bad equivalence-final-refused-bad equivalence-fast-rtl-bad \
-	fast-equivalence-final-bad equivalence-low-power-rtl-bad low-power-equivalence-final-bad low-power-equivalence-gate-bad power-groups-bad \
+	fast-equivalence-final-bad equivalence-low-power-rtl-bad low-power-equivalence-final-bad low-power-equivalence-gate-bad power-groups-bad power-groups-random-bad \
 	eco-except-check-bad spare-except-check-bad refused-except-check-bad refused-used-check-bad \
 	hold-buffers-bad worst-paths-bad pictures-bad test-stack-bad check-floorplan-bad
 
@@ -143,6 +146,7 @@ signoff: gds $(MACRO_VIEW)
 	$(MAKE) --no-print-directory equivalence-low-power-rtl || status=1; \
 	$(MAKE) --no-print-directory low-power-hold-buffers || status=1; \
 	$(MAKE) --no-print-directory power-groups POWER_RELEASE=2.1 || status=1; \
+	$(MAKE) --no-print-directory power-groups-random POWER_RELEASE=2.1 || status=1; \
 	signoff run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/idetx || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory equivalence-final || status=1; \
@@ -170,6 +174,7 @@ signoff: gds $(MACRO_VIEW)
 	$(MAKE) --no-print-directory low-power-views || status=1; \
 	$(MAKE) --no-print-directory check-views-low-power || status=1; \
 	$(MAKE) --no-print-directory power-groups POWER_RELEASE=1.3 || status=1; \
+	$(MAKE) --no-print-directory power-groups-random POWER_RELEASE=1.3 || status=1; \
 	rejected=0; \
 	for bad in $(BAD_CASES); do \
 		if $(MAKE) --no-print-directory $$bad; then rejected=$$((rejected + 1)); else status=1; fi; \

@@ -67,13 +67,13 @@ You need the installed `signoff` command, which is the project's sign-off, and t
 | `make spare` | release 1.2: setup recovery and spare islands on the routed 1.1 database, to GDS in `build/eco/spare/flow/results`; `make spare-plan` writes the islands of the plan |
 | `make refused` | release 1.3: the patch logic proved and placed on the spares, pins moved and routes redone on the routed 1.2 database, to GDS in `build/eco/refused/flow/results`; `make refused-used` writes the list of used spares, `make masks` lists the masks to cut |
 | `make fast-gds` | release 2.0: the grade's sources (`make fast-sources`), synthesis and flow at 833 ps to GDS in `build/fast/flow/results`; `fast-place`, `fast-route` and `fast-final` stop earlier, `make bench-fast` runs sign-off's bench on its RTL, `make grade-timing` times the 1.3 layout at 833 ps |
-| `make low-power-gds` | release 2.1: the sources (`make low-power-sources`), the workload dump (`make low-power-activity`), synthesis weighed by it and the flow to GDS in `build/low_power/flow/results`; `low-power-place` stops earlier, `make bench-low-power` runs sign-off's bench on its RTL, `make power-groups POWER_RELEASE=1.3` or `2.1` splits a layout's power by group |
+| `make low-power-gds` | release 2.1: the sources (`make low-power-sources`), the workload dump (`make low-power-activity`), synthesis weighed by it and the flow to GDS in `build/low_power/flow/results`; `low-power-place` stops earlier, `make bench-low-power` runs sign-off's bench on its RTL, `make power-groups POWER_RELEASE=1.3` or `2.1` splits a layout's power by group, and `make power-groups-random` does the same on the routed netlist's activity in `test=random +seed=1` |
 | `make views` | the hand-off views of 1.0 in `build/views`, of 1.1 in `build/eco/tee/views`, of 1.2 in `build/eco/spare/views` and of 1.3 in `build/eco/refused/views`: abstract, netlists, timing models, SPEF, GDS and constraints; `make fast-views` writes those of 2.0 in `build/fast/views`, `make low-power-views` those of 2.1 in `build/low_power/views` |
 | `make worst-paths` | the worst setup and hold paths of the final layout in `build/worst_paths`; `BUILD=folder` times another build |
 | `make pictures` | `doc/layout.png` and `runs/routing_density.png` from the final layout; `BUILD=folder` draws another build |
 | `make check-views` | the read-back of the hand-off views of every release, as an integrator reads them; the abstracts of 1.1, 1.2 and 1.3 are compared with 1.0's, and `make check-views-fast` and `make check-views-low-power` compare those of 2.0 and 2.1 in signal pins, outline and feed points |
 | `make own-checks` | the project's own checks of the targets that sign-off does not measure; `make own-checks-tee` on the 1.1 layout, `make own-checks-spare` on the 1.2 layout with the spare islands, `make own-checks-refused` on the 1.3 layout with the used spares and the masks, `make own-checks-fast` and `make own-checks-low-power` on the 2.0 and 2.1 layouts with their spare islands and the top's share of the drop |
-| `make signoff` | every result of the six releases from a clean checkout to GDS, 2.0 and 2.1 first, then for each the sign-off with the release bars, the own checks and the routed netlist's equivalence, the proofs of the 2.0 and 2.1 RTL, the power of 1.3 and 2.1 by group, the clock slack of 1.2, 1.3, 2.0 and 2.1, the views of all six and their read-back, and each of the project's checks on its bad input |
+| `make signoff` | every result of the six releases from a clean checkout to GDS, 2.0 and 2.1 first, then for each the sign-off with the release bars, the own checks and the routed netlist's equivalence, the proofs of the 2.0 and 2.1 RTL, the power of 1.3 and 2.1 by group on the workload and on `test=random +seed=1`, the clock slack of 1.2, 1.3, 2.0 and 2.1, the views of all six and their read-back, and each of the project's checks on its bad input |
 | `make clock-slack` | the worst setup and hold of each clock at each corner and mode of 1.2, 1.3, 2.0 and 2.1, on the parasitics of their sign-off runs |
 | `make hold-buffers` | the hold buffers of the final layout by class |
 | `make integration-figures` | clock insertion, skew and port loads at SS, TT and FF for the integration notes |
