@@ -43,6 +43,7 @@ The release note, `doc/release.rst`, lists the deliverables of each release and 
 | coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | sign-off |
 | mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 19 of 20 caught | 29 of 30 and 19 of 20 caught | 29 of 30 and 19 of 20 caught | 30 of 30 and 19 of 20 caught | 29 of 30 and 18 of 20 caught | 30 of 30 and 19 of 20 caught | sign-off |
 | power on the bench's workload at TT | 2.1: at most 66.3 mW | 68.29 mW | 68.33 mW | 68.33 mW | 68.33 mW | 74.03 mW | 65.75 mW | sign-off power; a goal of 2.1 |
+| power on `test=random +seed=1` at TT | none; recorded beside the workload's | not run | not run | not run | 62.17 mW | not run | 54.31 mW | `make power-groups-random` on the release run's layouts |
 | standard cell area | 2.1: at most 10,030 um2 with the spares | 10,138.9 um2 | 10,161.0 um2 | 10,237.1 um2 with spares | 10,237.1 um2 with spares | 10,254.9 um2 with spares | 9,612.1 um2 with spares | sign-off cell area; a goal of 2.1 |
 | ECO bounds | 1.1: added at most 250, removed at most 60, none resized or moved, nets rerouted at most 1,000; 1.2: added at most 630, removed 0, resized and moved at most 224, nets rerouted at most 500; 1.3: none added, removed, resized or moved, nets rerouted at most 90 | | 247, 58, 0, 0, 648 | 601, 0, 14, 0, 313 | 0, 0, 0, 0, 30 |  |  | sign-off frozen and goals |
 | 1.2 setup recovery | at least the 1.0 setup slack at func SS; hold at FF at least 1.1's | | | +64.2 ps against +60.7 ps; +13.5 ps |  |  |  | sign-off goals |
@@ -92,7 +93,7 @@ The test command is `make ci`.
 - `doc/release.rst`: releases 1.0 to 2.1, their deliverables, the masks of 1.3, the procedure of a metal-only change, and what is closed and open.
 - `doc/eco.rst`: how release 1.1 is made as an ECO on the 1.0 layout, the spare plan and setup recovery of release 1.2, and the metal-only change of release 1.3.
 - `doc/protocol_model.rst`: the protocol models and their counterexample cases.
-- `runs/runs.rst`: the table of runs, with a record of each run that decided something; `runs/eco_tee.rst` records the ECO of release 1.1, `runs/eco_spare.rst` the stage of release 1.2, `runs/eco_refused.rst` the metal-only change of release 1.3, `runs/grade_at_833.rst` the 1.3 layout timed at 833 ps, `runs/grade_layout.rst` the layout of release 2.0 and `runs/low_power_layout.rst` the layout of release 2.1 with its trials.
+- `runs/runs.rst`: the table of runs, with a record of each run that decided something; `runs/eco_tee.rst` records the ECO of release 1.1, `runs/eco_spare.rst` the stage of release 1.2, `runs/eco_refused.rst` the metal-only change of release 1.3, `runs/grade_at_833.rst` the 1.3 layout timed at 833 ps, `runs/grade_layout.rst` the layout of release 2.0 `runs/low_power_layout.rst` the layout of release 2.1 with its trials, and `runs/power_random_traffic.rst` the power of 1.3 and 2.1 by group on `test=random +seed=1` beside the workload's.
 - `flow/README.rst`, `tools/README.rst`, `constraints/README.rst`: the flow, the tools and the constraints.
 - `stack/README.rst`: the set-up script of the seven-layer stack and its check.
 
