@@ -7,7 +7,7 @@ puts "Hold: [llength $::leaf_flops] scan links within one leaf net repaired to $
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(SCAN_LEAF_HOLD_MARGIN) -verbose
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_leaf_repair.rpt
+global_route -end_incremental -congestion_iterations 50 -congestion_report_file $::env(REPORTS_DIR)/congestion_post_leaf_repair.rpt
 estimate_parasitics -global_routing
 
 # Checks and figures of global routing. The recovery stage of 2.1 is left out
