@@ -7,12 +7,7 @@ puts "Hold: [llength $::leaf_flops] scan links within one leaf net repaired to $
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(SCAN_LEAF_HOLD_MARGIN) -verbose
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_leaf_incremental.rpt
-
-# Route every net again: the incremental update takes three rounds at most
-# against the overflow that the new buffers leave, and the first layout kept
-# one gcell over the payload block
-global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_leaf_repair.rpt
+global_route -end_incremental -congestion_iterations 50 -congestion_report_file $::env(REPORTS_DIR)/congestion_post_leaf_repair.rpt
 estimate_parasitics -global_routing
 
 # Checks and figures of global routing. The recovery stage of 2.1 is left out
