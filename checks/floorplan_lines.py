@@ -36,10 +36,12 @@ for check in checks:
     if verdict != "PASS":
         failures += 1
 
-    # Every interface must have pins on its edge, or an empty DEF would pass
+    # Every interface must have pins on its edge, or an empty DEF would pass.
+    # The L has the notch's two inner edges, the rectangle the east edge.
     if check == "pins":
         counts = dict((edge, int(count)) for edge, count in re.findall(r"([\w-]+) (\d+)", detail.split(";")[0]))
-        empty = [edge for edge in ("west", "east-facing", "north-facing", "south") if counts.get(edge, 0) == 0]
+        edges = ("west", "east", "south") if "east" in counts else ("west", "east-facing", "north-facing", "south")
+        empty = [edge for edge in edges if counts.get(edge, 0) == 0]
         if empty:
             names = ", ".join(empty[:-1]) + " and " + empty[-1] if len(empty) > 1 else empty[0]
             print(f"FAIL {target}: no pins on the {names} edge{'s' if len(empty) > 1 else ''}")

@@ -7,13 +7,46 @@ foreach name {LEFS DEF CONFIG} {
     }
 }
 
-# Settings of the flow, as config.mk exports them
-set config_file [open $::env(CONFIG) r]
-set config_text [read $config_file]
-close $config_file
+# Settings of the flow, as config.mk and the files that it includes export them
+proc config_lines {path} {
+    if {[catch {open $path r} config_file]} {
+        puts "FAIL settings: cannot read $path"
+        exit 1
+    }
+    set lines {}
+    foreach line [split [read $config_file] "\n"] {
+        if {[regexp {^include\s+(.*?)\s*$} $line -> included]} {
+            set included [string map [list {$(dir $(lastword $(MAKEFILE_LIST)))} "[file dirname $path]/"] $included]
+            if {[string first {$(} $included] >= 0} {
+                puts "FAIL settings: cannot resolve '$line' in $path"
+                exit 1
+            }
+            lappend lines {*}[config_lines $included]
+        } else {
+            lappend lines $line
+        }
+    }
+    close $config_file
+    return $lines
+}
+set config_text [join [config_lines $::env(CONFIG)] "\n"]
+
+# Take the last assignment, and one with ?= only where none came before, as make does
+proc has_setting {name} {
+    global config_text
+    return [regexp -line "^(?:override\\s+)?export\\s+$name\\s*\\??=" $config_text]
+}
 proc setting {name} {
     global config_text
-    if {![regexp -line "^(?:override\\s+)?export\\s+$name\\s*\\??=\\s*(.*?)\\s*$" $config_text -> value]} {
+    set value ""
+    set found 0
+    foreach {line operator text} [regexp -all -inline -line "^(?:override\\s+)?export\\s+$name\\s*(\\??=)\\s*(.*?)\\s*$" $config_text] {
+        if {$operator eq "=" || !$found} {
+            set value $text
+        }
+        set found 1
+    }
+    if {!$found} {
         puts "FAIL settings: $name is not set in $::env(CONFIG)"
         exit 1
     }
@@ -25,6 +58,19 @@ set min_layer [setting MIN_ROUTING_LAYER]
 set max_layer [setting MAX_ROUTING_LAYER]
 set min_channel 14.0
 set tree_allowance 0.10
+
+# Outline: the slot of a rectangle where the settings give one, else the L
+if {[has_setting SLOT_WIDTH] || [has_setting SLOT_HEIGHT]} {
+    set outline rectangle
+    set slot_width [setting SLOT_WIDTH]
+    set slot_height [setting SLOT_HEIGHT]
+    if {![string is double -strict $slot_width] || ![string is double -strict $slot_height]} {
+        puts "FAIL settings: slot '$slot_width' x '$slot_height' in $::env(CONFIG) is not a size in um"
+        exit 1
+    }
+} else {
+    set outline L
+}
 
 foreach lef $::env(LEFS) {
     read_lef $lef
@@ -47,23 +93,40 @@ proc report {name ok detail} {
     }
 }
 
-# Outline: a square die with its northeast quarter for the cipher
+# Outline: a square die with its northeast quarter for the cipher, or exactly the rectangle's slot
 set die [$block getDieArea]
-set side [$die xMax]
-set notch [expr {$side / 2}]
-report outline [expr {[$die xMin] == 0 && [$die yMin] == 0 && [$die yMax] == $side}] \
-    [format "die %.3f x %.3f um, notch from (%.3f, %.3f)" [um [$die dx]] [um [$die dy]] [um $notch] [um $notch]]
+if {$outline eq "rectangle"} {
+    set die_width [$die xMax]
+    set die_height [$die yMax]
+    set slot_width [expr {round($slot_width * $dbu)}]
+    set slot_height [expr {round($slot_height * $dbu)}]
+    report outline [expr {[$die xMin] == 0 && [$die yMin] == 0 && $die_width == $slot_width && $die_height == $slot_height}] \
+        [format "die %.3f x %.3f um, slot %.3f x %.3f um, no notch" [um [$die dx]] [um [$die dy]] [um $slot_width] [um $slot_height]]
+    set outline_area [expr {[um $die_width] * [um $die_height]}]
+} else {
+    set side [$die xMax]
+    set notch [expr {$side / 2}]
+    set die_width $side
+    set die_height $side
+    report outline [expr {[$die xMin] == 0 && [$die yMin] == 0 && [$die yMax] == $side}] \
+        [format "die %.3f x %.3f um, notch from (%.3f, %.3f)" [um [$die dx]] [um [$die dy]] [um $notch] [um $notch]]
+    set outline_area [expr {0.75 * [um $side] * [um $side]}]
+}
 proc in_notch {box} {
     global notch
     return [expr {[$box xMax] > $notch && [$box yMax] > $notch}]
 }
-set l_area [expr {0.75 * [um $side] * [um $side]}]
+proc beyond_die {box} {
+    global die_width die_height
+    return [expr {[$box xMin] < 0 || [$box yMin] < 0 || [$box xMax] > $die_width || [$box yMax] > $die_height}]
+}
 
 # Cells and macros, without the fillers and decaps that fill the rows after routing
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
 set in_notch {}
+set beyond {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
@@ -73,19 +136,27 @@ foreach inst [$block getInsts] {
     } elseif {[$master getType] ne "CORE_SPACER"} {
         set cell_area [expr {$cell_area + $area}]
     }
-    if {[in_notch [$inst getBBox]]} {
+    if {$outline eq "L" && [in_notch [$inst getBBox]]} {
         lappend in_notch [$inst getName]
+    }
+    if {$outline eq "rectangle" && [beyond_die [$inst getBBox]]} {
+        lappend beyond [$inst getName]
     }
 }
 
-# Utilization of the L: the placed cells leave room for the clock tree and hold buffers
-set utilization [expr {($cell_area + $macro_area) / $l_area}]
+# Utilization of the outline: the placed cells leave room for the clock tree and hold buffers
+set utilization [expr {($cell_area + $macro_area) / $outline_area}]
 report utilization [expr {$utilization <= $target + 0.005 && $utilization >= $target - $tree_allowance}] \
-    [format "%.1f%% of the L (%.0f um2 cells, %.0f um2 macros, %.0f um2), %.1f%% left of the %.0f%% for the tree and hold buffers" \
-        [expr {100 * $utilization}] $cell_area $macro_area $l_area [expr {100 * ($target - $utilization)}] [expr {100 * $target}]]
+    [format "%.1f%% of the %s (%.0f um2 cells, %.0f um2 macros, %.0f um2), %.1f%% left of the %.0f%% for the tree and hold buffers" \
+        [expr {100 * $utilization}] $outline $cell_area $macro_area $outline_area [expr {100 * ($target - $utilization)}] [expr {100 * $target}]]
 
-# Notch: no cell, row, pin or supply wire; placement and routing blocked
-report notch-cells [expr {[llength $in_notch] == 0}] "[llength $in_notch] instances in the notch [lrange $in_notch 0 4]"
+# Notch: no cell, row, pin or supply wire; placement and routing blocked.
+# The rectangle has no notch: every cell inside the die, and nothing blocked.
+if {$outline eq "L"} {
+    report notch-cells [expr {[llength $in_notch] == 0}] "[llength $in_notch] instances in the notch [lrange $in_notch 0 4]"
+} else {
+    report die-cells [expr {[llength $beyond] == 0}] "[llength $beyond] instances beyond the die [lrange $beyond 0 4]"
+}
 # A row's rails are centred on its edges, so a row may not end on the notch's
 # south edge or on the die's south and north edges either
 set rows_in_notch 0
@@ -94,47 +165,58 @@ set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
 set shortest_row 1e9
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box xMax] > $notch && [$box yMax] >= $notch} {
+    if {$outline eq "L" && [$box xMax] > $notch && [$box yMax] >= $notch} {
         incr rows_in_notch
     }
-    if {[um [$box yMin]] < $row_height - 1e-6 || [um [expr {$side - [$box yMax]}]] < $row_height - 1e-6} {
+    if {[um [$box yMin]] < $row_height - 1e-6 || [um [expr {$die_height - [$box yMax]}]] < $row_height - 1e-6} {
         incr rows_on_edge
     }
     set shortest_row [expr {min($shortest_row, [um [$box dx]])}]
 }
-report notch-rows [expr {$rows_in_notch == 0}] "$rows_in_notch rows reach into the notch or end on its south edge"
+if {$outline eq "L"} {
+    report notch-rows [expr {$rows_in_notch == 0}] "$rows_in_notch rows reach into the notch or end on its south edge"
+}
 report edge-rows [expr {$rows_on_edge == 0}] [format "%d rows closer than one row (%.2f um) to the south or north edge" \
     $rows_on_edge $row_height]
-set placement_blocked 0
-foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    if {![$blockage isSoft] && [$box xMin] <= $notch && [$box yMin] <= $notch && [$box xMax] >= $side && [$box yMax] >= $side} {
-        set placement_blocked 1
-    }
+if {$outline eq "rectangle"} {
+    set blockages [llength [$block getBlockages]]
+    set obstructions [llength [$block getObstructions]]
+    report blockages [expr {$blockages == 0 && $obstructions == 0}] \
+        "$blockages placement blockages, $obstructions routing obstructions"
 }
-report notch-place $placement_blocked "hard placement blockage over the notch"
+set placement_blocked 0
 set open_layers {}
-foreach layer [$tech getLayers] {
-    if {[$layer getType] ne "ROUTING"} {
-        continue
-    }
-    set covered 0
-    foreach obstruction [$block getObstructions] {
-        set box [$obstruction getBBox]
-        if {[$box getTechLayer] eq $layer && [$box xMin] - $notch <= [$layer getSpacing]
-            && [$box yMin] - $notch <= [$layer getSpacing] && [$box xMax] >= $side && [$box yMax] >= $side} {
-            set covered 1
+if {$outline eq "L"} {
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {![$blockage isSoft] && [$box xMin] <= $notch && [$box yMin] <= $notch && [$box xMax] >= $side && [$box yMax] >= $side} {
+            set placement_blocked 1
         }
     }
-    if {!$covered} {
-        lappend open_layers [$layer getName]
+    report notch-place $placement_blocked "hard placement blockage over the notch"
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] ne "ROUTING"} {
+            continue
+        }
+        set covered 0
+        foreach obstruction [$block getObstructions] {
+            set box [$obstruction getBBox]
+            if {[$box getTechLayer] eq $layer && [$box xMin] - $notch <= [$layer getSpacing]
+                && [$box yMin] - $notch <= [$layer getSpacing] && [$box xMax] >= $side && [$box yMax] >= $side} {
+                set covered 1
+            }
+        }
+        if {!$covered} {
+            lappend open_layers [$layer getName]
+        }
     }
 }
 
-# Walk the routed wires: a wire enters the notch only with a point or via in it.
-# The final DEF carries no routing obstructions, so a routed layout is judged by its wires.
+# Walk the routed wires: a wire enters the notch, or leaves the rectangle, only
+# with a point or via there. The final DEF carries no routing obstructions, so a
+# routed layout is judged by its wires.
 set routed_nets 0
-set nets_in_notch {}
+set nets_outside {}
 set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     set wire [$net getWire]
@@ -148,29 +230,38 @@ foreach net [$block getNets] {
             continue
         }
         lassign [$decoder getPoint] x y
-        if {$x > $notch && $y > $notch && $x < $side && $y < $side} {
-            lappend nets_in_notch [$net getName]
+        if {$outline eq "L" && $x > $notch && $y > $notch && $x < $side && $y < $side
+            || $outline eq "rectangle" && ($x < 0 || $y < 0 || $x > $die_width || $y > $die_height)} {
+            lappend nets_outside [$net getName]
             break
         }
     }
 }
-if {$routed_nets > 0} {
-    report notch-route [expr {[llength $nets_in_notch] == 0}] \
-        "$routed_nets routed nets, [llength $nets_in_notch] with a wire or via in the notch [lrange $nets_in_notch 0 4]"
+if {$outline eq "rectangle"} {
+    report die-route [expr {[llength $nets_outside] == 0}] \
+        "$routed_nets routed nets, [llength $nets_outside] with a wire or via beyond the die [lrange $nets_outside 0 4]"
+} elseif {$routed_nets > 0} {
+    report notch-route [expr {[llength $nets_outside] == 0}] \
+        "$routed_nets routed nets, [llength $nets_outside] with a wire or via in the notch [lrange $nets_outside 0 4]"
 } else {
     report notch-route [expr {[llength $open_layers] == 0}] "routing blocked over the notch within one spacing of its edges on every metal; open: $open_layers"
 }
-set wires_in_notch 0
+set wires_outside 0
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
         foreach wire [$swire getWires] {
-            if {[$wire xMax] > $notch && [$wire yMax] > $notch && [$wire xMin] < $side && [$wire yMin] < $side} {
-                incr wires_in_notch
+            if {$outline eq "L" && [$wire xMax] > $notch && [$wire yMax] > $notch && [$wire xMin] < $side && [$wire yMin] < $side
+                || $outline eq "rectangle" && [beyond_die $wire]} {
+                incr wires_outside
             }
         }
     }
 }
-report notch-grid [expr {$wires_in_notch == 0}] "$wires_in_notch supply shapes reach into the notch"
+if {$outline eq "L"} {
+    report notch-grid [expr {$wires_outside == 0}] "$wires_outside supply shapes reach into the notch"
+} else {
+    report die-grid [expr {$wires_outside == 0}] "$wires_outside supply shapes reach beyond the die"
+}
 
 # Macros: R0 or MY, on the grid, flush with the die edge or stacked on a macro that is
 set grid [expr {[$tech getManufacturingGrid] > 0 ? [$tech getManufacturingGrid] : 1}]
@@ -213,7 +304,7 @@ proc pin_layers {inst} {
 # A macro may stand off an edge by less than one track of its pin layer, where the
 # tracks do not meet the die edge.
 proc macro_edge_gap {inst} {
-    global side
+    global die_width die_height
     set box [$inst getBBox]
     set step_x 0
     set step_y 0
@@ -225,12 +316,12 @@ proc macro_edge_gap {inst} {
         }
     }
     set gaps {}
-    foreach gap [list [$box xMin] [expr {$side - [$box xMax]}]] {
+    foreach gap [list [$box xMin] [expr {$die_width - [$box xMax]}]] {
         if {$gap >= 0 && ($gap == 0 || $gap < $step_x)} {
             lappend gaps $gap
         }
     }
-    foreach gap [list [$box yMin] [expr {$side - [$box yMax]}]] {
+    foreach gap [list [$box yMin] [expr {$die_height - [$box yMax]}]] {
         if {$gap >= 0 && ($gap == 0 || $gap < $step_y)} {
             lappend gaps $gap
         }
@@ -317,7 +408,7 @@ set narrow {}
 foreach inst $macros {
     set box [$inst getBBox]
     set side_of_pins [pin_side $inst]
-    set facing [expr {$side_of_pins eq "west" ? [um [$box xMin]] : [um [expr {$side - [$box xMax]}]]}]
+    set facing [expr {$side_of_pins eq "west" ? [um [$box xMin]] : [um [expr {$die_width - [$box xMax]}]]}]
     if {$facing > 0 && $facing < $min_channel} {
         lappend narrow "[$inst getName] [format %.2f $facing] to the edge"
     }
@@ -340,15 +431,18 @@ report channels [expr {[llength $narrow] == 0}] [format "pin channels of %.0f um
     $min_channel $shortest_row [lrange $narrow 0 3]]
 report rows [expr {$shortest_row >= $min_channel}] [format "shortest row piece %.2f um" $shortest_row]
 
-# Pin sides by interface
+# Pin sides by interface. In the rectangle every cipher pin is on the east edge on
+# M4, and the south pins stand east of the payload block on M5.
 set payload_top 0
+set payload_east 0
 set completion_east 0
-set header_bottom $side
+set header_bottom $die_height
 foreach inst $macros {
     set box [$inst getBBox]
     set name [$inst getName]
     if {[regexp {u_payload[./]} $name]} {
         set payload_top [expr {max($payload_top, [$box yMax])}]
+        set payload_east [expr {max($payload_east, [$box xMax])}]
     } elseif {[regexp {u_hdr_cpl_} $name]} {
         set completion_east [expr {max($completion_east, [$box xMax])}]
     } elseif {[regexp {u_hdr_n?p_} $name]} {
@@ -356,7 +450,11 @@ foreach inst $macros {
     }
 }
 set wrong {}
-set counts [dict create west 0 east-facing 0 north-facing 0 south 0]
+if {$outline eq "L"} {
+    set counts [dict create west 0 east-facing 0 north-facing 0 south 0]
+} else {
+    set counts [dict create west 0 east 0 south 0]
+}
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
         continue
@@ -369,7 +467,25 @@ foreach bterm [$block getBTerms] {
             set layer [[$pin_box getTechLayer] getName]
         }
     }
-    if {[regexp {^tl_} $name]} {
+    set south_pin [regexp {^(fc_|ring_|scan_|clk$|rst_n$|test_mode$)} $name]
+    if {$outline eq "rectangle"} {
+        if {[regexp {^tl_} $name]} {
+            lassign {west M4} edge pin_layer
+            set ok [expr {[$box xMin] == 0 && [$box yMin] >= $payload_top && [$box yMax] <= $die_height}]
+        } elseif {[regexp {^cph_} $name]} {
+            lassign {east M4} edge pin_layer
+            set ok [expr {[$box xMax] == $die_width && [$box yMin] >= 0 && [$box yMax] <= $die_height}]
+        } elseif {$south_pin} {
+            lassign {south M5} edge pin_layer
+            set ok [expr {[$box yMin] == 0 && [$box xMin] >= $payload_east && [$box xMax] <= $die_width}]
+        } else {
+            lassign {none ""} edge pin_layer
+            set ok 0
+        }
+        if {$ok && $layer ne $pin_layer} {
+            set ok 0
+        }
+    } elseif {[regexp {^tl_} $name]} {
         set edge west
         set ok [expr {[$box xMin] == 0 && [$box yMin] >= $payload_top && [$box yMax] <= $header_bottom}]
     } elseif {[regexp {^cph_data\[(\d+)\]$} $name -> bit] && $bit >= 256} {
@@ -378,7 +494,7 @@ foreach bterm [$block getBTerms] {
     } elseif {[regexp {^cph_} $name]} {
         set edge east-facing
         set ok [expr {[$box xMax] == $notch && [$box yMin] >= $notch}]
-    } elseif {[regexp {^(fc_|ring_|scan_|clk$|rst_n$|test_mode$)} $name]} {
+    } elseif {$south_pin} {
         set edge south
         set ok [expr {[$box yMin] == 0 && [$box xMin] >= $completion_east}]
     } else {
@@ -394,8 +510,13 @@ foreach bterm [$block getBTerms] {
         lappend wrong "$name ($edge, $layer)"
     }
 }
-report pins [expr {[llength $wrong] == 0}] "west [dict get $counts west], east-facing [dict get $counts east-facing],\
+if {$outline eq "L"} {
+    report pins [expr {[llength $wrong] == 0}] "west [dict get $counts west], east-facing [dict get $counts east-facing],\
  north-facing [dict get $counts north-facing], south [dict get $counts south]; misplaced: [lrange $wrong 0 4]"
+} else {
+    report pins [expr {[llength $wrong] == 0}] "west [dict get $counts west], east [dict get $counts east],\
+ south [dict get $counts south]; misplaced: [lrange $wrong 0 4]"
+}
 
 # Scan chains: follow each from scan_in through SI and QN, across any number of buffers and inverters, to scan_out
 proc buffer_like {inst} {
@@ -569,14 +690,18 @@ foreach layer_name {M6 M7} {
     set total 0
     set taken 0
     foreach track $tracks {
-        set length [expr {$track < $notch ? $side : $side - $notch}]
+        if {$outline eq "L"} {
+            set length [expr {$track < $notch ? $side : $side - $notch}]
+        } else {
+            set length [expr {$vertical ? $die_height : $die_width}]
+        }
         incr total $length
         if {[dict exists $lost $track]} {
             incr taken [expr {min([dict get $lost $track], $length)}]
         }
     }
     set share [expr {100.0 * $taken / $total}]
-    report "grid-$layer_name" [expr {$share <= 30.0}] [format "%.1f%% of the %s tracks in the L" $share $layer_name]
+    report "grid-$layer_name" [expr {$share <= 30.0}] [format "%.1f%% of the %s tracks in the %s" $share $layer_name $outline]
 }
 
 puts [expr {$failures == 0 ? "PASS" : "FAIL ($failures checks)"}]
