@@ -20,7 +20,18 @@ parser.add_argument("--logs", help="folder for the timing sessions' logs; defaul
 parser.add_argument("--reference-lef", help="abstract whose pins and outline the views' abstract must keep")
 parser.add_argument("--feed-points", help="sign-off configuration whose [power] sources the views' M7 supply pins must "
                     "cover; supply shapes and obstructions may then differ from the reference and are listed")
+parser.add_argument("--ports-lef", help="abstract whose ports, by name, direction and width, the views' abstract must "
+                    "keep, wherever they stand")
+parser.add_argument("--outline", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                    help="size in um of the rectangle that the abstract must have, with its origin at (0, 0)")
+parser.add_argument("--feed-lattice", nargs="+", metavar="NET:X,Y",
+                    help="first feed point of each rail in um from the south-west corner, for example VDD:10,30")
+parser.add_argument("--feed-pitch", type=float, help="pitch of the feed points in x and y, um")
+parser.add_argument("--feed-inset", type=float, help="least distance of a feed point from the outline, um")
+parser.add_argument("--feed-layer", default="M7")
 args = parser.parse_args()
+if args.feed_lattice and (not args.outline or args.feed_pitch is None or args.feed_inset is None):
+    parser.error("--feed-lattice needs --outline, --feed-pitch and --feed-inset")
 
 design = args.design
 corners = ("ss", "tt", "ff")
@@ -282,6 +293,70 @@ if args.reference_lef:
                   f"{args.feed_points}" if feeds else ""))
         for line in listed:
             progress(f"differs from the reference, as allowed: {line}")
+
+
+# Abstract of a new outline: the ports of the reference wherever they stand, the
+# size of the outline, and a supply shape on every feed point of the lattice
+if args.ports_lef:
+    progress(f"comparing the abstract's ports with {args.ports_lef}")
+    reference = read_lef(args.ports_lef) if os.path.isfile(args.ports_lef) else None
+    if not lef or not reference or not reference["signals"]:
+        report("lef-ports", False, f"{design}.lef against {args.ports_lef}: "
+               f"{'no MACRO with pins in the reference' if lef else 'the abstract was not read'}")
+    else:
+        expected_ports = bits_to_ports(reference["signals"])
+        problems = compare_ports(expected_ports, bits_to_ports(lef["signals"]))
+        if sorted(lef["supplies"]) != sorted(reference["supplies"]):
+            problems.append(f"supply pins {sorted(lef['supplies'])}, reference {sorted(reference['supplies'])}")
+        report("lef-ports", not problems,
+               f"{design}.lef against {args.ports_lef}: {port_summary(expected_ports)} and supplies "
+               f"{sorted(reference['supplies'])} by name, direction and width; differences: {problems[:4]}")
+
+if args.outline:
+    width, height = args.outline
+    if not lef:
+        report("lef-outline", False, f"{design}.lef was not read")
+    else:
+        size_ok = abs(lef["size"][0] - width) < 5e-4 and abs(lef["size"][1] - height) < 5e-4
+        report("lef-outline", size_ok and lef["origin"] == (0.0, 0.0),
+               f"size {lef['size'][0]} x {lef['size'][1]} um at origin {lef['origin']}, "
+               f"the rectangle {width:g} x {height:g} um at (0, 0)")
+
+if args.feed_lattice:
+    width, height = args.outline
+    progress(f"looking for the {args.feed_layer} supply shape on every feed point of the lattice")
+    try:
+        pins, _ = lef_geometry(view(".lef"))
+    except (ValueError, OSError) as error:
+        report("lef-feeds", False, f"{design}.lef: {error}")
+    else:
+        problems = []
+        counts = {}
+        for start_text in args.feed_lattice:
+            match = re.fullmatch(r"(\w+):([-\d.]+),([-\d.]+)", start_text)
+            if not match:
+                problems.append(f"'{start_text}' is not NET:X,Y")
+                continue
+            net, x_start, y_start = match.group(1), float(match.group(2)), float(match.group(3))
+            shapes = pins.get(net, (None, None, []))[2]
+            points = [(x_start + i * args.feed_pitch, y_start + j * args.feed_pitch)
+                      for i in range(int(width / args.feed_pitch) + 1) for j in range(int(height / args.feed_pitch) + 1)]
+            points = [(x, y) for x, y in points
+                      if args.feed_inset <= x <= width - args.feed_inset and args.feed_inset <= y <= height - args.feed_inset]
+            counts[net] = len(points)
+            if net not in pins:
+                problems.append(f"no pin {net}")
+            elif not points:
+                problems.append(f"{net} has no feed point inside the outline")
+            for x, y in points:
+                covered = any(layer == args.feed_layer and kind == "RECT" and box[0] <= x <= box[2] and box[1] <= y <= box[3]
+                              for layer, kind, box in shapes)
+                if not covered:
+                    problems.append(f"{net} has no {args.feed_layer} shape on its feed point ({x:g}, {y:g})")
+        report("lef-feeds", bool(counts) and not problems,
+               f"{design}.lef: " + ", ".join(f"{net} {count}" for net, count in counts.items())
+               + f" feed points on a {args.feed_pitch:g} um lattice at least {args.feed_inset:g} um inside; "
+               f"differences: {problems[:4]}")
 
 
 # Timing models: the cell's pins, buses and supply pins
