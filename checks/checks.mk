@@ -94,11 +94,13 @@ vt-mix:
 gds-layers:
 	@$(KLAYOUT_PYTHON) checks/gds_layers.py $(CHECK_GDS) --lyt $(LAYER_MAP)
 
-# Shapes of the final GDS outside the L, judged against the frozen side
+# Shapes of the final GDS outside the L, judged against the frozen side, or
+# outside the rectangle where OUTLINE_ARGS gives its size
 OUTLINE_SIDE = $(shell sed -n 's/^export FROZEN_SIDE *= *//p' flow/config.mk)
+OUTLINE_ARGS ?= --side '$(OUTLINE_SIDE)'
 
 outline:
-	@$(KLAYOUT_PYTHON) checks/outline.py $(CHECK_GDS) --side '$(OUTLINE_SIDE)' --lyt $(LAYER_MAP)
+	@$(KLAYOUT_PYTHON) checks/outline.py $(CHECK_GDS) $(OUTLINE_ARGS) --lyt $(LAYER_MAP)
 
 # Scan shift through every chain of the placed or final netlist
 $(LIBERTY_CELLS): $(TT_LIBS)
@@ -140,12 +142,15 @@ reset-x: $(if $(RESET_X_NETLIST),$(LIBERTY_CELLS))
 	if [ $$failed -eq 0 ]; then echo "PASS reset-x: $$runs runs from an unknown state, every control output known after each reset"; \
 	else echo "FAIL reset-x: $$failed of $$runs runs failed"; exit 1; fi
 
-# Utilization of the L, pin edges and grid tracks, from the floorplan check
+# Utilization of the L, pin edges and grid tracks, from the floorplan check. The
+# settings that it reads choose the outline: a rectangle where they give its slot.
+FLOORPLAN_CONFIG ?= flow/config.mk
+
 # $(call floorplan_target,TARGET,CHECKS)
 define floorplan_target
 	@mkdir -p $(CHECKS_DIR)
 	@echo "$(1): checking $(CHECK_DEF)"
-	@LEFS='$(CELL_LEFS)' DEF=$(CHECK_DEF) CONFIG=flow/config.mk timeout $(CHECK_TIMEOUT) \
+	@LEFS='$(CELL_LEFS)' DEF=$(CHECK_DEF) CONFIG=$(FLOORPLAN_CONFIG) timeout $(CHECK_TIMEOUT) \
 		$(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(CHECKS_DIR)/$(1)_floorplan.log 2>&1; \
 	$(PYTHON) checks/floorplan_lines.py $(1) $(CHECKS_DIR)/$(1)_floorplan.log $(2)
 endef
@@ -159,11 +164,19 @@ pin-edges:
 grid-tracks:
 	$(call floorplan_target,grid-tracks,grid-M6 grid-M7)
 
-# Outline, open notch and pin edges of the hand-off abstract
+# Outline, open notch and pin edges of the hand-off abstract, or the rectangle
+# where ABSTRACT_ARGS gives its size
 ABSTRACT_LEF ?= $(VIEWS_DIR)/$(DESIGN).lef
+ABSTRACT_ARGS ?=
 
 abstract: $(ABSTRACT_LEF)
-	@$(PYTHON) scripts/check_abstract.py $(ABSTRACT_LEF)
+	@$(PYTHON) scripts/check_abstract.py $(ABSTRACT_LEF) $(ABSTRACT_ARGS)
+
+# Slot of the rectangle from a layout's settings, empty for the L:
+# $(call slot_size,CONFIG,SLOT_WIDTH) and $(call abstract_outline,CONFIG)
+slot_size = $(shell sed -n 's/^export $(2) *= *//p' $(1))
+abstract_outline = $(if $(call slot_size,$(1),SLOT_WIDTH),--width $(call slot_size,$(1),SLOT_WIDTH) \
+	--height $(call slot_size,$(1),SLOT_HEIGHT))
 
 # Spare cells of release 1.2 against the plan of eco/spare, and the spares that
 # a metal-only change uses where SPARE_USED names its list
@@ -197,26 +210,35 @@ masks:
 	@set -o pipefail; $(KLAYOUT_PYTHON) checks/gds_masks.py $(MASKS_START) $(MASKS_GDS) --lyt $(LAYER_MAP) \
 		| tee $(CHECKS_DIR)/masks.txt
 
-# Each check must fail on its bad input, with the line that tests/cases/NAME_bad/expected gives.
-# $(call expect_fail,CHECK,INPUT,OVERRIDES)
+# Each check must fail on its bad input, with the line that tests/cases/NAME_bad/expected,
+# or the expected file of the case folder CASE, gives.
+# $(call expect_fail,CHECK,INPUT,OVERRIDES[,CASE])
 define expect_fail
 	@mkdir -p $(CHECKS_DIR)/bad
 	@echo "$(1)-bad: running $(1) on $(2), expecting FAIL"
 	@status=0; $(CHECKS_MAKE) $(1) $(3) CHECKS_DIR=$(CHECKS_DIR)/bad LIBERTY_CELLS=$(LIBERTY_CELLS) \
 		> $(CHECKS_DIR)/bad/$(1)-bad.log 2>&1 || status=$$?; \
 	grep -v '^make' $(CHECKS_DIR)/bad/$(1)-bad.log; \
-	if [ $$status -ne 0 ] && grep -qE -f tests/cases/$(subst -,_,$(1))_bad/expected $(CHECKS_DIR)/bad/$(1)-bad.log; then \
+	if [ $$status -ne 0 ] && grep -qE -f $(or $(4),tests/cases/$(subst -,_,$(1))_bad)/expected $(CHECKS_DIR)/bad/$(1)-bad.log; then \
 		echo "PASS $(1)-bad: the check failed on its bad input"; \
 	else \
-		echo "FAIL $(1)-bad: exit $$status, and no line matches tests/cases/$(subst -,_,$(1))_bad/expected"; exit 1; \
+		echo "FAIL $(1)-bad: exit $$status, and no line matches $(or $(4),tests/cases/$(subst -,_,$(1))_bad)/expected"; exit 1; \
 	fi
 endef
+
+# Bad inputs of the checks that depend on the outline; the rectangle has its own
+ABSTRACT_BAD_CASE ?= tests/cases/abstract_bad
+OUTLINE_BAD_CASE ?= tests/cases/outline_bad
+OUTLINE_BAD_SIZE ?= $(OUTLINE_SIDE)
+UTILIZATION_BAD_CASE ?= tests/cases/l_utilization_bad
+PIN_EDGES_BAD_CASE ?= tests/cases/pin_edges_bad
+GRID_TRACKS_BAD_CASE ?= tests/cases/grid_tracks_bad
 
 vt-mix-bad:
 	$(call expect_fail,vt-mix,tests/cases/vt_mix_bad/placed.def,CHECK_DEF=tests/cases/vt_mix_bad/placed.def)
 
 abstract-bad:
-	$(call expect_fail,abstract,tests/cases/abstract_bad/idetx.lef,ABSTRACT_LEF=tests/cases/abstract_bad/idetx.lef)
+	$(call expect_fail,abstract,$(ABSTRACT_BAD_CASE)/idetx.lef,ABSTRACT_LEF=$(ABSTRACT_BAD_CASE)/idetx.lef,$(ABSTRACT_BAD_CASE))
 
 BAD_GDS = $(CHECKS_DIR)/bad/m8_strap.gds
 
@@ -225,12 +247,12 @@ gds-layers-bad:
 	@$(KLAYOUT_PYTHON) tests/cases/gds_layers_bad/make_gds.py $(BAD_GDS)
 	$(call expect_fail,gds-layers,$(BAD_GDS),CHECK_GDS=$(BAD_GDS))
 
-BAD_OUTLINE_GDS = $(CHECKS_DIR)/bad/outside_l.gds
+BAD_OUTLINE_GDS ?= $(CHECKS_DIR)/bad/outside_l.gds
 
 outline-bad:
 	@mkdir -p $(CHECKS_DIR)/bad
-	@$(KLAYOUT_PYTHON) tests/cases/outline_bad/make_gds.py $(BAD_OUTLINE_GDS) $(OUTLINE_SIDE)
-	$(call expect_fail,outline,$(BAD_OUTLINE_GDS),CHECK_GDS=$(BAD_OUTLINE_GDS))
+	@$(KLAYOUT_PYTHON) $(OUTLINE_BAD_CASE)/make_gds.py $(BAD_OUTLINE_GDS) $(OUTLINE_BAD_SIZE)
+	$(call expect_fail,outline,$(BAD_OUTLINE_GDS),CHECK_GDS=$(BAD_OUTLINE_GDS),$(OUTLINE_BAD_CASE))
 
 BAD_NETLIST = $(CHECKS_DIR)/bad/broken_chain.v
 
@@ -251,13 +273,13 @@ reset-x-bad:
 	$(call expect_fail,reset-x,the RTL with $(BAD_RTL_PATCH),RESET_X_NETLIST= RESET_X_RTL='$(addprefix $(BAD_RTL_DIR)/rtl/,$(notdir $(RESET_X_RTL)))')
 
 l-utilization-bad:
-	$(call expect_fail,l-utilization,tests/cases/l_utilization_bad/placed.def,CHECK_DEF=tests/cases/l_utilization_bad/placed.def)
+	$(call expect_fail,l-utilization,$(UTILIZATION_BAD_CASE)/placed.def,CHECK_DEF=$(UTILIZATION_BAD_CASE)/placed.def,$(UTILIZATION_BAD_CASE))
 
 pin-edges-bad:
-	$(call expect_fail,pin-edges,tests/cases/pin_edges_bad/placed.def,CHECK_DEF=tests/cases/pin_edges_bad/placed.def)
+	$(call expect_fail,pin-edges,$(PIN_EDGES_BAD_CASE)/placed.def,CHECK_DEF=$(PIN_EDGES_BAD_CASE)/placed.def,$(PIN_EDGES_BAD_CASE))
 
 grid-tracks-bad:
-	$(call expect_fail,grid-tracks,tests/cases/grid_tracks_bad/placed.def,CHECK_DEF=tests/cases/grid_tracks_bad/placed.def)
+	$(call expect_fail,grid-tracks,$(GRID_TRACKS_BAD_CASE)/placed.def,CHECK_DEF=$(GRID_TRACKS_BAD_CASE)/placed.def,$(GRID_TRACKS_BAD_CASE))
 
 # A copy of the 1.3 GDS with one logic cell moved east by one site
 BAD_MASKS_GDS = $(CHECKS_DIR)/bad/moved_cell.gds
@@ -273,7 +295,9 @@ masks-bad:
 CHECK_VIEWS_DIR ?= $(VIEWS_DIR)
 CHECK_VIEWS_ARGS = --design $(DESIGN) --libs-ss '$(VIEWS_LIBS_ss)' --libs-tt '$(VIEWS_LIBS_tt)' --libs-ff '$(VIEWS_LIBS_ff)' \
 	--timeout $(CHECK_TIMEOUT) $(if $(CHECK_VIEWS_REFERENCE),--reference-lef $(CHECK_VIEWS_REFERENCE)) \
-	$(if $(CHECK_VIEWS_FEEDS),--feed-points $(CHECK_VIEWS_FEEDS))
+	$(if $(CHECK_VIEWS_FEEDS),--feed-points $(CHECK_VIEWS_FEEDS)) \
+	$(if $(CHECK_VIEWS_PORTS),--ports-lef $(CHECK_VIEWS_PORTS)) $(if $(CHECK_VIEWS_OUTLINE),--outline $(CHECK_VIEWS_OUTLINE)) \
+	$(if $(CHECK_VIEWS_LATTICE),--feed-lattice $(CHECK_VIEWS_LATTICE) $(CHECK_VIEWS_LATTICE_ARGS))
 TEE_VIEWS_INPUTS = CHECK_VIEWS_DIR=$(ECO_VIEWS_DIR) CHECK_VIEWS_REFERENCE=$(VIEWS_DIR)/$(DESIGN).lef
 
 .PHONY: check-views read-views check-views-tee check-views-bad check-views-tee-bad
@@ -292,7 +316,7 @@ check-views-tee:
 
 read-views:
 	@mkdir -p $(CHECKS_DIR)/views_readback
-	@echo "check-views: reading back $(CHECK_VIEWS_DIR)$(if $(CHECK_VIEWS_REFERENCE), against $(CHECK_VIEWS_REFERENCE))"
+	@echo "check-views: reading back $(CHECK_VIEWS_DIR)$(if $(CHECK_VIEWS_REFERENCE), against $(CHECK_VIEWS_REFERENCE))$(if $(CHECK_VIEWS_PORTS), against the ports of $(CHECK_VIEWS_PORTS))"
 	@$(KLAYOUT_PYTHON) scripts/check_views.py $(CHECK_VIEWS_DIR) $(CHECK_VIEWS_ARGS) --logs $(CHECKS_DIR)/views_readback
 
 # The read-back of a damaged copy must fail with every line of the case's expected file
@@ -361,3 +385,95 @@ spare-islands-bad:
 	done; \
 	if [ $$failed -eq 0 ]; then echo "PASS spare-islands-bad: the check failed on each of $(words $(SPARE_BAD_CASES)) bad DEFs for its own reason"; \
 	else echo "FAIL spare-islands-bad: $$failed of $(words $(SPARE_BAD_CASES)) bad DEFs not rejected for their own reason"; exit 1; fi
+
+# Release 3.0 in the rectangle. The release's own make files set these names;
+# the defaults let the checks run before them.
+RECTANGLE_DIR ?= build/rectangle
+RECTANGLE_RESULTS ?= $(RECTANGLE_DIR)/flow/results
+RECTANGLE_FLOW_CONFIG ?= rectangle/config.mk
+RECTANGLE_ISLANDS ?= rectangle/islands.csv
+RECTANGLE_SIGNOFF_DIR ?= $(SIGNOFF_OUT)/idetx_rectangle
+RECTANGLE_VIEWS_DIR ?= $(RECTANGLE_DIR)/views
+RECTANGLE_SLOT = $(call slot_size,$(RECTANGLE_FLOW_CONFIG),SLOT_WIDTH) $(call slot_size,$(RECTANGLE_FLOW_CONFIG),SLOT_HEIGHT)
+RECTANGLE_FINAL = $(if $(wildcard $(RECTANGLE_RESULTS)/6_final.def),6_final,3_place)
+
+# Stop where the settings do not give the slot, which every check of the rectangle is judged by
+define need_slot
+	@if [ "$(words $(RECTANGLE_SLOT))" != 2 ]; then \
+		echo "FAIL $(1): no SLOT_WIDTH and SLOT_HEIGHT in $(RECTANGLE_FLOW_CONFIG)"; exit 1; fi
+endef
+
+# Own checks of 3.0 and their bad cases, with its spare islands and the top's
+# share of the drop judged on its sign-off run
+RECTANGLE_CHECK_INPUTS = CHECKS_DIR=$(RECTANGLE_DIR)/checks CHECK_DEF=$(RECTANGLE_RESULTS)/$(RECTANGLE_FINAL).def \
+	CHECK_GDS=$(RECTANGLE_RESULTS)/6_final.gds SCAN_NETLIST=$(RECTANGLE_RESULTS)/$(RECTANGLE_FINAL).v \
+	SCAN_REPORT=$(RECTANGLE_DIR)/flow/reports/scan_chains.txt RESET_X_RTL='$(addprefix $(RECTANGLE_DIR)/src/,$(DESIGN_FILES))' \
+	RESET_X_NETLIST=$(RECTANGLE_DIR)/synth/$(DESIGN)_synth.v ABSTRACT_LEF=$(RECTANGLE_VIEWS_DIR)/$(DESIGN).lef \
+	SPARE_ISLANDS=$(RECTANGLE_ISLANDS) SPARE_BAD_SOURCE=$(RECTANGLE_RESULTS)/6_final.def IR_SHARE_DIR=$(RECTANGLE_SIGNOFF_DIR) \
+	FLOORPLAN_CONFIG=$(RECTANGLE_FLOW_CONFIG) OUTLINE_ARGS='--width $(word 1,$(RECTANGLE_SLOT)) --height $(word 2,$(RECTANGLE_SLOT))' \
+	ABSTRACT_ARGS='$(call abstract_outline,$(RECTANGLE_FLOW_CONFIG))' \
+	ABSTRACT_BAD_CASE=tests/cases/rectangle_abstract_bad OUTLINE_BAD_CASE=tests/cases/rectangle_outline_bad \
+	OUTLINE_BAD_SIZE='$(RECTANGLE_SLOT)' BAD_OUTLINE_GDS=$(RECTANGLE_DIR)/checks/bad/outside_rectangle.gds \
+	UTILIZATION_BAD_CASE=tests/cases/rectangle_utilization_bad PIN_EDGES_BAD_CASE=tests/cases/rectangle_pin_edges_bad \
+	GRID_TRACKS_BAD_CASE=tests/cases/rectangle_grid_tracks_bad
+
+.PHONY: own-checks-rectangle own-checks-rectangle-bad
+
+own-checks-rectangle own-checks-rectangle-bad:
+	$(call need_slot,$@)
+	@echo "$@: release 3.0, $(RECTANGLE_RESULTS), logs in $(RECTANGLE_DIR)/checks"
+	@$(CHECKS_MAKE) $(subst -rectangle,,$@) $(RECTANGLE_CHECK_INPUTS) RELEASE_CHECKS='spare-islands ir-share' CHECKS_LABEL=$@
+
+# Read-back of the views of 3.0: the ports of the 1.0 abstract by name, direction
+# and width, the slot as outline, and an M7 supply shape on every feed point of the
+# second top's bump grid, VDD at (10 + 40i, 30 + 40j) um and VSS at (30 + 40i, 10 + 40j) um,
+# each at least 5 um inside. Pin positions and supply shapes are new, so they are
+# not compared with 1.0.
+RECTANGLE_VIEWS_INPUTS = CHECK_VIEWS_DIR=$(RECTANGLE_VIEWS_DIR) CHECKS_DIR=$(RECTANGLE_DIR)/checks \
+	CHECK_VIEWS_PORTS=$(VIEWS_DIR)/$(DESIGN).lef CHECK_VIEWS_OUTLINE='$(RECTANGLE_SLOT)' \
+	CHECK_VIEWS_LATTICE='VDD:10,30 VSS:30,10' CHECK_VIEWS_LATTICE_ARGS='--feed-pitch 40 --feed-inset 5'
+
+.PHONY: check-views-rectangle check-views-rectangle-bad check-views-rectangle-bad-run
+
+check-views-rectangle:
+	$(call need_slot,$@)
+	@$(CHECKS_MAKE) read-views $(RECTANGLE_VIEWS_INPUTS)
+
+# A copy of the views of 3.0 whose abstract has lost cph_valid and the M7 VDD
+# shape on the feed point (50, 70): the read-back must fail on both
+BAD_RECTANGLE_VIEWS_DIR = $(RECTANGLE_DIR)/checks/bad/views
+
+check-views-rectangle-bad:
+	$(call need_slot,$@)
+	@rm -rf $(BAD_RECTANGLE_VIEWS_DIR) && mkdir -p $(BAD_RECTANGLE_VIEWS_DIR)
+	@$(PYTHON) tests/cases/views_rectangle_bad/damage_abstract.py $(RECTANGLE_VIEWS_DIR) $(BAD_RECTANGLE_VIEWS_DIR) $(DESIGN) \
+		50 70 cph_valid
+	@$(CHECKS_MAKE) check-views-rectangle-bad-run $(RECTANGLE_VIEWS_INPUTS) CHECK_VIEWS_DIR=$(BAD_RECTANGLE_VIEWS_DIR)
+
+check-views-rectangle-bad-run:
+	$(call readback_fail,check-views-rectangle-bad,$(BAD_RECTANGLE_VIEWS_DIR),tests/cases/views_rectangle_bad,CHECK_VIEWS_PORTS=$(CHECK_VIEWS_PORTS) CHECK_VIEWS_OUTLINE='$(CHECK_VIEWS_OUTLINE)' CHECK_VIEWS_LATTICE='$(CHECK_VIEWS_LATTICE)' CHECK_VIEWS_LATTICE_ARGS='$(CHECK_VIEWS_LATTICE_ARGS)')
+
+# Floorplan and scan targets of 3.0 on its placed design, and on a floorplan that
+# breaks the rules of the rectangle, which must fail with every line of its case
+RECTANGLE_PLACED_DEF ?= $(RECTANGLE_RESULTS)/3_place.def
+
+.PHONY: rectangle-check-floorplan rectangle-check-floorplan-bad
+
+rectangle-check-floorplan:
+	$(call need_slot,$@)
+	@test -f $(RECTANGLE_PLACED_DEF) || { echo "FAIL $@: no placed DEF at $(RECTANGLE_PLACED_DEF)"; exit 1; }
+	LEFS='$(CELL_LEFS)' DEF=$(RECTANGLE_PLACED_DEF) CONFIG=$(RECTANGLE_FLOW_CONFIG) $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+
+RECTANGLE_FLOORPLAN_BAD := tests/cases/rectangle_floorplan_bad
+
+rectangle-check-floorplan-bad: $(PLATFORM_TARGET)
+	$(call need_slot,$@)
+	@echo "$@: checking $(RECTANGLE_FLOORPLAN_BAD)/placed.def, expecting FAIL"
+	@mkdir -p $(RECTANGLE_DIR)/checks
+	@status=0; LEFS='$(CELL_LEFS)' DEF=$(RECTANGLE_FLOORPLAN_BAD)/placed.def CONFIG=$(RECTANGLE_FLOW_CONFIG) \
+		$(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(RECTANGLE_DIR)/checks/check_floorplan_bad.log 2>&1 || status=$$?; \
+	grep -E '^(PASS|FAIL)' $(RECTANGLE_DIR)/checks/check_floorplan_bad.log; \
+	unmatched=$$(grep -vE '^\s*$$' $(RECTANGLE_FLOORPLAN_BAD)/expected | while read -r pattern; do \
+		grep -qE -e "$$pattern" $(RECTANGLE_DIR)/checks/check_floorplan_bad.log || echo "$$pattern"; done); \
+	if [ $$status -eq 1 ] && [ -z "$$unmatched" ]; then echo "$@: PASS (the check failed on every fault)"; \
+	else echo "$@: FAIL (the check exited $$status; no line matches: $$unmatched)"; exit 1; fi
