@@ -172,10 +172,11 @@ ABSTRACT_ARGS ?=
 abstract: $(ABSTRACT_LEF)
 	@$(PYTHON) scripts/check_abstract.py $(ABSTRACT_LEF) $(ABSTRACT_ARGS)
 
-# Slot of the rectangle from a layout's settings, empty for the L:
-# $(call slot_size,CONFIG,SLOT_WIDTH) and $(call abstract_outline,CONFIG)
+# Slot of the rectangle as the settings file itself sets it, nothing for the L:
+# $(call slot_size,CONFIG,SLOT_WIDTH), and the abstract check's options with a
+# leading space, $(call abstract_outline,CONFIG)
 slot_size = $(shell sed -n 's/^export $(2) *= *//p' $(1))
-abstract_outline = $(if $(call slot_size,$(1),SLOT_WIDTH),--width $(call slot_size,$(1),SLOT_WIDTH) \
+abstract_outline = $(if $(call slot_size,$(1),SLOT_WIDTH), --width $(call slot_size,$(1),SLOT_WIDTH) \
 	--height $(call slot_size,$(1),SLOT_HEIGHT))
 
 # Spare cells of release 1.2 against the plan of eco/spare, and the spares that
