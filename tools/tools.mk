@@ -224,14 +224,16 @@ $(FINAL_ODB) $(FINAL_SPEF): $(FINAL_DEF)
 
 # Rules of one release's views: $(call view_rules,FOLDER,ODB,SPEF,GDS,LOGS)
 define view_rules
-# Abstract and netlists in one session; the abstract is checked as it is written
+# Abstract and netlists in one session; the abstract is checked as it is written,
+# against the rectangle where the layout's settings give a slot
 $(1)/$(DESIGN).lef $(1)/$(DESIGN).v $(1)/$(DESIGN)_lvs.v &: $(2) scripts/write_views.tcl scripts/check_abstract.py
 	@mkdir -p $(1) $(5)
 	VIEW=abstract VIEWS_DIR=$(1) FINAL_ODB=$(2) \
 		$(LAYPNR) -no_splash -threads $(NUM_CORES) -exit scripts/write_views.tcl > $(5)/views_abstract.log 2>&1 \
 		|| { tail -20 $(5)/views_abstract.log; exit 1; }
 	grep '^write_views' $(5)/views_abstract.log
-	$(PYTHON) scripts/check_abstract.py $(1)/$(DESIGN).lef || { rm -f $(1)/$(DESIGN).lef; exit 1; }
+	$(PYTHON) scripts/check_abstract.py $(1)/$(DESIGN).lef$$(call abstract_outline,$(FLOW_CONFIG)) \
+		|| { rm -f $(1)/$(DESIGN).lef; exit 1; }
 
 # Each corner's timing model in a session of its own, from the views constraints
 $(1)/$(DESIGN)_%.lib: $(2) $(3) $(VIEWS_SDC) $(FUNC_SDC) scripts/write_views.tcl
