@@ -89,15 +89,20 @@ foreach blockage [$block getBlockages] {
         set notch $box
     }
 }
-if {$notch eq ""} {
+set side_x [expr {[$die xMax] / double($dbu)}]
+set side_y [expr {[$die yMax] / double($dbu)}]
+
+# A die with no blockage at all is a rectangle, blocked whole on every layer in use
+set rectangle [expr {$notch eq "" && [llength [$block getBlockages]] == 0}]
+if {$notch eq "" && !$rectangle} {
     error "write_views: no placement blockage at the northeast corner of the die"
 }
 
 # Open the whole notch: the block's own metal stops at its edges
-set open_x [expr {[$notch xMin] / double($dbu)}]
-set open_y [expr {[$notch yMin] / double($dbu)}]
-set side_x [expr {[$die xMax] / double($dbu)}]
-set side_y [expr {[$die yMax] / double($dbu)}]
+if {!$rectangle} {
+    set open_x [expr {[$notch xMin] / double($dbu)}]
+    set open_y [expr {[$notch yMin] / double($dbu)}]
+}
 
 # Write the abstract with every layer in use blocked over the die
 set lef $views_dir/$design.lef
@@ -122,6 +127,16 @@ foreach line $lines {
         lappend output $line
         continue
     }
+    if {$rectangle} {
+        # Stretch the obstruction to the die, whose edges the macros and rows
+        # stop short of by less than a track
+        if {$x0 < 0 || $y0 < 0 || $x1 > $side_x || $y1 > $side_y} {
+            error "write_views: obstruction $x0 $y0 $x1 $y1 leaves the die"
+        }
+        lappend output [format "%sRECT  0 0 %.3f %.3f ;" $indent $side_x $side_y]
+        incr opened
+        continue
+    }
     if {$x0 > $open_x || $y0 > $open_y || $x1 < $side_x || $y1 < $side_y} {
         error "write_views: obstruction $x0 $y0 $x1 $y1 does not span the die, so the notch can't be cut out of it"
     }
@@ -135,7 +150,11 @@ if {$opened == 0} {
 set channel [open $lef w]
 puts $channel [join $output \n]
 close $channel
-puts [format "write_views: %s, %d layers blocked over the L, notch open from (%.3f, %.3f) um" $lef $opened $open_x $open_y]
+if {$rectangle} {
+    puts [format "write_views: %s, %d layers blocked over the rectangle of %.3f x %.3f um" $lef $opened $side_x $side_y]
+} else {
+    puts [format "write_views: %s, %d layers blocked over the L, notch open from (%.3f, %.3f) um" $lef $opened $open_x $open_y]
+}
 
 # Write the netlist without fillers and taps for timing and simulation, and a
 # full one with supplies for the top's LVS
