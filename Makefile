@@ -117,7 +117,7 @@ model:
 # Landing checks: the stack, the bad cases and the shared views one after
 # another, then three lanes side by side, each with the sources and build
 # folders of its own levels, at the flow's pinned thread count
-LANDING_FIRST := test-stack test-stack-bad check-floorplan-bad hold-buffers-bad outline-bad macro-views
+LANDING_FIRST := test-stack test-stack-bad check-floorplan-bad rectangle-check-floorplan-bad hold-buffers-bad outline-bad macro-views
 LANDING_LANES := 'function-checks bench-tee design-spare bench-refused bench-low-power low-power-place low-power-check-floorplan low-power-equivalence low-power-early' \
 	'place check-floorplan equivalence early bench-fast fast-place fast-check-floorplan fast-equivalence fast-early' \
 	'bench-rectangle rectangle-place rectangle-check-floorplan rectangle-equivalence rectangle-early'

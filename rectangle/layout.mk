@@ -64,3 +64,6 @@ rectangle-picture:
 	$(call need_inputs,rectangle-picture,$(RECTANGLE_RESULTS)/6_final.def $(BUILD_LEFS))
 	@$(KLAYOUT_PYTHON) scripts/layout_picture.py --def $(RECTANGLE_RESULTS)/6_final.def --lef $(BUILD_LEFS) \
 		--commit $(LAYOUT_COMMIT) --output $(RECTANGLE_PICTURE)
+
+# The own checks of 3.0 read its patched RTL
+own-checks-rectangle own-checks-rectangle-bad: rectangle-sources
