@@ -5,9 +5,11 @@ set die_width [expr {[$die xMax] / double($dbu)}]
 set die_height [expr {[$die yMax] / double($dbu)}]
 
 # Payload block at the south-west corner: column c holds pair c on the south edge
-# and pair c+4 above it, from the first row clear of the lower pair
+# and pair c+4 above it, PAYLOAD_ROW_GAP above the lower pair. Over a register
+# file only M6 runs east and west, and the framer's logic in the pair channels
+# crosses the block, so the gap gives those routes M2 and M4 as well.
 puts "Macros on tracks (lower left corner, um)"
-set upper_row [snap_up $height $row_height]
+set upper_row [snap_up [expr {$height + $::env(PAYLOAD_ROW_GAP)}] $row_height]
 for {set column 0} {$column < 4} {incr column} {
     set x [expr {$column * $pair_pitch}]
     place_pair [dict get $payload_p $column] [dict get $payload_nc $column] $x 0 up
