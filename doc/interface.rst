@@ -534,7 +534,7 @@ Releases
 
 Release 1.1 adds one stream setting, ``tee``, and changes nothing else at the ports. You set it in bit 9 of ``STREAM_CFG[s]``, where it reads back as written and returns to 0 with the ring reset. It travels to the core with the other fields of the register and, like K, takes effect at the stream's next group boundary. Every IDE TLP of stream s then carries the core's active ``tee`` of the stream in bit 21 (T) of its prefix, so all TLPs of one group carry the same T. A core reset clears the active copy together with the enable, and the stream register that the ring node sends again after the reset carries the ``tee`` bit held in the ring node.
 
-Release 1.2 changes nothing at the ports or in the registers. Release 1.3 adds ``STATUS.write_refused`` (see Refused writes), and changes nothing else. Release 2.0 is the function of 1.3 with ``clk`` at 1.2 GHz (833 ps). Its ``ID`` reads version 8'h04, and nothing else differs at the ports or in the registers, cycle for cycle. Release 2.1 is the function of 1.3 at 1.1 GHz, laid out again for lower power. Its ``ID`` reads version 8'h05, and nothing else differs, cycle for cycle.
+Release 1.2 changes nothing at the ports or in the registers. Release 1.3 adds ``STATUS.write_refused`` (see Refused writes), and changes nothing else. Release 2.0 is the function of 1.3 with ``clk`` at 1.2 GHz (833 ps). Its ``ID`` reads version 8'h04, and nothing else differs at the ports or in the registers, cycle for cycle. Release 2.1 is the function of 1.3 at 1.1 GHz, laid out again for lower power. Its ``ID`` reads version 8'h05, and nothing else differs, cycle for cycle. Release 3.0 is the function of 2.1 in a rectangular outline for a second top. Its ``ID`` reads version 8'h06, and nothing else differs at the ports or in the registers, cycle for cycle. The pin positions are new (IDETX integration notes, section Release 3.0).
 
 .. list-table::
    :header-rows: 1
@@ -545,11 +545,13 @@ Release 1.2 changes nothing at the ports or in the registers. Release 1.3 adds `
      - release 1.3
      - release 2.0
      - release 2.1
+     - release 3.0
    * - ``clk``
      - 909 ps
      - 909 ps
      - 909 ps
      - 833 ps
+     - 909 ps
      - 909 ps
    * - ``ID`` bits 7:0 (version)
      - 8'h01
@@ -557,8 +559,10 @@ Release 1.2 changes nothing at the ports or in the registers. Release 1.3 adds `
      - 8'h03
      - 8'h04
      - 8'h05
+     - 8'h06
    * - ``STREAM_CFG[s]`` bit 9
      - reads 0, ignores writes
+     - ``tee``, read/write
      - ``tee``, read/write
      - ``tee``, read/write
      - ``tee``, read/write
@@ -569,9 +573,11 @@ Release 1.2 changes nothing at the ports or in the registers. Release 1.3 adds `
      - the stream's active ``tee``
      - the stream's active ``tee``
      - the stream's active ``tee``
+     - the stream's active ``tee``
    * - ``STATUS`` bit 4
      - reads 0, ignores writes
      - reads 0, ignores writes
+     - ``write_refused``, sticky, W1C
      - ``write_refused``, sticky, W1C
      - ``write_refused``, sticky, W1C
      - ``write_refused``, sticky, W1C
