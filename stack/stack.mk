@@ -21,11 +21,13 @@ stack: $(STACK_TECH_LEF)
 
 # Fingerprint the script and the kit by content
 # The file is rewritten only when the fingerprint changes, so an unchanged kit
-# with new timestamps does not rebuild the platform.
+# with new timestamps does not rebuild the platform. Every lane of make signoff
+# reaches this rule at once, so each make writes its sum under a name of its own.
 $(STACK_BUILD)/inputs.sha256: stack-inputs
 	@mkdir -p $(@D)
-	@{ cat $(STACK_INPUTS) | sha256sum; cd $(STACK_KIT) && find . | LC_ALL=C sort | sha256sum; echo $(STACK_PLATFORM); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sum=$@.$$$$.new; \
+	( cat $(STACK_INPUTS) | sha256sum; cd $(STACK_KIT) && find . | LC_ALL=C sort | sha256sum; echo $(STACK_PLATFORM) ) > $$sum; \
+	if cmp -s $$sum $@; then rm $$sum; else mv $$sum $@; fi
 
 $(STACK_TECH_LEF): $(STACK_BUILD)/inputs.sha256
 	tclsh $(STACK_HOME)/make_stack.tcl $(STACK_KIT) $(STACK_PLATFORM)

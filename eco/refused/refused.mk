@@ -9,18 +9,20 @@ REFUSED_NETLIST := $(REFUSED_SYNTH_DIR)/$(DESIGN)_synth.v
 
 .PHONY: refused-sources
 
-# Copies of the RTL and the testbench with the 1.1 patches and then the 1.3 patches
+# Copies of the RTL and the testbench with the 1.1 patches and then the 1.3 patches.
+# The proofs of 2.0, 2.1 and 3.0 ask for them from lanes of make signoff that run
+# side by side, so each make writes its sum under a name of its own.
 refused-sources: $(REFUSED_SRC)/patched.sha
 
 $(REFUSED_SRC)/patched.sha: $(ECO_PATCHES) $(REFUSED_PATCHES) $(wildcard rtl/*.sv tb/*.sv) FORCE
 	@mkdir -p $(REFUSED_SRC)
-	@sha256sum $(ECO_PATCHES) $(REFUSED_PATCHES) rtl/*.sv tb/*.sv > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else \
+	@sum=$@.$$$$.new; sha256sum $(ECO_PATCHES) $(REFUSED_PATCHES) rtl/*.sv tb/*.sv > $$sum; \
+	if cmp -s $$sum $@; then rm $$sum; else \
 		rm -rf $(REFUSED_SRC)/rtl $(REFUSED_SRC)/tb && cp -r rtl tb $(REFUSED_SRC)/ && \
 		for patch in $(ECO_PATCHES) $(REFUSED_PATCHES); do \
 			echo "refused-sources: applying $$patch"; \
-			patch -d $(REFUSED_SRC) -p1 --forward --batch --no-backup-if-mismatch < $$patch || { rm -f $@.new; exit 1; }; \
-		done && mv $@.new $@; fi
+			patch -d $(REFUSED_SRC) -p1 --forward --batch --no-backup-if-mismatch < $$patch || { rm -f $$sum; exit 1; }; \
+		done && mv $$sum $@; fi
 
 # Paths of the stage
 REFUSED_PATCH_DIR := $(REFUSED_DIR)/patch
