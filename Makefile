@@ -65,7 +65,8 @@ help:
 	@echo "make worst-paths    worst setup and hold paths of the final layout, BUILD=folder for another build"
 	@echo "make pictures       doc/layout.png and runs/routing_density.png from the final DEF of BUILD"
 	@echo "make model          protocol models (outside CI)"
-	@echo "make signoff        every release from a clean checkout, sign-off, own checks, equivalence, views, read-back, bad cases"
+	@echo "make signoff        every release from a clean checkout in four lanes, one sign-off at a time, logs in build/signoff_lanes"
+	@echo "make signoff SIGNOFF_DRY=1  the same with a short stand-in for every step, SIGNOFF_DRY_FAIL=target to make one fail"
 
 # Register file view for sign-off, without the internal power that the specification replaces
 MACRO_VIEW := build/views/fakeregfile_128x64.lib
@@ -125,77 +126,77 @@ LANDING_LANES := 'function-checks bench-tee design-spare bench-refused bench-low
 ci:
 	bash scripts/landing_checks.sh $(LANDING_FIRST) --lanes $(LANDING_LANES)
 
-# Every level from the sources to GDS, then the sign-off command with the release
-# bars, the own checks and the equivalence of the routed netlist, first for the
-# 1.2 GHz grade of release 2.0 and for release 2.1, new layouts from their own
-# synthesis whose RTL is also proved against the 1.3 RTL, then for release 1.0, for the ECO of release
-# 1.1, for the spares and recovery of release 1.2 on it and for the metal-only
-# change of release 1.3 on that, whose [frozen] exceptions must be those of their
-# stage records. The hand-off views and their read-back cover every release, and each
-# of the project's checks is run last on its bad input. One sign-off runs at a
-# time. SIGNOFF_FLAGS=--record writes the figures of each release under its own
-# name in runs/signoff.csv, in a run without the release bars. The power of 2.1
-# and 1.3 is split by group on the workload and on test=random +seed=1. Each step
-# runs after a failure of the one before.
+# Every level from the sources to GDS, each with the sign-off command under the
+# release bars, its own checks, the proofs of its routed netlist and RTL, its hold
+# buffers, views and read-back and its power splits, then the clock slack and
+# each of the project's checks on its bad input. SIGNOFF_FLAGS=--record writes the
+# figures of each release under its own name in runs/signoff.csv, in a run without
+# the release bars.
 SIGNOFF_FLAGS ?= --release
+SIGNOFF_RUN ?= signoff run
+SIGNOFF_LEVELS := idetx_fast idetx_low_power idetx_rectangle idetx idetx_tee idetx_spare idetx_refused
+
+.PHONY: $(addprefix signoff-run-,$(SIGNOFF_LEVELS)) views-frozen
+
+# One level's sign-off
+$(addprefix signoff-run-,$(SIGNOFF_LEVELS)): signoff-run-%: $(MACRO_VIEW)
+	$(SIGNOFF_RUN) signoff/$*.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$*
+
+# Views of 1.0 alone
+views-frozen: $(VIEWS)
+
+# Inputs that several lanes read
+SIGNOFF_SETUP := stack macro-views eco-sources refused-sources $(LIBERTY_CELLS)
+
+# Lanes, one for each chain of levels. A NAME=VALUE word belongs to the target
+# before it, and a step that ends in & runs beside the steps after it. A step
+# must not take another lane's files as prerequisites, or make would build them
+# beside that lane: after:STEP waits for a step of another lane instead, as the
+# read-back of 2.0, 2.1 and 3.0 waits for the 1.0 abstract. The ECO lane runs each
+# sign-off beside the checks of its level and the layout of the next, because
+# the later levels of the chain are built from the routed layout alone, and the
+# chain's four sign-offs would otherwise wait for them one after another.
+SIGNOFF_LANE_2.0 := fast-gds signoff-run-idetx_fast own-checks-fast fast-equivalence-final equivalence-fast-rtl \
+	fast-hold-buffers fast-views after:views-frozen check-views-fast
+SIGNOFF_LANE_2.1 := low-power-gds signoff-run-idetx_low_power own-checks-low-power low-power-equivalence-final \
+	equivalence-low-power-rtl low-power-hold-buffers power-groups POWER_RELEASE=2.1 power-groups-random POWER_RELEASE=2.1 \
+	low-power-views after:views-frozen check-views-low-power
+SIGNOFF_LANE_3.0 := rectangle-gds signoff-run-idetx_rectangle own-checks-rectangle rectangle-equivalence-final \
+	equivalence-rectangle-rtl rectangle-hold-buffers power-groups POWER_RELEASE=3.0 power-groups-random POWER_RELEASE=3.0 \
+	rectangle-views after:views-frozen check-views-rectangle
+SIGNOFF_LANE_1.x := gds signoff-run-idetx& views-frozen read-views own-checks equivalence-final \
+	eco eco-except-check signoff-run-idetx_tee& own-checks-tee equivalence-final-tee views-tee check-views-tee \
+	spare spare-except-check signoff-run-idetx_spare& own-checks-spare equivalence-final-spare views-spare check-views-spare \
+	refused refused-used-check refused-except-check signoff-run-idetx_refused& own-checks-refused equivalence-final-refused \
+	views-refused check-views-refused after:signoff-run-idetx_refused power-groups POWER_RELEASE=1.3 \
+	power-groups-random POWER_RELEASE=1.3
+
+# Steps that read the results of several lanes
+SIGNOFF_LAST := clock-slack
+
 BAD_CASES := own-checks-bad own-checks-tee-bad own-checks-spare-bad own-checks-refused-bad \
 	check-views-bad check-views-tee-bad check-views-spare-bad check-views-refused-bad \
 	own-checks-fast-bad check-views-fast-bad own-checks-low-power-bad check-views-low-power-bad \
+	own-checks-rectangle-bad check-views-rectangle-bad \
 	equivalence-final-bad equivalence-final-tee-bad equivalence-final-spare-bad equivalence-final-refused-bad equivalence-fast-rtl-bad \
-	fast-equivalence-final-bad equivalence-low-power-rtl-bad low-power-equivalence-final-bad low-power-equivalence-gate-bad power-groups-bad power-groups-random-bad \
+	fast-equivalence-final-bad equivalence-low-power-rtl-bad low-power-equivalence-final-bad low-power-equivalence-gate-bad \
+	equivalence-rectangle-rtl-bad rectangle-equivalence-final-bad power-groups-bad power-groups-random-bad \
 	eco-except-check-bad spare-except-check-bad refused-except-check-bad refused-used-check-bad \
 	hold-buffers-bad hold-fall-bad worst-paths-bad pictures-bad test-stack-bad check-floorplan-bad
 
-signoff: gds $(MACRO_VIEW)
-	status=0; \
-	$(MAKE) --no-print-directory fast-gds || status=1; \
-	signoff run $(FAST_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/idetx_fast || status=1; \
-	$(MAKE) --no-print-directory own-checks-fast || status=1; \
-	$(MAKE) --no-print-directory fast-equivalence-final || status=1; \
-	$(MAKE) --no-print-directory equivalence-fast-rtl || status=1; \
-	$(MAKE) --no-print-directory fast-hold-buffers || status=1; \
-	$(MAKE) --no-print-directory low-power-gds || status=1; \
-	signoff run $(LOW_POWER_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/idetx_low_power || status=1; \
-	$(MAKE) --no-print-directory own-checks-low-power || status=1; \
-	$(MAKE) --no-print-directory low-power-equivalence-final || status=1; \
-	$(MAKE) --no-print-directory equivalence-low-power-rtl || status=1; \
-	$(MAKE) --no-print-directory low-power-hold-buffers || status=1; \
-	$(MAKE) --no-print-directory power-groups POWER_RELEASE=2.1 || status=1; \
-	$(MAKE) --no-print-directory power-groups-random POWER_RELEASE=2.1 || status=1; \
-	signoff run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/idetx || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory equivalence-final || status=1; \
-	$(MAKE) --no-print-directory eco || status=1; \
-	$(MAKE) --no-print-directory eco-except-check || status=1; \
-	signoff run $(ECO_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/idetx_tee || status=1; \
-	$(MAKE) --no-print-directory own-checks-tee || status=1; \
-	$(MAKE) --no-print-directory equivalence-final-tee || status=1; \
-	$(MAKE) --no-print-directory spare || status=1; \
-	$(MAKE) --no-print-directory spare-except-check || status=1; \
-	signoff run $(SPARE_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/idetx_spare || status=1; \
-	$(MAKE) --no-print-directory own-checks-spare || status=1; \
-	$(MAKE) --no-print-directory equivalence-final-spare || status=1; \
-	$(MAKE) --no-print-directory refused || status=1; \
-	$(MAKE) --no-print-directory refused-used-check || status=1; \
-	$(MAKE) --no-print-directory refused-except-check || status=1; \
-	signoff run $(REFUSED_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/idetx_refused || status=1; \
-	$(MAKE) --no-print-directory own-checks-refused || status=1; \
-	$(MAKE) --no-print-directory equivalence-final-refused || status=1; \
-	$(MAKE) --no-print-directory clock-slack || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
-	$(MAKE) --no-print-directory check-views || status=1; \
-	$(MAKE) --no-print-directory fast-views || status=1; \
-	$(MAKE) --no-print-directory check-views-fast || status=1; \
-	$(MAKE) --no-print-directory low-power-views || status=1; \
-	$(MAKE) --no-print-directory check-views-low-power || status=1; \
-	$(MAKE) --no-print-directory power-groups POWER_RELEASE=1.3 || status=1; \
-	$(MAKE) --no-print-directory power-groups-random POWER_RELEASE=1.3 || status=1; \
-	rejected=0; \
-	for bad in $(BAD_CASES); do \
-		if $(MAKE) --no-print-directory $$bad; then rejected=$$((rejected + 1)); else status=1; fi; \
-	done; \
-	echo "bad cases: $$rejected of $(words $(BAD_CASES)) rejected by their checks"; \
-	exit $$status
+# The setup first, then the four lanes side by side, then the last steps and the
+# bad cases, each step also after a failure of the one before. A sign-off takes
+# up to 36 GB, so the lanes take turns at it under a lock in build/signoff_lanes:
+# of the sign-offs that are ready, the first in SIGNOFF_LEVELS runs next. Flows
+# run at four threads whatever the environment sets, so that the layouts repeat.
+# SIGNOFF_DRY=SECONDS puts a stand-in of that length in place of every step (four
+# times as long for a sign-off), and the stand-ins of the targets that
+# SIGNOFF_DRY_FAIL names fail.
+signoff:
+	@NUM_CORES=4 MAKE='$(MAKE)' bash scripts/signoff_lanes.sh $(if $(SIGNOFF_DRY),--dry $(SIGNOFF_DRY) --fail '$(SIGNOFF_DRY_FAIL)') \
+		--setup '$(SIGNOFF_SETUP)' --lane 2.0 '$(SIGNOFF_LANE_2.0)' --lane 2.1 '$(SIGNOFF_LANE_2.1)' \
+		--lane 3.0 '$(SIGNOFF_LANE_3.0)' --lane 1.x '$(SIGNOFF_LANE_1.x)' \
+		--order '$(addprefix signoff-run-,$(SIGNOFF_LEVELS))' --last '$(SIGNOFF_LAST)' --bad '$(BAD_CASES)'
 
 # Clock figures for chip integration, one corner a session, from the final
 # layout of this build or of INTEGRATION_BUILD
