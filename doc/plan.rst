@@ -604,7 +604,11 @@ Runs and time
 
 CI adds the flow of 3.0 through global placement with its floorplan check, equivalence and early sign-off, about 250 s after 2.1's figures. One after another the landing checks would take about 1,265 s, so they run in three lanes side by side at their pinned thread counts (four threads a flow): the stack and the checks on bad inputs first, then one lane with coverage, mutants and the benches, one with the flows of 1.0 and 2.0, and one with the flows of 2.1 and 3.0. The longest lane takes about 500 s.
 
-``make signoff`` builds seven configurations. The release run of 2.1 took 225 minutes for six, about 150 of them in the six sign-off runs, which run one at a time because each takes up to 36 GB. The layouts, own checks, proofs, views and power splits of the other levels run beside the sign-off in progress: the ECO chain of 1.0 to 1.3 in one lane, and 2.0, 2.1 and 3.0 in another, each at four threads. In the 2.1 run, 75 of the 225 minutes fell outside the six sign-off runs. Seven sign-off runs of about 25 minutes take about 175 minutes, and with the same 75 minutes the run would take 250 minutes one after another. In lanes, the first layout (2.0, about 15 minutes from synthesis) is ready before its sign-off starts, each later layout is built during the sign-off before it, and the own checks, proofs, views and power splits of a level run during the next sign-off, so the run is expected at about 175 + 15 + 30 = 220 minutes, and at 250 minutes if the lanes gain nothing, within the 300 minutes that it must keep.
+``make signoff`` builds seven configurations. The release run of 2.1 took 225 minutes for six, about 150 of them in the six sign-off runs, which run one at a time because each takes up to 36 GB. The target runs four lanes side by side, one for each chain of levels: 2.0, 2.1, 3.0, and 1.0 with the ECOs 1.1 to 1.3, each of which starts from the routed layout before it. A lane builds a level and then runs its sign-off, own checks, proofs, hold buffers, views with their read-back and power splits, with flows at four threads and each sign-off at eight. The sign-offs of all lanes take turns under a lock, and of those whose layouts are ready, the first in the order 2.0, 2.1, 3.0, 1.0, 1.1, 1.2, 1.3 runs next. In the ECO lane each sign-off runs beside the checks of its level and the layout of the next, so the chain's sign-offs need not wait for that work. The views of 1.0 are written right after its layout, because the read-back of 2.0, 2.1 and 3.0 compares their abstracts with it. The stack, the register file view, the sources of 1.1 and 1.3 and the cell models are built once before the lanes, since several lanes read them, and the clock slack and the bad cases run after the lanes.
+
+In the 2.1 run, 75 of the 225 minutes fell outside the six sign-off runs. Seven sign-off runs of about 25 minutes take about 175 minutes, and with the same 75 minutes the run would take 250 minutes one after another. In lanes, the first layout (about 15 minutes from synthesis) is ready before the first sign-off starts, and each later sign-off finds its layout ready as long as its lane keeps ahead. The ECO lane carries the most such work, because before each sign-off of 1.1, 1.2 and 1.3 it must finish the checks of the level before and build the next layout. What remains after the last sign-off is the power split of 1.3 on both activities, the clock slack and the bad cases, so the run is expected at about 15 + 175 + 30 = 220 minutes, and at 250 minutes if the lanes gain nothing, within the 300 minutes that it must keep.
+
+The terminal shows each step of each lane as it starts and ends and each turn at the lock, and ``build/signoff_lanes`` holds a log per lane, one per sign-off that runs beside its lane, and the summary of failed steps and rejected bad cases. ``make signoff SIGNOFF_DRY=1`` puts a stand-in of one second in place of every step (four for a sign-off), and ``SIGNOFF_DRY_FAIL`` names stand-ins that fail, so that you can see the order, the lock and the summary without a layout.
 
 Hold margin by class
 ~~~~~~~~~~~~~~~~~~~~

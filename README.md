@@ -71,7 +71,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs 23 landing checks:
 | 2.1 | `make low-power-gds` | `make low-power-views` | `make own-checks-low-power` | `make bench-low-power` |
 | 3.0 | none yet | | | |
 
-`make signoff` rebuilds every release from a clean checkout and runs the sign-off command with the release bars, the own checks, the proofs, the read-back of the views and each check on its bad input. `make model` runs the protocol models outside CI. `make help` and the guides name the other targets. The plan, interface and guides are in `doc/`, and the [table of runs](runs/runs.rst) and run records in `runs/`.
+`make signoff` rebuilds every release from a clean checkout and runs the sign-off command with the release bars, the own checks, the proofs, the read-back of the views and each check on its bad input, in four lanes side by side with one sign-off at a time (logs in `build/signoff_lanes`). `make model` runs the protocol models outside CI. `make help` and the guides name the other targets. The plan, interface and guides are in `doc/`, and the [table of runs](runs/runs.rst) and run records in `runs/`.
 
 ## Open items
 
