@@ -791,7 +791,8 @@ foreach {key label members} $layout {
     puts $report [format "%-5s %-38s %7s %10s %10.4f %10.4f %10.4f %10.4f" \
         [expr {[string match {[4-7] *} $key] ? "" : $key}] $label $cells $area_text \
         [expr {$internal * 1e3}] [expr {$switching * 1e3}] [expr {$leakage * 1e3}] [expr {$power * 1e3}]]
-    puts $csv [join [list [string map {" " _} $key] "\"[string trim $label]\"" \
+    # Keep the commas of a hold class out of its key, which is not quoted
+    puts $csv [join [list [string map {" " _ , {}} $key] "\"[string trim $label]\"" \
         [expr {$key in {2a 2d} ? "" : $count}] [expr {$key in {2a 2d} ? "" : [format %.2f $area]}] \
         [format %.6f [expr {$internal * 1e3}]] [format %.6f [expr {$switching * 1e3}]] \
         [format %.6f [expr {$leakage * 1e3}]] [format %.6f [expr {$power * 1e3}]] {} {} {} {}] ,]
@@ -824,15 +825,29 @@ puts $report [format "Clock nets: %d, split by SPEF wire against Liberty pin cap
     [dict size $clock_nets] [expr {100 * $worst_load}] $root_nets]
 puts $report "Activity on [expr {$pin_count - $missing}] of $pin_count pins; $strays of [array size ::so::activity] activities name no pin or port."
 
+# Leave the length out before routing, where the buses have no wire yet
+set routed_length 0.0
+dict for {key figures} $bus_figures {
+    set routed_length [expr {$routed_length + [lindex $figures 2]}]
+}
 puts $report ""
 puts $report "Buses, apart from the groups: net switching as 0.5 C V^2 f at $supply V"
+if {$routed_length == 0} {
+    puts $report "The layout is not routed, so no length is given. The wire capacitance is that of the SPEF."
+}
 puts $report [format "%-5s %6s %11s %9s %9s %10s  %s" bus nets "length um" "wire pF" "load pF" switching ""]
 dict for {key figures} $bus_figures {
     lassign $figures label count length wire load switching
-    puts $report [format "%-5s %6d %11.1f %9.4f %9.4f %10.4f  %s" $key $count $length [expr {$wire * 1e12}] \
+    set length_text -
+    set length_field {}
+    if {$routed_length > 0} {
+        set length_text [format %.1f $length]
+        set length_field $length_text
+    }
+    puts $report [format "%-5s %6d %11s %9.4f %9.4f %10.4f  %s" $key $count $length_text [expr {$wire * 1e12}] \
         [expr {$load * 1e12}] [expr {$switching * 1e3}] $label]
     puts $csv [join [list $key "\"[string map {\" '} $label]\"" {} {} {} [format %.6f [expr {$switching * 1e3}]] {} {} \
-        $count [format %.1f $length] [format %.6f [expr {$wire * 1e12}]] [format %.6f [expr {$load * 1e12}]]] ,]
+        $count $length_field [format %.6f [expr {$wire * 1e12}]] [format %.6f [expr {$load * 1e12}]]] ,]
 }
 close $report
 close $csv
