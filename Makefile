@@ -29,6 +29,8 @@ include tools/rectangle.mk
 include rectangle/layout.mk
 include tools/hold_fall.mk
 include tools/power_random.mk
+include scripts/cts_power.mk
+include tools/cts_power.mk
 
 .PHONY: help ci bench bench-tee bench-refused bench-fast bench-low-power bench-rectangle design-spare function-checks early model macro-views signoff integration-figures clean
 
@@ -61,6 +63,7 @@ help:
 	@echo "make hold-fall      hold at FF by endpoint class from global routing to sign-off, HOLD_FALL_RELEASE=2.0|2.1, HOLD_FALL_BUILD=folder"
 	@echo "make power-sources  the supply feed points of signoff/idetx.toml, from the final DEF"
 	@echo "make power-groups-random POWER_RELEASE=2.1  power by group on the routed netlist's activity in test=random +seed=1"
+	@echo "make rectangle-cts-power  power by group of the 2.1 and 3.0 clock tree databases on the workload, judged against +0.40 mW"
 	@echo "make integration-figures  clock insertion, skew and port loads at SS, TT and FF in build/integration"
 	@echo "make worst-paths    worst setup and hold paths of the final layout, BUILD=folder for another build"
 	@echo "make pictures       doc/layout.png and runs/routing_density.png from the final DEF of BUILD"
@@ -142,7 +145,7 @@ BAD_CASES := own-checks-bad own-checks-tee-bad own-checks-spare-bad own-checks-r
 	check-views-bad check-views-tee-bad check-views-spare-bad check-views-refused-bad \
 	own-checks-fast-bad check-views-fast-bad own-checks-low-power-bad check-views-low-power-bad \
 	equivalence-final-bad equivalence-final-tee-bad equivalence-final-spare-bad equivalence-final-refused-bad equivalence-fast-rtl-bad \
-	fast-equivalence-final-bad equivalence-low-power-rtl-bad low-power-equivalence-final-bad low-power-equivalence-gate-bad power-groups-bad power-groups-random-bad \
+	fast-equivalence-final-bad equivalence-low-power-rtl-bad low-power-equivalence-final-bad low-power-equivalence-gate-bad power-groups-bad power-groups-random-bad rectangle-cts-power-bad \
 	eco-except-check-bad spare-except-check-bad refused-except-check-bad refused-used-check-bad \
 	hold-buffers-bad hold-fall-bad worst-paths-bad pictures-bad test-stack-bad check-floorplan-bad
 
