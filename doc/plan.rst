@@ -593,7 +593,7 @@ Flow and power
 
 The flow settings are those of 2.1 (``rectangle/config.mk`` includes ``low_power/config.mk``): synthesis weighs power on the bench's workload at the ports with ``ICGx3_ASAP7_75t_SL`` and weight 1, LVT first, hold repair with delay cells, the write-mask ties shared 16 pins a cell, BUFx4f roots behind the gates, setup margin 25 ps, scan chains reordered on the placement within clock leaf groups, and spare islands of the 1.2 mix and pitch planned on the rectangle's own placement. ``make rectangle-spare-plan`` writes them from the placed DEF into ``rectangle/islands.csv``, which is committed with its generator as 2.1's is, and the clock tree stage stops when the file is missing. The RTL differs from 2.1 in the version constant alone. Synthesis gave 45,601 cells against 2.1's 45,654, and 45,449 instance names are shared, the others in the logic of the arbiter, classifier, counters and ring node.
 
-The power goal has 0.55 mW in hand on 2.1. The largest risk is the clock tree: a 2.1 trial with the same 308 gates on another tree drew 66.85 mW. The trees are therefore judged against 2.1's at the clock tree stage, before routing, by the power split of both clock tree databases on placement parasitics and 2.1's sign-off activity, which names 99.7% of the same instances. The judgement takes the whole design, not the tree groups alone, because the crossing may cost 0.23 to 0.33 mW on the buses (above). A database that draws more than 0.40 mW above 2.1's at that stage (the 0.55 mW in hand less 0.15 mW for the detailed route) does not go on to routing. The tree is then built again with the tree builder's options changed in this order, each a try of its own against 2.1's 246 buffers on the free-running part: the sink clustering (a smaller cluster and diameter), the buffer list (without BUFx12f), and the root buffer. After three tries the best database goes on, and a power goal that sign-off then misses stands in signoff/pending with its figure and cause. The rectangle is more compact than the L, so the rest of the wire is expected to shrink. The levers beyond the 2.1 settings are the hold margin by class (below) and the tree itself. In 2.1 the scan link hold buffers took 0.17 mW and 200 um2, which bounds what the margin can save.
+The power goal has 0.55 mW in hand on 2.1. The largest risk is the clock tree: a 2.1 trial with the same 308 gates on another tree drew 66.85 mW. The trees are therefore judged against 2.1's at the clock tree stage, before routing, by the power split of both clock tree databases on placement parasitics (``make rectangle-cts-power``). Each netlist takes its activity from its own run of the workload in its release's bench, so that both rest on the same kind of activity and every pin of each layout has one. The judgement takes the whole design, not the tree groups alone, because the crossing may cost 0.23 to 0.33 mW on the buses (above). A database that draws more than 0.40 mW above 2.1's at that stage (the 0.55 mW in hand less 0.15 mW for the detailed route) does not go on to routing. The tree is then built again with the tree builder's options changed in this order, each a try of its own against 2.1's 246 buffers on the free-running part: the sink clustering (a smaller cluster and diameter), the buffer list (without BUFx12f), and the root buffer. After three tries the best database goes on, and a power goal that sign-off then misses stands in signoff/pending with its figure and cause. The rectangle is more compact than the L, so the rest of the wire is expected to shrink. The levers beyond the 2.1 settings are the hold margin by class (below) and the tree itself. In 2.1 the scan link hold buffers took 0.17 mW and 200 um2, which bounds what the margin can save.
 
 The recovery stage of 2.1 (downsizing and buffer removal after global routing's repair) changed no cell on any 2.1 layout. The 3.0 flow leaves it out. Its commands run once on the first 3.0 database after global routing, as a trial outside the flow, and the stage goes back into the flow only if it changes cells there. The run record gives the result. 2.1 keeps it as released.
 
