@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow. Figures are at SS with ideal clocks until the clock tree is built. Records of the runs that decided something are beside this table. The record "Worst paths of the layout of 16339fa" lists the worst setup and hold paths of that layout and what each would need at 866 ps. The record "Hold fall by endpoint class" measures how far hold at FF falls from global routing to sign-off, by endpoint class, on the layouts of 2.0 and 2.1. The record "Power on random traffic" splits the power of the 1.3 and 2.1 layouts by group on ``test=random +seed=1``, which no synthesis weighed, beside the workload.
+Each row is one run of the flow. Figures are at SS with ideal clocks until the clock tree is built. Records of the runs that decided something are beside this table. The record "Worst paths of the layout of 16339fa" lists the worst setup and hold paths of that layout and what each would need at 866 ps. The record "Hold fall by endpoint class" measures how far hold at FF falls from global routing to sign-off, by endpoint class, on the layouts of 2.0 and 2.1. The record "Power on random traffic" splits the power of the 1.3 and 2.1 layouts by group on ``test=random +seed=1``, which no synthesis weighed, beside the workload. The record "Power of release 3.0 at the clock tree stage" judges the first 3.0 clock tree databases against 2.1's before routing.
 
 .. list-table::
    :header-rows: 1
