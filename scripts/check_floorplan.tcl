@@ -432,9 +432,11 @@ report channels [expr {[llength $narrow] == 0}] [format "pin channels of %.0f um
 report rows [expr {$shortest_row >= $min_channel}] [format "shortest row piece %.2f um" $shortest_row]
 
 # Pin sides by interface. In the rectangle every cipher pin is on the east edge on
-# M4, and the south pins stand east of the payload block on M5.
+# M4, the south pins stand beside the payload block on M5, and no pin faces the
+# block's side where it touches the west or east edge.
 set payload_top 0
 set payload_east 0
+set payload_west $die_width
 set completion_east 0
 set header_bottom $die_height
 foreach inst $macros {
@@ -443,6 +445,7 @@ foreach inst $macros {
     if {[regexp {u_payload[./]} $name]} {
         set payload_top [expr {max($payload_top, [$box yMax])}]
         set payload_east [expr {max($payload_east, [$box xMax])}]
+        set payload_west [expr {min($payload_west, [$box xMin])}]
     } elseif {[regexp {u_hdr_cpl_} $name]} {
         set completion_east [expr {max($completion_east, [$box xMax])}]
     } elseif {[regexp {u_hdr_n?p_} $name]} {
@@ -469,15 +472,18 @@ foreach bterm [$block getBTerms] {
     }
     set south_pin [regexp {^(fc_|ring_|scan_|clk$|rst_n$|test_mode$)} $name]
     if {$outline eq "rectangle"} {
+        set above_block [expr {[$box yMin] >= $payload_top}]
         if {[regexp {^tl_} $name]} {
             lassign {west M4} edge pin_layer
-            set ok [expr {[$box xMin] == 0 && [$box yMin] >= $payload_top && [$box yMax] <= $die_height}]
+            set ok [expr {[$box xMin] == 0 && [$box yMax] <= $die_height && ($payload_west > 0 || $above_block)}]
         } elseif {[regexp {^cph_} $name]} {
             lassign {east M4} edge pin_layer
-            set ok [expr {[$box xMax] == $die_width && [$box yMin] >= 0 && [$box yMax] <= $die_height}]
+            set ok [expr {[$box xMax] == $die_width && [$box yMin] >= 0 && [$box yMax] <= $die_height
+                && ($payload_east < $die_width || $above_block)}]
         } elseif {$south_pin} {
             lassign {south M5} edge pin_layer
-            set ok [expr {[$box yMin] == 0 && [$box xMin] >= $payload_east && [$box xMax] <= $die_width}]
+            set ok [expr {[$box yMin] == 0 && [$box xMin] >= 0 && [$box xMax] <= $die_width
+                && ([$box xMin] >= $payload_east || [$box xMax] <= $payload_west)}]
         } else {
             lassign {none ""} edge pin_layer
             set ok 0
