@@ -4,6 +4,45 @@ source [file join [file dirname [info script]] .. flow macro_procs.tcl]
 set die_width [expr {[$die xMax] / double($dbu)}]
 set die_height [expr {[$die yMax] / double($dbu)}]
 
+# Keep each pair's pin columns clear of the M5 tracks. Where an M5 track crosses
+# a 24 nm pin the router lands a via on the pin, and the via's M4 cover reaches
+# into the supply stripe behind it. The trial layouts left up to 626 spacing
+# faults at every such pin column and none at the others, which the router reaches
+# along M4 from the channel. The mirrored macro steps west and the upright one
+# east, a site at a time, so the channel never narrows.
+proc pin_column_clear {left_dbu} {
+    set tracks [track_set M5 x]
+    for {set x $left_dbu} {$x <= $left_dbu + 24} {incr x} {
+        if {[dict exists $tracks $x]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+global site_step macro_width_dbu
+set site_step [expr {round($site_width * $dbu)}]
+set macro_width_dbu [expr {round($width * $dbu)}]
+
+proc place_pair_clear {left right x y y_way} {
+    global right_offset dbu site_step macro_width_dbu
+    set step $site_step
+    set macro_width $macro_width_dbu
+    set left_x [expr {round($x * $dbu)}]
+    set right_x [expr {round(($x + $right_offset) * $dbu)}]
+    for {set shift 0} {![pin_column_clear [expr {$left_x + $macro_width - 24}]] && $shift < 8} {incr shift} {
+        incr left_x -$step
+    }
+    for {set shift 0} {![pin_column_clear $right_x] && $shift < 8} {incr shift} {
+        incr right_x $step
+    }
+    if {![pin_column_clear [expr {$left_x + $macro_width - 24}]] || ![pin_column_clear $right_x]} {
+        utl::error FLW 929 "No site near x = $x um keeps the pin columns of [$left getName] and [$right getName] off the M5 tracks"
+    }
+    place_on_tracks $left MY [expr {$left_x / double($dbu)}] $y down $y_way
+    place_on_tracks $right R0 [expr {$right_x / double($dbu)}] $y up $y_way
+}
+
 # Payload block at the south-west corner: column c holds pair c on the south edge
 # and pair c+4 above it, PAYLOAD_ROW_GAP above the lower pair. Over a register
 # file only M6 runs east and west, and the framer's logic in the pair channels
@@ -12,9 +51,9 @@ puts "Macros on tracks (lower left corner, um)"
 set upper_row [snap_up [expr {$height + $::env(PAYLOAD_ROW_GAP)}] $row_height]
 for {set column 0} {$column < 4} {incr column} {
     set x [expr {$column * $pair_pitch}]
-    place_pair [dict get $payload_p $column] [dict get $payload_nc $column] $x 0 up
+    place_pair_clear [dict get $payload_p $column] [dict get $payload_nc $column] $x 0 up
     set upper [expr {$column + 4}]
-    place_pair [dict get $payload_p $upper] [dict get $payload_nc $upper] $x $upper_row up
+    place_pair_clear [dict get $payload_p $upper] [dict get $payload_nc $upper] $x $upper_row up
 }
 
 # Header pairs in one row on the north edge, posted, non-posted and completion
@@ -23,7 +62,7 @@ for {set column 0} {$column < 4} {incr column} {
 set north [expr {$die_height - $height}]
 set header_x [snap_up $channel $site_width]
 foreach queue {p np cpl} {
-    place_pair [dict get $header $queue 0] [dict get $header $queue 1] $header_x $north down
+    place_pair_clear [dict get $header $queue 0] [dict get $header $queue 1] $header_x $north down
     set header_x [expr {$header_x + $pair_pitch}]
 }
 
