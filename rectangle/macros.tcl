@@ -49,11 +49,21 @@ proc place_pair_clear {left right x y y_way} {
 # crosses the block, so the gap gives those routes M2 and M4 as well.
 puts "Macros on tracks (lower left corner, um)"
 set upper_row [snap_up [expr {$height + $::env(PAYLOAD_ROW_GAP)}] $row_height]
+# Start each column at its pitch, or a spacing after the pair before it where
+# that pair's upright macro stepped east
+global pair_spacing
+set pair_spacing $spacing
+proc next_pair_x {nominal right_macro} {
+    global dbu site_step pair_spacing
+    set after [expr {[[$right_macro getBBox] xMax] + $pair_spacing}]
+    return [expr {max($nominal, ceil(double($after) / $site_step - 1e-9) * $site_step / double($dbu))}]
+}
+set x 0
 for {set column 0} {$column < 4} {incr column} {
-    set x [expr {$column * $pair_pitch}]
     place_pair_clear [dict get $payload_p $column] [dict get $payload_nc $column] $x 0 up
     set upper [expr {$column + 4}]
     place_pair_clear [dict get $payload_p $upper] [dict get $payload_nc $upper] $x $upper_row up
+    set x [next_pair_x [expr {($column + 1) * $pair_pitch}] [dict get $payload_nc $column]]
 }
 
 # Header pairs in one row on the north edge, posted, non-posted and completion
@@ -63,7 +73,7 @@ set north [expr {$die_height - $height}]
 set header_x [snap_up $channel $site_width]
 foreach queue {p np cpl} {
     place_pair_clear [dict get $header $queue 0] [dict get $header $queue 1] $header_x $north down
-    set header_x [expr {$header_x + $pair_pitch}]
+    set header_x [next_pair_x [expr {$header_x + $pair_pitch}] [dict get $header $queue 1]]
 }
 
 # Report how far the north row stands below the die edge
