@@ -12,7 +12,7 @@ unexport FROZEN_SIDE
 
 # Macros, grid and pins designed for the rectangle
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/rectangle/macros.tcl
-export PAYLOAD_ROW_GAP = 2.7
+export PAYLOAD_ROW_GAP ?= 2.7
 export PDN_TCL = $(PROJECT_DIR)/rectangle/pdn.tcl
 export POST_PDN_TCL = $(PROJECT_DIR)/rectangle/pins.tcl
 export EAST_PIN_TRACKS ?= 3
@@ -26,3 +26,6 @@ export SCAN_LEAF_HOLD_MARGIN = 21.1
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/rectangle/global_route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/rectangle/global_route_repair.tcl
 export RECOVER_SETUP_GUARD =
+
+# Route again where detailed routing leaves violations
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/rectangle/detail_route_repair.tcl

@@ -11,10 +11,11 @@ RECTANGLE_FLOORPLAN_SCRIPTS = rectangle/config.mk low_power/config.mk rectangle/
 	$(FLOORPLAN_SCRIPTS)
 RECTANGLE_CTS_SCRIPTS = $(CTS_SCRIPTS) flow/leaf_links.tcl low_power/cts_repair.tcl fast/spares.tcl rectangle/islands.csv eco/spare/mix.csv
 RECTANGLE_GRT_SCRIPTS = $(GRT_SCRIPTS) flow/leaf_links.tcl rectangle/global_route_setup.tcl rectangle/global_route_repair.tcl
+RECTANGLE_ROUTE_SCRIPTS = $(ROUTE_SCRIPTS) rectangle/detail_route_repair.tcl
 RECTANGLE_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(RECTANGLE_DESIGN_JSON) FLOW_CONFIG=rectangle/config.mk \
 	SYNTH_DIR=$(RECTANGLE_DIR)/synth FLOW_DIR=$(RECTANGLE_FLOW_DIR) VIEWS_DIR=$(RECTANGLE_DIR)/views \
 	FLOORPLAN_SCRIPTS='$(RECTANGLE_FLOORPLAN_SCRIPTS)' CTS_SCRIPTS='$(RECTANGLE_CTS_SCRIPTS)' \
-	GRT_SCRIPTS='$(RECTANGLE_GRT_SCRIPTS)' $(RECTANGLE_TOOL_SETTINGS)
+	GRT_SCRIPTS='$(RECTANGLE_GRT_SCRIPTS)' ROUTE_SCRIPTS='$(RECTANGLE_ROUTE_SCRIPTS)' $(RECTANGLE_TOOL_SETTINGS)
 
 RECTANGLE_STAGES := synth floorplan place cts grt route final gds hold-buffers \
 	equivalence equivalence-final equivalence-final-bad
