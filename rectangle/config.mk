@@ -12,7 +12,6 @@ unexport FROZEN_SIDE
 
 # Macros, grid and pins designed for the rectangle
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/rectangle/macros.tcl
-export PAYLOAD_ROW_GAP ?= 2.7
 export PDN_TCL = $(PROJECT_DIR)/rectangle/pdn.tcl
 export POST_PDN_TCL = $(PROJECT_DIR)/rectangle/pins.tcl
 export EAST_PIN_TRACKS ?= 3

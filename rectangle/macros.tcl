@@ -44,11 +44,9 @@ proc place_pair_clear {left right x y y_way} {
 }
 
 # Payload block at the south-west corner: column c holds pair c on the south edge
-# and pair c+4 above it, PAYLOAD_ROW_GAP above the lower pair. Over a register
-# file only M6 runs east and west, and the framer's logic in the pair channels
-# crosses the block, so the gap gives those routes M2 and M4 as well.
+# and pair c+4 above it, from the first row clear of the lower pair
 puts "Macros on tracks (lower left corner, um)"
-set upper_row [snap_up [expr {$height + $::env(PAYLOAD_ROW_GAP)}] $row_height]
+set upper_row [snap_up $height $row_height]
 # Start each column at its pitch, or a spacing after the pair before it where
 # that pair's upright macro stepped east
 global pair_spacing

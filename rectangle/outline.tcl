@@ -60,7 +60,7 @@ set channel $::env(MACRO_CHANNEL)
 set pair_width [expr {2 * $macro_width + $channel}]
 set payload_width [expr {4 * $pair_width + 3 * $site_width}]
 set header_east [expr {$channel + 3 * $pair_width}]
-set macro_rows [expr {3 * $macro_height + 2 * $row_height + $::env(PAYLOAD_ROW_GAP)}]
+set macro_rows [expr {3 * $macro_height + 2 * $row_height}]
 set south_pin_span 34.0
 
 puts "Floorplan derivation"
