@@ -42,5 +42,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 estimate_parasitics -global_routing
 check_placement -verbose
 
-# Checks and figures of global routing
-source [file join [file dirname [info script]] .. flow global_route_checks.tcl]
+# Checks and figures of global routing, unless the caller has more to do first
+if {![info exists ::recover_then_return]} {
+    source [file join [file dirname [info script]] .. flow global_route_checks.tcl]
+}

@@ -24,7 +24,7 @@ export SPARE_ISLANDS = $(PROJECT_DIR)/rectangle/islands.csv
 export SCAN_LEAF_HOLD_MARGIN = 21.1
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/rectangle/global_route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/rectangle/global_route_repair.tcl
-export RECOVER_SETUP_GUARD =
+export RECOVER_SETUP_GUARD = 25
 
 # Route again where detailed routing leaves violations
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/rectangle/detail_route_repair.tcl

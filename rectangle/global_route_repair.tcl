@@ -1,5 +1,11 @@
 # After global routing's repair of release 3.0
 
+# Recover power as 2.1 does, with the one-leaf links still set aside, so that
+# its hold repair keeps them at their own margin. On the 3.0 database the stage
+# changes cells, so it stays in the flow.
+set ::recover_then_return 1
+source [file join [file dirname [info script]] .. low_power recover.tcl]
+
 # Take the checks of the scan links within one leaf net back and repair them to
 # their own margin
 leaf_link_checks back $::leaf_flops
@@ -10,6 +16,5 @@ detailed_placement
 global_route -end_incremental -congestion_iterations 50 -congestion_report_file $::env(REPORTS_DIR)/congestion_post_leaf_repair.rpt
 estimate_parasitics -global_routing
 
-# Checks and figures of global routing. The recovery stage of 2.1 is left out
-# (doc/plan.rst, Release 3.0).
+# Checks and figures of global routing
 source [file join [file dirname [info script]] .. flow global_route_checks.tcl]

@@ -10,7 +10,8 @@ RECTANGLE_FLOORPLAN_SCRIPTS = rectangle/config.mk low_power/config.mk rectangle/
 	rectangle/pdn.tcl rectangle/pins.tcl low_power/floorplan.tcl low_power/ties.tcl low_power/gate_test.tcl \
 	$(FLOORPLAN_SCRIPTS)
 RECTANGLE_CTS_SCRIPTS = $(CTS_SCRIPTS) flow/leaf_links.tcl low_power/cts_repair.tcl fast/spares.tcl rectangle/islands.csv eco/spare/mix.csv
-RECTANGLE_GRT_SCRIPTS = $(GRT_SCRIPTS) flow/leaf_links.tcl rectangle/global_route_setup.tcl rectangle/global_route_repair.tcl
+RECTANGLE_GRT_SCRIPTS = $(GRT_SCRIPTS) flow/leaf_links.tcl rectangle/global_route_setup.tcl rectangle/global_route_repair.tcl \
+	low_power/recover.tcl
 RECTANGLE_ROUTE_SCRIPTS = $(ROUTE_SCRIPTS) rectangle/detail_route_repair.tcl
 RECTANGLE_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(RECTANGLE_DESIGN_JSON) FLOW_CONFIG=rectangle/config.mk \
 	SYNTH_DIR=$(RECTANGLE_DIR)/synth FLOW_DIR=$(RECTANGLE_FLOW_DIR) VIEWS_DIR=$(RECTANGLE_DIR)/views \
