@@ -69,3 +69,11 @@ rectangle-picture:
 
 # The own checks of 3.0 read its patched RTL
 own-checks-rectangle own-checks-rectangle-bad: rectangle-sources
+
+# Supply feed points of 3.0 in its sign-off configuration, from the final DEF:
+# the second top's lattice, each point on its M7 strap and at least 5 um inside
+.PHONY: rectangle-power-sources
+
+rectangle-power-sources:
+	$(call need_inputs,rectangle-power-sources,$(RECTANGLE_RESULTS)/6_final.def)
+	$(PYTHON) scripts/power_sources.py --vdd 10,30 --vss 30,10 --inside 5 $(RECTANGLE_RESULTS)/6_final.def $(RECTANGLE_CONFIG)

@@ -104,9 +104,13 @@ add_pdn_connect -grid core -layers {M5 M6}
 # V6 cuts at the default pitch are 34 nm apart, under the 45 nm that the rule deck wants
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 
-# Macros: M5 straps over each macro join its M4 supply pins to the M6 straps
+# Macros: M5 straps over each macro join its M4 supply pins to the M6 straps.
+# The straps keep 1.2 um from both long edges of a register file, because routes
+# that cross the register files on M6 drop into the pin channels there, and on
+# the trial routes their vias met the straps' own V5 and V6 stacks 0.45 um inside
+# the pin edge.
 define_pdn_grid -name macros -macro -cells fakeregfile_128x64 -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
-add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.5 -pitch 2.4 -offset 0.6
+add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.5 -pitch 2.4 -offset 1.5
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
