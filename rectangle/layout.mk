@@ -76,4 +76,4 @@ own-checks-rectangle own-checks-rectangle-bad: rectangle-sources
 
 rectangle-power-sources:
 	$(call need_inputs,rectangle-power-sources,$(RECTANGLE_RESULTS)/6_final.def)
-	$(PYTHON) scripts/power_sources.py --vdd 10,30 --vss 30,10 --inside 5 $(RECTANGLE_RESULTS)/6_final.def $(RECTANGLE_CONFIG)
+	$(PYTHON) scripts/power_sources.py --vdd 10,30 --vss 30,10 --inside 5 --target rectangle-power-sources $(RECTANGLE_RESULTS)/6_final.def $(RECTANGLE_CONFIG)

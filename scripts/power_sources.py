@@ -68,6 +68,7 @@ def main():
     vdd_start = (PITCH_UM, PITCH_UM - RAIL_OFFSET_UM)
     vss_start = (PITCH_UM - RAIL_OFFSET_UM, PITCH_UM)
     inside = 0.0
+    target = "power-sources"
     while len(arguments) > 2 and arguments[0].startswith("--"):
         option, value = arguments[0], arguments[1]
         if option == "--vdd":
@@ -76,11 +77,13 @@ def main():
             vss_start = lattice_start(value)
         elif option == "--inside":
             inside = float(value)
+        elif option == "--target":
+            target = value
         else:
             sys.exit(f"power_sources: unknown option {option}")
         arguments = arguments[2:]
     if len(arguments) != 2:
-        sys.exit("usage: power_sources.py [--vdd X,Y] [--vss X,Y] [--inside UM] FINAL.def SIGNOFF.toml")
+        sys.exit("usage: power_sources.py [--vdd X,Y] [--vss X,Y] [--inside UM] [--target NAME] FINAL.def SIGNOFF.toml")
     def_path, toml_path = arguments
     units, die, straps = read_straps(def_path)
     for net in ("VDD", "VSS"):
@@ -104,7 +107,7 @@ def main():
                    f"# ({vdd_start[0]:g}, {vdd_start[1]:g}) um and VSS from ({vss_start[0]:g}, {vss_start[1]:g}) um."
                    " Written by scripts/power_sources.py from"]
     section = "\n".join(lattice + [
-        f"# {def_path}; run make power-sources after the grid changes.",
+        f"# {def_path}; run make {target} after the grid changes.",
         "[power]",
         f"sources.VDD = {toml_points(vdd)}",
         f"sources.VSS = {toml_points(vss)}",

@@ -69,11 +69,10 @@ synth = "build/rectangle/synth/idetx_synth.v"
 def = "build/rectangle/flow/results/6_final.def"
 gds = "build/rectangle/flow/results/6_final.gds"
 
-# Supply feed points of the second top, on a 40 um lattice a rail from the die's
-# south-west corner: VDD at (10 + 40i, 30 + 40j) um and VSS at (30 + 40i, 10 + 40j) um,
-# 20 points a rail at least 5 um inside the 180.36 x 175.23 um outline. These are
-# the planned points. scripts/power_sources.py on the final DEF of 3.0 gives each
-# point on its M7 strap, and those values replace these.
+# Supply feed points on the M7 straps, 40 um apart for each rail, VDD from
+# (10, 30) um and VSS from (30, 10) um. Written by scripts/power_sources.py from
+# build/rectangle/flow/results/6_final.def; run make rectangle-power-sources after the grid changes.
 [power]
 sources.VDD = [["M7", 10.000, 30.000], ["M7", 50.000, 30.000], ["M7", 90.000, 30.000], ["M7", 130.000, 30.000], ["M7", 170.000, 30.000], ["M7", 10.000, 70.000], ["M7", 50.000, 70.000], ["M7", 90.000, 70.000], ["M7", 130.000, 70.000], ["M7", 170.000, 70.000], ["M7", 10.000, 110.000], ["M7", 50.000, 110.000], ["M7", 90.000, 110.000], ["M7", 130.000, 110.000], ["M7", 170.000, 110.000], ["M7", 10.000, 150.000], ["M7", 50.000, 150.000], ["M7", 90.000, 150.000], ["M7", 130.000, 150.000], ["M7", 170.000, 150.000]]
 sources.VSS = [["M7", 30.000, 10.000], ["M7", 70.000, 10.000], ["M7", 110.000, 10.000], ["M7", 150.000, 10.000], ["M7", 30.000, 50.000], ["M7", 70.000, 50.000], ["M7", 110.000, 50.000], ["M7", 150.000, 50.000], ["M7", 30.000, 90.000], ["M7", 70.000, 90.000], ["M7", 110.000, 90.000], ["M7", 150.000, 90.000], ["M7", 30.000, 130.000], ["M7", 70.000, 130.000], ["M7", 110.000, 130.000], ["M7", 150.000, 130.000], ["M7", 30.000, 170.000], ["M7", 70.000, 170.000], ["M7", 110.000, 170.000], ["M7", 150.000, 170.000]]
+# End of the supply feed points
