@@ -108,10 +108,13 @@ def main():
     side = x1 - x0
     notches = [box for kind, box in design.blockages if kind == "PLACEMENT" and box[2] == design.die[2]
                and box[3] == design.die[3]]
-    if not notches:
+    # A die without any blockage is the rectangle of release 3.0, whose east edge
+    # abuts the cipher partition
+    rectangle = not notches and not design.blockages
+    if not notches and not rectangle:
         print("layout-picture: FAIL no placement blockage at the die's northeast corner", file=sys.stderr)
         return 1
-    notch_x, notch_y = notches[0][0] / dbu, notches[0][1] / dbu
+    notch_x, notch_y = (x1, y1) if rectangle else (notches[0][0] / dbu, notches[0][1] / dbu)
 
     canvas = Canvas()
     core = canvas.layer(0xF2F2F2)
@@ -129,16 +132,22 @@ def main():
     wire_layer = canvas.layer(0x000000)
     words = canvas.layer(0x000000)
 
-    # Draw the L and the notch
-    corner_points = [(x0, y0), (x1, y0), (x1, notch_y), (notch_x, notch_y), (notch_x, y1), (x0, y1)]
-    canvas.polygon(core, corner_points)
-    for offset in range(0, round(2 * (x1 - notch_x)), 4):
-        start = (notch_x + max(0, offset - (y1 - notch_y)), notch_y + min(offset, y1 - notch_y))
-        end = (notch_x + min(offset, x1 - notch_x), notch_y + max(0, offset - (x1 - notch_x)))
-        canvas.path(notch_layer, [start, end], 0.25)
-    canvas.polygon(outline, corner_points)
-    canvas.text(words, "notch", (notch_x + x1) / 2, (notch_y + y1) / 2 + 5, 5.0, align="center")
-    canvas.text(words, "cipher partition", (notch_x + x1) / 2, (notch_y + y1) / 2 - 3, 4.0, align="center")
+    # Draw the L and the notch, or the rectangle
+    if rectangle:
+        corner_points = [(x0, y0), (x1, y0), (x1, y1), (x0, y1)]
+        canvas.polygon(core, corner_points)
+        canvas.polygon(outline, corner_points)
+        canvas.text(words, "cipher partition", x1 + 9, (y0 + y1) / 2, 4.0, upright=False, align="center")
+    else:
+        corner_points = [(x0, y0), (x1, y0), (x1, notch_y), (notch_x, notch_y), (notch_x, y1), (x0, y1)]
+        canvas.polygon(core, corner_points)
+        for offset in range(0, round(2 * (x1 - notch_x)), 4):
+            start = (notch_x + max(0, offset - (y1 - notch_y)), notch_y + min(offset, y1 - notch_y))
+            end = (notch_x + min(offset, x1 - notch_x), notch_y + max(0, offset - (x1 - notch_x)))
+            canvas.path(notch_layer, [start, end], 0.25)
+        canvas.polygon(outline, corner_points)
+        canvas.text(words, "notch", (notch_x + x1) / 2, (notch_y + y1) / 2 + 5, 5.0, align="center")
+        canvas.text(words, "cipher partition", (notch_x + x1) / 2, (notch_y + y1) / 2 - 3, 4.0, align="center")
 
     # Draw the cells by unit, and the macros
     counts = {}
@@ -209,7 +218,8 @@ def main():
 
     # Write the caption and the legend below the L
     cells = sum(counts.values())
-    canvas.text(words, f"idetx, commit {arguments.commit}: S = {side:.2f} um, {cells:,} cells", x0, y1 + 8, 4.6)
+    size = f"{x1 - x0:.2f} x {y1 - y0:.2f} um" if rectangle else f"S = {side:.2f} um"
+    canvas.text(words, f"idetx, commit {arguments.commit}: {size}, {cells:,} cells", x0, y1 + 8, 4.6)
     if start_names is not None:
         removed = len(start_names - {name for name, *_ in design.components})
         if used:
@@ -232,7 +242,8 @@ def main():
     ]
     row = 6.5
     top = y0 - 9
-    starts = [x0, x0 + 0.25 * side, x0 + 0.61 * side]
+    legend_width = max(side, 209.0) if rectangle else side
+    starts = [x0, x0 + 0.25 * legend_width, x0 + 0.61 * legend_width]
     for x, entries in zip(starts, columns):
         for line, (layer, label) in enumerate(entries):
             y = top - line * row
@@ -240,7 +251,7 @@ def main():
             canvas.text(words, label, x + 6.0, y, 2.9)
     per_column = max(len(entries) for entries in columns)
 
-    area = (x0 - 8, top - per_column * row - 2, x1 + 8, y1 + 14)
+    area = (x0 - 8, top - per_column * row - 2, max(x1 + 14, x0 + legend_width + 8) if rectangle else x1 + 8, y1 + 14)
     width, height = canvas.save(arguments.output, area, arguments.width)
     print(f"layout-picture: wrote {arguments.output}, {width} x {height} px, {cells} cells, "
           f"{len(macros)} macros, {sum(pin_counts.values())} pins")
