@@ -59,7 +59,7 @@ help:
 	@echo "make bench-rectangle  sign-off's design and bench checks on the sources of release 3.0 in build/rectangle/src"
 	@echo "make equivalence-rectangle-rtl  the release 3.0 RTL with its version set back, proved equal to the 1.3 RTL"
 	@echo "make grade-timing   the routed 1.3 layout timed at 833 ps, failing and near endpoints by bus"
-	@echo "make clock-slack    worst setup and hold of each clock, each corner and mode, of 1.2, 1.3 and 2.0"
+	@echo "make clock-slack    worst setup and hold of each clock, each corner and mode, of 1.2, 1.3, 2.0, 2.1 and 3.0"
 	@echo "make hold-fall      hold at FF by endpoint class from global routing to sign-off, HOLD_FALL_RELEASE=2.0|2.1, HOLD_FALL_BUILD=folder"
 	@echo "make power-sources  the supply feed points of signoff/idetx.toml, from the final DEF"
 	@echo "make power-groups-random POWER_RELEASE=2.1  power by group on the routed netlist's activity in test=random +seed=1"
@@ -229,12 +229,13 @@ $(INTEGRATION_DIR)/clock_%.txt: scripts/integration_figures.tcl FORCE
 # 1.3, 2.0 and 2.1 (lowpower), on the parasitics that sign-off extracted in each release's run
 CLOCK_SLACK_DIR := build/clock_slack
 CLOCK_SLACK_CORNERS := ss tt ff
-CLOCK_SLACK_RELEASES := spare refused fast lowpower
+CLOCK_SLACK_RELEASES := spare refused fast lowpower rectangle
 CLOCK_SLACK_DEF_spare = $(SPARE_FINAL_DEF)
 CLOCK_SLACK_DEF_refused = $(REFUSED_FINAL_DEF)
 CLOCK_SLACK_DEF_fast = $(FAST_RESULTS)/6_final.def
 CLOCK_SLACK_DEF_lowpower = $(LOW_POWER_RESULTS)/6_final.def
 CLOCK_SLACK_RUN_lowpower = idetx_low_power
+CLOCK_SLACK_DEF_rectangle = $(RECTANGLE_RESULTS)/6_final.def
 CLOCK_SLACK_SDC_func = $(FUNC_SDC)
 CLOCK_SLACK_SDC_shift = $(SHIFT_SDC)
 CLOCK_SLACK_SDC_fast_func = $(FAST_FUNC_SDC)
