@@ -475,3 +475,77 @@ Ports
 ~~~~~
 
 Repair took delay cells (HB1xp67 and larger) for 710 input and 591 output port buffers where their slack allowed. The port budgets and the electrical limits hold in sign-off, and the timing models give the drive of each output.
+
+Release 3.0
+-----------
+
+Release 3.0 is the function of 2.1 in the slot of a second top, and reads ID version 8'h06 (the IDETX interface specification, section Releases). The outline is a rectangle 180.36 um wide and 175.23 um high, 3,340 sites by 649 rows, with no notch: the cipher partition abuts the whole east edge. Every signal port of 1.0 keeps its name, direction and width, at new positions. ``make rectangle-views`` writes the views to ``build/rectangle/views`` under the names of the 1.0 views, and ``make check-views-rectangle`` reads them back against the port list of the 1.0 abstract, the outline and the feed points. The constraints are those of 1.x.
+
+Pins
+~~~~
+
+The pins stand on the track grid at a pitch of 0.144 um (three tracks), 0.192 um deep and 0.024 um wide. Each group runs in increasing bit order in the direction given. The cipher nets can run straight across the abutment: ``cph_data[0]`` is the southernmost cipher pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge, layer
+     - group in order
+     - from (um)
+     - to (um)
+   * - west, M4, northward
+     - ``tl_data[0:511]``, ``tl_valid``, ``tl_sop``, ``tl_eop``, ``tl_ready[0:2]``, ``tl_ide``, ``tl_stream[0:3]``, ``tl_hdr[0:127]``
+     - y = 68.412
+     - y = 162.012
+   * - east, M4, northward
+     - ``cph_data[0:511]``, then ``cph_counter[0:63]``, ``cph_eop``, ``cph_ide``, ``cph_last_dw[0:3]``, ``cph_mac``, ``cph_mac_dw[0:3]``, ``cph_ready``, ``cph_sop``, ``cph_stream[0:7]``, ``cph_substream[0:1]``, ``cph_valid``
+     - y = 1.020 (``cph_data[0]``; ``cph_data[511]`` at 74.604)
+     - y = 87.276
+   * - south, M5, eastward
+     - ``fc_data[0:15]``, ``fc_data_scale``, ``fc_hdr[0:11]``, ``fc_hdr_scale``, ``fc_init``, ``fc_type``, ``fc_valid``, ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[0:15]``, ``scan_out[0:15]``, ``ring_clk``, ``ring_rst_n``, ``ring_in_data[0:63]``, ``ring_in_valid``, ``ring_out_data[0:63]``, ``ring_out_valid``
+     - x = 128.796
+     - x = 163.212
+
+The east and west pins are evenly spaced. On the south edge the pins skip the M5 supply straps, so take each position from the abstract.
+
+Supply
+~~~~~~
+
+The M7 supply pins lie on the second top's bump lattice: ``VDD`` at (10 + 40i, 30 + 40j) um and ``VSS`` at (30 + 40i, 10 + 40j) um from the south-west corner, 20 points a rail, each at least 5 um inside the outline (``signoff/idetx_rectangle.toml``, written by ``make rectangle-power-sources``). The grid inside is that of 2.0 and 2.1 with the feed straps' flanks on M7 for ``VDD`` and on M6 for ``VSS``.
+
+INTEGRATION_POWER
+
+Clock
+~~~~~
+
+``make integration-figures INTEGRATION_BUILD=build/rectangle`` gives the insertion from the clock ports, midway between early and late arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` mean
+     - skew
+     - register files
+     - ``ring_clk`` mean
+     - ``clk`` port load
+   * - SS
+     - 282.7 ps
+     - 34.3 ps
+     - 226.4 to 258.4 ps
+     - 126.0 ps
+     - 2.32 to 2.59 fF
+   * - TT
+     - 206.8 ps
+     - 27.2 ps
+     - 167.3 to 191.7 ps
+     - 89.2 ps
+     - 2.40 to 2.65 fF
+   * - FF
+     - 165.1 ps
+     - 27.0 ps
+     - 135.4 to 155.7 ps
+     - 68.5 ps
+     - 2.51 to 2.74 fF
+
+``clk`` arrives 13.9 ps earlier at SS than in 2.1 and about 32 ps earlier than in 1.0, and the timing models carry it. ``ring_clk`` arrives 24.7 ps later than in 2.1 at SS. The clock ports carry about 2.6 fF of the block's own wire and pins, against about 1 fF in 2.1.

@@ -538,7 +538,7 @@ The floorplan check holds the placed cells and macros to between 42% and 52.5% o
 Pins
 ~~~~
 
-Every signal port of 1.0 keeps its name, direction and width. The pins take three tracks (0.144 um) each on M4 along the west and east edges and on M5 along the south edge, as in 1.x, and ``rectangle/pins.tcl`` places them on the floorplan's grid. The spans below come from the first floorplan of the scripts.
+Every signal port of 1.0 keeps its name, direction and width. The pins take three tracks (0.144 um) each on M4 along the west and east edges and on M5 along the south edge, as in 1.x, and ``rectangle/pins.tcl`` places them on the floorplan's grid. The spans below are those of the released floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -565,26 +565,38 @@ Every signal port of 1.0 keeps its name, direction and width. The pins take thre
      - ``fc_*``, clocks, resets, test controls, ``scan_*``, ``ring_*``
      - 204
      - M5
-     - 128.59 to 162.92
-     - 128.59 to 179.36, east of the payload block
+     - 128.75 to 163.21
+     - 128.75 to 179.36, east of the payload block
 
-The payload block takes the west edge up to 67.39 um and the south edge to 127.59 um. The header row stands one channel (15.12 um) east of the west corner, so the west edge is free from the payload block to the north corner (105.8 um for the 93.6 um that ``tl_*`` needs). No supply strap runs on M4 at the west and east edges. On the south edge the M5 pairs every 2.7 um take 4.9 um of gaps, so 204 pins need 34.3 um of the 50.8 um free. The cipher's nets run straight across the abutment, so the integration notes give the order along each edge.
+The payload block takes the west edge up to 67.39 um and the south edge to 127.59 um. The header row stands one channel (15.12 um) east of the west corner, so the west edge is free from the payload block to the north corner (105.8 um for the 93.6 um that ``tl_*`` needs). No supply strap runs on M4 at the west and east edges. On the south edge the M5 pairs every 2.7 um take 5.1 um of gaps, so 204 pins need 34.5 um of the 50.6 um free. The cipher's nets run straight across the abutment, so the integration notes give the order along each edge.
 
 Macros and channels
 ~~~~~~~~~~~~~~~~~~~
 
 The data enters on the west edge, is written into the payload and header register files, and leaves on the east edge, so a 512-bit stage must cross the die. The payload block of 1.x (four columns of two face-to-face pairs, 127.59 x 67.39 um, pair pitch 31.914 um, pin channels 15.13 um) stands at the south-west corner, flush with both edges. Each 64-bit slice of a beat is written to, and read from, the two register files of one pair, so the write and read buses reach each pair's channel only. The three header pairs stand in one row on the north edge from 15.12 um to 110.80 um, posted, non-posted and completion from the west, with their pins on the channel sides. The channel between the payload block and the header row is 74.2 um high.
 
+Each pair keeps the pin columns of its two register files off the M5 tracks. A pin is 24 nm wide, and where an M5 track crosses it the router lands a via on the pin, whose M4 cover reaches into the supply stripe that the register file draws 48 nm behind each pin row. The trial routes left hundreds of spacing faults along every pin column that an M5 track crossed and none along the others (run record "Release 3.0 layout"). ``rectangle/macros.tcl`` therefore steps the mirrored macro of a pair west and the upright one east by whole sites until both columns are clear, and the next pair starts a spacing after the one before. Four upright macros of the payload block and three header macros moved by one to three sites, the payload block is 127.75 um wide and the header row ends at 110.91 um.
+
 Ingress and classification take the west side between the two macro groups, next to the ``tl_*`` pins and the write side of both groups. The arbiter, head registers and counters sit below the header row. The framer takes about 3,100 um2 of cells, or 5,500 um2 of rows at the placement density of 0.56, more than the 52.8 x 67.4 um east of the payload block, which also holds the south pins, the ring node and the credit registers. It is planned as a strip along the east edge from the south-east corner north, about 52.8 um wide and 120 um high, with its egress registers at the ``cph_*`` pins. The ring node (about 405 um2 of cells, 724 um2 of rows) and the credit registers take the south end of the strip behind their pins, so the framer's own rows run up to about 120 um, and the die east of the header row (x above 110.8 um) is free up to the north edge.
 
-The read bus runs from the pair channels (centres at x = 15.9 to 111.7 um, y = 33.7 um in the middle of the block) east to the framer. To the ``cph_data`` pins the mean distance is about 139 um (117 um to the east edge and 23 um along it), against about 115 um from the same channels to the nearest notch edge of the L. In 2.1 the read and egress buses carry 71 um of each bit's 115 um (36.5 mm of wire for 512 bits, 0.22 and 0.47 mW on 19.1 and 17.4 mm). If the 24 um a bit that the rectangle adds falls on them, they gain 12.3 mm, 34% more wire, which costs 0.23 mW at their mean rate (0.0189 mW/mm) and 0.33 mW at the egress bus's (0.027 mW/mm). The register files give read data 240 ps after ``rclk`` with the 10% derate of their typical view. The longest read wire runs about 235 um, from the upper pair of column 0 at (15.9, 33.8) um to the north-east corner of the framer strip. With 27 ps of uncertainty, 32 ps of setup, about 40 ps for the bank multiplexer and about 111 ps for 235 um of repeated wire at SS, a read path keeps about 459 ps of the 909 ps period. The egress registers drive their pins directly against the 320 ps output budget. Placement decides where the read registers fall. Moving the payload block east cannot shorten the crossing, because the write bus would grow by what the read bus loses, so the block stays at the south-west corner. The variant that placement judges against this floorplan spreads the ``cph_*`` pins over the whole east edge at six tracks (0.288 um), so that the egress registers and the framer's last stages can spread along the edge rather than crowd its south half. The two are compared at placement by wire length, the bus lengths, slack and congestion.
+The read bus runs from the pair channels (centres at x = 15.9 to 111.7 um, y = 33.7 um in the middle of the block) east to the framer. To the ``cph_data`` pins the mean distance is about 139 um (117 um to the east edge and 23 um along it), against about 115 um from the same channels to the nearest notch edge of the L. In 2.1 the read and egress buses carry 71 um of each bit's 115 um (36.5 mm of wire for 512 bits, 0.22 and 0.47 mW on 19.1 and 17.4 mm). If the 24 um a bit that the rectangle adds falls on them, they gain 12.3 mm, 34% more wire, which costs 0.23 mW at their mean rate (0.0189 mW/mm) and 0.33 mW at the egress bus's (0.027 mW/mm). The register files give read data 240 ps after ``rclk`` with the 10% derate of their typical view. The longest read wire runs about 235 um, from the upper pair of column 0 at (15.9, 33.8) um to the north-east corner of the framer strip. With 27 ps of uncertainty, 32 ps of setup, about 40 ps for the bank multiplexer and about 111 ps for 235 um of repeated wire at SS, a read path keeps about 459 ps of the 909 ps period. The egress registers drive their pins directly against the 320 ps output budget. Placement decides where the read registers fall. Moving the payload block east cannot shorten the crossing, because the write bus would grow by what the read bus loses. The first variant that placement judged against this floorplan spreads the ``cph_*`` pins over the whole east edge at six tracks (0.288 um), so that the egress registers and the framer's last stages can spread along the edge rather than crowd its south half (see Floorplan trials).
+
+Floorplan trials
+~~~~~~~~~~~~~~~~
+
+The trials after the review judged the floorplan at placement and global routing, and the run record "Release 3.0 layout" lists them with their commits. Spreading the ``cph_*`` pins over the whole east edge added 8.8 mm of egress wire at placement, and starting them above the payload block added 17.5 mm. A payload block at the south-east corner shortened the egress bus but added 39 mm of placed wire, and its route failed at the pin columns of the outer register files. A 2.7 um gap between the lower and upper pairs of the block did not clear the one-gcell overflow that it was made for. The released floorplan is the first one with the pin columns kept off the M5 tracks: 451,431 um of placed wire against 505,801 um in 2.1, the read and egress buses at 8.1 and 19.1 mm of placed wire against 8.2 and 16.1 mm.
+
+Routing
+~~~~~~~
+
+Global routing of every trial ended with an overflow of one to three tracks in a few gcells that lie over a register file at its pin column, where the macro leaves only M6 for routes that cross it. Routing every net again, repairing hold without moving cells and the row gap each left it, so detailed routing starts from it. A stage after detailed routing (``rectangle/detail_route_repair.tcl``) takes out the wires of the nets that the router left in violation and routes them again, up to three times, and the released layout ends with no violation.
 
 Supply and drop
 ~~~~~~~~~~~~~~~
 
 The second top feeds VDD at (10 + 40i, 30 + 40j) um and VSS at (30 + 40i, 10 + 40j) um from the die's south-west corner, each at least 5 um inside. That gives 20 points a rail (VDD five columns by four rows, VSS four by five), 790 um2 of die a point against 862 um2 in the L.
 
-``rectangle/pdn.tcl`` keeps the grid of 2.0 (M1 and M2 followpins, M5 pairs every 2.7 um, five pairs of 0.64 um straps every 40 um on M6 and M7, two flanks of each feed strap's own net on each side), with the pairs shifted so that a strap of each net runs through each of its feed points. The flanks change layer. In the L, VDD had no feed west of x = 40 um and took M6 flanks, and VSS none south of y = 40 um and took M7 flanks. In the rectangle VDD has no feed row within 30 um of the south edge and 25 um of the north edge, so it takes the M7 flanks, and VSS has no feed column within 30 um of the west and east edges, so it takes the M6 flanks. The grid takes 28.0% of the M6 tracks and 28.0% of the M7 tracks in each 40 um period (first floorplan).
+``rectangle/pdn.tcl`` keeps the grid of 2.0 (M1 and M2 followpins, M5 pairs every 2.7 um, five pairs of 0.64 um straps every 40 um on M6 and M7, two flanks of each feed strap's own net on each side), with the pairs shifted so that a strap of each net runs through each of its feed points. The flanks change layer. In the L, VDD had no feed west of x = 40 um and took M6 flanks, and VSS none south of y = 40 um and took M7 flanks. In the rectangle VDD has no feed row within 30 um of the south edge and 25 um of the north edge, so it takes the M7 flanks, and VSS has no feed column within 30 um of the west and east edges, so it takes the M6 flanks. The grid takes 28.0% of the M6 tracks and 28.0% of the M7 tracks in each 40 um period.
 
 2.1 dropped 2.41% on VSS and 2.14% on VDD at 65.75 mW from 19 points a rail. With 20 points and no part of the die farther than 30 um from its rail's nearest feed line (40 um in the L), the drop is expected at or below 2.29% and 2.03%. The top keeps the 26 mOhm a rail of 1.x, because its points carry no more current each than in the L. At 94 mA that takes 0.35%, and ``ir-share`` holds the sum to 3% at the measured current.
 
@@ -595,7 +607,7 @@ The flow settings are those of 2.1 (``rectangle/config.mk`` includes ``low_power
 
 The power goal has 0.55 mW in hand on 2.1. The largest risk is the clock tree: a 2.1 trial with the same 308 gates on another tree drew 66.85 mW. The trees are therefore judged against 2.1's at the clock tree stage, before routing, by the power split of both clock tree databases on placement parasitics (``make rectangle-cts-power``). Each netlist takes its activity from its own run of the workload in its release's bench, so that both rest on the same kind of activity and every pin of each layout has one. The judgement takes the whole design, not the tree groups alone, because the crossing may cost 0.23 to 0.33 mW on the buses (above). A database that draws more than 0.40 mW above 2.1's at that stage (the 0.55 mW in hand less 0.15 mW for the detailed route) does not go on to routing. The tree is then built again with the tree builder's options changed in this order, each a try of its own against 2.1's 246 buffers on the free-running part: the sink clustering (a smaller cluster and diameter), the buffer list (without BUFx12f), and the root buffer. After three tries the best database goes on, and a power goal that sign-off then misses stands in signoff/pending with its figure and cause. The rectangle is more compact than the L, so the rest of the wire is expected to shrink. The levers beyond the 2.1 settings are the hold margin by class (below) and the tree itself. In 2.1 the scan link hold buffers took 0.17 mW and 200 um2, which bounds what the margin can save.
 
-The recovery stage of 2.1 (downsizing and buffer removal after global routing's repair) changed no cell on any 2.1 layout. The 3.0 flow leaves it out. Its commands run once on the first 3.0 database after global routing, as a trial outside the flow, and the stage goes back into the flow only if it changes cells there. The run record gives the result. 2.1 keeps it as released.
+The recovery stage of 2.1 (downsizing and buffer removal after global routing's repair) changed no cell on any 2.1 layout. Its commands ran once on a 3.0 database after global routing, as a trial outside the flow, and resized 4,871 cells, so the stage stays in the 3.0 flow. It runs while the one-leaf links are set aside, before their own hold repair, so that its hold repair at 23.4 ps leaves them at their margin (run record "Release 3.0 layout"). 2.1 keeps it as released.
 
 Synthesis was weighed on the bench's workload, and the power goal is measured on the same run. ``make power-groups-random`` splits the power of 1.3, 2.1 and 3.0 by group on the activity of ``test=random +seed=1``, which synthesis never saw, and the run record gives it beside the workload's.
 

@@ -375,7 +375,7 @@ Open
 Release 3.0
 -----------
 
-Release 3.0 is the function of release 2.1 in a rectangular outline, 180.36 um wide and 175.23 um high (31,604 um2), for a second top whose cipher partition abuts the block's east edge instead of filling a notch. ``ID`` reads version 8'h06. Its level is ``idetx_rectangle``, and its sign-off configuration will be ``signoff/idetx_rectangle.toml``.
+Release 3.0 is the function of release 2.1 in a rectangular outline, 180.36 um wide and 175.23 um high (31,604 um2), for a second top whose cipher partition abuts the block's east edge instead of filling a notch. ``ID`` reads version 8'h06. Its level is ``idetx_rectangle``, with the sign-off configuration ``signoff/idetx_rectangle.toml``.
 
 Limits
 ~~~~~~
@@ -411,5 +411,30 @@ The die area is the rectangle, which holds the macros and the cells of 2.1 at 52
 
 State
 ~~~~~
+
+Release 3.0 is laid out from its own synthesis with the flow settings of 2.1 in the slot (``make rectangle-gds``), on the floorplan, pin plan and grid of the plan's section Release 3.0. ``signoff run signoff/idetx_rectangle.toml -j 8 --record`` on the layout of c0c4984 gave SIGNOFF PASS, 28 checks passed and every goal met (excerpt ``runs/excerpts/signoff_rectangle_c0c4984.txt``, run record "Release 3.0 layout"). No release run of the seven configurations has been made yet.
+
+Closed
+~~~~~~
+
+- The outline is the slot, 180.36 x 175.23 um, 31,604 um2 against the limit of 31,605 um2, at 49.8% utilization (own check ``l-utilization`` on the rectangle).
+- Every signal port of 1.0 is on its planned edge: ``tl_*`` west, all 600 ``cph_*`` east, the rest south (own check ``pin-edges``; the read-back of the views against the 1.0 port list).
+- The M7 feed points lie on the second top's lattice, 20 a rail, and the static drop is 1.55% on ``VDD`` and 1.45% on ``VSS``, 1.90% and 1.79% with the top's 26 mOhm a rail (``ir-share``). The grid takes 28.7% of the M6 and 28.8% of the M7 tracks.
+- Power 65.50 mW on the workload (goal 66.3 mW), cell area 9,399.6 um2 with the spares (goal 10,030 um2), setup +51.3 ps at func SS (goal +20 ps), hold +13.8 ps at FF (goal +10 ps).
+- Hold buffers 3,821 against 6,913 in 2.1 and 4,686 in 1.0, with the scan links within one leaf net repaired to 21.1 ps (plan, Hold margin by class).
+- The recovery stage of 2.1 changed cells on the 3.0 database and stays in its flow; the clock tree stage drew 0.13 mW less than 2.1's on the same method (``make rectangle-cts-power``).
+- The 3.0 RTL with its version set back is proved equal to the 1.3 RTL, and its bad variant is rejected; the routed netlist is proved equal to the 3.0 RTL, and its bad copy is rejected.
+- Views written and read back: 19 items pass (ports against 1.0, outline, feed points, timing models, SPEF, SDC, GDS), and the damaged copy fails.
+- CI takes the 3.0 bench and flow to placement with its floorplan check, equivalence and early sign-off: 30 checks in 754 s on a clean clone of 667f82b.
+
+Open
+~~~~
+
+- The release run of all seven configurations (``make signoff`` in lanes) has not been made. The lanes, the sign-off lock and the failure summary were tried in a dry mode only, so the 300-minute budget, the memory with a sign-off beside three flows, and the byte-for-byte rebuild of 1.0 to 2.1 under the new stamps are unproved.
+- Global routing leaves an overflow of 1 to 3 tracks in gcells over register files at their pin columns. Three attempts did not clear it, so detailed routing starts from it against the plan's rule, and the stage ``rectangle/detail_route_repair.tcl`` routes the nets of the remaining faults again. On the trials it closed the route in one or two passes, and on one (R) it diverged and left 39 faults.
+- The hold margin of the other classes stays at 23.4 ps, above what the near-margin falls would allow, because no trial layout with a lower margin and its sign-off was made.
+- Two mutants survive, the control one in ``u_classify.packet_has_data`` as in 2.1.
+- The RTL proof compares the version set back, as for 2.0 and 2.1.
+- The read bus and egress bus figures of the plan are estimates from placement; the routed figures are in the run record.
 
 Release 3.0 is in work and not signed off. Only its locked limits are committed. Its sources, sign-off configuration, make targets and layout are not yet in the repository, and no check has been run on it, so the README gives "not yet run" for every measured figure of 3.0. The IDETX interface specification, section Releases, does not list it yet.

@@ -386,3 +386,33 @@ Each row is one run of the flow. Figures are at SS with ideal clocks until the c
      - 0
      - 59,278 (578 spare and tie cells)
      - Release 2.1 layout
+   * - release 3.0, floorplan trials A to E (first floorplan, spread and raised east pins, row gap, block at the south-east corner)
+     - 1b364a6 to eed6a21, two with changes outside the repository
+     - placement, global route, or GDS with detailed route faults
+     - +28.8 to +40.9 at placement
+     - 0
+     - +21.1 at global route
+     - 1 to 3 at global route
+     - 1,348 and 1,698 where routed
+     - 50,087 to 50,263 placed
+     - Release 3.0 layout
+   * - release 3.0, pin columns off the M5 tracks, route repair, recovery, register file straps (F, G0, G5.4, R)
+     - ee1daf6 to d5ffd97
+     - GDS; sign-off power and drop on G0 (65.11 mW, 1.56%)
+     - +36.7 to +48.8 at global route
+     - 0
+     - +14.0 to +15.7 in the flow
+     - 1 to 3 at global route
+     - 0 on G0 and G5.4, 16 on F, 39 on R
+     - 55,217 to 55,717
+     - Release 3.0 layout
+   * - release 3.0, released layout, whole sign-off with --record
+     - c0c4984
+     - GDS, every sign-off check, own checks, views, equivalence
+     - +51.3
+     - 0
+     - +13.8
+     - 3 at global route
+     - 0
+     - 55,700 (561 spare and tie cells)
+     - Release 3.0 layout
