@@ -175,3 +175,8 @@ Failed and not checked
 - The register files count 1.5 mW each on every run, and their view is typical-only, so every figure here is an estimate.
 - The simulation has no delays, so no glitch power is counted, as in sign-off's simulation.
 - The netlist simulated is ``6_final.v`` and not sign-off's netlist, which it builds from the DEF. The pin activity stops unless every net and cell of the DEF is in the simulation (63,967 nets and 62,281 cells in 1.3, 60,914 and 59,300 in 2.1), and every pin of the split had an activity.
+
+Release 3.0
+-----------
+
+``make power-groups-random POWER_RELEASE=3.0`` on the layout of c0c4984 (DEF MD5 59bb30e1166c85b01e39ba678f1d6079) gives 54.04 mW on ``test=random +seed=1``: register files 35.85, clock trees 10.00, flop data 2.81, hold buffers 0.82, repair and port buffers 1.66 and logic 2.89 mW. Its synthesis was weighed on ``test=workload +seed=1`` as that of 2.1, and on the workload the release draws 65.50 mW (run record "Release 3.0 layout").

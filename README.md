@@ -46,7 +46,7 @@ Each column holds the figures of one release from the run in its first row, on t
 | coverage of lines, branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | sign-off |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 29, 19 | 29, 19 | 29, 19 | 30, 19 | 29, 18 | 30, 19 | 29, 19 | sign-off |
 | power on the workload at TT (mW) | goal of 2.1 and 3.0: 66.3 | 68.29 | 68.33 | 68.33 | 68.33 | 74.03 | 65.75 | 65.50 | sign-off |
-| power on `test=random +seed=1` at TT (mW) | none, recorded beside the workload's, on which synthesis of 2.1 and 3.0 was weighed | not run | not run | not run | 62.17 | not run | 54.31 | not yet run | `power-groups-random`, [run record](runs/power_random_traffic.rst) |
+| power on `test=random +seed=1` at TT (mW) | none, recorded beside the workload's, on which synthesis of 2.1 and 3.0 was weighed | not run | not run | not run | 62.17 | not run | 54.31 | 54.04 | `power-groups-random`, [run record](runs/power_random_traffic.rst) |
 | cell area (um2) | goal of 2.1 and 3.0: 10,030 | 10,138.9 | 10,161.0 | 10,237.1 | 10,237.1 | 10,254.9 | 9,612.1 | 9,399.6 | sign-off |
 
 Checks in code font are the project's own. The ECO goals, the masks of 1.3 and the spare islands are in the release note.
