@@ -244,7 +244,104 @@ The plan allowed 0.23 to 0.33 mW for a longer crossing. On the routed layout the
 
 Static drop with ideal sources at the 20 feed points a rail: 1.55% on ``VDD`` (10.9 mV) and 1.45% on ``VSS`` (10.1 mV), against 2.14% and 2.41% in 2.1 on 19 points. With the top's 26 mOhm a rail at 93.6 mA: 1.90% and 1.79% (``ir-share``).
 
-CLOCK_SLACK_TABLE
+Setup and hold of each clock at each corner and mode (``make clock-slack``, the project's timer on each release's sign-off parasitics), in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - clock
+     - 2.1 setup
+     - 2.1 hold
+     - 3.0 setup
+     - 3.0 hold
+   * - func
+     - SS
+     - ``clk``
+     - 48.5
+     - 38.0
+     - 51.3
+     - 44.3
+   * - func
+     - SS
+     - ``ring_clk``
+     - 1858.6
+     - 52.8
+     - 1734.2
+     - 59.5
+   * - func
+     - TT
+     - ``clk``
+     - 176.9
+     - 26.2
+     - 193.3
+     - 27.0
+   * - func
+     - TT
+     - ``ring_clk``
+     - 2230.3
+     - 31.9
+     - 2148.0
+     - 35.7
+   * - func
+     - FF
+     - ``clk``
+     - 225.4
+     - 12.6
+     - 248.3
+     - 11.6
+   * - func
+     - FF
+     - ``ring_clk``
+     - 2439.9
+     - 18.9
+     - 2372.5
+     - 20.4
+   * - shift
+     - SS
+     - ``clk``
+     - 7522.8
+     - 38.0
+     - 7668.8
+     - 44.3
+   * - shift
+     - SS
+     - ``ring_clk``
+     - 8929.5
+     - 64.2
+     - 7801.0
+     - 60.1
+   * - shift
+     - TT
+     - ``clk``
+     - 7674.7
+     - 30.8
+     - 7769.6
+     - 30.7
+   * - shift
+     - TT
+     - ``ring_clk``
+     - 9277.3
+     - 38.6
+     - 7860.4
+     - 35.7
+   * - shift
+     - FF
+     - ``clk``
+     - 7757.3
+     - 12.6
+     - 7823.0
+     - 15.5
+   * - shift
+     - FF
+     - ``ring_clk``
+     - 9469.6
+     - 22.3
+     - 7891.1
+     - 20.4
+
+The timer reads 11.6 ps at func FF for ``clk`` on an input port path (``u_classify.in_data[495]``), where sign-off reads +13.8 ps on the same parasitics; both lie above the +10 ps goal. Sign-off's own figures are in the excerpt.
 
 Power on ``test=random +seed=1``, a run that synthesis never weighed (``make power-groups-random POWER_RELEASE=3.0``, the method of the run record "Power on random traffic"), by group in mW at TT:
 
