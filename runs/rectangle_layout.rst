@@ -117,7 +117,7 @@ Global routing ended with an overflow of 1 to 3 on every trial, in gcells that l
 Recovery stage
 --------------
 
-2.1's recovery stage changed no cell on any 2.1 layout. Run once on the global route of G0 as a trial (a flow configuration outside the repository with ``low_power/recover.tcl`` after global routing), it resized 4,871 cells (1,408 up, 1,303 down, 2,160 to another threshold), removed none, and took the flow's power at SS with default activity from 204.3 to 202.9 mW, with setup from +39.1 to +34.9 ps. The stage therefore stays in the 3.0 flow (d5ffd97), run before the one-leaf hold repair so that its own hold repair leaves those links at their margin. On S it took the power at SS from 204.7 to 202.5 mW and setup from +76.4 to +35.2 ps.
+2.1's recovery stage changed no cell on any 2.1 layout. Run once on the global route of G0 as a trial (a flow configuration outside the repository with ``low_power/recover.tcl`` after global routing), it resized 4,871 cells (1,408 up, 1,303 down, 2,160 to another threshold), removed none, and took the flow's power at SS with default activity from 204.3 to 202.9 mW, with setup from +39.1 to +34.9 ps. The stage therefore stays in the 3.0 flow (d5ffd97), run before the one-leaf hold repair so that its own hold repair leaves those links at their margin. On S it resized 4,856 cells (1,744 up, 657 down, 2,455 to another threshold) and took the power at SS from 204.7 to 202.5 mW and setup from +76.4 to +35.2 ps.
 
 Clock tree stage
 ----------------
