@@ -568,7 +568,7 @@ Every signal port of 1.0 keeps its name, direction and width. The pins take thre
      - 128.75 to 163.21
      - 128.75 to 179.36, east of the payload block
 
-The payload block takes the west edge up to 67.39 um and the south edge to 127.59 um. The header row stands one channel (15.12 um) east of the west corner, so the west edge is free from the payload block to the north corner (105.8 um for the 93.6 um that ``tl_*`` needs). No supply strap runs on M4 at the west and east edges. On the south edge the M5 pairs every 2.7 um take 5.1 um of gaps, so 204 pins need 34.5 um of the 50.6 um free. The cipher's nets run straight across the abutment, so the integration notes give the order along each edge.
+The payload block takes the west edge up to 67.39 um and the south edge to 127.75 um. The header row stands one channel (15.12 um) east of the west corner, so the west edge is free from the payload block to the north corner (105.8 um for the 93.6 um that ``tl_*`` needs). No supply strap runs on M4 at the west and east edges. On the south edge the M5 pairs every 2.7 um take 5.1 um of gaps, so 204 pins need 34.5 um of the 50.6 um free. The cipher's nets run straight across the abutment, so the integration notes give the order along each edge.
 
 Macros and channels
 ~~~~~~~~~~~~~~~~~~~
@@ -614,7 +614,7 @@ Synthesis was weighed on the bench's workload, and the power goal is measured on
 Runs and time
 ~~~~~~~~~~~~~
 
-CI adds the flow of 3.0 through global placement with its floorplan check, equivalence and early sign-off, about 250 s after 2.1's figures. One after another the landing checks would take about 1,265 s, so they run in three lanes side by side at their pinned thread counts (four threads a flow): the stack and the checks on bad inputs first, then one lane with coverage, mutants and the benches, one with the flows of 1.0 and 2.0, and one with the flows of 2.1 and 3.0. The longest lane takes about 500 s.
+CI adds the flow of 3.0 through global placement with its floorplan check, equivalence and early sign-off, about 250 s after 2.1's figures. One after another the landing checks would take about 1,265 s, so after the stack, the checks on bad inputs and the register file view they run in three lanes side by side at their pinned thread counts (four threads a flow), each lane with the sources and build folders of its own levels: coverage, mutants and the benches of 1.1 to 2.1 with the 2.1 flow; the flows of 1.0 and 2.0 with the 2.0 bench; the 3.0 bench and flow. On a clean clone of 667f82b the 30 checks took 754 s.
 
 ``make signoff`` builds seven configurations. The release run of 2.1 took 225 minutes for six, about 150 of them in the six sign-off runs, which run one at a time because each takes up to 36 GB. The target runs four lanes side by side, one for each chain of levels: 2.0, 2.1, 3.0, and 1.0 with the ECOs 1.1 to 1.3, each of which starts from the routed layout before it. A lane builds a level and then runs its sign-off, own checks, proofs, hold buffers, views with their read-back and power splits, with flows at four threads and each sign-off at eight. The sign-offs of all lanes take turns under a lock, and of those whose layouts are ready, the first in the order 2.0, 2.1, 3.0, 1.0, 1.1, 1.2, 1.3 runs next. In the ECO lane each sign-off runs beside the checks of its level and the layout of the next, so the chain's sign-offs need not wait for that work. The views of 1.0 are written right after its layout, because the read-back of 2.0, 2.1 and 3.0 compares their abstracts with it. The stack, the register file view, the sources of 1.1 and 1.3 and the cell models are built once before the lanes, since several lanes read them, and the clock slack and the bad cases run after the lanes.
 
