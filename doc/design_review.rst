@@ -319,7 +319,7 @@ The budget review of release 3.0 (a derivative in a rectangular outline) found R
      - Synthesis was weighed on the workload that the power goal measures, so no figure shows the gain on other traffic.
      - minor
      - Power of 1.3, 2.1 and 3.0 split by group on ``test=random +seed=1`` as well.
-     - ``make power-groups-random``; run record "Power on other traffic"
+     - ``make power-groups-random``; run record "Power on random traffic"
    * - F2
      - The recovery stage of 2.1 changed no cell.
      - minor
