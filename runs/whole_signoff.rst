@@ -479,3 +479,15 @@ All six sign-offs gave SIGNOFF PASS, each with its locked limits and run record 
      - 2.41% (limit 2.6%)
 
 The clock slack of 1.2 to 2.1 equals the tables of the run records, the views of the six releases read back with 0 failures (the abstracts of 1.1 to 2.1 against 1.0's, those of 2.0 and 2.1 with their supply pins on the 1.0 feed points), the power of 1.3 by group added to 68.3349 mW, and all 31 bad cases were rejected. The run took 225 minutes and exited 0.
+
+Release 3.0
+-----------
+
+The first ``make signoff`` of the seven configurations ran from a fresh clone of commit 27e56fb with an empty ``HOME`` and the release bars, in the four lanes of ``scripts/signoff_lanes.sh``. Commits after 27e56fb change documents and records only. It was stopped after 70 minutes, because the disk of the machine filled while the build of the run, the working build and an older release build lay on it, and every step after that failed on "No space left on device". What it had done by then:
+
+- All seven layouts were built in 23 minutes, with the four flows side by side at four threads each. The final DEFs are byte for byte those of the recorded layouts: 1.0 a16f9a0b96cdca048023bb6d85d8e220, 1.1 1477e0ab07330e63d6b3bbd51100978c, 1.2 91c6fbb4d2c5b58f2a9a9b84c24ac6da, 1.3 f4f38d8b97016b75c344b5e858f1d677, 2.0 9805a92937c2955a93ba29d62ed7503f, 2.1 902d88e68f522684f5e639cabd124e04 and 3.0 59bb30e1166c85b01e39ba678f1d6079 (the layout of c0c4984).
+- The sign-offs of 1.0, 2.0 and 2.1 gave SIGNOFF PASS with the release bars and their records compared, 29 checks each, in 1,211, 1,203 and 1,185 s, one at a time under the lock.
+- The own checks, routed netlist proofs and view read-backs of 1.0 to 1.3 and of 2.0, the proof of the 2.0 RTL and the ECO stage checks of 1.1 to 1.3 passed while the sign-offs ran.
+- From 65 minutes on, the checks of 2.1, the sign-offs of 1.1 and 1.2 and the steps of 3.0 failed for want of disk space, not on their content.
+
+At 20 minutes a sign-off, seven take about 140 minutes after the 23 minutes of layouts, so a whole run is expected at about three hours. The disk space that a run needs (the run's build reached 26 GB after three sign-offs) is now freed before the run starts.
