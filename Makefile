@@ -164,9 +164,9 @@ SIGNOFF_LANE_2.0 := fast-gds signoff-run-idetx_fast own-checks-fast fast-equival
 SIGNOFF_LANE_2.1 := low-power-gds signoff-run-idetx_low_power own-checks-low-power low-power-equivalence-final \
 	equivalence-low-power-rtl low-power-hold-buffers power-groups POWER_RELEASE=2.1 power-groups-random POWER_RELEASE=2.1 \
 	low-power-views after:views-frozen check-views-low-power
-SIGNOFF_LANE_3.0 := rectangle-gds after:signoff-run-idetx_low_power rectangle-cts-power signoff-run-idetx_rectangle own-checks-rectangle rectangle-equivalence-final \
-	equivalence-rectangle-rtl rectangle-hold-buffers power-groups POWER_RELEASE=3.0 power-groups-random POWER_RELEASE=3.0 \
-	rectangle-views after:views-frozen check-views-rectangle
+SIGNOFF_LANE_3.0 := rectangle-gds after:signoff-run-idetx_low_power rectangle-cts-power signoff-run-idetx_rectangle rectangle-views \
+	own-checks-rectangle rectangle-equivalence-final equivalence-rectangle-rtl rectangle-hold-buffers power-groups POWER_RELEASE=3.0 \
+	power-groups-random POWER_RELEASE=3.0 after:views-frozen check-views-rectangle
 SIGNOFF_LANE_1.x := gds signoff-run-idetx& views-frozen read-views own-checks equivalence-final \
 	eco eco-except-check signoff-run-idetx_tee& own-checks-tee equivalence-final-tee views-tee check-views-tee \
 	spare spare-except-check signoff-run-idetx_spare& own-checks-spare equivalence-final-spare views-spare check-views-spare \

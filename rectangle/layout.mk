@@ -67,8 +67,8 @@ rectangle-picture:
 	@$(KLAYOUT_PYTHON) scripts/layout_picture.py --def $(RECTANGLE_RESULTS)/6_final.def --lef $(BUILD_LEFS) \
 		--commit $(LAYOUT_COMMIT) --output $(RECTANGLE_PICTURE)
 
-# The own checks of 3.0 read its patched RTL
-own-checks-rectangle own-checks-rectangle-bad: rectangle-sources
+# The own checks of 3.0 read its patched RTL and its abstract
+own-checks-rectangle own-checks-rectangle-bad: rectangle-sources rectangle-views
 
 # Supply feed points of 3.0 in its sign-off configuration, from the final DEF:
 # the second top's lattice, each point on its M7 strap and at least 5 um inside
