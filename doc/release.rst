@@ -412,7 +412,7 @@ The die area is the rectangle, which holds the macros and the cells of 2.1 at 52
 State
 ~~~~~
 
-Release 3.0 is laid out from its own synthesis with the flow settings of 2.1 in the slot (``make rectangle-gds``), on the floorplan, pin plan and grid of the plan's section Release 3.0. ``signoff run signoff/idetx_rectangle.toml -j 8 --record`` on the layout of c0c4984 gave SIGNOFF PASS, 28 checks passed and every goal met (excerpt ``runs/excerpts/signoff_rectangle_c0c4984.txt``, run record "Release 3.0 layout"). Its release run has not finished (see Open).
+Release 3.0 is laid out from its own synthesis with the flow settings of 2.1 in the slot (``make rectangle-gds``), on the floorplan, pin plan and grid of the plan's section Release 3.0. ``signoff run signoff/idetx_rectangle.toml -j 8 --record`` on the layout of c0c4984 gave SIGNOFF PASS, 28 checks passed and every goal met (excerpt ``runs/excerpts/signoff_rectangle_c0c4984.txt``, run record "Release 3.0 layout"). Its release run is not clean yet (see Open).
 
 Closed
 ~~~~~~
@@ -430,7 +430,7 @@ Closed
 Open
 ~~~~
 
-- No release run of all seven configurations (``make signoff`` in lanes) has finished. The first, on 27e56fb, rebuilt the seven layouts byte for byte in 23 minutes and gave SIGNOFF PASS for 1.0, 2.0 and 2.1 with the release bars, and then stopped when the machine's disk filled (run record "Whole sign-off from a clean checkout", section Release 3.0). The whole run's time and the sign-offs of 1.1 to 1.3 and 3.0 under the release bars are unproved.
+- The release run of 8539ad4 (``make signoff`` in lanes, release bars, empty ``HOME``) gave SIGNOFF PASS for all seven configurations and rebuilt every layout byte for byte, with the seven sign-offs done in 2 hours 37 minutes. One step failed, ``own-checks-rectangle``, whose abstract check ran before the lane wrote the 3.0 views (11 of 11 when run again; the order is mended since). Its clock slack and bad cases had not ended when it was recorded. A first run on 27e56fb stopped when the machine's disk filled (run record "Whole sign-off from a clean checkout", section Release 3.0).
 - Global routing leaves an overflow of 1 to 3 tracks in gcells over register files at their pin columns. Three attempts did not clear it, so detailed routing starts from it against the plan's rule, and the stage ``rectangle/detail_route_repair.tcl`` routes the nets of the remaining faults again. On the trials it closed the route in one or two passes, and on one (R) it diverged and left 39 faults.
 - The hold margin of the other classes stays at 23.4 ps, above what the near-margin falls would allow, because no trial layout with a lower margin and its sign-off was made.
 - Two mutants survive, the control one in ``u_classify.packet_has_data`` as in 2.1.

@@ -491,3 +491,9 @@ The first ``make signoff`` of the seven configurations ran from a fresh clone of
 - From 65 minutes on, the checks of 2.1, the sign-offs of 1.1 and 1.2 and the steps of 3.0 failed for want of disk space, not on their content.
 
 At 20 minutes a sign-off, seven take about 140 minutes after the 23 minutes of layouts, so a whole run is expected at about three hours. The disk space that a run needs (the run's build reached 26 GB after three sign-offs) is now freed before the run starts.
+
+A second ``make signoff`` ran from a fresh clone of commit 8539ad4 with an empty ``HOME`` and the release bars, from 19:51, with the disk space freed. Commits after 8539ad4 change documents and records, and the order of two steps in the 3.0 lane (below). All seven sign-offs gave SIGNOFF PASS with their records compared, one at a time under the lock: 1.0 in 1,237 s, 2.0 in 1,145 s, 2.1 in 1,315 s, 1.1 in 1,254 s, 3.0 in 1,277 s, 1.2 in 1,266 s and 1.3 in 1,742 s (29 checks for 1.0, 2.0, 2.1 and 3.0, 30 for 1.1 and 1.2, 31 for 1.3 with its fault caught). The seven final DEFs are byte for byte those of the first run and of the recorded layouts. The seven sign-offs ended 2 hours 37 minutes into the run.
+
+One step failed: ``own-checks-rectangle`` in the 3.0 lane gave 10 of 11, because its ``abstract`` check reads the 3.0 abstract, which the lane wrote only later (``make: *** No rule to make target 'build/rectangle/views/idetx.lef'``). Run again in the same build once the lane had written the views, it passed 11 of 11. The lane now writes the views first, and the own checks of 3.0 depend on them. Every other step of the four lanes passed: the own checks, the routed netlist proofs, the RTL proofs of 2.0, 2.1 and 3.0, hold buffers, the power splits of 1.3, 2.1 and 3.0 on the workload and on ``test=random +seed=1``, the clock tree stage of 3.0 (``rectangle-cts-power``), and the views of every release with their read-back.
+
+When this record was written, 2 hours 52 minutes into the run, the run was in its last steps after the lanes (the clock slack of 1.2 to 3.0, then the 37 bad cases), which the first run of 27e56fb and the runs of the earlier releases had not reached for 3.0; their result is not recorded here. The 3.0 bad cases were each seen to fail on their own when they were written.
