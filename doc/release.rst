@@ -430,7 +430,7 @@ Closed
 Open
 ~~~~
 
-- The release run of 8539ad4 (``make signoff`` in lanes, release bars, empty ``HOME``) gave SIGNOFF PASS for all seven configurations and rebuilt every layout byte for byte, with the seven sign-offs done in 2 hours 37 minutes. One step failed, ``own-checks-rectangle``, whose abstract check ran before the lane wrote the 3.0 views (11 of 11 when run again; the order is mended since). Its clock slack and bad cases had not ended when it was recorded. A first run on 27e56fb stopped when the machine's disk filled (run record "Whole sign-off from a clean checkout", section Release 3.0).
+- The release run of 8539ad4 (``make signoff`` in lanes, release bars, empty ``HOME``) gave SIGNOFF PASS for all seven configurations and rebuilt every layout byte for byte, with the seven sign-offs done in 2 hours 37 minutes. One step failed, ``own-checks-rectangle``, whose abstract check ran before the lane wrote the 3.0 views (11 of 11 when run again; the order is mended since). Its clock slack passed, and its bad cases had not ended when it was recorded. A first run on 27e56fb stopped when the machine's disk filled (run record "Whole sign-off from a clean checkout", section Release 3.0).
 - Global routing leaves an overflow of 1 to 3 tracks in gcells over register files at their pin columns. Three attempts did not clear it, so detailed routing starts from it against the plan's rule, and the stage ``rectangle/detail_route_repair.tcl`` routes the nets of the remaining faults again. On the trials it closed the route in one or two passes, and on one (R) it diverged and left 39 faults.
 - The hold margin of the other classes stays at 23.4 ps, above what the near-margin falls would allow, because no trial layout with a lower margin and its sign-off was made.
 - Two mutants survive, the control one in ``u_classify.packet_has_data`` as in 2.1.

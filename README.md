@@ -18,7 +18,7 @@ The routed layout at four streams (commit 16339fa, `make pictures`), with cells 
 | 2.1 | `idetx_low_power` | the 1.3 function at 1.1 GHz, laid out again for power and area | signed off | [release run of 0107095](runs/whole_signoff.rst#release-2-1) |
 | 3.0 | `idetx_rectangle` | the 2.1 function, ID 8'h06, in a 180.36 x 175.23 um rectangle whose east edge abuts the cipher of a second top | SIGNOFF PASS, also in the release run of 8539ad4; that run is not clean (one own check out of order, last steps unrecorded) | [record run of c0c4984](runs/rectangle_layout.rst), [release run of 8539ad4](runs/whole_signoff.rst#release-3-0) |
 
-A release run is `make signoff` with the release bars on a clean checkout. That of 0107095 rebuilt 1.0 to 2.1 byte for byte and gave SIGNOFF PASS for all six. The release run of 8539ad4 rebuilt all seven layouts byte for byte and gave SIGNOFF PASS with the release bars for all seven configurations in 2 hours 37 minutes, with one own check of 3.0 failed for a step order since mended; its clock slack and bad cases had not ended when the record was written ([record](runs/whole_signoff.rst#release-3-0)). The [release note](doc/release.rst) has a section on each release.
+A release run is `make signoff` with the release bars on a clean checkout. That of 0107095 rebuilt 1.0 to 2.1 byte for byte and gave SIGNOFF PASS for all six. The release run of 8539ad4 rebuilt all seven layouts byte for byte and gave SIGNOFF PASS with the release bars for all seven configurations in 2 hours 37 minutes, with one own check of 3.0 failed for a step order since mended; its clock slack passed, and its bad cases had not ended when the record was written ([record](runs/whole_signoff.rst#release-3-0)). The [release note](doc/release.rst) has a section on each release.
 
 ## Targets and results
 
@@ -81,4 +81,4 @@ The test command is `make ci`, which `.ci/run` calls. It runs 30 landing checks:
 - The spares of 1.2 could absorb about 113 of the 247 cells of a change the size of 1.1, 1.2 reads the ID of 1.1, and the 1.3 patch is written by hand ([Release 1.2](doc/release.rst#release-1-2), [Release 1.3](doc/release.rst#release-1-3)).
 - 2.0 passes the static drop with 0.02 points to spare and has no early clock tap for its port registers ([Release 2.0](doc/release.rst#release-2-0)).
 - 2.1 has 6,913 hold buffers against 4,686 in 1.0, and 0.55 mW to spare on its power goal ([Release 2.1](doc/release.rst#release-2-1)).
-- The release run of 8539ad4 gave SIGNOFF PASS for all seven configurations, but one own check of 3.0 failed in it (the abstract check ran before the lane wrote the views; 11 of 11 when run again), and its clock slack and bad cases had not ended when it was recorded, so 3.0 has no clean release run yet. Its global routes kept an overflow of 1 to 3 tracks at register file pin columns, and a repair stage after detailed routing closes the route ([Release 3.0](doc/release.rst#release-3-0)).
+- The release run of 8539ad4 gave SIGNOFF PASS for all seven configurations, but one own check of 3.0 failed in it (the abstract check ran before the lane wrote the views; 11 of 11 when run again), and its bad cases had not ended when it was recorded, so 3.0 has no clean release run yet. Its global routes kept an overflow of 1 to 3 tracks at register file pin columns, and a repair stage after detailed routing closes the route ([Release 3.0](doc/release.rst#release-3-0)).
