@@ -496,4 +496,4 @@ A second ``make signoff`` ran from a fresh clone of commit 8539ad4 with an empty
 
 One step failed: ``own-checks-rectangle`` in the 3.0 lane gave 10 of 11, because its ``abstract`` check reads the 3.0 abstract, which the lane wrote only later (``make: *** No rule to make target 'build/rectangle/views/idetx.lef'``). Run again in the same build once the lane had written the views, it passed 11 of 11. The lane now writes the views first, and the own checks of 3.0 depend on them. Every other step of the four lanes passed: the own checks, the routed netlist proofs, the RTL proofs of 2.0, 2.1 and 3.0, hold buffers, the power splits of 1.3, 2.1 and 3.0 on the workload and on ``test=random +seed=1``, the clock tree stage of 3.0 (``rectangle-cts-power``), and the views of every release with their read-back.
 
-The clock slack of 1.2 to 3.0 passed, 3 hours 18 minutes into the run, with the figures of 3.0 equal to the table of its run record. When this record was written, 3 hours 20 minutes into the run, the 37 bad cases after it were running, and the first of them had been rejected as they should; their end is not recorded here.
+The clock slack of 1.2 to 3.0 passed, 3 hours 18 minutes into the run, with the figures of 3.0 equal to the table of its run record. When this record was written, 3 hours 31 minutes into the run, 17 of the 37 bad cases after it had been rejected by their checks and none had failed; the other 20 were still running, and their end is not recorded here.
