@@ -9,8 +9,9 @@ RECTANGLE_DESIGN_JSON ?= rectangle/design.json
 .PHONY: rectangle-sources
 
 # Copies of the RTL and the testbench with the 1.1, 1.3 and 3.0 patches in that order.
-# The 3.0 patches change the version alone, so they take none of 2.1. A patch that
-# does not apply removes the stamp, and the next run copies the sources again.
+# The 3.0 patches set the version and mend the stream reconfiguration, the fc_init
+# under an open group and tl_ready in reset, with the bench's tests of them. A patch
+# that does not apply removes the stamp, and the next run copies the sources again.
 rectangle-sources: $(RECTANGLE_SRC)/patched.sha
 
 $(RECTANGLE_SRC)/patched.sha: $(ECO_PATCHES) $(REFUSED_PATCHES) $(RECTANGLE_PATCHES) $(wildcard rtl/*.sv tb/*.sv) FORCE
