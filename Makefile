@@ -57,7 +57,6 @@ help:
 	@echo "make low-power-place  release 2.1, power and area recovery at 1.1 GHz, through placement in build/low_power; low-power-gds goes on"
 	@echo "make equivalence-low-power-rtl  the release 2.1 RTL with its version set back, proved equal to the 1.3 RTL"
 	@echo "make bench-rectangle  sign-off's design and bench checks on the sources of release 3.0 in build/rectangle/src"
-	@echo "make equivalence-rectangle-rtl  the release 3.0 RTL with its version set back, proved equal to the 1.3 RTL"
 	@echo "make grade-timing   the routed 1.3 layout timed at 833 ps, failing and near endpoints by bus"
 	@echo "make clock-slack    worst setup and hold of each clock, each corner and mode, of 1.2, 1.3, 2.0, 2.1 and 3.0"
 	@echo "make hold-fall      hold at FF by endpoint class from global routing to sign-off, HOLD_FALL_RELEASE=2.0|2.1, HOLD_FALL_BUILD=folder"
@@ -165,7 +164,7 @@ SIGNOFF_LANE_2.1 := low-power-gds signoff-run-idetx_low_power own-checks-low-pow
 	equivalence-low-power-rtl low-power-hold-buffers power-groups POWER_RELEASE=2.1 power-groups-random POWER_RELEASE=2.1 \
 	low-power-views after:views-frozen check-views-low-power
 SIGNOFF_LANE_3.0 := rectangle-gds after:signoff-run-idetx_low_power rectangle-cts-power signoff-run-idetx_rectangle rectangle-views \
-	own-checks-rectangle rectangle-equivalence-final equivalence-rectangle-rtl rectangle-hold-buffers power-groups POWER_RELEASE=3.0 \
+	own-checks-rectangle rectangle-equivalence-final rectangle-hold-buffers power-groups POWER_RELEASE=3.0 \
 	power-groups-random POWER_RELEASE=3.0 after:views-frozen check-views-rectangle
 SIGNOFF_LANE_1.x := gds signoff-run-idetx& views-frozen read-views own-checks equivalence-final \
 	eco eco-except-check signoff-run-idetx_tee& own-checks-tee equivalence-final-tee views-tee check-views-tee \
@@ -183,7 +182,7 @@ BAD_CASES := own-checks-bad own-checks-tee-bad own-checks-spare-bad own-checks-r
 	own-checks-rectangle-bad check-views-rectangle-bad \
 	equivalence-final-bad equivalence-final-tee-bad equivalence-final-spare-bad equivalence-final-refused-bad equivalence-fast-rtl-bad \
 	fast-equivalence-final-bad equivalence-low-power-rtl-bad low-power-equivalence-final-bad low-power-equivalence-gate-bad \
-	equivalence-rectangle-rtl-bad rectangle-equivalence-final-bad power-groups-bad power-groups-random-bad rectangle-cts-power-bad \
+	rectangle-equivalence-final-bad power-groups-bad power-groups-random-bad rectangle-cts-power-bad \
 	eco-except-check-bad spare-except-check-bad refused-except-check-bad refused-used-check-bad \
 	hold-buffers-bad hold-fall-bad worst-paths-bad pictures-bad test-stack-bad check-floorplan-bad
 

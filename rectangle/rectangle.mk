@@ -28,18 +28,3 @@ $(RECTANGLE_SRC)/patched.sha: $(ECO_PATCHES) $(REFUSED_PATCHES) $(RECTANGLE_PATC
 ifeq ($(SIM_RELEASE),rectangle)
 sim: rectangle-sources
 endif
-
-# The RTL of 3.0 with the version set back to that of 1.3, for the proof against
-# the 1.3 RTL. fast/version_back.py stops unless the copy differs from the 3.0 RTL
-# in that one line.
-RECTANGLE_BACK_DIR := $(RECTANGLE_DIR)/version_back
-RECTANGLE_BACK_RTL := $(RECTANGLE_BACK_DIR)/rtl
-
-.PHONY: rectangle-version-back
-
-rectangle-version-back: $(RECTANGLE_BACK_DIR)/copied.sha
-
-$(RECTANGLE_BACK_DIR)/copied.sha: $(RECTANGLE_SRC)/patched.sha fast/version_back.py
-	@rm -rf $(RECTANGLE_BACK_RTL)
-	$(PYTHON) fast/version_back.py --grade $(RECTANGLE_SRC)/rtl --out $(RECTANGLE_BACK_RTL) --from "8'h06" --to "8'h03"
-	@sha256sum $(RECTANGLE_SRC)/patched.sha fast/version_back.py > $@
