@@ -1,7 +1,7 @@
 IDETX interface
 ===============
 
-IDETX takes TLPs from the transaction layer, queues them by selective IDE stream and sub-stream, picks them under PCIe ordering and link credit, and hands them to the cipher partition framed as IDE TLPs: an IDE prefix, the header, the payload, a PCRC and a reserved 96-bit MAC slot. This page gives everything that can be seen at the ports and in the registers. It describes release 1.3 and says where earlier releases, the 1.2 GHz grade of release 2.0 and release 2.1 differ (see Releases). It is the reference for the testbench and the reference model.
+IDETX takes TLPs from the transaction layer, queues them by selective IDE stream and sub-stream, picks them under PCIe ordering and link credit, and hands them to the cipher partition framed as IDE TLPs: an IDE prefix, the header, the payload, a PCRC and a reserved 96-bit MAC slot. This page gives everything that can be seen at the ports and in the registers. It describes release 3.0 and says where the earlier releases differ (see Releases). It is the reference for the testbench and the reference model.
 
 Parameters
 ----------
@@ -55,10 +55,10 @@ Clocks and resets
 
 Each reset is synchronized in its own clock by three flops. Call E1 the first rising edge of a clock at which its reset input is sampled high. The logic of that domain leaves reset after E3 and handles its inputs from E4 on.
 
-* Core reset. ``rst_n`` must be held low for at least 32 ``clk`` cycles while both clocks run. ``tl_ready`` falls within four ``clk`` edges of ``rst_n`` being sampled low, and stays low until E4. A TLP that was accepted before the reset took effect is lost, with everything queued. ``cph_valid`` is low from the fourth edge after ``rst_n`` is sampled low until the first beat after the reset. Credit updates are ignored until E4, and no TLP of a type leaves before an ``fc_init`` update of that type has been sampled after the reset. Every stream comes out of a core reset disabled, with its ``tee`` setting clear in the core, every invocation counter returns to 1 and forgets its load, and the core's sticky bits (``dropped`` and ``exhausted``) are cleared. The ring node sees the core reset, clears every stream enable in its registers, sets ``STATUS.core_reset_seen`` and sends every stream register to the core again (see Register ring for the edge at which it acts).
+* Core reset. ``rst_n`` must be held low for at least 32 ``clk`` cycles while both clocks run. The core logic takes its reset at every ``clk`` edge from the one after the edge that samples ``rst_n`` low through E3. ``tl_ready`` is low after the edge that samples ``rst_n`` low and rises after E4, so no beat transfers while the logic is in reset and the first beat can transfer at E5. A TLP that was accepted before the reset took effect is lost, with everything queued. ``cph_valid`` is low from the fourth edge after ``rst_n`` is sampled low until the first beat after the reset. Credit updates are ignored until E4, and no TLP of a type leaves before an ``fc_init`` update of that type has been sampled after the reset. Every stream comes out of a core reset disabled, with its ``tee`` setting clear in the core, every invocation counter returns to 1 and forgets its load, and the core's sticky bits (``dropped`` and ``exhausted``) are cleared. The ring node sees the core reset, clears every stream enable in its registers, sets ``STATUS.core_reset_seen`` and sends every stream register to the core again (see Register ring for the edge at which it acts).
 * Ring reset. ``ring_rst_n`` must be held low for at least 8 ``ring_clk`` cycles. While the ring logic is in reset, ``ring_out_valid`` is low and ring packets are neither consumed nor forwarded. The core keeps its configuration and keeps sending TLPs. After the ring reset the ring node sends its reset values (every stream disabled) to the core.
 * The two resets may be asserted together or in any order. Each must meet its own minimum length.
-* Test mode. With ``test_mode`` high and ``scan_en`` low, the three flops are bypassed and each reset input acts on its own domain directly. The logic of a domain is in reset at every rising edge of its clock at which its reset input is low, so ``tl_ready`` and ``cph_valid``, or ``ring_out_valid``, are low after each such edge. The logic handles its inputs from E1 on. Everything else is as in functional operation, the minimum lengths included. ``test_mode`` may change only while both reset inputs are high and at least three edges of each clock have passed since its E1, and such a change resets nothing.
+* Test mode. With ``test_mode`` high and ``scan_en`` low, the three flops are bypassed and each reset input acts on its own domain directly. The logic of a domain is in reset at every rising edge of its clock at which its reset input is low. ``tl_ready`` is low while ``rst_n`` is low and rises after E1, and ``cph_valid``, or ``ring_out_valid``, is low after each such edge. The logic handles its inputs from E1 on. Everything else is as in functional operation, the minimum lengths included. ``test_mode`` may change only while both reset inputs are high and at least three edges of each clock have passed since its E1, and such a change resets nothing.
 
 Transaction layer (``tl_``)
 ---------------------------
@@ -121,7 +121,7 @@ A beat transfers at a rising edge of ``clk`` where ``tl_valid`` is high and the 
 
 A TLP with data (Fmt bit 1 set) carries Length DW of payload, 1 to 128 DW (512 bytes at most), in ceil(Length/16) beats. A TLP without data is one beat, whose ``tl_data`` is ignored. DWs of the last beat beyond Length are ignored too. The first beat carries ``tl_sop`` and the last ``tl_eop``. The transaction layer must keep to these rules; the block's behaviour otherwise is not defined.
 
-The ``tl_ready`` bits come straight from flops and follow these rules, with room counted as `Queue room`_ gives it:
+The ``tl_ready`` bits come from flops, held low by a core reset as Clocks and resets gives, and follow these rules, with room counted as `Queue room`_ gives it:
 
 * A bit is high only when the next TLP of its sub-stream will fit whole, whatever its length.
 * When a beat with ``tl_sop`` transfers, the bit of its sub-stream stays high until its ``tl_eop`` beat has transferred. A bit never falls without a transfer of its sub-stream, except through a core reset.
@@ -209,7 +209,8 @@ An update is sampled at a ``clk`` edge where ``fc_valid`` is high. Limits are ab
 * Any other update sets both limits of the type. A field that is infinite ignores it. An update of a type that has not had ``fc_init`` is ignored.
 * A TLP costs 1 header credit and ceil(Length/4) data credits (none without data). The prefix, PCRC and MAC cost nothing.
 * A TLP may be sent when, for both fields, the field is infinite or its cost is at most (limit - consumed) mod 2^W. Its cost is added to the consumed counts when it is picked.
-* An update takes effect for picks two edges after the edge that sampled it. A TLP picked one edge after the edge that sampled an ``fc_init`` counts in the new consumed count.
+* An update takes effect for picks two edges after the edge that sampled it. A TLP picked one edge after the edge that sampled an ``fc_init`` counts in the new consumed count, unless a group of its type is open then.
+* An ``fc_init`` sampled while a group of its type is open waits until the group's next TLP is picked. That TLP closes the group and is judged and counted under the credit in force before the ``fc_init``, which is applied at the next edge. A plain update of the type that is sampled while the ``fc_init`` waits replaces its limits, and the ``fc_init`` keeps its scales and infinite fields.
 * A TLP picked while an ``fc_init`` of its type waits to be applied closes its group, because the new limit may not cover the next TLP. An open group therefore never waits for credit.
 
 Cipher interface (``cph_``)
@@ -284,7 +285,7 @@ Every TLP starts at DW 0 of a beat. Its DWs follow in this order, packed without
 4. The PCRC, for an IDE TLP with data whose stream has ``pcrc_enable`` set.
 5. The MAC slot, 3 DW of zeros, on the last TLP of an aggregation group. If it would start after DW 13 of a beat, the rest of that beat is zero and the slot takes DW 0 to 2 of one more beat.
 
-DWs after the last valid DW of a beat are zero. ``cph_last_dw`` gives the last valid DW: 15 on a full beat, and on the last beat the PCRC, the last payload or header DW, or the last MAC DW.
+DWs after the last valid DW of a beat are zero. ``cph_last_dw`` gives the last valid DW: 15 on a full beat, on the last beat the PCRC, the last payload or header DW, or the last MAC DW, and on a beat whose rest is zero because the MAC slot moved to the next beat the last DW before the zeros (13 or 14).
 
 The IDE prefix:
 
@@ -327,9 +328,9 @@ An aggregation group is a run of IDE TLPs of one stream and one sub-stream that 
 
 When no group is open, the next TLP is taken round robin among the sub-streams whose first TLP may leave: after a TLP (or a discard) of sub-stream s, the search starts at s+1, and it starts at posted after a core reset. A sub-stream whose first TLP may leave therefore waits at most two picks, or two groups.
 
-For the close rule, a TLP counts as present in its queue from the fifth edge after its first beat transferred. The block holds at most 24 picked TLPs whose last beat has not yet left.
+For the close rule, a TLP counts as present in its queue from the third edge after its first beat transferred. The block holds at most 24 picked TLPs whose last beat has not yet left.
 
-An IDE TLP whose stream has been disabled, or whose invocation counter is exhausted, is discarded when it reaches the head of its queue, without credit. It sets its stream's ``dropped`` bit, and a discard caused by an exhausted counter also sets the stream's ``exhausted`` bit.
+An IDE TLP whose stream is disabled in the core when the TLP reaches the head of its queue, or whose invocation counter is exhausted, is discarded there, without credit. It sets its stream's ``dropped`` bit, and a discard caused by an exhausted counter also sets the stream's ``exhausted`` bit. TLPs of a disabled stream that are still queued when it is enabled again leave under the new settings.
 
 Latency and throughput
 ----------------------
@@ -341,7 +342,7 @@ Invocation counters
 
 Each stream has one 64-bit invocation counter for each sub-stream. Every TLP of a group carries the counter's value in ``cph_counter``, and the counter advances by one after the group's last TLP is picked.
 
-* Enabling a stream sets its three counters to 1. A counter loaded through ``CNT_LOAD`` since the stream was last disabled starts from its loaded value instead, once. The next disable clears that exception.
+* Enabling a stream, a write that sets the enable of a stream whose active setting is disabled, sets its three counters to 1. A write that keeps the enable set leaves the counters running, so a key change takes a disable and then an enable. A counter loaded through ``CNT_LOAD`` since the stream was last disabled starts from its loaded value instead, once. The next disable, a write that clears the enable of a stream whose active setting is enabled, clears that exception, so the reset values that the ring node sends to a stream that is already disabled keep its load.
 * A core reset returns every counter to 1 and forgets its load, so a snapshot taken after it reads 1 until the counter is loaded or advances.
 * A load is taken only while the core's active setting of the stream is disabled. A load of an enabled stream is ignored, and so is a load that arrives while a disable waits behind an open group.
 * A load and an advance of one counter at the same edge: the load wins.
@@ -452,7 +453,7 @@ Every register resets to 0 with the ring reset. Unused bits read 0 and ignore wr
 
 Reads of ``CNT_LO``, ``CNT_HI`` and ``CORE_STATUS`` answer status 1 while ``STATUS.core_in_reset`` reads 1, and otherwise status 3 (data 0) from a ``CNT_SELECT`` write until the snapshot has arrived. A snapshot is one consistent copy of the 64-bit counter, taken between two advances. A ring reset clears the snapshot and ``CORE_STATUS``, and a snapshot on its way is lost.
 
-Writes that the core must see (``STREAM_CFG``, ``CNT_SELECT``, ``CNT_LOAD``, ``CONTROL`` with bit 0 set) wait in a queue of 8 and are sent to the core one at a time, in the order written. ``STATUS.busy`` is set while any is pending. A write leaves the queue when the ring node starts to send it to the core, so a load waits in the queue until then. Such a write that finds the queue full answers status 3 and has no effect, and so does a write of ``CNT_LOAD_LO`` or ``CNT_LOAD_HI`` while a load waits in the queue. ``CNT_SELECT`` or ``CNT_LOAD`` naming a stream at or above ``NUM_STREAMS``, or sub-stream 3, answers status 2, also when the queue is full. A stream's new settings take effect in the core at the stream's next group boundary, never inside a group. A write that repeats a register's value is still sent.
+Writes that the core must see (``STREAM_CFG``, ``CNT_SELECT``, ``CNT_LOAD``, ``CONTROL`` with bit 0 set) wait in a queue of 8 and are sent to the core one at a time, in the order written. ``STATUS.busy`` is set while any is pending. Once a read returns ``busy`` 0, the core holds every write answered before that read, and a stream's new settings are in force unless a group of the stream is open. A write leaves the queue when the ring node starts to send it to the core, so a load waits in the queue until then. Such a write that finds the queue full answers status 3 and has no effect, and so does a write of ``CNT_LOAD_LO`` or ``CNT_LOAD_HI`` while a load waits in the queue. ``CNT_SELECT`` or ``CNT_LOAD`` naming a stream at or above ``NUM_STREAMS``, or sub-stream 3, answers status 2, also when the queue is full. A stream's new settings take effect in the core at the stream's next group boundary, never inside a group. When a disable and a later write of the same stream both wait for that boundary, the disable takes effect at the edge that picks the group's last TLP and the later write at the next edge, so an IDE TLP of the stream picked at that next edge is discarded and an enable among the later writes sets the counters to 1. A write that repeats a register's value is still sent.
 
 Refused writes
 ~~~~~~~~~~~~~~
@@ -474,9 +475,9 @@ After a core reset the bit needs no special case. Writes taken while the ring no
 The ring node and a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The core logic is in reset from the ``clk`` edge that samples ``rst_n`` low until E3 of that reset (in test mode, while ``rst_n`` is low). The ring node samples this state through two ``ring_clk`` flops, so ``STATUS.core_in_reset`` shows the state at the second ``ring_clk`` edge before the edge that answers the read. A change that meets a ``ring_clk`` edge may be seen at that edge or one edge later.
+The core is in reset from the ``clk`` edge that samples ``rst_n`` low until E3 of that reset (in test mode, while ``rst_n`` is low), and its logic takes the reset at the edges that Clocks and resets gives. The ring node samples this state through two ``ring_clk`` flops, so ``STATUS.core_in_reset`` shows the state at the second ``ring_clk`` edge before the edge that answers the read. A change that meets a ``ring_clk`` edge may be seen at that edge or one edge later.
 
-The ring node acts on a core reset at the first edge where ``core_in_reset`` would read 1, if its own logic is out of reset then. At that edge it clears every stream enable in its registers, empties the write queue, the write taken at that edge included, sets ``STATUS.core_reset_seen`` and queues every stream register to be sent with its enable clear. So a ``CNT_LOAD`` or ``CONTROL`` write taken up to that edge is lost, and a load that had already reached the core is undone by the reset. Writes taken after that edge wait while the core is in reset and are sent after the stream registers, so a stream register write keeps its enable and a ``CNT_LOAD`` is taken by the core. A ``CNT_SELECT`` whose snapshot has not arrived by that edge is sent again after the stream registers, so the snapshot then holds the counter as the reset left it, with ``CORE_STATUS`` of after the reset.
+The ring node acts on a core reset at the first edge where ``core_in_reset`` would read 1, if its own logic is out of reset then. At that edge it clears every stream enable in its registers, empties the write queue, the write taken at that edge included, sets ``STATUS.core_reset_seen`` and queues every stream register to be sent with its enable clear. These stream registers, and those sent after a ring reset, take no place in the queue of 8 and go before it. So a ``CNT_LOAD`` or ``CONTROL`` write taken up to that edge is lost, and a load that had already reached the core is undone by the reset. Writes taken after that edge wait while the core is in reset and are sent after the stream registers, so a stream register write keeps its enable and a ``CNT_LOAD`` is taken by the core. A ``CNT_SELECT`` whose snapshot has not arrived by that edge is sent again after the stream registers, so the snapshot then holds the counter as the reset left it, with ``CORE_STATUS`` of after the reset.
 
 In functional operation, a core reset that is still in progress at E2 of a ring reset is acted on at E4 of the ring reset, when the ring logic handles its inputs again. After both resets together, ``core_reset_seen`` therefore reads 1 when E3 of the core reset comes after E2 of the ring reset, and 0 when it comes before, until software clears it.
 
@@ -493,9 +494,15 @@ When two requests meet
    * - ``fc_init`` applied at the edge of a pick
      - the pick's cost is counted in the new consumed count
    * - ``STREAM_CFG`` write while the stream has an open group
-     - applied after the group's last TLP is picked
+     - applied at the edge that picks the group's last TLP
+   * - disable and a later ``STREAM_CFG`` write of the stream, both behind an open group
+     - the disable at the edge that picks the group's last TLP, the later write at the next edge
    * - stream disabled while its TLPs are queued
-     - they are discarded at the head of their queue, after an open group closes
+     - a TLP that reaches the head of its queue while the core holds the stream disabled is discarded there, after an open group closes; TLPs still queued at the next enable leave under its settings
+   * - ``fc_init`` sampled while a group of its type is open
+     - waits until the group's next TLP is picked, which closes the group and counts under the earlier credit
+   * - plain update sampled while an ``fc_init`` of its type waits
+     - its limits replace those of the ``fc_init``, which keeps its scales and infinite fields
    * - ``CNT_SELECT`` snapshot during an advance
      - the order is free: the snapshot holds the value before or after the advance
    * - ``CNT_LOAD`` of an enabled stream
@@ -534,7 +541,7 @@ Releases
 
 Release 1.1 adds one stream setting, ``tee``, and changes nothing else at the ports. You set it in bit 9 of ``STREAM_CFG[s]``, where it reads back as written and returns to 0 with the ring reset. It travels to the core with the other fields of the register and, like K, takes effect at the stream's next group boundary. Every IDE TLP of stream s then carries the core's active ``tee`` of the stream in bit 21 (T) of its prefix, so all TLPs of one group carry the same T. A core reset clears the active copy together with the enable, and the stream register that the ring node sends again after the reset carries the ``tee`` bit held in the ring node.
 
-Release 1.2 changes nothing at the ports or in the registers. Release 1.3 adds ``STATUS.write_refused`` (see Refused writes), and changes nothing else. Release 2.0 is the function of 1.3 with ``clk`` at 1.2 GHz (833 ps). Its ``ID`` reads version 8'h04, and nothing else differs at the ports or in the registers, cycle for cycle. Release 2.1 is the function of 1.3 at 1.1 GHz, laid out again for lower power. Its ``ID`` reads version 8'h05, and nothing else differs, cycle for cycle. Release 3.0 is the function of 2.1 in a rectangular outline for a second top. Its ``ID`` reads version 8'h06, and nothing else differs at the ports or in the registers, cycle for cycle. The pin positions are new (IDETX integration notes, section Release 3.0).
+Release 1.2 changes nothing at the ports or in the registers. Release 1.3 adds ``STATUS.write_refused`` (see Refused writes), and changes nothing else. Release 2.0 is the function of 1.3 with ``clk`` at 1.2 GHz (833 ps). Its ``ID`` reads version 8'h04, and nothing else differs at the ports or in the registers, cycle for cycle. Release 2.1 is the function of 1.3 at 1.1 GHz, laid out again for lower power. Its ``ID`` reads version 8'h05, and nothing else differs, cycle for cycle. Release 3.0 is the function of 2.1 in a rectangular outline for a second top, with three mends that releases 1.0 to 2.1 lack: a disable that waits behind an open group with a later write of its stream, an ``fc_init`` sampled while a group of its type is open, and ``tl_ready`` at the first edge at which the core logic is in reset. This page describes the mended behaviour, and the table gives the earlier one. Its ``ID`` reads version 8'h06, and nothing else differs at the ports or in the registers. The pin positions are new (IDETX integration notes, section Release 3.0).
 
 .. list-table::
    :header-rows: 1
@@ -581,3 +588,24 @@ Release 1.2 changes nothing at the ports or in the registers. Release 1.3 adds `
      - ``write_refused``, sticky, W1C
      - ``write_refused``, sticky, W1C
      - ``write_refused``, sticky, W1C
+   * - disable and a later write of the stream, both behind an open group
+     - the later write replaces the disable, so the counters go on under the new settings
+     - as 1.0
+     - as 1.0
+     - as 1.0
+     - as 1.0
+     - the disable for one edge, then the later write
+   * - ``fc_init`` sampled while a group of its type is open
+     - applied at once, so the group can wait for credit with every other queue held
+     - as 1.0
+     - as 1.0
+     - as 1.0
+     - as 1.0
+     - waits for the group's next pick, which closes the group
+   * - ``tl_ready`` at the first edge at which the core logic is in reset
+     - high for that edge (the edge after the one that samples ``rst_n`` low, or in test mode that edge itself)
+     - as 1.0
+     - as 1.0
+     - as 1.0
+     - as 1.0
+     - low

@@ -88,6 +88,8 @@ Open
      - The reset sweeps cross one register write at a time with ``test_mode`` low, group closes under finite credit are judged in directed cases only, and traffic that breaks the interface rules is not sent (the testbench guide, section Not checked).
    * - no test patterns
      - The chains are stitched and shifted, but no ATPG has been run and no pattern set is delivered.
+   * - three function defects, mended in release 3.0
+     - A disable and a later write of one stream that both wait behind an open group lose the disable, so the counters go on under the new key set. An ``fc_init`` applied while an open group waits for its next pick can leave the group waiting for credit, with every other queue held behind it. ``tl_ready`` is high for one edge at which the core logic is already in reset (the edge after the one that samples ``rst_n`` low, or in test mode that edge itself), so a beat offered there is lost. The IDETX interface specification, section Releases, gives the behaviour of each release.
 
 Release 1.1
 -----------
@@ -291,6 +293,8 @@ Open
      - Its proof against the 1.3 RTL gave no verdict in 955 s, and the layout closed without it.
    * - the proof of the grade's RTL compares the version set back
      - With version 8'h04 the proof gave no verdict in 1,200 s, because the difference shows only in the ring node's read data, where the search finds no trace. A copy with the version set back is proved instead, and a script stops unless that one line differs.
+   * - the three function defects of 1.0
+     - The grade has the 1.3 function, so it carries them (release 1.0, Open). They are mended in release 3.0.
 
 Release 2.1
 -----------
@@ -369,6 +373,8 @@ Open
      - ``u_classify.packet_has_data`` stuck at 1 in the logic of ``beat_has_data``, as drawn for 2.1's RTL. The testbench defines the function and is not changed for a release.
    * - the proof of the 2.1 RTL compares the version set back
      - As for 2.0, the difference shows only in the ring node's read data, where the search finds no trace.
+   * - the three function defects of 1.0
+     - Release 2.1 has the 1.3 function, so it carries them (release 1.0, Open). They are mended in release 3.0.
    * - the plan's lever figures came from trial layouts
      - The trials were made before the plan was written and read; the plan took its figures from them, and the release is the best trial.
 
@@ -436,5 +442,3 @@ Open
 - Two mutants survive, the control one in ``u_classify.packet_has_data`` as in 2.1.
 - The RTL proof compares the version set back, as for 2.0 and 2.1.
 - The read bus and egress bus figures of the plan are estimates from placement; the routed figures are in the run record.
-
-Release 3.0 is in work and not signed off. Only its locked limits are committed. Its sources, sign-off configuration, make targets and layout are not yet in the repository, and no check has been run on it, so the README gives "not yet run" for every measured figure of 3.0. The IDETX interface specification, section Releases, does not list it yet.
