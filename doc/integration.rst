@@ -479,7 +479,7 @@ Repair took delay cells (HB1xp67 and larger) for 710 input and 591 output port b
 Release 3.0
 -----------
 
-Release 3.0 is the function of 2.1 in the slot of a second top, and reads ID version 8'h06 (the IDETX interface specification, section Releases). The outline is a rectangle 180.36 um wide and 175.23 um high, 3,340 sites by 649 rows, with no notch: the cipher partition abuts the whole east edge. Every signal port of 1.0 keeps its name, direction and width, at new positions. ``make rectangle-views`` writes the views to ``build/rectangle/views`` under the names of the 1.0 views, and ``make check-views-rectangle`` reads them back against the port list of the 1.0 abstract, the outline and the feed points. The constraints are those of 1.x.
+Release 3.0 is the function of 2.1 with three mends in the slot of a second top, and reads ID version 8'h06 (the IDETX interface specification, section Releases). One mend reaches the ports: ``tl_ready`` is low at every edge at which the core logic is in reset, so in test mode ``rst_n`` reaches it through the reset bypass, a path from input to output that the shift constraints bound by their 10 ns limits on ``rst_n`` and ``tl_ready``. The outline is a rectangle 180.36 um wide and 175.23 um high, 3,340 sites by 649 rows, with no notch: the cipher partition abuts the whole east edge. Every signal port of 1.0 keeps its name, direction and width, at new positions. ``make rectangle-views`` writes the views to ``build/rectangle/views`` under the names of the 1.0 views, and ``make check-views-rectangle`` reads them back against the port list of the 1.0 abstract, the outline and the feed points. The constraints are those of 1.x.
 
 Pins
 ~~~~
