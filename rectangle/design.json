@@ -62,7 +62,7 @@
       "+test=reset_sweep",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=tee,refused"
+      "+test=tee,refused,reset_ready"
     ]
   },
   "spec": "doc/interface.rst",
