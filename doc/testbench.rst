@@ -432,3 +432,83 @@ You run one test of the 2.0 bench with ``make sim SIM_DESIGN=fast/design.json TE
      - 30 of 30 caught, and 19 of 20 in control logic
 
 The surviving control mutant is the one of release 1.0, the data flag of later beats (``u_classify.packet_has_data`` stuck at 1), which no legal traffic reaches (see Not checked).
+
+Release 3.0
+-----------
+
+Release 3.0 mends three functions of the core and reports version 8'h06 in ``ID``. Its bench is the release 1.3 bench with ``rectangle/bench.patch``, which ``make rectangle-sources`` applies after the 1.1 and 1.3 patches to copies in ``build/rectangle/src``. You run one test with ``make sim SIM_RELEASE=rectangle TEST=NAME``, and ``make bench-rectangle`` runs sign-off's design and bench checks on it.
+
+The bench judges the mended functions by these rules:
+
+* A stream setting written while a group of the stream is open is applied at the edge that picks the group's last TLP. When a disable and a later write of the stream both wait, the disable is applied at that edge and the later write at the next, so the disable is in force for exactly one pick edge. An IDE TLP of the stream picked there is discarded without credit and sets the stream's ``dropped`` bit. The enable that follows sets the counters to 1, and a ``CNT_LOAD`` between the two is ignored, because the core's active setting is still enabled when it arrives.
+* An ``fc_init`` sampled while a group of its type is open waits until the group's next TLP is picked. That pick closes the group with M set and is judged and counted on the credit in force before the ``fc_init``, which is applied at the edge after it. A plain update of the type sampled meanwhile replaces its limits, and the ``fc_init`` keeps its scales and infinite fields. An open group therefore never waits for credit.
+* In functional operation the core logic takes its reset at every ``clk`` edge from the one after the edge that samples ``rst_n`` low (S) through E3. ``tl_ready`` is low after S, stays low at E4 and is high after E4, so the first beat can transfer at E5. In test mode the logic takes its reset at every edge at which ``rst_n`` is low, ``tl_ready`` is low while ``rst_n`` is low and at E1, and it is high after E1. No beat transfers at an edge at which the logic is in reset.
+
+Changes to the model and the scoreboard
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The ``tl_ready`` rule of the release 1.0 scoreboard, low from the fourth edge after ``rst_n`` is sampled low until E3, is replaced by the rule above in both modes. A monitor at the rising edge of ``clk`` judges the value that each edge samples, because in test mode ``rst_n`` gates the bits directly and the falling-edge checks see them only after the edge. With the queues empty after a reset, every bit must be high after E4, or after E1 in test mode.
+* A new group under an enabled setting written directly after a disable must carry the restart value, also when both writes met an open group. The model used to accept the old count as well. A disable of an enabled stream also ends a pending load, so the restart value is then 1.
+* The model keeps the credit of each type that was in force before its last ``fc_init``. A TLP queued before the ``fc_init`` may be judged and counted on it, at most 25 TLPs of the type (the 24 picked TLPs that the block may hold and the one that closes an open group), and only ahead of the first TLP that needs the new credit. Such a TLP is not counted in the new consumed count and is not held to the full-group rule. A directed case may lower the 25.
+* A TLP that a later TLP of its sub-stream passed at the egress was certainly discarded, so it now sets a bit that ``CORE_STATUS`` must show.
+* Each TLP keeps the prefix and the counter it left with, for the runs to judge.
+
+The new runs
+~~~~~~~~~~~~
+
+Sign-off takes at most twelve runs, so ``rectangle/design.json`` runs the three after ``tee`` and ``refused`` as ``+test=tee,refused,group_restart,group_credit,reset_ready``. The list ends at 30 us, about 33,000 ``clk`` cycles of the watchdog's 400,000. Each run starts with both resets at their minimum length and an ``fc_init`` of each type with zero limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - run
+     - what it drives
+     - what must follow
+   * - ``test=group_restart``
+     - Stream 0 at level 8 on every sub-stream with K 0 and Stream ID 8'h07. With the cipher stalled, 4 one-beat messages and then 12 one-beat IDE messages of stream 0 on consecutive edges, so that the block picks the messages and the first four IDE messages and stops with the group open. 100 cycles later ``STREAM_CFG[0]`` is written with the enable clear and then with the enable, K 1 and Stream ID 8'h15, and the cipher resumes 100 cycles after ``STATUS.busy`` reads clear. The second pass writes ``CNT_LOAD`` of the posted counter between the two.
+     - IDE messages 1 to 8 leave as one group with prefix 32'h93000007, M on the 8th and counter 1. Only the 9th may be discarded, and ``CORE_STATUS`` bit 0 is set exactly when it was. The rest leave as one group with prefix 32'h93400015, M on the 12th and counter 1, and the posted counter of stream 0 then reads 2.
+   * - ``test=group_credit``
+     - Stream 0 at non-posted level 8 and level 1 elsewhere. With the cipher stalled, 6 one-beat messages and then 6 IDE DMWr requests of 16 DW (four data credits each) on consecutive edges, so that the block picks the messages and two requests and stops with the group open. 100 cycles later an ``fc_init`` of non-posted with header limit 10, data limit 1 and both scales 0. The run tells the model that only the closing request may still use the credit before it. 50 cycles later a non-IDE MWr of 8 DW, and 20 cycles after that the cipher resumes. A second pass sends the ``fc_init`` with data limit 0.
+     - Requests 1 and 2 leave without M, request 3 with M, and the MWr leaves. With data limit 1, requests 4 to 6 stay for 400 cycles, and the credit check holds them to the new limit from zero consumed. With data limit 0 they leave as one group with M on the 6th.
+   * - ``test=reset_ready``
+     - A one-beat posted message offered at every edge with the cipher taking every beat, through a core reset of 32 cycles and on past it, first in functional operation and then in test mode (``test_mode`` high, ``scan_en`` low).
+     - The scoreboard's rule at every edge of the reset. The last beat before the reset enters at the edge before S, and the first after it at E5, or at E2 in test mode.
+
+Results
+~~~~~~~
+
+The runs were made on commit c98c629 with the mended RTL and with the RTL before the mends (``rectangle/rtl.patch`` of 6b96c10's parent, which changes the version alone), in the four-state simulator with ``make sim SIM_RELEASE=rectangle TEST=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - run
+     - RTL before the mends
+     - mended RTL
+   * - ``test=group_restart``
+     - BENCH FAIL: the 9th to 12th leave with prefix 32'h93400015 and counter 2 ("cph_counter 0000000000000002, expected 0000000000000001 in the first group after a disable"), and the counter reads 3
+     - BENCH PASS: the 9th discarded in both passes, the other three with counter 1
+   * - ``test=group_credit``
+     - BENCH FAIL: request 3 and the MWr stay queued behind the open group ("left 0, M 0, expected to close the group open at the fc_init"); with data limit 0 request 3 leaves without M
+     - BENCH PASS: request 3 with M, none of requests 4 to 6 on data limit 1, the MWr leaves
+   * - ``test=reset_ready``
+     - BENCH FAIL: "tl_ready 111 with a beat offered at edge 833, S+1 of the core reset", and in test mode at S itself
+     - BENCH PASS: first beat again at E5 and at E2
+
+On the RTL before the mends, ``make bench-rectangle`` failed 7 of its 12 runs. These are the runs with a core reset after their start, and each failed first on the ``tl_ready`` rule. The list stopped at the error limit in ``test=group_credit``. Each new run was also run against the mended RTL with one mend taken out by hand. ``test=group_restart`` failed only without the restart of the settings, ``test=group_credit`` only without the waiting ``fc_init``, and all three failed without the gated ``tl_ready``, because each starts with a core reset. A copy whose ``fc_init`` never took its data limit made the credit check fail on request 4 with the new consumed count at 0.
+
+The bench has no make setting for the stream count. A copy of the bench whose ``dut`` takes ``NUM_STREAMS`` 10, run by hand in the four-state simulator, read 10 streams from ``ID`` and passed the three runs and the whole list.
+
+``make bench-rectangle`` on c98c629 passed all 16 bench items, 62 s with the build, and the list took 0.95 s in Verilator. Every one of the twelve entries passed in the four-state simulator too, in under 5 s each.
+
+Not checked in release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``test=group_credit`` relies on the block picking eight TLPs ahead of a stalled cipher, and tells the model that only three requests may use the credit before the ``fc_init``. If a later RTL picks more, the run fails with a message instead of passing.
+* On this RTL the 9th IDE message of ``test=group_restart`` was picked at the edge with the disable in force and discarded in both passes. The outcome in which it is sent with the new group is accepted but was not seen.
+* Elsewhere the model does not know the pick edge around an ``fc_init``, so a TLP queued before it that fits both credits is counted on the old one. The second write of C9 is therefore judged by the case alone, no longer by the credit check as well.
+* Whether an ``fc_init`` under stalled picks holds an open group is judged by ``test=group_credit`` for its one input. Elsewhere the credit check still accepts a group that waits.
+* The model asks for the restart only from the setting written directly after a disable. A longer chain behind an open group, such as a disable and two enables, is not run.
+* In test mode the bench's own bookkeeping takes a beat offered at S as transferred and lost, since it samples ``tl_ready`` before it drives ``rst_n`` low. The rising-edge monitor judges the value that the block samples.
