@@ -456,7 +456,7 @@ Changes to the model and the scoreboard
 The new runs
 ~~~~~~~~~~~~
 
-Sign-off takes at most twelve runs, so ``rectangle/design.json`` runs the three after ``tee`` and ``refused`` as ``+test=tee,refused,group_restart,group_credit,reset_ready``. The list ends at 30 us, about 33,000 ``clk`` cycles of the watchdog's 400,000. Each run starts with both resets at their minimum length and an ``fc_init`` of each type with zero limits.
+Sign-off takes at most twelve runs, so ``rectangle/design.json`` runs the three after ``tee`` and ``refused`` as ``+test=tee,refused,group_restart,group_credit,reset_ready``. The list ends at 35 us, about 39,000 ``clk`` cycles of the watchdog's 400,000. Each run starts with both resets at their minimum length and an ``fc_init`` of each type with zero limits.
 
 .. list-table::
    :header-rows: 1
@@ -466,8 +466,8 @@ Sign-off takes at most twelve runs, so ``rectangle/design.json`` runs the three 
      - what it drives
      - what must follow
    * - ``test=group_restart``
-     - Stream 0 at level 8 on every sub-stream with K 0 and Stream ID 8'h07. With the cipher stalled, 4 one-beat messages and then 12 one-beat IDE messages of stream 0 on consecutive edges, so that the block picks the messages and the first four IDE messages and stops with the group open. 100 cycles later ``STREAM_CFG[0]`` is written with the enable clear and then with the enable, K 1 and Stream ID 8'h15, and the cipher resumes 100 cycles after ``STATUS.busy`` reads clear. The second pass writes ``CNT_LOAD`` of the posted counter between the two.
-     - IDE messages 1 to 8 leave as one group with prefix 32'h93000007, M on the 8th and counter 1. Only the 9th may be discarded, and ``CORE_STATUS`` bit 0 is set exactly when it was. The rest leave as one group with prefix 32'h93400015, M on the 12th and counter 1, and the posted counter of stream 0 then reads 2.
+     - Each stream that ``ID`` reports in turn, both passes from both resets, because every stream has its own copy of the settings logic. Stream s is set to level 8 on every sub-stream with K 0 and Stream ID 8'h07 + 16s. With the cipher stalled, 4 one-beat messages and then 12 one-beat IDE messages of stream s on consecutive edges, so that the block picks the messages and the first four IDE messages and stops with the group open. 100 cycles later ``STREAM_CFG[s]`` is written with the enable clear and then with the enable, K 1 and Stream ID 8'h15 + 16s, and the cipher resumes 100 cycles after ``STATUS.busy`` reads clear. The second pass writes ``CNT_LOAD`` of the stream's posted counter between the two.
+     - IDE messages 1 to 8 leave as one group with the old Stream ID in the prefix (32'h93000007 on stream 0), M on the 8th and counter 1. Only the 9th may be discarded, and ``CORE_STATUS`` bit s is set exactly when it was. The rest leave as one group with K and the new Stream ID (32'h93400015 on stream 0), M on the 12th and counter 1, and the posted counter of stream s then reads 2.
    * - ``test=group_credit``
      - Stream 0 at non-posted level 8 and level 1 elsewhere. With the cipher stalled, 6 one-beat messages and then 6 IDE DMWr requests of 16 DW (four data credits each) on consecutive edges, so that the block picks the messages and two requests and stops with the group open. 100 cycles later an ``fc_init`` of non-posted with header limit 10, data limit 1 and both scales 0. The run tells the model that only the closing request may still use the credit before it. 50 cycles later a non-IDE MWr of 8 DW, and 20 cycles after that the cipher resumes. A second pass sends the ``fc_init`` with data limit 0.
      - Requests 1 and 2 leave without M, request 3 with M, and the MWr leaves. With data limit 1, requests 4 to 6 stay for 400 cycles, and the credit check holds them to the new limit from zero consumed. With data limit 0 they leave as one group with M on the 6th.
@@ -499,16 +499,36 @@ The runs were made on commit c98c629 with the mended RTL and with the RTL before
 
 On the RTL before the mends, ``make bench-rectangle`` failed 7 of its 12 runs. These are the runs with a core reset after their start, and each failed first on the ``tl_ready`` rule. The list stopped at the error limit in ``test=group_credit``. Each new run was also run against the mended RTL with one mend taken out by hand. ``test=group_restart`` failed only without the restart of the settings, ``test=group_credit`` only without the waiting ``fc_init``, and all three failed without the gated ``tl_ready``, because each starts with a core reset. A copy whose ``fc_init`` never took its data limit made the credit check fail on request 4 with the new consumed count at 0.
 
-The bench has no make setting for the stream count. A copy of the bench whose ``dut`` takes ``NUM_STREAMS`` 10, run by hand in the four-state simulator, read 10 streams from ``ID`` and passed the three runs and the whole list.
+Sign-off's mutant check left one mutant of release 3.0 alive, ``pending_disable[s]`` stuck at 0 in the logic of ``u_arbiter.next_enable`` (``idetx_arbiter.sv`` line 663), drawn in the instance of stream 3. ``test=group_restart`` drove stream 0 alone, so the fault went unseen, and the run now takes both passes on every stream. The mutant was run by hand in the four-state simulator on copies of the mended RTL in which one stream ignores the waiting disable (``assign next_enable[s] = pending_enable_q & ~(pending_disable[s] & (s != 3));``, and the same with stream 0).
 
-``make bench-rectangle`` on c98c629 passed all 16 bench items, 62 s with the build, and the list took 0.95 s in Verilator. Every one of the twelve entries passed in the four-state simulator too, in under 5 s each.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - RTL
+     - bench of c98c629
+     - bench with every stream
+   * - mended
+     - BENCH PASS
+     - BENCH PASS: the 9th discarded in both passes on each of the 4 streams, the other three with counter 1
+   * - stream 3 ignores the disable
+     - BENCH PASS
+     - BENCH FAIL on stream 3 in both passes: the 9th to 12th leave with prefix 32'h93400045 and counter 2 ("cph_counter 0000000000000002, expected 0000000000000001 in the first group after a disable"), and the counter reads 3. Streams 0 to 2 pass.
+   * - stream 0 ignores the disable
+     - BENCH FAIL on stream 0, 12 errors
+     - BENCH FAIL on stream 0, the same 12 errors. Streams 1 to 3 pass.
+
+The bench has no make setting for the stream count. A copy of the bench whose ``dut`` takes ``NUM_STREAMS`` 10, run by hand in the four-state simulator, read 10 streams from ``ID``. ``test=group_restart`` ran its passes on all 10 streams and passed in 22.6 us, and the whole list passed in 61 us.
+
+With every stream in ``test=group_restart``, ``make bench-rectangle`` passed all 16 bench items, 46 s with the build, and the list ran 38,935 ``clk`` cycles in 1.1 to 1.7 s in Verilator. Every one of the twelve entries passed in the four-state simulator too, in under 4 s each.
 
 Not checked in release 3.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * ``test=group_credit`` relies on the block picking eight TLPs ahead of a stalled cipher, and tells the model that only three requests may use the credit before the ``fc_init``. If a later RTL picks more, the run fails with a message instead of passing.
-* On this RTL the 9th IDE message of ``test=group_restart`` was picked at the edge with the disable in force and discarded in both passes. The outcome in which it is sent with the new group is accepted but was not seen.
+* On this RTL the 9th IDE message of ``test=group_restart`` was picked at the edge with the disable in force and discarded in both passes on every stream. The outcome in which it is sent with the new group is accepted but was not seen.
 * Elsewhere the model does not know the pick edge around an ``fc_init``, so a TLP queued before it that fits both credits is counted on the old one. The second write of C9 is therefore judged by the case alone, no longer by the credit check as well.
 * Whether an ``fc_init`` under stalled picks holds an open group is judged by ``test=group_credit`` for its one input. Elsewhere the credit check still accepts a group that waits.
+* Sign-off's mutant check was not run again after ``test=group_restart`` took every stream. The surviving mutant was judged by hand as above.
 * The model asks for the restart only from the setting written directly after a disable. A longer chain behind an open group, such as a disable and two enables, is not run.
 * In test mode the bench's own bookkeeping takes a beat offered at S as transferred and lost, since it samples ``tl_ready`` before it drives ``rst_n`` low. The rising-edge monitor judges the value that the block samples.
