@@ -513,7 +513,7 @@ Supply
 
 The M7 supply pins lie on the second top's bump lattice: ``VDD`` at (10 + 40i, 30 + 40j) um and ``VSS`` at (30 + 40i, 10 + 40j) um from the south-west corner, 20 points a rail, each at least 5 um inside the outline (``signoff/idetx_rectangle.toml``, written by ``make rectangle-power-sources``). The grid inside is that of 2.0 and 2.1 with the feed straps' flanks on M7 for ``VDD`` and on M6 for ``VSS``.
 
-Sign-off gives 65.50 mW at TT over the workload run, 35.92 mW of it in the register files and 7.95 mW in the clock network, which is 93.6 mA a rail at 0.7 V. With ideal sources at the feed points its static drop is 1.55% on ``VDD`` (10.9 mV) and 1.45% on ``VSS`` (10.1 mV), against the limit of 2.6%. The top's delivery may drop at most 10.1 mV on ``VDD`` and 10.9 mV on ``VSS`` at this current, which is 108 and 116 mOhm a rail, so a top built to the 1.x notes (about 26 mOhm a rail, 2.43 mV) fits with 7.7 mV to spare on ``VDD`` (own check ``ir-share``).
+Sign-off gives 64.69 mW at TT over the workload run, 35.92 mW of it in the register files and 7.44 mW in the clock network, which is 92.4 mA a rail at 0.7 V. With ideal sources at the feed points its static drop is 1.50% on each rail (10.5 mV), against the limit of 2.6%. The top's delivery may drop at most 10.5 mV a rail at this current, which is 114 mOhm a rail, so a top built to the 1.x notes (about 26 mOhm a rail, 2.40 mV) fits with 8.1 mV to spare (own check ``ir-share``).
 
 Clock
 ~~~~~

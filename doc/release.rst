@@ -1,7 +1,7 @@
 IDETX releases
 ==============
 
-Seven releases stand in this repository, six of them signed off. Release 1.0 is the design as first signed off. Release 1.1 adds the T bit of the IDE prefix as an ECO on the 1.0 layout. Release 1.2 is the 1.1 function with spare cells for metal-only changes and the 1.0 setup margin taken back. Release 1.3 adds ``STATUS.write_refused`` in metal alone on the 1.2 layout. Release 2.0 is the 1.3 function at 1.2 GHz, a new layout in the same place, and release 2.1 is the 1.3 function at 1.1 GHz laid out again for lower power and area. Release 3.0, the 2.1 function in a rectangular outline for a second top, is in work and not signed off. Each release has a section below with its deliverables, what it closed and what stays open.
+Seven releases stand in this repository, six of them signed off. Release 1.0 is the design as first signed off. Release 1.1 adds the T bit of the IDE prefix as an ECO on the 1.0 layout. Release 1.2 is the 1.1 function with spare cells for metal-only changes and the 1.0 setup margin taken back. Release 1.3 adds ``STATUS.write_refused`` in metal alone on the 1.2 layout. Release 2.0 is the 1.3 function at 1.2 GHz, a new layout in the same place, and release 2.1 is the 1.3 function at 1.1 GHz laid out again for lower power and area. Release 3.0 is the 2.1 function with three function mends, in a rectangular outline for a second top. Releases 1.0 to 2.1 carry the three defects that 3.0 mends. Each release has a section below with its deliverables, what it closed and what stays open.
 
 Release 1.0 hands idetx to chip integration. It is one hardened level at four selective IDE streams (``NUM_STREAMS`` = 4), routed on the seven-layer ASAP7 stack at 1.1 GHz on the L outline of side 208.98 um. The RTL is the one frozen at commit 6db72fb, and the layout is the one that the flow has built since commit 16339fa. The README's table of releases names the run that signed off each release, and its target table gives the figures of each release with the run that made them.
 
@@ -381,7 +381,7 @@ Open
 Release 3.0
 -----------
 
-Release 3.0 is the function of release 2.1 in a rectangular outline, 180.36 um wide and 175.23 um high (31,604 um2), for a second top whose cipher partition abuts the block's east edge instead of filling a notch. ``ID`` reads version 8'h06. Its level is ``idetx_rectangle``, with the sign-off configuration ``signoff/idetx_rectangle.toml``.
+Release 3.0 is the function of release 2.1 with three function mends, in a rectangular outline, 180.36 um wide and 175.23 um high (31,604 um2), for a second top whose cipher partition abuts the block's east edge instead of filling a notch. ``ID`` reads version 8'h06. The mends concern a disable and a later write of one stream behind an open group, an ``fc_init`` under an open group, and ``tl_ready`` at the first edge of a core reset (the IDETX interface specification, section Releases). Its level is ``idetx_rectangle``, with the sign-off configuration ``signoff/idetx_rectangle.toml``.
 
 Limits
 ~~~~~~
@@ -418,27 +418,26 @@ The die area is the rectangle, which holds the macros and the cells of 2.1 at 52
 State
 ~~~~~
 
-Release 3.0 is laid out from its own synthesis with the flow settings of 2.1 in the slot (``make rectangle-gds``), on the floorplan, pin plan and grid of the plan's section Release 3.0. ``signoff run signoff/idetx_rectangle.toml -j 8 --record`` on the layout of c0c4984 gave SIGNOFF PASS, 28 checks passed and every goal met (excerpt ``runs/excerpts/signoff_rectangle_c0c4984.txt``, run record "Release 3.0 layout"). Its release run is not clean yet (see Open).
+Release 3.0 is laid out from its own synthesis with the flow settings of 2.1 in the slot (``make rectangle-gds``), on the floorplan, pin plan and grid of the plan's section Release 3.0. The RTL and bench are the 1.3 sources with ``rectangle/rtl.patch`` and ``rectangle/bench.patch``, which set the version, make the three mends and add their tests. ``signoff run signoff/idetx_rectangle.toml -j 8 --record`` on the layout of 7cd7492 gave SIGNOFF PASS, 28 checks passed and every goal met (excerpt ``runs/excerpts/signoff_rectangle_7cd7492.txt``, run record "Release 3.0 layout", section Layout with the function mends). The layout signed off before the mends, that of c0c4984, is replaced.
 
 Closed
 ~~~~~~
 
+- The three mends, each with a test of the 3.0 bench that fails on the RTL before the mend and passes after it: ``test=group_restart`` (a disable and a later write behind an open group, on every stream), ``test=group_credit`` (an ``fc_init`` under an open group) and ``test=reset_ready`` (``tl_ready`` at every edge of a core reset, in both modes). The testbench guide, section Release 3.0, gives their results.
 - The outline is the slot, 180.36 x 175.23 um, 31,604 um2 against the limit of 31,605 um2, at 49.8% utilization (own check ``l-utilization`` on the rectangle).
 - Every signal port of 1.0 is on its planned edge: ``tl_*`` west, all 600 ``cph_*`` east, the rest south (own check ``pin-edges``; the read-back of the views against the 1.0 port list).
-- The M7 feed points lie on the second top's lattice, 20 a rail, and the static drop is 1.55% on ``VDD`` and 1.45% on ``VSS``, 1.90% and 1.79% with the top's 26 mOhm a rail (``ir-share``). The grid takes 28.7% of the M6 and 28.8% of the M7 tracks.
-- Power 65.50 mW on the workload (goal 66.3 mW), cell area 9,399.6 um2 with the spares (goal 10,030 um2), setup +51.3 ps at func SS (goal +20 ps), hold +13.8 ps at FF (goal +10 ps).
-- Hold buffers 3,821 against 6,913 in 2.1 and 4,686 in 1.0, with the scan links within one leaf net repaired to 21.1 ps (plan, Hold margin by class).
-- The recovery stage of 2.1 changed cells on the 3.0 database and stays in its flow; the clock tree stage drew 0.13 mW less than 2.1's on the same method (``make rectangle-cts-power``).
-- The 3.0 RTL with its version set back is proved equal to the 1.3 RTL, and its bad variant is rejected; the routed netlist is proved equal to the 3.0 RTL, and its bad copy is rejected.
+- The M7 feed points lie on the second top's lattice, 20 a rail, and the static drop is 1.50% on each rail, 1.84% with the top's 26 mOhm a rail (``ir-share``). The grid takes 28.7% of the M6 and 28.8% of the M7 tracks.
+- Power 64.69 mW on the workload (goal 66.3 mW), cell area 9,385.5 um2 with the spares (goal 10,030 um2), setup +49.9 ps at func SS (goal +20 ps), hold +10.2 ps at FF (goal +10 ps).
+- Hold buffers 3,101 against 6,913 in 2.1 and 4,686 in 1.0, with the scan links within one leaf net repaired to 21.1 ps (plan, Hold margin by class).
+- The routed netlist is proved equal to the 3.0 RTL, and its bad copy is rejected.
 - Views written and read back: 19 items pass (ports against 1.0, outline, feed points, timing models, SPEF, SDC, GDS), and the damaged copy fails.
-- CI takes the 3.0 bench and flow to placement with its floorplan check, equivalence and early sign-off: 30 checks in 754 s on a clean clone of 667f82b.
 
 Open
 ~~~~
 
-- The release run of 8539ad4 (``make signoff`` in lanes, release bars, empty ``HOME``) gave SIGNOFF PASS for all seven configurations and rebuilt every layout byte for byte, with the seven sign-offs done in 2 hours 37 minutes. One step failed, ``own-checks-rectangle``, whose abstract check ran before the lane wrote the 3.0 views (11 of 11 when run again; the order is mended since). Its clock slack passed, and its bad cases had not ended when it was recorded. A first run on 27e56fb stopped when the machine's disk filled (run record "Whole sign-off from a clean checkout", section Release 3.0).
-- Global routing leaves an overflow of 1 to 3 tracks in gcells over register files at their pin columns. Three attempts did not clear it, so detailed routing starts from it against the plan's rule, and the stage ``rectangle/detail_route_repair.tcl`` routes the nets of the remaining faults again. On the trials it closed the route in one or two passes, and on one (R) it diverged and left 39 faults.
-- The hold margin of the other classes stays at 23.4 ps, above what the near-margin falls would allow, because no trial layout with a lower margin and its sign-off was made.
-- Two mutants survive, the control one in ``u_classify.packet_has_data`` as in 2.1.
-- The RTL proof compares the version set back, as for 2.0 and 2.1.
+- Hold at FF passes its +10 ps goal by 0.2 ps, on input port paths of ``tl_data`` (c0c4984 had +13.8 ps). The flow reads +13.0 ps on the same layout.
+- Global routing leaves an overflow of 1 track in a gcell over a register file at its pin column (1 to 3 on the earlier trials). Three attempts did not clear it, so detailed routing starts from it against the plan's rule, and the stage ``rectangle/detail_route_repair.tcl`` routes the nets of the remaining faults again. It closed the route on this layout and on the earlier trials but one (R), on which it diverged and left 39 faults.
+- The hold margin of the other classes stays at 23.4 ps, because no trial layout with a lower margin and its sign-off was made.
+- Two mutants survive in the record run beside the one that the bench now catches by hand: ``u_counters.at_top`` with a lost reset, and the control one in ``u_classify.packet_has_data`` as in 2.1.
+- The 3.0 RTL is not proved equal to the 1.3 RTL, since it differs by the mends; the bench's new tests cover them.
 - The read bus and egress bus figures of the plan are estimates from placement; the routed figures are in the run record.

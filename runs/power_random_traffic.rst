@@ -169,7 +169,6 @@ The rest of each run is the split, most of it spent applying the 235,000 to 255,
 Failed and not checked
 ----------------------
 
-- Release 3.0 has no layout yet, and the target stops before the simulation with ``power-groups-random: FAIL no build/rectangle/flow/results/6_final.v``. For 3.0 it also names ``rectangle/design.json`` and a ``rectangle-sources`` rule, which do not exist yet.
 - ``make power-groups-random-bad`` stops on a missing activity, on an empty one and on an activity file that sets nothing, and passes.
 - Only seed 1 was run. ``test=random +seed=2`` and the other bench runs were not.
 - The register files count 1.5 mW each on every run, and their view is typical-only, so every figure here is an estimate.
@@ -180,3 +179,5 @@ Release 3.0
 -----------
 
 ``make power-groups-random POWER_RELEASE=3.0`` on the layout of c0c4984 (DEF MD5 59bb30e1166c85b01e39ba678f1d6079) gives 54.04 mW on ``test=random +seed=1``: register files 35.85, clock trees 10.00, flop data 2.81, hold buffers 0.82, repair and port buffers 1.66 and logic 2.89 mW. Its synthesis was weighed on ``test=workload +seed=1`` as that of 2.1, and on the workload the release draws 65.50 mW (run record "Release 3.0 layout").
+
+On the layout with the function mends (DEF MD5 40ce6313e2f2d3288f357af9bfd3d108), which replaced it, the same target gives 53.27 mW: register files 35.85, clock trees 9.54, flop data 2.78, hold buffers 0.73, repair and port buffers 1.68 and logic 2.69 mW. On the workload that layout draws 64.69 mW.

@@ -1,7 +1,7 @@
 Release 3.0 layout
 ==================
 
-Release 3.0 lays the function of release 2.1 out in the second top's slot, a rectangle 180.36 um wide and 175.23 um high whose east edge abuts the cipher partition (IDETX plan, section Release 3.0, a derivative in a rectangular outline). This record follows it from the first placement after the plan's review to the layout that was signed off, with the trials in order and what failed on the way. The layout is built by ``make rectangle-gds`` at four threads from the files of commit c0c4984 (DEF MD5 59bb30e1166c85b01e39ba678f1d6079); the later commits change no input of it. ``signoff run signoff/idetx_rectangle.toml -j 8 --record`` on it gave SIGNOFF PASS with 28 checks passed and every goal met (excerpt ``runs/excerpts/signoff_rectangle_c0c4984.txt``).
+Release 3.0 lays the function of release 2.1 out in the second top's slot, a rectangle 180.36 um wide and 175.23 um high whose east edge abuts the cipher partition (IDETX plan, section Release 3.0, a derivative in a rectangular outline). This record follows it from the first placement after the plan's review to the layout that was signed off, with the trials in order and what failed on the way, and then the layout again with three function mends in the RTL. The released layout is built by ``make rectangle-gds`` at four threads from the files of commit 6b96c10 and later (DEF MD5 40ce6313e2f2d3288f357af9bfd3d108). ``signoff run signoff/idetx_rectangle.toml -j 8 --record`` on it, at commit 7cd7492, gave SIGNOFF PASS with 28 checks passed and every goal met (excerpt ``runs/excerpts/signoff_rectangle_7cd7492.txt``). The layout of c0c4984 before the mends (DEF MD5 59bb30e1166c85b01e39ba678f1d6079) passed in the same way (excerpt ``runs/excerpts/signoff_rectangle_c0c4984.txt``), and the sections up to Layout with the function mends describe it.
 
 .. image:: rectangle_layout.png
 
@@ -383,10 +383,114 @@ Power on ``test=random +seed=1``, a run that synthesis never weighed (``make pow
 
 On that run 3.0 draws 0.27 mW less than 2.1, and on the workload 0.25 mW less.
 
+Layout with the function mends
+------------------------------
+
+The 3.0 RTL carries three function mends from commit 6b96c10 (IDETX interface specification, section Releases). A disable that waits behind an open group with a later write of its stream now takes effect for one edge before that write, an ``fc_init`` stays in the credit input registers while a group of its type is open, and ``tl_ready`` is gated low by the core reset. The arbiter gains a disable bit a stream and one set of credit input registers a type, and the flag that an ``fc_init`` field is infinite is now formed on the way in from the port. The layout was built again from synthesis by ``make rectangle-gds`` at four threads in 17.5 minutes, with the floorplan, grid and flow settings unchanged. The bench commits that followed (7cd7492, 277ca4f) leave synthesis with the same netlist (MD5 3ab144efb2dbe28bf478be13e88a7dd2), so every later commit builds the same layout (DEF MD5 40ce6313e2f2d3288f357af9bfd3d108).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - c0c4984, before the mends
+     - 6b96c10, with the mends
+   * - synthesized cells (sign-off's count)
+     - 45,579
+     - 45,793
+   * - setup at placement, ideal clocks
+     - +42.5 ps
+     - +8.7 ps
+   * - global route
+     - overflow 3, setup +35.2 ps
+     - overflow 1, setup +27.4 ps
+   * - detailed route, then the repair stage
+     - 13 faults, none after one pass
+     - 14 faults, none after three passes (13 and 23 before the second and third)
+   * - setup at func SS (sign-off)
+     - +51.3 ps
+     - +49.9 ps
+   * - hold at FF and at SS (sign-off)
+     - +13.8 and +44.3 ps
+     - +10.2 and +30.9 ps
+   * - shift setup and hold (sign-off)
+     - +192.2 and +15.5 ps
+     - +241.8 and +16.7 ps
+   * - power on the workload at TT
+     - 65.50 mW
+     - 64.69 mW
+   * - cell area with the spares
+     - 9,399.6 um2
+     - 9,385.5 um2
+   * - routed cells, hold buffers
+     - 55,700, 3,821
+     - 55,075, 3,101
+   * - wire (sign-off)
+     - 544,096 um
+     - 542,127 um
+   * - static drop, ``VDD`` and ``VSS``
+     - 1.55% and 1.45%
+     - 1.50% and 1.50%
+   * - ``clk`` insertion at SS, mean and skew (sign-off)
+     - 282.7 and 34.3 ps
+     - 278.6 and 39.7 ps
+   * - mutants caught, all and control
+     - 29 of 30, 19 of 20
+     - 29 of 30, 18 of 20
+
+The worst placement path ran from the framer's read count (``u_framer.pay_read``) to the ready flop ``u_classify.ready_q``, and after the clock tree the worst setup was +41.5 ps. At sign-off the worst setup path is one of the mends: ``fc_data[0]`` to ``u_arbiter.fc_data_infinite_q[0]`` at +49.9 ps, with the port's 500 ps input delay, beside the credit path into ``u_arbiter.data_available`` at +52.6 ps. Hold at FF fell to +10.2 ps on input port paths from ``tl_data`` into ``u_classify.in_data``, where the flow reads +13.0 ps on the same layout. It passes the +10 ps goal with 0.2 ps to spare.
+
+The repair stage after detailed routing needed all three of its passes here. The second pass left more faults than the first (23 against 13), and the third cleared them.
+
+Power by group on the workload (``make power-groups POWER_RELEASE=3.0`` on sign-off's parasitics, in mW at TT; the total equals sign-off's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - c0c4984
+     - 6b96c10
+     - 6b96c10 cells, area (um2)
+   * - register files
+     - 35.92
+     - 35.92
+     - 22
+   * - clock trees
+     - 16.30
+     - 15.76
+     - 1,753, 360.9
+   * - of which clock buffers and inverters
+     - 2.36
+     - 1.88
+     - 1,021, 159.5
+   * - flops, data part
+     - 4.44
+     - 4.42
+     - 13,444, 4,915.8
+   * - hold buffers
+     - 0.78
+     - 0.68
+     - 3,101, 191.8
+   * - repair and port buffers
+     - 2.61
+     - 2.60
+     - 4,017, 297.3
+   * - logic
+     - 5.45
+     - 5.32
+     - 32,093, 3,542.9
+   * - total
+     - 65.50
+     - 64.69
+     - 55,097 cells with spares and ties
+
+The new tree has 1,021 buffers and inverters for 732 clock gates, where 2.1's has 1,091 for 723 and that of c0c4984 had 1,231. At the clock tree stage ``make rectangle-cts-power`` gave 65.03 mW against 2.1's 65.88 mW (limit +0.40 mW), with the port loads of the 3.0 sign-off run (``CTS_POWER_PORTS_SDC``), which the 3.0 configuration gives as 2.1's does. The payload read bus has 16,876 um of wire and takes 0.197 mW, and the egress bus 17,586 um and 0.437 mW. On ``test=random +seed=1`` (``make power-groups-random POWER_RELEASE=3.0``) the layout draws 53.27 mW, against 54.04 mW for c0c4984 and 54.31 mW for 2.1.
+
+The record run left one new mutant alive, ``pending_disable[s]`` stuck at 0 in the logic of ``u_arbiter.next_enable``, drawn in the instance of stream 3, because ``test=group_restart`` drove stream 0 alone. The run now takes every stream (277ca4f), and the same mutant, made by hand, fails it on stream 3 (testbench guide, section Release 3.0).
+
 What failed or went unchecked
 -----------------------------
 
 - The detailed routes of C and E failed at register file pin columns, and R's repair passes diverged (above). Trials B and D were judged at placement only.
-- Global routing of the released layout ends with an overflow of 3, so detailed routing started against the plan's rule of zero overflow, after three attempts to clear it.
+- Global routing of the released layout ends with an overflow of 1 (3 on c0c4984), so detailed routing started against the plan's rule of zero overflow, after three attempts to clear it. The repair stage after it needed all three of its passes on the released layout.
+- Hold at FF passes the +10 ps goal by 0.2 ps on the released layout.
 - The recovery stage was judged on G0, not on the released database, and its sign-off power effect was not measured apart.
-- No release run of the seven configurations was made.

@@ -416,3 +416,13 @@ Each row is one run of the flow. Figures are at SS with ideal clocks until the c
      - 0
      - 55,700 (561 spare and tie cells)
      - Release 3.0 layout
+   * - release 3.0 with the function mends, whole sign-off with --record
+     - 6b96c10 (layout), 7cd7492 (sign-off)
+     - GDS, every sign-off check, own checks, views, equivalence
+     - +49.9
+     - 0
+     - +10.2
+     - 1 at global route
+     - 0
+     - 55,075 (561 spare and tie cells)
+     - Release 3.0 layout
