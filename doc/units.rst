@@ -276,3 +276,12 @@ idetx_ring
 The ring node on ``ring_clk`` with reset ``ring_reset``, and its core-side half on ``clk`` with ``reset``. Ports: ``ring_in_*``, ``ring_out_*``; core side: ``config_valid``/``config_stream``/``config_value``, ``load_*``, ``snapshot_valid``/``snapshot_stream``/``snapshot_sub``, ``clear_status`` (all reg pulses on ``clk``), ``snapshot_done``, ``snapshot_counter``, ``snapshot_status`` in. Also ``core_reset`` in (the core's synchronized reset, crossed to ``ring_clk`` by an ``idetx_sync``).
 
 The crossing is a four-phase request/acknowledge handshake. The ring side loads a held command register (operation, stream, sub-stream, 64-bit data), then raises ``request``; the core side synchronizes it with ``idetx_sync``, takes the held command in the cycle it first sees the request high, issues the pulse, and raises ``acknowledge`` once the command is done (for a snapshot, after ``snapshot_done``, with the response data held in core registers). The ring side synchronizes ``acknowledge``, takes the response, drops the request and waits for ``acknowledge`` to fall. The held command and response registers are not reset, so a reset of the other side never changes them under a capture. After its own reset the core side accepts a request only after it has seen the request low. When the ring side sees the core in reset, it drops its request, clears every stream enable, sets ``core_reset_seen``, and queues every stream register to be sent again.
+
+Release 3.0
+-----------
+
+The 3.0 sources change two units (``rectangle/rtl.patch``):
+
+* ``idetx_classify`` drives ``tl_ready`` from its ready flop ANDed with the inverted ``reset``, so the port is low at every edge at which the unit takes its reset. ``tl_ready`` is therefore no longer "reg".
+* ``idetx_arbiter`` keeps a ``pending_disable`` bit a stream, set by a write that clears the enable and cleared when the active copy loads. When it is set under a pending enable, the active copy takes the enable clear for one edge and loads the pending copy at the next, so ``enable_fall`` and then ``enable_rise`` pulse.
+* ``idetx_arbiter`` registers the credit updates in one set of input registers a type, with the flags that an ``fc_init`` field is infinite formed on the way in. An ``fc_init`` stays there, unapplied, while a group of its type is open, and a plain update of the type that arrives meanwhile takes over its limits.

@@ -437,7 +437,7 @@ The 3.0 RTL carries three function mends from commit 6b96c10 (IDETX interface sp
      - 29 of 30, 19 of 20
      - 29 of 30, 18 of 20
 
-The worst placement path ran from the framer's read count (``u_framer.pay_read``) to the ready flop ``u_classify.ready_q``, and after the clock tree the worst setup was +41.5 ps. At sign-off the worst setup path is one of the mends: ``fc_data[0]`` to ``u_arbiter.fc_data_infinite_q[0]`` at +49.9 ps, with the port's 500 ps input delay, beside the credit path into ``u_arbiter.data_available`` at +52.6 ps. Hold at FF fell to +10.2 ps on input port paths from ``tl_data`` into ``u_classify.in_data``, where the flow reads +13.0 ps on the same layout. It passes the +10 ps goal with 0.2 ps to spare.
+The worst placement path ran from the framer's read count (``u_framer.pay_read``) to the ready flop ``u_classify.ready_q``, and after the clock tree the worst setup was +41.5 ps. At sign-off the worst setup path is one of the mends: ``fc_data[0]`` to ``u_arbiter.fc_data_infinite_q[0]`` at +49.9 ps, with the port's 500 ps input delay, beside the credit path into ``u_arbiter.data_available`` at +52.6 ps. Hold at FF fell to +10.2 ps on input port paths from ``tl_data`` into ``u_classify.in_data``, where the flow reads +13.0 ps on the same layout. It passes the +10 ps goal with 0.2 ps to spare. The project's timer on sign-off's parasitics (``make clock-slack``) reads +47.1 ps setup at func SS and +12.4 ps hold at func FF for ``clk`` on the same endpoints, and for ``ring_clk`` +1,678.0 ps setup at SS and +20.8 ps hold at FF.
 
 The repair stage after detailed routing needed all three of its passes here. The second pass left more faults than the first (23 against 13), and the third cleared them.
 
