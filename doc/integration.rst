@@ -518,7 +518,7 @@ Sign-off gives 64.69 mW at TT over the workload run, 35.92 mW of it in the regis
 Clock
 ~~~~~
 
-``make integration-figures INTEGRATION_BUILD=build/rectangle`` gives the insertion from the clock ports, midway between early and late arrival:
+``make integration-figures INTEGRATION_BUILD=build/rectangle`` (with the stack's LEFs) gives the insertion from the clock ports, midway between early and late arrival:
 
 .. list-table::
    :header-rows: 1
@@ -530,22 +530,22 @@ Clock
      - ``ring_clk`` mean
      - ``clk`` port load
    * - SS
-     - 282.7 ps
-     - 34.3 ps
-     - 226.4 to 258.4 ps
-     - 126.0 ps
-     - 2.32 to 2.59 fF
+     - 263.2 ps
+     - 41.3 ps
+     - 203.3 to 276.1 ps
+     - 129.7 ps
+     - 1.19 to 1.46 fF
    * - TT
-     - 206.8 ps
-     - 27.2 ps
-     - 167.3 to 191.7 ps
-     - 89.2 ps
-     - 2.40 to 2.65 fF
+     - 191.6 ps
+     - 31.5 ps
+     - 147.5 to 196.1 ps
+     - 93.9 ps
+     - 1.27 to 1.52 fF
    * - FF
-     - 165.1 ps
+     - 152.8 ps
      - 27.0 ps
-     - 135.4 to 155.7 ps
-     - 68.5 ps
-     - 2.51 to 2.74 fF
+     - 117.2 to 152.4 ps
+     - 74.2 ps
+     - 1.38 to 1.61 fF
 
-``clk`` arrives 13.9 ps earlier at SS than in 2.1 and about 32 ps earlier than in 1.0, and the timing models carry it. ``ring_clk`` arrives 24.7 ps later than in 2.1 at SS. The clock ports carry about 2.6 fF of the block's own wire and pins, against about 1 fF in 2.1.
+``clk`` arrives 33.4 ps earlier at SS than in 2.1 and about 51 ps earlier than in 1.0, and the timing models carry it. ``ring_clk`` arrives 28.4 ps later than in 2.1 at SS. The clock ports carry about 1.3 fF of the block's own wire and pins, about as in 2.1.

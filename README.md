@@ -22,32 +22,32 @@ A release run is `make signoff` with the release bars on a clean checkout. That 
 
 ## Targets and results
 
-Each column holds the figures of one release from the run in its first row, on the layout of that commit (a release run, or `signoff run --record` with the own checks). The release runs rebuilt these layouts byte for byte with the same figures. From 1.2 on, cell counts and areas include the spare and tie cells of the islands (578, and 561 in 3.0).
+Each column holds the figures of one release from the run in its first row, on the layout of that commit (a release run, or `signoff run --record` with the own checks). The release runs rebuilt these layouts byte for byte with the same figures. From 1.2 on, cell counts and areas include the spare and tie cells of the islands (578, and 561 in 3.0). The 3.0 column is the layout with the function mends.
 
 | target | limit | 1.0 | 1.1 | 1.2 | 1.3 | 2.0 | 2.1 | 3.0 | check |
 |---|---|---|---|---|---|---|---|---|---|
-| run |  | [release 6cd5424](runs/whole_signoff.rst#release-1-0) | [record db521aa](runs/eco_tee.rst) | [record 9635f9d](runs/eco_spare.rst) | [record 6d5d4fd](runs/eco_refused.rst) | [record 3ee2e9c](runs/grade_layout.rst) | [record f645e8a](runs/low_power_layout.rst) | [record c0c4984](runs/rectangle_layout.rst) |  |
-| setup at func SS (ps) | 0 at 909 ps, 833 ps in 2.0; goal +20 in 2.1 and 3.0 | +60.7 | +29.7 | +64.2 | +64.2 | +16.9 | +48.5 | +51.3 | sign-off |
-| hold at FF, SS (ps) | 0; goal +10 at FF in 2.1 and 3.0 | +13.5, +47.9 | +13.5, +48.3 | +13.5, +48.5 | +13.5, +48.5 | +18.0, +43.9 | +12.6, +38.0 | +13.8, +44.3 | sign-off |
+| run |  | [release 6cd5424](runs/whole_signoff.rst#release-1-0) | [record db521aa](runs/eco_tee.rst) | [record 9635f9d](runs/eco_spare.rst) | [record 6d5d4fd](runs/eco_refused.rst) | [record 3ee2e9c](runs/grade_layout.rst) | [record f645e8a](runs/low_power_layout.rst) | [record 7cd7492](runs/rectangle_layout.rst#layout-with-the-function-mends) |  |
+| setup at func SS (ps) | 0 at 909 ps, 833 ps in 2.0; goal +20 in 2.1 and 3.0 | +60.7 | +29.7 | +64.2 | +64.2 | +16.9 | +48.5 | +49.9 | sign-off |
+| hold at FF, SS (ps) | 0; goal +10 at FF in 2.1 and 3.0 | +13.5, +47.9 | +13.5, +48.3 | +13.5, +48.5 | +13.5, +48.5 | +18.0, +43.9 | +12.6, +38.0 | +10.2, +30.9 | sign-off |
 | ring clock | 5 ns | met | met | met | met | met | met | met | sign-off |
-| scan shift setup, hold (ps) | 0 at 10 ns | +264.2, +13.5 | +265.1, +13.5 | +265.1, +13.5 | +265.1, +13.5 | +575.4, +18.0 | +115.4, +12.6 | +192.2, +15.5 | sign-off |
+| scan shift setup, hold (ps) | 0 at 10 ns | +264.2, +13.5 | +265.1, +13.5 | +265.1, +13.5 | +265.1, +13.5 | +575.4, +18.0 | +115.4, +12.6 | +241.8, +16.7 | sign-off |
 | throughput (beats) | egress beats + MACs - cycles >= 0 | +639 | +639 | +639 | +639 | +639 | +639 | +639 | bench |
 | empty-queue latency | 12 cycles | 10 | 10 | 10 | 10 | 10 | 10 | 10 | bench |
-| routed cells | 48,000 planned | 61,469 | 61,658 | 62,259 | 62,259 | 62,750 | 59,278 | 55,700 | sign-off |
-| SLVT share | at most 32% | 3.6% | 3.6% | 3.6% | 3.6% | 6.1% | 1.9% | 3.2% | `vt-mix` |
+| routed cells | 48,000 planned | 61,469 | 61,658 | 62,259 | 62,259 | 62,750 | 59,278 | 55,075 | sign-off |
+| SLVT share | at most 32% | 3.6% | 3.6% | 3.6% | 3.6% | 6.1% | 1.9% | 3.1% | `vt-mix` |
 | utilization | 52% at RTL freeze | 50.3% | 50.4% | 50.6% | 50.6% | 50.7% | 48.7% | 49.8% of the rectangle | `l-utilization` |
 | die area (um2) | at most 43,673; 31,605 in 3.0 | 43,673 | 43,673 | 43,673 | 43,673 | 43,673 | 43,673 | 31,604 (limit 31,605) | sign-off |
 | grid tracks on M6, M7 | at most 30% each | 28.7%, 28.2% | 28.7%, 28.2% | 28.7%, 28.2% | 28.7%, 28.2% | 28.0%, 28.4% | 28.0%, 28.4% | 28.7%, 28.8% | `grid-tracks` |
-| shapes above M7 | none | none of 775,366 | none of 780,671 | none of 783,252 | none of 783,443 | none of 770,654 | none of 731,275 | none of 702,963 | `gds-layers` |
+| shapes above M7 | none | none of 775,366 | none of 780,671 | none of 783,252 | none of 783,443 | none of 770,654 | none of 731,275 | none of 700,677 | `gds-layers` |
 | shapes outside the outline | none | none | none | none | none | none | none | none | `outline` |
-| static drop, worst rail | 3%, 2.6% from 2.0 on | 2.64% at 68.3 mW | 2.64% at 68.3 mW | 2.64% at 68.3 mW | 2.64% at 68.3 mW | 2.58% at 74.0 mW | 2.41% at 65.8 mW | 1.55% at 65.5 mW | sign-off |
+| static drop, worst rail | 3%, 2.6% from 2.0 on | 2.64% at 68.3 mW | 2.64% at 68.3 mW | 2.64% at 68.3 mW | 2.64% at 68.3 mW | 2.58% at 74.0 mW | 2.41% at 65.8 mW | 1.50% at 64.7 mW | sign-off |
 | DRC, LVS, routing | no judged marker, LVS pass, no violation | clean | clean | clean | clean | clean | clean | clean | sign-off |
 | pin edges | as planned | pass | pass | pass | pass | pass | pass | pass | `pin-edges` |
 | coverage of lines, branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | sign-off |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 29, 19 | 29, 19 | 29, 19 | 30, 19 | 29, 18 | 30, 19 | 29, 19 | sign-off |
-| power on the workload at TT (mW) | goal of 2.1 and 3.0: 66.3 | 68.29 | 68.33 | 68.33 | 68.33 | 74.03 | 65.75 | 65.50 | sign-off |
-| power on `test=random +seed=1` at TT (mW) | none, recorded beside the workload's, on which synthesis of 2.1 and 3.0 was weighed | not run | not run | not run | 62.17 | not run | 54.31 | 54.04 | `power-groups-random`, [run record](runs/power_random_traffic.rst) |
-| cell area (um2) | goal of 2.1 and 3.0: 10,030 | 10,138.9 | 10,161.0 | 10,237.1 | 10,237.1 | 10,254.9 | 9,612.1 | 9,399.6 | sign-off |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 29, 19 | 29, 19 | 29, 19 | 30, 19 | 29, 18 | 30, 19 | 29, 18 | sign-off |
+| power on the workload at TT (mW) | goal of 2.1 and 3.0: 66.3 | 68.29 | 68.33 | 68.33 | 68.33 | 74.03 | 65.75 | 64.69 | sign-off |
+| power on `test=random +seed=1` at TT (mW) | none, recorded beside the workload's, on which synthesis of 2.1 and 3.0 was weighed | not run | not run | not run | 62.17 | not run | 54.31 | 53.27 | `power-groups-random`, [run record](runs/power_random_traffic.rst) |
+| cell area (um2) | goal of 2.1 and 3.0: 10,030 | 10,138.9 | 10,161.0 | 10,237.1 | 10,237.1 | 10,254.9 | 9,612.1 | 9,385.5 | sign-off |
 
 Checks in code font are the project's own. The ECO goals, the masks of 1.3 and the spare islands are in the release note.
 
