@@ -548,4 +548,4 @@ Clock
      - 74.2 ps
      - 1.38 to 1.61 fF
 
-``clk`` arrives 33.4 ps earlier at SS than in 2.1 and about 51 ps earlier than in 1.0, and the timing models carry it. ``ring_clk`` arrives 28.4 ps later than in 2.1 at SS. The clock ports carry about 1.3 fF of the block's own wire and pins, about as in 2.1.
+``clk`` arrives 33.4 ps earlier at SS than in 2.1 and about 51 ps earlier than in 1.0, and the timing models carry it. ``ring_clk`` arrives 28.4 ps later than in 2.1 at SS. The clock ports carry about 1.3 fF of the block's own wire and pins, against about 1 fF in 2.1.
