@@ -1,7 +1,7 @@
 IDETX releases
 ==============
 
-Seven releases stand in this repository, six of them signed off. Release 1.0 is the design as first signed off. Release 1.1 adds the T bit of the IDE prefix as an ECO on the 1.0 layout. Release 1.2 is the 1.1 function with spare cells for metal-only changes and the 1.0 setup margin taken back. Release 1.3 adds ``STATUS.write_refused`` in metal alone on the 1.2 layout. Release 2.0 is the 1.3 function at 1.2 GHz, a new layout in the same place, and release 2.1 is the 1.3 function at 1.1 GHz laid out again for lower power and area. Release 3.0 is the 2.1 function with three function mends, in a rectangular outline for a second top. Releases 1.0 to 2.1 carry the three defects that 3.0 mends. Each release has a section below with its deliverables, what it closed and what stays open.
+Seven releases stand in this repository, all of them signed off. Release 1.0 is the design as first signed off. Release 1.1 adds the T bit of the IDE prefix as an ECO on the 1.0 layout. Release 1.2 is the 1.1 function with spare cells for metal-only changes and the 1.0 setup margin taken back. Release 1.3 adds ``STATUS.write_refused`` in metal alone on the 1.2 layout. Release 2.0 is the 1.3 function at 1.2 GHz, a new layout in the same place, and release 2.1 is the 1.3 function at 1.1 GHz laid out again for lower power and area. Release 3.0 is the 2.1 function with three function mends, in a rectangular outline for a second top. Releases 1.0 to 2.1 carry the three defects that 3.0 mends. Each release has a section below with its deliverables, what it closed and what stays open.
 
 Release 1.0 hands idetx to chip integration. It is one hardened level at four selective IDE streams (``NUM_STREAMS`` = 4), routed on the seven-layer ASAP7 stack at 1.1 GHz on the L outline of side 208.98 um. The RTL is the one frozen at commit 6db72fb, and the layout is the one that the flow has built since commit 16339fa. The README's table of releases names the run that signed off each release, and its target table gives the figures of each release with the run that made them.
 
@@ -418,7 +418,7 @@ The die area is the rectangle, which holds the macros and the cells of 2.1 at 52
 State
 ~~~~~
 
-Release 3.0 is laid out from its own synthesis with the flow settings of 2.1 in the slot (``make rectangle-gds``), on the floorplan, pin plan and grid of the plan's section Release 3.0. The RTL and bench are the 1.3 sources with ``rectangle/rtl.patch`` and ``rectangle/bench.patch``, which set the version, make the three mends and add their tests. ``signoff run signoff/idetx_rectangle.toml -j 8 --record`` on the layout of 7cd7492 gave SIGNOFF PASS, 28 checks passed and every goal met (excerpt ``runs/excerpts/signoff_rectangle_7cd7492.txt``, run record "Release 3.0 layout", section Layout with the function mends). The layout signed off before the mends, that of c0c4984, is replaced.
+Release 3.0 is laid out from its own synthesis with the flow settings of 2.1 in the slot (``make rectangle-gds``), on the floorplan, pin plan and grid of the plan's section Release 3.0. The RTL and bench are the 1.3 sources with ``rectangle/rtl.patch`` and ``rectangle/bench.patch``, which set the version, make the three mends and add their tests. ``signoff run signoff/idetx_rectangle.toml -j 8 --record`` on the layout of 7cd7492 gave SIGNOFF PASS, 28 checks passed and every goal met (excerpt ``runs/excerpts/signoff_rectangle_7cd7492.txt``, run record "Release 3.0 layout", section Layout with the function mends). The layout signed off before the mends, that of c0c4984, is replaced. The release run of 17b680c (``make signoff`` on a clean clone, release bars, empty ``HOME``) gave SIGNOFF PASS for all seven configurations with their records compared, and all 101 steps passed in 289 minutes (run record "Whole sign-off from a clean checkout", section Release 3.0).
 
 Closed
 ~~~~~~
@@ -431,6 +431,8 @@ Closed
 - Hold buffers 3,101 against 6,913 in 2.1 and 4,686 in 1.0, with the scan links within one leaf net repaired to 21.1 ps (plan, Hold margin by class).
 - The routed netlist is proved equal to the 3.0 RTL, and its bad copy is rejected.
 - Views written and read back: 19 items pass (ports against 1.0, outline, feed points, timing models, SPEF, SDC, GDS), and the damaged copy fails.
+- The clock tree stage drew 65.03 mW against 2.1's 65.88 mW (``make rectangle-cts-power``, limit +0.40 mW), with 1,021 tree buffers and inverters against 2.1's 1,091.
+- CI takes the 3.0 bench and flow to placement with its floorplan check, equivalence and early sign-off: 30 checks in 974 s on a clean clone of 17b680c, beside its release run.
 
 Open
 ~~~~
@@ -438,6 +440,6 @@ Open
 - Hold at FF passes its +10 ps goal by 0.2 ps, on input port paths of ``tl_data`` (c0c4984 had +13.8 ps). The flow reads +13.0 ps on the same layout.
 - Global routing leaves an overflow of 1 track in a gcell over a register file at its pin column (1 to 3 on the earlier trials). Three attempts did not clear it, so detailed routing starts from it against the plan's rule, and the stage ``rectangle/detail_route_repair.tcl`` routes the nets of the remaining faults again. It closed the route on this layout and on the earlier trials but one (R), on which it diverged and left 39 faults.
 - The hold margin of the other classes stays at 23.4 ps, because no trial layout with a lower margin and its sign-off was made.
-- Two mutants survive in the record run beside the one that the bench now catches by hand: ``u_counters.at_top`` with a lost reset, and the control one in ``u_classify.packet_has_data`` as in 2.1.
+- Two mutants survive, as on c0c4984: ``u_counters.at_top`` with a lost reset, and the control one in ``u_classify.packet_has_data`` as in 2.1. The record run left a third alive in the stream settings of stream 3, which ``test=group_restart`` now catches on every stream (29 of 30 and 19 of 20 in the release run of 17b680c).
 - The 3.0 RTL is not proved equal to the 1.3 RTL, since it differs by the mends; the bench's new tests cover them.
 - The read bus and egress bus figures of the plan are estimates from placement; the routed figures are in the run record.

@@ -485,7 +485,7 @@ Power by group on the workload (``make power-groups POWER_RELEASE=3.0`` on sign-
 
 The new tree has 1,021 buffers and inverters for 732 clock gates, where 2.1's has 1,091 for 723 and that of c0c4984 had 1,231. At the clock tree stage ``make rectangle-cts-power`` gave 65.03 mW against 2.1's 65.88 mW (limit +0.40 mW), with the port loads of the 3.0 sign-off run (``CTS_POWER_PORTS_SDC``), which the 3.0 configuration gives as 2.1's does. The payload read bus has 16,876 um of wire and takes 0.197 mW, and the egress bus 17,586 um and 0.437 mW. On ``test=random +seed=1`` (``make power-groups-random POWER_RELEASE=3.0``) the layout draws 53.27 mW, against 54.04 mW for c0c4984 and 54.31 mW for 2.1.
 
-The record run left one new mutant alive, ``pending_disable[s]`` stuck at 0 in the logic of ``u_arbiter.next_enable``, drawn in the instance of stream 3, because ``test=group_restart`` drove stream 0 alone. The run now takes every stream (277ca4f), and the same mutant, made by hand, fails it on stream 3 (testbench guide, section Release 3.0).
+The record run left one new mutant alive, ``pending_disable[s]`` stuck at 0 in the logic of ``u_arbiter.next_enable``, drawn in the instance of stream 3, because ``test=group_restart`` drove stream 0 alone. The run now takes every stream (277ca4f), and the same mutant, made by hand, fails it on stream 3 (testbench guide, section Release 3.0). In the release run of 17b680c, sign-off's own mutant check caught it: 29 of 30 and 19 of 20 in control logic, with the two survivors of c0c4984 left (``u_counters.at_top`` with a lost reset and ``u_classify.packet_has_data``). That sign-off gave SIGNOFF PASS with 29 checks and its record compared, 20 of 20 figures (excerpt ``runs/excerpts/signoff_rectangle_17b680c.txt``).
 
 What failed or went unchecked
 -----------------------------

@@ -497,3 +497,5 @@ A second ``make signoff`` ran from a fresh clone of commit 8539ad4 with an empty
 One step failed: ``own-checks-rectangle`` in the 3.0 lane gave 10 of 11, because its ``abstract`` check reads the 3.0 abstract, which the lane wrote only later (``make: *** No rule to make target 'build/rectangle/views/idetx.lef'``). Run again in the same build once the lane had written the views, it passed 11 of 11. The lane now writes the views first, and the own checks of 3.0 depend on them. Every other step of the four lanes passed: the own checks, the routed netlist proofs, the RTL proofs of 2.0, 2.1 and 3.0, hold buffers, the power splits of 1.3, 2.1 and 3.0 on the workload and on ``test=random +seed=1``, the clock tree stage of 3.0 (``rectangle-cts-power``), and the views of every release with their read-back.
 
 The clock slack of 1.2 to 3.0 passed, 3 hours 18 minutes into the run, with the figures of 3.0 equal to the table of its run record. When this record was written, 3 hours 31 minutes into the run, 17 of the 37 bad cases after it had been rejected by their checks and none had failed; the other 20 were still running, and their end is not recorded here.
+
+A third ``make signoff`` ran from a fresh clone of commit 17b680c, with the function mends of release 3.0, an empty ``HOME`` and the release bars. Commits after 17b680c change documents and records only. It ended with exit 0 after 289 minutes: 101 steps passed and none failed. All seven sign-offs gave SIGNOFF PASS with their records compared, one at a time under the lock: 1.0 in 2,140 s, 2.0 in 1,917 s, 2.1 in 1,816 s, 1.1 in 1,761 s, 3.0 in 1,269 s, 1.2 in 1,475 s and 1.3 in 1,864 s (29 checks for 1.0, 2.0, 2.1 and 3.0, 30 for 1.1 and 1.2, 31 for 1.3). The final DEFs of 1.0, 2.0 and 2.1 are byte for byte those of the earlier runs, and that of 3.0 is the layout with the function mends (40ce6313e2f2d3288f357af9bfd3d108). The sign-off of 3.0 caught 29 of 30 mutants and 19 of 20 in control logic (excerpt ``excerpts/signoff_rectangle_17b680c.txt``). Every own check, proof, power split, view read-back and the clock tree stage of 3.0 passed, the clock slack passed 4 hours 23 minutes into the run, and the 36 bad cases were each rejected by their checks. The run stayed within its 300 minutes with 11 to spare. A CI run on a clean clone of the same commit shared the machine for its first 16 minutes, and the sign-offs took 21 to 36 minutes each against about 21 alone.

@@ -16,9 +16,9 @@ The routed layout at four streams (commit 16339fa, `make pictures`), with cells 
 | 1.3 | `idetx_refused` | `STATUS.write_refused` in metal alone on 1.2 | signed off | [release run of 36628eb](runs/whole_signoff.rst#release-1-3) |
 | 2.0 | `idetx_fast` | the 1.3 function at 1.2 GHz, laid out again in the L | signed off | [release run of f1b4a50](runs/whole_signoff.rst#release-2-0) |
 | 2.1 | `idetx_low_power` | the 1.3 function at 1.1 GHz, laid out again for power and area | signed off | [release run of 0107095](runs/whole_signoff.rst#release-2-1) |
-| 3.0 | `idetx_rectangle` | the 2.1 function, ID 8'h06, in a 180.36 x 175.23 um rectangle whose east edge abuts the cipher of a second top | SIGNOFF PASS, also in the release run of 8539ad4; that run is not clean (one own check out of order, last steps unrecorded) | [record run of c0c4984](runs/rectangle_layout.rst), [release run of 8539ad4](runs/whole_signoff.rst#release-3-0) |
+| 3.0 | `idetx_rectangle` | the 2.1 function with three function mends, ID 8'h06, in a 180.36 x 175.23 um rectangle whose east edge abuts the cipher of a second top | signed off | [release run of 17b680c](runs/whole_signoff.rst#release-3-0), [record run of 7cd7492](runs/rectangle_layout.rst#layout-with-the-function-mends) |
 
-A release run is `make signoff` with the release bars on a clean checkout. That of 0107095 rebuilt 1.0 to 2.1 byte for byte and gave SIGNOFF PASS for all six. The release run of 8539ad4 rebuilt all seven layouts byte for byte and gave SIGNOFF PASS with the release bars for all seven configurations in 2 hours 37 minutes, with one own check of 3.0 failed for a step order since mended; its clock slack passed, and its bad cases had not ended when the record was written ([record](runs/whole_signoff.rst#release-3-0)). The [release note](doc/release.rst) has a section on each release.
+A release run is `make signoff` with the release bars on a clean checkout. The release run of 17b680c rebuilt all seven layouts (1.0 to 2.1 byte for byte as before, 3.0 with its function mends) and gave SIGNOFF PASS with the release bars for all seven configurations, with all 101 steps passed, bad cases included, in 289 minutes ([record](runs/whole_signoff.rst#release-3-0)). Releases 1.0 to 2.1 carry three function defects that 3.0 mends. The [release note](doc/release.rst) has a section on each release.
 
 ## Targets and results
 
@@ -26,7 +26,7 @@ Each column holds the figures of one release from the run in its first row, on t
 
 | target | limit | 1.0 | 1.1 | 1.2 | 1.3 | 2.0 | 2.1 | 3.0 | check |
 |---|---|---|---|---|---|---|---|---|---|
-| run |  | [release 6cd5424](runs/whole_signoff.rst#release-1-0) | [record db521aa](runs/eco_tee.rst) | [record 9635f9d](runs/eco_spare.rst) | [record 6d5d4fd](runs/eco_refused.rst) | [record 3ee2e9c](runs/grade_layout.rst) | [record f645e8a](runs/low_power_layout.rst) | [record 7cd7492](runs/rectangle_layout.rst#layout-with-the-function-mends) |  |
+| run |  | [release 6cd5424](runs/whole_signoff.rst#release-1-0) | [record db521aa](runs/eco_tee.rst) | [record 9635f9d](runs/eco_spare.rst) | [record 6d5d4fd](runs/eco_refused.rst) | [record 3ee2e9c](runs/grade_layout.rst) | [record f645e8a](runs/low_power_layout.rst) | [release 17b680c](runs/whole_signoff.rst#release-3-0) |  |
 | setup at func SS (ps) | 0 at 909 ps, 833 ps in 2.0; goal +20 in 2.1 and 3.0 | +60.7 | +29.7 | +64.2 | +64.2 | +16.9 | +48.5 | +49.9 | sign-off |
 | hold at FF, SS (ps) | 0; goal +10 at FF in 2.1 and 3.0 | +13.5, +47.9 | +13.5, +48.3 | +13.5, +48.5 | +13.5, +48.5 | +18.0, +43.9 | +12.6, +38.0 | +10.2, +30.9 | sign-off |
 | ring clock | 5 ns | met | met | met | met | met | met | met | sign-off |
@@ -44,7 +44,7 @@ Each column holds the figures of one release from the run in its first row, on t
 | DRC, LVS, routing | no judged marker, LVS pass, no violation | clean | clean | clean | clean | clean | clean | clean | sign-off |
 | pin edges | as planned | pass | pass | pass | pass | pass | pass | pass | `pin-edges` |
 | coverage of lines, branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | sign-off |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 29, 19 | 29, 19 | 29, 19 | 30, 19 | 29, 18 | 30, 19 | 29, 18 | sign-off |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 29, 19 | 29, 19 | 29, 19 | 30, 19 | 29, 18 | 30, 19 | 29, 19 | sign-off |
 | power on the workload at TT (mW) | goal of 2.1 and 3.0: 66.3 | 68.29 | 68.33 | 68.33 | 68.33 | 74.03 | 65.75 | 64.69 | sign-off |
 | power on `test=random +seed=1` at TT (mW) | none, recorded beside the workload's, on which synthesis of 2.1 and 3.0 was weighed | not run | not run | not run | 62.17 | not run | 54.31 | 53.27 | `power-groups-random`, [run record](runs/power_random_traffic.rst) |
 | cell area (um2) | goal of 2.1 and 3.0: 10,030 | 10,138.9 | 10,161.0 | 10,237.1 | 10,237.1 | 10,254.9 | 9,612.1 | 9,385.5 | sign-off |
@@ -57,7 +57,7 @@ You need the installed `signoff` command, which is the project's sign-off. A lev
 
 ## Test command
 
-The test command is `make ci`, which `.ci/run` calls. It runs 30 landing checks: the stack, six checks on bad inputs and the register file view one after another, then three lanes side by side (coverage, mutants and the benches of 1.1 to 2.1 with the 2.1 flow; the flows of 1.0 and 2.0; the 3.0 bench and flow), each flow to placement with its floorplan check, equivalence and early sign-off. On a clean clone of 667f82b with an empty home folder, all 30 passed in 754 s, against the 20 minutes that CI aims at, while a sign-off ran on the same machine.
+The test command is `make ci`, which `.ci/run` calls. It runs 30 landing checks: the stack, six checks on bad inputs and the register file view one after another, then three lanes side by side (coverage, mutants and the benches of 1.1 to 2.1 with the 2.1 flow; the flows of 1.0 and 2.0; the 3.0 bench and flow), each flow to placement with its floorplan check, equivalence and early sign-off. On a clean clone of 17b680c with an empty home folder, all 30 passed in 974 s, against the 20 minutes that CI aims at, while the release run of the same commit used the rest of the machine.
 
 ## Building
 
@@ -81,4 +81,5 @@ The test command is `make ci`, which `.ci/run` calls. It runs 30 landing checks:
 - The spares of 1.2 could absorb about 113 of the 247 cells of a change the size of 1.1, 1.2 reads the ID of 1.1, and the 1.3 patch is written by hand ([Release 1.2](doc/release.rst#release-1-2), [Release 1.3](doc/release.rst#release-1-3)).
 - 2.0 passes the static drop with 0.02 points to spare and has no early clock tap for its port registers ([Release 2.0](doc/release.rst#release-2-0)).
 - 2.1 has 6,913 hold buffers against 4,686 in 1.0, and 0.55 mW to spare on its power goal ([Release 2.1](doc/release.rst#release-2-1)).
-- The release run of 8539ad4 gave SIGNOFF PASS for all seven configurations, but one own check of 3.0 failed in it (the abstract check ran before the lane wrote the views; 11 of 11 when run again), and its bad cases had not ended when it was recorded, so 3.0 has no clean release run yet. Its global routes kept an overflow of 1 to 3 tracks at register file pin columns, and a repair stage after detailed routing closes the route ([Release 3.0](doc/release.rst#release-3-0)).
+- Releases 1.0 to 2.1 carry three function defects that 3.0 mends: a disable lost behind an open group when another write of the stream follows, an `fc_init` that can leave an open group waiting for credit, and `tl_ready` high at the first edge of a core reset ([Release 1.0](doc/release.rst#release-1-0)).
+- 3.0 passes its hold goal at FF by 0.2 ps. Its global route keeps an overflow of 1 track at a register file pin column, and a repair stage after detailed routing closes the route, here in its last allowed pass ([Release 3.0](doc/release.rst#release-3-0)).
