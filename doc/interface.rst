@@ -206,11 +206,11 @@ Link credits (``fc_``)
 An update is sampled at a ``clk`` edge where ``fc_valid`` is high. Limits are absolute. The scale sets the width W of the type's counters: 8, 8, 10 and 12 bits for header scales 0 to 3, and 12, 12, 14 and 16 bits for data scales 0 to 3. Limits and consumed counts are kept modulo 2^W, and only the low W bits of ``fc_hdr`` and ``fc_data`` are used.
 
 * An ``fc_init`` update sets the scales and the limits, clears the consumed counts, and enables the type. A limit whose low W bits are zero makes that field infinite until the next ``fc_init`` of the type.
-* Any other update sets both limits of the type. A field that is infinite ignores it. An update of a type that has not had ``fc_init`` is ignored. As in PCIe, an update must not set a limit below the consumed count or 2^(W-1) or more ahead of it. The block gives no outcome for such an update, and an open group of the type may then wait for credit.
+* Any other update sets both limits of the type. A field that is infinite ignores it. An update of a type that has not had ``fc_init`` is ignored. As in PCIe, an update must not set a limit below the consumed count or 2^(W-1) or more ahead of it. The block gives no outcome for such an update.
 * A TLP costs 1 header credit and ceil(Length/4) data credits (none without data). The prefix, PCRC and MAC cost nothing.
 * A TLP may be sent when, for both fields, the field is infinite or (limit - consumed) mod 2^W is below 2^(W-1) and at least its cost. Its cost is added to the consumed counts when it is picked. A consumed count past the limit therefore gives no credit until an update covers the count and the next cost. This is the PCIe rule, under which a link partner keeps its limit less than 2^(W-1) credits ahead of the consumed count. A limit further ahead reads as a count past the limit.
 * An update takes effect for picks two edges after the edge that sampled it. A TLP picked one edge after the edge that sampled an ``fc_init`` counts in the new consumed count, even where its cost passes the new limit.
-* A TLP picked while an ``fc_init`` of its type waits to be applied closes its group, because the new limit may not cover the next TLP. An open group therefore never waits for credit.
+* A TLP picked while an ``fc_init`` of its type waits to be applied closes its group, because the new limit may not cover the next TLP. A TLP leaves M clear only once the group's next TLP has been picked, so an open group never waits for credit.
 
 Cipher interface (``cph_``)
 ---------------------------
@@ -323,9 +323,9 @@ Within a sub-stream, TLPs leave in arrival order. Between sub-streams:
 * A completion may pass non-posted requests.
 * A discarded TLP counts as having left.
 
-An aggregation group is a run of IDE TLPs of one stream and one sub-stream that share one MAC and one invocation counter value, and it leaves with nothing between its TLPs. The last TLP of a group has M set and carries the MAC slot. A group closes at a TLP when the group has reached the aggregation level of its stream and sub-stream (1, 2, 4 or 8 TLPs), or when the next TLP of its queue is absent when the TLP is picked, is of another stream or not IDE, would lack credit after this TLP, or must wait for posted TLPs, or when an ``fc_init`` of its type has been sampled and not yet applied, or when the framer has no room at the TLP's pick edge (below). A non-IDE TLP is never part of a group and has no MAC.
+An aggregation group is a run of IDE TLPs of one stream and one sub-stream that share one MAC and one invocation counter value, and it leaves with nothing between its TLPs. The last TLP of a group has M set and carries the MAC slot. A group closes at a TLP when the group has reached the aggregation level of its stream and sub-stream (1, 2, 4 or 8 TLPs), or when the next TLP of its queue is absent when the TLP is picked, is of another stream or not IDE, would lack credit after this TLP, or must wait for posted TLPs, or when an ``fc_init`` of its type has been sampled and not yet applied, or when the group's next TLP has not been picked by the edge at which the framer issues the TLP's first beat (below). A non-IDE TLP is never part of a group and has no MAC.
 
-The framer issues the beats of each picked TLP into its pipeline, one beat an edge, in pick order, and it holds up to three picked TLPs whose last beat it has not issued. A TLP picked at edge e issues its first beat at e+1, or at the edge after the previous TLP's last beat if that is later, and its further beats at the following edges, each at an edge at which the egress is not held by ``cph_ready`` and the beat's payload has been written. A MAC slot that takes a beat of its own counts as a beat of its TLP. The framer has room at a pick edge e when every TLP picked before e has issued its last beat at e or earlier. Within a group, the TLP picked at e therefore closes it when the TLP picked at e-1 takes more than one beat, or was held by the egress or its payload at e. An IDE TLP that would start a group at a level above 1 is picked at e only when the framer has room at e, and while the round robin's choice waits for this, no TLP is picked. An open group is thus continued at every edge until it closes.
+The framer issues the beats of each picked TLP into its pipeline, one beat an edge, in pick order, and it holds up to three picked TLPs whose last beat it has not issued. A TLP picked at edge e issues its first beat at e+1, or at the edge after the previous TLP's last beat if that is later, and its further beats at the following edges, each at an edge at which the egress is not held by ``cph_ready`` and the beat's payload has been written. A MAC slot that takes a beat of its own counts as a beat of its TLP. The M bit of a TLP that no other reason closes is decided at the edge that issues its first beat: M is clear when the group's next TLP is picked at that edge or earlier, and set otherwise. A group closes at the pick of its last TLP, or at the edge that issues that TLP's first beat when M is decided there. While a group is open, only its queue is picked from, and the framer has room for the group's next TLP at the latest at the edge that issues the first beat of the group's last picked TLP. A group whose next TLP was present, ready and covered by credit at the pick of its last TLP therefore closes early only when an ``fc_init`` takes that credit away before the next TLP is picked.
 
 When no group is open, the next TLP is taken round robin among the sub-streams whose first TLP may leave: after a TLP (or a discard) of sub-stream s, the search starts at s+1, and it starts at posted after a core reset. A sub-stream whose first TLP may leave therefore waits at most two picks, or two groups.
 
@@ -341,7 +341,7 @@ A TLP that enters while the block holds no other TLP, and whose type has credit,
 Invocation counters
 -------------------
 
-Each stream has one 64-bit invocation counter for each sub-stream. Every TLP of a group carries the counter's value in ``cph_counter``, and the counter advances by one after the group's last TLP is picked.
+Each stream has one 64-bit invocation counter for each sub-stream. Every TLP of a group carries the counter's value in ``cph_counter``, and the counter advances by one at the edge at which the group closes.
 
 * Enabling a stream, a write that sets the enable of a stream whose active setting is disabled, sets its three counters to 1. A write that keeps the enable set leaves the counters running, so a key change takes a disable and then an enable. A counter loaded through ``CNT_LOAD`` since the stream was last disabled starts from its loaded value instead, once. The next disable, a write that clears the enable of a stream whose active setting is enabled, clears that exception, so the reset values that the ring node sends to a stream that is already disabled keep its load.
 * A core reset returns every counter to 1 and forgets its load, so a snapshot taken after it reads 1 until the counter is loaded or advances.
@@ -454,7 +454,7 @@ Every register resets to 0 with the ring reset. Unused bits read 0 and ignore wr
 
 Reads of ``CNT_LO``, ``CNT_HI`` and ``CORE_STATUS`` answer status 1 while ``STATUS.core_in_reset`` reads 1, and otherwise status 3 (data 0) from a ``CNT_SELECT`` write until the snapshot has arrived. A snapshot is one consistent copy of the 64-bit counter, taken between two advances. A ring reset clears the snapshot and ``CORE_STATUS``, and a snapshot on its way is lost.
 
-Writes that the core must see (``STREAM_CFG``, ``CNT_SELECT``, ``CNT_LOAD``, ``CONTROL`` with bit 0 set) wait in a queue of 8 and are sent to the core one at a time, in the order written. ``STATUS.busy`` is set while any is pending. Once a read returns ``busy`` 0, the core holds every write answered before that read, and a stream's new settings are in force unless a group of the stream is open. A write leaves the queue when the ring node starts to send it to the core, so a load waits in the queue until then. Such a write that finds the queue full answers status 3 and has no effect, and so does a write of ``CNT_LOAD_LO`` or ``CNT_LOAD_HI`` while a load waits in the queue. ``CNT_SELECT`` or ``CNT_LOAD`` naming a stream at or above ``NUM_STREAMS``, or sub-stream 3, answers status 2, also when the queue is full. A stream's new settings take effect in the core at the stream's next group boundary, never inside a group. When a disable and a later write of the same stream both wait for that boundary, the disable takes effect at the edge that picks the group's last TLP and the later write at the next edge, so an IDE TLP of the stream picked at that next edge is discarded and an enable among the later writes sets the counters to 1. A write that repeats a register's value is still sent.
+Writes that the core must see (``STREAM_CFG``, ``CNT_SELECT``, ``CNT_LOAD``, ``CONTROL`` with bit 0 set) wait in a queue of 8 and are sent to the core one at a time, in the order written. ``STATUS.busy`` is set while any is pending. Once a read returns ``busy`` 0, the core holds every write answered before that read, and a stream's new settings are in force unless a group of the stream is open. A write leaves the queue when the ring node starts to send it to the core, so a load waits in the queue until then. Such a write that finds the queue full answers status 3 and has no effect, and so does a write of ``CNT_LOAD_LO`` or ``CNT_LOAD_HI`` while a load waits in the queue. ``CNT_SELECT`` or ``CNT_LOAD`` naming a stream at or above ``NUM_STREAMS``, or sub-stream 3, answers status 2, also when the queue is full. A stream's new settings take effect in the core at the stream's next group boundary, never inside a group. When a disable and a later write of the same stream both wait for that boundary, the disable takes effect at the edge at which the group closes and the later write at the next edge, so an IDE TLP of the stream picked at that next edge is discarded and an enable among the later writes sets the counters to 1. A write that repeats a register's value is still sent.
 
 Refused writes
 ~~~~~~~~~~~~~~
@@ -495,13 +495,13 @@ When two requests meet
    * - ``fc_init`` applied at the edge of a pick
      - the pick's cost is counted in the new consumed count, even where it passes the new limit
    * - ``STREAM_CFG`` write while the stream has an open group
-     - applied at the edge that picks the group's last TLP
+     - applied at the edge at which the group closes
    * - disable and a later ``STREAM_CFG`` write of the stream, both behind an open group
-     - the disable at the edge that picks the group's last TLP, the later write at the next edge
+     - the disable at the edge at which the group closes, the later write at the next edge
    * - stream disabled while its TLPs are queued
      - a TLP that reaches the head of its queue while the core holds the stream disabled is discarded there, after an open group closes; TLPs still queued at the next enable leave under its settings
    * - ``fc_init`` sampled while a group of its type is open
-     - the group's next TLP is picked at the next edge, closes the group and counts in the new consumed count
+     - a TLP of the group picked at the next edge closes the group and counts in the new consumed count; otherwise the group's next TLP is judged on the new credit, and the group closes at its last picked TLP if that TLP's first beat issues before the next TLP is picked
    * - ``CNT_SELECT`` snapshot during an advance
      - the order is free: the snapshot holds the value before or after the advance
    * - ``CNT_LOAD`` of an enabled stream
@@ -600,7 +600,7 @@ Release 1.2 changes nothing at the ports or in the registers. Release 1.3 adds `
      - as 1.0
      - as 1.0
      - as 1.0
-     - closed at the TLP picked now; the first TLP of a group at a level above 1 waits for the framer
+     - stays open; the M bit of its last picked TLP is decided at the edge that issues that TLP's first beat, and is set there if the next TLP has not been picked
    * - credit check
      - cost at most (limit - consumed) mod 2^W, so a consumed count past the limit after an ``fc_init`` wraps and the type's TLPs leave without credit
      - as 1.0

@@ -91,7 +91,7 @@ The posted-order wait is kept exactly. Each non-posted and completion entry reco
 
 ``tl_ready`` has one bit for each sub-stream, each from a flop, meaning room for one more TLP of maximum size. A TLP's room is reserved when its first beat transfers and the bit holds until its last beat, so a blocked non-posted request can never stop posted traffic from entering, even in the middle of a TLP.
 
-An open group forces the next pick. The close decision for the TLP being picked looks at the next entry of its queue, at the credit that will remain after the pick, at that entry's wait bit, and at the framer's room for a pick at the next edge. The framer tells the arbiter whether a pick now leaves that room, which it does when its pick FIFO will be empty after the edge, and the first TLP of a group at a level above 1 waits for it. A group therefore only stays open when its next TLP can certainly be picked at the next edge, so an ``fc_init`` is always seen by the pick that closes the group one edge after it is sampled. The price is that a group continues past a TLP only when that TLP takes one beat and is issued at once: under backlog a group of multi-beat TLPs, or any group behind a held egress, closes at its second TLP. Eight four-beat TLPs at level 8 then take 36 beats and 4 MACs instead of 33 and 1. Keeping such groups whole would need a pick FIFO of a whole group, five more entries of about 250 bits, which the 3.0 goals for area and power leave no room for. With no group open, the arbiter picks round robin among the sub-streams whose head may leave, so continuous posted traffic cannot starve completions or non-posted requests.
+An open group forces the next pick. The close decision for the TLP being picked looks at the next entry of its queue, at the credit that will remain after the pick, at that entry's wait bit and at an ``fc_init`` waiting to be applied. When none of these closes the group, the TLP's M bit stays open until the framer issues the TLP's first beat. The arbiter tells the framer when it picks the group's next TLP, which clears the M bit of the TLP before it. The framer tells the arbiter when it issues the first beat of such a TLP without that pick, which sets the M bit, closes the group and advances its counter at that edge. The framer always has room for the group's next TLP by then, because the TLP whose M bit is open is the last one it holds, so under backlog a group keeps its level for TLPs of any length and behind a held egress. An M bit is cleared only by the pick of the next TLP, so an ``fc_init`` is seen either by that pick, which closes the group when it comes one edge after the sampling edge, or by the credit check of the next TLP. With no group open, the arbiter picks round robin among the sub-streams whose head may leave, so continuous posted traffic cannot starve completions or non-posted requests.
 
 Credit limits and consumed counts are kept at the width that the type's scale gives (8, 10 or 12 bits for headers, 12, 14 or 16 for data) and compared modulo that width. The available count, limit minus consumed, admits a cost only while its top bit is clear, so a consumed count that passes the limit at an ``fc_init`` stops the type instead of wrapping. A zero limit means infinite only in an ``fc_init`` update.
 
