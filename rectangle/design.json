@@ -62,7 +62,7 @@
       "+test=reset_sweep",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=tee,refused,group_restart,group_credit,reset_ready,init_group,init_wrap,wait_rows,room_close"
+      "+test=tee,refused,group_restart,group_credit,reset_ready,init_group,init_wrap,wait_rows,whole_groups"
     ]
   },
   "spec": "doc/interface.rst",
