@@ -440,8 +440,8 @@ Release 3.0 mends the functions of the core that the interface specification lis
 
 The bench judges the mended functions by these rules:
 
-* A stream setting written while a group of the stream is open is applied at the edge that picks the group's last TLP. When a disable and a later write of the stream both wait, the disable is applied at that edge and the later write at the next, so the disable is in force for exactly one pick edge. An IDE TLP of the stream picked there is discarded without credit and sets the stream's ``dropped`` bit. The enable that follows sets the counters to 1, and a ``CNT_LOAD`` between the two is ignored, because the core's active setting is still enabled when it arrives. Since a group is now open only while it is picked, the bench can no longer reach this case (see Changes for the RTL of a43982f).
-* A group closes at the TLP picked at edge e when the framer has no room at e, that is when a TLP picked before e has not issued its last beat by e (IDETX interface, section Ordering, groups and arbitration). The bench reads this as a cause in the TLP picked one edge before it in the group: that TLP takes more than one egress beat, or at the edge after its pick the egress is held (``cph_valid`` high and ``cph_ready`` low) or its payload beat is not yet written. For an IDE TLP that starts a group at a level above 1, the bench assumes that it is not picked while the egress is held. The interface allows a start behind a held beat that was already issued, so this assumption is stricter than the interface (see Not checked), and an open group never waits.
+* A stream setting written while a group of the stream is open is applied at the edge at which the group closes. When a disable and a later write of the stream both wait, the disable is applied at that edge and the later write at the next, so the disable is in force for exactly one edge. An IDE TLP of the stream picked there is discarded without credit and sets the stream's ``dropped`` bit. The enable that follows sets the counters to 1, and a ``CNT_LOAD`` between the two is ignored, because the core's active setting is still enabled when it arrives. No run reaches this case (see Not checked in release 3.0).
+* A group closes at a TLP that nothing else closes when the group's next TLP has not been picked by the edge at which the framer issues that TLP's first beat (IDETX interface, section Ordering, groups and arbitration). The framer has room for the next TLP by then, so a group whose next TLP was present, ready and covered by credit at the pick of its last TLP closes early only when an ``fc_init`` takes that credit away. A group start waits for nothing. The bench reads the framer rules so that no beat issues at an edge at which the egress is held (``cph_valid`` high and ``cph_ready`` low). Behind a held egress the framer then holds at most three picked TLPs that have not issued their last beat.
 * An ``fc_init`` takes effect for picks two edges after the edge that samples it. A TLP picked at the edge in between is judged on the credit before it and counts in the new consumed count, also where its cost passes the new limit. A field gives credit only while (limit - consumed) mod 2^W is below 2^(W-1) and at least the cost, so a count past the limit holds the type until an update covers the count and the next cost.
 * In functional operation the core logic takes its reset at every ``clk`` edge from the one after the edge that samples ``rst_n`` low (S) through E3. ``tl_ready`` is low after S, stays low at E4 and is high after E4, so the first beat can transfer at E5. In test mode the logic takes its reset at every edge at which ``rst_n`` is low, ``tl_ready`` is low while ``rst_n`` is low and at E1, and it is high after E1. No beat transfers at an edge at which the logic is in reset.
 
@@ -451,16 +451,16 @@ Changes to the model and the scoreboard
 * The ``tl_ready`` rule of the release 1.0 scoreboard, low from the fourth edge after ``rst_n`` is sampled low until E3, is replaced by the rule above in both modes. A monitor at the rising edge of ``clk`` judges the value that each edge samples, because in test mode ``rst_n`` gates the bits directly and the falling-edge checks see them only after the edge. With the queues empty after a reset, every bit must be high after E4, or after E1 in test mode.
 * A new group under an enabled setting written directly after a disable must carry the restart value, also when both writes met an open group. The model used to accept the old count as well. A disable of an enabled stream also ends a pending load, so the restart value is then 1.
 * The credit check takes the rule above. The model keeps the credit of each type that was in force before its last ``fc_init``. A TLP that arrived by the sampling edge, and whose pick may lie up to the next edge by the model's lower bound on pick edges, is judged on that credit, but only ahead of the first TLP that needs the new credit. Of the TLPs whose last beat leaves after the sampling edge, at most 25 can be such picks: the 24 picked TLPs that the block may hold there and the one picked at the next edge. The last of them may be that pick, so the model keeps the new consumed counts with and without it until a later TLP fits only one. Such a TLP is not held to the full-group rule. A directed case may lower the 25.
-* The full-group check of ``test=workload`` and ``test=aggregation`` accepts a group that closes early at a TLP for a cause in the TLP picked before it in the group. That TLP left in more than one beat, or it carries data and its last beat entered less than five edges (the presence window of the close rule) before the earliest edge after its pick, or the egress was held at an edge from that earliest edge to its first egress beat. The bench notes at every ``clk`` edge whether the egress is held. The pick edge cannot be seen, so the window runs from the model's lower bound on the pick, which now counts every TLP that leaves and not only IDE TLPs. A run prints how many groups closed short for these causes.
+* The full-group check of ``test=workload``, ``test=aggregation`` and ``test=whole_groups`` fails every group that closes early at a TLP whose next TLP was certainly present, ready and covered by infinite credit at its pick, unless the TLP may have been picked on the credit before an ``fc_init``. A TLP counts as present from the third edge after its first beat entered. The pick edge cannot be seen, so the model bounds it from below. A TLP is picked at the earliest at the edge after its first beat entered, one edge after the TLP before it, after the TLP 24 places earlier has left, and once the TLP three places earlier has issued its last beat. Beats issue one an edge from the edge after the pick, and each TLP issues as many beats as it has at the egress. The bound counts every TLP that leaves, IDE or not.
 * A TLP that a later TLP of its sub-stream passed at the egress was certainly discarded, so it now sets a bit that ``CORE_STATUS`` must show.
 * Each TLP keeps the prefix and the counter it left with, for the runs to judge.
 
 The new runs
 ~~~~~~~~~~~~
 
-Sign-off takes at most twelve runs, so ``rectangle/design.json`` runs the seven after ``tee`` and ``refused`` as ``+test=tee,refused,group_restart,group_credit,reset_ready,init_group,init_wrap,wait_rows,room_close``. The list ends at 51.6 us in the four-state simulator, about 56,700 ``clk`` cycles of the watchdog's 400,000. Each run starts with both resets at their minimum length and an ``fc_init`` of each type with zero limits.
+Sign-off takes at most twelve runs, so ``rectangle/design.json`` runs the seven after ``tee`` and ``refused`` as ``+test=tee,refused,group_restart,group_credit,reset_ready,init_group,init_wrap,wait_rows,whole_groups``. The list ends at 52.9 us in the four-state simulator, about 58,200 ``clk`` cycles of the watchdog's 400,000. Each run starts with both resets at their minimum length and an ``fc_init`` of each type with zero limits.
 
-How many requests the block may pick ahead of a stalled cipher depends on the edge at which the egress is first held, which the specification leaves to the pipeline. ``test=group_credit`` and ``test=init_group`` note that edge at the ports and count the requests that could be picked before it under the rules above, taking a request as present from the edge after it entered. They tell the model that only these requests and the messages ahead of them may use the credit before the ``fc_init``.
+How many requests the block may pick behind a stalled cipher depends on the edge at which the egress is first held, which the specification leaves to the pipeline. ``test=group_credit`` and ``test=init_group`` note that edge at the ports. Every TLP whose beats could all issue before it, at one beat an edge from the edge after its first beat entered, may be picked, and three more that the framer holds. The runs tell the model that only these requests and the messages ahead of them may use the credit before the ``fc_init``. A request that may be picked during the hold may close its group because the next one was not yet present, and every other group must be whole.
 
 .. list-table::
    :header-rows: 1
@@ -471,25 +471,25 @@ How many requests the block may pick ahead of a stalled cipher depends on the ed
      - what must follow
    * - ``test=group_restart``
      - First, twice, two ``STREAM_CFG[0]`` writes with new Stream IDs on consecutive ring edges while 96 one-beat IDE messages of stream 0 leave at level 1. Then each stream that ``ID`` reports in turn, both passes from both resets, because every stream has its own copy of the settings logic. Stream s is set to level 8 on every sub-stream with K 0 and Stream ID 8'h07 + 16s. With no posted header credit, 12 one-beat IDE messages of stream s, one non-IDE message and 8 more IDE messages are queued, and 8 header credits are given. ``STREAM_CFG[s]`` is then written with the enable clear, and once ``STATUS.busy`` reads clear, with the enable, K 1 and Stream ID 8'h15 + 16s. The second pass loads 64'h0000_0005_0000_0100 into the stream's posted counter between the two. Last, 9 more header credits and one IDE completion of stream s.
-     - The two writes take effect at least 8 edges apart at the egress. IDE messages 1 to 8 leave as one group with the old Stream ID in the prefix (32'h93000007 on stream 0), M on the 8th and counter 1. Messages 9 to 12, at the head of the queue while the stream is disabled, are discarded without credit, and ``CORE_STATUS`` bit s is set. The last 8 leave as one group with K and the new Stream ID (32'h93400015 on stream 0), M on the 8th and counter 1, or the loaded value in the second pass, and the completion leaves with counter 1. The posted counter of stream s then reads 2, or the loaded value plus 1.
+     - The run prints how far apart the two writes take effect at the egress. IDE messages 1 to 8 leave as one group with the old Stream ID in the prefix (32'h93000007 on stream 0), M on the 8th and counter 1. Messages 9 to 12, at the head of the queue while the stream is disabled, are discarded without credit, and ``CORE_STATUS`` bit s is set. The last 8 leave as one group with K and the new Stream ID (32'h93400015 on stream 0), M on the 8th and counter 1, or the loaded value in the second pass, and the completion leaves with counter 1. The posted counter of stream s then reads 2, or the loaded value plus 1.
    * - ``test=group_credit``
      - Stream 0 at non-posted level 8 and level 1 elsewhere. With the cipher stalled, 6 one-beat messages and then 6 IDE DMWr requests of 16 DW (four data credits and two egress beats each) on consecutive edges. 100 cycles later an ``fc_init`` of non-posted with header limit 10, data limit 1 and both scales 0. 50 cycles later a non-IDE MWr of 8 DW, and 20 cycles after that the cipher resumes. After 400 cycles the data credit of the rest is returned. A second pass sends the ``fc_init`` with data limit 0.
-     - On data limit 1 no request leaves in 400 cycles but those that could be picked before the hold (two on this input), which leave as one group. The MWr leaves. Once credit returns, the requests leave in groups of two, each closed at its second request because the first takes two beats, with counters 1 to 3. With data limit 0 all six leave the same way.
+     - On data limit 1 no request leaves in 400 cycles but those that could be picked during the hold (four on this input), and the last of them closes its group. The MWr leaves. Once credit returns, the rest leave as one group. With data limit 0 all six leave, and only a request that could be picked during the hold may close a group before the sixth.
    * - ``test=reset_ready``
      - A one-beat posted message offered at every edge with the cipher taking every beat, through a core reset of 32 cycles and on past it, first in functional operation and then in test mode (``test_mode`` high, ``scan_en`` low).
      - The scoreboard's rule at every edge of the reset. The last beat before the reset enters at the edge before S, and the first after it at E5, or at E2 in test mode.
    * - ``test=init_group``
      - Stream 0 at non-posted level 8 and level 1 elsewhere, set while ``STATUS.busy`` reads 0. With the cipher stalled, 7 one-beat messages and then 6 one-beat IDE MRd of stream 0 on consecutive edges. 100 cycles later an ``fc_init`` of non-posted with header limit 1, data limit 0 and both scales 0, with no update, and 50 cycles later the cipher resumes. The second pass sends header limit 2. The third sends 6 IDE DMWr of 16 DW and header limit 10 with data limit 1. After 300 cycles the credit of the rest is returned. Last, 7 messages, and once the egress is held, 128 IDE MRd that take every header entry of the non-posted queue.
-     - Past the requests that could be picked before the hold (one on this input), exactly what the new limits cover from zero consumed leaves: 1 MRd, 2 MRd and no DMWr. The others stay for 300 cycles. Once credit returns they leave in order, the MRd as one group with M on the 6th and the DMWr in groups of two, with counters from 1. In the last pass ``tl_ready[1]`` stays low for 200 cycles while the egress is held, since a pick would free a header entry, and the 128 MRd then leave as 16 groups of eight.
+     - Past the requests that could be picked during the hold (four MRd or three DMWr on this input), exactly what the new limits cover from zero consumed leaves: 1 MRd, 2 MRd and no DMWr. The others stay for 300 cycles. Once credit returns they leave in order with counters from 1. A group closes at the last request that the new limits covered and at the sixth, and otherwise only at a request that could be picked during the hold. In the last pass the 128 MRd leave in groups of eight, except where one of the three that could be picked during the hold closes a group. The run prints whether ``tl_ready[1]`` rose during the hold, which shows a pick.
    * - ``test=init_wrap``
      - Six rounds, each from both resets, with the cipher taking every beat. 60 non-IDE MWr of 16 DW (four data credits and two egress beats each) on consecutive edges, so the block picks one every other edge. An ``fc_init`` of posted with header limit 100, data limit 2 and both scales 0 is sampled 30 to 35 edges after the first MWr entered, one offset a round. 300 cycles later an update to data limit 4, and 100 cycles later one that covers the rest.
      - Only the MWr picked before the ``fc_init`` took effect leave before the first update. The update to 4 lets exactly one more leave when no pick counted in the new consumed count, and none when the MWr picked at the edge after the sampling edge did, since the count of 4 then leaves no credit for the next. From one round to the next, the MWr that left before the updates increase by exactly the picks at that edge that the update found, because the rounds start alike. The rest then leave.
    * - ``test=wait_rows``
      - Every type is held at its header limit by one non-IDE TLP that takes the only credit of an ``fc_init`` at header scale 3. Three one-beat MRd and three Cpl without RO are queued without credit. Four rounds then each send one-beat messages up to a posted row, of which all but the last leave first, and 64 MRd and 64 Cpl behind it, give that row one credit, and then give credit to all but the last three of each queue, which the next round holds. The rows are 1, 67, 126 and 60. Two more rounds start from empty queues. Each queues a row and six TLPs of one queue, then the next row and six TLPs of the other, and gives the two queues credit. In the first round completions wait for row 61 and requests for row 62. In the second, requests wait for row 65 and completions for row 66, behind three of each queue that wait for nothing and leave first. After 50 cycles the rows get one credit each in turn, 50 cycles apart.
      - No request or completion leaves before its row. Once an update releases n TLPs, all of them leave within 2 + 12 + n edges of the edge that sampled it (two edges before it acts, the latency bound for the first, then one beat a cycle), or the run fails.
-   * - ``test=room_close``
-     - IDE posted writes with PCRC off and the cipher taking every beat, each case from both resets. First four writes of stream 0 at level 8 with 4, 16, 4 and 4 DW of payload, queued while the posted type has no header credit and released together by an ``fc_init`` with zero limits. Then one write of 16 DW alone in an idle block on streams at levels 2, 4 and 8 in turn. Last, released in the same way, seven one-beat writes of stream 0 at level 8 and a closing write that takes DW 0 to 13 (10 DW at a 3DW header, then 9 DW at a 4DW header), followed by eight one-beat writes of stream 1 at level 8.
-     - The first three writes leave as one group with M on the third and counter 1, because the framer has no room at the pick after the two-beat write, and the fourth leaves alone with counter 2. Each write alone leaves in two beats with M and counter 1, within 12 edges of its entry. The closing write leaves in two beats with M, its MAC slot in the second, and the eight writes of stream 1 leave as one group with M on the eighth alone and counter 1.
+   * - ``test=whole_groups``
+     - Stream 0 at level 8 with PCRC off and the cipher taking every beat, each case from both resets. First 24 IDE MWr of 59 DW at a 4DW header (four egress beats, and a fifth for the MAC slot) enter back to back with ``cph_ready`` low, which rises 100 cycles after the last. Then 64 such writes offered back to back, and 64 of 49 to 59 DW. Then 120 one-beat IDE messages, queued while the posted type has no header credit and released by an ``fc_init`` with zero limits, with ``cph_ready`` high in 75% of the cycles. Last the cases worked by hand: four writes of 4, 16, 4 and 4 DW released in the same way, one write of 16 DW alone on streams at levels 2, 4 and 8, and seven one-beat writes of stream 0 with a closing write that takes DW 0 to 13 (10 DW at a 3DW header, then 9 DW at a 4DW header), followed by eight one-beat writes of stream 1.
+     - Behind the stall only the writes that could be picked during the hold (five on this input) may close a group early, and the groups after them are whole. Each write leaves in four beats, or five with M, and all of them in no more cycles than beats plus MACs. The fed writes are judged by the full-group check, and the run prints their groups, MACs and cycles. The 120 messages leave as 15 groups of eight. The four writes leave as one group with M on the fourth and counter 1. Each write alone leaves in two beats with M and counter 1, within 12 edges of its entry. The closing write leaves in two beats with M, its MAC slot in the second, and the eight writes of stream 1 leave as one group with M on the eighth alone and counter 1.
 
 Results of the first three mends
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -560,7 +560,7 @@ The interface change of 4d665db (worded against the pick edge in c547a28) closes
 
 No other run sends a limit that far ahead. A copy of the model that printed every such limit printed none in the twelve entries and in ``test=random`` with seeds 3 to 12, run on the RTL of 7db9476, where every run goes to its end.
 
-In ``test=group_restart`` the two writes on consecutive ring edges took effect 44 edges apart (8 ``ring_clk`` cycles) in every try, with seeds 1 to 9. A disable and a later write of a stream can both wait behind one open group (IDETX interface, section When two requests meet) only when they reach the core fewer than 8 edges apart, so the bench can no longer reach that case, and the run fails if it measures fewer than 8 edges.
+In ``test=group_restart`` the two writes on consecutive ring edges took effect 44 edges apart (8 ``ring_clk`` cycles) in every try, with seeds 1 to 9. Under the rule of a43982f a group was open for at most seven edges, so no run could then have a disable and a later write of a stream wait behind one open group. Groups are open across edges again since the interface change of ab6d8cf (see Not checked in release 3.0).
 
 No port shows the edge at which a write reaches the core, so ``test=tee`` cannot tell whether a write met an open group. A probe of the arbiter's group state, added by hand to a scratch copy of the bench, found that 6 of the 8 ``tee`` writes with seed 1 arrived while a group of the stream was open before and after that edge. The other 2 arrived at the first or the last pick of a group, and waited until the group that started at that edge or the next had closed. With seeds 1 to 5 it was 31 of 40.
 
@@ -591,7 +591,7 @@ On the RTL of a43982f with the disable mend taken out (``assign next_enable[s] =
 Results of the close and credit mends
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The RTL of a43982f closes a group when the framer cannot take its next TLP, holds the first TLP of a group for framer room, and keeps a consumed count past its limit from wrapping. These runs were made with this bench in the four-state simulator, with ``make sim SIM_RELEASE=rectangle TEST=NAME`` on that RTL and by hand on a copy of ``build/rectangle/src`` with the RTL before it (``rectangle/rtl.patch`` of 7db9476).
+The RTL of a43982f also keeps a consumed count past its limit from wrapping. ``test=init_wrap`` shows the mend, run in the four-state simulator with the present bench on that RTL and by hand on a copy of ``build/rectangle/src`` with the RTL before it (``rectangle/rtl.patch`` of 7db9476).
 
 .. list-table::
    :header-rows: 1
@@ -600,23 +600,11 @@ The RTL of a43982f closes a group when the framer cannot take its next TLP, hold
    * - run
      - RTL before a43982f
      - RTL of a43982f
-   * - ``test=group_credit``
-     - BENCH FAIL: with data limit 1 three requests leave as one group ("3 requests left on a data limit of 1, and at most 2 could be picked before the egress was held at edge 829"), and the credit check fails the third ("left without data credit (consumed 4)"). With data limit 0 the six leave as two groups of three.
-     - BENCH PASS: egress held from edge 829, requests 1 and 2 picked before it and sent as one group on the old credit, requests 3 to 6 held on data limit 1 and then sent in groups of two, and the MWr sent. With data limit 0 all six leave in groups of two.
-   * - ``test=init_group``
-     - BENCH FAIL in every pass: 3, 4 and 2 requests leave where the new limits cover 1, 2 and 0 and one could be picked before the hold, the credit check fails the last of them ("left without header credit (consumed 1)"), and ``tl_ready[1]`` rises with 128 requests queued behind the held egress
-     - BENCH PASS: 1, 2 and 0 requests on the new limits and none before the hold, the rest in order with the expected M bits and counters, ``tl_ready[1]`` low for 200 cycles, and the 128 requests in 16 groups of eight
    * - ``test=init_wrap``
      - BENCH FAIL at offsets 30, 32 and 34: all 60 MWr leave without an update because the data credit wraps, and the credit check fails each MWr that entered after the ``fc_init`` ("left without data credit (consumed 4)"). At 31, 33 and 35, 15, 16 and 17 MWr leave and then one more on data limit 4, as they must, and only the comparison with the round before fails.
      - BENCH PASS: a pick at the edge after the sampling edge at offsets 30, 32 and 34, with 15, 16 and 17 MWr before the updates and none on data limit 4. None at 31, 33 and 35, with 15, 16 and 17 MWr and then one more on data limit 4.
-   * - ``test=aggregation``
-     - BENCH PASS, no group closed short
-     - BENCH PASS, with 70 groups closed short, 54 at the TLP after a multi-beat one and 16 with the egress held in the window. The model of 7db9476 failed here ("closed its group at 2 of 4 TLPs while ... was queued").
-   * - ``test=workload``
-     - BENCH PASS
-     - BENCH PASS, as before 3,002 beats and 639 MACs in a window of 3,002 cycles, and 375 closes judged with the next TLP queued, none of them short
 
-With the runs of both tables in one bench, every one of the twelve entries passed on the RTL of a43982f in the four-state simulator, the list in 47.1 us before ``test=wait_rows`` joined it, and ``make bench-rectangle`` passed its lock and design checks and all 16 bench items in 72 s. On the RTL before a43982f the list fails in ``test=group_credit``, and ``test=backpressure`` fails the credit check on the requests that the wrapped count let leave.
+On the RTL before a43982f ``test=backpressure`` also fails the credit check on the requests that the wrapped count let leave.
 
 The wait of each entry
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -679,41 +667,56 @@ A copy that takes the fault from plusargs then ran single-bit faults, bits 0 to 
      - 0
      - 28
 
-With ``test=wait_rows`` the last entry of the list fails on the mutant, and the other eleven entries pass on it. On the RTL of a43982f every one of the twelve entries passed in the four-state simulator, and ``make bench-rectangle`` passed its lock and design checks and all 16 bench items in 43 s. On the RTL before a43982f the list still stops at the error limit in ``test=group_credit``.
+With ``test=wait_rows`` the last entry of the list fails on the mutant, and the other eleven entries pass on it.
 
-Results of the room rule
-~~~~~~~~~~~~~~~~~~~~~~~~
+Results of whole groups
+~~~~~~~~~~~~~~~~~~~~~~~
 
-The interface change of c547a28 defines the framer's room at a pick edge and counts a MAC slot that takes a beat of its own as a beat of its TLP. ``test=room_close`` checks the groups that follow from it in cases worked by hand from the interface. The write alone must also start its group, which a room rule that counted the TLP being picked would forbid for a two-beat TLP. The run takes 2,730 ``clk`` cycles at the end of the list.
-
-The runs were made in the four-state simulator, with ``make sim SIM_RELEASE=rectangle TEST=room_close`` on the RTL of a43982f and by hand on copies of ``build/rectangle/src`` with other RTL.
+The interface change of ab6d8cf decides the M bit of a group's last picked TLP at the edge that issues its first beat, and 8f4fbab brings the RTL to it. ``test=whole_groups`` takes the place of ``test=room_close`` at the end of the list and takes about 5,900 ``clk`` cycles there. The runs were made in the four-state simulator, with ``make sim SIM_RELEASE=rectangle TEST=NAME`` on the RTL of 8f4fbab and by hand on copies of ``build/rectangle/src`` with the RTL of a43982f and of 7db9476.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 64
+   :widths: 18 16 66
 
-   * - RTL
-     - ``test=room_close``
-   * - a43982f
-     - BENCH PASS: M/counter 0/1 0/1 1/1 1/2 for the four writes, each write alone out 10 edges after its entry, the closing write in 2 beats and the group after it 8 TLPs with counter 1
-   * - RTL before a43982f (``rectangle/rtl.patch`` of 7db9476)
-     - BENCH FAIL in the first case alone: the four writes leave as one group with M on the fourth and counter 1 ("left 1, M 0, counter 0000000000000001, expected M 1 and counter 0000000000000001" at the third write)
-   * - a43982f without the wait of a group start (``room_wait[q]`` held at 0 in the arbiter)
-     - BENCH FAIL in both cases of the MAC beat: the first write of stream 1 leaves alone with M and counter 1, and the other seven as a group with counter 2. The first two cases pass.
+   * - run
+     - RTL
+     - outcome
+   * - ``test=whole_groups``
+     - 8f4fbab
+     - BENCH PASS. Behind the stall, groups 1, 2, 3, 4-11, 12-19 and 20-24, 6 MACs and 102 beats in 102 cycles. Fed writes of 59 DW in 15 MACs, 271 beats in 271 cycles, and of 49 to 59 DW in 22 MACs, 266 beats in 266 cycles. 15 MACs for the 120 messages, 120 beats in 147 cycles. The four writes as one group, M/counter 0/1 0/1 0/1 1/1.
+   * - ``test=whole_groups``
+     - 7db9476
+     - BENCH PASS, with the same groups and figures
+   * - ``test=whole_groups``
+     - a43982f
+     - BENCH FAIL. Behind the stall, groups 1, 2, 3-4, 5-6 and so on in twos, 13 MACs and 109 beats in 109 cycles ("TLP 5 ... left 1, M 1, counter 0000000000000004, expected M 0"). Run with no error limit: fed writes of 59 DW in 34 MACs and 290 cycles, 18 groups of two judged short by the full-group check. Fed writes of 49 to 59 DW in 36 MACs, none judged. 23 MACs for the 120 messages. The four writes as M/counter 0/1 0/1 1/1 1/2. The write alone and the MAC beat cases pass.
+   * - ``test=group_credit``, ``test=init_group``
+     - 8f4fbab
+     - BENCH PASS: 2 requests on data limit 1, then the other four as one group. 2, 3 and 1 requests on the new limits, and the 128 MRd in 16 groups of eight, with ``tl_ready[1]`` rising during the hold.
+   * - ``test=group_credit``, ``test=init_group``
+     - 7db9476
+     - BENCH PASS: 3 requests on data limit 1, and 3, 4 and 2 on the new limits, within the bounds of 4, 4, 4 and 3 for picks during the hold
+   * - ``test=group_credit``, ``test=init_group``
+     - a43982f
+     - BENCH FAIL: the requests of 16 DW leave in groups of two ("TLP 7 NP IDE stream 0 len 16 4DW in the pass with data limit 1: left 1, M 1, ... expected M 0", groups 1-2 3-4 5-6)
+   * - ``test=aggregation``
+     - a43982f
+     - BENCH FAIL on groups closed short after a multi-beat TLP ("TLP 13 CPL IDE stream 0 len 0 4DW closed its group at 2 of 4 TLPs while TLP 14 ... was queued"). It passes on 8f4fbab and 7db9476.
+   * - ``test=workload``
+     - all three
+     - BENCH PASS, 3,002 beats and 639 MACs in a window of 3,002 cycles
 
-With ``test=room_close`` the last entry passed on the RTL of a43982f in the four-state simulator, and ``make bench-rectangle`` passed its lock and design checks and all 16 bench items in 46 s, the last entry in 55,971 ``clk`` cycles in Verilator. On the RTL before a43982f the list still stops at the error limit in ``test=group_credit`` and ``test=init_group``.
+``test=group_credit`` and ``test=init_group`` failed on the RTL of 7db9476 only while the bench let no group start behind a held egress. With the bound above they pass there, and the last entry stops on that RTL in ``test=init_wrap`` and on a43982f in ``test=group_credit``. On the RTL of 8f4fbab every one of the twelve entries passed with ``make sim``, ``test=random`` also with seed 2, and ``make bench-rectangle`` passed its lock and design checks and all 16 bench items in 57 s, the last entry ending at 54.1 us in Verilator.
 
 Not checked in release 3.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* ``test=group_credit`` and ``test=init_group`` find how many requests could be picked before the egress is held from the arrival edges and the first held edge, taking a request as present from the edge after it entered. The specification gives no earliest pick edge, so a block that picks later passes with fewer. On this RTL two requests were picked ahead in ``test=group_credit`` and none in ``test=init_group``. A single request picked ahead, which both runs accept, was not seen.
+* ``test=group_credit``, ``test=init_group`` and the stall case of ``test=whole_groups`` bound the picks during a held egress by the beats that could issue before it and the three TLPs of the framer. The specification gives no pick edge outside an idle block and no depth of the pipeline after the framer, so the bench cannot tell which requests were picked during the hold, and it accepts a close for want of the next TLP at any of them. Behind the stall the specification therefore does not fix how many writes leave alone. The groups from the first write after the bound (the sixth) are checked exactly, and on this RTL writes 1, 2 and 3 left alone.
+* The bench reads the framer rules so that no beat, the first included, issues at an edge at which the egress is held, and takes the egress as held only with ``cph_valid`` high and ``cph_ready`` low. The interface is open on both points. Were first beats to issue during a hold, one-beat TLPs could fill the pipeline and the bounds above would not hold.
 * On this RTL the 9th IDE message of ``test=group_restart`` was picked at the edge with the disable in force and discarded in both passes on every stream. The outcome in which it is sent with the new group is accepted but was not seen.
 * Elsewhere the model does not know the pick edge around an ``fc_init``. A TLP queued before it that fits the old credit is judged on it within the 25, and the new consumed count is accepted with and without the last of these. The second write of C9 is therefore judged by the case alone, and the MWr of ``test=init_wrap`` by the run's own counts.
-* The full-group check cannot see pick edges, so a held egress excuses a short group wherever it falls between the model's lower bound on the pick and the egress. Under the slow cipher of ``test=aggregation`` these windows were 21 to 164 edges long, and each of them held the egress. There the check judges short groups in effect only after a multi-beat TLP. ``test=workload``, with the cipher taking every beat, judges its 375 closes without this allowance.
-* The specification gives no edge by which a payload beat is written. The full-group check takes it as written from the fifth edge after its last beat entered, and no short group seen needed this allowance.
-* The interface now defines room at the pick edge, so a group may start while the egress holds a beat issued before, and its second TLP then closes it. The bench still lets a group start only at an edge whose next edge does not hold the egress. A probe on a scratch copy, with one non-IDE write held at the egress for 200 cycles and the four writes of ``test=room_close`` queued behind it, saw no group start during the hold on this RTL. The interface gives no pick edge outside an idle block, so both outcomes are allowed.
-* A hold of the egress at the edge at which the first write of ``test=room_close`` would issue its beat, which must close the group at the second write. The interface gives neither the pick edge after an ``fc_init`` nor the edges from issue to ``cph_``, so the bench cannot find that edge. In an idle block no beat is offered there either, and the interface does not say whether ``cph_ready`` low with ``cph_valid`` low holds the egress. The case is not run.
-* A disable and a later write of a stream that both wait behind one open group. No run can reach it (see Changes for the RTL of a43982f), and the disable mend of the arbiter is untested.
+* The full-group check judges a close only where its lower bound on the pick shows the next TLP present, and only with infinite credit. With the cipher taking every beat, the fed writes of ``test=whole_groups`` build a backlog of a few beats, so on the RTL of a43982f it judged 18 closes of the writes of 59 DW and none of those of 49 to 59 DW. A block that closes short while the backlog is small passes that case.
+* A disable and a later write of a stream that both wait behind one open group. A probe of the arbiter, added by hand to a scratch copy of the RTL of 8f4fbab, printed every edge at which the active setting took a waiting disable with a later enable behind it. It printed none in the twelve entries, so no run reaches the case and the disable mend of the arbiter is untested.
 * Whether the ``tee`` writes of ``test=tee`` met an open group. No port shows the edge at which a write reaches the core.
 * The model asks for the restart only from the setting written directly after a disable. A longer chain behind an open group, such as a disable and two enables, is not run.
 * In test mode the bench's own bookkeeping takes a beat offered at S as transferred and lost, since it samples ``tl_ready`` before it drives ``rst_n`` low. The rising-edge monitor judges the value that the block samples.
