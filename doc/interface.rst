@@ -325,7 +325,7 @@ Within a sub-stream, TLPs leave in arrival order. Between sub-streams:
 
 An aggregation group is a run of IDE TLPs of one stream and one sub-stream that share one MAC and one invocation counter value, and it leaves with nothing between its TLPs. The last TLP of a group has M set and carries the MAC slot. A group closes at a TLP when the group has reached the aggregation level of its stream and sub-stream (1, 2, 4 or 8 TLPs), or when the next TLP of its queue is absent when the TLP is picked, is of another stream or not IDE, would lack credit after this TLP, or must wait for posted TLPs, or when an ``fc_init`` of its type has been sampled and not yet applied, or when the group's next TLP has not been picked by the edge at which the framer issues the TLP's first beat (below). A non-IDE TLP is never part of a group and has no MAC.
 
-The framer issues the beats of each picked TLP into its pipeline, one beat an edge, in pick order, and it holds up to three picked TLPs whose last beat it has not issued. A TLP picked at edge e issues its first beat at e+1, or at the edge after the previous TLP's last beat if that is later, and its further beats at the following edges, each at an edge at which the egress is not held by ``cph_ready`` and the beat's payload has been written. A MAC slot that takes a beat of its own counts as a beat of its TLP. The M bit of a TLP that no other reason closes is decided at the edge that issues its first beat: M is clear when the group's next TLP is picked at that edge or earlier, and set otherwise. A group closes at the pick of its last TLP, or at the edge that issues that TLP's first beat when M is decided there. While a group is open, only its queue is picked from, and the framer has room for the group's next TLP at the latest at the edge that issues the first beat of the group's last picked TLP. A group whose next TLP was present, ready and covered by credit at the pick of its last TLP therefore closes early only when an ``fc_init`` takes that credit away before the next TLP is picked.
+The framer issues the beats of each picked TLP into its pipeline, one beat an edge, in pick order, and it holds up to three picked TLPs whose last beat it has not issued. A TLP can be picked at edge e only when at most one TLP picked before e still has a beat to issue after edge e-1, where a TLP picked at e-1 counts in any case. A TLP picked at edge e issues its first beat at e+1, or at the edge after the previous TLP's last beat if that is later, and its further beats at the following edges, each at an edge at which the egress is not held by ``cph_ready`` and the beat's payload has been written. A MAC slot that takes a beat of its own counts as a beat of its TLP. The M bit of a TLP that no other reason closes is decided at the edge that issues its first beat: M is clear when the group's next TLP is picked at that edge or earlier, and set otherwise. A group closes at the pick of its last TLP, or at the edge that issues that TLP's first beat when M is decided there. While a group is open, only its queue is picked from, and the framer has room for the group's next TLP at the latest at the edge that issues the first beat of the group's last picked TLP. A group whose next TLP was present, ready and covered by credit at the pick of its last TLP therefore closes early only when an ``fc_init`` takes that credit away before the next TLP is picked.
 
 When no group is open, the next TLP is taken round robin among the sub-streams whose first TLP may leave: after a TLP (or a discard) of sub-stream s, the search starts at s+1, and it starts at posted after a core reset. A sub-stream whose first TLP may leave therefore waits at most two picks, or two groups.
 
@@ -341,7 +341,7 @@ A TLP that enters while the block holds no other TLP, and whose type has credit,
 Invocation counters
 -------------------
 
-Each stream has one 64-bit invocation counter for each sub-stream. Every TLP of a group carries the counter's value in ``cph_counter``, and the counter advances by one at the edge at which the group closes.
+Each stream has one 64-bit invocation counter for each sub-stream. Every TLP of a group carries the counter's value in ``cph_counter``, and the counter advances by one after the group closes, before the next TLP of its stream and sub-stream is picked.
 
 * Enabling a stream, a write that sets the enable of a stream whose active setting is disabled, sets its three counters to 1. A write that keeps the enable set leaves the counters running, so a key change takes a disable and then an enable. A counter loaded through ``CNT_LOAD`` since the stream was last disabled starts from its loaded value instead, once. The next disable, a write that clears the enable of a stream whose active setting is enabled, clears that exception, so the reset values that the ring node sends to a stream that is already disabled keep its load.
 * A core reset returns every counter to 1 and forgets its load, so a snapshot taken after it reads 1 until the counter is loaded or advances.
@@ -540,7 +540,7 @@ Releases
 
 Release 1.1 adds one stream setting, ``tee``, and changes nothing else at the ports. You set it in bit 9 of ``STREAM_CFG[s]``, where it reads back as written and returns to 0 with the ring reset. It travels to the core with the other fields of the register and, like K, takes effect at the stream's next group boundary. Every IDE TLP of stream s then carries the core's active ``tee`` of the stream in bit 21 (T) of its prefix, so all TLPs of one group carry the same T. A core reset clears the active copy together with the enable, and the stream register that the ring node sends again after the reset carries the ``tee`` bit held in the ring node.
 
-Release 1.2 changes nothing at the ports or in the registers. Release 1.3 adds ``STATUS.write_refused`` (see Refused writes), and changes nothing else. Release 2.0 is the function of 1.3 with ``clk`` at 1.2 GHz (833 ps). Its ``ID`` reads version 8'h04, and nothing else differs at the ports or in the registers, cycle for cycle. Release 2.1 is the function of 1.3 at 1.1 GHz, laid out again for lower power. Its ``ID`` reads version 8'h05, and nothing else differs, cycle for cycle. Release 3.0 is the function of 2.1 in a rectangular outline for a second top, with mends that releases 1.0 to 2.1 lack: a disable that waits behind an open group with a later write of its stream, a group that stays open while the framer cannot take its next TLP, so that an ``fc_init`` can meet it, a consumed count that passes its limit, and ``tl_ready`` at the first edge at which the core logic is in reset. This page describes the mended behaviour, and the table gives the earlier one. Its ``ID`` reads version 8'h06, and nothing else differs at the ports or in the registers. The pin positions are new (IDETX integration notes, section Release 3.0).
+Release 1.2 changes nothing at the ports or in the registers. Release 1.3 adds ``STATUS.write_refused`` (see Refused writes), and changes nothing else. Release 2.0 is the function of 1.3 with ``clk`` at 1.2 GHz (833 ps). Its ``ID`` reads version 8'h04, and nothing else differs at the ports or in the registers, cycle for cycle. Release 2.1 is the function of 1.3 at 1.1 GHz, laid out again for lower power. Its ``ID`` reads version 8'h05, and nothing else differs, cycle for cycle. Release 3.0 is the function of 2.1 in a rectangular outline for a second top, with mends that releases 1.0 to 2.1 lack: a disable that waits behind an open group with a later write of its stream, a group whose M bit is decided at the pick while its next TLP waits for the framer, so that an ``fc_init`` can meet it, a consumed count that passes its limit, and ``tl_ready`` at the first edge at which the core logic is in reset. This page describes the mended behaviour, and the table gives the earlier one. Its ``ID`` reads version 8'h06, and nothing else differs at the ports or in the registers. The pin positions are new (IDETX integration notes, section Release 3.0).
 
 .. list-table::
    :header-rows: 1

@@ -526,7 +526,7 @@ Synthesis ties the test enable of the gates that it adds low. The floorplan join
 Release 3.0, a derivative in a rectangular outline
 --------------------------------------------------
 
-Release 3.0 puts the 1.1 GHz product into a second top, whose slot for this block is a rectangle with the cipher partition along its whole east edge. The function is that of release 2.1 with three mends that the earlier releases lack (a disable and a later write of one stream behind an open group, a group that stays open while the framer cannot take its next TLP, a consumed credit count that passes its limit, and ``tl_ready`` at the first edge of a core reset; the IDETX interface specification, section Releases), and ``ID`` reads version 8'h06 so that software can tell the derivative apart. It is a new layout from its own synthesis with the flow settings of 2.1 and a floorplan, pin plan and grid designed for the rectangle. The goals are those of 2.1: power at most 66.3 mW on the bench's workload at TT, standard cell area at most 10,030 um2 with the spares, setup at least +20 ps at func SS and hold at least +10 ps at FF, the static drop at most 2.6% per rail, and the die at most 31,605 um2. Every other 1.x limit holds.
+Release 3.0 puts the 1.1 GHz product into a second top, whose slot for this block is a rectangle with the cipher partition along its whole east edge. The function is that of release 2.1 with four mends that the earlier releases lack (a disable and a later write of one stream behind an open group, a group whose M bit is decided at the pick while its next TLP waits for the framer, a consumed credit count that passes its limit, and ``tl_ready`` at the first edge of a core reset; the IDETX interface specification, section Releases), and ``ID`` reads version 8'h06 so that software can tell the derivative apart. It is a new layout from its own synthesis with the flow settings of 2.1 and a floorplan, pin plan and grid designed for the rectangle. The goals are those of 2.1: power at most 66.3 mW on the bench's workload at TT, standard cell area at most 10,030 um2 with the spares, setup at least +20 ps at func SS and hold at least +10 ps at FF, the static drop at most 2.6% per rail, and the die at most 31,605 um2. Every other 1.x limit holds.
 
 Outline
 ~~~~~~~

@@ -280,9 +280,9 @@ The crossing is a four-phase request/acknowledge handshake. The ring side loads 
 Release 3.0
 -----------
 
-The 3.0 sources change three units (``rectangle/rtl.patch``):
+The 3.0 sources change these units (``rectangle/rtl.patch``):
 
 * ``idetx_classify`` drives ``tl_ready`` from its ready flop ANDed with the inverted ``reset``, so the port is low at every edge at which the unit takes its reset. ``tl_ready`` is therefore no longer "reg".
 * ``idetx_arbiter`` keeps a ``pending_disable`` bit a stream, set by a write that clears the enable and cleared when the active copy loads. When it is set under a pending enable, the active copy takes the enable clear for one edge and loads the pending copy at the next, so ``enable_fall`` and then ``enable_rise`` pulse.
 * ``idetx_arbiter`` registers the credit updates in one set of input registers a type, with the flags that an ``fc_init`` field is infinite formed on the way in. Its credit fits and close decision admit a cost only while bit W-1 of the available count is clear.
-* ``idetx_framer`` drives ``framer_follow``, high when its pick FIFO will be empty after this edge, so that a pick now leaves room for another at the next edge. Without it ``idetx_arbiter`` closes an open group at the TLP it picks, and it holds the first TLP of a group at a level above 1 with every other pick of that cycle (``room_wait``).
+* ``idetx_arbiter`` drives ``open_unpicked``, high while a group is open and its queue gets no pick at this edge. ``idetx_framer`` then sets the close bit of the last picked TLP (the pick register, or the only FIFO entry) when it issues that TLP's first beat, and drives ``last_first_issue`` at that edge. The arbiter closes the group there and pulses ``counter_advance`` with the stream and queue of the last pick, which ``idetx_counters`` takes in place of the pick register's. The framer's plan keeps the last slot and DW both without and with the MAC slot.
