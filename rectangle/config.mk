@@ -26,5 +26,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/rectangle/global_route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/rectangle/global_route_repair.tcl
 export RECOVER_SETUP_GUARD = 25
 
-# Route again where detailed routing leaves violations
+# Route again where detailed routing leaves violations, after taking out hold
+# buffers that the routed wires show unneeded below the setup margin. The flow
+# drops the stage margins in this stage, so they travel under names of their own.
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/rectangle/detail_route_repair.tcl
+export ROUTE_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
+export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
