@@ -379,7 +379,7 @@ The budget review of release 3.0 (a derivative in a rectangular outline) found R
 Release 3.0 close and credit review
 -----------------------------------
 
-The change of release 3.0 that closes a group when the framer has no room and holds a group start for that room, with the credit check of PCIe, was read after its first layout against the requirements, the plan and the interface specification alone, by a reader who took no part in it and did not read the RTL. The reader found C1 to C5. The interface was corrected as given, and the plan states what was accepted.
+The change of release 3.0 that closes a group when the framer has no room and holds a group start for that room, with the credit check of PCIe, was read after its first layout against the requirements, the plan and the interface specification alone, by a reader who took no part in it and did not read the RTL. The reader found C1 to C5. The interface was corrected as given, and the plan states what was accepted. The room rule of C1 to C3 was later replaced by the M bit decided at the first beat (below), which keeps groups whole and leaves no room rule to state.
 
 .. list-table::
    :header-rows: 1
@@ -393,17 +393,17 @@ The change of release 3.0 that closes a group when the framer has no room and ho
      - The interface defined room for a pick at e as every TLP picked before e+1 issued by e+1, which counts the TLP being picked, so the M bit of four MWr A, B (two beats), C, D fell on B instead of C, and a two-beat TLP at level 2 or more could never start a group.
      - serious
      - Room is stated against the pick edge e, every TLP picked before e issued by e, with the issue timing of each beat, as the block does.
-     - ``test=room_close`` cases 1 to 3
+     - replaced with the rule; ``test=whole_groups`` checks the four writes and the write alone
    * - C2
      - The MAC slot's own beat was left out of "fits in one egress beat", so the group after a spilled MAC could start one edge early and close at its second TLP.
      - minor
      - A MAC slot that takes a beat of its own counts as a beat of its TLP.
-     - ``test=room_close`` case 4
+     - ``test=whole_groups``, the group after a MAC beat
    * - C3
      - Groups of multi-beat TLPs, and every group under a held egress, stop at two TLPs: 8 four-beat TLPs at level 8 take 36 beats and 4 MACs against 33 and 1 in 2.1, and under a half-rate cipher one-beat TLPs leave 25% slower.
      - minor
-     - None in 3.0. A pick FIFO of one whole group (five more entries of about 250 bits) would keep them, at an area and power that the 3.0 goals leave no room for (0.62 mW and 557 um2 in hand). The loss stays listed, and the requirement's throughput measure holds.
-     - the workload (unchanged, 3,002 beats and 639 MACs in 3,002 cycles); release note, section Release 3.0
+     - The M bit of a group's last picked TLP is decided at the edge that issues its first beat, so the framer's room no longer closes groups.
+     - ``test=whole_groups``, ``test=aggregation``
    * - C4
      - A plain update sampled one edge before a forced pick with a limit 2^(W-1) or more ahead of the consumed count, or below it, leaves the forced pick without credit.
      - minor
@@ -413,4 +413,38 @@ The change of release 3.0 that closes a group when the framer has no room and ho
      - With groups open for at most seven edges, a disable and a later write of one stream (44 edges apart at the core) never both wait behind a group, so ``pending_disable`` serves no reachable case and its mutant cannot be caught.
      - minor
      - None: the logic is kept, because it keeps the rule of When two requests meet for any later change that lets a group wait, and the case stays listed with the surviving mutant.
-     - ``test=group_restart`` measures the 44 edges
+     - Groups wait again since the whole-group change (D1), so the case can occur, but no run reaches it (testbench guide, section Release 3.0)
+
+Release 3.0 whole-group review
+------------------------------
+
+The interface change that decides the M bit of a group's last picked TLP at the edge that issues its first beat was read against the requirements, the plan and the interface specification alone, by a reader who took no part in it and did not read the RTL. The reader found D1 to D4, each with a case worked edge by edge. D2 to D4 were mended in the documents. D1 is the behaviour of releases 1.0 to 2.1, which the change brings back with whole groups, and it stays open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - A group of eight 9-beat TLPs stays open about 46 edges, and behind a held egress without bound. A disable, a ``CNT_LOAD`` and an enable written back to back reach the core about 15 edges apart, so the load meets the disable still waiting and is ignored, and the stream restarts its counters at 1 under the key that is still in use. A ``CNT_SELECT`` after the disable reads the value of the open group.
+     - serious
+     - None in this change. The interface states that a load is ignored while a disable waits behind an open group, and ``STATUS.busy`` does not cover that wait, as in releases 1.0 to 2.1. The fix, a core that acknowledges a ``STREAM_CFG`` write only once it is in force so that ``busy`` covers the wait, changes the register ring and is listed as open.
+     - none; release note, section Release 3.0
+   * - D2
+     - The counter was said to advance at the edge at which the group closes, which for a close at the pick is one edge before the pick register's TLP takes its counter value.
+     - minor
+     - The counter advances after the group closes and before the next TLP of its stream and sub-stream is picked.
+     - ``test=group_restart``, ``test=whole_groups`` (counters of each group)
+   * - D3
+     - With the room rule gone, the interface no longer gave the pick edge inside a full framer, so an ``fc_init`` between the picks of one group had two readings with different M bits.
+     - minor
+     - A TLP can be picked at edge e only when at most one TLP picked before e still has a beat to issue after e-1, one picked at e-1 counted in any case.
+     - ``test=init_group``, ``test=group_credit`` (bounds on picks during a hold)
+   * - D4
+     - The plan counted three mends and listed four, and the interface named the 1.0 to 2.1 defect by the behaviour that 3.0 now has.
+     - minor
+     - Both name the defect as the M bit decided at the pick while the next TLP waits for the framer.
+     - none needed
