@@ -513,7 +513,7 @@ Supply
 
 The M7 supply pins lie on the second top's bump lattice: ``VDD`` at (10 + 40i, 30 + 40j) um and ``VSS`` at (30 + 40i, 10 + 40j) um from the south-west corner, 20 points a rail, each at least 5 um inside the outline (``signoff/idetx_rectangle.toml``, written by ``make rectangle-power-sources``). The grid inside is that of 2.0 and 2.1 with the feed straps' flanks on M7 for ``VDD`` and on M6 for ``VSS``.
 
-Sign-off gives 65.68 mW at TT over the workload run, 35.92 mW of it in the register files and 8.13 mW in the clock network, which is 93.9 mA a rail at 0.7 V. With ideal sources at the feed points its static drop is 1.52% on ``VDD`` (10.7 mV) and 1.37% on ``VSS`` (9.6 mV), against the limit of 2.6%. The top's delivery may drop at most 10.3 mV a rail at this current, which is 110 mOhm a rail, so a top built to the 1.x notes (about 26 mOhm a rail, 2.44 mV) fits with 7.9 mV to spare (own check ``ir-share``).
+Sign-off gives 65.11 mW at TT over the workload run, 35.92 mW of it in the register files and 7.65 mW in the clock network, which is 93.0 mA a rail at 0.7 V. With ideal sources at the feed points its static drop is 1.50% on ``VDD`` (10.5 mV) and 1.47% on ``VSS`` (10.3 mV), against the limit of 2.6%. The top's delivery may drop at most 10.5 mV a rail at this current, which is 113 mOhm a rail, so a top built to the 1.x notes (about 26 mOhm a rail, 2.42 mV) fits with 8.1 mV to spare (own check ``ir-share``).
 
 Clock
 ~~~~~
@@ -530,22 +530,22 @@ Clock
      - ``ring_clk`` mean
      - ``clk`` port load
    * - SS
-     - 264.8 ps
-     - 27.0 ps
-     - 224.2 to 275.7 ps
-     - 142.1 ps
-     - 0.79 to 1.06 fF
+     - 297.2 ps
+     - 32.6 ps
+     - 253.4 to 271.6 ps
+     - 137.5 ps
+     - 2.41 to 2.67 fF
    * - TT
-     - 198.7 ps
-     - 21.8 ps
-     - 169.7 to 206.3 ps
-     - 103.6 ps
-     - 0.87 to 1.11 fF
+     - 214.5 ps
+     - 25.2 ps
+     - 183.5 to 198.6 ps
+     - 101.0 ps
+     - 2.49 to 2.73 fF
    * - FF
-     - 161.8 ps
-     - 22.3 ps
-     - 139.1 to 167.6 ps
-     - 82.1 ps
-     - 0.98 to 1.21 fF
+     - 168.5 ps
+     - 24.5 ps
+     - 144.9 to 157.9 ps
+     - 80.7 ps
+     - 2.60 to 2.83 fF
 
-``clk`` arrives 31.8 ps earlier at SS than in 2.1 and about 49 ps earlier than in 1.0, and the timing models carry it. ``ring_clk`` arrives 40.8 ps later than in 2.1 at SS. The clock ports carry about 1 fF of the block's own wire and pins, as in 2.1.
+``clk`` arrives 0.6 ps later at SS than in 2.1 and about 17 ps earlier than in 1.0, and the timing models carry it. ``ring_clk`` arrives 36.2 ps later than in 2.1 at SS. The ``clk`` port carries about 2.5 fF of the block's own wire and pins, against about 1 fF in 2.1 and on the earlier 3.0 layout. The cause was not looked into, and the figure is within the port load that the constraints set.

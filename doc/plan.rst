@@ -185,6 +185,8 @@ At 909 ps with 27 ps of setup uncertainty and 5% on-chip variation, about 800 ps
      - 240 ps access and the bank mux, under 450 ps in total
    * - arbiter loop
      - under 700 ps, kept in one placement region
+   * - open group to the framer's first-beat close, and the first beat back to the group and counters (3.0)
+     - one cycle, from the group queue's own fit without the round robin; on the routed 3.0 layout the framer FIFO, slot and group registers keep at least 98 ps at SS in the flow's timing
    * - PCRC over 512 bits
      - four 128-bit folds in one cycle; their sum, the state and the partial beat in the next
    * - hold into macro inputs

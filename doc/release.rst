@@ -381,7 +381,7 @@ Open
 Release 3.0
 -----------
 
-Release 3.0 is the function of release 2.1 with four function mends, in a rectangular outline, 180.36 um wide and 175.23 um high (31,604 um2), for a second top whose cipher partition abuts the block's east edge instead of filling a notch. ``ID`` reads version 8'h06. The mends concern a disable and a later write of one stream behind an open group, a group that stayed open while the framer could not take its next TLP (so that an ``fc_init`` could meet it), a consumed credit count that passes its limit, and ``tl_ready`` at the first edge of a core reset (the IDETX interface specification, section Releases). Its level is ``idetx_rectangle``, with the sign-off configuration ``signoff/idetx_rectangle.toml``.
+Release 3.0 is the function of release 2.1 with four function mends, in a rectangular outline, 180.36 um wide and 175.23 um high (31,604 um2), for a second top whose cipher partition abuts the block's east edge instead of filling a notch. ``ID`` reads version 8'h06. The mends concern a disable and a later write of one stream behind an open group, a group whose M bit was decided at the pick while its next TLP waited for the framer (so that an ``fc_init`` could meet it), a consumed credit count that passes its limit, and ``tl_ready`` at the first edge of a core reset (the IDETX interface specification, section Releases). Its level is ``idetx_rectangle``, with the sign-off configuration ``signoff/idetx_rectangle.toml``.
 
 Limits
 ~~~~~~
@@ -418,31 +418,30 @@ The die area is the rectangle, which holds the macros and the cells of 2.1 at 52
 State
 ~~~~~
 
-Release 3.0 is laid out from its own synthesis with the flow settings of 2.1 in the slot (``make rectangle-gds``), on the floorplan, pin plan and grid of the plan's section Release 3.0. The RTL and bench are the 1.3 sources with ``rectangle/rtl.patch`` and ``rectangle/bench.patch``, which set the version, make the four mends and add their tests. ``signoff run signoff/idetx_rectangle.toml -j 8 --record`` on the layout of a97094b gave SIGNOFF PASS, 28 checks passed and every goal met (excerpt ``runs/excerpts/signoff_rectangle_a97094b.txt``, run record "Release 3.0 layout", section Layout with the close and credit mends). The layouts signed off before, those of c0c4984 and 6b96c10, are replaced, and no ECO was made on them. The last release run, of 17b680c, was made on the layout of 6b96c10 (run record "Whole sign-off from a clean checkout", section Release 3.0). No release run has been made since the close and credit mends.
+Release 3.0 is laid out from its own synthesis with the flow settings of 2.1 in the slot (``make rectangle-gds``), on the floorplan, pin plan and grid of the plan's section Release 3.0. The RTL and bench are the 1.3 sources with ``rectangle/rtl.patch`` and ``rectangle/bench.patch``, which set the version, make the four mends and add their tests. After detailed routing the route stage takes out hold buffers that the routed wires show unneeded on paths below the setup margin (``rectangle/detail_route_repair.tcl``). ``signoff run signoff/idetx_rectangle.toml -j 8 --record`` on the layout of 6806887 gave SIGNOFF PASS, 28 checks passed and every goal met (excerpt ``runs/excerpts/signoff_rectangle_6806887.txt``, run record "Release 3.0 layout", section Layout with whole groups). The layouts signed off before, those of c0c4984, 6b96c10 and a97094b, are replaced, and no ECO was made on them. The last release run, of 17b680c, was made on the layout of 6b96c10 (run record "Whole sign-off from a clean checkout", section Release 3.0).
 
 Closed
 ~~~~~~
 
-- The four mends, each with a test of the 3.0 bench that fails on the RTL before the mend and passes after it: ``test=group_restart`` (a disable and a later write behind an open group, on every stream, before the close mend made that case unreachable), ``test=init_group`` and ``test=group_credit`` (an ``fc_init`` that meets requests held behind a stalled cipher), ``test=init_wrap`` (an ``fc_init`` whose data limit is below the cost of the TLP picked one edge later) and ``test=reset_ready`` (``tl_ready`` at every edge of a core reset, in both modes). The testbench guide, section Release 3.0, gives their results. The workload still gives 3,002 beats and 639 MACs in 3,002 cycles, and the latency run 10 cycles.
-- The outline is the slot, 180.36 x 175.23 um, 31,604 um2 against the limit of 31,605 um2, at 50.0% utilization (own check ``l-utilization`` on the rectangle).
+- The four mends, each with a test of the 3.0 bench that fails on the RTL before the mend and passes after it: ``test=group_restart`` (a disable and a later write behind an open group, on every stream), ``test=init_group`` and ``test=group_credit`` (an ``fc_init`` that meets requests held behind a stalled cipher), ``test=init_wrap`` (an ``fc_init`` whose data limit is below the cost of the TLP picked one edge later) and ``test=reset_ready`` (``tl_ready`` at every edge of a core reset, in both modes). The testbench guide, section Release 3.0, gives their results.
+- Groups keep their level under backlog, for TLPs of any length and behind a held egress, because the M bit of a group's last picked TLP is decided at the edge that issues its first beat. ``test=whole_groups`` gives 6 MACs and 102 beats in 102 cycles for 24 writes of 59 DW queued behind a stalled cipher, where the RTL of a43982f gave 13 MACs and 109 cycles, and ``test=aggregation`` judges every close of its slow-cipher passes without an allowance. The workload still gives 3,002 beats and 639 MACs in 3,002 cycles, and the latency run 10 cycles.
+- The outline is the slot, 180.36 x 175.23 um, 31,604 um2 against the limit of 31,605 um2, at 49.9% utilization (own check ``l-utilization`` on the rectangle).
 - Every signal port of 1.0 is on its planned edge: ``tl_*`` west, all 600 ``cph_*`` east, the rest south (own check ``pin-edges``; the read-back of the views against the 1.0 port list).
-- The M7 feed points lie on the second top's lattice, 20 a rail, and the static drop is 1.52% on ``VDD`` and 1.37% on ``VSS``, 1.88% with the top's 26 mOhm a rail (``ir-share``). The grid takes 28.7% of the M6 and 28.8% of the M7 tracks.
-- Power 65.68 mW on the workload (goal 66.3 mW), cell area 9,473.2 um2 with the spares (goal 10,030 um2), setup +51.4 ps at func SS (goal +20 ps), hold +10.8 ps at FF (goal +10 ps).
-- Hold buffers 4,013 against 6,913 in 2.1 and 4,686 in 1.0, with the scan links within one leaf net repaired to 21.1 ps (plan, Hold margin by class).
+- The M7 feed points lie on the second top's lattice, 20 a rail, and the static drop is 1.50% on ``VDD`` and 1.47% on ``VSS``, 1.85% with the top's 26 mOhm a rail (``ir-share``). The grid takes 28.7% of the M6 and 28.8% of the M7 tracks.
+- Power 65.11 mW on the workload (goal 66.3 mW), cell area 9,436.5 um2 with the spares (goal 10,030 um2), setup +38.3 ps at func SS (goal +20 ps), hold +14.7 ps at FF (goal +10 ps).
+- Hold buffers 3,734 against 6,913 in 2.1 and 4,686 in 1.0, with the scan links within one leaf net repaired to 21.1 ps (plan, Hold margin by class).
 - The routed netlist is proved equal to the 3.0 RTL, and its bad copy is rejected.
 - Views written and read back: 19 items pass (ports against 1.0, outline, feed points, timing models, SPEF, SDC, GDS), and the damaged copy fails.
-- The clock tree stage drew 65.83 mW against 2.1's 65.88 mW (``make rectangle-cts-power``, limit +0.40 mW), with 1,209 tree buffers and inverters against 2.1's 1,091.
-- CI takes the 3.0 bench and flow to placement with its floorplan check, equivalence and early sign-off: 30 checks in 624 s on a clean clone of a97094b, beside the sign-off of 3.0 on that commit.
+- The clock tree stage drew 65.21 mW against 2.1's 65.88 mW (``make rectangle-cts-power``, limit +0.40 mW), with 1,094 tree buffers and inverters against 2.1's 1,091.
+- CI takes the 3.0 bench and flow to placement with its floorplan check, equivalence and early sign-off: 30 checks in 752 s on a clean clone of 6806887, beside the sign-off of 3.0 on that commit.
 
 Open
 ~~~~
 
-- Hold at FF passes its +10 ps goal by 0.8 ps, on input port paths of ``tl_data`` (c0c4984 had +13.8 ps, 6b96c10 +10.2 ps). The flow reads +12.2 ps on the same layout and the project's own timer +8.8 ps (``make clock-slack``).
-- Global routing leaves an overflow of 3 tracks in gcells over a register file at its pin column (1 to 3 on the earlier layouts and trials). Three attempts did not clear it, so detailed routing starts from it against the plan's rule, and the stage ``rectangle/detail_route_repair.tcl`` routes the nets of the remaining faults again. It closed the route on this layout and on the earlier trials but one (R), on which it diverged and left 39 faults.
+- A counter load can be lost behind an open group (design review D1). A group now stays open until its last picked TLP issues its first beat, which under backlog takes tens of edges and behind a held egress has no bound. A disable, a ``CNT_LOAD`` and an enable written back to back then reach the core while the disable still waits, so the load is ignored as the interface states and the counters restart at 1. ``STATUS.busy`` does not show that wait, as in releases 1.0 to 2.1. The fix, a core that acknowledges a ``STREAM_CFG`` write only once it is in force, changes the register ring and is not made in 3.0.
+- Global routing leaves an overflow of 1 track in a gcell over a register file at its pin column (1 to 3 on the earlier layouts and trials). Three attempts did not clear it, so detailed routing starts from it against the plan's rule. The route had no fault on this layout, and the repair stage of ``rectangle/detail_route_repair.tcl`` closed it on the earlier trials but one (R), on which it diverged and left 39 faults.
 - The hold margin of the other classes stays at 23.4 ps, because no trial layout with a lower margin and its sign-off was made.
-- Three mutants survive in the record run: ``u_counters.at_top`` with a lost reset and the control one in ``u_classify.packet_has_data``, as on c0c4984 and in 2.1, and ``pending_disable[s]`` stuck at 0 (below), so 29 of 30 and 18 of 20 in control logic are caught. The first sign-off of this layout also left a fault of one entry's posted-order wait compare alive, which ``test=wait_rows`` now catches on every entry of both queues.
-- Since the close mend a group is open only while it is picked, for at most seven edges, and two writes of one stream reach the core 44 edges apart, so the disable and later write behind one open group that ``pending_disable`` serves can no longer occur. No test reaches it, and the mutant ``pending_disable[s]`` stuck at 0 survives whenever it is drawn.
-- Under backlog a group of multi-beat TLPs now closes at its second TLP, because the framer cannot take a TLP at the next edge behind a multi-beat one. The workload's groups of multi-beat TLPs are at level 2, so its figures are unchanged.
+- Three mutants survive in the record run: ``u_counters.at_top`` with a lost reset and the control one in ``u_classify.packet_has_data``, as on c0c4984 and in 2.1, and ``pending_disable[s]`` stuck at 0, so 29 of 30 and 18 of 20 in control logic are caught. A disable and a later write that both wait behind one open group, which ``pending_disable`` serves, can occur again now that groups stay open, but no run of the bench reaches it.
 - No release run (``make signoff`` on a clean checkout) has been made since the close and credit mends, so releases 1.0 to 2.1 were last rebuilt byte for byte in the release run of 17b680c.
 - The 3.0 RTL is not proved equal to the 1.3 RTL, since it differs by the mends; the bench's new tests cover them.
 - The read bus and egress bus figures of the plan are estimates from placement; the routed figures are in the run record.

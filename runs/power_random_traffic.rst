@@ -183,3 +183,5 @@ Release 3.0
 On the layout with the function mends (DEF MD5 40ce6313e2f2d3288f357af9bfd3d108), which replaced it, the same target gives 53.27 mW: register files 35.85, clock trees 9.54, flop data 2.78, hold buffers 0.73, repair and port buffers 1.68 and logic 2.69 mW. On the workload that layout draws 64.69 mW.
 
 On the layout with the close and credit mends (DEF MD5 0d594d17679e6ede5bd9b6b315042769, from a43982f), which replaced it in turn, the same target gives 54.13 mW: register files 35.85, clock trees 10.20, flop data 2.79, hold buffers 1.06, repair and port buffers 1.68 and logic 2.55 mW. The bench of that commit drives ``test=random`` through its changed model, so the activity is not that of the earlier runs cycle for cycle. On the workload that layout draws 65.68 mW.
+
+On the layout with whole groups (DEF MD5 be8accd06a55729582062b9b376d49fe, from b20b26f), which replaced it, the same target gives 53.68 mW: register files 35.85, clock trees 9.84, flop data 2.82, hold buffers 0.65, repair and port buffers 1.67 and logic 2.83 mW. Its bench drives ``test=random`` through a model that changed again, so the activity is not that of the earlier runs cycle for cycle. On the workload that layout draws 65.11 mW.

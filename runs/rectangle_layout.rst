@@ -591,12 +591,126 @@ The 0.99 mW rise is the clock tree and the hold buffers, not the new logic: the 
 
 The bench runs of the change (testbench guide, section Release 3.0) are ``test=init_group`` and ``test=init_wrap``, which fail on the RTL before a43982f and pass on it, and ``test=wait_rows``, added for a mutant that the first sign-off of this layout left alive. That sign-off, at 1bfd02d, gave SIGNOFF PASS with 28 checks, and its mutant check caught 28 of 30 and 18 of 20 in control logic. It left alive ``u_counters.at_top`` with a lost reset and ``u_classify.packet_has_data`` stuck at 1, as before, a one-bit fault in the posted-order wait compare of completion entry 71, which ``test=wait_rows`` now catches, and ``pending_disable[s]`` stuck at 0. Since a group is now open only while it is picked, for at most seven edges, and two writes of one stream reach the core 44 edges apart, the disable and later write that ``pending_disable`` serves can no longer meet behind one open group, so no test can catch that mutant. The sign-offs at 9311cb5 and a97094b, with ``test=wait_rows`` and then ``test=room_close`` in the bench, caught 29 of 30 and 18 of 20, with the three other survivors left. The run at a97094b is the one recorded (excerpt ``runs/excerpts/signoff_rectangle_a97094b.txt``). CI on a clean clone of a97094b passed its 30 checks in 624 s.
 
+Layout with whole groups
+------------------------
+
+The close mend of a43982f kept an ``fc_init`` from meeting an open group by closing a group whenever the framer had no room for its next pick, so under backlog every group of multi-beat TLPs, and every group behind a held egress, closed at its second TLP. From commit 8f4fbab the M bit of a TLP that no other reason closes stays open until its first beat issues. The arbiter tells the framer whether the open group gets its next TLP at the edge (``open_unpicked``), and the framer tells the arbiter when the last picked TLP issues its first beat (``last_first_issue``), which closes the group there and advances its counter. The framer always has room for the next TLP by then, so groups keep their level, while an M bit is cleared only by a pick of the next TLP and an open group never waits for credit (IDETX interface specification, section Ordering, groups and arbitration).
+
+The first layout of 8f4fbab, built by ``make rectangle-gds`` at four threads with the floorplan, grid and flow settings unchanged, met setup at every stage, but the flow read +1.7 ps at its end and sign-off +11.6 ps (``signoff run --only timing``), under the +20 ps goal. The three failing endpoints were the credit input registers ``u_arbiter.fc_data_infinite_q[0..2]``, each behind two hold buffers in series, and nothing in the new logic: the framer FIFO, slot and group registers kept 98 to 164 ps. At global route the flow had read hold at FF of +9.5 ps at these registers and added the buffers, while after detailed routing the same paths held +41 to +48 ps with them, because the routed tree clocks these registers about 30 ps earlier at the fast corner than the estimate did. The route stage now extracts the routed wires and takes out a hold buffer on a path below the setup margin when every path through it keeps the hold margin at the fast corner without its delay (b20b26f). On the same synthesis and placement it removed three buffers:
+
+.. code-block:: text
+
+   Route: hold10568 on a path below the setup margin, hold 47.8 ps at FF, 35.7 ps without it, removed
+   Route: hold12223 on a path below the setup margin, hold 46.5 ps at FF, 33.8 ps without it, removed
+   Route: hold12222 on a path below the setup margin, hold 41.3 ps at FF, 26.3 ps without it, removed
+   Route: 3 of 3 hold buffers below the setup margin removed
+   Route: 0 violations left
+
+The flow's setup then read +33.6 ps and its hold at FF +16.9 ps, and this second layout is the one signed off (DEF MD5 be8accd06a55729582062b9b376d49fe). The documents after b20b26f leave synthesis and the layout as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - a43982f, the close and credit mends
+     - 8f4fbab and b20b26f, whole groups
+   * - synthesized cells (sign-off's count)
+     - 45,813
+     - 45,879
+   * - setup at placement, ideal clocks
+     - +25.5 ps
+     - -28.0 ps (``tl_hdr[28]`` to ``u_classify.ready_q[2]``)
+   * - global route
+     - overflow 3, setup +39.7 ps
+     - overflow 1, setup +7.5 ps
+   * - detailed route, then the repair stage
+     - 7 faults, none after one pass
+     - 3 hold buffers removed, no fault
+   * - setup at func SS (sign-off)
+     - +51.4 ps
+     - +38.3 ps
+   * - hold at FF and at SS (sign-off)
+     - +10.8 and +33.2 ps
+     - +14.7 and +35.1 ps
+   * - shift setup and hold (sign-off)
+     - +128.7 and +18.6 ps
+     - +118.4 and +15.0 ps
+   * - power on the workload at TT
+     - 65.68 mW
+     - 65.11 mW
+   * - cell area with the spares
+     - 9,473.2 um2
+     - 9,436.5 um2
+   * - routed cells, hold buffers
+     - 56,213, 4,013
+     - 55,815, 3,734
+   * - wire (sign-off)
+     - 550,709 um
+     - 538,620 um
+   * - static drop, ``VDD`` and ``VSS``
+     - 1.52% and 1.37%
+     - 1.50% and 1.47%
+   * - ``clk`` insertion at SS, mean and skew (``make integration-figures``)
+     - 264.8 and 27.0 ps
+     - 297.2 and 32.6 ps
+   * - SLVT share (``vt-mix``)
+     - 5.4%
+     - 5.3%
+
+At sign-off the worst setup path is a credit input register again, ``fc_hdr[1]`` to ``u_arbiter.fc_hdr_infinite_q[0]`` at +38.3 ps. Hold at FF is +14.7 ps on ``tl_data[460]`` into ``u_classify.in_data[460]``. The project's timer on sign-off's parasitics (``make clock-slack``) reads +41.0 ps setup at func SS on the same endpoint and +12.0 ps hold at func FF on the same hold endpoint for ``clk``, and for ``ring_clk`` +1,846.7 ps setup at SS and +20.9 ps hold at FF. Its hold figure at FF lies 2.7 ps under sign-off's and above the goal.
+
+Power by group on the workload (``make power-groups POWER_RELEASE=3.0`` on sign-off's parasitics, in mW at TT; the total equals sign-off's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - a43982f
+     - 8f4fbab
+     - 8f4fbab cells, area (um2)
+   * - register files
+     - 35.92
+     - 35.92
+     - 22
+   * - clock trees
+     - 16.47
+     - 16.03
+     - 1,826, 371.7
+   * - of which clock buffers and inverters
+     - 2.52
+     - 2.14
+     - 1,094, 170.3
+   * - flops, data part
+     - 4.39
+     - 4.46
+     - 13,450, 4,922.6
+   * - hold buffers
+     - 0.98
+     - 0.61
+     - 3,734, 232.2
+   * - repair and port buffers
+     - 2.73
+     - 2.58
+     - 4,006, 293.7
+   * - logic
+     - 5.19
+     - 5.51
+     - 32,132, 3,539.5
+   * - total
+     - 65.68
+     - 65.11
+     - 55,837 cells with spares and ties
+
+The logic group rises by 0.32 mW with the whole groups, and the tree and the hold buffers fall by 0.81 mW with the new placement, which took 115 fewer tree buffers and 279 fewer hold buffers. The goal keeps 1.19 mW in hand. At the clock tree stage ``make rectangle-cts-power`` gave 65.21 mW against 2.1's 65.88 mW (limit +0.40 mW). The payload read bus has 16,148 um of wire and takes 0.194 mW, and the egress bus 15,540 um and 0.408 mW. On ``test=random +seed=1`` (``make power-groups-random POWER_RELEASE=3.0``) the layout draws 53.68 mW, against 54.13 mW on the layout of a43982f.
+
+The bench run of the change is ``test=whole_groups``, which fails on the RTL of a43982f and passes on 8f4fbab (testbench guide, section Release 3.0). The sign-off at 6806887 gave SIGNOFF PASS with 28 checks, and its mutant check caught 29 of 30 and 18 of 20 in control logic, with the same three survivors as at a97094b (excerpt ``runs/excerpts/signoff_rectangle_6806887.txt``). CI on a clean clone of 6806887 passed its 30 checks in 752 s while the sign-off ran.
+
 What failed or went unchecked
 -----------------------------
 
 - The detailed routes of C and E failed at register file pin columns, and R's repair passes diverged (above). Trials B and D were judged at placement only.
-- Global routing of the released layout ends with an overflow of 3 (1 on the layout of 7cd7492, 3 on c0c4984), so detailed routing started against the plan's rule of zero overflow, after three attempts to clear it. The repair stage after it closed the route in one pass on the released layout.
-- Hold at FF passes the +10 ps goal by 0.8 ps on the released layout, and the project's own timer reads +8.8 ps there.
-- The first layout of the close and credit mends was not signed off, only compared at global route.
-- No test can reach the disable and later write behind one open group since the close mend, so the mutant ``pending_disable[s]`` stuck at 0 can survive any draw.
+- Global routing of the released layout ends with an overflow of 1 (3 on the layout of a43982f, 1 on 7cd7492, 3 on c0c4984), so detailed routing started against the plan's rule of zero overflow, after three attempts to clear it. The route had no fault on the released layout.
+- The first layout of the close and credit mends was not signed off, only compared at global route. The first layout of whole groups was judged by ``signoff run --only timing`` alone.
+- The hold buffers that the route stage removes are judged on the flow's extraction at the fast corner against the flow's hold margin of 23.4 ps. Sign-off's hold on those paths was not read apart.
+- No run of the bench reaches a disable and a later write behind one open group, so the mutant ``pending_disable[s]`` stuck at 0 can survive any draw.
 - The recovery stage was judged on G0, not on the released database, and its sign-off power effect was not measured apart.

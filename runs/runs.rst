@@ -436,3 +436,23 @@ Each row is one run of the flow. Figures are at SS with ideal clocks until the c
      - 0
      - 56,213 (561 spare and tie cells)
      - Release 3.0 layout
+   * - release 3.0 with whole groups, first layout, sign-off's timing check alone
+     - 8f4fbab
+     - GDS, ``signoff run --only timing``
+     - +11.6
+     - 0
+     - +14.7
+     - 1 at global route
+     - 0
+     - 55,818 (561 spare and tie cells)
+     - Release 3.0 layout
+   * - release 3.0 with whole groups and hold buffers taken out after routing, whole sign-off with --record
+     - b20b26f (layout), 6806887 (sign-off)
+     - GDS, every sign-off check, own checks, views, equivalence
+     - +38.3
+     - 0
+     - +14.7
+     - 1 at global route
+     - 0
+     - 55,815 (561 spare and tie cells)
+     - Release 3.0 layout

@@ -57,20 +57,20 @@ idetx_rectangle,bench_egress_beats,3002
 idetx_rectangle,bench_empty_queue_latency_cycles,10
 idetx_rectangle,bench_macs,639
 idetx_rectangle,bench_window_cycles,3002
-idetx_rectangle,cell_area_um2,9473.24
+idetx_rectangle,cell_area_um2,9436.5
 idetx_rectangle,core_area_um2,31507.1
 idetx_rectangle,die_area_um2,31604.5
 idetx_rectangle,excepted_endpoints,3981
 idetx_rectangle,exceptions,30
-idetx_rectangle,hold_slack_ns,0.010782
+idetx_rectangle,hold_slack_ns,0.014688
 idetx_rectangle,max_delays_ns,15.909
 idetx_rectangle,period_ns,0.909
-idetx_rectangle,power_mw,65.6846
-idetx_rectangle,setup_slack_ns,0.051447
-idetx_rectangle,synth_cells,45813
+idetx_rectangle,power_mw,65.1064
+idetx_rectangle,setup_slack_ns,0.038293
+idetx_rectangle,synth_cells,45879
 idetx_rectangle,throughput_margin_beats,639
-idetx_rectangle,timed_endpoints,58757
-idetx_rectangle,wire_length_um,550709
+idetx_rectangle,timed_endpoints,58783
+idetx_rectangle,wire_length_um,538619
 idetx_refused,bench_egress_beats,3002
 idetx_refused,bench_empty_queue_latency_cycles,10
 idetx_refused,bench_macs,639
